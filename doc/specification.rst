@@ -1,0 +1,472 @@
+VLD specification
+=================
+
+The VLD is one stream's bitstream parser and variable-length decoder for the multi-standard video decoder.
+A sequencer runs syntax firmware from reloadable microcode and issues field, table and block instructions to a
+shared front end. Coefficients leave on ``m_axis_coef_`` as 128-bit beats, and macroblock modes and motion
+vectors leave on ``m_axis_rec_`` as 96-bit records. The block is built in ASAP7 for 1.0 GHz. Most of it sits
+on the switched supply VDD_SW. The register file, the microcode, the power handshake and the isolation clamps
+sit on VDD_AON.
+
+The ports, registers and result formats are in the interface specification (doc/interface.rst). This document
+gives the units, the instruction set, the firmware image and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - supply
+     - memories
+   * - always-on part: AXI4-Lite register file, firmware load, power handshake, clamps, root clock gate,
+       reset registers
+     - ``vld_aon``
+     - AON
+     - microcode, 2 x fakeram_256x64
+   * - front end: stream FIFO, two-word window, barrel shifter, fixed-length and Exp-Golomb decode, short-code
+       tables, CAVLC block decoder, MPEG-2 block decoder
+     - ``vld_frontend``
+     - SW
+     - FIFO, 2 x fakeregfile_64x64
+   * - sequencer: fetch, decode, issue, dispatch, loops, syntax registers, ALU
+     - ``vld_sequencer``
+     - SW
+     - (microcode in AON)
+   * - table engine: multi-level code tables, table build
+     - ``vld_table``
+     - SW
+     - 2 x fakeram_256x128
+   * - coefficient unit: placement lanes, double-buffered block store with written flags, drain
+     - ``vld_coef``
+     - SW
+     - 4 x fakeregfile_128x64
+   * - motion-vector unit: intra mode and vector prediction, above-row context, record assembly
+     - ``vld_mv``
+     - SW
+     - 2 x fakeram_256x64
+   * - output queues
+     - ``vld_outq``
+     - SW
+     - flops
+
+The switched units sit under ``u_core`` (module ``vld_core``) and the always-on part is ``u_aon``. Every SRAM
+is instantiated through a wrapper (``vld_ram_256x64``, ``vld_ram_256x128``, ``vld_rf_128x64``,
+``vld_rf_64x64``) whose macro instance is ``u_macro``. Each wrapper has a behavioral model for simulation
+(``tb/models/``) that writes data as given and models the register files as two-port memories with a read
+latency of one cycle.
+
+Instruction set
+---------------
+
+A microinstruction is 64 bits. Every instruction performs one operation, which gives a 32-bit result ``R``,
+writes ``R`` to register ``rd`` when ``rd`` is not 0, and then chooses the next address by its flow field.
+
+.. list-table:: Instruction fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:59
+     - ``op``
+   * - 58:54
+     - ``rd``, destination register
+   * - 53:49
+     - ``ra``, first source register
+   * - 48:44
+     - ``rb``, second source register
+   * - 43:40
+     - ``flow``
+   * - 39:31
+     - ``target``, a microcode address
+   * - 30:0
+     - ``operand``, by operation
+
+.. list-table:: Flow
+   :header-rows: 1
+
+   * - code
+     - name
+     - next address
+   * - 0
+     - NEXT
+     - the next address
+   * - 1
+     - JUMP
+     - ``target``
+   * - 2
+     - BZ
+     - ``target`` if ``R`` is 0
+   * - 3
+     - BNZ
+     - ``target`` if ``R`` is not 0
+   * - 4
+     - BNEG
+     - ``target`` if ``R[31]`` is 1
+   * - 5
+     - DISP
+     - ``target + min(R, 15)``, unsigned
+   * - 6
+     - CALL
+     - ``target``, pushing the next address (a stack of four)
+   * - 7
+     - RET
+     - the address on top of the stack
+
+Straight-line code issues one instruction a cycle. The target of a taken branch or dispatch reaches issue at
+most 5 cycles after the result that decides it. A LOOP instruction runs its body with no bubbles.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - op
+     - name
+     - result ``R`` and action
+   * - 0
+     - NOP
+     - 0
+   * - 1
+     - GETU
+     - ``u(n)``, the next ``n`` bits, ``n = operand[4:0] + 1``
+   * - 2
+     - PEEK
+     - the next ``n`` bits without advancing
+   * - 3
+     - SKIP
+     - 0, advances ``n`` bits
+   * - 4
+     - UE
+     - ``ue(v)``
+   * - 5
+     - SE
+     - ``se(v)``, sign-extended
+   * - 6
+     - TE
+     - ``te(v)`` with range ``reg[ra]``: ``!u(1)`` when the range is 1, else ``ue(v)``
+   * - 7
+     - ME
+     - ``me(v)``: ``coded_block_pattern`` from ``ue(v)`` through the H.264 mapping for chroma formats 1 and 2,
+       the intra column when ``operand[0]`` is 0 and the inter column when it is 1
+   * - 8
+     - VLC
+     - a table-coded value: table descriptor in ``operand[11:0]`` (see Table engine)
+   * - 9
+     - ALIGN
+     - 0, advances to the next byte boundary of the unit
+   * - 10
+     - MORE
+     - H.264 ``more_rbsp_data()``, 1 or 0
+   * - 11
+     - EOU
+     - 1 if every bit of the unit has been read, else 0
+   * - 12
+     - NEXTUNIT
+     - 0. With ``operand[0]`` set, discards the rest of the current unit. Then, if the run permit is low, the
+       sequencer stops here (see Run permit). Otherwise it waits until the next unit's first beat is in the
+       window. This is the unit boundary.
+   * - 13
+     - ALU
+     - ``reg[ra] op B``, where ``B`` is ``operand[15:0]`` sign-extended when ``operand[20]`` is 1, else
+       ``reg[rb]``; ``op = operand[19:16]``: 0 ADD, 1 SUB, 2 AND, 3 OR, 4 XOR, 5 SHL, 6 SHR, 7 SAR, 8 MOV (B),
+       9 SLT (signed, 1 or 0), 10 SEQ (1 or 0), 11 MIN (signed), 12 MAX (signed), 13 SLTU. Shifts use ``B[4:0]``
+   * - 14
+     - LOOP
+     - 0. Runs the body from the next address to ``target`` inclusive ``count`` times, where ``count`` is
+       ``reg[ra]`` when ``ra`` is not 0, else ``operand[15:0]``. A count of 0 skips the body. Loops nest two
+       deep. The flow field of a LOOP must be NEXT
+   * - 15
+     - MBSTART
+     - 0. Starts the macroblock at (``MB_X``, ``MB_Y``): takes a free store half, loads the neighbours'
+       context, clears the macroblock's state. Waits while both store halves are full
+   * - 16
+     - MBEND
+     - 0. Ends the macroblock: sends its records, hands its store half to the drain when ``operand[3]`` is
+       set, and writes its context. Flags: ``operand[0]`` skipped, ``[1]`` send the intra mode record,
+       ``[2]`` send the vector records, ``[3]`` coded (drain), ``[4]`` unsupported (status 1), ``[5]``
+       syntax error (status 2)
+   * - 17
+     - UNITEND
+     - 0. Sends the unit-end record with the unit's status and macroblock count
+   * - 18
+     - RESID
+     - 0. H.264 residual of the macroblock, run by the front end and the coefficient unit on their own:
+       ``operand[0]`` Intra 16x16, the coded block pattern from ``CBP``. The sequencer waits until it is done
+   * - 19
+     - M2BLK
+     - 0. One MPEG-2 block: ``operand[3:0]`` block number, ``operand[4]`` intra, ``operand[6:5]`` component
+       (0 Y, 1 Cb, 2 Cr). Uses the DCT tables named in ``TBL_DCT`` and ``TBL_DC``. The sequencer waits until it
+       is done
+   * - 20
+     - IMODES
+     - 0. H.264 Intra 4x4 prediction modes: sixteen ``prev_intra4x4_pred_mode_flag`` and
+       ``rem_intra4x4_pred_mode`` pairs, one a cycle, and the derived ``Intra4x4PredMode`` of each block
+   * - 21
+     - MVD
+     - 0. H.264 vector of one partition: ``ref_idx`` in ``reg[rd]`` (``rd`` is a source here and is not
+       written), ``mvd`` in ``reg[ra]`` (horizontal) and ``reg[rb]`` (vertical); ``operand[1:0]`` partition: 0
+       16x16, 1 upper 16x8, 2 lower 16x8
+   * - 22
+     - MVSKIP
+     - 0. H.264 P_Skip vector
+   * - 23
+     - M2MV
+     - 0. MPEG-2 forward vector component: ``motion_code`` in ``reg[ra]``, ``motion_residual`` in
+       ``reg[rb]``, ``operand[0]`` 0 horizontal, 1 vertical; updates the predictor with the ``F_CODE``
+       range rule
+   * - 24
+     - M2RESET
+     - 0. MPEG-2: ``operand[0]`` resets the vector predictors to 0, ``operand[1]`` resets the DC predictors to
+       ``1 << (intra_dc_precision + 7)``
+   * - 25
+     - TSTAGE
+     - 0. Copies ``instruction[47:0]`` into slot ``instruction[50:48]`` (0, 1 or 2) of the 128-bit table
+       staging register (slot 2 takes bits 31:0 only). Fields ``rd``, ``ra``, ``rb``, ``target`` and
+       ``flow`` do not apply; the flow is NEXT
+   * - 26
+     - TWRITE
+     - 0. Writes the staging register to table row ``operand[8:0]`` (0 to 511) and clears it
+
+A field instruction that needs more bits than the window holds waits for the stream. Field results are
+written in order, and an instruction that reads a register waits for an earlier write to it.
+
+Syntax registers
+----------------
+
+There are 32 registers of 32 bits. ``R0`` reads as 0. Registers 16 to 28 are also read by the units and by
+record assembly; the firmware writes them like any other register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name
+     - use
+   * - 16
+     - ``MB_X``
+     - macroblock column
+   * - 17
+     - ``MB_Y``
+     - macroblock row
+   * - 18
+     - ``PIC_W``
+     - picture width in macroblocks
+   * - 19
+     - ``MB_TYPE``
+     - for the header record (H.264 ``mb_type``; MPEG-2 ``macroblock_type`` flags)
+   * - 20
+     - ``CBP``
+     - coded block pattern
+   * - 21
+     - ``QP``
+     - H.264 ``QP_Y``, MPEG-2 ``quantiser_scale_code``
+   * - 22
+     - ``SLICE_XY``
+     - first macroblock of the slice: row in ``[24:16]``, column in ``[8:0]``
+   * - 23
+     - ``MODE``
+     - ``[0]`` format (0 MPEG-2, 1 H.264), ``[2:1]`` chroma format (1, 2, 3), ``[3]`` intra_vlc_format,
+       ``[4]`` P picture or slice, ``[6:5]`` intra_dc_precision, ``[7]`` intra macroblock, ``[8]``
+       constrained_intra_pred_flag, ``[9]`` alternate_scan (recorded only)
+   * - 24
+     - ``F_CODE``
+     - MPEG-2 ``f_code[0][0]`` in ``[3:0]``, ``f_code[0][1]`` in ``[7:4]``
+   * - 25
+     - ``TBL_DCT``
+     - table descriptors: B.14 in ``[11:0]``, B.15 in ``[23:12]``
+   * - 26
+     - ``TBL_DC``
+     - table descriptors: ``dct_dc_size_luminance`` in ``[11:0]``, ``dct_dc_size_chrominance`` in ``[23:12]``
+   * - 27
+     - ``CHROMA_PRED``
+     - H.264 ``intra_chroma_pred_mode`` for the header record
+   * - 28
+     - ``NUM_REF``
+     - H.264 ``num_ref_idx_l0_active_minus1 + 1``
+
+Front end
+---------
+
+The FIFO holds 64 words of 128 bits in two fakeregfile_64x64 macros side by side. The window holds two
+words and a third is prefetched, so the macro's read latency stays out of the pointer loop. The bit pointer
+moves in one cycle after a fixed-length field, and a new fixed-length field of up to 32 bits can be taken in
+the next cycle. An Exp-Golomb field takes at most two cycles: the leading zeros are counted in the first, and
+the value and pointer are set in the second. Codes of up to 9 bits (``ue`` values 0 to 30) are taken in one
+cycle. The Exp-Golomb variants ``ue``, ``se``, ``te`` and ``me`` share one decoder, as in section 3.2.1 of
+"Reconfigurable Parser Architecture Design with Microprogrammed Controller for Multiple Purposes".
+
+Short-code tables beside the shifter decode H.264's ``coeff_token`` (with the trailing ones' signs),
+``level_prefix`` with ``level_suffix``, ``total_zeros`` and ``run_before``, each in one cycle. All CAVLC
+tables are in logic, because the standard fixes them and they are small, so the table macros serve MPEG-2 and
+any firmware-defined code.
+
+The CAVLC block decoder in the front end runs RESID. It walks the blocks of the macroblock in the order of
+the standard's ``residual()`` syntax for 4:2:0, skips blocks that the coded block pattern leaves out, computes
+``nC`` from the neighbouring blocks' total coefficient counts (left macroblock, above macroblock from the
+context, and blocks of the current macroblock), and sends each nonzero coefficient with its position in
+macroblock order to the coefficient unit. Levels are decoded from the highest frequency down, so a block's
+levels are held until its runs place them.
+
+The MPEG-2 block decoder runs M2BLK. For an intra block it decodes ``dct_dc_size`` through the table named in
+``TBL_DC`` and ``dct_dc_differential``, and adds the component's DC predictor. It then decodes run and level
+pairs through the B.14 or B.15 table until end of block, reading the sign bit and the escape's 6-bit run and
+12-bit level itself, and the special first code of a non-intra block.
+
+End of data. ``MORE`` looks at the unit's last kept byte and returns 0 when only the stop bit and its
+trailing zeros remain. ``EOU`` returns 1 when the pointer has reached the end of the last kept byte. Both wait
+until the unit's ``tlast`` beat is in the window when the answer depends on it.
+
+Table engine
+------------
+
+The two fakeram_256x128 macros hold 512 rows of 128 bits (rows 0 to 255 in ``u_mem0``). A row holds eight
+16-bit entries, entry ``e`` in bits ``[16e+15:16e]``. A table descriptor is 12 bits: the first row in
+``[8:0]`` and the number of index bits ``k - 1`` in ``[11:9]`` (``k`` from 1 to 8).
+
+A lookup peeks ``k`` bits as index ``i`` and reads entry ``i mod 8`` of row ``first + i / 8``.
+
+- A leaf (bit 15 set) gives the code length ``[14:11]`` (0 to 15 bits consumed at this level) and the value
+  ``[10:0]``. The pointer advances by the length, and the value is the result.
+- A node (bit 15 clear) consumes all ``k`` bits, and gives the next level's ``k - 1`` in ``[14:12]`` and its
+  first row in ``[8:0]``.
+
+A first-level hit takes two cycles and each further level two more. TWRITE and lookups are served in
+instruction order, so a lookup always sees every earlier write. For MPEG-2 DCT tables the value holds the run
+in ``[10:6]`` and the level in ``[5:0]``. A level of 0 with a run of 0 is end of block, and a level of 0 with a
+run of 1 is escape.
+
+In H.264 mode rows 496 to 511 (the top of ``u_mem1``) hold the upper two bits of each column's context
+vector components (see Motion-vector unit), so H.264 firmware must not write them.
+
+Coefficient unit
+----------------
+
+The store is four fakeregfile_128x64 register files. Each half (words 0 to 63 and 64 to 127 of every macro)
+holds 1,024 coefficients: coefficient ``i`` of a macroblock is in macro ``(i / 4) mod 4``, word
+``half * 64 + i / 16``, lane ``i mod 4``. MBSTART gives decode a free half, while the other half drains.
+
+Zeros are never written. One written flag per macro word and half (512 flops) marks what the current
+macroblock wrote. The first write to a word writes all 64 bits, with zeros around the coefficient, and later
+writes to it use the lane's write mask. An unflagged word drains as zeros, and the flags of a half clear when
+its drain ends.
+
+``COEF_LANES`` is the number of coefficients placed or drained a cycle (4 or 8). The drain reads
+``COEF_LANES / 4`` macros a cycle and sends one beat each ``8 / COEF_LANES`` cycles.
+
+Motion-vector unit
+------------------
+
+The unit derives H.264 Intra 4x4 prediction modes and motion vectors from the left, above, above-right and
+above-left neighbours, following the standard's rules (median, 16x8 directional, P_Skip, and D in place of an
+unavailable C), and MPEG-2 forward vectors from the predictor with the ``f_code`` range rule. Availability
+comes from the picture edges and ``SLICE_XY``: the above row is available when it is at or after the slice's
+first macroblock.
+
+The above-row context is one 64-bit entry a macroblock column, column ``x`` in ``u_mem[x mod 2]`` row
+``x / 2``, so the entries of ``x`` and ``x + 1`` are read in one cycle.
+
+.. list-table:: Context entry
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 15:0
+     - total coefficient counts of the bottom row's four luma blocks (blocks 10, 11, 14, 15), 4 bits each,
+       saturated at 15
+   * - 31:16
+     - counts of the bottom Cb blocks 2 and 3, then Cr blocks 2 and 3
+   * - 33:32
+     - kind: 0 intra other than 4x4, 1 Intra 4x4, 2 inter
+   * - 49:34
+     - Intra 4x4: the bottom row's modes (blocks 10, 11, 14, 15)
+   * - 63:34
+     - inter: horizontal component ``[13:0]`` in ``[47:34]``, vertical ``[13:0]`` in ``[61:48]``,
+       ``ref_idx`` in ``[63:62]``
+
+A count of 15 or 16 gives ``nC`` of 8 or more either way, so saturating at 15 leaves the ``coeff_token``
+table unchanged. The upper bits ``[15:14]`` of both vector components go to the table macro, four bits a
+column, 32 columns a row in rows 496 to 510, which the unit reads and writes back through a 128-bit row
+register as the macroblock column moves on. The entry of column ``x - 1`` is held in a register before the
+current row overwrites it, for the above-left neighbour.
+
+Record assembly is in this unit. MBEND sends the header record from the syntax registers, then the intra
+mode record or the vector records.
+
+Run permit, reset entry and firmware reload
+-------------------------------------------
+
+The always-on part sends a registered run permit into the switched domain: the clamps are off and
+``FW_VALID`` is set. After any reset of the switched domain the sequencer waits for the permit and then
+starts at address 0, the reset entry, where the firmware runs its table build before it parses.
+
+When the permit falls while the sequencer runs, the sequencer finishes the current unit and stops at the next
+NEXTUNIT, and ``STATUS.STOPPED`` is set. The microcode accepts writes only while the sequencer is stopped or
+its domain is in reset or isolated. When the permit rises again the sequencer restarts at address 0, so a new
+image always runs its table build first.
+
+The front end holds its own ``tready`` low until the run permit has arrived, so the two sides of the
+``tready`` clamp never disagree about a transfer.
+
+Firmware image
+--------------
+
+An image is 512 words of 64 bits, loaded through the register file at addresses 0 to 511. Address 0 is the
+reset entry. Each image holds the parse program and a table-build routine that the reset entry calls. The
+assembler (``fw/asm.py``) builds ``fw/mpeg2.hex`` and ``fw/h264.hex`` and reports their word counts.
+
+.. list-table:: Image sizes
+   :header-rows: 1
+
+   * - image
+     - parse program
+     - table build
+     - table rows
+     - total words
+   * - MPEG-2
+     - to be measured
+     - to be measured
+     - to be measured
+     - at most 512
+   * - H.264
+     - to be measured
+     - 0
+     - 0
+     - at most 512
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - every unit, the microcode and the power handshake
+   * - ``axil_clk``
+     - 2.0 ns
+     - the AXI4-Lite port and the register file; divided from ``clk`` by the chip, rising with every other
+       ``clk`` rising edge
+
+The two clocks have one source and a fixed phase, so paths between them are timed as synchronous paths.
+There are no asynchronous inputs and no synchronizers. Every reset is synchronous and is registered once at
+its port in the always-on part.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - 1.0 and 2.0 ns
+     - ``scan_en`` = 0
+   * - ``sleep``
+     - 1.0 and 2.0 ns
+     - ``scan_en`` = 0, clamp enable = 1
+   * - ``shift``
+     - both 10 ns
+     - none
