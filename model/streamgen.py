@@ -1,0 +1,475 @@
+import argparse
+import os
+import random
+import sys
+
+from . import h264_plans as plans
+from .bitstream import BitWriter, CodeTable
+from .decode import decode_units
+from .h264_encoder import H264Encoder, SLICE_I, SLICE_P
+from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock
+from .outputs import Output, stream_beats, stream_lines, coef_lines, record_lines
+
+CASES = {}
+RATE_CASES = ("fl_rate", "eg_rate", "vlc_rate")
+GENERATOR = "python3 -m model.streamgen --all"
+
+
+def case(name, seed):
+    def register(function):
+        CASES[name] = (function, seed)
+        return function
+    return register
+
+
+class CaseResult:
+    def __init__(self, stream_format, units, expect, info=None, extra_files=None, outputs=True, values=None):
+        self.values = values
+        self.stream_format = stream_format
+        self.units = units
+        self.expect = expect
+        self.info = info or []
+        self.extra_files = extra_files or {}
+        self.outputs = outputs
+
+
+# H.264 CASES
+
+def split(total, parts, rng):
+    cuts = sorted(rng.sample(range(1, total), parts - 1))
+    bounds = [0] + cuts + [total]
+    return [(bounds[index], bounds[index + 1]) for index in range(parts)]
+
+
+@case("workload", 1001)
+def workload(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 60, 5
+    encoder.sequence_parameter_set(profile=100, level=62, width=width, height=height, poc_type=0)
+    encoder.picture_parameter_set(init_qp=30, extension=True)
+    encoder.new_picture()
+    density = plans.Density(block=0.33, counts=(1, 1, 1, 2, 2, 3), ones=0.8, large=0.02, huge=0.002,
+                            chroma=0.3, chroma_ac=0.3, qp_delta=0.05, keep=0.75)
+    for start, end in split(width * height, 3, rng):
+        macroblocks = []
+        for _ in range(start, end):
+            if rng.random() < 0.92:
+                macroblocks.append(plans.intra4x4(rng, density))
+            else:
+                macroblocks.append(plans.intra16x16(rng, density))
+        encoder.slice(macroblocks, start, SLICE_I, idr=True, nal_ref_idc=3, qp=28 + rng.randint(-2, 2))
+    bits = encoder.mb_bits
+    info = [("mb_bits_mean", "%.1f" % (sum(bits) / len(bits))), ("mb_bits_min", min(bits)),
+            ("mb_bits_max", max(bits))]
+    return CaseResult("h264", encoder.units, expect, info)
+
+
+def vector_target(rng, references, large=0.2):
+    """Reference index and a vector rule for one inter partition."""
+    reference = 0 if rng.random() < 0.5 else rng.randrange(references)
+    draw = rng.random()
+    if draw < 0.25:
+        return reference, lambda predicted: predicted
+    if draw < 0.35:
+        return reference, (0, 0)
+    if draw < 1.0 - large:
+        dx, dy = rng.randint(-40, 40), rng.randint(-24, 24)
+        return reference, lambda predicted: clamp_vector(predicted, (predicted[0] + dx, predicted[1] + dy))
+    target = (rng.choice([rng.randint(-32768, -8193), rng.randint(8192, 32767), rng.randint(-32768, 32767)]),
+              rng.randint(-8192, 8191))
+    return reference, lambda predicted: clamp_vector(predicted, target)
+
+
+def clamp_vector(predicted, target):
+    """Keep the vector in 16 bits and its difference within the range that mvd_l0 allows."""
+    result = []
+    for component, limit in zip(range(2), (32767, 8191)):
+        value = max(-limit - 1, min(limit, target[component]))
+        value = max(predicted[component] - 32768, min(predicted[component] + 32767, value))
+        result.append(value)
+    return tuple(result)
+
+
+def p_macroblock(rng, density, references, intra=0.1, split=0.3, mode=plans.SMALL):
+    draw = rng.random()
+    if draw < intra / 2:
+        return plans.intra4x4(rng, density, mode)
+    if draw < intra:
+        return plans.intra16x16(rng, density, mode)
+    if rng.random() < split:
+        return plans.inter(rng, density, "16x8", [vector_target(rng, references), vector_target(rng, references)],
+                           mode)
+    return plans.inter(rng, density, "16x16", [vector_target(rng, references)], mode)
+
+
+@case("h264_p", 1002)
+def h264_p(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 480, 2
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2,
+                                   log2_max_frame_num=5)
+    encoder.picture_parameter_set(identifier=0, references=4, init_qp=32)
+    encoder.picture_parameter_set(identifier=1, references=2, init_qp=40, constrained=1, deblocking=0)
+    density = plans.Density(block=0.25, counts=(1, 1, 2, 3, 5), ones=0.7, large=0.05, chroma=0.3,
+                            chroma_ac=0.3, qp_delta=0.15, keep=0.6)
+
+    # IDR picture, one short I slice
+    encoder.new_picture()
+    macroblocks = [plans.intra4x4(rng, density) if rng.random() < 0.7 else plans.intra16x16(rng, density)
+                   for _ in range(12)]
+    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3, qp=30)
+
+    # P picture: slices across both rows, dense near the row ends
+    encoder.new_picture()
+    coded_near = set(range(0, 30)) | set(range(440, 520)) | set(range(930, 960))
+
+    def p_plans(first, last, references, skip_far=0.97, skip_near=0.3):
+        result = []
+        for address in range(first, last):
+            near = address in coded_near
+            if rng.random() < (skip_near if near else skip_far):
+                result.append(plans.skip())
+            else:
+                result.append(p_macroblock(rng, density, references))
+        return result
+
+    encoder.slice(p_plans(0, 200, 4), 0, SLICE_P, pps=0, frame_num=1, qp=30)
+    encoder.slice(p_plans(200, 400, 2), 200, SLICE_P, pps=1, frame_num=1, qp=44, references=2, nal_ref_idc=0)
+    tail = p_plans(400, 958, 4)
+    # last column of both rows, where C is outside the picture and D stands in
+    tail[479 - 400] = plans.inter(rng, density, "16x16", [vector_target(rng, 4, large=0.5)])
+    tail[478 - 400] = plans.inter(rng, density, "16x8", [vector_target(rng, 4), vector_target(rng, 4)])
+    tail.append(plans.inter(rng, density, "16x8", [(0, (1234, -567)), vector_target(rng, 4)]))
+    tail.append(plans.inter(rng, density, "16x16", [vector_target(rng, 4, large=1.0)]))
+    encoder.slice(tail, 400, SLICE_P, pps=0, frame_num=1, qp=26)
+
+    # next P picture: one reference, then an unsupported partition that ends the unit
+    encoder.new_picture()
+    last = [p_macroblock(rng, density, 1) for _ in range(6)] + [plans.skip(), plans.skip()]
+    last += [plans.MacroblockPlan("P8x16")] + [p_macroblock(rng, density, 1) for _ in range(3)]
+    encoder.slice(last, 0, SLICE_P, pps=0, frame_num=2, qp=36, references=1, garbage_after=8)
+    skipped = sum(1 for _, word in expect.records if word >> 92 == 1 and (word >> 72) & 1)
+    return CaseResult("h264", encoder.units, expect, [("skipped", skipped)])
+
+
+@case("dc_after_dense", 1003)
+def dc_after_dense(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=100, level=62, width=8, height=2, poc_type=1)
+    encoder.picture_parameter_set(references=2, init_qp=24)
+    density = plans.Density(ones=0.5, large=0.05, huge=0.01)
+    dc_only = lambda: plans.intra16x16(rng, density, plans.DC_ONLY, dc_count=16)
+
+    # dense, any, DC only: the DC-only macroblock lands in the dense one's store half
+    encoder.new_picture()
+    row = [plans.intra4x4(rng, density, plans.DENSE), plans.intra4x4(rng, density), dc_only(),
+           plans.intra16x16(rng, density, plans.DENSE), plans.intra16x16(rng, density), dc_only(),
+           plans.intra4x4(rng, density, plans.DENSE), dc_only()]
+    encoder.slice(row, 0, SLICE_I, idr=True, nal_ref_idc=3)
+
+    encoder.new_picture()
+    dense_inter = lambda: plans.inter(rng, density, "16x16", [vector_target(rng, 2)], plans.DENSE)
+    small_inter = lambda: plans.inter(rng, density, "16x8", [vector_target(rng, 2), vector_target(rng, 2)])
+    row = [dense_inter(), small_inter(), dc_only(), dense_inter(), plans.skip(), small_inter(), dc_only(),
+           dense_inter(), plans.skip(), dc_only(), dense_inter(), plans.skip(), plans.skip(), dc_only()]
+    encoder.slice(row, 0, SLICE_P, frame_num=1)
+    return CaseResult("h264", encoder.units, expect)
+
+
+@case("drain", 1004)
+def drain(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 20, 5
+    encoder.sequence_parameter_set(profile=66, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    encoder.new_picture()
+    density = plans.Density(ones=0.6, large=0.0, qp_delta=0.0, chroma=0.0)
+    macroblocks = []
+    for _ in range(width * height):
+        plan = plans.intra16x16(rng, density, plans.DC_ONLY, dc_count=rng.randint(1, 3))
+        plan.fields["chroma_dc"] = [[0] * 4, [0] * 4]
+        plan.fields["chroma_pattern"] = 0
+        plan.fields["prediction"] = 2
+        plan.fields["chroma_mode"] = 0
+        macroblocks.append(plan)
+    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    bits = encoder.mb_bits
+    return CaseResult("h264", encoder.units, expect, [("mb_bits_mean", "%.1f" % (sum(bits) / len(bits)))])
+
+
+@case("short", 1005)
+def short(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=77, level=62, width=6, height=1, poc_type=0)
+    encoder.picture_parameter_set(init_qp=26)
+    encoder.new_picture()
+    density = plans.Density(block=0.4, chroma=0.5)
+    macroblocks = [plans.intra4x4(rng, density), plans.intra16x16(rng, density), plans.intra4x4(rng, density),
+                   plans.intra4x4(rng, density)]
+    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    return CaseResult("h264", encoder.units, expect)
+
+
+# FIELD RATE STREAMS
+
+def pack_bits(bits):
+    padded = bits + [0] * (-len(bits) % 8)
+    return bytes(int("".join(map(str, padded[index:index + 8])), 2) for index in range(0, len(padded), 8))
+
+
+@case("fl_rate", 3001)
+def fl_rate(rng):
+    words = 1200
+    data = bytes(rng.randrange(256) for _ in range(16 * words))
+    return CaseResult("raw", [data], None, [("fields", words * 4), ("code_bits", 32)], outputs=False)
+
+
+EG_LENGTH = 5
+EG_WORDS = 1100
+
+
+@case("eg_rate", 3002)
+def eg_rate(rng):
+    count = EG_WORDS * 128 // EG_LENGTH
+    low = (1 << (EG_LENGTH // 2)) - 1
+    values = [rng.randint(low, 2 * low) for _ in range(count)]
+    writer = BitWriter()
+    for value in values:
+        writer.ue(value)
+    data = pack_bits(writer.bits)
+    return CaseResult("raw", [data], None, [("fields", count), ("code_bits", EG_LENGTH),
+                                            ("code", "ue"), ("code_numbers", "%d..%d" % (low, 2 * low))], outputs=False,
+                      values=values)
+
+
+VLC_TABLE = [
+    ("00", 0), ("01", 1), ("100", 2), ("1010", 3), ("1011", 4), ("1100", 5), ("1101", 6), ("11100", 7),
+    ("11101", 8), ("111100", 9), ("111101", 10), ("1111100", 11), ("1111101", 12), ("11111100", 13),
+    ("11111101", 14), ("11111110", 15),
+]
+VLC_WORDS = 900
+
+
+def vlc_table_text():
+    lines = ["# generated by %s" % GENERATOR,
+             "# code value, a prefix code of 16 entries, most significant bit first",
+             "# the rate stream uses only the four 4-bit codes (values 3 to 6)"]
+    lines += ["%s %d" % pair for pair in VLC_TABLE]
+    return "\n".join(lines) + "\n"
+
+
+@case("vlc_rate", 3003)
+def vlc_rate(rng):
+    count = VLC_WORDS * 128 // 4
+    values = [rng.randint(3, 6) for _ in range(count)]
+    table = CodeTable("vlc_rate", VLC_TABLE)
+    writer = BitWriter()
+    for value in values:
+        writer.code(table, value)
+    return CaseResult("raw", [pack_bits(writer.bits)], None, [("fields", count), ("code_bits", 4), ("code", "table.txt"),
+                                                              ("values", "3..6")],
+                      extra_files={"table.txt": vlc_table_text()}, outputs=False, values=values)
+
+
+# MPEG-2 CASES
+
+def mpeg2_levels(rng, count, first, large=0.08):
+    levels = [0] * 64
+    weights = [1.0 / (1 + index) for index in range(first, 64)]
+    positions = set()
+    while len(positions) < count:
+        positions.add(rng.choices(range(first, 64), weights)[0])
+    if rng.random() < 0.1:
+        positions.add(rng.randint(40, 63))
+    for position in positions:
+        sign = -1 if rng.random() < 0.5 else 1
+        draw = rng.random()
+        if draw < large:
+            levels[position] = sign * rng.randint(41, 2047)
+        elif draw < 0.6:
+            levels[position] = sign
+        else:
+            levels[position] = sign * rng.randint(2, 12)
+    return levels
+
+
+def mpeg2_macroblock(rng, picture_type, blocks, precision, counts=(0, 1, 2, 3, 5, 8)):
+    quant = rng.randint(1, 31) if rng.random() < 0.12 else None
+    middle = 1 << (precision + 7)
+    if picture_type == 1 or rng.random() < 0.15:
+        levels = {}
+        for block in range(blocks):
+            levels[block] = mpeg2_levels(rng, rng.choice(counts), 1)
+            if rng.random() < 0.1:
+                levels[block][0] = rng.randint(0, (1 << (8 + precision)) - 1)
+            else:
+                levels[block][0] = middle + rng.randint(-20, 20) * (1 << precision)
+        return Mpeg2Macroblock(intra=True, quant=quant, blocks=levels, dct_type=rng.randint(0, 1))
+    forward = rng.random() < 0.8
+    levels = {}
+    coded = rng.random() < 0.7 or not forward
+    if coded:
+        for block in range(blocks):
+            if rng.random() < 0.5:
+                levels[block] = mpeg2_levels(rng, rng.choice(counts[1:]), 0)
+        if not levels:
+            levels[rng.randrange(blocks)] = mpeg2_levels(rng, 1, 0)
+    elif quant is not None:
+        quant = None
+    vector = None
+    if forward:
+        draw = rng.random()
+        if draw < 0.6:
+            vector = (rng.randint(-40, 40), rng.randint(-20, 20))
+        else:
+            vector = (rng.randint(-1024, 1023), rng.randint(-256, 255))
+    return Mpeg2Macroblock(forward=forward, quant=quant, vector=vector, blocks=levels, dct_type=rng.randint(0, 1))
+
+
+def mpeg2_slice_plans(rng, picture_type, blocks, precision, columns, skip=0.0, skip_run=None):
+    result = []
+    for index in range(columns):
+        edge = index == 0 or index == columns - 1
+        if not edge and picture_type == 2 and rng.random() < skip:
+            result.append(Mpeg2Macroblock(skipped=True))
+        else:
+            result.append(mpeg2_macroblock(rng, picture_type, blocks, precision))
+    if skip_run:
+        start, length = skip_run
+        for index in range(start, start + length):
+            result[index] = Mpeg2Macroblock(skipped=True)
+    return result
+
+
+@case("mpeg2", 2001)
+def mpeg2(rng):
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    encoder.sequence_header(720, 64, chroma_format=1)
+
+    # I picture, table one, 10-bit DC
+    encoder.picture_header(1, intra_dc_precision=2, frame_pred_frame_dct=1, intra_vlc_format=1, q_scale_type=1)
+    encoder.slice(0, 12, 0, mpeg2_slice_plans(rng, 1, 6, 2, 45))
+    encoder.slice(1, 5, 10, mpeg2_slice_plans(rng, 1, 6, 2, 30), extra_information=True)
+    encoder.slice(2, 20, 38, mpeg2_slice_plans(rng, 1, 6, 2, 7))
+
+    # P picture, field-capable syntax with frame motion, long skip runs
+    encoder.picture_header(2, f_code=(7, 5), intra_dc_precision=0, frame_pred_frame_dct=0, alternate_scan=1,
+                           extra_information=True)
+    encoder.slice(0, 8, 0, mpeg2_slice_plans(rng, 2, 6, 0, 45, skip=0.2, skip_run=(3, 36)))
+    encoder.slice(1, 16, 0, mpeg2_slice_plans(rng, 2, 6, 0, 45, skip=0.3))
+    encoder.slice(3, 31, 20, mpeg2_slice_plans(rng, 2, 6, 0, 25, skip=0.2))
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+@case("mpeg2_chroma", 2002)
+def mpeg2_chroma(rng):
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    for chroma_format, blocks in ((2, 8), (3, 12)):
+        encoder.sequence_header(1024, 3008, chroma_format=chroma_format, matrices=chroma_format == 3)
+        encoder.picture_header(1, intra_dc_precision=3, frame_pred_frame_dct=0)
+        encoder.slice(150, 3, 5, mpeg2_slice_plans(rng, 1, blocks, 3, 4))
+        encoder.picture_header(2, f_code=(9, 8), frame_pred_frame_dct=1, intra_vlc_format=1)
+        encoder.slice(186, 9, 20, mpeg2_slice_plans(rng, 2, blocks, 0, 8, skip=0.3))
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+# OUTPUT
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def build(name):
+    function, seed = CASES[name]
+    rng = random.Random(seed)
+    result = function(rng)
+    if result.outputs:
+        decoded = decode_units(result.units, result.stream_format)
+        problems = first_difference(result.expect, decoded)
+        if problems:
+            raise SystemExit("%s: decoder disagrees with encoder: %s" % (name, problems))
+    return result, seed
+
+
+def first_difference(expect, decoded):
+    from .outputs import describe_record
+    for label, want, got in (("record", expect.records, decoded.records), ("beat", expect.beats, decoded.beats)):
+        for index in range(max(len(want), len(got))):
+            a = want[index] if index < len(want) else None
+            b = got[index] if index < len(got) else None
+            if a != b:
+                if label == "record":
+                    a = a and (a[0], describe_record(a[1]))
+                    b = b and (b[0], describe_record(b[1]))
+                else:
+                    a = a and (a[0], "%032x" % a[1])
+                    b = b and (b[0], "%032x" % b[1])
+                return "%s %d expected %s decoded %s" % (label, index, a, b)
+    return None
+
+
+def write_case(name, root):
+    result, seed = build(name)
+    directory = os.path.join(root, name)
+    os.makedirs(directory, exist_ok=True)
+    beats = stream_beats(result.units)
+    write_lines(os.path.join(directory, "stream.hex"), stream_lines(beats))
+    expect = result.expect
+    if result.outputs:
+        write_lines(os.path.join(directory, "coef.hex"), coef_lines(expect.beats))
+        write_lines(os.path.join(directory, "rec.hex"), record_lines(expect.records))
+    else:
+        # Rate firmware reads every field of its one unit and then ends the unit, so the only
+        # result is the unit-end record that every unit sends.
+        write_lines(os.path.join(directory, "coef.hex"), [])
+        ending = Output()
+        for unit in result.units:
+            ending.unit_end(0, unit, 0)
+        write_lines(os.path.join(directory, "rec.hex"), record_lines(ending.records))
+    for file_name, text in result.extra_files.items():
+        with open(os.path.join(directory, file_name), "w") as handle:
+            handle.write(text)
+    bits = sum(8 * len(unit) for unit in result.units)
+    macroblocks = sum(1 for last, word in expect.records if word >> 92 == 1) if expect else 0
+    lines = [("generator", GENERATOR), ("seed", seed), ("format", result.stream_format),
+             ("units", len(result.units)), ("words", len(beats)), ("bits", bits)]
+    if result.outputs:
+        lines += [("macroblocks", macroblocks), ("beats", len(expect.beats)), ("records", len(expect.records))]
+        if macroblocks:
+            lines.append(("stream_bits_per_mb", "%.1f" % (bits / macroblocks)))
+    lines += result.info
+    write_lines(os.path.join(directory, "info.txt"), ["%s %s" % pair for pair in lines])
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.streamgen")
+    parser.add_argument("--all", action="store_true", help="write every case")
+    parser.add_argument("--case", action="append", default=[], help="write one case")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--list", action="store_true")
+    arguments = parser.parse_args(argv)
+    if arguments.list:
+        print("\n".join(CASES))
+        return 0
+    names = list(CASES) if arguments.all else arguments.case
+    if not names:
+        parser.error("name a case or give --all")
+    for name in names:
+        if name not in CASES:
+            parser.error("no case " + name)
+        lines = write_case(name, os.path.normpath(arguments.out))
+        print(name + ": " + ", ".join("%s %s" % pair for pair in lines[2:]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

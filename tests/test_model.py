@@ -1,0 +1,254 @@
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import h264_tables, mpeg2_tables, streamgen                   # noqa: E402
+from model.bitstream import BitReader, BitWriter                         # noqa: E402
+from model.decode import decode_units                                    # noqa: E402
+from model.h264_encoder import write_block                               # noqa: E402
+from model.outputs import read_stream_hex, read_words                    # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def bits_of(writer):
+    return "".join(str(bit) for bit in writer.bits)
+
+
+def reader_of(bits):
+    padded = bits + "0" * (-len(bits) % 8)
+    return BitReader(int(padded, 2).to_bytes(len(padded) // 8, "big"))
+
+
+# TABLES
+
+class TableTest(unittest.TestCase):
+    def test_prefix_free(self):
+        for table in h264_tables.all_tables() + mpeg2_tables.all_tables():
+            with self.subTest(table=table.name):
+                self.assertLessEqual(table.check_prefix_free(), 1.0)
+
+    def test_sizes(self):
+        self.assertEqual([len(table.codes) for table in h264_tables.COEFF_TOKEN], [62] * 4)
+        self.assertEqual(len(h264_tables.CHROMA_DC_TOKEN.codes), 14)
+        self.assertEqual(sorted(h264_tables.CBP_INTRA), list(range(48)))
+        self.assertEqual(sorted(h264_tables.CBP_INTER), list(range(48)))
+        self.assertEqual(sorted(mpeg2_tables.CODED_BLOCK_PATTERN.codes.values()), list(range(64)))
+        self.assertEqual(len(mpeg2_tables.TABLE_ZERO.codes), 113)
+        self.assertEqual(len(mpeg2_tables.TABLE_ONE.codes), 113)
+        self.assertEqual(sorted(mpeg2_tables.MOTION_CODE.codes.values()), list(range(-16, 17)))
+
+    def test_complete_codes(self):
+        # these tables use their whole code space
+        for table in h264_tables.TOTAL_ZEROS[1:] + h264_tables.CHROMA_DC_ZEROS + h264_tables.RUN_BEFORE[:6]:
+            self.assertEqual(table.check_prefix_free(), 1.0, table.name)
+        self.assertEqual(mpeg2_tables.DC_SIZE_LUMA.check_prefix_free(), 1.0)
+        self.assertEqual(mpeg2_tables.DC_SIZE_CHROMA.check_prefix_free(), 1.0)
+        self.assertEqual(mpeg2_tables.TABLE_ZERO.check_prefix_free(), 1.0 - 2.0 ** -12)
+
+
+# KNOWN ANSWERS
+
+class KnownAnswerTest(unittest.TestCase):
+    def test_exp_golomb(self):
+        # ITU-T H.264 Tables 9-2 and 9-3
+        for value, bits in ((0, "1"), (1, "010"), (2, "011"), (3, "00100"), (6, "00111"), (7, "0001000")):
+            writer = BitWriter()
+            writer.ue(value)
+            self.assertEqual(bits_of(writer), bits)
+            self.assertEqual(reader_of(bits).ue(), value)
+        for value, bits in ((0, "1"), (1, "010"), (-1, "011"), (2, "00100"), (-3, "00111")):
+            writer = BitWriter()
+            writer.se(value)
+            self.assertEqual(bits_of(writer), bits)
+            self.assertEqual(reader_of(bits).se(), value)
+        self.assertEqual(reader_of("1").te(1), 0)
+        self.assertEqual(reader_of("0").te(1), 1)
+
+    def test_cavlc_blocks(self):
+        # two 4x4 blocks with nC 0, in zig-zag order, and their published bit strings
+        blocks = [
+            ([0, 3, 0, 1, -1, -1, 0, 1] + [0] * 8, "000010001110010111101101"),
+            ([-2, 4, 3, -3, 0, 0, -1] + [0] * 9, "000000011010001001000010111001100"),
+        ]
+        for levels, bits in blocks:
+            writer = BitWriter()
+            write_block(writer, levels, 0, False)
+            self.assertEqual(bits_of(writer), bits)
+            from model.h264 import SliceDecoder
+            decoder = SliceDecoder(None, reader_of(bits), {"width": 1, "qp": 26})
+            self.assertEqual(decoder.residual_block(0, 0, 15, 16), (levels, 5))
+
+    def test_mpeg2_codes(self):
+        self.assertEqual(mpeg2_tables.TABLE_ZERO.encode[(0, 1)], "11")
+        self.assertEqual(mpeg2_tables.FIRST_NON_INTRA.encode[(0, 1)], "1")
+        self.assertEqual(mpeg2_tables.TABLE_ONE.encode[mpeg2_tables.END_OF_BLOCK], "0110")
+        self.assertEqual(mpeg2_tables.ADDRESS_INCREMENT.encode[mpeg2_tables.ESCAPE], "00000001000")
+
+
+def assemble(*fields):
+    """Bytes from bit strings, spaces allowed, then zero bits to a byte boundary."""
+    bits = "".join(field.replace(" ", "") for field in fields)
+    bits += "0" * (-len(bits) % 8)
+    return int(bits, 2).to_bytes(len(bits) // 8, "big")
+
+
+class HandStreamTest(unittest.TestCase):
+    """Short streams assembled by hand from the syntax tables, with results worked out by hand."""
+
+    def test_h264_intra16x16(self):
+        sps = assemble("0 11 00111", "01000010", "00000000", "00011110", "1", "1", "011", "010", "0", "1", "1",
+                       "1", "1", "0", "0", "1")
+        pps = assemble("0 11 01000", "1", "1", "0", "0", "1", "1", "1", "0", "00", "1", "1", "1", "0", "0", "0",
+                       "1")
+        # first_mb 0, slice_type 7, pps 0, frame_num 0000, idr_pic_id 0, marking 0 0, slice_qp_delta 0,
+        # mb_type 3 (I_16x16_2_0_0), intra_chroma_pred_mode 0, mb_qp_delta 0, the DC block
+        idr = assemble("0 11 00101", "1", "0001000", "1", "0000", "1", "0", "0", "1", "00100", "1", "1",
+                       "000010001110010111101101", "1")
+        output = decode_units([sps, pps, idr], "h264")
+        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 1, 15])
+        header = output.records[2][1]
+        self.assertEqual((header >> 65) & 63, 3)
+        self.assertEqual((header >> 59) & 63, 26)
+        self.assertEqual((header >> 71) & 1, 1)
+        self.assertEqual((output.records[3][1] >> 72) & 0xFF, 0x65)
+        self.assertEqual(output.records[3][1] & 0xFFFF, 1)
+        coefficients = []
+        for _, word in output.beats:
+            coefficients += [((word >> (16 * lane)) & 0xFFFF) for lane in range(8)]
+        dc = [0, 3, 0, 1, 0xFFFF, 0xFFFF, 0, 1] + [0] * 8
+        self.assertEqual(coefficients[0:256:16], dc)
+        self.assertEqual(sum(1 for value in coefficients if value), 5)
+
+    def test_h264_p_slice(self):
+        sps = assemble("0 11 00111", "01000010", "00000000", "00011110", "1", "1", "011", "010", "0", "010", "1",
+                       "1", "1", "0", "0", "1")
+        pps = assemble("0 11 01000", "1", "1", "0", "0", "1", "010", "1", "0", "00", "1", "1", "1", "0", "0", "0",
+                       "1")
+        # first_mb 0, slice_type 5, pps 0, frame_num 1, no override, no modification, no adaptive marking,
+        # slice_qp_delta 0, then mb_skip_run 0, P_L0_16x16, ref_idx 1 (te, one bit), mvd (3, -2), cbp 0,
+        # and a final mb_skip_run of 1
+        unit = assemble("0 10 00001", "1", "00110", "1", "0001", "0", "0", "0", "1", "1", "1", "0", "00110",
+                        "00101", "1", "010", "1")
+        output = decode_units([sps, pps, unit], "h264")
+        from model.outputs import describe_record
+        self.assertEqual([describe_record(word) for _, word in output.records[2:]], [
+            "header mb_x=0 mb_y=0 h264=1 skipped=0 intra=0 mb_type=0 quant=26 cbp=0 status=0 chroma=0",
+            "vector part=0 ref=1 mv=(3,-2)",
+            "header mb_x=1 mb_y=0 h264=1 skipped=1 intra=0 mb_type=0 quant=26 cbp=0 status=0 chroma=0",
+            "vector part=0 ref=0 mv=(0,0)",
+            "unit_end status=0 head=%d count=2" % 0x419A238C,
+        ])
+        self.assertEqual([last for last, _ in output.records[2:]], [0, 1, 0, 1, 1])
+        self.assertEqual(output.beats, [(0, 0)] * 47 + [(1, 0)])
+
+    def test_mpeg2_intra_macroblock(self):
+        sequence = assemble("00000000 00000000 00000001 10110011", "000000010000", "000000010000", "0001",
+                            "0011", "000000000000000001", "1", "0000000000", "0", "0", "0",
+                            "00000000 00000000 00000001 10110101", "0001", "01001000", "1", "01", "00", "00",
+                            "000000000000", "1", "00000000", "0", "00", "00000")
+        picture = assemble("00000000 00000000 00000001 00000000", "0000000000", "001", "1111111111111111", "0", "00",
+                           "00000000 00000000 00000001 10110101", "1000", "1111", "1111", "1111", "1111", "00",
+                           "11", "0", "1", "0", "0", "0", "0", "0", "0", "1", "0")
+        # slice 1, quantiser 8, intra_slice_flag 1, intra_slice 1, reserved, one extra byte, then one
+        # intra macroblock: Y0 DC +3 and run 0 level 1, Y1 to Y3 DC 0, Cb DC -1, Cr DC 0
+        slice_unit = assemble("00000000 00000000 00000001 00000001", "01000", "1", "1", "0000000", "1",
+                              "10101010", "0", "1", "1", "01 11", "11 0", "10", "100 10", "100 10", "100 10",
+                              "01 0 10", "00 10")
+        output = decode_units([sequence, picture, slice_unit], "mpeg2")
+        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 1, 15])
+        header = output.records[2][1]
+        self.assertEqual((header >> 59) & 63, 8)
+        self.assertEqual((header >> 47) & 0xFFF, 63)
+        self.assertEqual((header >> 65) & 31, 1)
+        self.assertEqual((output.records[3][1] >> 48) & 0xFFFFFFFF, 0x00000101)
+        self.assertEqual(output.records[3][1] & 0xFFFF, 1)
+        coefficients = []
+        for _, word in output.beats:
+            coefficients += [((word >> (16 * lane)) & 0xFFFF) for lane in range(8)]
+        self.assertEqual(len(coefficients), 384)
+        self.assertEqual(coefficients[0:2], [131, 1])
+        self.assertEqual(coefficients[0:384:64], [131, 131, 131, 131, 127, 128])
+        self.assertEqual(sum(1 for value in coefficients if value), 7)
+
+
+# CASES
+
+def flipped(units, bit):
+    flat = bytearray(b"".join(units))
+    flat[bit // 8] ^= 0x80 >> (bit % 8)
+    result = []
+    start = 0
+    for unit in units:
+        result.append(bytes(flat[start:start + len(unit)]))
+        start += len(unit)
+    return result
+
+
+class CaseTest(unittest.TestCase):
+    def test_regenerate(self):
+        """Every case regenerates byte for byte, and its encoder and decoder agree."""
+        with tempfile.TemporaryDirectory() as directory:
+            for name in streamgen.CASES:
+                streamgen.write_case(name, directory)
+                committed = os.path.join(CASES, name)
+                for file_name in sorted(os.listdir(os.path.join(directory, name))):
+                    with self.subTest(case=name, file=file_name):
+                        with open(os.path.join(directory, name, file_name), "rb") as handle:
+                            fresh = handle.read()
+                        with open(os.path.join(committed, file_name), "rb") as handle:
+                            self.assertEqual(fresh, handle.read())
+
+    def test_committed_outputs(self):
+        for name in streamgen.CASES:
+            path = os.path.join(CASES, name)
+            if name in streamgen.RATE_CASES:
+                continue
+            with self.subTest(case=name):
+                units = read_stream_hex(os.path.join(path, "stream.hex"))
+                output = decode_units(units)
+                self.assertEqual(output.records, read_words(os.path.join(path, "rec.hex"), 25))
+                self.assertEqual(output.beats, read_words(os.path.join(path, "coef.hex"), 33))
+
+    def test_rate_streams(self):
+        for name, reader_field in (("eg_rate", lambda reader, table: reader.ue()),
+                                   ("vlc_rate", lambda reader, table: reader.vlc(table))):
+            result, _ = streamgen.build(name)
+            units = read_stream_hex(os.path.join(CASES, name, "stream.hex"))
+            self.assertEqual(len(units), 1)
+            reader = BitReader(units[0])
+            from model.bitstream import CodeTable
+            table = CodeTable("rate", streamgen.VLC_TABLE)
+            decoded = [reader_field(reader, table) for _ in result.values]
+            self.assertEqual(decoded, result.values)
+            self.assertLess(reader.bits_left(), 8)
+
+    def test_flipped_bit_is_caught(self):
+        """A flipped bit in slice data must make the check fail."""
+        path = os.path.join(CASES, "workload")
+        command = [sys.executable, "-m", "model", "check", path, "--flip-bit", "3000"]
+        run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        self.assertEqual(run.returncode, 1, run.stdout + run.stderr)
+        self.assertIn("mismatches", run.stdout)
+        run = subprocess.run(command[:-2], cwd=ROOT, capture_output=True, text=True)
+        self.assertEqual(run.returncode, 0, run.stdout + run.stderr)
+
+    def test_corrupt_streams_do_not_crash(self):
+        rng = random.Random(7)
+        for name in ("short", "h264_p", "mpeg2", "dc_after_dense"):
+            units = read_stream_hex(os.path.join(CASES, name, "stream.hex"))
+            size = 8 * sum(len(unit) for unit in units)
+            for _ in range(60):
+                stream_format = "mpeg2" if name.startswith("mpeg2") else "h264"
+                output = decode_units(flipped(units, rng.randrange(size)), stream_format)
+                self.assertEqual(output.units, len(units))
+
+
+if __name__ == "__main__":
+    unittest.main()
