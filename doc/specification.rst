@@ -188,7 +188,9 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
        syntax error (status 2)
    * - 17
      - UNITEND
-     - 0. Sends the unit-end record with the unit's status and macroblock count
+     - 0. Sends the unit-end record with the unit's status and macroblock count. ``operand[1:0]`` is a
+       status for the unit as a whole (1 unsupported, 2 syntax error), merged with those of its macroblocks
+       (the larger wins)
    * - 18
      - RESID
      - 0. H.264 residual of the macroblock, run by the front end and the coefficient unit on their own:
@@ -424,15 +426,15 @@ assembler (``fw/asm.py``) builds ``fw/mpeg2.hex`` and ``fw/h264.hex`` and report
      - table rows
      - total words
    * - MPEG-2
-     - to be measured
-     - to be measured
-     - to be measured
-     - at most 512
+     - 233
+     - 245
+     - 70
+     - 478
    * - H.264
-     - to be measured
+     - 362
      - 0
      - 0
-     - at most 512
+     - 362
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,20 @@
+ROOT := ..
+IMAGES := h264 mpeg2 fl_rate eg_rate vlc_rate
+CASES := $(patsubst $(ROOT)/%/coef.hex,%,$(wildcard $(ROOT)/tests/cases/*/coef.hex))
+BROKEN := build/fw/h264_broken.hex
+
+.PHONY: all check test-check
+
+all:
+	cd $(ROOT) && python3 -m fw.asm --all
+
+check: all
+	cd $(ROOT) && python3 -m fw.iss --tables
+	cd $(ROOT) && python3 -m fw.iss --check $(CASES)
+
+# The check must fail on an image whose I_NxN macroblocks send no intra mode record.
+test-check: all
+	cd $(ROOT) && mkdir -p $(dir $(BROKEN)) && python3 -m fw.broken fw/h264.hex $(BROKEN)
+	cd $(ROOT) && if python3 -m fw.iss --check tests/cases/workload --image $(BROKEN); then \
+	    echo "test-check: FAIL, the broken image passed"; exit 1; \
+	else echo "test-check: PASS, the broken image was caught"; fi

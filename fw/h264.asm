@@ -1,0 +1,494 @@
+.reg T1, r1
+.reg T2, r2                 # slice type during the slice
+.reg T3, r3
+.reg T4, r4
+.reg SKIPRUN, r3
+.reg REF0, r5
+.reg MVX0, r6
+.reg MVY0, r7
+.reg REF1, r8
+.reg MVX1, r9
+.reg MVY1, r10
+.reg REFMAX, r11            # num_ref_idx_l0_active_minus1
+.reg NAL, r12               # NAL unit header byte
+.reg SPS, r13               # see SPS FIELDS below
+.reg PPS0, r14              # picture parameter sets 0 to 3, packed as PPSF
+.reg PPS1, r15
+.reg PPS2, r29
+.reg PPS3, r30
+.reg PPSF, r31              # the slice's picture parameter set, see PPS FLAGS below
+
+# SPS FIELDS
+.equ SPS_POC_LSB, 0x10000   # pic_order_cnt_lsb present
+.equ SPS_POC_DELTA, 0x20000 # delta_pic_order_cnt present
+.equ SPS_POC_SHIFT, 8       # log2_max_pic_order_cnt_lsb in [12:8], log2_max_frame_num in [4:0]
+
+# PPS FLAGS
+.equ PPS_BOTTOM_POC, 0x1
+.equ PPS_WEIGHTED, 0x2
+.equ PPS_DEBLOCKING, 0x4
+.equ PPS_REDUNDANT, 0x8
+.equ PPS_CONSTRAINED, 0x100
+.equ PPS_REF_SHIFT, 10      # num_ref_idx_l0_default_active_minus1 in [15:10]
+.equ PPS_QP_SHIFT, 16       # pic_init_qp in [23:16]
+
+.equ MODE_H264_420, 0x3
+.equ MODE_P, 0x10
+.equ MODE_INTRA, 0x80
+.equ NOT_INTRA, -129
+
+# ADVANCE TO THE NEXT MACROBLOCK
+# Branch-free, so it costs five cycles on every path.
+.macro advance
+    add MB_X, MB_X, 1
+    seq T1, MB_X, PIC_W
+    add MB_Y, MB_Y, T1
+    sub T1, T1, 1
+    and MB_X, MB_X, T1
+.endm
+
+# MB_QP_DELTA WITH QP_Y WRAPPED TO 0..51
+# The wrap is out of line, so QP_Y in range costs no branch.
+.macro qp_delta wrap
+    se T1
+    add QP, QP, T1
+    sltu r0, QP, 52 ; bz \wrap
+.endm
+
+.macro qp_wrap back
+    slt r0, QP, 0 ; bnz \@low
+    sub QP, QP, 52 ; jump \back
+\@low:
+    add QP, QP, 52 ; jump \back
+.endm
+
+# RESET ENTRY
+reset:
+    nextunit ; jump unit_start
+
+unit_end:
+    unitend
+    nextunit discard
+
+# NAL UNIT HEADER
+unit_start:
+    getu NAL, 3             # forbidden_zero_bit, nal_ref_idc
+    getu T1, 5 ; disp nal_types
+nal_type:
+    shl NAL, NAL, 5
+    or NAL, NAL, T1 ; jump slice
+nal_types:
+    jump unit_end           # 0
+    jump nal_type           # 1 non-IDR slice
+    jump unit_end           # 2
+    jump unit_end           # 3
+    jump unit_end           # 4
+    jump nal_type           # 5 IDR slice
+    jump unit_end           # 6
+    jump sps                # 7
+    jump pps                # 8
+    jump unit_end           # 9
+    jump unit_end           # 10
+    jump unit_end           # 11
+    jump unit_end           # 12
+    jump unit_end           # 13
+    jump unit_end           # 14
+    jump unit_end           # 15 and above
+
+# SEQUENCE PARAMETER SET
+sps:
+    getu T1, 8              # profile_idc
+    skip 16                 # constraint flags, level_idc
+    ue r0                   # seq_parameter_set_id
+    seq r0, T1, 100 ; bnz sps_high
+    seq r0, T1, 110 ; bnz sps_high
+    seq r0, T1, 122 ; bnz sps_high
+    seq r0, T1, 244 ; bnz sps_high
+    seq r0, T1, 44 ; bnz sps_high
+    seq r0, T1, 83 ; bnz sps_high
+    seq r0, T1, 86 ; bnz sps_high
+    seq r0, T1, 118 ; bnz sps_high
+    seq r0, T1, 128 ; bnz sps_high
+    seq r0, T1, 138 ; bnz sps_high
+    seq r0, T1, 139 ; bnz sps_high
+    seq r0, T1, 134 ; bnz sps_high
+    seq r0, T1, 135 ; bnz sps_high
+    jump sps_frame
+sps_high:
+    ue T2                   # chroma_format_idc
+    seq r0, T2, 3 ; bz sps_depth
+    skip 1                  # separate_colour_plane_flag
+sps_depth:
+    ue r0                   # bit_depth_luma_minus8
+    ue r0                   # bit_depth_chroma_minus8
+    skip 1                  # qpprime_y_zero_transform_bypass_flag
+    getu r0, 1 ; bz sps_frame
+    mov T3, 0               # list index
+    loop 8, sps_list_next
+    getu r0, 1 ; bz sps_list_next
+    sltu T4, T3, 6          # 4x4 lists first
+    shl T4, T4, 1
+    mov r6, 64
+    shr r6, r6, T4          # 16 or 64 entries
+    mov r7, 8               # lastScale
+    mov r8, 8               # nextScale
+    loop r6, sps_scale_end
+    mov r0, r8 ; bz sps_scale_keep
+    se r9                   # delta_scale
+    add r8, r7, r9
+    and r8, r8, 255
+sps_scale_keep:
+    mov r0, r8 ; bz sps_scale_end
+    mov r7, r8
+sps_scale_end:
+    nop
+sps_list_next:
+    add T3, T3, 1
+sps_frame:
+    ue SPS
+    add SPS, SPS, 4         # log2_max_frame_num
+    ue T1 ; bz sps_poc0     # pic_order_cnt_type
+    seq r0, T1, 1 ; bz sps_refs
+    getu T2, 1 ; bnz sps_poc1_zero
+    li T2, SPS_POC_DELTA
+    or SPS, SPS, T2
+sps_poc1_zero:
+    se r0                   # offset_for_non_ref_pic
+    se r0                   # offset_for_top_to_bottom_field
+    ue T2                   # num_ref_frames_in_pic_order_cnt_cycle
+    loop T2, sps_cycle_end
+sps_cycle_end:
+    se r0
+    jump sps_refs
+sps_poc0:
+    ue T1
+    add T1, T1, 4           # log2_max_pic_order_cnt_lsb
+    shl T1, T1, SPS_POC_SHIFT
+    or SPS, SPS, T1
+    li T1, SPS_POC_LSB
+    or SPS, SPS, T1
+sps_refs:
+    ue r0                   # max_num_ref_frames
+    skip 1                  # gaps_in_frame_num_value_allowed_flag
+    ue PIC_W
+    add PIC_W, PIC_W, 1
+    ue r0                   # pic_height_in_map_units_minus1
+    jump unit_end
+
+# PICTURE PARAMETER SET
+pps:
+    ue T4                   # pic_parameter_set_id
+    ue r0                   # seq_parameter_set_id
+    skip 1                  # entropy_coding_mode_flag
+    getu PPSF, 1            # bottom_field_pic_order_in_frame_present_flag
+    ue r0                   # num_slice_groups_minus1
+    ue T1                   # num_ref_idx_l0_default_active_minus1
+    shl T1, T1, PPS_REF_SHIFT
+    or PPSF, PPSF, T1
+    ue r0                   # num_ref_idx_l1_default_active_minus1
+    getu T1, 1              # weighted_pred_flag
+    shl T1, T1, 1
+    or PPSF, PPSF, T1
+    skip 2                  # weighted_bipred_idc
+    se T1                   # pic_init_qp_minus26
+    add T1, T1, 26
+    shl T1, T1, PPS_QP_SHIFT
+    or PPSF, PPSF, T1
+    se r0                   # pic_init_qs_minus26
+    se r0                   # chroma_qp_index_offset
+    getu T1, 1              # deblocking_filter_control_present_flag
+    shl T1, T1, 2
+    or PPSF, PPSF, T1
+    getu T1, 1              # constrained_intra_pred_flag
+    shl T1, T1, 8
+    or PPSF, PPSF, T1
+    getu T1, 1              # redundant_pic_cnt_present_flag
+    shl T1, T1, 3
+    or PPSF, PPSF, T1
+    min r0, T4, 4 ; disp pps_store
+pps_store:
+    mov PPS0, PPSF ; jump unit_end
+    mov PPS1, PPSF ; jump unit_end
+    mov PPS2, PPSF ; jump unit_end
+    mov PPS3, PPSF ; jump unit_end
+    jump unit_end           # identifiers from 4 up are not kept
+pps_load:
+    mov PPSF, PPS0 ; jump slice_frame
+    mov PPSF, PPS1 ; jump slice_frame
+    mov PPSF, PPS2 ; jump slice_frame
+    mov PPSF, PPS3 ; jump slice_frame
+    jump unit_end
+
+# SLICE HEADER
+slice:
+    ue T3                   # first_mb_in_slice
+    ue T2                   # slice_type
+    sltu r0, T2, 5 ; bnz slice_type_known
+    sub T2, T2, 5
+slice_type_known:
+    seq r0, T2, 2 ; bnz slice_type_ok
+    mov r0, T2 ; bnz unit_end   # B, SP and SI slices are discarded
+slice_type_ok:
+    ue T1                   # pic_parameter_set_id
+    min r0, T1, 4 ; disp pps_load
+slice_frame:
+    and T1, SPS, 31
+    loop T1, slice_frame_num
+slice_frame_num:
+    skip 1
+    and T1, NAL, 31
+    seq r0, T1, 5 ; bz slice_poc
+    ue r0                   # idr_pic_id
+slice_poc:
+    li T1, SPS_POC_LSB
+    and r0, SPS, T1 ; bz slice_poc1
+    shr T1, SPS, SPS_POC_SHIFT
+    and T1, T1, 31
+    loop T1, slice_poc_lsb
+slice_poc_lsb:
+    skip 1
+    and r0, PPSF, PPS_BOTTOM_POC ; bz slice_redundant
+    se r0                   # delta_pic_order_cnt_bottom
+    jump slice_redundant
+slice_poc1:
+    li T1, SPS_POC_DELTA
+    and r0, SPS, T1 ; bz slice_redundant
+    se r0                   # delta_pic_order_cnt[0]
+    and r0, PPSF, PPS_BOTTOM_POC ; bz slice_redundant
+    se r0                   # delta_pic_order_cnt[1]
+slice_redundant:
+    and r0, PPSF, PPS_REDUNDANT ; bz slice_refs
+    ue r0                   # redundant_pic_cnt
+slice_refs:
+    shr REFMAX, PPSF, PPS_REF_SHIFT
+    and REFMAX, REFMAX, 63
+    mov r0, T2 ; bnz slice_marking
+    getu r0, 1 ; bz slice_modification
+    ue REFMAX               # num_ref_idx_l0_active_minus1
+slice_modification:
+    getu r0, 1 ; bz slice_weights
+slice_modification_next:
+    ue T1                   # modification_of_pic_nums_idc
+    seq r0, T1, 3 ; bnz slice_weights
+    ue r0 ; jump slice_modification_next
+slice_weights:
+    and r0, PPSF, PPS_WEIGHTED ; bz slice_marking
+    ue r0                   # luma_log2_weight_denom
+    ue r0                   # chroma_log2_weight_denom
+    add T1, REFMAX, 1
+    loop T1, slice_weight_end
+    getu r0, 1 ; bz slice_weight_chroma
+    se r0
+    se r0
+slice_weight_chroma:
+    getu r0, 1 ; bz slice_weight_end
+    se r0
+    se r0
+    se r0
+    se r0
+slice_weight_end:
+    nop
+slice_marking:
+    add NUM_REF, REFMAX, 1
+    and r0, NAL, 0x60 ; bz slice_qp
+    and T1, NAL, 31
+    seq r0, T1, 5 ; bz slice_adaptive
+    skip 2                  # no_output_of_prior_pics_flag, long_term_reference_flag
+    jump slice_qp
+slice_adaptive:
+    getu r0, 1 ; bz slice_qp
+slice_mmco:
+    ue T1 ; bz slice_qp     # memory_management_control_operation
+    seq r0, T1, 5 ; bnz slice_mmco
+    ue r0
+    seq r0, T1, 3 ; bz slice_mmco
+    ue r0 ; jump slice_mmco
+slice_qp:
+    se T1                   # slice_qp_delta
+    shr QP, PPSF, PPS_QP_SHIFT
+    and QP, QP, 63
+    add QP, QP, T1
+    and r0, PPSF, PPS_DEBLOCKING ; bz slice_position
+    ue T1                   # disable_deblocking_filter_idc
+    seq r0, T1, 1 ; bnz slice_position
+    se r0                   # slice_alpha_c0_offset_div2
+    se r0                   # slice_beta_offset_div2
+
+# FIRST MACROBLOCK BY REPEATED SUBTRACTION
+slice_position:
+    mov MB_X, T3
+    mov MB_Y, 0
+slice_row:
+    sub T1, MB_X, PIC_W ; bneg slice_row_done
+    mov MB_X, T1
+    add MB_Y, MB_Y, 1 ; jump slice_row
+slice_row_done:
+    shl T1, MB_Y, 16
+    or SLICE_XY, T1, MB_X
+    and MODE, PPSF, PPS_CONSTRAINED
+    or MODE, MODE, MODE_H264_420
+    mov r0, T2 ; bz p_slice
+    or MODE, MODE, MODE_INTRA
+
+# I SLICE DATA
+# I_NxN is the peak workload. It falls through every branch, so its only bubbles are the loop branch's.
+i_mb:
+    mbstart
+    ue MB_TYPE ; bnz i_other
+    imodes
+    ue CHROMA_PRED
+    me CBP, intra ; bz i_uncoded
+    qp_delta i_qp_wrap
+i_resid:
+    resid
+    mbend modes|coded
+i_next:
+    add MB_X, MB_X, 1
+    seq r0, MB_X, PIC_W ; bnz i_row
+i_more:
+    more T1 ; bnz i_mb
+    jump unit_end
+i_row:
+    mov MB_X, 0
+    add MB_Y, MB_Y, 1 ; jump i_more
+i_qp_wrap:
+    qp_wrap i_resid
+i_uncoded:
+    mbend modes|coded ; jump i_next
+
+# I_16x16 AND UNSUPPORTED TYPES OF AN I SLICE
+i_other:
+    mov T1, MB_TYPE ; jump intra16
+intra16_i_done:
+    advance
+    more T1 ; bnz i_mb
+    jump unit_end
+
+# I_16x16 with T1 holding the I-slice mb_type and T2 the slice type for the return
+intra16:
+    sltu r0, T1, 25 ; bz intra16_pcm
+    sub T1, T1, 1
+    shr T3, T1, 2           # 0..5
+    sltu T4, T3, 3
+    sub T4, T4, 1           # -1 when the luma blocks are coded
+    and T1, T4, 3
+    sub T3, T3, T1          # chroma pattern
+    shl T3, T3, 4
+    and T4, T4, 15
+    or CBP, T3, T4
+    ue CHROMA_PRED
+    qp_delta intra16_qp_wrap
+intra16_resid:
+    resid i16
+    mbend coded
+    mov r0, T2 ; bnz intra16_i_done
+    jump p_done
+intra16_qp_wrap:
+    qp_wrap intra16_resid
+intra16_pcm:
+    seq r0, T1, 25 ; bz syntax_error
+unsupported:
+    mov CBP, 0
+    mov CHROMA_PRED, 0
+    mbend unsupported ; jump unit_end
+syntax_error:
+    and MODE, MODE, NOT_INTRA
+    min MB_TYPE, MB_TYPE, 63
+    mov CBP, 0
+    mov CHROMA_PRED, 0
+    mbend syntax_error ; jump unit_end
+
+# P SLICE DATA
+p_slice:
+    or MODE, MODE, MODE_P
+p_mb:
+    ue SKIPRUN ; bz p_coded
+    mov MB_TYPE, 0
+    mov CBP, 0
+    mov CHROMA_PRED, 0
+    and MODE, MODE, NOT_INTRA
+    loop SKIPRUN, p_skip_end
+    mbstart
+    mvskip
+    mbend skipped|vectors
+    add MB_X, MB_X, 1
+    seq T1, MB_X, PIC_W
+    add MB_Y, MB_Y, T1
+    sub T1, T1, 1
+p_skip_end:
+    and MB_X, MB_X, T1
+    more T1 ; bz unit_end
+p_coded:
+    mbstart
+    ue MB_TYPE ; disp p_types
+p_types:
+    and MODE, MODE, NOT_INTRA ; jump p_16x16     # 0 P_L0_16x16
+    and MODE, MODE, NOT_INTRA ; jump p_16x8      # 1 P_L0_L0_16x8
+    and MODE, MODE, NOT_INTRA ; jump unsupported # 2 P_L0_L0_8x16
+    and MODE, MODE, NOT_INTRA ; jump unsupported # 3 P_8x8
+    and MODE, MODE, NOT_INTRA ; jump unsupported # 4 P_8x8ref0
+    or MODE, MODE, MODE_INTRA ; jump p_inxn      # 5 I_NxN
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 6
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 7
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 8
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 9
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 10
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 11
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 12
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 13
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 14
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 15 and above
+p_intra:
+    sltu r0, T1, 26 ; bz syntax_error
+    or MODE, MODE, MODE_INTRA ; jump intra16
+
+p_inxn:
+    imodes
+    ue CHROMA_PRED
+    me CBP, intra ; bz p_inxn_end
+    qp_delta p_inxn_qp_wrap
+p_inxn_resid:
+    resid
+p_inxn_end:
+    mbend modes|coded ; jump p_done
+p_inxn_qp_wrap:
+    qp_wrap p_inxn_resid
+
+p_16x16:
+    mov CHROMA_PRED, 0
+    mov REF0, 0
+    mov r0, REFMAX ; bz p_16x16_mvd
+    te REF0, REFMAX
+p_16x16_mvd:
+    se MVX0
+    se MVY0
+    mvd REF0, MVX0, MVY0, whole ; jump p_inter_residual
+
+p_16x8:
+    mov CHROMA_PRED, 0
+    mov REF0, 0
+    mov REF1, 0
+    mov r0, REFMAX ; bz p_16x8_mvd
+    te REF0, REFMAX
+    te REF1, REFMAX
+p_16x8_mvd:
+    se MVX0
+    se MVY0
+    se MVX1
+    se MVY1
+    mvd REF0, MVX0, MVY0, upper
+    mvd REF1, MVX1, MVY1, lower
+
+p_inter_residual:
+    me CBP, inter ; bz p_inter_end
+    qp_delta p_inter_qp_wrap
+p_inter_resid:
+    resid
+p_inter_end:
+    mbend vectors|coded
+p_done:
+    advance
+    more T1 ; bnz p_mb
+    jump unit_end
+p_inter_qp_wrap:
+    qp_wrap p_inter_resid

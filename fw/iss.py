@@ -1,0 +1,843 @@
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from model import h264 as h264_model                     # noqa: E402
+from model import h264_tables                             # noqa: E402
+from model.bitstream import BitReader, SyntaxFault, Unsupported      # noqa: E402
+from model.outputs import (header_record, intra_record, vector_record, pack_beats,   # noqa: E402
+                           read_stream_hex, read_words, describe_record, coef_lines, record_lines)
+
+MASK32 = 0xFFFFFFFF
+WORDS = 512
+STEP_LIMIT = 20_000_000
+
+MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE, F_CODE, TBL_DCT, TBL_DC, CHROMA_PRED, NUM_REF = range(16, 29)
+
+# cycle model
+BUBBLE_BRANCH = 3
+BUBBLE_DISPATCH = 4
+IMODES_CYCLES = 16
+SHORT_CODE_BITS = 9
+
+FLOW_NAMES = ["next", "jump", "bz", "bnz", "bneg", "disp", "call", "ret"]
+
+
+class IssError(Exception):
+    pass
+
+
+def signed32(value):
+    value &= MASK32
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def unit_end_record(status, head, count):
+    word = 15 << 92
+    word |= (head & MASK32) << 48
+    word |= (status & 3) << 46
+    word |= count & 0xFFFF
+    return word
+
+
+class CountingReader(BitReader):
+    """The model's bit reader, counting the front end's symbol cycles for RESID."""
+
+    def __init__(self, data):
+        super().__init__(data)
+        self.symbols = 0
+
+    def vlc(self, table):
+        value = super().vlc(table)
+        if isinstance(value, tuple):
+            total, ones = value
+            self.symbols += 1 + max(0, total - ones)
+        else:
+            self.symbols += 1
+        return value
+
+
+# H.264 UNITS
+
+class H264Units:
+    """Macroblock state of the H.264 units, held in the reference model's slice decoder."""
+
+    def __init__(self, machine):
+        self.machine = machine
+        self.slice = None
+        self.slice_unit = None
+        self.slice_xy = None
+
+    def context(self):
+        machine = self.machine
+        regs = machine.regs
+        if self.slice is None or self.slice_unit != machine.unit_index or self.slice_xy != regs[SLICE_XY]:
+            first_y = (regs[SLICE_XY] >> 16) & 0x1FF
+            first_x = regs[SLICE_XY] & 0x1FF
+            header = {
+                "slice_type": h264_model.SLICE_P if regs[MODE] & 0x10 else h264_model.SLICE_I,
+                "references": regs[NUM_REF],
+                "qp": regs[QP],
+                "width": regs[PIC_W],
+                "size": 1 << 30,
+                "constrained_intra_pred": (regs[MODE] >> 8) & 1,
+                "first_mb": first_y * regs[PIC_W] + first_x,
+            }
+            self.slice = h264_model.SliceDecoder(None, machine.reader, header)
+            self.slice_unit = machine.unit_index
+            self.slice_xy = regs[SLICE_XY]
+        self.slice.reader = machine.reader
+        self.slice.width = regs[PIC_W]
+        return self.slice
+
+    def mbstart(self, address):
+        decoder = self.context()
+        mb = h264_model.Macroblock(address)
+        decoder.current = mb
+        return mb
+
+    def imodes(self, mb):
+        mb.kind = h264_model.I4X4
+        mb.intra = True
+        self.slice.intra_modes(mb)
+
+    def resid(self, mb, intra16):
+        regs = self.machine.regs
+        if intra16:
+            mb.kind = h264_model.I16X16
+            mb.intra = True
+        elif regs[MODE] & 0x80:
+            mb.kind = h264_model.I4X4
+            mb.intra = True
+        else:
+            mb.kind = h264_model.INTER
+            mb.intra = False
+        mb.cbp = regs[CBP] & 63
+        reader = self.machine.reader
+        before = reader.symbols
+        self.slice.residual(mb, self.machine.store)
+        return max(1, reader.symbols - before)
+
+    def mvd(self, mb, reference, horizontal, vertical, partition):
+        mb.kind = h264_model.INTER
+        mb.intra = False
+        decoder = self.slice
+        if partition == 0:
+            predictor = decoder.predict_vector(0, 0, 16, reference, None, 0)
+            blocks = range(16)
+        else:
+            index = partition - 1
+            predictor = decoder.predict_vector(0, 8 * index, 16, reference, "16x8", index)
+            blocks = range(8 * index, 8 * index + 8)
+        vector = (h264_model.wrap16(predictor[0] + horizontal), h264_model.wrap16(predictor[1] + vertical))
+        for block in blocks:
+            mb.references[block] = reference
+            mb.vectors[block] = vector
+        self.machine.partitions.append((0 if partition < 2 else 1, reference, vector))
+
+    def mvskip(self, mb):
+        decoder = self.slice
+        mb.kind = h264_model.SKIP
+        mb.skipped = True
+        a = decoder.partition_neighbour(-1, 0)
+        b = decoder.partition_neighbour(0, -1)
+        if not a.available or not b.available:
+            vector = (0, 0)
+        elif a.reference == 0 and a.vector == (0, 0):
+            vector = (0, 0)
+        elif b.reference == 0 and b.vector == (0, 0):
+            vector = (0, 0)
+        else:
+            vector = decoder.predict_vector(0, 0, 16, 0, None, 0)
+        for block in range(16):
+            mb.references[block] = 0
+            mb.vectors[block] = vector
+        self.machine.partitions.append((0, 0, vector))
+
+    def mbend(self, mb, flags):
+        if flags & 1:
+            mb.kind = h264_model.SKIP
+            mb.skipped = True
+        elif mb.kind is None:
+            mb.kind = h264_model.I4X4 if flags & 2 else (
+                h264_model.INTER if not self.machine.regs[MODE] & 0x80 else h264_model.I16X16)
+            mb.intra = bool(self.machine.regs[MODE] & 0x80)
+        self.slice.macroblocks[mb.address] = mb
+        extra = []
+        if flags & 2:
+            extra.append(intra_record(mb.modes))
+        if flags & 4:
+            for partition, reference, vector in self.machine.partitions:
+                extra.append(vector_record(partition, reference, vector[0], vector[1]))
+        return extra
+
+
+# MPEG-2 UNITS
+
+class Mpeg2Units:
+    """MPEG-2 vector predictor, DC predictors and block decoder, reading the table memory."""
+
+    def __init__(self, machine):
+        self.machine = machine
+        self.vector = [0, 0]
+        self.dc = [128, 128, 128]
+
+    def reset(self, flags):
+        if flags & 1:
+            self.vector = [0, 0]
+        if flags & 2:
+            precision = (self.machine.regs[MODE] >> 5) & 3
+            self.dc = [1 << (precision + 7)] * 3
+
+    def motion(self, code, residual, vertical):
+        f_code = (self.machine.regs[F_CODE] >> (4 * vertical)) & 15
+        size = f_code - 1
+        scale = 1 << size
+        code = signed32(code)
+        if scale == 1 or code == 0:
+            delta = code
+        else:
+            delta = (abs(code) - 1) * scale + residual + 1
+            if code < 0:
+                delta = -delta
+        value = self.vector[vertical] + delta
+        if value < -16 * scale:
+            value += 32 * scale
+        if value > 16 * scale - 1:
+            value -= 32 * scale
+        self.vector[vertical] = value
+
+    def block(self, block, intra, component):
+        machine = self.machine
+        reader = machine.reader
+        regs = machine.regs
+        cycles = 0
+        position = 0
+        levels = [0] * 64
+        if intra:
+            descriptor = regs[TBL_DC] & 0xFFF if component == 0 else (regs[TBL_DC] >> 12) & 0xFFF
+            size, levels_used = machine.table_lookup(descriptor)
+            cycles += 2 * levels_used
+            difference = 0
+            if size:
+                difference = reader.u(size)
+                if not difference >> (size - 1):
+                    difference -= (1 << size) - 1
+                cycles += 1
+            self.dc[component] += difference
+            levels[0] = self.dc[component]
+            position = 1
+        use_one = intra and regs[MODE] & 0x8
+        descriptor = (regs[TBL_DCT] >> 12) & 0xFFF if use_one else regs[TBL_DCT] & 0xFFF
+        first = not intra
+        while True:
+            if first and reader.peek(1) == 1:
+                reader.u(1)
+                run, level = 0, 1
+                cycles += 1
+            else:
+                value, levels_used = machine.table_lookup(descriptor)
+                cycles += 2 * levels_used
+                run, level = value >> 6, value & 63
+                if level == 0 and run == 0:
+                    break
+            first = False
+            if level == 0 and run == 1:
+                run = reader.u(6)
+                level = reader.u(12)
+                if level & 0x800:
+                    level -= 0x1000
+                cycles += 1
+            elif reader.u(1):
+                level = -level
+            position += run
+            if position > 63:
+                machine.note("coefficient beyond block %d" % block)
+                break
+            levels[position] = level
+            position += 1
+        for index, level in enumerate(levels):
+            if level:
+                machine.store[64 * block + index] = level
+        return max(1, cycles)
+
+
+# SEQUENCER
+
+class Machine:
+    def __init__(self, image, units, trace=False, lanes=4, long_codes=False):
+        self.lanes = lanes
+        self.long_codes = long_codes
+        self.drain_ends = []
+        self.drain_stall = 0
+        self.image = image
+        self.units = units
+        self.trace = trace
+        self.regs = [0] * 32
+        self.pc = 0
+        self.stack = []
+        self.loops = []
+        self.table = [[0] * 8 for _ in range(512)]
+        self.staging = 0
+        self.cycles = 0
+        self.instructions = 0
+        self.unit_index = -1
+        self.reader = None
+        self.unit_status = 0
+        self.unit_count = 0
+        self.records = []
+        self.beats = []
+        self.h264 = H264Units(self)
+        self.mpeg2 = Mpeg2Units(self)
+        self.mb = None
+        self.store = None
+        self.partitions = []
+        self.mb_starts = []
+        self.mb_kinds = []
+        self.notes = []
+        self.overruns = 0
+        self.field_counts = {}
+        self.done = False
+
+    def note(self, text):
+        if len(self.notes) < 20:
+            self.notes.append("pc %d unit %d: %s" % (self.pc, self.unit_index, text))
+
+    # STREAM
+
+    def need_reader(self):
+        if self.reader is None:
+            raise IssError("pc %d: field read outside a unit" % self.pc)
+        return self.reader
+
+    def next_unit(self, discard):
+        if self.reader is not None and not discard and self.reader.pos < self.reader.size:
+            self.note("NEXTUNIT without discard leaves %d bits" % (self.reader.size - self.reader.pos))
+        if self.reader is not None and self.reader.overrun:
+            self.overruns += 1
+        self.unit_index += 1
+        if self.unit_index >= len(self.units):
+            self.reader = None
+            self.done = True
+            return
+        self.reader = CountingReader(self.units[self.unit_index])
+        self.unit_status = 0
+        self.unit_count = 0
+
+    def exp_golomb(self):
+        reader = self.need_reader()
+        zeros = 0
+        while reader.peek(1) == 0 and zeros < 32:
+            reader.u(1)
+            zeros += 1
+        reader.u(1)
+        value = (1 << zeros) - 1 + (reader.u(zeros) if zeros else 0)
+        cycles = 1 if 2 * zeros + 1 <= SHORT_CODE_BITS and not self.long_codes else 2
+        return value & MASK32, cycles
+
+    def table_lookup(self, descriptor):
+        reader = self.need_reader()
+        levels = 0
+        while True:
+            levels += 1
+            bits = ((descriptor >> 9) & 7) + 1
+            row = descriptor & 0x1FF
+            index = reader.peek(bits)
+            row_index = row + index // 8
+            if row_index > 511:
+                raise IssError("table row %d beyond the memory" % row_index)
+            entry = self.table[row_index][index % 8]
+            if entry & 0x8000:
+                length = (entry >> 11) & 15
+                if length:
+                    reader.u(length)
+                return entry & 0x7FF, levels
+            reader.u(bits)
+            descriptor = ((entry >> 12) & 7) << 9 | (entry & 0x1FF)
+            if levels > 16:
+                raise IssError("table walk beyond 16 levels")
+
+    # MACROBLOCKS
+
+    def coefficient_count(self):
+        chroma = (self.regs[MODE] >> 1) & 3
+        return {1: 384, 2: 512, 3: 768}.get(chroma, 384)
+
+    def mbstart(self):
+        regs = self.regs
+        address = regs[MB_Y] * regs[PIC_W] + regs[MB_X]
+        self.store = [0] * 1024
+        self.partitions = []
+        # The half being drained and the half last handed over are both busy until a drain ends.
+        busy = sorted(end for end in self.drain_ends if end > self.cycles)
+        if len(busy) >= 2:
+            self.drain_stall += busy[0] - self.cycles
+            self.cycles = busy[0]
+        self.mb_starts.append(self.cycles)
+        if regs[MODE] & 1:
+            self.mb = self.h264.mbstart(address)
+        else:
+            self.mb = None
+
+    def mbend(self, flags):
+        regs = self.regs
+        h264 = regs[MODE] & 1
+        status = 2 if flags & 32 else (1 if flags & 16 else 0)
+        intra = (regs[MODE] >> 7) & 1
+        mb_type = min(regs[MB_TYPE], 63) if h264 else regs[MB_TYPE] & 31
+        header = header_record(regs[MB_X] & 0x1FF, regs[MB_Y] & 0x1FF, h264, skipped=flags & 1, intra=intra,
+                               mb_type=mb_type, quant=regs[QP] & 63, cbp=regs[CBP] & 0xFFF, status=status,
+                               chroma_mode=regs[CHROMA_PRED] & 3 if h264 and intra else 0)
+        extra = []
+        if h264 and self.mb is not None:
+            extra = self.h264.mbend(self.mb, flags)
+        elif flags & 4:
+            extra = [vector_record(0, 0, self.mpeg2.vector[0], self.mpeg2.vector[1])]
+        elif flags & 2:
+            self.note("intra mode record in MPEG-2")
+        words = [header] + extra
+        for index, word in enumerate(words):
+            self.records.append((1 if index == len(words) - 1 else 0, word))
+        if flags & 8:
+            beats = pack_beats(self.store[:self.coefficient_count()])
+            self.beats.extend(beats)
+            start = max([self.cycles] + self.drain_ends[-1:])
+            self.drain_ends.append(start + len(beats) * 8 // self.lanes)
+        self.unit_status = max(self.unit_status, status)
+        if status == 0:
+            self.unit_count += 1
+        self.mb_kinds.append((flags, self.cycles))
+        self.mb = None
+
+    def unitend(self):
+        head = 0
+        if 0 <= self.unit_index < len(self.units):
+            data = self.units[self.unit_index][:4]
+            head = int.from_bytes(data + bytes(4 - len(data)), "big")
+        self.records.append((1, unit_end_record(self.unit_status, head, self.unit_count)))
+
+    # EXECUTION
+
+    def alu(self, operation, a, b):
+        shift = b & 31
+        if operation == 0:
+            return (a + b) & MASK32
+        if operation == 1:
+            return (a - b) & MASK32
+        if operation == 2:
+            return a & b
+        if operation == 3:
+            return a | b
+        if operation == 4:
+            return a ^ b
+        if operation == 5:
+            return (a << shift) & MASK32
+        if operation == 6:
+            return a >> shift
+        if operation == 7:
+            return (signed32(a) >> shift) & MASK32
+        if operation == 8:
+            return b
+        if operation == 9:
+            return 1 if signed32(a) < signed32(b) else 0
+        if operation == 10:
+            return 1 if a == b else 0
+        if operation == 11:
+            return min(signed32(a), signed32(b)) & MASK32
+        if operation == 12:
+            return max(signed32(a), signed32(b)) & MASK32
+        if operation == 13:
+            return 1 if a < b else 0
+        raise IssError("pc %d: ALU operation %d" % (self.pc, operation))
+
+    def step(self):
+        pc = self.pc
+        word = self.image[pc]
+        op = word >> 59
+        rd = (word >> 54) & 31
+        ra = (word >> 49) & 31
+        rb = (word >> 44) & 31
+        flow = (word >> 40) & 15
+        target = (word >> 31) & 0x1FF
+        operand = word & 0x7FFFFFFF
+        regs = self.regs
+        result = 0
+        cycles = 1
+        write = True
+        reader = self.reader
+        if op == 0:
+            pass
+        elif op in (1, 2, 3):
+            count = (operand & 31) + 1
+            reader = self.need_reader()
+            if op == 1:
+                result = reader.u(count)
+            elif op == 2:
+                result = reader.peek(count)
+            else:
+                reader.u(count)
+        elif op in (4, 5, 6, 7):
+            reader = self.need_reader()
+            if op == 6 and regs[ra] == 1:
+                result = 1 - reader.u(1)
+            else:
+                value, cycles = self.exp_golomb()
+                if op == 4 or op == 6:
+                    result = value
+                elif op == 5:
+                    result = ((value + 1) >> 1 if value & 1 else -(value >> 1)) & MASK32
+                else:
+                    table = h264_tables.CBP_INTER if operand & 1 else h264_tables.CBP_INTRA
+                    if value > 47:
+                        self.note("coded_block_pattern code %d" % value)
+                        value = 0
+                    result = table[value]
+        elif op == 8:
+            result, levels = self.table_lookup(operand & 0xFFF)
+            cycles = 2 * levels
+        elif op == 9:
+            reader = self.need_reader()
+            reader.pos = (reader.pos + 7) // 8 * 8
+        elif op == 10:
+            result = 1 if self.need_reader().more_rbsp_data() else 0
+        elif op == 11:
+            reader = self.need_reader()
+            result = 1 if reader.pos >= reader.size else 0
+        elif op == 12:
+            self.next_unit(operand & 1)
+            if self.done:
+                return
+        elif op == 13:
+            operation = (operand >> 16) & 15
+            b = (operand & 0xFFFF) if operand & (1 << 20) else regs[rb]
+            if operand & (1 << 20) and b & 0x8000:
+                b |= 0xFFFF0000
+            result = self.alu(operation, regs[ra], b)
+        elif op == 14:
+            count = regs[ra] if ra else operand & 0xFFFF
+            if flow:
+                raise IssError("pc %d: LOOP with a flow" % pc)
+            write = False
+            if count == 0:
+                self.pc = target + 1
+                self.account(cycles)
+                return
+            if len(self.loops) >= 2:
+                raise IssError("pc %d: loops nested beyond two" % pc)
+            self.loops.append([pc + 1, target, count])
+        elif op == 15:
+            self.mbstart()
+        elif op == 16:
+            self.mbend(operand & 63)
+        elif op == 17:
+            self.unitend()
+        elif op == 18:
+            if self.mb is None:
+                raise IssError("pc %d: RESID outside an H.264 macroblock" % pc)
+            cycles = self.h264.resid(self.mb, operand & 1)
+        elif op == 19:
+            cycles = self.mpeg2.block(operand & 15, (operand >> 4) & 1, (operand >> 5) & 3)
+        elif op == 20:
+            if self.mb is None:
+                raise IssError("pc %d: IMODES outside an H.264 macroblock" % pc)
+            self.h264.imodes(self.mb)
+            cycles = IMODES_CYCLES
+        elif op == 21:
+            self.h264.mvd(self.mb, regs[rd], signed32(regs[ra]), signed32(regs[rb]), operand & 3)
+            write = False
+        elif op == 22:
+            self.h264.mvskip(self.mb)
+        elif op == 23:
+            self.mpeg2.motion(regs[ra], regs[rb], operand & 1)
+        elif op == 24:
+            self.mpeg2.reset(operand & 3)
+        elif op == 25:
+            slot = (word >> 48) & 7
+            if slot > 2:
+                raise IssError("pc %d: TSTAGE slot %d" % (pc, slot))
+            data = word & ((1 << 48) - 1)
+            if slot == 2:
+                data &= MASK32
+            self.staging &= ~(((1 << 48) - 1) << (48 * slot))
+            self.staging |= data << (48 * slot)
+            self.staging &= (1 << 128) - 1
+            write = False
+            flow = 0
+        elif op == 26:
+            row = operand & 0x1FF
+            self.table[row] = [(self.staging >> (16 * index)) & 0xFFFF for index in range(8)]
+            self.staging = 0
+        else:
+            raise IssError("pc %d: unknown operation %d" % (pc, op))
+        if write and rd and op != 21:
+            regs[rd] = result & MASK32
+        self.field_counts[op] = self.field_counts.get(op, 0) + 1
+
+        # next address
+        taken = False
+        next_pc = pc + 1
+        if flow == 1:
+            next_pc, taken = target, True
+        elif flow == 2:
+            taken = (result & MASK32) == 0
+        elif flow == 3:
+            taken = (result & MASK32) != 0
+        elif flow == 4:
+            taken = bool(result & 0x80000000)
+        elif flow == 5:
+            next_pc = target + min(result & MASK32, 15)
+            cycles += BUBBLE_DISPATCH
+        elif flow == 6:
+            if len(self.stack) >= 4:
+                raise IssError("pc %d: call stack overflow" % pc)
+            self.stack.append(pc + 1)
+            next_pc, taken = target, True
+        elif flow == 7:
+            if not self.stack:
+                raise IssError("pc %d: return with an empty stack" % pc)
+            next_pc, taken = self.stack.pop(), True
+        if flow in (2, 3, 4) and taken:
+            next_pc = target
+        if taken:
+            cycles += BUBBLE_BRANCH
+        if flow == 0 and self.loops and self.loops[-1][1] == pc:
+            loop = self.loops[-1]
+            loop[2] -= 1
+            if loop[2] > 0:
+                next_pc = loop[0]
+            else:
+                self.loops.pop()
+        elif flow != 0 and self.loops and self.loops[-1][1] == pc and not taken and flow != 5:
+            loop = self.loops[-1]
+            loop[2] -= 1
+            if loop[2] > 0:
+                next_pc = loop[0]
+            else:
+                self.loops.pop()
+        if self.trace:
+            print("%5d %3d op %2d %-4s R=%08x -> %d" % (self.cycles, pc, op, FLOW_NAMES[flow], result & MASK32,
+                                                        next_pc))
+        if next_pc >= WORDS:
+            raise IssError("pc %d: next address %d beyond the microcode" % (pc, next_pc))
+        self.pc = next_pc
+        self.account(cycles)
+
+    def account(self, cycles):
+        self.cycles += cycles
+        self.instructions += 1
+
+    def run(self, limit=STEP_LIMIT):
+        while not self.done:
+            if self.instructions >= limit:
+                raise IssError("no end after %d instructions (pc %d)" % (limit, self.pc))
+            try:
+                self.step()
+            except (SyntaxFault, Unsupported, ValueError, IndexError) as error:
+                raise IssError("pc %d, unit %d: %s" % (self.pc, self.unit_index, error))
+
+
+# FILES
+
+def read_image(path):
+    image = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if len(text) != 16:
+                raise IssError("%s:%d: expected 16 hex digits" % (path, number))
+            image.append(int(text, 16))
+    if len(image) != WORDS:
+        raise IssError("%s: %d words, expected %d" % (path, len(image), WORDS))
+    return image
+
+
+def case_format(units):
+    if units and units[0][:3] == b"\x00\x00\x01":
+        return "mpeg2"
+    return "h264"
+
+
+def compare(name, expected, actual, describe):
+    mismatches = 0
+    for index in range(max(len(expected), len(actual))):
+        want = expected[index] if index < len(expected) else None
+        got = actual[index] if index < len(actual) else None
+        if want != got:
+            mismatches += 1
+            if mismatches <= 5:
+                print("  %s %d: expected %s, got %s" % (name, index, describe(want), describe(got)))
+    return mismatches
+
+
+def describe(word):
+    if word >> 92 == 15:
+        return "unit_end head=%08x status=%d count=%d (bits 31:16 %04x)" % (
+            (word >> 48) & MASK32, (word >> 46) & 3, word & 0xFFFF, (word >> 16) & 0xFFFF)
+    return describe_record(word)
+
+
+def describe_record_pair(pair):
+    if pair is None:
+        return "nothing"
+    return "[last=%d %s]" % (pair[0], describe(pair[1]))
+
+
+def describe_beat_pair(pair):
+    if pair is None:
+        return "nothing"
+    return "[last=%d %032x]" % pair
+
+
+def cycles_report(machine):
+    starts = machine.mb_starts
+    if len(starts) < 4:
+        return "macroblocks %d" % len(starts)
+    begin = len(starts) // 10
+    end = len(starts) - 1 - len(starts) // 10
+    mean = (starts[end] - starts[begin]) / (end - begin)
+    return ("macroblocks %d, cycles %d, mean cycles a macroblock %.1f (macroblocks %d to %d), "
+            "drain stall %d cycles at %d lanes" % (len(starts), machine.cycles, mean, begin, end,
+                                                   machine.drain_stall, machine.lanes))
+
+
+def run_case(case, image_path, trace=False, lanes=4, long_codes=False):
+    units = read_stream_hex(os.path.join(case, "stream.hex"))
+    if image_path is None:
+        image_path = os.path.join(HERE, os.path.basename(os.path.normpath(case)) + ".hex")
+        if not os.path.isfile(image_path):
+            image_path = os.path.join(HERE, case_format(units) + ".hex")
+    machine = Machine(read_image(image_path), units, trace, lanes, long_codes)
+    machine.run()
+    return machine, image_path
+
+
+def check(case, image_path, trace=False, lanes=4, long_codes=False):
+    name = os.path.basename(os.path.normpath(case))
+    for required in ("stream.hex", "rec.hex", "coef.hex"):
+        if not os.path.isfile(os.path.join(case, required)):
+            print("%s: FAIL, %s missing" % (name, required))
+            return 1
+    try:
+        machine, image_path = run_case(case, image_path, trace, lanes, long_codes)
+    except IssError as error:
+        print("%s: FAIL, %s" % (name, error))
+        return 1
+    expected_records = read_words(os.path.join(case, "rec.hex"), 25)
+    expected_beats = read_words(os.path.join(case, "coef.hex"), 33)
+    bad = compare("record", expected_records, machine.records, describe_record_pair)
+    unit_end_bad = sum(1 for want, got in zip(expected_records, machine.records)
+                       if want != got and want[1] >> 92 == 15 and got[1] >> 92 == 15)
+    bad += compare("beat", expected_beats, machine.beats, describe_beat_pair)
+    for text in machine.notes:
+        print("  note: " + text)
+    verdict = "PASS" if bad == 0 else "FAIL"
+    print("%s: %s, image %s, units %d, records %d, beats %d, mismatches %d (%d in unit-end records), %s" % (
+        name, verdict, os.path.basename(image_path), len(machine.units), len(machine.records), len(machine.beats),
+        bad, unit_end_bad, cycles_report(machine)))
+    return 0 if bad == 0 else 1
+
+
+# TABLE CHECK
+
+def check_tables(image_path):
+    """Decode every code of the model's MPEG-2 tables through the table memory that the image builds."""
+    from model import mpeg2_tables as tables
+    from fw.asm import Assembler, reverse_bits
+    source = os.path.splitext(image_path)[0] + ".asm"
+    assembler = Assembler(source)
+    assembler.assemble()
+    descriptors = assembler.table_set.descriptors
+    machine = Machine(read_image(image_path), [b""])
+    while (machine.image[machine.pc] >> 59) != 12:
+        machine.step()
+
+    def expected(name, value):
+        if value == tables.END_OF_BLOCK:
+            return 0
+        if value == tables.ESCAPE:
+            return 2047 if name == "b1" else 64
+        if name in ("b14", "b15"):
+            return value[0] << 6 | value[1]
+        if name == "b10":
+            return value + 16
+        if name == "b9":
+            return reverse_bits(value, 6)
+        if name in ("b2", "b3"):
+            quant, forward, backward, pattern, intra = value
+            return quant << 4 | forward << 3 | backward << 2 | pattern << 1 | intra
+        return value
+
+    pairs = [("b1", tables.ADDRESS_INCREMENT), ("b2", tables.MB_TYPE_I), ("b3", tables.MB_TYPE_P),
+             ("b9", tables.CODED_BLOCK_PATTERN), ("b10", tables.MOTION_CODE), ("b12", tables.DC_SIZE_LUMA),
+             ("b13", tables.DC_SIZE_CHROMA), ("b14", tables.TABLE_ZERO), ("b15", tables.TABLE_ONE)]
+    bad = 0
+    for name, table in pairs:
+        if name not in descriptors:
+            print("table %s: FAIL, not in the image" % name)
+            bad += 1
+            continue
+        wrong = 0
+        for (length, code), value in table.codes.items():
+            bits = format(code, "0%db" % length) + "1" * 24
+            data = int(bits[:len(bits) // 8 * 8], 2).to_bytes(len(bits) // 8, "big")
+            machine.reader = CountingReader(data)
+            result, _ = machine.table_lookup(descriptors[name])
+            if result != expected(name, value) or machine.reader.pos != length:
+                wrong += 1
+                if wrong <= 3:
+                    print("  %s code %s: expected %d, got %d after %d bits" % (
+                        name, format(code, "0%db" % length), expected(name, value), result, machine.reader.pos))
+        print("table %s: %s, %d codes, %d wrong" % (name, "PASS" if not wrong else "FAIL", len(table.codes), wrong))
+        bad += wrong
+    return 1 if bad else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m fw.iss", description="Run a microcode image on a stream.")
+    parser.add_argument("--check", nargs="+", metavar="CASE", help="run cases and compare with coef.hex, rec.hex")
+    parser.add_argument("--run", metavar="CASE", help="run a case and print the records")
+    parser.add_argument("--image", help="image .hex (default: fw/h264.hex or fw/mpeg2.hex by the stream)")
+    parser.add_argument("--out", help="with --run, a directory for the image's coef.hex and rec.hex")
+    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--lanes", type=int, default=4, help="COEF_LANES for the drain model")
+    parser.add_argument("--long-codes", action="store_true", help="count two cycles for every Exp-Golomb field")
+    parser.add_argument("--tables", action="store_true", help="check fw/mpeg2.hex's tables against the model's")
+    arguments = parser.parse_args(argv)
+    if arguments.check:
+        status = 0
+        for case in arguments.check:
+            status |= check(case, arguments.image, arguments.trace, arguments.lanes, arguments.long_codes)
+        return status
+    if arguments.tables:
+        return check_tables(arguments.image or os.path.join(HERE, "mpeg2.hex"))
+    if arguments.run:
+        machine, _ = run_case(arguments.run, arguments.image, arguments.trace, arguments.lanes,
+                              arguments.long_codes)
+        for last, word in machine.records:
+            print(("L " if last else "  ") + describe(word))
+        if arguments.out:
+            os.makedirs(arguments.out, exist_ok=True)
+            with open(os.path.join(arguments.out, "coef.hex"), "w") as handle:
+                handle.write("".join(line + "\n" for line in coef_lines(machine.beats)))
+            with open(os.path.join(arguments.out, "rec.hex"), "w") as handle:
+                handle.write("".join(line + "\n" for line in record_lines(machine.records)))
+        print(cycles_report(machine))
+        fields = sum(machine.field_counts.get(op, 0) for op in (1, 4, 5, 6, 7, 8))
+        print("field operations %d in %d cycles, %.1f a 100 cycles" % (fields, machine.cycles,
+                                                                        100.0 * fields / max(1, machine.cycles)))
+        for text in machine.notes:
+            print("note: " + text)
+        return 0
+    parser.error("give --check or --run")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
