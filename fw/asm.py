@@ -28,6 +28,7 @@ REGISTER_NAMES = {
 # operand keywords of the unit operations
 MBEND_FLAGS = {"skipped": 1, "modes": 2, "vectors": 4, "coded": 8, "unsupported": 16, "syntax_error": 32}
 M2RESET_FLAGS = {"mv": 1, "dc": 2}
+UNIT_STATUS = {"unsupported": 1, "syntax_error": 2}
 COMPONENTS = {"y": 0, "cb": 1, "cr": 2}
 PARTITIONS = {"whole": 0, "upper": 1, "lower": 2}
 
@@ -537,8 +538,12 @@ class Assembler:
             raise AsmError("%s: unknown operation %r" % (line.where(), mnemonic))
         else:
             op = OPS[mnemonic]
-            if mnemonic in ("nop", "align", "mbstart", "unitend", "imodes", "mvskip"):
+            if mnemonic in ("nop", "align", "mbstart", "imodes", "mvskip"):
                 need(0)
+            elif mnemonic == "unitend":
+                if arguments:
+                    need(1)
+                    operand = keywords(arguments[0], UNIT_STATUS)
             elif mnemonic in ("getu", "peek"):
                 need(2)
                 rd = self.register(arguments[0], line)

@@ -80,9 +80,9 @@ nal_type:
 nal_types:
     jump unit_end           # 0
     jump nal_type           # 1 non-IDR slice
-    jump unit_end           # 2
-    jump unit_end           # 3
-    jump unit_end           # 4
+    jump unit_unsupported   # 2 data partition A
+    jump unit_unsupported   # 3 data partition B
+    jump unit_unsupported   # 4 data partition C
     jump nal_type           # 5 IDR slice
     jump unit_end           # 6
     jump sps                # 7
@@ -92,8 +92,17 @@ nal_types:
     jump unit_end           # 11
     jump unit_end           # 12
     jump unit_end           # 13
-    jump unit_end           # 14
-    jump unit_end           # 15 and above
+    jump unit_unsupported   # 14 prefix
+    jump nal_high           # 15 and above
+nal_high:
+    seq r0, T1, 15 ; bnz unit_unsupported
+    seq r0, T1, 20 ; bnz unit_unsupported
+    seq r0, T1, 21 ; bnz unit_unsupported
+    jump unit_end
+
+unit_unsupported:
+    unitend unsupported
+    nextunit discard ; jump unit_start
 
 # SEQUENCE PARAMETER SET
 sps:

@@ -417,7 +417,8 @@ class Machine:
         self.mb_kinds.append((flags, self.cycles))
         self.mb = None
 
-    def unitend(self):
+    def unitend(self, status=0):
+        self.unit_status = max(self.unit_status, status)
         head = 0
         if 0 <= self.unit_index < len(self.units):
             data = self.units[self.unit_index][:4]
@@ -538,7 +539,7 @@ class Machine:
         elif op == 16:
             self.mbend(operand & 63)
         elif op == 17:
-            self.unitend()
+            self.unitend(operand & 3)
         elif op == 18:
             if self.mb is None:
                 raise IssError("pc %d: RESID outside an H.264 macroblock" % pc)
