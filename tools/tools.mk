@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTHESIS = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# PLACE AND ROUTE
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+
+# SIMULATION AND EQUIVALENCE
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+EQUIVALENCE_RUN = tools/equiv.sh
