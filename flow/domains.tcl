@@ -1,0 +1,215 @@
+# MACRO QUERY
+# The netlist may join hierarchy with '/' or '.', escaped or not, so a path matches with any of them.
+proc path_pattern {path} {
+    return "^\\\\?[string map {/ {[./\\\\/]+}} $path]\$"
+}
+
+proc find_macros {master path} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {[regexp [path_pattern $path] [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# DOMAINS
+proc aon_group {} {
+    set group [[ord::get_db_block] findGroup AON]
+    if {$group eq "NULL"} {
+        error "no AON voltage area in the database"
+    }
+    return $group
+}
+
+proc in_group {inst group} {
+    set member [$inst getGroup]
+    return [expr {$member ne "NULL" && [$member getName] eq [$group getName]}]
+}
+
+proc is_aon_path {name} {
+    return [regexp {^\\?u_aon[./]} $name]
+}
+
+# Netlist cells go by their path. A cell added later (buffer, tie, tap) joins the always-on area when
+# its driver is always-on or an input port and any of its loads is always-on or an output port, because
+# such a cell must stay powered in sleep. Taps join by place.
+proc assign_domains {} {
+    set block [ord::get_db_block]
+    set group [aon_group]
+    set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![is_aon_path [$inst getName]]} continue
+        if {[is_aon_path [$inst getName]]} {
+            $group addInst $inst
+            incr added
+        } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+            if {[$inst isPlaced]} {
+                set bbox [$inst getBBox]
+                set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+                set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr added
+                }
+            }
+        }
+    }
+
+    # added cells by connectivity, repeated so that chains of buffers settle
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+            set driver_aon 0
+            set load_aon 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$iterm isOutputSignal]} {
+                    foreach bterm [$net getBTerms] {
+                        if {[$bterm getIoType] eq "OUTPUT"} { set load_aon 1 }
+                    }
+                    foreach other [$net getITerms] {
+                        if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+                        if {[in_group [$other getInst] $group]} { set load_aon 1 }
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    foreach bterm [$net getBTerms] {
+                        if {[$bterm getIoType] eq "INPUT"} { set driver_aon 1 }
+                    }
+                    foreach other [$net getITerms] {
+                        if {[$other getInst] eq $inst || ![$other isOutputSignal]} continue
+                        if {[in_group [$other getInst] $group]} { set driver_aon 1 }
+                    }
+                }
+            }
+            if {$driver_aon && $load_aon} {
+                $group addInst $inst
+                incr moved
+            }
+        }
+        incr added $moved
+        if {$moved == 0} break
+    }
+    return $added
+}
+
+# SUPPLIES
+proc supply_net {name type} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+    return $net
+}
+
+# Supply pins are joined by domain and then counted. Any pin left open stops the flow.
+proc connect_supplies {} {
+    set block [ord::get_db_block]
+    set group [aon_group]
+    set vdd_sw [supply_net VDD_SW POWER]
+    set vdd_aon [supply_net VDD_AON POWER]
+    set vss [supply_net VSS GROUND]
+    foreach inst [$block getInsts] {
+        set aon [in_group $inst $group]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type eq "POWER"} {
+                set net [expr {$aon ? $vdd_aon : $vdd_sw}]
+            } elseif {$type eq "GROUND"} {
+                set net $vss
+            } else {
+                continue
+            }
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+    return [count_supplies]
+}
+
+proc count_supplies {} {
+    set counts [dict create VDD_SW 0 VDD_AON 0 VSS 0]
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $counts [$net getName]]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            } else {
+                dict incr counts [$net getName]
+            }
+        }
+    }
+    puts "supply pins: VDD_SW [dict get $counts VDD_SW], VDD_AON [dict get $counts VDD_AON], VSS [dict get $counts VSS], open [llength $open]"
+    if {[llength $open]} {
+        error "supply pins left open: [lrange $open 0 9]"
+    }
+    return $counts
+}
+
+# STAGE I/O
+proc write_stage {stage} {
+    file mkdir build/flow
+    write_db build/flow/$stage.odb
+}
+
+# GRID BRIDGES
+# The grid of a voltage area stops short of the core grid, so collinear straps of one net on the
+# top layers are joined across the gap. This joins VSS, and VDD_AON to its straps over the core.
+proc bridge_straps {layers max_gap} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set limit [expr {round($max_gap * $dbu)}]
+    set count 0
+    foreach name {VSS VDD_SW VDD_AON} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set swire [lindex [$net getSWires] 0]
+        foreach layer_name $layers {
+            set layer [[$block getTech] findLayer $layer_name]
+            set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+            set boxes {}
+            foreach sw [$net getSWires] {
+                foreach box [$sw getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                    if {$vertical} {
+                        lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                    } else {
+                        lappend boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+                    }
+                }
+            }
+            set boxes [lsort -integer -index 0 [lsort -integer -index 2 $boxes]]
+            for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
+                lassign [lindex $boxes $i] a0 a1 b0 b1
+                lassign [lindex $boxes [expr {$i + 1}]] c0 c1 d0 d1
+                if {$a0 != $c0 || $a1 != $c1} continue
+                set gap [expr {$d0 - $b1}]
+                if {$gap <= 0 || $gap > $limit} continue
+                if {$vertical} {
+                    odb::dbSBox_create $swire $layer $a0 $b1 $a1 $d0 STRIPE
+                } else {
+                    odb::dbSBox_create $swire $layer $b1 $a0 $d0 $a1 STRIPE
+                }
+                incr count
+            }
+        }
+    }
+    return $count
+}
