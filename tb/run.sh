@@ -1,0 +1,107 @@
+#!/bin/bash
+# Builds vld_tb once and runs every test, or the tests named on the command line.
+# Usage: tb/run.sh [--simulator] [--faults] [TEST ...]
+# --simulator runs the four-state simulator of tools/ instead of Verilator.
+# --faults runs the bench on copies of the cases with one bit changed, and passes when every such run fails.
+# --no-build runs the bench built last time.
+set -u
+cd "$(dirname "$0")/.."
+
+tests_default="workload fl_rate eg_rate vlc_rate coef_rate mpeg2 h264_p resets sleep backpressure fw_reload axil"
+mode=verilator
+faults=0
+rebuild=1
+while [ $# -gt 0 ]; do
+  case $1 in
+    --simulator) mode=simulator ;;
+    --faults) faults=1 ;;
+    --no-build) rebuild=0 ;;
+    *) break ;;
+  esac
+  shift
+done
+tests="${*:-$tests_default}"
+build=build/tb/$mode
+mkdir -p "$build"
+
+# FILE LIST
+python3 - "$build/files.f" <<'EOF' || exit 1
+import json, sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+lines = [f"-I{path}" for path in design.get("inc") or []] + [f"-I{path}" for path in bench.get("inc") or []]
+lines += design["files"] + [path for path in bench["files"] if path not in design["files"]]
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+EOF
+
+# BUILD
+start=$(date +%s.%N)
+if [ $mode = verilator ] && [ $rebuild = 1 ]; then
+  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+      --top-module vld_tb --Mdir "$build/obj" -o bench -f "$build/files.f" > "$build/build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/build.log"
+    echo "BUILD FAIL (see $build/build.log)"
+    exit 1
+  fi
+  printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+fi
+
+run_one() {
+  if [ $mode = verilator ]; then
+    "$build/obj/bench" +verilator+seed+1 "$@" +period_ns=1
+  else
+    tools/bench_sim.sh "$build/files.f" vld_tb "$@" +period_ns=1
+  fi
+}
+
+# FAULTS
+# One coefficient of the workload, one record bit of the short case and one stream bit of the short case.
+if [ $faults = 1 ]; then
+  bad=build/tb/faults
+  status=0
+  for fault in "workload coef.hex 200 workload" "short rec.hex 3 resets" "short stream.hex 5 sleep"; do
+    set -- $fault
+    rm -rf $bad && mkdir -p $bad && cp -r tests/cases/. $bad/
+    python3 -c '
+import sys
+path, line = sys.argv[1], int(sys.argv[2])
+rows = open(path).read().split("\n")
+rows[line - 1] = rows[line - 1][:-1] + "%x" % (int(rows[line - 1][-1], 16) ^ 1)
+open(path, "w").write("\n".join(rows))
+' $bad/$1/$2 $3
+    run_one +test=$4 +cases=$bad/ > $bad.log 2>&1
+    if grep -q "BENCH FAIL" $bad.log; then
+      echo "fault in $1/$2 line $3 caught by $4: $(grep -m 1 "BENCH FAIL" $bad.log | cut -c 1-200)"
+    else
+      echo "fault in $1/$2 line $3 NOT caught by $4"
+      status=1
+    fi
+  done
+  exit $status
+fi
+
+# RUNS
+failures=0
+total=0
+for test in $tests; do
+  log=$build/run.$test.log
+  one=$(date +%s.%N)
+  run_one +test=$test > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $one" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v "^- \|^\s*$" "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failures=$((failures + 1))
+  fi
+  printf "%-13s %s %6.1f s  %s\n" "$test" "$verdict" "$seconds" \
+    "$(grep -m 1 "BENCH FAIL\|%Error" "$log" | cut -c 1-300)"
+  grep "^FIGURE" "$log" | sed 's/^/              /'
+done
+count=$(echo $tests | wc -w)
+printf "runs %.1f s\n" "$total"
+printf "%d passed, %d failed\n" $((count - failures)) $failures
+[ $failures -eq 0 ]
