@@ -1,0 +1,6 @@
+#!/bin/bash
+# Runs the testbench in the four-state simulator: FILES.f TOP then plusargs.
+files=$1
+top=$2
+shift 2
+exec poppy sim -f "$files" --top "$top" --seed 1 --threads 1 "$@"
