@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the testbench in the four-state simulator: FILES.f TOP then plusargs.
 files=$1
 top=$2
 shift 2

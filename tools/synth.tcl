@@ -28,7 +28,7 @@ set_flatten_separator $flatten_separator
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $func_sdc
