@@ -181,22 +181,19 @@ def dc_after_dense(rng):
 
 @case("drain", 1004)
 def drain(rng):
+    # P_L0_16x16 macroblocks with a zero vector difference and no residual take five bits each, so they
+    # parse in far fewer cycles than their 48 beats take to drain, even at eight lanes.
     expect = Output()
     encoder = H264Encoder(rng, expect)
-    width, height = 20, 5
+    width, height = 20, 6
     encoder.sequence_parameter_set(profile=66, level=62, width=width, height=height, poc_type=2)
     encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    density = plans.Density(block=0.0, chroma=0.0, empty_pattern=0.0, qp_delta=0.0)
     encoder.new_picture()
-    density = plans.Density(ones=0.6, large=0.0, qp_delta=0.0, chroma=0.0)
-    macroblocks = []
-    for _ in range(width * height):
-        plan = plans.intra16x16(rng, density, plans.DC_ONLY, dc_count=rng.randint(1, 3))
-        plan.fields["chroma_dc"] = [[0] * 4, [0] * 4]
-        plan.fields["chroma_pattern"] = 0
-        plan.fields["prediction"] = 2
-        plan.fields["chroma_mode"] = 0
-        macroblocks.append(plan)
-    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    encoder.slice([plans.intra16x16(rng, density)], 0, SLICE_I, idr=True, nal_ref_idc=3)
+    encoder.new_picture()
+    macroblocks = [plans.inter(rng, density, "16x16", [(0, (0, 0))]) for _ in range(width * height)]
+    encoder.slice(macroblocks, 0, SLICE_P, frame_num=1)
     bits = encoder.mb_bits
     return CaseResult("h264", encoder.units, expect, [("mb_bits_mean", "%.1f" % (sum(bits) / len(bits)))])
 

@@ -1,6 +1,6 @@
 // Bitstream parser and variable-length decoder of one video stream.
 module vld #(
-  parameter int COEF_LANES = 4
+  parameter int COEF_LANES = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

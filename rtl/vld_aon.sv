@@ -1,6 +1,6 @@
 // Always-on part: register file, microcode, power handshake and isolation clamps.
 module vld_aon #(
-  parameter int COEF_LANES = 4
+  parameter int COEF_LANES = 8
 ) (
   input  logic         clk,
   input  logic         axil_clk,

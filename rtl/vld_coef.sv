@@ -2,7 +2,7 @@
 module vld_coef
   import vld_pkg::*;
 #(
-  parameter int COEF_LANES = 4
+  parameter int COEF_LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -38,74 +38,74 @@ module vld_coef
   localparam logic [2:0] HALF_DRAINING  = 3'd3;
   localparam logic [2:0] HALF_RELEASING = 3'd4;
 
-  logic         reset_q;
+  logic                reset_q;
 
-  logic [2:0]   half_state [2];
-  logic [7:0]   half_last_quad [2];
-  logic         fill_open;
-  logic         fill_half;
-  logic         older_half;
-  logic         command_ready;
-  logic         command_fire;
-  logic         taken;
-  logic         start_fire;
-  logic         end_fire;
-  logic         any_free;
-  logic         take_half;
-  logic [7:0]   last_quad;
+  logic [2:0]          half_state [2];
+  logic [7:0]          half_last_quad [2];
+  logic                fill_open;
+  logic                fill_half;
+  logic                older_half;
+  logic                command_ready;
+  logic                command_fire;
+  logic                taken;
+  logic                start_fire;
+  logic                end_fire;
+  logic                any_free;
+  logic                take_half;
+  logic [7:0]          last_quad;
 
-  logic [255:0] flags [2];
-  logic [511:0] flags_both;
-  logic [255:0] flags_set [2];
-  logic [1:0]   flags_clear;
+  logic [255:0]        flags [2];
+  logic [511:0]        flags_both;
+  logic [255:0]        flags_set [2];
+  logic [1:0]          flags_clear;
 
-  logic         write1_valid;
-  logic         write1_half;
-  logic [9:0]   write1_index;
-  logic [15:0]  write1_value;
-  logic         write0_flag;
-  logic         write1_flag;
-  logic [1:0]   write1_lane;
-  logic [63:0]  write1_data;
-  logic [63:0]  write1_mask;
-  logic [3:0]   write2_enable;
-  logic         write2_half;
-  logic [6:0]   write2_addr;
-  logic [63:0]  write2_data;
-  logic [63:0]  write2_mask;
-  logic [1:0]   writes_pending;
+  logic                write1_valid;
+  logic                write1_half;
+  logic [9:0]          write1_index;
+  logic [15:0]         write1_value;
+  logic                write0_flag;
+  logic                write1_flag;
+  logic [1:0]          write1_lane;
+  logic [63:0]         write1_data;
+  logic [63:0]         write1_mask;
+  logic [3:0]          write2_enable;
+  logic                write2_half;
+  logic [6:0]          write2_addr;
+  logic [63:0]         write2_data;
+  logic [63:0]         write2_mask;
+  logic [1:0]          writes_pending;
 
-  logic         drain_active;
-  logic         drain_half;
-  logic [7:0]   drain_quad;
-  logic         drain_issue;
-  logic         drain_beat_start;
-  logic         drain_final;
-  logic         drain_candidate_ok;
-  logic         drain_candidate;
+  logic                drain_active;
+  logic                drain_half;
+  logic [7:0]          drain_quad;
+  logic                drain_issue;
+  logic                drain_beat_start;
+  logic                drain_final;
+  logic                drain_candidate_ok;
+  logic                drain_candidate;
   logic [QUEUE_BITS:0] credits_used;
 
-  logic [3:0]   read_enable;
-  logic [6:0]   read_addr;
-  logic [63:0]  read_data [4];
-  logic [READS-1:0] issue_flag;
-  logic             read_valid;
-  logic             read_half;
-  logic [7:0]       read_quad;
-  logic             read_last;
-  logic [READS-1:0] read_flag;
-  logic             beat_pop;
-  logic [READS-1:0] return_flag;
-  logic [1:0]   return_macro [READS];
-  logic         return_valid;
-  logic         return_high;
-  logic         return_last;
-  logic [63:0]  return_word [READS];
-  logic [63:0]  held_low;
-  logic         push_valid;
-  logic         push_ready;
-  logic [127:0] push_data;
-  logic         push_last;
+  logic [3:0]          read_enable;
+  logic [6:0]          read_addr;
+  logic [63:0]         read_data [4];
+  logic [READS-1:0]    issue_flag;
+  logic                read_valid;
+  logic                read_half;
+  logic [7:0]          read_quad;
+  logic                read_last;
+  logic [READS-1:0]    read_flag;
+  logic                beat_pop;
+  logic [READS-1:0]    return_flag;
+  logic [1:0]          return_macro [READS];
+  logic                return_valid;
+  logic                return_high;
+  logic                return_last;
+  logic [63:0]         return_word [READS];
+  logic [63:0]         held_low;
+  logic                push_valid;
+  logic                push_ready;
+  logic [127:0]        push_data;
+  logic                push_last;
 
   always_ff @(posedge clk) begin
     reset_q <= rst;

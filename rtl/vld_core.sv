@@ -2,7 +2,7 @@
 module vld_core
   import vld_pkg::*;
 #(
-  parameter int COEF_LANES = 4
+  parameter int COEF_LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -22,23 +22,23 @@ module vld_intra_modes (
 
   localparam logic [3:0] MODE_DC = 4'd2;
 
-  logic [3:0] block;
-  logic [3:0] next_block;
-  logic [1:0] column;
-  logic [1:0] row;
-  logic       left_inside;
-  logic       above_inside;
+  logic [3:0]  block;
+  logic [3:0]  next_block;
+  logic [1:0]  column;
+  logic [1:0]  row;
+  logic        left_inside;
+  logic        above_inside;
   logic [15:0] left_select;             // one-hot, off the mode loop
   logic [15:0] above_select;
   logic [15:0] block_select;
-  logic [3:0] inner_left;
-  logic [3:0] inner_above;
-  logic [3:0] mode_left;
-  logic [3:0] mode_above;
-  logic       use_dc;
-  logic [3:0] predicted;
-  logic [3:0] remaining;
-  logic [3:0] mode;
+  logic [3:0]  inner_left;
+  logic [3:0]  inner_above;
+  logic [3:0]  mode_left;
+  logic [3:0]  mode_above;
+  logic        use_dc;
+  logic [3:0]  predicted;
+  logic [3:0]  remaining;
+  logic [3:0]  mode;
 
   // NEIGHBOURING BLOCKS INSIDE THE MACROBLOCK, IN luma4x4BlkIdx ORDER
   function automatic logic [3:0] left_of(input logic [3:0] index);

@@ -1,6 +1,6 @@
 // AXI4-Lite register file on axil_clk with the firmware load registers.
 module vld_regfile #(
-  parameter int COEF_LANES = 4
+  parameter int COEF_LANES = 8
 ) (
   input  logic        axil_clk,
   input  logic        s_axil_aresetn,

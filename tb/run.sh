@@ -1,9 +1,5 @@
 #!/bin/bash
-# Builds vld_tb once and runs every test, or the tests named on the command line.
-# Usage: tb/run.sh [--simulator] [--faults] [TEST ...]
-# --simulator runs the four-state simulator of tools/ instead of Verilator.
-# --faults runs the bench on copies of the cases with one bit changed, and passes when every such run fails.
-# --no-build runs the bench built last time.
+# usage: tb/run.sh [--simulator] [--faults] [--no-build] [TEST ...]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,9 +9,9 @@ faults=0
 rebuild=1
 while [ $# -gt 0 ]; do
   case $1 in
-    --simulator) mode=simulator ;;
-    --faults) faults=1 ;;
-    --no-build) rebuild=0 ;;
+    --simulator) mode=simulator ;;  # four-state simulator of tools/
+    --faults) faults=1 ;;           # each run on a case with one bit changed must fail
+    --no-build) rebuild=0 ;;        # the bench built last time
     *) break ;;
   esac
   shift

@@ -453,6 +453,8 @@ module vld_tb;
   int coef_nonzero [0:COEF_MAX-1];
   int coef_macroblock;
   int coef_beat_in_macroblock;
+  int coef_checked;
+  int rec_checked;
 
   always @(posedge clk) begin
     m_axis_coef_tready <= !sink_stall && (coef_ready_pct >= 100 || int'($urandom_range(99)) < coef_ready_pct);
@@ -483,6 +485,7 @@ module vld_tb;
                        m_axis_coef_tlast, coef_difference(coef_mem[coef_got][127:0], m_axis_coef_tdata)));
       end
       coef_cycle[coef_got] = cycle;
+      coef_checked++;
       coef_nonzero[coef_got] = 0;
       for (int k = 0; k < 8; k++) begin
         if (m_axis_coef_tdata[16*k +: 16] != 0) coef_nonzero[coef_got]++;
@@ -509,6 +512,7 @@ module vld_tb;
                        m_axis_rec_tlast, m_axis_rec_tdata[95:92], m_axis_rec_tdata));
       end
       rec_cycle[rec_got] = cycle;
+      rec_checked++;
       rec_got++;
     end
   end
@@ -969,6 +973,22 @@ module vld_tb;
     $display("FIGURE coef_lanes %0d", lanes);
   endtask
 
+  // the 4:2:0 case, then the 4:2:2 and 4:4:4 case from its sequence header on
+  task automatic run_mpeg2();
+    int mbs;
+    int units;
+    decode_case("mpeg2", 0, 100);
+    mbs = expect_mbs;
+    units = expect_units;
+    load_case("mpeg2_chroma");
+    if (!case_mpeg2) fail("case mpeg2_chroma is not MPEG-2");
+    check_restart();
+    source_restart(0);
+    wait_outputs(decode_timeout(), "mpeg2_chroma");
+    check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_chroma");
+    check_events("mpeg2_chroma");
+  endtask
+
   task automatic run_h264_p();
     decode_case("h264_p", 0, 100);
     if (!expect_unsupported) fail("case h264_p has no unit with status 1");
@@ -1076,16 +1096,23 @@ module vld_tb;
     check_restart();
     source_restart(10);
     wait_last_unit("rst_n");
+    background_on = 0;
+    background_stop();
+    axil_sample_point();
     rst_n <= 0;
     source_on = 0;
+    // a register write offered during the reset waits for it and completes after it
+    fork
+      axil_write(ADDR_UC_DATA_LO, 32'h5A5A_0001);
+    join_none
     cycles(12);
     axil_sample_point();
     check_restart();
     source_restart(10);
     rst_n <= 1;
-    background_on = 0;
     axil_drive_point();
     first_cycle_access("rst_n");
+    axil_expect(ADDR_UC_DATA_LO, 32'h5A5A_0001, 32'hFFFFFFFF, "write held across rst_n");
     wait_outputs(decode_timeout(), "decode after rst_n");
     axil_expect(ADDR_CTRL, ctrl_value, 32'h3, "rst_n keeps CTRL");
     check_counts(expect_mbs, expect_units, "after rst_n");
@@ -1471,6 +1498,8 @@ module vld_tb;
   // MAIN
   initial begin
     failed = 0;
+    coef_checked = 0;
+    rec_checked = 0;
     monitor_on = 0;
     cycle = 0;
     watchdog_cycles = 1000000;
@@ -1527,7 +1556,7 @@ module vld_tb;
       "eg_rate": run_rate("eg_rate", "eg_fields_per_100_cycles");
       "vlc_rate": run_rate("vlc_rate", "vlc_fields_per_100_cycles");
       "coef_rate": run_coef_rate();
-      "mpeg2": decode_case("mpeg2", 0, 100);
+      "mpeg2": run_mpeg2();
       "h264_p": run_h264_p();
       "resets": run_resets();
       "sleep": run_sleep();
@@ -1537,6 +1566,8 @@ module vld_tb;
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin
+      $display("%s: %0d cycles, %0d coefficient beats and %0d records checked", test_name, cycle, coef_checked,
+               rec_checked);
       $display("BENCH PASS");
     end
     $finish;
