@@ -8,6 +8,14 @@ create_clock -name axil_clk -period 2000 -waveform {0 1000} [get_ports axil_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The top level holds the two clock ports within 50 ps of each other (the integration notes, section
+# Clocks), so paths between the clocks carry that window on top of the uncertainty, both ways.
+set port_window 50
+foreach {from to} {clk axil_clk axil_clk clk} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {30 + $port_window}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $port_window}]
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
