@@ -15,6 +15,9 @@ foreach tag $vt_tags {
     }
 }
 
+# fast corner for hold, same flavors
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
@@ -32,6 +35,9 @@ set func_sdc constraints/vld_func.sdc
 # Scan flops come in by swap after the floorplan, clock gates by instance or inference.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* SDF* ICG*}
 set clock_gate_cell ICGx1_ASAP7_75t_R
+
+# A gate on fewer registers than this saves less power than its deeper tree costs in insertion delay.
+set clock_gate_min_bits 16
 set keep_modules {vld_aon vld_core}
 set flatten_separator .
 
@@ -79,3 +85,44 @@ set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# The root buffer and the switched root gate stand in the always-on area below the die's centre, and a
+# trunk buffer at the core's centre drives the switched tree. Clock wires are estimated on M5.
+set clock_root_gate u_aon/u_power/u_clock_gate/u_cell
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_gate_cell ICGx4_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_depth 3.0
+set clock_root_rise 0.54
+set clock_wire_layer M5
+set clock_trunk_layers M5-M6
+set clock_sink_cluster 24
+set clock_max_skew 30
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_macro_buffer_delay 35.0
+set clock_macro_wire 0.4
+set clock_macro_reach 30.0
+
+# timing repair after the tree, in ps
+set setup_margin 5
+set hold_margin 15
+
+# ROUTING
+set route_adjustment 0.25
+set route_setup_reach 30
+set route_hold_reach 5
+
+# Each flavor's rows need fillers of their own implant.
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$tag
+    }
+}
+
+# FINISH
+# The SRAM stand-ins have no layout of their own.
+set gds_allow_empty {fake(ram|regfile)_.*}
+set picture_width 800

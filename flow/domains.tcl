@@ -102,6 +102,24 @@ proc assign_domains {} {
     return $added
 }
 
+# Switched cells that a step dropped inside the always-on fence go just north of it, so that the
+# detailed placer legalizes them on switched rows.
+proc evict_from_domain {} {
+    set block [ord::get_db_block]
+    set group [aon_group]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set north [expr {[$box yMax] + [[$block getTech] getDbUnitsPerMicron]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} continue
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] <= [$box xMin] || [$bbox xMin] >= [$box xMax] || [$bbox yMin] >= [$box yMax]} continue
+        $inst setLocation [$bbox xMin] $north
+        incr moved
+    }
+    return $moved
+}
+
 # SUPPLIES
 proc supply_net {name type} {
     set block [ord::get_db_block]
@@ -133,8 +151,12 @@ proc connect_supplies {} {
                 continue
             }
             if {[$iterm getNet] ne $net} {
+                # dont_touch guards the logic, not the supply
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $net
+                $inst setDoNotTouch $held
             }
         }
     }

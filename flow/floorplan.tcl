@@ -156,8 +156,9 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$x0 + $edge_m
 place_pin -pin_name s_axis_tready -layer $pin_layer_horizontal -location [list 0 [expr {$core_margin + $aon_top / 2}]] \
     -force_to_die_boundary
 
-# clocks at the middle of the always-on area
-set clock_x [expr {($x0 + $x1) / 2}]
+# The clocks enter below the die's centre, where the tree's root stands, because a port wire from the
+# middle of the always-on area to the root cost about 100 ps of insertion delay behind the port's driver.
+set clock_x [expr {$die_w / 2 - 1.0}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name axil_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 2.0}] 0] -force_to_die_boundary
 
