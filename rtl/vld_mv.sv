@@ -385,7 +385,11 @@ module vld_mv
     if (load_state == LOAD_ROW_CAPTURE) begin
       row <= mv_tbl_rdata;
     end else if (end_fire && h264 && row_valid && row_group == sr_mb_x[8:5]) begin
-      row[4*sr_mb_x[4:0] +: 4] <= {bottom_vector[31:30], bottom_vector[15:14]};
+      for (int column = 0; column < 32; column++) begin
+        if (sr_mb_x[4:0] == column[4:0]) begin
+          row[4*column +: 4] <= {bottom_vector[31:30], bottom_vector[15:14]};
+        end
+      end
     end
   end
 
