@@ -88,9 +88,6 @@ module vld #(
   logic [15:0]  mb_count;
   logic [15:0]  unit_count;
 
-  // Scan chains are stitched after synthesis.
-  assign scan_out = '0;
-
   // ALWAYS-ON PART
   vld_aon #(
     .COEF_LANES (COEF_LANES)
@@ -151,7 +148,8 @@ module vld #(
     .m_axis_coef_tvalid (m_axis_coef_tvalid),
     .m_axis_rec_tdata   (m_axis_rec_tdata),
     .m_axis_rec_tlast   (m_axis_rec_tlast),
-    .m_axis_rec_tvalid  (m_axis_rec_tvalid)
+    .m_axis_rec_tvalid  (m_axis_rec_tvalid),
+    .scan_out           (scan_out)
   );
 
   // SWITCHED DOMAIN

@@ -15,6 +15,7 @@ module vld_aon #(
   output logic         pwr_iso_ack,
   output logic         irq,
   input  logic         scan_en,
+  output logic [15:0]  scan_out,
 
   // REGISTER PORT
   input  logic [11:0]  s_axil_awaddr,
@@ -168,6 +169,19 @@ module vld_aon #(
     mb_count_clamped,
     unit_count_clamped
   } = clamped_outputs;
+
+  // SCAN OUTPUT CLAMPS
+  // Chains 2 to 15 run through the switched domain. The layout stitches each one's last flop to the tied
+  // data pin of its clamp, so a powered-down chain never drives its port.
+  assign scan_out[1:0] = '0;
+
+  for (genvar i = 2; i < 16; i++) begin : g_scan_clamp
+    vld_clamp_and u_clamp (
+      .data     (1'b0),
+      .enable_n (~clamp_enable),
+      .clamped  (scan_out[i])
+    );
+  end
 
   // OR CLAMP
   // core_idle reads 1 while isolated, so that pwr_sleep_ack holds through the power-down.
