@@ -20,7 +20,12 @@ set rtl_files {}
 foreach line [split [string trim [read [open $file_list]]] "\n"] {
     lappend rtl_files [string trim $line]
 }
-read_rtl -top $top {*}$rtl_files
+# COEF_LANES in the environment overrides the RTL's default, for the lane-count record.
+set parameters {}
+if {[info exists ::env(COEF_LANES)]} {
+    lappend parameters -parameter COEF_LANES=$::env(COEF_LANES)
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 set_keep_hierarchy $keep_modules
 set_flatten_separator $flatten_separator
 
