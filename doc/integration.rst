@@ -18,14 +18,14 @@ Resets
 
 All three resets are synchronous and active low, and each is registered once at its port. ``rst_n`` and
 ``pwr_sw_rst_n`` must be held for at least 8 ``clk`` cycles and ``s_axil_aresetn`` for at least 4
-``axil_clk`` cycles. The doc/interface.rst section on resets gives what each one keeps.
+``axil_clk`` cycles. "VLD interface", section Resets, gives what each one keeps.
 
 Power
 -----
 
 VDD_AON and VDD_SW enter from bumps on a 40 um pitch over the block, and VSS is shared. The chip's power
 controller drives ``pwr_sleep_req``, ``pwr_iso_en`` and ``pwr_sw_rst_n``, and switches VDD_SW, in the order of
-the sleep and wake sequence in doc/interface.rst. The block contains no power switch. The UPF
+the sleep and wake sequence in "VLD interface", section Sleep and wake. The block contains no power switch. The UPF
 (constraints/vld.upf) gives both domains, their supplies and every clamp.
 
 Pins

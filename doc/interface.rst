@@ -2,7 +2,7 @@ VLD interface
 =============
 
 This document gives what is seen at the VLD's ports and registers. The result formats are in
-doc/formats.rst, which is part of this interface.
+"Stream and result formats", which is part of this interface.
 
 Ports
 -----

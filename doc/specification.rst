@@ -8,7 +8,7 @@ vectors leave on ``m_axis_rec_`` as 96-bit records. The block is built in ASAP7 
 on the switched supply VDD_SW. The register file, the microcode, the power handshake and the isolation clamps
 sit on VDD_AON.
 
-The ports, registers and result formats are in the interface specification (doc/interface.rst). This document
+The ports, registers and result formats are in "VLD interface" and "Stream and result formats". This document
 gives the units, the instruction set, the firmware image and the physical plan.
 
 Units
@@ -472,3 +472,119 @@ its port in the always-on part.
    * - ``shift``
      - both 10 ns
      - none
+
+Power intent
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - region
+     - holds
+   * - VDD_AON
+     - the always-on area on the south edge
+     - register file, firmware load, microcode macros, power handshake, clamps, root clock gates, port reset
+       registers
+   * - VDD_SW
+     - the rest of the core
+     - every other unit and ten macros (FIFO, tables, store, context)
+   * - VSS
+     - the whole core
+     - shared by both
+
+Every signal that leaves the switched domain passes a clamp in the always-on part before it reaches a port, an
+always-on flop or a macro: an AND2 cell (clamp to 0) for the stream ``tready``, the result ``tvalid``,
+``tdata`` and ``tlast``, the microcode address and enables, the status and counts into the register file, and
+the scan outputs of chains 2 to 15, and an OR2 cell (clamp to 1) for the idle flag that ``pwr_sleep_ack``
+reads. The clamp enable comes from one flop that resets to 1 and otherwise follows ``pwr_iso_en``, and it is
+held off while ``scan_en`` is high so that the chains shift through the clamps. The run permit into the
+switched domain needs no clamp. The UPF (constraints/vld.upf) is written from the synthesized netlist by
+``make upf`` and names every clamp instance.
+
+The sleep and wake sequence at the ports is given in "VLD interface", section Sleep and wake. The
+switched root clock gate is held open while ``pwr_sw_rst_n`` is low, so the synchronous resets of the switched
+domain see clock edges, and the reset must last 8 cycles after the supply is good because each unit's reset
+copy is pipelined.
+
+Floorplan
+---------
+
+The core holds the synthesized cells and the macros at 52% utilization, as a 3:2 rectangle. At the current
+netlist the standard cells take 4,387 um2 and the twelve macros 7,210 um2, so the core is 22,300 um2, or
+182.74 x 122.04 um (452 rows), and the die adds a margin of 1.08 um on each side. The plan's first estimate of
+206 x 137 um assumed 50,000 cells, and synthesis gives about 29,000 at eight lanes.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macros
+     - size (um)
+     - place and orientation
+   * - 2 x fakeregfile_64x64 (FIFO)
+     - 8.36 x 28.0
+     - west edge beside the stream pins, stacked, MY so that the pins face the front end
+   * - 2 x fakeram_256x128 (tables)
+     - 16.72 x 84.0
+     - north edge on either side of the table engine, MY and R0, facing each other
+   * - 2 x fakeram_256x64 (microcode)
+     - 16.72 x 42.0
+     - south edge inside the always-on area, MY and R0, facing each other across a 20 um channel that holds
+       the fetch address path and its clamps
+   * - 2 x fakeram_256x64 (context)
+     - 16.72 x 42.0
+     - north edge west of the store, both MY
+   * - 4 x fakeregfile_128x64 (store)
+     - 8.36 x 33.6
+     - east edge, two facing pairs (MY and R0) with the lane logic in their 16 um channel, flush with the north
+       edge
+
+Macros stand in R0 or MY only, because their supply pins are horizontal M4 straps that the vertical M5 straps
+must cross, and every macro pin is on its west edge in R0. Each macro's origin is on a multiple of the M4
+pitch (48 nm), so its pins lie on tracks, and its pin column sits halfway between two M5 tracks, so that a via
+on a track never reaches the macro's M4 supply straps. Channels beside macros are at least 14 um wide,
+because narrower rows get no taps.
+
+The always-on area is an exclusive fence from the east side of the second table macro to the east edge, 45.9
+um tall (the 42 um microcode macros and 14 rows), which is 110.9 x 45.9 um. The stream pins are on the west
+edge north of the always-on height, the result pins on the east edge within it, and the AXI4-Lite, power,
+reset, clock, ``irq`` and scan pins on the south edge within the always-on span, so that every port buffer of
+always-on logic stands on VDD_AON rows. ``s_axis_tready`` is the lowest west pin, outside the fence; its clamp
+and port buffer stand at the fence's west end. The clock pins enter below the die's centre, where the tree's
+root stands.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M5 (0.12 um, 5.4 um pitch), M6 (0.288 um, 5.4 um pitch) and M7
+(0.544 um, 10.8 um pitch) in each domain, and M8 and M9 form a mesh for power alone, one 1.6 um strap of each
+net every 20 um. The mesh straps of VDD_AON run over the whole core, and the straps of each net stand at the
+same offset in the switched grid and in the always-on grid, so they line up across the fence and are joined
+there. The macros' M4 supply straps are crossed by the M5 straps of their domain. Supply pins of every cell,
+taps and fill included, are connected by region in a script that counts them, and a count with an open pin
+stops the flow.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge and drives the root buffer beside the pin. Below it the always-on root gate
+feeds the always-on registers and the microcode macros, and the switched root gate, standing in the always-on
+area under the die's centre, drives a trunk buffer at the core's centre, from which a balanced tree of LVT
+buffers reaches the unit clock gates and the registers. The tree is routed on M5 and M6 with double width and
+spacing. The SRAM clock pins are taken off the network while the tree is built and then hung on the register
+tree, each behind a buffer beside the macro on the branch whose arrival comes nearest the registers' mean.
+``axil_clk`` has a tree of its own in the always-on area.
+
+Insertion delay at the slow corner must be at most 350 ps on ``clk`` and 420 ps on ``axil_clk``, macro clock
+pins included. Port registers of each clock must lie within 5% of the period of their mean arrival, which is
+50 ps on ``clk``, so the always-on port registers of ``rst_n`` and ``pwr_`` hang on a branch matched to the
+switched leaves.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and the chains are stitched by location after
+the first global placement. There are 16 chains, one clock and one supply each: chain 0 on ``axil_clk`` in the
+always-on area, chain 1 on ``clk`` in the always-on area, and chains 2 to 15 on ``clk`` in the switched domain,
+balanced within 1%. ASAP7's scan flops have only an inverted output, so each chain inverts at every flop.
+``scan_en`` has its own buffer tree and drives the test enable of every clock gate.
