@@ -426,15 +426,15 @@ assembler (``fw/asm.py``) builds ``fw/mpeg2.hex`` and ``fw/h264.hex`` and report
      - table rows
      - total words
    * - MPEG-2
-     - 233
+     - 262
      - 245
      - 70
-     - 478
+     - 507
    * - H.264
-     - 362
+     - 439
      - 0
      - 0
-     - 362
+     - 439
 
 Clocks, resets and modes
 ------------------------

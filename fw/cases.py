@@ -7,10 +7,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 
 from model import h264_plans as plans                                    # noqa: E402
+from model.bitstream import BitWriter                                    # noqa: E402
 from model.decode import decode_units                                    # noqa: E402
 from model.h264_encoder import H264Encoder, SLICE_I, SLICE_P             # noqa: E402
+from model.mpeg2_encoder import Mpeg2Encoder, start_code                 # noqa: E402
 from model.outputs import Output, stream_beats, stream_lines, coef_lines, record_lines   # noqa: E402
-from model.streamgen import vector_target, first_difference              # noqa: E402
+from model.streamgen import vector_target, first_difference, mpeg2_slice_plans   # noqa: E402
 
 GENERATOR = "python3 -m fw.cases"
 SEED = 4001
@@ -70,13 +72,258 @@ def header_variants(rng):
     return encoder.units, expect
 
 
-CASES = {"fw_headers": header_variants}
+# UNSUPPORTED SYNTAX
+# Units written bit by bit carry the status that the specification gives them, so the model's decode is
+# checked against it as well.
+UNSUPPORTED = 1
+SYNTAX_ERROR = 2
+
+
+def h264_unit(encoder, writer, nal_ref_idc, nal_type, status):
+    writer.trailing_bits()
+    encoder.expect.unit_end(status, encoder.nal(writer, nal_ref_idc, nal_type), 0)
+
+
+def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0, frame_mbs_only=1, width=11,
+             height=3):
+    writer = BitWriter()
+    writer.u(8, profile)
+    writer.u(8, 0)
+    writer.u(8, 40)
+    writer.ue(0)
+    if profile == 100:
+        writer.ue(chroma)
+        if chroma == 3:
+            writer.u(1, 0)
+        writer.ue(luma_depth)
+        writer.ue(chroma_depth)
+        writer.u(2, 0)
+    writer.ue(0)                # log2_max_frame_num 4
+    writer.ue(0)                # pic_order_cnt_type
+    writer.ue(2)                # log2_max_pic_order_cnt_lsb 6
+    writer.ue(4)
+    writer.u(1, 0)
+    writer.ue(width - 1)
+    writer.ue(height - 1)
+    writer.u(1, frame_mbs_only)
+    if not frame_mbs_only:
+        writer.u(1, 0)
+    writer.u(3, 0b100)          # direct_8x8_inference_flag, no cropping, no VUI
+    h264_unit(encoder, writer, 3, 7, status)
+
+
+def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8=None):
+    writer = BitWriter()
+    writer.ue(identifier)
+    writer.ue(0)
+    writer.u(1, cabac)
+    writer.u(1, 0)
+    writer.ue(slice_groups)
+    if slice_groups:
+        writer.ue(0)            # slice_group_map_type
+        for _ in range(slice_groups + 1):
+            writer.ue(3)
+    writer.ue(0)
+    writer.ue(0)
+    writer.u(3, 0)
+    writer.se(0)
+    writer.se(0)
+    writer.se(0)
+    writer.u(3, 0b100)
+    if transform_8x8 is not None:
+        writer.u(2, transform_8x8 << 1)
+        writer.se(0)
+    h264_unit(encoder, writer, 3, 8, status)
+
+
+def h264_slice_header(encoder, slice_type, status, pps=0, references=None):
+    """A non-IDR slice header on the SPS of h264_sps and a PPS with deblocking fields, then one skip run."""
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(slice_type)
+    writer.ue(pps)
+    writer.u(4, 1)
+    writer.u(6, 0)
+    if slice_type % 5 == SLICE_P:
+        writer.u(1, references is not None)
+        if references is not None:
+            writer.ue(references - 1)
+        writer.u(1, 0)
+    writer.u(1, 0)              # adaptive_ref_pic_marking_mode_flag
+    writer.se(0)
+    writer.ue(1)                # disable_deblocking_filter_idc
+    writer.ue(0)
+    h264_unit(encoder, writer, 2, 1, status)
+
+
+def unsupported_h264(rng):
+    """Parameter sets and slices that the block does not support, each followed by syntax that it does."""
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    density = plans.Density(block=0.3, qp_delta=0.5)
+
+    # slices before any parameter set
+    h264_slice_header(encoder, 2, SYNTAX_ERROR)
+    h264_pps(encoder, 0, 0)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR)
+
+    encoder.sequence_parameter_set(profile=77, level=40, width=11, height=3, log2_max_frame_num=4, poc_type=0,
+                                   log2_max_poc_lsb=6)
+    encoder.picture_parameter_set(identifier=0, references=1)
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(5)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
+
+    # picture parameter sets, and slices on them
+    for identifier, fields in ((1, dict(cabac=1)), (3, dict(slice_groups=1)), (3, dict(transform_8x8=1)),
+                               (5, dict(cabac=1))):
+        h264_pps(encoder, identifier, UNSUPPORTED, **fields)
+        if identifier < 4:
+            h264_slice_header(encoder, 2, UNSUPPORTED, pps=identifier)
+
+    # B, SP and SI slices, a slice type beyond range, and more than four reference pictures
+    for slice_type in (1, 3, 4, 6, 8, 9):
+        h264_slice_header(encoder, slice_type, UNSUPPORTED)
+    h264_slice_header(encoder, 12, SYNTAX_ERROR)
+    h264_slice_header(encoder, 0, UNSUPPORTED, references=5)
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.inter(rng, density, "16x16", [vector_target(rng, 1)]) for _ in range(4)], 0, SLICE_P,
+                  pps=0, frame_num=1, references=4)
+
+    # sequence parameter sets, each followed by a slice on it
+    for fields in (dict(profile=100, chroma=2), dict(profile=100, chroma=0), dict(profile=100, chroma=3),
+                   dict(profile=100, luma_depth=2), dict(profile=100, chroma_depth=1), dict(frame_mbs_only=0),
+                   dict(width=513), dict(height=513)):
+        h264_sps(encoder, UNSUPPORTED, **fields)
+        h264_slice_header(encoder, 2, UNSUPPORTED)
+    h264_sps(encoder, 0, width=512, height=512)
+    h264_sps(encoder, 0, profile=100)
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(5)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
+    return encoder.units, expect
+
+
+def mpeg2_unit(encoder, writer, status):
+    writer.align_zero()
+    encoder.units.append(writer.tobytes())
+    encoder.expect.unit_end(status, encoder.units[-1], 0)
+
+
+def mpeg2_raw(encoder, code, status):
+    writer = BitWriter()
+    start_code(writer, code)
+    writer.u(32, 0x12345678)
+    writer.u(8, 0)
+    mpeg2_unit(encoder, writer, status)
+
+
+def mpeg2_slice_start(encoder, status):
+    writer = BitWriter()
+    start_code(writer, 0x01)
+    writer.u(24, 0x208000)
+    mpeg2_unit(encoder, writer, status)
+
+
+def mpeg2_sequence(encoder, status, horizontal=352, vertical=64, extension=True, extensions=(), user_data=False):
+    writer = BitWriter()
+    start_code(writer, 0xB3)
+    writer.u(12, horizontal & 0xFFF)
+    writer.u(12, vertical & 0xFFF)
+    writer.u(8, 0x13)
+    writer.u(18, 1000)
+    writer.u(1, 1)
+    writer.u(10, 100)
+    writer.u(3, 0)
+    if extension:
+        start_code(writer, 0xB5)
+        writer.u(4, 1)
+        writer.u(8, 0x44)
+        writer.u(3, 0b101)      # progressive_sequence, chroma_format 1
+        writer.u(2, horizontal >> 12)
+        writer.u(2, vertical >> 12)
+        writer.u(12, 0)
+        writer.u(1, 1)
+        writer.u(16, 0)
+    if user_data:
+        start_code(writer, 0xB2)
+        for value in (0x41, 0x01, 0xB5, 0x31):
+            writer.u(8, value)
+    for identifier in extensions:
+        start_code(writer, 0xB5)
+        writer.u(4, identifier)
+        writer.u(20, 0x01234)
+    mpeg2_unit(encoder, writer, status)
+
+
+def mpeg2_picture(encoder, status, coding_type, structure=3, concealment=0):
+    writer = BitWriter()
+    start_code(writer, 0x00)
+    writer.u(10, 1)
+    writer.u(3, coding_type)
+    writer.u(16, 0xFFFF)
+    if coding_type in (2, 3):
+        writer.u(4, 7)
+    if coding_type == 3:
+        writer.u(4, 7)
+    writer.u(1, 0)
+    start_code(writer, 0xB5)
+    writer.u(4, 8)
+    writer.u(16, 0x33FF)
+    writer.u(2, 0)
+    writer.u(2, structure)
+    writer.u(3, 0b010 | concealment)
+    writer.u(7, 0b0000110)
+    mpeg2_unit(encoder, writer, status)
+
+
+def unsupported_mpeg2(rng):
+    """Units that the block does not support, each followed by syntax that it does."""
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+
+    # a slice and a picture before any sequence header
+    mpeg2_slice_start(encoder, UNSUPPORTED)
+    mpeg2_raw(encoder, 0x00, SYNTAX_ERROR)
+    encoder.sequence_header(352, 64)
+    encoder.picture_header(1)
+    encoder.slice(0, 12, 0, mpeg2_slice_plans(rng, 1, 6, 0, 4))
+
+    # start codes that are not parsed
+    for code in (0xB8, 0xB2, 0xB7):
+        mpeg2_raw(encoder, code, 0)
+    for code in (0xB0, 0xB1, 0xB4, 0xB5, 0xB6, 0xB9, 0xFF):
+        mpeg2_raw(encoder, code, UNSUPPORTED)
+
+    # pictures, each followed by a slice of it: B, D, types 0 and 5, field pictures, concealment vectors
+    for coding_type, structure, concealment in ((3, 3, 0), (4, 3, 0), (0, 3, 0), (5, 3, 0), (1, 1, 0), (2, 2, 0),
+                                                (1, 3, 1)):
+        mpeg2_picture(encoder, UNSUPPORTED, coding_type, structure, concealment)
+        mpeg2_slice_start(encoder, UNSUPPORTED)
+    encoder.picture_header(2, f_code=(3, 3))
+    encoder.slice(1, 8, 0, mpeg2_slice_plans(rng, 2, 6, 0, 4, skip=0.3))
+
+    # sequence headers, each followed by a picture and a slice
+    for fields in (dict(extension=False), dict(extensions=(5,)), dict(extensions=(2, 3)), dict(extensions=(4,)),
+                   dict(horizontal=8193), dict(vertical=8208), dict(user_data=True, extensions=(5,))):
+        mpeg2_sequence(encoder, UNSUPPORTED, **fields)
+        mpeg2_raw(encoder, 0x00, SYNTAX_ERROR)
+        mpeg2_slice_start(encoder, UNSUPPORTED)
+    mpeg2_sequence(encoder, 0, horizontal=8192, vertical=8192, user_data=True, extensions=(2, 7))
+    mpeg2_sequence(encoder, 0, extensions=(2,))
+    encoder.sequence_header(352, 64)
+    encoder.picture_header(1)
+    encoder.slice(0, 12, 0, mpeg2_slice_plans(rng, 1, 6, 0, 4))
+    return encoder.units, expect
+
+
+CASES = {"fw_headers": (header_variants, "h264"), "fw_unsupported": (unsupported_h264, "h264"),
+         "fw_unsupported_mpeg2": (unsupported_mpeg2, "mpeg2")}
 
 
 def write_case(name, root):
     rng = random.Random(SEED)
-    units, expect = CASES[name](rng)
-    decoded = decode_units(units, "h264")
+    generator, stream_format = CASES[name]
+    units, expect = generator(rng)
+    decoded = decode_units(units, stream_format)
     problem = first_difference(expect, decoded)
     if problem:
         raise SystemExit("%s: model disagrees with the encoder: %s" % (name, problem))
@@ -89,7 +336,7 @@ def write_case(name, root):
         with open(os.path.join(directory, file_name), "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
     macroblocks = sum(1 for _, word in decoded.records if word >> 92 == 1)
-    info = [("generator", GENERATOR), ("seed", SEED), ("format", "h264"), ("units", len(units)),
+    info = [("generator", GENERATOR), ("seed", SEED), ("format", stream_format), ("units", len(units)),
             ("words", len(beats)), ("bits", sum(8 * len(unit) for unit in units)), ("macroblocks", macroblocks),
             ("beats", len(decoded.beats)), ("records", len(decoded.records))]
     with open(os.path.join(directory, "info.txt"), "w") as handle:

@@ -11,6 +11,7 @@
 .reg MVY1, r10
 .reg REFMAX, r11            # num_ref_idx_l0_active_minus1
 .reg NAL, r12               # NAL unit header byte
+.reg LAST_X, r12            # PIC_W - 1 during P slice data
 .reg SPS, r13               # see SPS FIELDS below
 .reg PPS0, r14              # picture parameter sets 0 to 3, packed as PPSF
 .reg PPS1, r15
@@ -22,6 +23,8 @@
 .equ SPS_POC_LSB, 0x10000   # pic_order_cnt_lsb present
 .equ SPS_POC_DELTA, 0x20000 # delta_pic_order_cnt present
 .equ SPS_POC_SHIFT, 8       # log2_max_pic_order_cnt_lsb in [12:8], log2_max_frame_num in [4:0]
+.equ SPS_UNSUPPORTED, -1    # the whole word, tested by its sign
+.equ SPS_MISSING, -2        # none received since reset
 
 # PPS FLAGS
 .equ PPS_BOTTOM_POC, 0x1
@@ -31,6 +34,8 @@
 .equ PPS_CONSTRAINED, 0x100
 .equ PPS_REF_SHIFT, 10      # num_ref_idx_l0_default_active_minus1 in [15:10]
 .equ PPS_QP_SHIFT, 16       # pic_init_qp in [23:16]
+.equ PPS_UNSUPPORTED, -1    # the whole word, tested by its sign
+.equ PPS_MISSING, -2        # none received since reset
 
 .equ MODE_H264_420, 0x3
 .equ MODE_P, 0x10
@@ -64,6 +69,11 @@
 
 # RESET ENTRY
 reset:
+    mov SPS, SPS_MISSING
+    mov PPS0, PPS_MISSING
+    mov PPS1, PPS_MISSING
+    mov PPS2, PPS_MISSING
+    mov PPS3, PPS_MISSING
     nextunit ; jump unit_start
 
 unit_end:
@@ -104,6 +114,18 @@ unit_unsupported:
     unitend unsupported
     nextunit discard ; jump unit_start
 
+unit_syntax_error:
+    unitend syntax_error
+    nextunit discard ; jump unit_start
+
+# SLICE ON A PARAMETER SET NOT RECEIVED OR NOT SUPPORTED
+slice_pps_bad:
+    seq r0, PPSF, PPS_MISSING ; bnz unit_syntax_error
+    jump unit_unsupported
+slice_sps_bad:
+    seq r0, SPS, SPS_MISSING ; bnz unit_syntax_error
+    jump unit_unsupported
+
 # SEQUENCE PARAMETER SET
 sps:
     getu T1, 8              # profile_idc
@@ -128,8 +150,10 @@ sps_high:
     seq r0, T2, 3 ; bz sps_depth
     skip 1                  # separate_colour_plane_flag
 sps_depth:
-    ue r0                   # bit_depth_luma_minus8
-    ue r0                   # bit_depth_chroma_minus8
+    ue T3                   # bit_depth_luma_minus8
+    ue T4                   # bit_depth_chroma_minus8
+    seq r0, T2, 1 ; bz sps_unsupported
+    or r0, T3, T4 ; bnz sps_unsupported
     skip 1                  # qpprime_y_zero_transform_bypass_flag
     getu r0, 1 ; bz sps_frame
     mov T3, 0               # list index
@@ -181,16 +205,21 @@ sps_refs:
     skip 1                  # gaps_in_frame_num_value_allowed_flag
     ue PIC_W
     add PIC_W, PIC_W, 1
-    ue r0                   # pic_height_in_map_units_minus1
+    ue T1                   # pic_height_in_map_units_minus1
+    getu r0, 1 ; bz sps_unsupported    # frame_mbs_only_flag
+    sltu r0, PIC_W, 513 ; bz sps_unsupported
+    sltu r0, T1, 512 ; bz sps_unsupported
     jump unit_end
+sps_unsupported:
+    mov SPS, SPS_UNSUPPORTED ; jump unit_unsupported
 
 # PICTURE PARAMETER SET
 pps:
     ue T4                   # pic_parameter_set_id
     ue r0                   # seq_parameter_set_id
-    skip 1                  # entropy_coding_mode_flag
+    getu r0, 1 ; bnz pps_unsupported   # entropy_coding_mode_flag
     getu PPSF, 1            # bottom_field_pic_order_in_frame_present_flag
-    ue r0                   # num_slice_groups_minus1
+    ue r0 ; bnz pps_unsupported        # num_slice_groups_minus1
     ue T1                   # num_ref_idx_l0_default_active_minus1
     shl T1, T1, PPS_REF_SHIFT
     or PPSF, PPSF, T1
@@ -214,13 +243,21 @@ pps:
     getu T1, 1              # redundant_pic_cnt_present_flag
     shl T1, T1, 3
     or PPSF, PPSF, T1
+    more r0 ; bz pps_save
+    getu r0, 1 ; bnz pps_unsupported   # transform_8x8_mode_flag
+pps_save:
     min r0, T4, 4 ; disp pps_store
 pps_store:
-    mov PPS0, PPSF ; jump unit_end
-    mov PPS1, PPSF ; jump unit_end
-    mov PPS2, PPSF ; jump unit_end
-    mov PPS3, PPSF ; jump unit_end
-    jump unit_end           # identifiers from 4 up are not kept
+    mov PPS0, PPSF ; jump pps_done
+    mov PPS1, PPSF ; jump pps_done
+    mov PPS2, PPSF ; jump pps_done
+    mov PPS3, PPSF ; jump pps_done
+    jump pps_done           # identifiers from 4 up are not kept
+pps_done:
+    slt r0, PPSF, 0 ; bnz unit_unsupported
+    jump unit_end
+pps_unsupported:
+    mov PPSF, PPS_UNSUPPORTED ; jump pps_save
 pps_load:
     mov PPSF, PPS0 ; jump slice_frame
     mov PPSF, PPS1 ; jump slice_frame
@@ -234,13 +271,16 @@ slice:
     ue T2                   # slice_type
     sltu r0, T2, 5 ; bnz slice_type_known
     sub T2, T2, 5
+    sltu r0, T2, 5 ; bz unit_syntax_error
 slice_type_known:
     seq r0, T2, 2 ; bnz slice_type_ok
-    mov r0, T2 ; bnz unit_end   # B, SP and SI slices are discarded
+    mov r0, T2 ; bnz unit_unsupported  # B, SP and SI
 slice_type_ok:
     ue T1                   # pic_parameter_set_id
     min r0, T1, 4 ; disp pps_load
 slice_frame:
+    slt r0, PPSF, 0 ; bnz slice_pps_bad
+    slt r0, SPS, 0 ; bnz slice_sps_bad
     and T1, SPS, 31
     loop T1, slice_frame_num
 slice_frame_num:
@@ -408,10 +448,78 @@ syntax_error:
     mbend syntax_error ; jump unit_end
 
 # P SLICE DATA
+# P_L0_16x16 falls through every branch, and the macroblock step is spread over the waits: the
+# row-end test fills the cycle in which MVD waits for its fields, and the mask is applied at the
+# loop head. One loop serves a single reference picture, which has no ref_idx_l0, and one serves
+# more. Every other macroblock type returns through p_done.
 p_slice:
+    sltu r0, REFMAX, 4 ; bz unit_unsupported    # more than four reference pictures
     or MODE, MODE, MODE_P
+    sub LAST_X, PIC_W, 1
+    mov REF0, 0
+p_select:
+    mov r0, REFMAX ; bnz p_refs_mb
+    jump p_mb
+
+# ONE REFERENCE PICTURE
+p_step:
+    and MB_X, MB_X, T4
 p_mb:
-    ue SKIPRUN ; bz p_coded
+    ue SKIPRUN ; bnz p_skip
+p_coded:
+    mbstart
+    ue MB_TYPE ; bnz p_other
+    se MVX0
+    se MVY0
+    seq T4, MB_X, LAST_X
+    mvd REF0, MVX0, MVY0, whole
+    me CBP, inter ; bnz p_resid
+    mbend vectors|coded
+p_next:
+    add MB_Y, MB_Y, T4
+    sub T4, T4, 1
+    add MB_X, MB_X, 1
+    more r0 ; bnz p_step
+    and MB_X, MB_X, T4 ; jump unit_end
+p_resid:
+    qp_delta p_resid_wrap
+p_resid_coded:
+    resid
+    mbend vectors|coded ; jump p_next
+p_resid_wrap:
+    qp_wrap p_resid_coded
+
+# MORE REFERENCE PICTURES
+p_refs_step:
+    and MB_X, MB_X, T4
+p_refs_mb:
+    ue SKIPRUN ; bnz p_skip
+p_refs_coded:
+    mbstart
+    ue MB_TYPE ; bnz p_other
+    te REF0, REFMAX
+    se MVX0
+    se MVY0
+    seq T4, MB_X, LAST_X
+    mvd REF0, MVX0, MVY0, whole
+    me CBP, inter ; bnz p_refs_resid
+    mbend vectors|coded
+p_refs_next:
+    add MB_Y, MB_Y, T4
+    sub T4, T4, 1
+    add MB_X, MB_X, 1
+    more r0 ; bnz p_refs_step
+    and MB_X, MB_X, T4 ; jump unit_end
+p_refs_resid:
+    qp_delta p_refs_resid_wrap
+p_refs_resid_coded:
+    resid
+    mbend vectors|coded ; jump p_refs_next
+p_refs_resid_wrap:
+    qp_wrap p_refs_resid_coded
+
+# SKIPPED MACROBLOCKS
+p_skip:
     mov MB_TYPE, 0
     mov CBP, 0
     mov CHROMA_PRED, 0
@@ -426,12 +534,14 @@ p_mb:
     sub T1, T1, 1
 p_skip_end:
     and MB_X, MB_X, T1
-    more T1 ; bz unit_end
-p_coded:
-    mbstart
-    ue MB_TYPE ; disp p_types
+    more r0 ; bz unit_end
+    mov r0, REFMAX ; bnz p_refs_coded
+    jump p_coded
+
+# OTHER MACROBLOCK TYPES OF A P SLICE
+p_other:
+    sub r0, MB_TYPE, 1 ; disp p_types
 p_types:
-    and MODE, MODE, NOT_INTRA ; jump p_16x16     # 0 P_L0_16x16
     and MODE, MODE, NOT_INTRA ; jump p_16x8      # 1 P_L0_L0_16x8
     and MODE, MODE, NOT_INTRA ; jump unsupported # 2 P_L0_L0_8x16
     and MODE, MODE, NOT_INTRA ; jump unsupported # 3 P_8x8
@@ -446,7 +556,8 @@ p_types:
     sub T1, MB_TYPE, 5 ; jump p_intra            # 12
     sub T1, MB_TYPE, 5 ; jump p_intra            # 13
     sub T1, MB_TYPE, 5 ; jump p_intra            # 14
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 15 and above
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 15
+    sub T1, MB_TYPE, 5 ; jump p_intra            # 16 and above
 p_intra:
     sltu r0, T1, 26 ; bz syntax_error
     or MODE, MODE, MODE_INTRA ; jump intra16
@@ -463,18 +574,7 @@ p_inxn_end:
 p_inxn_qp_wrap:
     qp_wrap p_inxn_resid
 
-p_16x16:
-    mov CHROMA_PRED, 0
-    mov REF0, 0
-    mov r0, REFMAX ; bz p_16x16_mvd
-    te REF0, REFMAX
-p_16x16_mvd:
-    se MVX0
-    se MVY0
-    mvd REF0, MVX0, MVY0, whole ; jump p_inter_residual
-
 p_16x8:
-    mov CHROMA_PRED, 0
     mov REF0, 0
     mov REF1, 0
     mov r0, REFMAX ; bz p_16x8_mvd
@@ -496,8 +596,10 @@ p_inter_resid:
 p_inter_end:
     mbend vectors|coded
 p_done:
+    and MODE, MODE, NOT_INTRA
+    mov CHROMA_PRED, 0
     advance
-    more T1 ; bnz p_mb
+    more r0 ; bnz p_select
     jump unit_end
 p_inter_qp_wrap:
     qp_wrap p_inter_resid

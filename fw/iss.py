@@ -17,11 +17,17 @@ STEP_LIMIT = 20_000_000
 
 MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE, F_CODE, TBL_DCT, TBL_DC, CHROMA_PRED, NUM_REF = range(16, 29)
 
-# cycle model
-BUBBLE_BRANCH = 3
-BUBBLE_DISPATCH = 4
+# CYCLE MODEL
+# Issue timing of the block's sequencer: a field result is written FIELD_LATENCY cycles after its last
+# decode cycle and read one cycle later, an ALU result is read two cycles after issue, a conditional
+# flow or a blocking command holds issue until its result, and a redirect costs REDIRECT cycles.
 IMODES_CYCLES = 16
 SHORT_CODE_BITS = 9
+FIELD_LATENCY = 2
+REDIRECT = 3
+FIELD_OPS = frozenset(range(1, 13)) | {18, 19, 20}
+BLOCKING_OPS = frozenset((12, 18, 19, 20))
+UNIT_OPS = frozenset((15, 16, 17, 21, 22, 23, 24))
 
 FLOW_NAMES = ["next", "jump", "bz", "bnz", "bneg", "disp", "call", "ret"]
 
@@ -288,6 +294,8 @@ class Machine:
         self.table = [[0] * 8 for _ in range(512)]
         self.staging = 0
         self.cycles = 0
+        self.ready = [0] * 32
+        self.empty = 0
         self.instructions = 0
         self.unit_index = -1
         self.reader = None
@@ -474,6 +482,7 @@ class Machine:
         cycles = 1
         write = True
         reader = self.reader
+        self.cycles = self.issue_time(op, rd, ra, rb, operand)
         if op == 0:
             pass
         elif op in (1, 2, 3):
@@ -529,7 +538,7 @@ class Machine:
             write = False
             if count == 0:
                 self.pc = target + 1
-                self.account(cycles)
+                self.retire(op, 0, 1, True, cycles)
                 return
             if len(self.loops) >= 2:
                 raise IssError("pc %d: loops nested beyond two" % pc)
@@ -595,7 +604,6 @@ class Machine:
             taken = bool(result & 0x80000000)
         elif flow == 5:
             next_pc = target + min(result & MASK32, 15)
-            cycles += BUBBLE_DISPATCH
         elif flow == 6:
             if len(self.stack) >= 4:
                 raise IssError("pc %d: call stack overflow" % pc)
@@ -607,8 +615,6 @@ class Machine:
             next_pc, taken = self.stack.pop(), True
         if flow in (2, 3, 4) and taken:
             next_pc = target
-        if taken:
-            cycles += BUBBLE_BRANCH
         if flow == 0 and self.loops and self.loops[-1][1] == pc:
             loop = self.loops[-1]
             loop[2] -= 1
@@ -629,10 +635,45 @@ class Machine:
         if next_pc >= WORDS:
             raise IssError("pc %d: next address %d beyond the microcode" % (pc, next_pc))
         self.pc = next_pc
-        self.account(cycles)
+        self.retire(op, rd, flow, taken, cycles)
 
-    def account(self, cycles):
-        self.cycles += cycles
+    def issue_time(self, op, rd, ra, rb, operand):
+        reads = []
+        if op == 13:
+            reads = [ra, rd] if operand & (1 << 20) else [ra, rb, rd]
+        elif op in (6, 14):
+            reads = [ra]
+        elif op == 21:
+            reads = [ra, rb, rd]
+        elif op == 23:
+            reads = [ra, rb]
+        time = max([self.cycles] + [self.ready[register] for register in reads if register])
+        if op in UNIT_OPS or op in BLOCKING_OPS or op == 26:
+            time = max(time, self.empty)
+        return time
+
+    def retire(self, op, rd, flow, taken, cycles):
+        start = self.cycles
+        if op in FIELD_OPS:
+            result_time = start + cycles + FIELD_LATENCY
+            if rd:
+                self.ready[rd] = result_time + 1
+            self.empty = max(self.empty, result_time + 1)
+        elif op == 13:
+            result_time = start + 2
+            if rd:
+                self.ready[rd] = result_time
+            self.empty = max(self.empty, result_time + 1)
+        else:
+            result_time = start + 1
+        following = start + cycles
+        if flow in (2, 3, 4, 5) or op in BLOCKING_OPS:
+            following = result_time + (REDIRECT if taken or flow == 5 else 1)
+        elif flow in (1, 6, 7) or op == 14:
+            following = start + 1 + REDIRECT
+        if op in UNIT_OPS:
+            following = max(following, start + 2)
+        self.cycles = following
         self.instructions += 1
 
     def run(self, limit=STEP_LIMIT):

@@ -15,10 +15,11 @@
 # SEQUENCE FLAGS
 .equ SEQ_TALL, 0x1          # vertical_size above 2800
 .equ SEQ_CHROMA_SHIFT, 1    # chroma_format in [2:1]
+.equ SEQ_NONE, 0x8          # no supported sequence header
 
 # PICTURE FLAGS
 .equ PIC_FRAME_DCT, 0x1     # frame_pred_frame_dct
-.equ PIC_UNSUPPORTED, 0x2   # B picture, field picture or concealment vectors
+.equ PIC_UNSUPPORTED, 0x2   # no supported picture: B, D or field picture, concealment vectors
 
 .equ MODE_INTRA, 0x80
 .equ NOT_INTRA, -129
@@ -475,6 +476,8 @@ reset:
     .build
     li TBL_DCT, b14|b15<<12
     li TBL_DC, b12|b13<<12
+    mov SEQF, SEQ_NONE
+    mov PICF, PIC_UNSUPPORTED
     nextunit ; jump unit_start
 
 unit_end:
@@ -487,10 +490,20 @@ unit_start:
     getu T1, 8 ; bz picture
     sltu r0, T1, 0xB0 ; bnz slice
     seq r0, T1, 0xB3 ; bnz sequence
-    jump unit_end
+    seq r0, T1, 0xB8 ; bnz unit_end     # group of pictures
+    seq r0, T1, 0xB2 ; bnz unit_end     # user data
+    seq r0, T1, 0xB7 ; bnz unit_end     # sequence end
+unit_unsupported:
+    unitend unsupported
+    nextunit discard ; jump unit_start
+
+unit_syntax_error:
+    unitend syntax_error
+    nextunit discard ; jump unit_start
 
 # SEQUENCE HEADER AND EXTENSION
 sequence:
+    mov PICF, PIC_UNSUPPORTED
     getu T1, 12             # horizontal_size_value
     getu T2, 12             # vertical_size_value
     skip 27                 # aspect ratio, frame rate, bit rate, marker
@@ -506,8 +519,12 @@ sequence_non_intra_matrix:
     skip 32
 sequence_extension:
     align
-    skip 32                 # extension_start_code
-    skip 13                 # identifier, profile_and_level_indication, progressive_sequence
+    eou r0 ; bnz sequence_unsupported               # no sequence extension: MPEG-1
+    getu T3, 32
+    seq r0, T3, 0x1B5 ; bz sequence_unsupported
+    getu T3, 4
+    seq r0, T3, 1 ; bz sequence_unsupported
+    skip 9                  # profile_and_level_indication, progressive_sequence
     getu T3, 2              # chroma_format
     getu T4, 2              # horizontal_size_extension
     shl T4, T4, 12
@@ -529,19 +546,39 @@ sequence_extension:
     add T4, EXTRA, 6
     mov BLOCKMASK, 1
     shl BLOCKMASK, BLOCKMASK, T4
-    sub BLOCKMASK, BLOCKMASK, 1 ; jump unit_end
+    sub BLOCKMASK, BLOCKMASK, 1
+    sltu r0, T1, 8193 ; bz sequence_unsupported
+    sltu r0, T2, 8193 ; bz sequence_unsupported
+    skip 29                 # rest of the sequence extension
+
+# EXTENSIONS AFTER THE SEQUENCE EXTENSION
+# Start codes are found a byte at a time, so nothing is read past the end of the unit. Quantiser
+# matrix, copyright and sequence scalable extensions are not supported here.
+sequence_scan:
+    align
+    mov T4, -1
+sequence_byte:
+    eou r0 ; bnz unit_end
+    getu T3, 8
+    shl T4, T4, 8
+    or T4, T4, T3
+    seq r0, T4, 0x1B5 ; bz sequence_byte
+    getu T3, 4              # extension_start_code_identifier
+    sub T3, T3, 3
+    sltu r0, T3, 3 ; bz sequence_scan
+sequence_unsupported:
+    mov SEQF, SEQ_NONE ; jump unit_unsupported
 
 # PICTURE HEADER AND CODING EXTENSION
 picture:
+    and r0, SEQF, SEQ_NONE ; bnz picture_no_sequence
     skip 10                 # temporal_reference
     getu PTYPE, 3
     skip 16                 # vbv_delay
     mov PICF, 0
     seq r0, PTYPE, 1 ; bnz picture_extra
+    seq r0, PTYPE, 2 ; bz picture_unsupported
     skip 4                  # full_pel_forward_vector, forward_f_code
-    seq r0, PTYPE, 2 ; bnz picture_extra
-    skip 4                  # backward
-    mov PICF, PIC_UNSUPPORTED
 picture_extra:
     getu r0, 1 ; bz picture_extension
     skip 8 ; jump picture_extra
@@ -580,11 +617,16 @@ picture_no_concealment:
     or MODE, MODE, T1
     seq T1, PTYPE, 2
     shl T1, T1, 4
-    or MODE, MODE, T1 ; jump unit_end
+    or MODE, MODE, T1
+    and r0, PICF, PIC_UNSUPPORTED ; bz unit_end
+picture_unsupported:
+    mov PICF, PIC_UNSUPPORTED ; jump unit_unsupported
+picture_no_sequence:
+    mov PICF, PIC_UNSUPPORTED ; jump unit_syntax_error
 
 # SLICE
 slice:
-    and r0, PICF, PIC_UNSUPPORTED ; bnz unit_end
+    and r0, PICF, PIC_UNSUPPORTED ; bnz unit_unsupported
     sub MB_Y, T1, 1
     and r0, SEQF, SEQ_TALL ; bz slice_quant
     getu T2, 3              # slice_vertical_position_extension
