@@ -81,6 +81,11 @@ The formats leave some points open. The model decides them as follows, and the f
   CABAC, slice groups or ``transform_8x8_mode_flag``, a slice of type B, SP or SI, and a P slice with more
   than four active references all end their unit with status 1. A slice that refers to such a parameter set
   also ends with status 1, and one that refers to a missing set with status 2.
+- One SPS is kept, the last received, and the PPS with identifiers 0 to 3. A PPS with a larger identifier
+  ends with status 1, as does a slice that names one. A slice whose PPS names another SPS identifier than the
+  kept one's ends with status 2.
+- An MPEG-2 sequence header with a horizontal or vertical size of 0 ends with status 2. The MPEG-1 stuffing
+  code is a syntax error.
 - A vector sum is kept in 16 bits and wraps. Valid streams never wrap.
 - MPEG-2 skipped macroblocks in an I picture, ``coded_block_pattern`` 0 in 4:2:0, escape levels 0 and -2048,
   and a DC value outside its precision's range are syntax errors. Field pictures, B pictures, concealment

@@ -270,7 +270,7 @@ record assembly; the firmware writes them like any other register.
      - ``MODE``
      - ``[0]`` format (0 MPEG-2, 1 H.264), ``[2:1]`` chroma format (1, 2, 3), ``[3]`` intra_vlc_format,
        ``[4]`` P picture or slice, ``[6:5]`` intra_dc_precision, ``[7]`` intra macroblock, ``[8]``
-       constrained_intra_pred_flag, ``[9]`` alternate_scan (recorded only)
+       constrained_intra_pred_flag
    * - 24
      - ``F_CODE``
      - MPEG-2 ``f_code[0][0]`` in ``[3:0]``, ``f_code[0][1]`` in ``[7:4]``
@@ -426,15 +426,21 @@ assembler (``fw/asm.py``) builds ``fw/mpeg2.hex`` and ``fw/h264.hex`` and report
      - table rows
      - total words
    * - MPEG-2
-     - 262
-     - 245
-     - 70
-     - 507
+     - 261
+     - 250
+     - 72
+     - 511
    * - H.264
-     - 439
+     - 459
      - 0
      - 0
-     - 439
+     - 459
+
+The H.264 image keeps one SPS, the last one received, whatever its ``seq_parameter_set_id``, and the PPS with
+identifiers 0 to 3. A PPS with a larger identifier ends its unit with status 1 and is not kept, and a slice
+that names one ends with status 1. A slice whose PPS names another SPS identifier than the kept one's ends
+with status 2, as it does when no SPS has been received. An MPEG-2 sequence header with a horizontal or
+vertical size of 0 ends its unit with status 2.
 
 Clocks, resets and modes
 ------------------------

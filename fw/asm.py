@@ -73,10 +73,11 @@ def row_words(entries):
 class TableBuilder:
     """Multi-level code tables: chooses the index bits of each level for the fewest build words."""
 
-    def __init__(self, name, codes, invalid, root_bits=None):
+    def __init__(self, name, codes, invalid, root_bits=None, loose=False):
         self.name = name
         self.invalid = invalid
         self.root_bits = root_bits
+        self.loose = loose                # may share levels that hold more codes
         self.codes = {}
         for bits, value in codes:
             if not re.fullmatch(r"[01]+", bits):
@@ -159,18 +160,31 @@ class TableSet:
     def add(self, builder):
         root = builder.root()
         rows_before = self.next_row
-        self.place(root, builder.invalid)
+        self.place(root, builder.invalid, builder.loose)
         self.descriptors[builder.name] = ((root.bits - 1) << 9) | root.row
         used = self.next_row - rows_before
         self.tables.append((builder.name, root))
         self.report.append([builder.name, len(builder.codes), root.bits, root.row, used])
 
-    def reusable(self, table):
-        for other in self.placed:
+    def reusable(self, table, invalid, loose):
+        # Unless the table allows it, the shared level must also leave every index that the table does not
+        # use invalid, so that an invalid code of one table never decodes as a code of the other.
+        for other, other_invalid in self.placed:
             if all(other.codes.get(code) == value for code, value in table.codes.items()):
-                if self.decodes(other, table.codes):
+                if self.decodes(other, table.codes) and (
+                        loose or self.same_invalid(table, other, invalid == other_invalid)):
                     return other
         return None
+
+    def same_invalid(self, table, other, same_value):
+        if table.bits != other.bits:
+            return False
+        for mine, theirs in zip(table.entries, other.entries):
+            if mine is None and (theirs is not None or not same_value):
+                return False
+            if mine is not None and mine[0] == "node" and not self.same_invalid(mine[1], theirs[1], same_value):
+                return False
+        return True
 
     def decodes(self, table, codes):
         for code, value in codes.items():
@@ -192,8 +206,8 @@ class TableSet:
                 node = entry[1]
         return True
 
-    def place(self, table, invalid):
-        other = self.reusable(table)
+    def place(self, table, invalid, loose=False):
+        other = self.reusable(table, invalid, loose)
         if other is not None:
             table.row = other.row
             table.bits = other.bits
@@ -204,10 +218,10 @@ class TableSet:
         self.next_row += count
         if self.next_row > self.last_row + 1:
             raise AsmError("table rows exhausted at row %d" % self.next_row)
-        self.placed.append(table)
+        self.placed.append((table, invalid))
         for entry in table.entries:
             if entry is not None and entry[0] == "node":
-                self.place(entry[1], invalid)
+                self.place(entry[1], invalid, loose)
         values = []
         for entry in table.entries:
             if entry is None:
@@ -377,7 +391,8 @@ class Assembler:
                     codes.append((fields[0], self.evaluate(fields[1], table_line)))
                 invalid = self.evaluate(options.get("invalid", "0"), line)
                 root = int(options["root"]) if "root" in options else None
-                self.tables.append(TableBuilder(name, codes, invalid, root))
+                loose = options.get("share") == "codes"
+                self.tables.append(TableBuilder(name, codes, invalid, root, loose))
             elif word == ".table":
                 parts = rest.split()
                 name = parts[0]
@@ -398,7 +413,8 @@ class Assembler:
                     codes.append((fields[0], self.evaluate(fields[1], lines[index - 1])))
                 invalid = self.evaluate(options.get("invalid", "0"), line)
                 root = int(options["root"]) if "root" in options else None
-                self.tables.append(TableBuilder(name, codes, invalid, root))
+                loose = options.get("share") == "codes"
+                self.tables.append(TableBuilder(name, codes, invalid, root, loose))
             elif word == ".build":
                 self.items.append((address, line, "build", None))
                 address += self.build_size()

@@ -11,7 +11,9 @@ from model.bitstream import BitWriter                                    # noqa:
 from model.decode import decode_units                                    # noqa: E402
 from model.h264_encoder import H264Encoder, SLICE_I, SLICE_P             # noqa: E402
 from model.mpeg2_encoder import Mpeg2Encoder, start_code                 # noqa: E402
-from model.outputs import Output, stream_beats, stream_lines, coef_lines, record_lines   # noqa: E402
+from model import mpeg2_tables as tables                                  # noqa: E402
+from model.outputs import (Output, header_record, vector_record, stream_beats, stream_lines, coef_lines,  # noqa: E402
+                           record_lines)
 from model.streamgen import vector_target, first_difference, mpeg2_slice_plans   # noqa: E402
 
 GENERATOR = "python3 -m fw.cases"
@@ -85,12 +87,12 @@ def h264_unit(encoder, writer, nal_ref_idc, nal_type, status):
 
 
 def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0, frame_mbs_only=1, width=11,
-             height=3):
+             height=3, identifier=0, poc_type=0, poc_cycle=0):
     writer = BitWriter()
     writer.u(8, profile)
     writer.u(8, 0)
     writer.u(8, 40)
-    writer.ue(0)
+    writer.ue(identifier)
     if profile == 100:
         writer.ue(chroma)
         if chroma == 3:
@@ -99,8 +101,16 @@ def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0
         writer.ue(chroma_depth)
         writer.u(2, 0)
     writer.ue(0)                # log2_max_frame_num 4
-    writer.ue(0)                # pic_order_cnt_type
-    writer.ue(2)                # log2_max_pic_order_cnt_lsb 6
+    writer.ue(poc_type)
+    if poc_type == 0:
+        writer.ue(2)            # log2_max_pic_order_cnt_lsb 6
+    elif poc_type == 1:
+        writer.u(1, 0)
+        writer.se(1)
+        writer.se(-1)
+        writer.ue(poc_cycle)
+        for _ in range(min(poc_cycle, 255)):
+            writer.se(2)
     writer.ue(4)
     writer.u(1, 0)
     writer.ue(width - 1)
@@ -112,10 +122,11 @@ def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0
     h264_unit(encoder, writer, 3, 7, status)
 
 
-def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8=None):
+def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8=None, sps=0, references=1,
+             init_qp=26):
     writer = BitWriter()
     writer.ue(identifier)
-    writer.ue(0)
+    writer.ue(sps)
     writer.u(1, cabac)
     writer.u(1, 0)
     writer.ue(slice_groups)
@@ -123,10 +134,10 @@ def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8
         writer.ue(0)            # slice_group_map_type
         for _ in range(slice_groups + 1):
             writer.ue(3)
-    writer.ue(0)
+    writer.ue(references - 1)
     writer.ue(0)
     writer.u(3, 0)
-    writer.se(0)
+    writer.se(init_qp - 26)
     writer.se(0)
     writer.se(0)
     writer.u(3, 0b100)
@@ -202,6 +213,54 @@ def unsupported_h264(rng):
     return encoder.units, expect
 
 
+def syntax_h264(rng):
+    """Parameter set identifiers and fields out of range, and the limits of the kept parameter sets."""
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    density = plans.Density(block=0.3, qp_delta=0.5)
+    sequence = dict(profile=77, level=40, width=11, height=3, log2_max_frame_num=4, poc_type=0, log2_max_poc_lsb=6)
+    encoder.sequence_parameter_set(**sequence)
+    encoder.picture_parameter_set(identifier=0, references=1)
+
+    # an SPS identifier beyond 31 leaves the kept SPS, and pic_order_cnt_type 3 or a cycle of 256 removes it
+    h264_sps(encoder, SYNTAX_ERROR, identifier=32)
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(4)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
+    h264_sps(encoder, SYNTAX_ERROR, poc_type=3)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR)
+    encoder.sequence_parameter_set(**sequence)
+    h264_sps(encoder, SYNTAX_ERROR, poc_type=1, poc_cycle=256)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR)
+    h264_sps(encoder, 0, poc_type=1, poc_cycle=255)
+    encoder.sequence_parameter_set(**sequence)
+
+    # PPS identifiers above 3 are not kept, and fields out of range leave the identifier without a set
+    h264_pps(encoder, 256, SYNTAX_ERROR)
+    h264_pps(encoder, 4, UNSUPPORTED)
+    h264_slice_header(encoder, 2, UNSUPPORTED, pps=4)
+    h264_slice_header(encoder, 2, UNSUPPORTED, pps=9)
+    h264_pps(encoder, 1, SYNTAX_ERROR, sps=32)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=1)
+    h264_pps(encoder, 2, SYNTAX_ERROR, references=33)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=2)
+    h264_pps(encoder, 2, UNSUPPORTED, references=33, transform_8x8=1)
+    h264_slice_header(encoder, 2, UNSUPPORTED, pps=2)
+    for init_qp in (-1, 52):
+        h264_pps(encoder, 3, SYNTAX_ERROR, init_qp=init_qp)
+        h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=3)
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(3)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
+
+    # one SPS is kept, so a PPS on another identifier finds none until that SPS arrives
+    encoder.picture_parameter_set(identifier=3, sps=1, references=2, init_qp=51)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=3)
+    encoder.sequence_parameter_set(identifier=1, **sequence)
+    encoder.new_picture(pps=3)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(5)], 0, SLICE_I, pps=3, idr=True, nal_ref_idc=1)
+    h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=0)
+    return encoder.units, expect
+
+
 def mpeg2_unit(encoder, writer, status):
     writer.align_zero()
     encoder.units.append(writer.tobytes())
@@ -223,25 +282,27 @@ def mpeg2_slice_start(encoder, status):
     mpeg2_unit(encoder, writer, status)
 
 
-def mpeg2_sequence(encoder, status, horizontal=352, vertical=64, extension=True, extensions=(), user_data=False):
+def mpeg2_sequence(encoder, status, horizontal=352, vertical=64, extension=True, extensions=(), user_data=False,
+                   marker=1, extension_marker=1, chroma=1):
     writer = BitWriter()
     start_code(writer, 0xB3)
     writer.u(12, horizontal & 0xFFF)
     writer.u(12, vertical & 0xFFF)
     writer.u(8, 0x13)
     writer.u(18, 1000)
-    writer.u(1, 1)
+    writer.u(1, marker)
     writer.u(10, 100)
     writer.u(3, 0)
     if extension:
         start_code(writer, 0xB5)
         writer.u(4, 1)
         writer.u(8, 0x44)
-        writer.u(3, 0b101)      # progressive_sequence, chroma_format 1
+        writer.u(1, 1)          # progressive_sequence
+        writer.u(2, chroma)
         writer.u(2, horizontal >> 12)
         writer.u(2, vertical >> 12)
         writer.u(12, 0)
-        writer.u(1, 1)
+        writer.u(1, extension_marker)
         writer.u(16, 0)
     if user_data:
         start_code(writer, 0xB2)
@@ -254,7 +315,7 @@ def mpeg2_sequence(encoder, status, horizontal=352, vertical=64, extension=True,
     mpeg2_unit(encoder, writer, status)
 
 
-def mpeg2_picture(encoder, status, coding_type, structure=3, concealment=0):
+def mpeg2_picture(encoder, status, coding_type, structure=3, concealment=0, f_code=(3, 3)):
     writer = BitWriter()
     start_code(writer, 0x00)
     writer.u(10, 1)
@@ -267,7 +328,8 @@ def mpeg2_picture(encoder, status, coding_type, structure=3, concealment=0):
     writer.u(1, 0)
     start_code(writer, 0xB5)
     writer.u(4, 8)
-    writer.u(16, 0x33FF)
+    writer.u(8, f_code[0] << 4 | f_code[1])
+    writer.u(8, 0xFF)
     writer.u(2, 0)
     writer.u(2, structure)
     writer.u(3, 0b010 | concealment)
@@ -315,8 +377,90 @@ def unsupported_mpeg2(rng):
     return encoder.units, expect
 
 
+def mpeg2_slice_raw(encoder, row, quant, bits, status, fault=None, count=0):
+    """A slice of hand-written macroblock bits, and the header record of the macroblock that fails."""
+    writer = BitWriter()
+    start_code(writer, row + 1)
+    writer.u(5, quant)
+    writer.u(1, 0)
+    writer.string(bits)
+    if fault is not None:
+        x, mb_type, intra, fault_quant = fault
+        encoder.expect.macroblock(header_record(x, row, 0, intra=intra, mb_type=mb_type, quant=fault_quant,
+                                                status=status))
+    writer.align_zero()
+    encoder.units.append(writer.tobytes())
+    encoder.expect.unit_end(status, encoder.units[-1], count)
+
+
+def syntax_mpeg2(rng):
+    """Header fields out of range and macroblock syntax errors, each followed by syntax that decodes."""
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+
+    # sequence headers with a marker bit clear, chroma_format 0 or a size of 0, each followed by a picture
+    # and a slice
+    for fields in (dict(marker=0), dict(extension_marker=0), dict(chroma=0), dict(horizontal=0),
+                   dict(vertical=0)):
+        mpeg2_sequence(encoder, SYNTAX_ERROR, **fields)
+        mpeg2_picture(encoder, SYNTAX_ERROR, 1)
+        mpeg2_slice_start(encoder, UNSUPPORTED)
+    encoder.sequence_header(352, 64)
+
+    # forward f_code 0 and 10 in a P picture, and 0 in an I picture where it is not used
+    for f_code in ((0, 3), (3, 10)):
+        mpeg2_picture(encoder, SYNTAX_ERROR, 2, f_code=f_code)
+        mpeg2_slice_start(encoder, UNSUPPORTED)
+    mpeg2_picture(encoder, 0, 1, f_code=(0, 0))
+
+    # I picture: quantiser_scale_code 0 in a slice and in a macroblock, a first macroblock beyond the row,
+    # a skipped macroblock, the stuffing code and an invalid macroblock_type
+    encoder.picture_header(1)
+    mpeg2_slice_raw(encoder, 0, 0, "11", SYNTAX_ERROR)
+    mpeg2_slice_raw(encoder, 1, 9, "1" + "01" + "00000", SYNTAX_ERROR, fault=(0, 0x11, 1, 0))
+    mpeg2_slice_raw(encoder, 2, 9, "00000100010" + "1", SYNTAX_ERROR, fault=(0, 0, 0, 9))
+    mpeg2_slice_raw(encoder, 3, 7, "00000001111" + "1", SYNTAX_ERROR, fault=(0, 0, 0, 7))
+    mpeg2_slice_raw(encoder, 0, 7, "1" + "00" + "1111", SYNTAX_ERROR, fault=(0, 0, 0, 7))
+    encoder.slice(1, 12, 0, mpeg2_slice_plans(rng, 1, 6, 0, 4))
+    writer = BitWriter()
+    start_code(writer, 3)
+    writer.u(5, 10)
+    writer.u(1, 0)
+    encoder.quant = 10
+    encoder.reset_dc()
+    encoder.vector = [0, 0]
+    writer.code(tables.ADDRESS_INCREMENT, 1)
+    encoder.macroblock(writer, mpeg2_slice_plans(rng, 1, 6, 0, 1)[0], 2 * 22)
+    writer.code(tables.ADDRESS_INCREMENT, 2)
+    expect.macroblock(header_record(1, 2, 0, quant=10, status=SYNTAX_ERROR))
+    writer.u(8, 0xFF)
+    encoder.unit(writer, 3, 1, SYNTAX_ERROR)
+
+    # P picture: coded_block_pattern 0 and an invalid macroblock_type
+    encoder.picture_header(2, f_code=(3, 3))
+    mpeg2_slice_raw(encoder, 0, 8, "1" + "01" + "000000001" + "1", SYNTAX_ERROR, fault=(0, 0x2, 0, 8))
+    mpeg2_slice_raw(encoder, 1, 8, "1" + "000000" + "11", SYNTAX_ERROR, fault=(0, 0, 0, 8))
+    encoder.slice(2, 8, 0, mpeg2_slice_plans(rng, 2, 6, 0, 4, skip=0.3))
+
+    # field motion in a P picture without frame_pred_frame_dct, and coded_block_pattern 0 in 4:2:2, which
+    # is not an error there
+    encoder.picture_header(2, f_code=(3, 3), frame_pred_frame_dct=0)
+    mpeg2_slice_raw(encoder, 3, 6, "1" + "1" + "01" + "1", UNSUPPORTED, fault=(0, 0xA, 0, 6))
+    encoder.sequence_header(352, 64, chroma_format=2)
+    encoder.picture_header(2, f_code=(3, 3))
+    writer = BitWriter()
+    start_code(writer, 2)
+    writer.u(5, 5)
+    writer.u(1, 0)
+    writer.string("1" + "01" + "000000001" + "00")
+    expect.macroblock(header_record(0, 1, 0, mb_type=0x2, quant=5), [vector_record(0, 0, 0, 0)], [0] * 512)
+    encoder.unit(writer, 2, 1)
+    return encoder.units, expect
+
+
 CASES = {"fw_headers": (header_variants, "h264"), "fw_unsupported": (unsupported_h264, "h264"),
-         "fw_unsupported_mpeg2": (unsupported_mpeg2, "mpeg2")}
+         "fw_unsupported_mpeg2": (unsupported_mpeg2, "mpeg2"), "fw_syntax": (syntax_h264, "h264"),
+         "fw_syntax_mpeg2": (syntax_mpeg2, "mpeg2")}
 
 
 def write_case(name, root):

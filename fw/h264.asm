@@ -11,6 +11,7 @@
 .reg MVY1, r10
 .reg REFMAX, r11            # num_ref_idx_l0_active_minus1
 .reg NAL, r12               # NAL unit header byte
+.reg SPS_ID, r12            # seq_parameter_set_id << 24 while an SPS is parsed
 .reg LAST_X, r12            # PIC_W - 1 during P slice data
 .reg SPS, r13               # see SPS FIELDS below
 .reg PPS0, r14              # picture parameter sets 0 to 3, packed as PPSF
@@ -23,8 +24,9 @@
 .equ SPS_POC_LSB, 0x10000   # pic_order_cnt_lsb present
 .equ SPS_POC_DELTA, 0x20000 # delta_pic_order_cnt present
 .equ SPS_POC_SHIFT, 8       # log2_max_pic_order_cnt_lsb in [12:8], log2_max_frame_num in [4:0]
-.equ SPS_UNSUPPORTED, -1    # the whole word, tested by its sign
-.equ SPS_MISSING, -2        # none received since reset
+.equ SPS_ID_SHIFT, 24       # seq_parameter_set_id in [28:24], also for an unsupported SPS
+.equ SPS_UNSUPPORTED, 0x8000    # in the upper half, tested by the sign
+.equ SPS_MISSING, -2        # none received since reset, or the last one was a syntax error
 
 # PPS FLAGS
 .equ PPS_BOTTOM_POC, 0x1
@@ -34,6 +36,7 @@
 .equ PPS_CONSTRAINED, 0x100
 .equ PPS_REF_SHIFT, 10      # num_ref_idx_l0_default_active_minus1 in [15:10]
 .equ PPS_QP_SHIFT, 16       # pic_init_qp in [23:16]
+.equ PPS_SPS_SHIFT, 24      # seq_parameter_set_id in [28:24]
 .equ PPS_UNSUPPORTED, -1    # the whole word, tested by its sign
 .equ PPS_MISSING, -2        # none received since reset
 
@@ -122,15 +125,14 @@ unit_syntax_error:
 slice_pps_bad:
     seq r0, PPSF, PPS_MISSING ; bnz unit_syntax_error
     jump unit_unsupported
-slice_sps_bad:
-    seq r0, SPS, SPS_MISSING ; bnz unit_syntax_error
-    jump unit_unsupported
 
 # SEQUENCE PARAMETER SET
 sps:
     getu T1, 8              # profile_idc
     skip 16                 # constraint flags, level_idc
-    ue r0                   # seq_parameter_set_id
+    ue SPS_ID               # seq_parameter_set_id
+    sltu r0, SPS_ID, 32 ; bz unit_syntax_error
+    shl SPS_ID, SPS_ID, SPS_ID_SHIFT
     seq r0, T1, 100 ; bnz sps_high
     seq r0, T1, 110 ; bnz sps_high
     seq r0, T1, 122 ; bnz sps_high
@@ -181,7 +183,11 @@ sps_frame:
     ue SPS
     add SPS, SPS, 4         # log2_max_frame_num
     ue T1 ; bz sps_poc0     # pic_order_cnt_type
-    seq r0, T1, 1 ; bz sps_refs
+    sub T1, T1, 1 ; bz sps_poc1
+    sub r0, T1, 1 ; bz sps_refs
+sps_syntax_error:
+    mov SPS, SPS_MISSING ; jump unit_syntax_error
+sps_poc1:
     getu T2, 1 ; bnz sps_poc1_zero
     li T2, SPS_POC_DELTA
     or SPS, SPS, T2
@@ -189,6 +195,7 @@ sps_poc1_zero:
     se r0                   # offset_for_non_ref_pic
     se r0                   # offset_for_top_to_bottom_field
     ue T2                   # num_ref_frames_in_pic_order_cnt_cycle
+    sltu r0, T2, 256 ; bz sps_syntax_error
     loop T2, sps_cycle_end
 sps_cycle_end:
     se r0
@@ -209,18 +216,27 @@ sps_refs:
     getu r0, 1 ; bz sps_unsupported    # frame_mbs_only_flag
     sltu r0, PIC_W, 513 ; bz sps_unsupported
     sltu r0, T1, 512 ; bz sps_unsupported
-    jump unit_end
+    or SPS, SPS, SPS_ID ; jump unit_end
 sps_unsupported:
-    mov SPS, SPS_UNSUPPORTED ; jump unit_unsupported
+    li SPS, SPS_UNSUPPORTED << 16
+    or SPS, SPS, SPS_ID ; jump unit_unsupported
 
 # PICTURE PARAMETER SET
+# Identifiers above 3 are not kept and end with status 1. A range fault in T3 is reported after the
+# fields that make a set unsupported, as those come first.
 pps:
     ue T4                   # pic_parameter_set_id
-    ue r0                   # seq_parameter_set_id
+    sltu r0, T4, 256 ; bz unit_syntax_error
+    sltu r0, T4, 4 ; bz unit_unsupported
+    ue PPSF                 # seq_parameter_set_id
+    sltu r0, PPSF, 32 ; bz pps_syntax_error
+    shl PPSF, PPSF, PPS_SPS_SHIFT
     getu r0, 1 ; bnz pps_unsupported   # entropy_coding_mode_flag
-    getu PPSF, 1            # bottom_field_pic_order_in_frame_present_flag
+    getu T1, 1              # bottom_field_pic_order_in_frame_present_flag
+    or PPSF, PPSF, T1
     ue r0 ; bnz pps_unsupported        # num_slice_groups_minus1
     ue T1                   # num_ref_idx_l0_default_active_minus1
+    sltu T3, T1, 32
     shl T1, T1, PPS_REF_SHIFT
     or PPSF, PPSF, T1
     ue r0                   # num_ref_idx_l1_default_active_minus1
@@ -230,6 +246,8 @@ pps:
     skip 2                  # weighted_bipred_idc
     se T1                   # pic_init_qp_minus26
     add T1, T1, 26
+    sltu T2, T1, 52
+    and T3, T3, T2
     shl T1, T1, PPS_QP_SHIFT
     or PPSF, PPSF, T1
     se r0                   # pic_init_qs_minus26
@@ -243,8 +261,12 @@ pps:
     getu T1, 1              # redundant_pic_cnt_present_flag
     shl T1, T1, 3
     or PPSF, PPSF, T1
-    more r0 ; bz pps_save
+    more r0 ; bz pps_range
     getu r0, 1 ; bnz pps_unsupported   # transform_8x8_mode_flag
+pps_range:
+    mov r0, T3 ; bnz pps_save
+pps_syntax_error:
+    mov PPSF, PPS_MISSING
 pps_save:
     min r0, T4, 4 ; disp pps_store
 pps_store:
@@ -252,8 +274,8 @@ pps_store:
     mov PPS1, PPSF ; jump pps_done
     mov PPS2, PPSF ; jump pps_done
     mov PPS3, PPSF ; jump pps_done
-    jump pps_done           # identifiers from 4 up are not kept
 pps_done:
+    seq r0, PPSF, PPS_MISSING ; bnz unit_syntax_error
     slt r0, PPSF, 0 ; bnz unit_unsupported
     jump unit_end
 pps_unsupported:
@@ -263,7 +285,7 @@ pps_load:
     mov PPSF, PPS1 ; jump slice_frame
     mov PPSF, PPS2 ; jump slice_frame
     mov PPSF, PPS3 ; jump slice_frame
-    jump unit_end
+    jump unit_unsupported   # identifiers above 3
 
 # SLICE HEADER
 slice:
@@ -278,9 +300,14 @@ slice_type_known:
 slice_type_ok:
     ue T1                   # pic_parameter_set_id
     min r0, T1, 4 ; disp pps_load
+# The block keeps one SPS, so a slice whose PPS names another identifier finds none.
 slice_frame:
     slt r0, PPSF, 0 ; bnz slice_pps_bad
-    slt r0, SPS, 0 ; bnz slice_sps_bad
+    seq r0, SPS, SPS_MISSING ; bnz unit_syntax_error
+    xor T1, PPSF, SPS
+    shr T1, T1, PPS_SPS_SHIFT
+    and T1, T1, 31 ; bnz unit_syntax_error
+    slt r0, SPS, 0 ; bnz unit_unsupported
     and T1, SPS, 31
     loop T1, slice_frame_num
 slice_frame_num:

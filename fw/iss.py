@@ -22,6 +22,7 @@ MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE, F_CODE, TBL_DCT, TBL_DC, CH
 # decode cycle and read one cycle later, an ALU result is read two cycles after issue, a conditional
 # flow or a blocking command holds issue until its result, and a redirect costs REDIRECT cycles.
 IMODES_CYCLES = 16
+M2BLK_START = 2             # block decoder cycles beyond its symbols, from the testbench's trace
 SHORT_CODE_BITS = 9
 FIELD_LATENCY = 2
 REDIRECT = 3
@@ -207,7 +208,7 @@ class Mpeg2Units:
         f_code = (self.machine.regs[F_CODE] >> (4 * vertical)) & 15
         size = f_code - 1
         scale = 1 << size
-        code = signed32(code)
+        code = ((code & 63) ^ 32) - 32     # the block takes motion_code from bits 5:0
         if scale == 1 or code == 0:
             delta = code
         else:
@@ -273,7 +274,7 @@ class Mpeg2Units:
         for index, level in enumerate(levels):
             if level:
                 machine.store[64 * block + index] = level
-        return max(1, cycles)
+        return max(1, cycles) + M2BLK_START
 
 
 # SEQUENCER
@@ -540,9 +541,8 @@ class Machine:
                 self.pc = target + 1
                 self.retire(op, 0, 1, True, cycles)
                 return
-            if len(self.loops) >= 2:
-                raise IssError("pc %d: loops nested beyond two" % pc)
-            self.loops.append([pc + 1, target, count])
+            # A third level pushes the outer one out, as on the block.
+            self.loops = [[pc + 1, target, count]] + self.loops[:1]
         elif op == 15:
             self.mbstart()
         elif op == 16:
@@ -615,20 +615,9 @@ class Machine:
             next_pc, taken = self.stack.pop(), True
         if flow in (2, 3, 4) and taken:
             next_pc = target
-        if flow == 0 and self.loops and self.loops[-1][1] == pc:
-            loop = self.loops[-1]
-            loop[2] -= 1
-            if loop[2] > 0:
-                next_pc = loop[0]
-            else:
-                self.loops.pop()
-        elif flow != 0 and self.loops and self.loops[-1][1] == pc and not taken and flow != 5:
-            loop = self.loops[-1]
-            loop[2] -= 1
-            if loop[2] > 0:
-                next_pc = loop[0]
-            else:
-                self.loops.pop()
+        repeat = self.step_loops(pc)
+        if repeat is not None and not taken and flow != 5:
+            next_pc = repeat
         if self.trace:
             print("%5d %3d op %2d %-4s R=%08x -> %d" % (self.cycles, pc, op, FLOW_NAMES[flow], result & MASK32,
                                                         next_pc))
@@ -636,6 +625,27 @@ class Machine:
             raise IssError("pc %d: next address %d beyond the microcode" % (pc, next_pc))
         self.pc = next_pc
         self.retire(op, rd, flow, taken, cycles)
+
+    def step_loops(self, pc):
+        """Step the loop stack for an instruction issued at pc, as the block does whatever its flow.
+        Returns the address that a repeating loop goes back to, or None."""
+        loops = self.loops
+        if not loops or loops[0][1] != pc:
+            return None
+        inner = loops[0]
+        if inner[2] > 1:
+            inner[2] -= 1
+            return inner[0]
+        outer = loops[1] if len(loops) > 1 else None
+        if outer is not None and outer[1] == pc:
+            if outer[2] > 1:
+                outer[2] -= 1
+                self.loops = [outer]
+                return outer[0]
+            self.loops = []
+            return None
+        self.loops = loops[1:]
+        return None
 
     def issue_time(self, op, rd, ra, rb, operand):
         reads = []
@@ -805,11 +815,13 @@ def check_tables(image_path):
         if value == tables.END_OF_BLOCK:
             return 0
         if value == tables.ESCAPE:
-            return 2047 if name == "b1" else 64
+            return 33 if name == "b1" else 64
         if name in ("b14", "b15"):
             return value[0] << 6 | value[1]
+        if name == "b1":
+            return value - 1
         if name == "b10":
-            return value + 16
+            return value & 63
         if name == "b9":
             return reverse_bits(value, 6)
         if name in ("b2", "b3"):

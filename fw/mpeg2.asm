@@ -3,7 +3,9 @@
 .reg T3, r3
 .reg T4, r4
 .reg INC, r5                # macroblock address increment
-.reg FIRST, r6              # first macroblock of the slice still to come
+.reg FIRST, r6              # negative until the slice's first macroblock is placed
+.reg SHIFT_H, r7            # -r_size, so that a 32-bit peek shifts down to the residual
+.reg SHIFT_V, r8
 .reg RSIZE_H, r9            # f_code[0][0] - 1
 .reg RSIZE_V, r10           # f_code[0][1] - 1
 .reg PTYPE, r11             # picture_coding_type
@@ -11,9 +13,10 @@
 .reg SEQF, r13              # see SEQUENCE FLAGS below
 .reg EXTRA, r14             # blocks beyond six: 0, 2 or 6
 .reg BLOCKMASK, r15         # every block of the chroma format
+.reg LAST_X, r29            # PIC_W - 1
 
 # SEQUENCE FLAGS
-.equ SEQ_TALL, 0x1          # vertical_size above 2800
+.equ SEQ_SHORT, 0x1         # vertical_size at most 2800
 .equ SEQ_CHROMA_SHIFT, 1    # chroma_format in [2:1]
 .equ SEQ_NONE, 0x8          # no supported sequence header
 
@@ -31,62 +34,60 @@
 .equ MB_INTRA, 0x1
 
 # address increment codes that are not increments
-.equ INC_ESCAPE, 2047
-.equ INC_STUFFING, 2046
-.equ INC_INVALID, 2045
+.equ INC_ESCAPE, 33           # adds 33, as the increment is held less 1
+.equ INC_INVALID, 2046
 
 # DCT entries are run << 6 | level
 .equ EOB, 0
 .equ ESCAPE, 64
 
 # TABLES
-# B.1 macroblock_address_increment
+# B.1 macroblock_address_increment, held as the increment less 1
 .table b1 invalid=INC_INVALID
-    1 1
-    011 2
-    010 3
-    0011 4
-    0010 5
-    00011 6
-    00010 7
-    0000111 8
-    0000110 9
-    00001011 10
-    00001010 11
-    00001001 12
-    00001000 13
-    00000111 14
-    00000110 15
-    0000010111 16
-    0000010110 17
-    0000010101 18
-    0000010100 19
-    0000010011 20
-    0000010010 21
-    00000100011 22
-    00000100010 23
-    00000100001 24
-    00000100000 25
-    00000011111 26
-    00000011110 27
-    00000011101 28
-    00000011100 29
-    00000011011 30
-    00000011010 31
-    00000011001 32
-    00000011000 33
-    00000001111 INC_STUFFING
+    1 0
+    011 1
+    010 2
+    0011 3
+    0010 4
+    00011 5
+    00010 6
+    0000111 7
+    0000110 8
+    00001011 9
+    00001010 10
+    00001001 11
+    00001000 12
+    00000111 13
+    00000110 14
+    0000010111 15
+    0000010110 16
+    0000010101 17
+    0000010100 18
+    0000010011 19
+    0000010010 20
+    00000100011 21
+    00000100010 22
+    00000100001 23
+    00000100000 24
+    00000011111 25
+    00000011110 26
+    00000011101 27
+    00000011100 28
+    00000011011 29
+    00000011010 30
+    00000011001 31
+    00000011000 32
     00000001000 INC_ESCAPE
 .end
 
 # B.2 macroblock_type in I pictures
-.table b2 invalid=MB_INTRA
+.table b2 invalid=0
     1 MB_INTRA
     01 MB_QUANT|MB_INTRA
 .end
 
 # B.3 macroblock_type in P pictures
-.table b3 invalid=MB_INTRA
+.table b3 invalid=0
     1 MB_FORWARD|MB_PATTERN
     01 MB_PATTERN
     001 MB_FORWARD
@@ -164,43 +165,42 @@
     000000001 0
 .end
 
-# B.10 motion_code, held as motion_code + 16
-.table b10 invalid=16
-    00000011001 0
-    00000011011 1
-    00000011101 2
-    00000011111 3
-    00000100001 4
-    00000100011 5
-    0000010011 6
-    0000010101 7
-    0000010111 8
-    00000111 9
-    00001001 10
-    00001011 11
-    0000111 12
-    00011 13
-    0011 14
-    011 15
-    1 16
-    010 17
-    0010 18
-    00010 19
-    0000110 20
-    00001010 21
-    00001000 22
-    00000110 23
-    0000010110 24
-    0000010100 25
-    0000010010 26
-    00000100010 27
-    00000100000 28
-    00000011110 29
-    00000011100 30
-    00000011010 31
-    00000011000 32
+# B.10 motion_code, held as a 6-bit two's complement value
+.table b10 invalid=0
+    00000011001 48
+    00000011011 49
+    00000011101 50
+    00000011111 51
+    00000100001 52
+    00000100011 53
+    0000010011 54
+    0000010101 55
+    0000010111 56
+    00000111 57
+    00001001 58
+    00001011 59
+    0000111 60
+    00011 61
+    0011 62
+    011 63
+    1 0
+    010 1
+    0010 2
+    00010 3
+    0000110 4
+    00001010 5
+    00001000 6
+    00000110 7
+    0000010110 8
+    0000010100 9
+    0000010010 10
+    00000100010 11
+    00000100000 12
+    00000011110 13
+    00000011100 14
+    00000011010 15
+    00000011000 16
 .end
-
 # B.12 dct_dc_size_luminance
 .table b12
     100 0
@@ -355,7 +355,7 @@
 
 # B.15 DCT coefficients table one, without the sign bit
 # Its codes of 14 bits and more are those of B.14, so the build shares those rows.
-.table b15 invalid=EOB root=4
+.table b15 invalid=EOB root=4 share=codes
     0110 EOB
     000001 ESCAPE
     10 0<<6|1
@@ -471,6 +471,20 @@
     0000000000011011 31<<6|1
 .end
 
+
+# I PICTURE LOOKUP
+# Address increment 1 and an intra macroblock_type without quantiser_scale_code in one lookup. Any other
+# code reads as 0 and consumes nothing, so the general path decodes it from the same bit.
+.table ifast invalid=0 root=2
+    11 MB_INTRA
+.end
+
+# P PICTURE LOOKUP
+# Address increment 1 reads as 0, and any other code reads as 1 without consuming a bit.
+.table pinc invalid=1 root=1
+    1 0
+.end
+
 # RESET ENTRY
 reset:
     .build
@@ -480,10 +494,6 @@ reset:
     mov PICF, PIC_UNSUPPORTED
     nextunit ; jump unit_start
 
-unit_end:
-    unitend
-    nextunit discard
-
 # START CODE
 unit_start:
     skip 24                 # start code prefix
@@ -492,38 +502,53 @@ unit_start:
     seq r0, T1, 0xB3 ; bnz sequence
     seq r0, T1, 0xB8 ; bnz unit_end     # group of pictures
     seq r0, T1, 0xB2 ; bnz unit_end     # user data
-    seq r0, T1, 0xB7 ; bnz unit_end     # sequence end
+    seq r0, T1, 0xB7 ; bz unit_unsupported      # sequence end
+unit_end:
+    unitend
+unit_discard:
+    nextunit discard ; jump unit_start
 unit_unsupported:
-    unitend unsupported
-    nextunit discard ; jump unit_start
-
+    unitend unsupported ; jump unit_discard
 unit_syntax_error:
-    unitend syntax_error
-    nextunit discard ; jump unit_start
+    unitend syntax_error ; jump unit_discard
 
-# SEQUENCE HEADER AND EXTENSION
+# SEQUENCE HEADER AND EXTENSIONS
+# The extensions are found a byte at a time up to the end of the unit, so that nothing is read past it.
+# Quantiser matrix, copyright and sequence scalable extensions are not supported here.
 sequence:
     mov PICF, PIC_UNSUPPORTED
+    mov SEQF, SEQ_NONE
     getu T1, 12             # horizontal_size_value
     getu T2, 12             # vertical_size_value
-    skip 27                 # aspect ratio, frame rate, bit rate, marker
+    skip 26                 # aspect ratio, frame rate, bit rate
+    getu r0, 1 ; bz unit_syntax_error   # marker_bit
     skip 11                 # vbv_buffer_size_value, constrained_parameters_flag
     getu r0, 1 ; bz sequence_non_intra
     loop 16, sequence_intra_matrix
 sequence_intra_matrix:
     skip 32
 sequence_non_intra:
-    getu r0, 1 ; bz sequence_extension
+    getu r0, 1 ; bz sequence_scan_start
     loop 16, sequence_non_intra_matrix
 sequence_non_intra_matrix:
     skip 32
-sequence_extension:
+sequence_scan_start:
+    mov T3, -1              # no sequence extension yet
+sequence_scan:
     align
-    eou r0 ; bnz sequence_unsupported               # no sequence extension: MPEG-1
-    getu T3, 32
-    seq r0, T3, 0x1B5 ; bz sequence_unsupported
-    getu T3, 4
-    seq r0, T3, 1 ; bz sequence_unsupported
+sequence_byte:
+    eou r0 ; bnz sequence_checks
+    peek T4, 32
+    seq r0, T4, 0x1B5 ; bnz sequence_found
+    skip 8 ; jump sequence_byte
+sequence_found:
+    skip 32
+    getu T4, 4              # extension_start_code_identifier
+    seq r0, T4, 1 ; bnz sequence_extension
+    sub T4, T4, 3
+    sltu r0, T4, 3 ; bz sequence_scan
+    jump unit_unsupported
+sequence_extension:
     skip 9                  # profile_and_level_indication, progressive_sequence
     getu T3, 2              # chroma_format
     getu T4, 2              # horizontal_size_extension
@@ -532,50 +557,35 @@ sequence_extension:
     getu T4, 2              # vertical_size_extension
     shl T4, T4, 12
     or T2, T2, T4
+    skip 12                 # bit_rate_extension
+    getu r0, 1 ; bz unit_syntax_error   # marker_bit
+    jump sequence_scan
+
+# The checks follow the whole unit, as a fault inside it comes first.
+sequence_checks:
+    mov r0, T3 ; bneg unit_unsupported                  # no sequence extension: MPEG-1
+    mov EXTRA, 1            # 4:2:0 none, 4:2:2 two, 4:4:4 six
+    shl EXTRA, EXTRA, T3
+    sub EXTRA, EXTRA, 2 ; bneg unit_syntax_error        # chroma_format 0 is reserved
     add PIC_W, T1, 15
-    shr PIC_W, PIC_W, 4
+    shr PIC_W, PIC_W, 4 ; bz unit_syntax_error          # horizontal_size 0
+    seq r0, T2, 0 ; bnz unit_syntax_error               # vertical_size 0
+    sltu r0, T1, 8193 ; bz unit_unsupported
+    sltu r0, T2, 8193 ; bz unit_unsupported
+    sub LAST_X, PIC_W, 1
     slt SEQF, T2, 2801
-    xor SEQF, SEQF, 1
     shl T4, T3, SEQ_CHROMA_SHIFT
     or SEQF, SEQF, T4
-    sub EXTRA, T3, 1        # 4:2:0 none, 4:2:2 two, 4:4:4 six
-    shl EXTRA, EXTRA, 1
-    seq T4, T3, 3
-    shl T4, T4, 1
-    add EXTRA, EXTRA, T4
-    add T4, EXTRA, 6
-    mov BLOCKMASK, 1
-    shl BLOCKMASK, BLOCKMASK, T4
-    sub BLOCKMASK, BLOCKMASK, 1
-    sltu r0, T1, 8193 ; bz sequence_unsupported
-    sltu r0, T2, 8193 ; bz sequence_unsupported
-    skip 29                 # rest of the sequence extension
-
-# EXTENSIONS AFTER THE SEQUENCE EXTENSION
-# Start codes are found a byte at a time, so nothing is read past the end of the unit. Quantiser
-# matrix, copyright and sequence scalable extensions are not supported here.
-sequence_scan:
-    align
-    mov T4, -1
-sequence_byte:
-    eou r0 ; bnz unit_end
-    getu T3, 8
-    shl T4, T4, 8
-    or T4, T4, T3
-    seq r0, T4, 0x1B5 ; bz sequence_byte
-    getu T3, 4              # extension_start_code_identifier
-    sub T3, T3, 3
-    sltu r0, T3, 3 ; bz sequence_scan
-sequence_unsupported:
-    mov SEQF, SEQ_NONE ; jump unit_unsupported
+    mov BLOCKMASK, 0x40
+    shl BLOCKMASK, BLOCKMASK, EXTRA
+    sub BLOCKMASK, BLOCKMASK, 1 ; jump unit_end
 
 # PICTURE HEADER AND CODING EXTENSION
 picture:
-    and r0, SEQF, SEQ_NONE ; bnz picture_no_sequence
+    and r0, SEQF, SEQ_NONE ; bnz picture_syntax_error
     skip 10                 # temporal_reference
     getu PTYPE, 3
     skip 16                 # vbv_delay
-    mov PICF, 0
     seq r0, PTYPE, 1 ; bnz picture_extra
     seq r0, PTYPE, 2 ; bz picture_unsupported
     skip 4                  # full_pel_forward_vector, forward_f_code
@@ -590,231 +600,264 @@ picture_extension:
     getu T2, 4              # f_code[0][1]
     sub RSIZE_H, T1, 1
     sub RSIZE_V, T2, 1
+    sub SHIFT_H, r0, RSIZE_H
+    sub SHIFT_V, r0, RSIZE_V
     shl T2, T2, 4
     or F_CODE, T1, T2
-    skip 8                  # f_code[1][*]
-    getu T1, 2              # intra_dc_precision
-    shl T1, T1, 5
-    shr MODE, SEQF, SEQ_CHROMA_SHIFT
-    shl MODE, MODE, 1
-    or MODE, MODE, T1
-    getu T1, 2              # picture_structure
-    seq r0, T1, 3 ; bnz picture_frame
-    or PICF, PICF, PIC_UNSUPPORTED
-picture_frame:
-    skip 1                  # top_field_first
-    getu T1, 1              # frame_pred_frame_dct
-    or PICF, PICF, T1
-    getu r0, 1 ; bz picture_no_concealment
-    or PICF, PICF, PIC_UNSUPPORTED
-picture_no_concealment:
-    skip 1                  # q_scale_type
-    getu T1, 1              # intra_vlc_format
-    shl T1, T1, 3
-    or MODE, MODE, T1
-    getu T1, 1              # alternate_scan
-    shl T1, T1, 9
-    or MODE, MODE, T1
-    seq T1, PTYPE, 2
-    shl T1, T1, 4
-    or MODE, MODE, T1
-    and r0, PICF, PIC_UNSUPPORTED ; bz unit_end
+    # f_code[1][*], intra_dc_precision, picture_structure, top_field_first, frame_pred_frame_dct,
+    # concealment_motion_vectors, q_scale_type, intra_vlc_format, alternate_scan
+    getu T1, 18
+    and T2, T1, 0xC8
+    seq r0, T2, 0xC0 ; bz picture_unsupported          # frame picture, no concealment vectors
+    shr PICF, T1, 4
+    and PICF, PICF, PIC_FRAME_DCT
+    and MODE, SEQF, 0x6
+    shr T2, T1, 3
+    and T2, T2, 0x60
+    or MODE, MODE, T2
+    shl T2, T1, 2
+    and T2, T2, 0x8
+    or MODE, MODE, T2
+    seq T2, PTYPE, 2
+    shl T2, T2, 4
+    or MODE, MODE, T2
+    seq r0, PTYPE, 1 ; bnz unit_end
+    sltu r0, RSIZE_H, 9 ; bz picture_syntax_error   # f_code 1 to 9
+    sltu r0, RSIZE_V, 9 ; bnz unit_end
+picture_syntax_error:
+    mov PICF, PIC_UNSUPPORTED ; jump unit_syntax_error
 picture_unsupported:
     mov PICF, PIC_UNSUPPORTED ; jump unit_unsupported
-picture_no_sequence:
-    mov PICF, PIC_UNSUPPORTED ; jump unit_syntax_error
 
 # SLICE
 slice:
     and r0, PICF, PIC_UNSUPPORTED ; bnz unit_unsupported
     sub MB_Y, T1, 1
-    and r0, SEQF, SEQ_TALL ; bz slice_quant
+    and r0, SEQF, SEQ_SHORT ; bnz slice_quant
     getu T2, 3              # slice_vertical_position_extension
     shl T2, T2, 7
     add MB_Y, MB_Y, T2
 slice_quant:
-    getu QP, 5
+    getu QP, 5 ; bz unit_syntax_error
     getu r0, 1 ; bz slice_data
     skip 8                  # intra_slice, reserved_bits
 slice_extra:
     getu r0, 1 ; bz slice_data
     skip 8 ; jump slice_extra
 slice_data:
-    shl T1, MB_Y, 16
-    mov SLICE_XY, T1
+    shl SLICE_XY, MB_Y, 16
     m2reset mv|dc
-    mov MB_X, -1
-    mov FIRST, 1
+    mov FIRST, -1
+    # A macroblock loop is left on a branch, so both loop levels are closed here.
+    loop 1, slice_flush
+    loop 1, slice_flush
+slice_flush:
+    mov MB_X, 0
+    jump slice_loops
 
-# MACROBLOCK ADDRESS
-mb:
-    mov INC, 0
-mb_increment:
-    vlc T1, b1
-    sltu r0, T1, 34 ; bz mb_increment_code
-    add INC, INC, T1
-    mov r0, FIRST ; bnz mb_place
-    sub T2, INC, 1 ; bz mb_place
-    mov MB_TYPE, 0
-    mov CBP, 0
+# MACROBLOCK LOOPS
+# One pass a macroblock, and MB_X holds the next macroblock's place for increment 1. P pictures decode
+# the increment and macroblock_type through B.1 and B.3. In I pictures one lookup takes increment 1 with
+# a plain intra macroblock_type, and any other code reads as 0 without consuming a bit. Intra macroblocks
+# of P pictures use the I picture's blocks, and both loops end at mb_end.
+p_loop:
+    loop 0xFFFF, mb_end
+    vlc T1, pinc ; bnz mb_increment
+p_type:
+    vlc MB_TYPE, b3 ; bz mb_error
+p_header:
+    mbstart
     and MODE, MODE, NOT_INTRA
-    loop T2, mb_skipped
-    add MB_X, MB_X, 1
-    seq T3, MB_X, PIC_W
-    add MB_Y, MB_Y, T3
-    sub T3, T3, 1
-    and MB_X, MB_X, T3
-    mbstart
-    m2reset mv|dc
-mb_skipped:
-    mbend skipped|vectors
-    mov INC, 1
-mb_place:
-    mov FIRST, 0
-    add MB_X, MB_X, INC
-mb_wrap:
-    sub T1, MB_X, PIC_W ; bneg mb_modes
-    mov MB_X, T1
-    add MB_Y, MB_Y, 1 ; jump mb_wrap
-mb_increment_code:
-    seq r0, T1, INC_STUFFING ; bnz mb_increment
-    seq r0, T1, INC_ESCAPE ; bz increment_error
-    add INC, INC, 33 ; jump mb_increment
-
-# MACROBLOCK MODES
-mb_modes:
-    mbstart
-    seq r0, PTYPE, 1 ; bz mb_type_p
-    vlc MB_TYPE, b2 ; jump mb_motion_type
-mb_type_p:
-    vlc MB_TYPE, b3
-mb_motion_type:
-    and r0, PICF, PIC_FRAME_DCT ; bnz mb_quant
-    and r0, MB_TYPE, MB_FORWARD ; bz mb_dct_type
+    mov CBP, 0
+    and r0, PICF, PIC_FRAME_DCT ; bnz p_quant
+    and r0, MB_TYPE, MB_FORWARD ; bz p_dct_type
     getu T1, 2              # frame_motion_type
     seq r0, T1, 2 ; bz unsupported
-mb_dct_type:
-    and r0, MB_TYPE, MB_PATTERN|MB_INTRA ; bz mb_quant
+p_dct_type:
+    and r0, MB_TYPE, MB_PATTERN|MB_INTRA ; bz p_quant
     skip 1                  # dct_type
-mb_quant:
-    and r0, MB_TYPE, MB_QUANT ; bz mb_vector
-    getu QP, 5
-
-# FORWARD VECTOR
-mb_vector:
-    and r0, MB_TYPE, MB_FORWARD ; bz mb_no_vector
-    mov T2, 0
-    vlc T1, b10
-    sub T1, T1, 16 ; bz mb_vector_h
-    loop RSIZE_H, mb_residual_h
-    getu T3, 1
-    shl T2, T2, 1
-mb_residual_h:
-    or T2, T2, T3
-mb_vector_h:
-    m2mv T1, T2, h
-    mov T2, 0
-    vlc T1, b10
-    sub T1, T1, 16 ; bz mb_vector_v
-    loop RSIZE_V, mb_residual_v
-    getu T3, 1
-    shl T2, T2, 1
-mb_residual_v:
-    or T2, T2, T3
-mb_vector_v:
-    m2mv T1, T2, v ; jump mb_pattern
-mb_no_vector:
-    m2reset mv
-
-# CODED BLOCK PATTERN AND BLOCKS
-mb_pattern:
-    and r0, MB_TYPE, MB_INTRA ; bnz mb_intra
-    and MODE, MODE, NOT_INTRA
+p_quant:
+    and r0, MB_TYPE, MB_QUANT ; bnz p_quant_code
+p_modes:
+    and r0, MB_TYPE, MB_INTRA ; bnz p_intra
+    and r0, MB_TYPE, MB_FORWARD ; bz p_no_vector
     m2reset dc
-    mov CBP, 0
-    and r0, MB_TYPE, MB_PATTERN ; bz mb_inter_end
-    vlc CBP, b9
-    mov T4, 6
-    loop EXTRA, mb_pattern_extra
-    getu T1, 1              # coded_block_pattern_1 or _2, block 6 first
-    shl T1, T1, T4
-    or CBP, CBP, T1
-mb_pattern_extra:
-    add T4, T4, 1
-    and r0, CBP, 0x1 ; bz mb_inter_1
+    vlc T1, b10 ; bz p_vector_v
+    peek T2, 32
+    loop RSIZE_H, p_residual_h
+p_residual_h:
+    skip 1
+    shr T2, T2, SHIFT_H
+    m2mv T1, T2, h
+p_vector_v:
+    vlc T1, b10 ; bz p_vectors_done
+    peek T2, 32
+    loop RSIZE_V, p_residual_v
+p_residual_v:
+    skip 1
+    shr T2, T2, SHIFT_V
+    m2mv T1, T2, v
+p_vectors_done:
+    and r0, MB_TYPE, MB_PATTERN ; bz p_tail
+p_pattern:
+    vlc CBP, b9 ; bz p_pattern_zero
+p_pattern_more:
+    mov r0, EXTRA ; bnz p_pattern_extra
+p_blocks:
+    and r0, CBP, 0x1 ; bz p_block_1
     m2blk 0, inter, y
-mb_inter_1:
-    and r0, CBP, 0x2 ; bz mb_inter_2
+p_block_1:
+    and r0, CBP, 0x2 ; bz p_block_2
     m2blk 1, inter, y
-mb_inter_2:
-    and r0, CBP, 0x4 ; bz mb_inter_3
+p_block_2:
+    and r0, CBP, 0x4 ; bz p_block_3
     m2blk 2, inter, y
-mb_inter_3:
-    and r0, CBP, 0x8 ; bz mb_inter_4
+p_block_3:
+    and r0, CBP, 0x8 ; bz p_block_4
     m2blk 3, inter, y
-mb_inter_4:
-    and r0, CBP, 0x10 ; bz mb_inter_5
+p_block_4:
+    and r0, CBP, 0x10 ; bz p_block_5
     m2blk 4, inter, cb
-mb_inter_5:
-    and r0, CBP, 0x20 ; bz mb_inter_6
+p_block_5:
+    and r0, CBP, 0x20 ; bz p_block_6
     m2blk 5, inter, cr
-mb_inter_6:
-    mov r0, EXTRA ; bz mb_inter_end
-    and r0, CBP, 0x40 ; bz mb_inter_7
-    m2blk 6, inter, cb
-mb_inter_7:
-    and r0, CBP, 0x80 ; bz mb_inter_8
-    m2blk 7, inter, cr
-mb_inter_8:
-    seq r0, EXTRA, 6 ; bz mb_inter_end
-    and r0, CBP, 0x100 ; bz mb_inter_9
-    m2blk 8, inter, cb
-mb_inter_9:
-    and r0, CBP, 0x200 ; bz mb_inter_10
-    m2blk 9, inter, cr
-mb_inter_10:
-    and r0, CBP, 0x400 ; bz mb_inter_11
-    m2blk 10, inter, cb
-mb_inter_11:
-    and r0, CBP, 0x800 ; bz mb_inter_end
-    m2blk 11, inter, cr
-mb_inter_end:
+p_block_6:
+    mov r0, EXTRA ; bnz p_blocks_extra
+p_tail:
     mbend vectors|coded ; jump mb_next
 
-mb_intra:
-    or MODE, MODE, MODE_INTRA
-    mov CBP, BLOCKMASK
+i_loop:
+    loop 0xFFFF, mb_end
+    vlc MB_TYPE, ifast ; bz mb_increment
+    and r0, PICF, PIC_FRAME_DCT ; bz i_dct_type
+i_mbstart:
+    mbstart
+i_blocks:
     m2blk 0, intra, y
     m2blk 1, intra, y
     m2blk 2, intra, y
     m2blk 3, intra, y
     m2blk 4, intra, cb
     m2blk 5, intra, cr
-    mov r0, EXTRA ; bz mb_intra_end
+    mov r0, EXTRA ; bnz i_blocks_extra
+i_mbend:
+    mbend coded
+mb_next:
+    seq FIRST, MB_X, LAST_X ; bnz mb_wrap
+mb_end:
+    add MB_X, MB_X, 1
+# Both loops run 65535 passes and are then entered again.
+slice_loops:
+    seq r0, PTYPE, 1 ; bz p_loop
+    or MODE, MODE, MODE_INTRA
+    mov CBP, BLOCKMASK ; jump i_loop
+
+p_no_vector:
+    m2reset mv|dc ; jump p_pattern
+p_intra:
+    or MODE, MODE, MODE_INTRA
+    mov CBP, BLOCKMASK
+    m2reset mv ; jump i_blocks
+p_quant_code:
+    getu QP, 5 ; bnz p_modes
+    and r0, MB_TYPE, MB_INTRA ; bz mb_error_end
+    or MODE, MODE, MODE_INTRA ; jump mb_error_end
+i_dct_type:
+    skip 1 ; jump i_mbstart             # dct_type
+mb_wrap:
+    mov MB_X, -1
+    add MB_Y, MB_Y, 1 ; jump mb_end
+
+i_blocks_extra:
     m2blk 6, intra, cb
     m2blk 7, intra, cr
-    seq r0, EXTRA, 6 ; bz mb_intra_end
+    seq r0, EXTRA, 6 ; bz i_mbend
     m2blk 8, intra, cb
     m2blk 9, intra, cr
     m2blk 10, intra, cb
-    m2blk 11, intra, cr
-mb_intra_end:
-    mbend coded
+    m2blk 11, intra, cr ; jump i_mbend
 
-# END OF SLICE: 23 zero bits
-mb_next:
-    peek r0, 23 ; bnz mb
-    jump unit_end
+# coded_block_pattern_1 or _2, block 6 first
+p_pattern_extra:
+    mov T4, 6
+    loop EXTRA, p_pattern_bit
+    getu T1, 1
+    shl T1, T1, T4
+    or CBP, CBP, T1
+p_pattern_bit:
+    add T4, T4, 1
+    jump p_blocks
 
-unsupported:
-    and MODE, MODE, NOT_INTRA
-    mov CBP, 0
-    mbend unsupported ; jump unit_end
-increment_error:
-    add MB_X, MB_X, 1
+
+p_blocks_extra:
+    and r0, CBP, 0x40 ; bz p_block_7
+    m2blk 6, inter, cb
+p_block_7:
+    and r0, CBP, 0x80 ; bz p_block_8
+    m2blk 7, inter, cr
+p_block_8:
+    and r0, CBP, 0x100 ; bz p_block_9
+    m2blk 8, inter, cb
+p_block_9:
+    and r0, CBP, 0x200 ; bz p_block_10
+    m2blk 9, inter, cr
+p_block_10:
+    and r0, CBP, 0x400 ; bz p_block_11
+    m2blk 10, inter, cb
+p_block_11:
+    and r0, CBP, 0x800 ; bz p_tail
+    m2blk 11, inter, cr ; jump p_tail
+
+# GENERAL MACROBLOCK ADDRESS
+# MB_X holds the next place, and FIRST is negative before the slice's first macroblock. INC counts the
+# increment less 1, so it is also the number of skipped macroblocks.
+mb_increment:
+    peek r0, 23 ; bz unit_end           # end of the slice
+    mov INC, 0
+mb_increment_code:
+    vlc T1, b1
+
+    add INC, INC, T1
+    sltu r0, T1, INC_ESCAPE ; bz mb_increment_other
+    mov r0, FIRST ; bneg mb_first
+    mov r0, INC ; bz mb_placed
+    seq r0, PTYPE, 1 ; bnz mb_error     # skipped macroblocks in an I picture
+    nop ; call mb_clear
+    loop INC, mb_skipped
     mbstart
-syntax_error:
+    m2reset mv|dc
+    mbend skipped|vectors
+    add MB_X, MB_X, 1
+    seq T3, MB_X, PIC_W
+    add MB_Y, MB_Y, T3
+    sub T3, T3, 1
+mb_skipped:
+    and MB_X, MB_X, T3
+mb_placed:
+    seq r0, PTYPE, 1 ; bz p_type
+    vlc MB_TYPE, b2 ; bz mb_error
+    jump p_header
+
+# The first macroblock stays in the slice's row.
+mb_first:
+    add MB_X, MB_X, INC
+    sub r0, MB_X, PIC_W ; bneg mb_placed
+    mov MB_X, 0 ; jump mb_error
+
+# FAULTS
+unsupported:
+    mbend unsupported ; jump unit_end
+# An escape adds 33 and is followed by another code.
+mb_increment_other:
+    seq r0, T1, INC_ESCAPE ; bnz mb_increment_code
+mb_error:
+    mbstart ; call mb_clear
+mb_error_end:
+    mbend syntax_error ; jump unit_end
+p_pattern_zero:
+    mov r0, EXTRA ; bz mb_error_end
+    jump p_pattern_more
+mb_clear:
     mov MB_TYPE, 0
     mov CBP, 0
-    and MODE, MODE, NOT_INTRA
-    mbend syntax_error ; jump unit_end
+    and MODE, MODE, NOT_INTRA ; ret

@@ -99,7 +99,8 @@ class H264Decoder:
         identifier = reader.ue()
         if identifier > 31:
             raise SyntaxFault("seq_parameter_set_id")
-        self.sps.pop(identifier, None)
+        # The block keeps one SPS, so a new one replaces it whatever its identifier.
+        self.sps = {}
         sps["chroma_format_idc"] = 1
         if sps["profile_idc"] in HIGH_PROFILES:
             sps["chroma_format_idc"] = reader.ue()
@@ -161,6 +162,8 @@ class H264Decoder:
         identifier = reader.ue()
         if identifier > 255:
             raise SyntaxFault("pic_parameter_set_id")
+        if identifier > 3:
+            raise Unsupported("pic_parameter_set_id above 3")
         self.pps.pop(identifier, None)
         pps["sps"] = reader.ue()
         if pps["sps"] > 31:
@@ -206,7 +209,10 @@ class H264Decoder:
         slice_type %= 5
         if slice_type not in (SLICE_P, SLICE_I):
             raise Unsupported("slice_type %d" % slice_type)
-        pps = self.pps.get(reader.ue())
+        pps_id = reader.ue()
+        if pps_id > 3:
+            raise Unsupported("pic_parameter_set_id above 3")
+        pps = self.pps.get(pps_id)
         if pps is None:
             raise SyntaxFault("missing picture parameter set")
         if isinstance(pps, Unsupported):

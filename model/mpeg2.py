@@ -113,6 +113,8 @@ class Mpeg2Decoder:
             raise Unsupported("MPEG-1 sequence")
         if sequence["chroma_format"] == 0:
             raise SyntaxFault("chroma_format")
+        if sequence["horizontal_size"] == 0 or sequence["vertical_size"] == 0:
+            raise SyntaxFault("picture size 0")
         sequence["width"] = (sequence["horizontal_size"] + 15) // 16
         sequence["height"] = (sequence["vertical_size"] + 15) // 16
         if sequence["width"] > 512 or sequence["height"] > 512:
