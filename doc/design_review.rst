@@ -20,7 +20,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - Rates are counted only in steady state, from the first cycle that ``tready`` falls with ``tvalid``
        high, over at least 200 words, one code length a run. Each rate firmware states its loop body.
-     - bench runs ``fl_rate``, ``eg_rate``, ``vlc_rate``
+     - bench runs ``fl_rate``, ``eg_rate``, ``vlc_rate``, which fail below one field a cycle (two for a
+       table-coded field)
    * - 2
      - One field a cycle with two-cycle Exp-Golomb and table fields needs 148 cycles for an intra 4x4
        macroblock of 120 bits of short codes, against 128.
@@ -47,7 +48,7 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - ``tlast`` frames units; ``tready`` drops after the next ``tlast``; all accepted data is parsed and
        drained before the acknowledge; the stream restarts at a sequence header or an access unit after wake.
-     - bench run ``sleep``
+     - bench run ``sleep`` (also a request with no beat accepted since the reset)
    * - 6
      - A south pin west of the always-on rectangle gets its port buffer on VDD_SW rows and floats in sleep.
      - serious
@@ -106,7 +107,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - The table macros have no write mask and the kit's macro models OR new data into old words.
      - minor
      - A staging register writes whole rows; the project's own macro models write data as given.
-     - firmware assembler's size report, bench on own models
+     - firmware assembler's size report, bench on own models, bench run ``fw_reload`` (``microcode`` case,
+       tables in rows 400 to 402)
    * - 17
      - The floorplan sketch and the text disagreed on the coefficient unit's corner.
      - minor
@@ -116,7 +118,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - On wake, the front end stores a waiting stream beat every cycle while the clamp hides its ``tready``.
      - serious
      - The front end holds its own ``tready`` low until the run permit arrives.
-     - bench run ``sleep`` (a beat held valid across the wake)
+     - bench run ``sleep`` (a beat held valid across the wake), and every run that decodes one case from a
+       reset (a beat held valid until ``FW_VALID`` is set)
    * - 19
      - Reloading firmware neither stops the sequencer nor returns it to the table build, so it can run a mix of
        two images with the old tables.

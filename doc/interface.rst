@@ -243,8 +243,9 @@ Sleep and wake
    not reloaded.
 
 No switched state is kept, so after a wake the stream restarts at an MPEG-2 sequence header, or at an H.264
-access unit preceded by its SPS and PPS. While isolated, ``s_axis_tready`` and both ``tvalid`` outputs are
-0, ``pwr_sleep_ack`` holds, and every output of the block is driven from the always-on part.
+access unit preceded by its SPS and PPS. While isolated, ``s_axis_tready``, both ``tvalid`` outputs and every
+bit of both ``tdata`` and ``tlast`` are 0, ``pwr_sleep_ack`` holds, and every output of the block is driven from
+the always-on part.
 
 Stream contract
 ---------------

@@ -1,6 +1,8 @@
 ROOT := ..
 IMAGES := h264 mpeg2 fl_rate eg_rate vlc_rate
-CASES := $(patsubst $(ROOT)/%/coef.hex,%,$(wildcard $(ROOT)/tests/cases/*/coef.hex))
+# A case with an image of its own (image.hex) is a bench program for the sequencer, run on the bench only.
+OWN_IMAGE := $(patsubst $(ROOT)/%/image.hex,%,$(wildcard $(ROOT)/tests/cases/*/image.hex))
+CASES := $(filter-out $(OWN_IMAGE),$(patsubst $(ROOT)/%/coef.hex,%,$(wildcard $(ROOT)/tests/cases/*/coef.hex)))
 BROKEN := build/fw/h264_broken.hex
 
 .PHONY: all check test-check

@@ -8,10 +8,12 @@ from .bitstream import BitWriter, CodeTable
 from .decode import decode_units
 from .h264_encoder import H264Encoder, SLICE_I, SLICE_P
 from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock
-from .outputs import Output, stream_beats, stream_lines, coef_lines, record_lines
+from .h264_tables import CBP_INTRA
+from .outputs import Output, header_record, stream_beats, stream_lines, coef_lines, record_lines
 
 CASES = {}
-RATE_CASES = ("fl_rate", "eg_rate", "vlc_rate")
+# Cases with no video syntax for the model to decode: the field-rate streams and the microcode case.
+PROGRAM_CASES = ("fl_rate", "eg_rate", "vlc_rate", "microcode")
 GENERATOR = "python3 -m model.streamgen --all"
 
 
@@ -121,9 +123,11 @@ def h264_p(rng):
                    for _ in range(12)]
     encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3, qp=30)
 
-    # P picture: slices across both rows, dense near the row ends
+    # P picture: slices across both rows, dense near the row ends; the second and third start in column 31
+    # of a 32-column group of the upper vector bits
     encoder.new_picture()
-    coded_near = set(range(0, 30)) | set(range(440, 520)) | set(range(930, 960))
+    coded_near = set(range(0, 30)) | set(range(180, 200)) | set(range(405, 425)) | set(range(440, 520))
+    coded_near |= set(range(930, 960))
 
     def p_plans(first, last, references, skip_far=0.97, skip_near=0.3):
         result = []
@@ -135,15 +139,15 @@ def h264_p(rng):
                 result.append(p_macroblock(rng, density, references))
         return result
 
-    encoder.slice(p_plans(0, 200, 4), 0, SLICE_P, pps=0, frame_num=1, qp=30)
-    encoder.slice(p_plans(200, 400, 2), 200, SLICE_P, pps=1, frame_num=1, qp=44, references=2, nal_ref_idc=0)
-    tail = p_plans(400, 958, 4)
+    encoder.slice(p_plans(0, 191, 4), 0, SLICE_P, pps=0, frame_num=1, qp=30)
+    encoder.slice(p_plans(191, 415, 2), 191, SLICE_P, pps=1, frame_num=1, qp=44, references=2, nal_ref_idc=0)
+    tail = p_plans(415, 958, 4)
     # last column of both rows, where C is outside the picture and D stands in
-    tail[479 - 400] = plans.inter(rng, density, "16x16", [vector_target(rng, 4, large=0.5)])
-    tail[478 - 400] = plans.inter(rng, density, "16x8", [vector_target(rng, 4), vector_target(rng, 4)])
+    tail[479 - 415] = plans.inter(rng, density, "16x16", [vector_target(rng, 4, large=0.5)])
+    tail[478 - 415] = plans.inter(rng, density, "16x8", [vector_target(rng, 4), vector_target(rng, 4)])
     tail.append(plans.inter(rng, density, "16x8", [(0, (1234, -567)), vector_target(rng, 4)]))
     tail.append(plans.inter(rng, density, "16x16", [vector_target(rng, 4, large=1.0)]))
-    encoder.slice(tail, 400, SLICE_P, pps=0, frame_num=1, qp=26)
+    encoder.slice(tail, 415, SLICE_P, pps=0, frame_num=1, qp=26)
 
     # next P picture: one reference, then an unsupported partition that ends the unit
     encoder.new_picture()
@@ -196,6 +200,72 @@ def drain(rng):
     encoder.slice(macroblocks, 0, SLICE_P, frame_num=1)
     bits = encoder.mb_bits
     return CaseResult("h264", encoder.units, expect, [("mb_bits_mean", "%.1f" % (sum(bits) / len(bits)))])
+
+
+@case("cavlc", 1006)
+def cavlc(rng):
+    # Every pair of TotalCoeff and total_zeros of 4x4 luma blocks, of chroma AC blocks and of chroma DC, in
+    # intra 4x4 macroblocks whose blocks are all coded, so nC also takes every range.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 8, 2
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28)
+    density = plans.Density(ones=0.5, large=0.1)
+
+    def pairs(size):
+        result = [(total, zeros) for total in range(1, size + 1) for zeros in range(size - total + 1)]
+        rng.shuffle(result)
+        return result
+
+    def levels_of(size, total, zeros):
+        last = total + zeros - 1
+        positions = rng.sample(range(last), total - 1) + [last]
+        levels = [0] * size
+        for position in positions:
+            levels[position] = plans.level(rng, density) or 1
+        return levels
+
+    luma = pairs(16)
+    chroma_ac = pairs(15)
+    chroma_dc = pairs(4)
+    macroblocks = []
+    for index in range(width * height):
+        blocks = [levels_of(16, *luma[(16 * index + block) % len(luma)]) for block in range(16)]
+        dc = [levels_of(4, *chroma_dc[(2 * index + component) % len(chroma_dc)]) for component in range(2)]
+        ac = [[levels_of(15, *chroma_ac[(8 * index + 4 * component + block) % len(chroma_ac)])
+               for block in range(4)] for component in range(2)]
+        macroblocks.append(plans.MacroblockPlan("I4x4", luma=blocks, chroma_dc=dc, chroma_ac=ac, cbp=47, qp_delta=0,
+                                                keep=0.5))
+    encoder.new_picture()
+    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    return CaseResult("h264", encoder.units, expect)
+
+
+@case("narrow", 1007)
+def narrow(rng):
+    # Two macroblocks wide, so every macroblock of the right column predicts with D in place of C, from
+    # vectors that are mostly large.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 2, 12
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28)
+    density = plans.Density(block=0.2, qp_delta=0.0)
+    encoder.new_picture()
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(width * height)], 0, SLICE_I, idr=True,
+                  nal_ref_idc=3)
+    for frame in (1, 2):
+        encoder.new_picture()
+        macroblocks = []
+        for _ in range(width * height):
+            if rng.random() < 0.5:
+                macroblocks.append(plans.inter(rng, density, "16x16", [vector_target(rng, 1, large=0.6)]))
+            else:
+                macroblocks.append(plans.inter(rng, density, "16x8", [vector_target(rng, 1, large=0.6),
+                                                                      vector_target(rng, 1, large=0.6)]))
+        encoder.slice(macroblocks, 0, SLICE_P, frame_num=frame)
+    return CaseResult("h264", encoder.units, expect)
 
 
 @case("short", 1005)
@@ -377,6 +447,244 @@ def mpeg2_chroma(rng):
     return CaseResult("mpeg2", encoder.units, expect)
 
 
+# MICROCODE CASE
+# A program of the instruction set with its own tables and one unit of fields. Each result register
+# is copied into a header record's fields, so the records show every result.
+
+OPS = {"nop": 0, "getu": 1, "peek": 2, "skip": 3, "ue": 4, "se": 5, "te": 6, "me": 7, "vlc": 8, "align": 9,
+       "more": 10, "eou": 11, "nextunit": 12, "alu": 13, "loop": 14, "mbstart": 15, "mbend": 16, "unitend": 17,
+       "tstage": 25, "twrite": 26}
+FLOWS = {"next": 0, "jump": 1, "bz": 2, "bnz": 3, "bneg": 4, "disp": 5, "call": 6, "ret": 7}
+ALU = {"add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar": 7, "mov": 8, "slt": 9,
+       "seq": 10, "min": 11, "max": 12, "sltu": 13}
+MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE = 16, 17, 18, 19, 20, 21, 22, 23
+IMAGE_WORDS = 512
+
+
+class Program:
+    def __init__(self):
+        self.words = []
+        self.labels = {}
+
+    def label(self, name):
+        self.labels[name] = len(self.words)
+
+    def emit(self, op, rd=0, ra=0, rb=0, flow="next", target=None, operand=0):
+        self.words.append((OPS[op], rd, ra, rb, FLOWS[flow], target, operand))
+
+    def alu(self, rd, ra, function, rb=0, immediate=None, flow="next", target=None):
+        operand = ALU[function] << 16
+        if immediate is not None:
+            operand |= (1 << 20) | (immediate & 0xFFFF)
+        self.emit("alu", rd, ra, rb, flow, target, operand)
+
+    def stage(self, row, entries):
+        """TSTAGE the eight 16-bit entries of a row, then TWRITE it."""
+        value = sum(entry << (16 * index) for index, entry in enumerate(entries))
+        for slot in range(3):
+            data = (value >> (48 * slot)) & ((1 << 48) - 1)
+            self.words.append((OPS["tstage"], None, None, None, None, None, (slot << 48) | data))
+        self.emit("twrite", operand=row)
+
+    def image(self):
+        lines = []
+        for op, rd, ra, rb, flow, target, operand in self.words:
+            if rd is None:
+                word = (op << 59) | operand
+            else:
+                address = self.labels[target] if isinstance(target, str) else (target or 0)
+                word = (op << 59) | (rd << 54) | (ra << 49) | (rb << 44) | (flow << 40) | (address << 31) | operand
+            lines.append("%016x" % word)
+        if len(lines) > IMAGE_WORDS:
+            raise SystemExit("microcode case: program of %d words" % len(lines))
+        idle = "%016x" % ((OPS["nop"] << 59) | (FLOWS["jump"] << 40) | (self.labels["idle"] << 31))
+        return lines + [idle] * (IMAGE_WORDS - len(lines))
+
+
+def leaf(length, value):
+    return 0x8000 | (length << 11) | value
+
+
+def node(index_bits, row):
+    return ((index_bits - 1) << 12) | row
+
+
+def descriptor(index_bits, row):
+    return ((index_bits - 1) << 9) | row
+
+
+@case("microcode", 5001)
+def microcode(rng):
+    program = Program()
+    writer = BitWriter()
+    expect = Output()
+    groups = []
+
+    def record(values, status=0):
+        """Copy r1 to r4 into MB_Y, MB_TYPE, QP and CBP and send them as one macroblock's header."""
+        program.alu(MB_X, 0, "mov", immediate=len(groups))
+        for register, source in zip((MB_Y, MB_TYPE, QP, CBP), (1, 2, 3, 4)):
+            program.alu(register, 0, "mov", rb=source)
+        program.emit("mbstart")
+        program.emit("mbend", operand=(1 << 4) if status == 1 else 0)
+        groups.append([value & mask for value, mask in zip(values, (0x1FF, 0x3F, 0x3F, 0x3F))] + [status])
+
+    def clear(*registers):
+        for register in registers:
+            program.alu(register, 0, "mov", immediate=0)
+
+    program.alu(MODE, 0, "mov", immediate=3)
+    program.alu(PIC_W, 0, "mov", immediate=16)
+    program.alu(SLICE_XY, 0, "mov", immediate=0)
+
+    # TABLES IN ROWS 400 TO 402
+    # Three index bits at the first level; 100 and 101 lead to second levels of two bits and one bit, and
+    # entry 1 of row 402 is a leaf that consumes no bit of its level.
+    program.stage(400, [leaf(3, 5), leaf(3, 9), leaf(2, 17), leaf(2, 17), node(2, 401), node(1, 402), leaf(2, 50),
+                        leaf(2, 50)])
+    program.stage(401, [leaf(2, 33), leaf(2, 34), leaf(1, 35), leaf(1, 35), 0, 0, 0, 0])
+    program.stage(402, [leaf(1, 40), leaf(0, 41), 0, 0, 0, 0, 0, 0])
+    table = descriptor(3, 400)
+
+    # TABLE-CODED FIELDS
+    # The first of them is the first front-end command after the reset.
+    codes = [("10001", 34), ("000", 5), ("101", 41), ("11", 50), ("1001", 35), ("01", 17), ("001", 9), ("1010", 40)]
+    for group in range(2):
+        values = []
+        for index, (bits, value) in enumerate(codes[4 * group:4 * group + 4]):
+            writer.string(bits)
+            program.emit("vlc", rd=1 + index, operand=table)
+            values.append(value)
+        record(values)
+
+    # EXP-GOLOMB FIELDS
+    # Codes longer than 9 bits take two cycles; each follows one with another count of leading zeros.
+    program.alu(9, 0, "mov", immediate=100)
+    golomb = [("ue", 100), ("se", -20), ("ue", 200), ("te", 45), ("ue", 77), ("me", 33), ("se", 100), ("ue", 50)]
+    for group in range(2):
+        values = []
+        for index, (kind, value) in enumerate(golomb[4 * group:4 * group + 4]):
+            if kind == "se":
+                writer.se(value)
+                values.append(value)
+            elif kind == "me":
+                writer.ue(value)
+                values.append(CBP_INTRA[value])
+            else:
+                writer.ue(value)
+                values.append(value)
+            program.emit(kind, rd=1 + index, ra=9 if kind == "te" else 0)
+        record(values)
+
+    # END OF DATA
+    # The unit ends with a plain byte and a byte holding the stop bit.
+    writer.align_zero()
+    data = writer.tobytes() + bytes([0xA5, 0x80])
+    program.emit("align")
+    program.emit("eou", rd=1)
+    program.emit("more", rd=2)
+    program.emit("getu", rd=3, operand=7)
+    program.emit("more", rd=4)
+    record([0, 1, 0xA5, 0])
+    program.emit("eou", rd=1)
+    program.emit("getu", rd=2, operand=7)
+    program.emit("eou", rd=3)
+    program.alu(4, 0, "mov", immediate=0)
+    record([0, 0x80, 1, 0])
+
+    # SIGNED MINIMUM AND MAXIMUM
+    program.alu(5, 0, "mov", immediate=-5)
+    program.alu(6, 0, "mov", immediate=7)
+    program.alu(1, 6, "min", immediate=-2)
+    program.alu(2, 5, "max", immediate=3)
+    program.alu(3, 6, "max", immediate=-2)
+    program.alu(4, 5, "min", immediate=3)
+    record([-2, 3, 7, -5])
+
+    # LOOPS
+    # Two loops that end on one address, a loop of count 0, and an inner loop that ends before the outer.
+    # Once both loops are done, a jump to their last address runs it once as plain code.
+    clear(1, 2, 3, 4, 7)
+    program.alu(6, 0, "mov", immediate=2)
+    program.emit("loop", target="shared_end", operand=11)
+    program.alu(1, 1, "add", immediate=1)
+    program.emit("loop", ra=6, target="shared_end")
+    program.label("shared_end")
+    program.alu(2, 2, "add", immediate=1)
+    program.alu(0, 7, "add", immediate=0, flow="bnz", target="loops_done")
+    program.alu(7, 0, "mov", immediate=1, flow="jump", target="shared_end")
+    program.label("loops_done")
+    program.emit("loop", target="skipped_end", operand=0)
+    program.label("skipped_end")
+    program.alu(3, 3, "add", immediate=1)
+    program.emit("loop", target="outer_end", operand=2)
+    program.emit("loop", target="inner_end", operand=7)
+    program.label("inner_end")
+    program.alu(4, 4, "add", immediate=1)
+    program.label("outer_end")
+    program.alu(4, 4, "add", immediate=10)
+    record([11, 23, 0, 34])
+
+    # REGISTERS
+    # Every register holds all ones and then all zeros; r1 and r2 count the registers that read back
+    # right, and R0 reads as 0 after a write.
+    clear(1, 2)
+    for total, pattern in ((1, -1), (2, 0)):
+        for register in range(3, 32):
+            program.alu(register, 0, "mov", immediate=pattern)
+        # r4 first with r3 as scratch, then r3 written again, then the rest with r4 as scratch
+        for register in [4, 3] + list(range(5, 32)):
+            scratch = 3 if register == 4 else 4
+            if register == 3:
+                program.alu(3, 0, "mov", immediate=pattern)
+            program.alu(scratch, register, "seq", immediate=pattern)
+            program.alu(total, total, "add", rb=scratch)
+    program.alu(0, 0, "mov", immediate=-1)
+    program.alu(3, 0, "add", immediate=7)
+    program.alu(4, 0, "mov", immediate=0)
+    program.alu(MODE, 0, "mov", immediate=3)
+    program.alu(PIC_W, 0, "mov", immediate=16)
+    record([29, 29, 7, 0])
+
+    # CALLS FOUR DEEP AND DISPATCH
+    clear(1, 2, 3, 4)
+    program.emit("nop", flow="call", target="first_call")
+    program.emit("nop", flow="call", target="dispatch_small")
+    program.alu(4, 3, "mov", rb=3)
+    program.emit("nop", flow="call", target="dispatch_large")
+    record([1111, 0, 15, 2])
+
+    # END OF THE UNIT
+    # A macroblock with status 1 is not counted, and the unit's own status 2 is the larger.
+    clear(1, 2, 3, 4)
+    record([0, 0, 0, 0], status=1)
+    program.emit("unitend", operand=2)
+    program.label("idle")
+    program.emit("nextunit", flow="jump", target="idle", operand=1)
+
+    # SUBROUTINES
+    for depth, name in enumerate(("first_call", "second_call", "third_call", "fourth_call")):
+        program.label(name)
+        program.alu(1, 1, "add", immediate=10 ** (3 - depth))
+        if depth < 3:
+            program.emit("nop", flow="call", target=("second_call", "third_call", "fourth_call")[depth])
+        program.emit("nop", flow="ret")
+    program.label("dispatch_small")
+    program.alu(0, 0, "mov", immediate=2, flow="disp", target="dispatch_table")
+    program.label("dispatch_large")
+    program.alu(0, 0, "mov", immediate=20, flow="disp", target="dispatch_table")
+    program.label("dispatch_table")
+    for value in range(16):
+        program.alu(3, 0, "mov", immediate=value, flow="ret")
+
+    for index, (mb_y, mb_type, quant, cbp, status) in enumerate(groups):
+        expect.macroblock(header_record(index, mb_y, 1, mb_type=mb_type, quant=quant, cbp=cbp, status=status))
+    expect.unit_end(2, data, sum(1 for group in groups if group[4] == 0))
+    image = "".join(line + "\n" for line in program.image())
+    return CaseResult("program", [data], expect, [("program_words", len(program.words))],
+                      extra_files={"image.hex": image})
+
+
 # OUTPUT
 
 def write_lines(path, lines):
@@ -388,7 +696,7 @@ def build(name):
     function, seed = CASES[name]
     rng = random.Random(seed)
     result = function(rng)
-    if result.outputs:
+    if result.outputs and result.stream_format != "program":
         decoded = decode_units(result.units, result.stream_format)
         problems = first_difference(result.expect, decoded)
         if problems:

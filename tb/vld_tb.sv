@@ -795,17 +795,20 @@ module vld_tb;
 
   // the firmware load of the interface specification
   task automatic load_firmware(input string path);
-    logic [31:0] data;
     load_image(path);
     write_ctrl(ctrl_value & ~CTRL_FW_VALID);
     wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "firmware load");
+    write_image();
+    if (verbose) $display("firmware %s loaded at cycle %0d", path, cycle);
+  endtask
+
+  task automatic write_image();
     axil_write(ADDR_UC_ADDR, 0);
     for (int i = 0; i < FW_WORDS; i++) begin
       axil_write(ADDR_UC_DATA_LO, fw_mem[i][31:0]);
       axil_write(ADDR_UC_DATA_HI, fw_mem[i][63:32]);
     end
     axil_expect(ADDR_UC_ADDR, 0, 32'h1FF, "UC_ADDR after 512 commits");
-    if (verbose) $display("firmware %s loaded at cycle %0d", path, cycle);
   endtask
 
   function automatic string image_of_case();
@@ -847,15 +850,17 @@ module vld_tb;
   endtask
 
   // one case from a fresh reset with its format's image
+  // the stream is offered from the reset on and must wait for FW_VALID
   task automatic decode_case(input string name, input int gap_pct, input int ready_pct);
     reset_all();
     load_case(name);
-    load_firmware(image_of_case());
-    write_ctrl(CTRL_FW_VALID);
     check_restart();
     coef_ready_pct = ready_pct;
     rec_ready_pct = ready_pct;
     source_restart(gap_pct);
+    load_firmware(image_of_case());
+    if (source_accepted != 0) fail({name, ": stream beat accepted before FW_VALID was set"});
+    write_ctrl(CTRL_FW_VALID);
     wait_outputs(decode_timeout() * (gap_pct + ready_pct < 200 ? 4 : 1), name);
     check_counts(expect_mbs, expect_units, name);
     check_events(name);
@@ -924,7 +929,7 @@ module vld_tb;
     rate_tready_q = s_axis_tready && s_axis_tvalid;
   end
 
-  task automatic run_rate(input string name, input string figure);
+  task automatic run_rate(input string name, input string figure, input real minimum);
     int code_bits;
     real rate;
     reset_all();
@@ -947,6 +952,7 @@ module vld_tb;
     $display("%s: %0d words of %0d-bit codes accepted in cycles %0d to %0d", name, rate_words, code_bits,
              rate_start, rate_end);
     $display("FIGURE %s %0.2f", figure, rate);
+    if (rate < minimum) fail($sformatf("%s: %0.2f fields per 100 cycles, below %0.0f", name, rate, minimum));
   endtask
 
   task automatic run_coef_rate();
@@ -980,16 +986,19 @@ module vld_tb;
     decode_case("mpeg2", 0, 100);
     mbs = expect_mbs;
     units = expect_units;
+    // with the stream starved, so that fields and blocks wait for it
     load_case("mpeg2_chroma");
     if (!case_mpeg2) fail("case mpeg2_chroma is not MPEG-2");
     check_restart();
-    source_restart(0);
-    wait_outputs(decode_timeout(), "mpeg2_chroma");
+    source_restart(99);
+    wait_outputs(4 * decode_timeout(), "mpeg2_chroma");
     check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_chroma");
     check_events("mpeg2_chroma");
   endtask
 
   task automatic run_h264_p();
+    int mbs;
+    int units;
     decode_case("h264_p", 0, 100);
     if (!expect_unsupported) fail("case h264_p has no unit with status 1");
     axil_expect(ADDR_EVENTS, EVENT_UNSUPPORTED, EVENT_UNSUPPORTED, "h264_p: EVENTS.UNSUPPORTED");
@@ -1001,6 +1010,31 @@ module vld_tb;
     axil_write(ADDR_EVENTS, EVENT_UNSUPPORTED);
     cycles(8);
     if (irq) fail("irq high after UNSUPPORTED was cleared");
+
+    // every CAVLC code count and zero count, from its sequence parameter set on, with the stream starved so
+    // that fields wait for it, and both outputs often stalled
+    mbs = expect_mbs;
+    units = expect_units;
+    load_case("cavlc");
+    check_restart();
+    coef_ready_pct = 10;
+    rec_ready_pct = 10;
+    source_restart(99);
+    wait_outputs(4 * decode_timeout(), "cavlc");
+    check_counts(mbs + expect_mbs, units + expect_units, "cavlc");
+    check_events("cavlc");
+
+    // a picture two macroblocks wide, so D stands in for C in its right column; records seldom taken
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    load_case("narrow");
+    check_restart();
+    coef_ready_pct = 100;
+    rec_ready_pct = 5;
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "narrow");
+    check_counts(mbs + expect_mbs, units + expect_units, "narrow");
+    check_events("narrow");
   endtask
 
   // RESETS
@@ -1212,7 +1246,22 @@ module vld_tb;
     load_case("workload");
     load_firmware("fw/h264.hex");
     write_ctrl(CTRL_FW_VALID);
+
+    // no beat accepted since the reset, so no unit is incomplete and the request is acknowledged
     check_restart();
+    pwr_sleep_req <= 1;
+    start = cycle;
+    while (!pwr_sleep_ack) begin
+      @(negedge clk);
+      if (cycle - start > 2000) fail("sleep: no pwr_sleep_ack for a request with no beat accepted since the reset");
+    end
+    pwr_sleep_req <= 0;
+    start = cycle;
+    while (pwr_sleep_ack) begin
+      @(negedge clk);
+      if (cycle - start > 100) fail("sleep: pwr_sleep_ack held after the request fell");
+    end
+
     coef_ready_pct = 100;
     rec_ready_pct = 100;
     source_restart(0);
@@ -1273,6 +1322,15 @@ module vld_tb;
       @(negedge clk);
       if (cycle - start > 3) fail("sleep: pwr_iso_ack not up within three cycles of pwr_iso_en");
     end
+
+    // the image loaded again while isolated and before the reset, without waiting for STOPPED; every
+    // commit is accepted
+    load_image("fw/h264.hex");
+    write_ctrl(0);
+    axil_expect(ADDR_STATUS, STATUS_ISOLATED, STATUS_ISOLATED, "STATUS.ISOLATED before the load");
+    write_image();
+    write_ctrl(CTRL_FW_VALID);
+    if (coef_got != beats || rec_got != records) fail("sleep: output during the load while isolated");
     pwr_sw_rst_n <= 0;
     axil_expect(ADDR_STATUS, STATUS_ISOLATED | STATUS_SLEEP_ACK, STATUS_ISOLATED | STATUS_SLEEP_ACK, "STATUS asleep");
 
@@ -1377,6 +1435,24 @@ module vld_tb;
     wait_outputs(decode_timeout(), "mpeg2 after reload");
     check_counts(expect_mbs, expect_units, "mpeg2 after reload");
     check_events("mpeg2 after reload");
+
+    // A PROGRAM OF THE INSTRUCTION SET
+    // Loaded after a reset of the switched domain; it builds its own tables in rows 400 to 402 and reports
+    // its results in header records.
+    write_ctrl(0);
+    wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "stop before the microcode case");
+    load_case("microcode");
+    load_firmware({cases_dir, "microcode/image.hex"});
+    pwr_sw_rst_n <= 0;
+    cycles(10);
+    pwr_sw_rst_n <= 1;
+    check_restart();
+    source_restart(0);
+    write_ctrl(CTRL_FW_VALID);
+    wait_outputs(decode_timeout(), "microcode");
+    check_counts(expect_mbs, expect_units, "microcode");
+    if (!expect_syntax_error) fail("case microcode has no unit with status 2");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_SYNTAX_ERROR, "microcode: EVENTS.SYNTAX_ERROR");
   endtask
 
   // REGISTER PORT
@@ -1444,6 +1520,9 @@ module vld_tb;
     end
     if (axil_b_cycle > axil_r_cycle) fail("write and read offered together: read served first");
 
+    // responses held while bready and rready are low
+    axil_held_responses();
+
     // a commit while stopped: UC_ADDR increments
     write_ctrl(0);
     wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "stopped after reset");
@@ -1479,6 +1558,80 @@ module vld_tb;
     check_restart();
     source_restart(0);
     wait_outputs(decode_timeout(), "short case after register tests");
+  endtask
+
+  // a write of UC_DATA_LO and its read, each response held low-ready for four axil_clk cycles
+  task automatic axil_held_responses();
+    bit address_pending;
+    bit data_pending;
+    bit read_pending;
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    axil_acquire();
+    s_axil_bready <= 0;
+    s_axil_rready <= 0;
+    s_axil_awaddr <= ADDR_UC_DATA_LO;
+    s_axil_awvalid <= 1;
+    s_axil_wdata <= 32'h0F1E_2D3C;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1;
+    address_pending = 1;
+    data_pending = 1;
+    waited = 0;
+    while (address_pending || data_pending || !s_axil_bvalid) begin
+      axil_sample_point();
+      address_taken = address_pending && s_axil_awready;
+      data_taken = data_pending && s_axil_wready;
+      if (address_taken || data_taken) begin
+        axil_drive_point();
+        if (address_taken) s_axil_awvalid <= 0;
+        if (data_taken) s_axil_wvalid <= 0;
+        address_pending = address_pending && !address_taken;
+        data_pending = data_pending && !data_taken;
+      end
+      waited++;
+      if (waited > AXIL_TIMEOUT) fail("held responses: no write response");
+    end
+    repeat (4) begin
+      if (!s_axil_bvalid || s_axil_bresp != RESP_OKAY) fail("write response withdrawn while bready was low");
+      axil_sample_point();
+    end
+    axil_drive_point();
+    s_axil_bready <= 1;
+    axil_sample_point();
+    if (!s_axil_bvalid) fail("write response withdrawn before bready rose");
+    axil_sample_point();
+    if (s_axil_bvalid) fail("write response still valid after it was accepted");
+
+    axil_drive_point();
+    s_axil_araddr <= ADDR_UC_DATA_LO;
+    s_axil_arvalid <= 1;
+    read_pending = 1;
+    waited = 0;
+    while (read_pending || !s_axil_rvalid) begin
+      axil_sample_point();
+      if (read_pending && s_axil_arready) begin
+        read_pending = 0;
+        axil_drive_point();
+        s_axil_arvalid <= 0;
+      end
+      waited++;
+      if (waited > AXIL_TIMEOUT) fail("held responses: no read data");
+    end
+    repeat (4) begin
+      if (!s_axil_rvalid || s_axil_rresp != RESP_OKAY || s_axil_rdata != 32'h0F1E_2D3C) begin
+        fail($sformatf("read data %h changed or withdrawn while rready was low", s_axil_rdata));
+      end
+      axil_sample_point();
+    end
+    axil_drive_point();
+    s_axil_rready <= 1;
+    axil_sample_point();
+    if (!s_axil_rvalid) fail("read data withdrawn before rready rose");
+    axil_sample_point();
+    if (s_axil_rvalid) fail("read data still valid after it was accepted");
+    axil_busy = 0;
   endtask
 
   // with +verbose, EVENTS changes are printed with the output counts
@@ -1552,9 +1705,10 @@ module vld_tb;
     end
     case (test_name)
       "workload": run_workload();
-      "fl_rate": run_rate("fl_rate", "fl_fields_per_100_cycles");
-      "eg_rate": run_rate("eg_rate", "eg_fields_per_100_cycles");
-      "vlc_rate": run_rate("vlc_rate", "vlc_fields_per_100_cycles");
+      // one field a cycle, short Exp-Golomb codes in one, a first-level table hit in two
+      "fl_rate": run_rate("fl_rate", "fl_fields_per_100_cycles", 99.0);
+      "eg_rate": run_rate("eg_rate", "eg_fields_per_100_cycles", 99.0);
+      "vlc_rate": run_rate("vlc_rate", "vlc_fields_per_100_cycles", 49.0);
       "coef_rate": run_coef_rate();
       "mpeg2": run_mpeg2();
       "h264_p": run_h264_p();

@@ -208,7 +208,7 @@ class CaseTest(unittest.TestCase):
     def test_committed_outputs(self):
         for name in streamgen.CASES:
             path = os.path.join(CASES, name)
-            if name in streamgen.RATE_CASES:
+            if name in streamgen.PROGRAM_CASES:
                 continue
             with self.subTest(case=name):
                 units = read_stream_hex(os.path.join(path, "stream.hex"))
