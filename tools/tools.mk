@@ -12,3 +12,11 @@ ROUTER = laypnr -exit -no_splash -threads $(THREADS)
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
 EQUIVALENCE_RUN = tools/equiv.sh
+
+# The four tools must be on the path before any step runs.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present: $(TOOL_COMMANDS)"
