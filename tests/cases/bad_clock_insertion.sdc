@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name axil_clk -period 2000 [get_ports axil_clk]
+set_input_delay -clock clk 100 [get_ports d]
+set_output_delay -clock clk 100 [get_ports q]
+set_output_delay -clock axil_clk 100 [get_ports {q_axil q_axil_late}]
