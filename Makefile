@@ -4,7 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS := 4
+ROUTE_THREADS ?= $(THREADS)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 MODES := func sleep shift
@@ -15,7 +17,7 @@ RTL_LIST ?= $(BUILD)/synth/rtl_files.txt
 FLOW_COMMON := flow/config.tcl flow/domains.tcl
 SYNTH_NETLIST := $(BUILD)/synth/vld.v
 
-.PHONY: all netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route finish check-floorplan test-check-floorplan test-timing-check test-supply-check signoff-early clean
+.PHONY: all lanes netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
 
 all: place check-floorplan
 
@@ -51,6 +53,16 @@ synth:
 	$(call run_stage,synth,$$(cat $(RTL_LIST)) $(RTL_LIST) tools/synth.tcl tools/tools.mk flow/config.tcl constraints/vld_func.sdc,$(SYNTH_NETLIST),$(SYNTHESIS) $(RTL_LIST) $(BUILD)/synth)
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/results.txt
 
+# LANE COUNTS
+# Synthesis at four and at eight coefficient lanes, for the size record; the RTL's default is eight.
+lanes: synth
+	@for lanes in 4 8; do \
+	    mkdir -p $(BUILD)/lanes$$lanes; \
+	    COEF_LANES=$$lanes $(call synthesize,$(RTL_LIST),$(BUILD)/lanes$$lanes) > $(LOGS)/lanes$$lanes.log 2>&1 || \
+	        { tail $(LOGS)/lanes$$lanes.log; exit 1; }; \
+	    echo "COEF_LANES $$lanes: $$(grep -E '^(cells|registers|area)' $(BUILD)/lanes$$lanes/results.txt | tr '\n' ' ')"; \
+	done
+
 # LAYOUT
 floorplan: synth
 	$(call run_stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) constraints/vld_func.sdc,$(BUILD)/flow/floorplan.def,$(ROUTER) flow/floorplan.tcl)
@@ -75,9 +87,54 @@ timing: place
 	    grep '^timing' $(LOGS)/timing_$$mode.log; \
 	done
 
-# Later stages
-cts route finish:
-	@echo "$@: not written yet"; exit 1
+cts: place
+	$(call run_stage,cts,$(BUILD)/flow/place.odb flow/cts.tcl $(FLOW_COMMON) constraints/vld_func.sdc,$(BUILD)/flow/cts.def,$(ROUTER) flow/cts.tcl)
+	@grep -E '^cts:|^worst slack|^tns' $(LOGS)/cts.log
+
+route: cts
+	$(call run_stage,route,$(BUILD)/flow/cts.odb flow/route.tcl $(FLOW_COMMON) constraints/vld_func.sdc,$(BUILD)/flow/route.def,ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTER) flow/route.tcl)
+	@grep -E '^route:|^worst slack|^tns' $(LOGS)/route.log
+
+# The last violations are mended on the routed database; with none left it passes the layout on as it is.
+eco: route
+	$(call run_stage,eco_shift,$(BUILD)/flow/route.odb flow/eco.tcl $(FLOW_COMMON) constraints/vld_shift.sdc,$(BUILD)/flow/eco_shift.odb,MODE=shift ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTER) flow/eco.tcl)
+	@grep -E '^eco:' $(LOGS)/eco_shift.log
+	$(call run_stage,eco,$(BUILD)/flow/eco_shift.odb flow/eco.tcl $(FLOW_COMMON) constraints/vld_func.sdc,$(BUILD)/flow/eco.odb,MODE=func ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTER) flow/eco.tcl)
+	@grep -E '^eco:' $(LOGS)/eco.log
+
+finish: eco
+	$(call run_stage,finish,$(BUILD)/flow/eco.odb flow/finish.tcl flow/def2gds.py flow/layout_image.py $(FLOW_COMMON),$(BUILD)/flow/vld.gds,$(ROUTER) flow/finish.tcl)
+	@grep -E '^finish:' $(LOGS)/finish.log
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, from the functional constraints without driving cells.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+
+views: finish
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(HANDOFF)/vld_views.sdc
+	@for corner in $(CORNERS); do \
+	    CORNER=$$corner $(ROUTER) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail $(LOGS)/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(LOGS)/views_$$corner.log; \
+	done
+	@cp $(BUILD)/flow/vld.gds $(BUILD)/flow/final.v $(BUILD)/flow/final_logic.v $(BUILD)/flow/final.spef $(HANDOFF)/
+	@cp constraints/vld_func.sdc constraints/vld_sleep.sdc constraints/vld_shift.sdc constraints/vld.upf $(HANDOFF)/
+	@ls $(HANDOFF)
+
+handoff: views
+
+# SIGN-OFF
+# Synthesis to GDS, the whole sign-off and the project's own checks. Both parts run, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be committed.
+SIGNOFF_OUT := $(BUILD)/signoff/vld
+SIGNOFF_FLAGS ?=
+
+signoff: finish views
+	@status=0; \
+	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # NETLISTS AND EQUIVALENCE
 netlist: place
@@ -115,6 +172,14 @@ test-timing-check: place
 	    grep -m1 'check_setup reports' $(LOGS)/timing_bad.log; echo "timing failed the bad constraints, as expected"; \
 	fi
 
+# A constraint whose query matches nothing must stop the timing step.
+test-timing-unmatched: place
+	@if MODE=func STAGE=place SDC=tests/cases/timing_unmatched.sdc $(ROUTER) flow/timing.tcl > $(LOGS)/timing_unmatched.log 2>&1; then \
+	    echo "timing passed a constraint that matches nothing"; exit 1; \
+	else \
+	    grep -m1 'matches nothing:' $(LOGS)/timing_unmatched.log; echo "timing failed the unmatched constraint, as expected"; \
+	fi
+
 # A cell with an open supply pin must stop the count.
 test-supply-check: pdn
 	@if $(ROUTER) tests/cases/open_supply.tcl > $(LOGS)/supply_bad.log 2>&1; then \
@@ -128,3 +193,44 @@ signoff-early: place
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS) $(LOGS)
+
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the summary counts them. Generated files must equal what their generators write.
+CI_STEPS := tools-present model-test fw-check generated signoff-ci place timing check-floorplan test-check-floorplan \
+    test-timing-check test-timing-unmatched test-supply-check equiv-place signoff-early
+
+.PHONY: model-test fw-check generated signoff-ci
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
+	[ $$failed -eq 0 ]
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_model.py'
+
+fw-check:
+	$(MAKE) -C fw check test-check
+
+generated:
+	@mkdir -p $(LOGS)
+	python3 -m model.streamgen --all > $(LOGS)/streamgen.log 2>&1 || { tail $(LOGS)/streamgen.log; exit 1; }
+	python3 -m fw.asm --all > $(LOGS)/asm.log 2>&1 || { tail $(LOGS)/asm.log; exit 1; }
+	python3 -m fw.cases > $(LOGS)/fw_cases.log 2>&1 || { tail $(LOGS)/fw_cases.log; exit 1; }
+	@changed=$$(git status --porcelain -- fw tests/cases); \
+	if [ -n "$$changed" ]; then echo "generated files differ from their generators:"; echo "$$changed"; exit 1; fi; \
+	echo "generated files equal their generators"
+
+signoff-ci:
+	signoff run signoff/vld.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)

@@ -53,8 +53,12 @@ set core_margin 1.08
 set aon_top_min 46.0
 set macro_channel 14.0
 set macro_halo 2.0
+# Macro pins stand 12 nm above a multiple of the M4 pitch from the macro's origin, as the M4 tracks do
+# from the die's, so the origin goes on a multiple of the pitch.
 set macro_track_pitch 0.048
-set macro_track_offset 0.012
+set macro_track_offset 0.0
+set macro_pin_width 0.024
+set macro_pin_column_offset 0.024
 set domain_gap 1.08
 set aon_west_end 14.0
 set ucode_channel 20.0
@@ -65,15 +69,26 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER GRID
-# M8 and M9 carry power alone: each net has one strap in every mesh pitch, at the same place in the
-# core grid and in the always-on grid, so that straps of one net line up across the area's edge.
+# M8 and M9 carry power alone. Each net's mesh straps stand at the same offsets in the core grid and in
+# the always-on grid, so that VSS straps line up across the area's edge and are joined there.
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.300}
+
+# The store and FIFO register files draw about 10 mA each through M5 to M7, whose vias carry 8 to 12 ohm
+# a cut, so the straps there are wide enough for arrays of cuts. M7 is at the widest entry of its width
+# table. M6 stays narrower, since at that width its straps overflow the signal routes over the table
+# macros. M8 and M9 straps are 1.8 um, just under the width from which a via to them needs two cuts, at
+# the least pitches for which the grid generator keeps every net's straps: 8 um for the two nets of the
+# switched area, 12 um for the three of the always-on area.
+set m5_strap {0.312 0.216 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.5 10.8 1.0}
-set mesh_width 1.6
-set mesh_pitch 20.0
-set mesh_offsets {VSS 4.0 VDD_SW 10.0 VDD_AON 16.0}
+set m7_strap {0.544 0.5 5.4 1.0}
+set macro_m5_strap {0.312 0.498 1.62}
+set macro_m5_offset_r0 0.6
+set macro_m5_offset_my 1.08
+set mesh_width 1.8
+set core_mesh_pitch 8.0
+set aon_mesh_pitch 12.0
+set mesh_offsets {VSS 2.0 VDD_SW 6.0 VDD_AON 10.0}
 set bridge_gap 12.0
 
 # SCAN
@@ -92,6 +107,7 @@ set clock_layers M4-M7
 set clock_root_gate u_aon/u_power/u_clock_gate/u_cell
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_root_gate_cell ICGx4_ASAP7_75t_L
+set clock_unit_gate_cell ICGx2_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_depth 3.0
@@ -101,16 +117,20 @@ set clock_trunk_layers M5-M6
 set clock_sink_cluster 24
 set clock_max_skew 30
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
-set clock_macro_buffer_delay 35.0
+set clock_macro_buffer_delay 50.0
 set clock_macro_wire 0.4
 set clock_macro_reach 30.0
+
+# Macros are clocked a little ahead of the registers, which eases hold at their inputs and setup from
+# their outputs; setup into them has hundreds of ps to spare.
+set clock_macro_lead 15.0
 
 # timing repair after the tree, in ps
 set setup_margin 5
 set hold_margin 15
 
 # ROUTING
-set route_adjustment 0.25
+set route_adjustment 0.15
 set route_setup_reach 30
 set route_hold_reach 5
 

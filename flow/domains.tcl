@@ -33,9 +33,12 @@ proc is_aon_path {name} {
     return [regexp {^\\?u_aon[./]} $name]
 }
 
-# Netlist cells go by their path. A cell added later (buffer, tie, tap) joins the always-on area when
-# its driver is always-on or an input port and any of its loads is always-on or an output port, because
-# such a cell must stay powered in sleep. Taps join by place.
+proc is_core_path {name} {
+    return [regexp {^\\?u_core[./]} $name]
+}
+
+# Netlist cells go by their path, and taps by place. A cell added later (buffer, tie) joins the always-on
+# area when it is fed from the always-on side and feeds it, because such a cell must stay powered in sleep.
 proc assign_domains {} {
     set block [ord::get_db_block]
     set group [aon_group]
@@ -62,42 +65,72 @@ proc assign_domains {} {
         }
     }
 
-    # added cells by connectivity, repeated so that chains of buffers settle
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set moved 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-            if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
-            set driver_aon 0
-            set load_aon 0
+    # Added cells by connectivity. A cell is fed from the always-on side when an input comes from a port,
+    # an always-on cell or such a cell, or it has no input (ties), and it feeds the always-on side when an
+    # output reaches a port, an always-on cell or such a cell. Both are followed through chains of added
+    # cells, such as the levels of a clock tree, before any cell joins.
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+        if {[is_core_path [$inst getName]]} continue
+        lappend candidates $inst
+    }
+    set fed [dict create]
+    set feeding [dict create]
+    for {set pass 0} {$pass < 100} {incr pass} {
+        set changed 0
+        foreach inst $candidates {
+            set has_input 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$iterm isOutputSignal]} {
+                if {[$iterm isOutputSignal] && ![dict exists $feeding $inst]} {
+                    set reaches 0
                     foreach bterm [$net getBTerms] {
-                        if {[$bterm getIoType] eq "OUTPUT"} { set load_aon 1 }
+                        if {[$bterm getIoType] eq "OUTPUT"} { set reaches 1 }
                     }
                     foreach other [$net getITerms] {
+                        if {$reaches} break
                         if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
-                        if {[in_group [$other getInst] $group]} { set load_aon 1 }
+                        set load [$other getInst]
+                        if {[in_group $load $group] || [dict exists $feeding $load]} { set reaches 1 }
+                    }
+                    if {$reaches} {
+                        dict set feeding $inst 1
+                        set changed 1
                     }
                 } elseif {[$iterm isInputSignal]} {
+                    set has_input 1
+                    if {[dict exists $fed $inst]} continue
+                    set comes 0
                     foreach bterm [$net getBTerms] {
-                        if {[$bterm getIoType] eq "INPUT"} { set driver_aon 1 }
+                        if {[$bterm getIoType] eq "INPUT"} { set comes 1 }
                     }
                     foreach other [$net getITerms] {
+                        if {$comes} break
                         if {[$other getInst] eq $inst || ![$other isOutputSignal]} continue
-                        if {[in_group [$other getInst] $group]} { set driver_aon 1 }
+                        set driver [$other getInst]
+                        if {[in_group $driver $group] || [dict exists $fed $driver]} { set comes 1 }
+                    }
+                    if {$comes} {
+                        dict set fed $inst 1
+                        set changed 1
                     }
                 }
             }
-            if {$driver_aon && $load_aon} {
-                $group addInst $inst
-                incr moved
+            if {!$has_input && ![dict exists $fed $inst]} {
+                dict set fed $inst 1
+                set changed 1
             }
         }
-        incr added $moved
-        if {$moved == 0} break
+        if {!$changed} break
+    }
+    foreach inst $candidates {
+        if {[dict exists $fed $inst] && [dict exists $feeding $inst]} {
+            $group addInst $inst
+            incr added
+        }
     }
     return $added
 }

@@ -100,19 +100,35 @@ proc place_macros {master path x y orientation} {
     }
     set inst [lindex $found 0]
 
-    # Pins land on M4 tracks when the bottom edge does, rounded down so stacked macros never overlap.
-    set y [expr {floor(($::core_margin + $y - $::macro_track_offset) / $::macro_track_pitch) * $::macro_track_pitch
+    # Pins land on M4 tracks, rounded down so stacked macros never overlap.
+    # The small term keeps an exact multiple from rounding down a whole pitch.
+    set y [expr {floor(($::core_margin + $y - $::macro_track_offset) / $::macro_track_pitch + 1e-6) * $::macro_track_pitch
         + $::macro_track_offset}]
     if {$y < $::core_margin} {
         set y [expr {$y + $::macro_track_pitch}]
     }
-    place_macro -macro_name [$inst getName] -location [list [expr {$::core_margin + $x}] $y] \
+
+    # The pin column stands halfway between two M5 tracks. A via on a track inside the column reaches
+    # past it to the macro's supply straps on M4, 24 nm further in.
+    set width [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDefUnits]}]
+    set pin_x [expr {$::core_margin + $x + ($orientation eq "MY" ? $width - $::macro_pin_width : 0.0)}]
+    set pin_x [expr {floor(($pin_x - $::macro_pin_column_offset) / $::macro_track_pitch + 1e-6) * $::macro_track_pitch
+        + $::macro_pin_column_offset}]
+    set x [expr {$pin_x - ($orientation eq "MY" ? $width - $::macro_pin_width : 0.0)}]
+    if {$x < $::core_margin} {
+        set x [expr {$x + $::macro_track_pitch}]
+    }
+    if {$x + $width > $::core_margin + $::core_w} {
+        set x [expr {$x - $::macro_track_pitch}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
 place_macros fakeregfile_64x64 u_core/u_fe/u_fifo/u_mem0/u_macro 0 $fifo_y MY
-place_macros fakeregfile_64x64 u_core/u_fe/u_fifo/u_mem1/u_macro 0 [expr {$fifo_y - $fifo_h - $macro_track_pitch}] MY
+# Three pitches between the stacked FIFO macros keep their M4 blockages at least 72 nm apart after rounding.
+place_macros fakeregfile_64x64 u_core/u_fe/u_fifo/u_mem1/u_macro 0 [expr {$fifo_y - $fifo_h - 3 * $macro_track_pitch}] MY
 place_macros fakeram_256x128 u_core/u_tbl/u_mem0/u_macro $table0_x $table_y MY
 place_macros fakeram_256x128 u_core/u_tbl/u_mem1/u_macro $table1_x $table_y R0
 place_macros fakeram_256x64 u_aon/u_ucode/u_mem0/u_macro $ucode0_x 0 MY

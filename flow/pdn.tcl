@@ -13,14 +13,13 @@ assign_domains
 connect_supplies
 
 # VOLTAGE DOMAINS
-# VDD_AON is a secondary net of the core so that its mesh straps run over the switched area.
 set_voltage_domain -name CORE -power VDD_SW -ground VSS -secondary_power VDD_AON
 set_voltage_domain -name AON -region AON -power VDD_AON -ground VSS
 
-proc mesh_offset {net origin} {
-    set offset [expr {fmod([dict get $::mesh_offsets $net] - $origin, $::mesh_pitch)}]
+proc mesh_offset {net origin pitch} {
+    set offset [expr {fmod([dict get $::mesh_offsets $net] - $origin, $pitch)}]
     if {$offset < 0} {
-        set offset [expr {$offset + $::mesh_pitch}]
+        set offset [expr {$offset + $pitch}]
     }
     return $offset
 }
@@ -30,21 +29,25 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set core [$block getCoreArea]
 set aon_box [lindex [[[aon_group] getRegion] getBoundaries] 0]
+# VDD_AON stays within its area, where its bumps stand, so the switched area's straps carry only VSS and
+# VDD_SW, and its mesh takes two nets at a closer pitch than the always-on mesh of three.
 set grids [list \
-    core_grid CORE [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] {VSS VDD_SW VDD_AON} \
-    aon_grid AON [expr {[$aon_box xMin] / $dbu}] [expr {[$aon_box yMin] / $dbu}] {VSS VDD_AON}]
+    core_grid CORE [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] {VSS VDD_SW} $core_mesh_pitch \
+    aon_grid AON [expr {[$aon_box xMin] / $dbu}] [expr {[$aon_box yMin] / $dbu}] {VSS VDD_AON} $aon_mesh_pitch]
 
-foreach {grid domain origin_x origin_y mesh_nets} $grids {
+foreach {grid domain origin_x origin_y nets mesh_pitch} $grids {
     define_pdn_grid -name $grid -voltage_domains $domain -pins M9
     add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
     add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins
     foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
         lassign $strap width spacing pitch offset
-        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -nets $nets
     }
-    foreach net $mesh_nets {
-        add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $net $origin_y] -nets $net
-        add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $net $origin_x] -nets $net
+    foreach net $nets {
+        add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $net $origin_y $mesh_pitch] \
+            -nets $net
+        add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $net $origin_x $mesh_pitch] \
+            -nets $net
     }
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
@@ -57,7 +60,27 @@ foreach {grid domain origin_x origin_y mesh_nets} $grids {
 }
 
 # MACRO GRIDS
-# Macro supply pins are M4 straps, crossed by the M5 straps of the domain that holds the macro.
+# Macro supply pins are M4 straps, crossed by the M5 straps of the domain that holds the macro. The
+# register files draw the most current, so they get M5 straps of their own, three for every one of the
+# core, which spread it over more M6 crossings. Their straps keep 0.6 um off the pin column, on the west
+# edge in R0 and on the east edge in MY, so each orientation has a grid with its own offset.
+set register_files {R0 {} MY {}}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {fakeregfile_64x64 fakeregfile_128x64}} {
+        dict lappend register_files [$inst getOrient] [$inst getName]
+    }
+}
+lassign $macro_m5_strap width spacing pitch
+foreach {orient offset} [list R0 $macro_m5_offset_r0 MY $macro_m5_offset_my] {
+    set insts [dict get $register_files $orient]
+    if {![llength $insts]} continue
+    define_pdn_grid -name register_files_$orient -voltage_domains CORE -macro -instances $insts -halo $macro_halo
+    add_pdn_stripe -grid register_files_$orient -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+        -nets {VSS VDD_SW}
+    add_pdn_connect -grid register_files_$orient -layers {M4 M5}
+    add_pdn_connect -grid register_files_$orient -layers {M5 M6}
+}
+
 define_pdn_grid -name core_macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid core_macros -layers {M4 M5}
 define_pdn_grid -name aon_macros -voltage_domains AON -macro -instances {u_aon.*u_macro} -halo $macro_halo

@@ -11,10 +11,30 @@ foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
 read_db build/flow/$stage.odb
+
+# Every object query of the constraints must find something, unless it says -quiet.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::unmatched_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+        set found [::unmatched_COMMAND {*}$args]
+        if {![llength $found] && [lsearch -exact $args -quiet] < 0} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+
 if {[info exists ::env(SDC)]} {
     read_sdc $::env(SDC)
 } else {
     read_sdc constraints/vld_$mode.sdc
+}
+foreach query $unmatched {
+    puts "timing $stage $mode: constraint matches nothing: $query"
+}
+if {[llength $unmatched]} {
+    error "timing $stage $mode: [llength $unmatched] constraint queries match nothing"
 }
 source $rc_script
 estimate_parasitics -placement

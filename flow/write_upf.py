@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the UPF, with every clamp instance of the synthesized netlist named."""
 import re
 import sys
 
