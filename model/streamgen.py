@@ -242,6 +242,72 @@ def cavlc(rng):
     return CaseResult("h264", encoder.units, expect)
 
 
+@case("tokens", 1009)
+def tokens(rng):
+    # Every coeff_token of the four luma tables. In each macroblock the luma blocks form a checkerboard:
+    # carrier blocks hold one count, and each test block, whose left and upper neighbours are carriers,
+    # takes a pair of TotalCoeff and TrailingOnes still to be sent in the table that its nC selects. The
+    # carriers' count changes by macroblock row, so that nC covers every table. Chroma DC blocks of no
+    # coefficient come in the last macroblocks.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 8, 6
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28)
+    density = plans.Density(ones=0.3, large=0.05)
+    carriers = (0, 2, 3, 5, 10, 12)
+    pairs = [(total, ones) for total in range(17) for ones in range(min(3, total) + 1)]
+    left = {table: list(pairs) for table in range(4)}
+    for table in left.values():
+        rng.shuffle(table)
+    counts = {}
+
+    def table_of(gx, gy):
+        near = [counts[cell] for cell in ((gx - 1, gy), (gx, gy - 1)) if cell in counts]
+        nc = (sum(near) + 1) >> 1 if len(near) == 2 else (near[0] if near else 0)
+        return 0 if nc < 2 else 1 if nc < 4 else 2 if nc < 8 else 3
+
+    def levels_of(total, ones):
+        positions = sorted(rng.sample(range(16), total))
+        levels = [0] * 16
+        for rank, position in enumerate(reversed(positions)):
+            sign = -1 if rng.random() < 0.5 else 1
+            if rank < ones:
+                levels[position] = sign
+            elif rank == ones and ones < 3:
+                levels[position] = sign * rng.randint(2, 6)
+            else:
+                levels[position] = plans.level(rng, density) or sign
+        return levels
+
+    macroblocks = []
+    for index in range(width * height):
+        carrier = carriers[index // width]
+        blocks = []
+        for block in range(16):
+            x = 2 * ((block // 4) % 2) + block % 2
+            y = 2 * (block // 8) + (block % 4) // 2
+            gx, gy = 4 * (index % width) + x, 4 * (index // width) + y
+            if (x + y) % 2:
+                pair = (carrier, rng.randint(0, min(3, carrier)))
+            else:
+                pending = left[table_of(gx, gy)]
+                pair = pending.pop() if pending else rng.choice(pairs)
+            counts[(gx, gy)] = pair[0]
+            blocks.append(levels_of(*pair))
+        chroma = index >= width * height - 2
+        dc = [[0, 0, 0, 0], [1, 0, -2, 0]] if chroma else [[0] * 4, [0] * 4]
+        ac = [[[0] * 15 for _ in range(4)] for _ in range(2)]
+        macroblocks.append(plans.MacroblockPlan("I4x4", luma=blocks, chroma_dc=dc, chroma_ac=ac,
+                                                cbp=31 if chroma else 15, qp_delta=0, keep=0.5))
+    encoder.new_picture()
+    encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    missing = sum(len(table) for table in left.values())
+    if missing:
+        raise SystemExit("tokens: %d pairs of TotalCoeff and TrailingOnes not sent" % missing)
+    return CaseResult("h264", encoder.units, expect)
+
+
 @case("narrow", 1007)
 def narrow(rng):
     # Two macroblocks wide, so every macroblock of the right column predicts with D in place of C, from
@@ -268,6 +334,31 @@ def narrow(rng):
     return CaseResult("h264", encoder.units, expect)
 
 
+@case("above", 1010)
+def above(rng):
+    # Forty columns of P macroblocks on one reference: 16x8 ones, whose upper partition predicts from the
+    # above macroblock's vector alone, and 16x16 ones, which take the median with the above-right vector.
+    # Vector signs and the upper bits of large components vary by column, across the 32-column groups of
+    # the upper bits.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 40, 3
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    density = plans.Density(block=0.0, chroma=0.0, empty_pattern=0.0, qp_delta=0.0)
+    encoder.new_picture()
+    encoder.slice([plans.intra16x16(rng, density)], 0, SLICE_I, idr=True, nal_ref_idc=3)
+    encoder.new_picture()
+    macroblocks = []
+    for _ in range(width * height):
+        if rng.random() < 0.5:
+            macroblocks.append(plans.inter(rng, density, "16x8", [vector_target(rng, 1, large=0.3) for _ in range(2)]))
+        else:
+            macroblocks.append(plans.inter(rng, density, "16x16", [vector_target(rng, 1, large=0.3)]))
+    encoder.slice(macroblocks, 0, SLICE_P, frame_num=1)
+    return CaseResult("h264", encoder.units, expect)
+
+
 @case("short", 1005)
 def short(rng):
     expect = Output()
@@ -279,6 +370,21 @@ def short(rng):
     macroblocks = [plans.intra4x4(rng, density), plans.intra16x16(rng, density), plans.intra4x4(rng, density),
                    plans.intra4x4(rng, density)]
     encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+    return CaseResult("h264", encoder.units, expect)
+
+
+@case("filler", 1008)
+def filler(rng):
+    # One filler data unit of four beats, the last one partly kept. The firmware ends the unit after its
+    # header byte and discards the rest, so the sequencer reaches the unit boundary before the tlast beat.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    writer = BitWriter()
+    for _ in range(58):
+        writer.u(8, 0xFF)
+    writer.u(8, 0x80)
+    data = encoder.nal(writer, 0, 12)
+    expect.unit_end(0, data, 0)
     return CaseResult("h264", encoder.units, expect)
 
 
@@ -458,6 +564,7 @@ FLOWS = {"next": 0, "jump": 1, "bz": 2, "bnz": 3, "bneg": 4, "disp": 5, "call": 
 ALU = {"add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar": 7, "mov": 8, "slt": 9,
        "seq": 10, "min": 11, "max": 12, "sltu": 13}
 MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE = 16, 17, 18, 19, 20, 21, 22, 23
+RESULTS = (MB_Y, MB_TYPE, QP, CBP)
 IMAGE_WORDS = 512
 
 
@@ -479,10 +586,13 @@ class Program:
         self.emit("alu", rd, ra, rb, flow, target, operand)
 
     def stage(self, row, entries):
-        """TSTAGE the eight 16-bit entries of a row, then TWRITE it."""
+        """TSTAGE the eight 16-bit entries of a row, then TWRITE it. Slot 2 takes bits 31:0 only, so its
+        bits 47:32 carry a pattern that must not reach the row."""
         value = sum(entry << (16 * index) for index, entry in enumerate(entries))
         for slot in range(3):
             data = (value >> (48 * slot)) & ((1 << 48) - 1)
+            if slot == 2:
+                data |= 0xA5A5 << 32
             self.words.append((OPS["tstage"], None, None, None, None, None, (slot << 48) | data))
         self.emit("twrite", operand=row)
 
@@ -513,6 +623,38 @@ def descriptor(index_bits, row):
     return ((index_bits - 1) << 9) | row
 
 
+MASK32 = 0xFFFFFFFF
+
+
+def signed32(value):
+    value &= MASK32
+    return value - (1 << 32) if value >> 31 else value
+
+
+def alu_result(function, a, b):
+    """The ALU functions of the instruction set on 32-bit values."""
+    a &= MASK32
+    b &= MASK32
+    shift = b & 31
+    results = {
+        "add": a + b, "sub": a - b, "and": a & b, "or": a | b, "xor": a ^ b, "shl": a << shift,
+        "shr": a >> shift, "sar": signed32(a) >> shift, "mov": b, "slt": int(signed32(a) < signed32(b)),
+        "seq": int(a == b), "min": a if signed32(a) < signed32(b) else b,
+        "max": b if signed32(a) < signed32(b) else a, "sltu": int(a < b),
+    }
+    return results[function] & MASK32
+
+
+def fold(value):
+    """The fold subroutine of the microcode case: every bit of a 32-bit value reaches the low six."""
+    value &= MASK32
+    shifted = value
+    for _ in range(5):
+        shifted >>= 6
+        value ^= shifted
+    return value
+
+
 @case("microcode", 5001)
 def microcode(rng):
     program = Program()
@@ -533,6 +675,12 @@ def microcode(rng):
         for register in registers:
             program.alu(register, 0, "mov", immediate=0)
 
+    def folded_record(values):
+        """Send the results in MB_Y, MB_TYPE, QP and CBP through the fold subroutine as one header."""
+        program.alu(MB_X, 0, "mov", immediate=len(groups))
+        program.emit("nop", flow="call", target="fold_record")
+        groups.append([fold(value) & mask for value, mask in zip(values, (0x1FF, 0x3F, 0x3F, 0x3F))] + [0])
+
     program.alu(MODE, 0, "mov", immediate=3)
     program.alu(PIC_W, 0, "mov", immediate=16)
     program.alu(SLICE_XY, 0, "mov", immediate=0)
@@ -551,11 +699,11 @@ def microcode(rng):
     codes = [("10001", 34), ("000", 5), ("101", 41), ("11", 50), ("1001", 35), ("01", 17), ("001", 9), ("1010", 40)]
     for group in range(2):
         values = []
-        for index, (bits, value) in enumerate(codes[4 * group:4 * group + 4]):
+        for register, (bits, value) in zip(RESULTS, codes[4 * group:4 * group + 4]):
             writer.string(bits)
-            program.emit("vlc", rd=1 + index, operand=table)
+            program.emit("vlc", rd=register, operand=table)
             values.append(value)
-        record(values)
+        folded_record(values)
 
     # EXP-GOLOMB FIELDS
     # Codes longer than 9 bits take two cycles; each follows one with another count of leading zeros.
@@ -563,7 +711,7 @@ def microcode(rng):
     golomb = [("ue", 100), ("se", -20), ("ue", 200), ("te", 45), ("ue", 77), ("me", 33), ("se", 100), ("ue", 50)]
     for group in range(2):
         values = []
-        for index, (kind, value) in enumerate(golomb[4 * group:4 * group + 4]):
+        for register, (kind, value) in zip(RESULTS, golomb[4 * group:4 * group + 4]):
             if kind == "se":
                 writer.se(value)
                 values.append(value)
@@ -573,11 +721,100 @@ def microcode(rng):
             else:
                 writer.ue(value)
                 values.append(value)
-            program.emit(kind, rd=1 + index, ra=9 if kind == "te" else 0)
-        record(values)
+            program.emit(kind, rd=register, ra=9 if kind == "te" else 0)
+        folded_record(values)
+
+    # EXP-GOLOMB CODES OF EVERY LENGTH
+    # Loops read ue(v) codes with 0 to 31 leading zeros and se(v) codes with 0 to 31, each of a random
+    # value in its range; r13 and r14 take the exclusive or of the values.
+    clear(13, 14)
+    ue_total = 0
+    se_total = 0
+    for zeros in range(32):
+        value = rng.randint((1 << zeros) - 1, (1 << (zeros + 1)) - 2)
+        writer.ue(value)
+        ue_total ^= value
+    for zeros in range(32):
+        code = rng.randint((1 << zeros) - 1, (1 << (zeros + 1)) - 2)
+        value = (code + 1) // 2 if code % 2 else -(code // 2)
+        writer.se(value)
+        se_total ^= value & MASK32
+    program.emit("loop", target="ue_lengths", operand=32)
+    program.emit("ue", rd=11)
+    program.label("ue_lengths")
+    program.alu(13, 13, "xor", rb=11)
+    program.emit("loop", target="se_lengths", operand=32)
+    program.emit("se", rd=11)
+    program.label("se_lengths")
+    program.alu(14, 14, "xor", rb=11)
+    for register, source in zip(RESULTS, (13, 14, 11)):
+        program.alu(register, 0, "mov", rb=source)
+    program.alu(CBP, 0, "mov", immediate=0)
+    folded_record([ue_total, se_total, value, 0])
+
+    # PEEK, SKIP, TE OF RANGE 1 AND A 32-BIT FIELD
+    # Fields are written to the registers that the header record reads, and the results pass the fold
+    # subroutine, so that every bit of the 32-bit field reaches the record.
+    bits = [rng.randint(0, 1) for _ in range(37)]
+    writer.string("".join(map(str, bits)))
+
+    def bit_value(first, count):
+        return int("".join(map(str, bits[first:first + count])), 2)
+
+    program.alu(10, 0, "mov", immediate=1)
+    program.emit("peek", rd=MB_Y, operand=4)
+    program.emit("skip", operand=2)
+    program.emit("te", rd=MB_TYPE, ra=10)
+    program.emit("getu", rd=QP, operand=31)
+    program.emit("getu", rd=CBP, operand=0)
+    folded_record([bit_value(0, 5), 1 - bits[3], bit_value(4, 32), bits[36]])
+
+    # EVERY ENTRY OF A ROW IN EACH TABLE MACRO
+    # Rows 100 and 300 hold eight leaves of three bits with values of eleven random bits, and each entry
+    # is looked up once, in a random order, so that every bit of both rows reaches a result.
+    for row in (100, 300):
+        entries = [rng.randrange(1 << 11) for _ in range(8)]
+        program.stage(row, [leaf(3, value) for value in entries])
+        order = list(range(8))
+        rng.shuffle(order)
+        for quarter in range(2):
+            indices = order[4 * quarter:4 * quarter + 4]
+            for register, index in zip(RESULTS, indices):
+                writer.string(format(index, "03b"))
+                program.emit("vlc", rd=register, operand=descriptor(3, row))
+            folded_record([entries[index] for index in indices])
+
+    # REGISTERS
+    # Every register is written twice by a field and twice by the ALU, each time with every bit the
+    # opposite of the last: random words by field, inverted by the ALU, the inverse words by field,
+    # inverted again. After each inversion r1 takes the exclusive or of all registers, R0 included, which
+    # must read as 0 after a field and an ALU write; r1 and three other registers go to a record, once
+    # MODE, PIC_W and SLICE_XY hold their values again.
+    words = [rng.randrange(1 << 32) for _ in range(32)]
+    for inverse in (0, 1):
+        registers = {0: 0}
+        for register in range(32):
+            value = words[register] ^ (MASK32 if inverse else 0)
+            writer.u(32, value)
+            program.emit("getu", rd=register, operand=31)
+            if register:
+                registers[register] = value
+        for register in range(32):
+            program.alu(register, register, "xor", immediate=-1)
+            if register:
+                registers[register] ^= MASK32
+        for register in [0] + list(range(2, 32)):
+            program.alu(1, 1, "xor", rb=register)
+            registers[1] ^= registers[register]
+        program.alu(MODE, 0, "mov", immediate=3)
+        program.alu(PIC_W, 0, "mov", immediate=16)
+        program.alu(SLICE_XY, 0, "mov", immediate=0)
+        program.alu(MB_Y, 0, "mov", rb=1)
+        folded_record([registers[1], registers[MB_TYPE], registers[QP], registers[CBP]])
 
     # END OF DATA
-    # The unit ends with a plain byte and a byte holding the stop bit.
+    # The unit ends with a plain byte and a byte holding the stop bit. A last field reads past the end of
+    # data: zeros, and the overrun event.
     writer.align_zero()
     data = writer.tobytes() + bytes([0xA5, 0x80])
     program.emit("align")
@@ -589,17 +826,17 @@ def microcode(rng):
     program.emit("eou", rd=1)
     program.emit("getu", rd=2, operand=7)
     program.emit("eou", rd=3)
-    program.alu(4, 0, "mov", immediate=0)
+    program.emit("getu", rd=4, operand=7)
     record([0, 0x80, 1, 0])
 
     # SIGNED MINIMUM AND MAXIMUM
     program.alu(5, 0, "mov", immediate=-5)
     program.alu(6, 0, "mov", immediate=7)
-    program.alu(1, 6, "min", immediate=-2)
-    program.alu(2, 5, "max", immediate=3)
-    program.alu(3, 6, "max", immediate=-2)
-    program.alu(4, 5, "min", immediate=3)
-    record([-2, 3, 7, -5])
+    program.alu(MB_Y, 6, "min", immediate=-2)
+    program.alu(MB_TYPE, 5, "max", immediate=3)
+    program.alu(QP, 6, "max", immediate=-2)
+    program.alu(CBP, 5, "min", immediate=3)
+    folded_record([-2, 3, 7, -5])
 
     # LOOPS
     # Two loops that end on one address, a loop of count 0, and an inner loop that ends before the outer.
@@ -625,27 +862,6 @@ def microcode(rng):
     program.alu(4, 4, "add", immediate=10)
     record([11, 23, 0, 34])
 
-    # REGISTERS
-    # Every register holds all ones and then all zeros; r1 and r2 count the registers that read back
-    # right, and R0 reads as 0 after a write.
-    clear(1, 2)
-    for total, pattern in ((1, -1), (2, 0)):
-        for register in range(3, 32):
-            program.alu(register, 0, "mov", immediate=pattern)
-        # r4 first with r3 as scratch, then r3 written again, then the rest with r4 as scratch
-        for register in [4, 3] + list(range(5, 32)):
-            scratch = 3 if register == 4 else 4
-            if register == 3:
-                program.alu(3, 0, "mov", immediate=pattern)
-            program.alu(scratch, register, "seq", immediate=pattern)
-            program.alu(total, total, "add", rb=scratch)
-    program.alu(0, 0, "mov", immediate=-1)
-    program.alu(3, 0, "add", immediate=7)
-    program.alu(4, 0, "mov", immediate=0)
-    program.alu(MODE, 0, "mov", immediate=3)
-    program.alu(PIC_W, 0, "mov", immediate=16)
-    record([29, 29, 7, 0])
-
     # CALLS FOUR DEEP AND DISPATCH
     clear(1, 2, 3, 4)
     program.emit("nop", flow="call", target="first_call")
@@ -653,6 +869,56 @@ def microcode(rng):
     program.alu(4, 3, "mov", rb=3)
     program.emit("nop", flow="call", target="dispatch_large")
     record([1111, 0, 15, 2])
+
+    # ALU FUNCTIONS
+    # Operands of both signs, and shift counts above 31 of which only bits 4:0 count. The results pass
+    # the fold subroutine. Functions 14 and 15 are not defined and not tried.
+    values = {0: 0}
+
+    def compute(rd, ra, function, rb=0, immediate=None):
+        if immediate is None:
+            b = values[rb]
+        else:
+            b = immediate & 0xFFFF
+            b |= 0xFFFF0000 if b & 0x8000 else 0
+        program.alu(rd, ra, function, rb=rb, immediate=immediate)
+        values[rd] = alu_result(function, values[ra], b) if rd else 0
+        return values[rd]
+
+    for register, high, low in ((5, 0x8765, 0x4321), (6, 0x1234, 0x5678)):
+        compute(register, 0, "mov", immediate=high)
+        compute(register, register, "shl", immediate=16)
+        compute(register, register, "or", immediate=low)
+    compute(7, 0, "mov", immediate=35)
+    compute(8, 0, "mov", immediate=-16)
+    alu_groups = [
+        [(5, "sub", 6, None), (5, "and", 6, None), (5, "or", 6, None), (5, "xor", 6, None)],
+        [(5, "shl", 7, None), (5, "shr", 7, None), (5, "sar", 7, None), (6, "sar", 8, None)],
+        [(5, "slt", 6, None), (6, "slt", 5, None), (5, "sltu", 6, None), (6, "sltu", 5, None)],
+        [(5, "add", 6, None), (6, "sub", 5, None), (8, "shr", 8, None), (5, "seq", 6, None)],
+        [(8, "slt", 0, -15), (6, "sltu", 0, -1), (5, "min", 6, None), (5, "max", 6, None)],
+    ]
+    for group in alu_groups:
+        results = [compute(rd, ra, function, rb, immediate)
+                   for rd, (ra, function, rb, immediate) in zip(RESULTS, group)]
+        folded_record(results)
+
+    # BRANCHES
+    # Each branch skips one add of 4 when taken, so a counter gains 1 for a taken branch and 5 for one
+    # not taken. DISP of a negative result takes the last entry, as the minimum is unsigned.
+    clear(1, 2, 3, 4)
+    program.emit("nop", flow="call", target="dispatch_negative")
+    program.alu(4, 0, "mov", rb=3)
+    clear(3)
+    branches = [(1, "bz", 0, 0), (1, "bz", 5, None), (2, "bneg", 5, None), (2, "bneg", 6, None),
+                (3, "bnz", 0, 0), (3, "bnz", 8, None)]
+    for index, (counter, flow, rb, immediate) in enumerate(branches):
+        label = "branch_%d" % index
+        program.alu(0, 0, "mov", rb=rb, immediate=immediate, flow=flow, target=label)
+        program.alu(counter, counter, "add", immediate=4)
+        program.label(label)
+        program.alu(counter, counter, "add", immediate=1)
+    record([6, 6, 6, 15])
 
     # END OF THE UNIT
     # A macroblock with status 1 is not counted, and the unit's own status 2 is the larger.
@@ -673,9 +939,25 @@ def microcode(rng):
     program.alu(0, 0, "mov", immediate=2, flow="disp", target="dispatch_table")
     program.label("dispatch_large")
     program.alu(0, 0, "mov", immediate=20, flow="disp", target="dispatch_table")
+    program.label("dispatch_negative")
+    program.alu(0, 0, "mov", rb=5, flow="disp", target="dispatch_table")
     program.label("dispatch_table")
     for value in range(16):
         program.alu(3, 0, "mov", immediate=value, flow="ret")
+
+    # FOLD AND RECORD
+    # MB_Y, MB_TYPE, QP and CBP each take the exclusive or of their six-bit groups in their low bits, and
+    # are sent as one macroblock's header.
+    program.label("fold_record")
+    for register in RESULTS:
+        program.alu(12, 0, "mov", rb=register)
+        program.emit("loop", target="fold_%d" % register, operand=5)
+        program.alu(12, 12, "shr", immediate=6)
+        program.label("fold_%d" % register)
+        program.alu(register, register, "xor", rb=12)
+    program.emit("mbstart")
+    program.emit("mbend")
+    program.emit("nop", flow="ret")
 
     for index, (mb_y, mb_type, quant, cbp, status) in enumerate(groups):
         expect.macroblock(header_record(index, mb_y, 1, mb_type=mb_type, quant=quant, cbp=cbp, status=status))

@@ -445,6 +445,8 @@ module vld_tb;
   int rec_ready_pct;
   bit sink_stall;
   bit check_on;
+  bit reset_acted;
+  int reset_low_cycles;
   int coef_got;
   int rec_got;
   int coef_nonzero_total;
@@ -473,8 +475,18 @@ module vld_tb;
     return text;
   endfunction
 
+  // Outputs are judged only once rst_n has been low for the port reset register and the clamp enable.
   always @(posedge clk) begin
-    if (m_axis_coef_tvalid && m_axis_coef_tready) begin
+    if (!rst_n) begin
+      reset_low_cycles <= reset_low_cycles + 1;
+    end
+    if (!rst_n && reset_low_cycles >= 3) begin
+      reset_acted <= 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_acted && m_axis_coef_tvalid && m_axis_coef_tready) begin
       if (!check_on) begin
         fail("coefficient beat while the bench expects none");
       end else if (coef_got >= coef_count) begin
@@ -500,7 +512,7 @@ module vld_tb;
   end
 
   always @(posedge clk) begin
-    if (m_axis_rec_tvalid && m_axis_rec_tready) begin
+    if (reset_acted && m_axis_rec_tvalid && m_axis_rec_tready) begin
       if (!check_on) begin
         fail("record while the bench expects none");
       end else if (rec_got >= rec_count) begin
@@ -1035,6 +1047,27 @@ module vld_tb;
     wait_outputs(4 * decode_timeout(), "narrow");
     check_counts(mbs + expect_mbs, units + expect_units, "narrow");
     check_events("narrow");
+
+    // every coeff_token of the four luma tables
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    load_case("tokens");
+    check_restart();
+    rec_ready_pct = 100;
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "tokens");
+    check_counts(mbs + expect_mbs, units + expect_units, "tokens");
+    check_events("tokens");
+
+    // forty columns of P macroblocks that predict from the above and above-right vectors
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    load_case("above");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "above");
+    check_counts(mbs + expect_mbs, units + expect_units, "above");
+    check_events("above");
   endtask
 
   // RESETS
@@ -1200,10 +1233,16 @@ module vld_tb;
     load_case("short");
 
     // PWR_SW_RST_N IN THE LAST UNIT
+    // Coefficient beats are refused from the start of the unit, so both store halves are full when the
+    // reset comes.
     check_restart();
+    coef_ready_pct = 0;
     source_restart(10);
     wait_last_unit("pwr_sw_rst_n");
+    cycles(300);
+    if (coef_got != 0) fail("pwr_sw_rst_n: coefficient beat taken while refused");
     pwr_sw_rst_n <= 0;
+    coef_ready_pct = 100;
     source_on = 0;
     background_on = 0;
     cycles(4);
@@ -1242,6 +1281,7 @@ module vld_tb;
     int units;
     int records;
     int beats;
+    int mbs;
     reset_all();
     load_case("workload");
     load_firmware("fw/h264.hex");
@@ -1336,6 +1376,8 @@ module vld_tb;
 
     // the short case waits at the port with its first beat valid; the workload's held beat is dropped
     check_on = 0;
+    reset_acted = 0;
+    reset_low_cycles = 0;
     source_on = 0;
     cycles(2);
     load_case("short");
@@ -1371,6 +1413,43 @@ module vld_tb;
     wait_outputs(decode_timeout(), "decode after wake");
     check_counts(expect_mbs, expect_units, "after wake");
     if (pwr_sleep_ack) fail("pwr_sleep_ack still high after the wake");
+
+    // REQUEST WHILE AN IGNORED UNIT IS INCOMPLETE
+    // The firmware ends the filler unit after its header byte and discards the rest, so the parse is done
+    // before the unit's tlast; the request still waits for that beat. Two of its four beats are offered
+    // first, as fields may wait for a second word.
+    units = expect_units;
+    mbs = expect_mbs;
+    load_case("filler");
+    check_restart();
+    source_restart(0);
+    source_limit = 2;
+    start = cycle;
+    while (rec_got < rec_count || source_accepted < 2) begin
+      @(negedge clk);
+      if (cycle - start > decode_timeout()) begin
+        fail($sformatf("filler: %0d records after %0d beats", rec_got, source_accepted));
+      end
+    end
+    cycles(50);
+    pwr_sleep_req <= 1;
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      if (pwr_sleep_ack) fail("sleep: pwr_sleep_ack while the unit in progress lacks its tlast beat");
+    end
+    if (source_accepted != 2) fail("filler: more than its first two beats accepted");
+    source_limit = stream_count;
+    start = cycle;
+    while (!pwr_sleep_ack) begin
+      @(negedge clk);
+      if (cycle - start > 2000) fail("sleep: no pwr_sleep_ack after the filler unit's tlast beat");
+    end
+    if (source_accepted != stream_count || !source_last_tlast) begin
+      fail($sformatf("sleep: pwr_sleep_ack after %0d of %0d filler beats", source_accepted, stream_count));
+    end
+    pwr_sleep_req <= 0;
+    wait_outputs(decode_timeout(), "filler");
+    check_counts(mbs + expect_mbs, units + expect_units, "after the filler unit");
   endtask
 
   // FIRMWARE RELOAD
@@ -1453,6 +1532,7 @@ module vld_tb;
     check_counts(expect_mbs, expect_units, "microcode");
     if (!expect_syntax_error) fail("case microcode has no unit with status 2");
     axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_SYNTAX_ERROR, "microcode: EVENTS.SYNTAX_ERROR");
+    axil_expect(ADDR_EVENTS, EVENT_OVERRUN, EVENT_OVERRUN, "microcode: EVENTS.OVERRUN after a field past the end");
   endtask
 
   // REGISTER PORT
