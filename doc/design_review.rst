@@ -28,7 +28,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - RESID runs the whole residual in the front end, CAVLC codes decode in one cycle from logic tables,
        short Exp-Golomb codes take one cycle, and repeated syntax uses zero-overhead loops.
-     - bench run ``workload`` (``FIGURE mb_cycles``), ``coef_rate``
+     - bench run ``workload`` (``FIGURE mb_cycles``), ``coef_rate``, ``h264_p`` (``tokens`` case: every
+       ``coeff_token`` of the four luma tables)
    * - 3
      - A 64-bit above-row entry cannot hold every H.264 P partition's context, and the above-left neighbour at
        the last column was missing.
@@ -48,7 +49,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - ``tlast`` frames units; ``tready`` drops after the next ``tlast``; all accepted data is parsed and
        drained before the acknowledge; the stream restarts at a sequence header or an access unit after wake.
-     - bench run ``sleep`` (also a request with no beat accepted since the reset)
+     - bench run ``sleep`` (also a request with no beat accepted since the reset, and a request while an
+       ignored unit, already parsed, lacks its ``tlast`` beat)
    * - 6
      - A south pin west of the always-on rectangle gets its port buffer on VDD_SW rows and floats in sleep.
      - serious
@@ -66,11 +68,13 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - A registered run permit (clamps off and firmware valid) is waited for at the reset entry; the switched
        root gate is open while ``pwr_sw_rst_n`` is low.
-     - bench runs ``sleep`` and ``resets``
+     - bench runs ``sleep`` and ``resets`` (``pwr_sw_rst_n`` with both store halves full)
    * - 9
      - VDD_AON gets one or two bumps in the rectangle's row of sites and drops about 3%.
      - serious
-     - VDD_AON's M8 and M9 straps run north to VDD_AON sites in the next row of bumps.
+     - The bump columns were moved so that the always-on row holds two VDD_AON bumps beside one VSS bump,
+       with a 12 um always-on mesh. That carried the always-on load at 1.3% in the runs, so VDD_AON's straps
+       stay in their area and the switched area's mesh carries VSS and VDD_SW at 8 um.
      - sign-off ``ir`` on each net, IR maps
    * - 10
      - The cell limit of 100,000 lets synthesis reach three times the estimate.
@@ -108,7 +112,7 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - minor
      - A staging register writes whole rows; the project's own macro models write data as given.
      - firmware assembler's size report, bench on own models, bench run ``fw_reload`` (``microcode`` case,
-       tables in rows 400 to 402)
+       tables in rows 400 to 402, every entry of rows 100 and 300, slot 2 staged with bits 47:32 set)
    * - 17
      - The floorplan sketch and the text disagreed on the coefficient unit's corner.
      - minor
@@ -139,7 +143,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - Components are 16 bits throughout; the upper two bits of each column's components are kept in table
        rows 496 to 510, which the H.264 image does not use.
-     - bench run ``h264_p`` (components beyond 2,048 samples)
+     - bench run ``h264_p`` (components beyond 2,048 samples; ``above`` case: forty columns of P
+       macroblocks that predict from the above and above-right vectors)
    * - 22
      - AXI4-Lite accepts microcode writes while ``rst_n`` holds the write path in reset, and the words are lost.
      - serious

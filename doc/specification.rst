@@ -517,8 +517,8 @@ Floorplan
 ---------
 
 The core holds the synthesized cells and the macros at 52% utilization, as a 3:2 rectangle. At the current
-netlist the standard cells take 4,387 um2 and the twelve macros 7,210 um2, so the core is 22,300 um2, or
-182.74 x 122.04 um (452 rows), and the die adds a margin of 1.08 um on each side. The plan's first estimate of
+netlist the standard cells take 4,379 um2 and the twelve macros 7,210 um2, so the core is 22,285 um2, or
+183.01 x 121.77 um (451 rows), and the die, with a margin of 1.08 um on each side, is 185.17 x 123.93 um. The plan's first estimate of
 206 x 137 um assumed 50,000 cells, and synthesis gives about 29,000 at eight lanes.
 
 .. list-table:: Macros
@@ -552,7 +552,7 @@ on a track never reaches the macro's M4 supply straps. Channels beside macros ar
 because narrower rows get no taps.
 
 The always-on area is an exclusive fence from the east side of the second table macro to the east edge, 45.9
-um tall (the 42 um microcode macros and 14 rows), which is 110.9 x 45.9 um. The stream pins are on the west
+um tall (the 42 um microcode macros and 14 rows), which is 111.2 x 45.9 um. The stream pins are on the west
 edge north of the always-on height, the result pins on the east edge within it, and the AXI4-Lite, power,
 reset, clock, ``irq`` and scan pins on the south edge within the always-on span, so that every port buffer of
 always-on logic stands on VDD_AON rows. ``s_axis_tready`` is the lowest west pin, outside the fence; its clamp
@@ -562,13 +562,23 @@ root stands.
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps run on M5 (0.12 um, 5.4 um pitch), M6 (0.288 um, 5.4 um pitch) and M7
-(0.544 um, 10.8 um pitch) in each domain, and M8 and M9 form a mesh for power alone, one 1.6 um strap of each
-net every 20 um. The mesh straps of VDD_AON run over the whole core, and the straps of each net stand at the
-same offset in the switched grid and in the always-on grid, so they line up across the fence and are joined
-there. The macros' M4 supply straps are crossed by the M5 straps of their domain. Supply pins of every cell,
-taps and fill included, are connected by region in a script that counts them, and a count with an open pin
-stops the flow.
+M1 and M2 carry the rails. Straps run on M5 (0.312 um), M6 (0.288 um) and M7 (0.544 um), each at a 5.4 um
+pitch, and M8 and M9 form a mesh for power alone with straps of 1.8 um, just under the width from which a via
+to them needs two cuts. In the switched area the mesh carries VSS and VDD_SW at an 8 um pitch; in the
+always-on area it carries VSS and VDD_AON at 12 um, the least pitch at which the grid generator keeps all
+three nets' straps there. VSS straps stand at the same offsets in both grids, so they line up across the
+fence and are joined there. The store and FIFO register files draw about 10 mA each, so they get M5 straps of
+their own every 1.62 um, clear of their pin columns, which spread the current over more M6 crossings. The
+other macros' M4 supply straps are crossed by the M5 straps of their domain. Supply pins of every cell, taps
+and fill included, are connected by region in a script that counts them, and a count with an open pin stops
+the flow.
+
+Bumps of 16 um stand on a 40 um grid over the block, columns at x = 16, 56, 96, 136 and 176 um and rows at
+y = 20, 60 and 100 um, so that the east column stands over the coefficient store. VSS takes seven sites,
+VDD_SW six and VDD_AON two, both in the always-on row, which carry its load without straps over the switched
+area. Each bump feeds every M9 strap of its net with at least half its width under the pad, at points 2 um
+apart along it, which is how sign-off is given the sources. The limit is 2.4% of the supply at the typical
+corner on each net.
 
 Clock tree
 ----------
