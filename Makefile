@@ -17,7 +17,7 @@ RTL_LIST ?= $(BUILD)/synth/rtl_files.txt
 FLOW_COMMON := flow/config.tcl flow/domains.tcl
 SYNTH_NETLIST := $(BUILD)/synth/vld.v
 
-.PHONY: all lanes netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
+.PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
 
 all: place check-floorplan
 
@@ -106,6 +106,16 @@ finish: eco
 	$(call run_stage,finish,$(BUILD)/flow/eco.odb flow/finish.tcl flow/def2gds.py flow/layout_image.py $(FLOW_COMMON),$(BUILD)/flow/vld.gds,$(ROUTER) flow/finish.tcl)
 	@grep -E '^finish:' $(LOGS)/finish.log
 
+# PICTURE
+# The final placement with the registers coloured by unit and the macros outlined, for the README.
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(foreach tag,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
+
+picture: finish
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(BUILD)/flow/final.def -rd "lef_files=$(PICTURE_LEFS)" \
+	    -rd out_file=doc/placement.png -rd width=800 -r flow/unit_picture.py
+
 # HAND-OFF VIEWS
 # Liberty for each corner in a session of its own, from the functional constraints without driving cells.
 HANDOFF := $(BUILD)/handoff
@@ -130,7 +140,7 @@ handoff: views
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
-signoff: finish views
+signoff: finish views picture
 	@status=0; \
 	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
