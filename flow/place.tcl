@@ -31,6 +31,20 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -
 set_dont_touch [[[ord::get_db_block] findBTerm s_axis_tready] getNet]
 puts "place: always-on cells added [assign_domains]"
 
+# CLAMPS
+# The power intent names every isolation clamp, so repairs may neither resize nor rebuild them.
+set clamps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_clamp[./]u_cell$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr clamps
+    }
+}
+if {$clamps == 0} {
+    error "place: no isolation clamp found"
+}
+puts "place: clamps held $clamps"
+
 global_placement -incremental -timing_driven -density $place_density
 puts "place: always-on cells added [assign_domains]"
 
