@@ -243,4 +243,4 @@ generated:
 	echo "generated files equal their generators"
 
 signoff-ci:
-	signoff run signoff/vld.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+	signoff run signoff/vld.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)

@@ -230,8 +230,10 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - TWRITE
      - 0. Writes the staging register to table row ``operand[8:0]`` (0 to 511) and clears it
 
-A field instruction that needs more bits than the window holds waits for the stream. Field results are
-written in order, and an instruction that reads a register waits for an earlier write to it.
+A field instruction that needs more bits than the window holds waits for the stream. The window is
+counted as holding data once it has two words, or the unit's last beat, so the first field of a unit waits
+for its second beat even when the first beat would hold it. Field results are written in order, and an
+instruction that reads a register waits for an earlier write to it.
 
 Syntax registers
 ----------------
@@ -586,9 +588,10 @@ Clock tree
 ``clk`` enters at the south edge and drives the root buffer beside the pin. Below it the always-on root gate
 feeds the always-on registers and the microcode macros, and the switched root gate, standing in the always-on
 area under the die's centre, drives a trunk buffer at the core's centre, from which a balanced tree of LVT
-buffers reaches the unit clock gates and the registers. The tree is routed on M5 and M6 with double width and
-spacing. The SRAM clock pins are taken off the network while the tree is built and then hung on the register
-tree, each behind a buffer beside the macro on the branch whose arrival comes nearest the registers' mean.
+buffers reaches the unit clock gates (ICGx2 in LVT) and the registers. The tree is routed on M5 and M6 with
+double spacing; the router keeps the least width on those layers, so the plan's double width is not built. The
+SRAM clock pins are taken off the network while the tree is built and then hung on the register tree, each
+behind a buffer beside the macro on the branch whose arrival comes nearest the registers' mean.
 ``axil_clk`` has a tree of its own in the always-on area.
 
 Insertion delay at the slow corner must be at most 350 ps on ``clk`` and 420 ps on ``axil_clk``, macro clock
