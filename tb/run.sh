@@ -17,7 +17,8 @@ while [ $# -gt 0 ]; do
   shift
 done
 tests="${*:-$tests_default}"
-build=build/tb/$mode
+# BENCH_BUILD puts the build elsewhere, so that several benches can be built side by side.
+build=${BENCH_BUILD:-build/tb}/$mode
 mkdir -p "$build"
 
 # FILE LIST
@@ -54,7 +55,7 @@ run_one() {
 # FAULTS
 # One coefficient of the workload, one record bit of the short case and one stream bit of the short case.
 if [ $faults = 1 ]; then
-  bad=build/tb/faults
+  bad=$build/faults
   status=0
   for fault in "workload coef.hex 200 workload" "short rec.hex 3 resets" "short stream.hex 5 sleep"; do
     set -- $fault
