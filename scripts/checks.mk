@@ -29,10 +29,10 @@ IR_FOLDER = $(SIGNOFF_OUT)/ir
 # Sign-off takes the drop at the typical corner, whose supply is 0.7 V.
 IR_SUPPLY := 0.7
 
-.PHONY: checks reset4 scan_shift sleep_sim sleep_sim_synth slvt_share clock_insertion ir_maps check-models
-.PHONY: test-reset4 test-scan_shift test-sleep_sim test-slvt_share test-clock_insertion test-ir_maps test-checks
+.PHONY: checks reset4 scan_shift sleep_sim sleep_sim_synth isolation slvt_share clock_insertion ir_maps check-models
+.PHONY: test-reset4 test-scan_shift test-sleep_sim test-isolation test-slvt_share test-clock_insertion test-ir_maps test-checks
 
-CHECK_NAMES := reset4 scan_shift sleep_sim slvt_share clock_insertion ir_maps
+CHECK_NAMES := reset4 scan_shift sleep_sim isolation slvt_share clock_insertion ir_maps
 
 # Every check runs, and the failed ones are named at the end.
 # run_all: targets, summary name
@@ -140,6 +140,34 @@ test-sleep_sim: check-models
 	    echo "test-sleep_sim PASS: the check failed tests/cases/bad_sleep_open_clamp.txt on m_axis_coef_tvalid, as expected"; \
 	else \
 	    echo "test-sleep_sim FAIL: the bad input failed, but not on m_axis_coef_tvalid"; exit 1; \
+	fi
+
+# ISOLATION
+# The UPF against the synthesized netlist (domains by hierarchy), and against the final one with the DEF's
+# supplies once the layout exists.
+UPF := constraints/vld.upf
+
+isolation: check-models
+	@status=0; \
+	python3 scripts/netlist.py isolation $(SYNTH_NETLIST) $(CHECK_MODELS) $(UPF) || status=1; \
+	if [ -f $(FINAL_NETLIST) ]; then \
+	    python3 scripts/netlist.py isolation $(FINAL_NETLIST) $(CHECK_MODELS) $(UPF) $(FINAL_DEF) || status=1; \
+	else \
+	    echo "isolation: note: no final netlist $(FINAL_NETLIST) yet, the synthesized one alone is checked"; \
+	fi; \
+	exit $$status
+
+# The UPF loses the clamps that tests/cases/bad_isolation.txt names.
+test-isolation: check-models
+	@mkdir -p $(CHECKS)/bad_isolation
+	@grep -v -F -f tests/cases/bad_isolation.txt $(UPF) > $(CHECKS)/bad_isolation/vld.upf
+	@if python3 scripts/netlist.py isolation $(SYNTH_NETLIST) $(CHECK_MODELS) $(CHECKS)/bad_isolation/vld.upf \
+	    > $(CHECKS)/bad_isolation/run.log; then \
+	    echo "test-isolation FAIL: the check passed tests/cases/bad_isolation.txt"; exit 1; \
+	elif grep -q "passes clamp u_aon/g_clamp\[5\]/u_clamp, which is not in the UPF" $(CHECKS)/bad_isolation/run.log; then \
+	    echo "test-isolation PASS: the check failed tests/cases/bad_isolation.txt on g_clamp[5], as expected"; \
+	else \
+	    cat $(CHECKS)/bad_isolation/run.log; echo "test-isolation FAIL: the bad input failed, but not on g_clamp[5]"; exit 1; \
 	fi
 
 # SLVT SHARE

@@ -310,6 +310,73 @@ def sleep(netlist_path, def_path, models, out_path):
           f"forced, {len(macros)} macros cleared, {len(state)} always-on state bits watched")
 
 
+# ISOLATION
+# Every switched output that reaches always-on logic or a port must pass a clamp that the UPF names with its
+# clamp value, and every clamp that the UPF names must stand in the netlist.
+CLAMP_CELLS = {"AND2x2": "0", "OR2x2": "1"}
+
+
+def upf_clamps(upf_path):
+    clamps = {}
+    for match in re.finditer(r"set_isolation\s+\S+(.*?)-instance\s*\{(.*?)\n\s*\}", Path(upf_path).read_text(), re.S):
+        options, body = match.groups()
+        value = re.search(r"-clamp_value\s+(\S+)", options)
+        if not value:
+            raise CannotRun("a set_isolation without -clamp_value")
+        for path in re.findall(r"\{(\S+)\s+\S+\}", body):
+            clamps[path] = value.group(1)
+    if not clamps:
+        raise CannotRun(f"no isolation instances read from {upf_path}")
+    return clamps
+
+
+def isolation(netlist_path, models, upf_path, def_path="hierarchy"):
+    netlist = Netlist(netlist_path)
+    if def_path == "hierarchy":
+        switched = {name for name in netlist.instances if name.startswith("u_core.")}
+    else:
+        switched = {name for name, supply in def_supplies(def_path).items() if supply == "VDD_SW"}
+    outputs = read_models(models)
+    drivers, loads = drivers_and_loads(netlist, outputs)
+    named = upf_clamps(upf_path)
+    cells = {}
+    for name, (cell, _) in netlist.instances.items():
+        kind = cell.split("_ASAP7")[0]
+        if kind in CLAMP_CELLS and name.startswith("u_aon.") and name.endswith(".u_cell"):
+            cells[name[: -len(".u_cell")].replace(".", "/")] = CLAMP_CELLS[kind]
+    ports = {net for net, direction in netlist.ports.items() if direction == "output"}
+    for left, right in netlist.assigns:
+        if left in ports:
+            loads.setdefault(right, []).append(("port " + left, ""))
+    faults = []
+    crossings = 0
+    for net, (driver, _) in sorted(drivers.items()):
+        if driver not in switched:
+            continue
+        readers = [name for name, _ in loads.get(net, []) if name not in switched]
+        if net in ports:
+            readers.append("port " + net)
+        for reader in readers:
+            crossings += 1
+            path = reader[: -len(".u_cell")].replace(".", "/") if reader.endswith(".u_cell") else None
+            if path not in cells:
+                faults.append(f"{net} reaches {reader} without a clamp")
+            elif path not in named:
+                faults.append(f"{net} passes clamp {path}, which is not in the UPF")
+            elif named[path] != cells[path]:
+                faults.append(f"clamp {path} clamps to {cells[path]}, the UPF says {named[path]}")
+    faults += [f"the UPF names {path}, which is not a clamp in the netlist" for path in sorted(set(named) - set(cells))]
+    for fault in faults[:20]:
+        print(f"isolation: {fault}")
+    if crossings == 0:
+        raise CannotRun("no switched output found")
+    if faults:
+        print(f"isolation FAIL: {len(faults)} faults over {crossings} crossings, {len(named)} clamps in the UPF")
+        return 1
+    print(f"isolation PASS: {crossings} crossings, each through one of the {len(named)} clamps that the UPF names")
+    return 0
+
+
 # SCAN
 def trace_chains(netlist, outputs):
     """Each chain from scan_in[i] through SI and QN to scan_out[i], through buffers, inverters and clamps."""
@@ -422,7 +489,8 @@ def scan(netlist_path, models, report_path, out_path):
 USAGE = """usage:
   netlist.py edit NETLIST EDITS OUT [MODELS]
   netlist.py sleep NETLIST DEF|hierarchy MODELS OUT
-  netlist.py scan NETLIST MODELS REPORT OUT"""
+  netlist.py scan NETLIST MODELS REPORT OUT
+  netlist.py isolation NETLIST MODELS UPF [DEF]"""
 
 
 def main(argv):
@@ -435,6 +503,8 @@ def main(argv):
             return 0
         if argv[:1] == ["scan"] and len(argv) == 5:
             return scan(*argv[1:])
+        if argv[:1] == ["isolation"] and len(argv) in (4, 5):
+            return isolation(*argv[1:])
     except (CannotRun, OSError, KeyError, ValueError) as error:
         print(f"FAIL netlist: {error}")
         return 1
