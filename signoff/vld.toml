@@ -123,3 +123,32 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# FAULTS
+# Hazards of this design, each planted in a copy: every one must turn a passing check or own test into a
+# failure.
+[[fault]]
+name = "upf_missing_clamp"
+patch = "tests/faults/upf_missing_clamp.patch"
+command = "make isolation"
+says = "which is not in the UPF"
+needs = ["build/synth/vld.v", "build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "make check-models && python3 scripts/netlist.py edit build/flow/final.v tests/cases/bad_scan_bypass.txt build/flow/final.v build/checks/models.f"
+command = "make scan_shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def", "build/logs/place.log", "build/synth/vld.v"]
+
+[[fault]]
+name = "clamp_enable_reset"
+patch = "tests/faults/clamp_enable_reset.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "ready_before_permit"
+patch = "tests/faults/ready_before_permit.patch"
+fails = "bench"
+release = true
