@@ -17,7 +17,7 @@ RTL_LIST ?= $(BUILD)/synth/rtl_files.txt
 FLOW_COMMON := flow/config.tcl flow/domains.tcl
 SYNTH_NETLIST := $(BUILD)/synth/vld.v
 
-.PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
+.PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff check-views test-check-views signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
 
 all: place check-floorplan
 
@@ -117,22 +117,72 @@ picture: finish
 	    -rd out_file=doc/placement.png -rd width=800 -r flow/unit_picture.py
 
 # HAND-OFF VIEWS
-# Liberty for each corner in a session of its own, from the functional constraints without driving cells.
-HANDOFF := $(BUILD)/handoff
-CORNERS := slow typical fast
+# Liberty and parasitics for each corner in a session of its own, from the functional constraints without
+# driving cells, then the top level's constraints for each mode. The IR maps are those of the release run.
+HANDOFF ?= $(BUILD)/handoff
+VIEWS_WORK ?= $(HANDOFF)_work
+VIEW_CORNERS := SS TT FF
+VIEWS_RUN = HANDOFF=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) $(ROUTER)
 
 views: finish
-	@mkdir -p $(HANDOFF) $(LOGS)
-	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(HANDOFF)/vld_views.sdc
-	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(ROUTER) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail $(LOGS)/views_$$corner.log; exit 1; }; \
+	@rm -rf $(HANDOFF) $(VIEWS_WORK)
+	@mkdir -p $(HANDOFF)/ir $(VIEWS_WORK) $(LOGS)
+	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(VIEWS_WORK)/vld_views.sdc
+	@start=$$(date +%s); \
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(VIEWS_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail $(LOGS)/views_$$corner.log; exit 1; }; \
 	    grep '^views:' $(LOGS)/views_$$corner.log; \
-	done
-	@cp $(BUILD)/flow/vld.gds $(BUILD)/flow/final.v $(BUILD)/flow/final_logic.v $(BUILD)/flow/final.spef $(HANDOFF)/
-	@cp constraints/vld_func.sdc constraints/vld_sleep.sdc constraints/vld_shift.sdc constraints/vld.upf $(HANDOFF)/
-	@ls $(HANDOFF)
+	done; \
+	for mode in $(MODES); do \
+	    MODE=$$mode $(VIEWS_RUN) flow/views_sdc.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail $(LOGS)/views_$$mode.log; exit 1; }; \
+	    grep '^views:' $(LOGS)/views_$$mode.log; \
+	done; \
+	echo "views: done in $$(( $$(date +%s) - start )) s"
+	@cp $(BUILD)/flow/vld.gds constraints/vld.upf $(HANDOFF)/
+	@cp doc/ir/ir_VDD_AON.png doc/ir/ir_VDD_SW.png doc/ir/ir_VSS.png $(HANDOFF)/ir/
+	@ls $(HANDOFF) $(HANDOFF)/ir
 
 handoff: views
+	@$(MAKE) --no-print-directory check-views
+
+# Each corner's timing model against the block's own timing at that corner; the abstract, the GDS and the
+# supply netlist against the final DEF.
+# Views older than the final layout were made from another database, and fail.
+# check_views_run: hand-off folder, work folder
+check_views_run = for file in $(BUILD)/flow/final.odb $(BUILD)/flow/final.def $(1)/vld.lef; do \
+	    [ -f $$file ] || { echo "check_views FAIL: missing $$file"; exit 1; }; \
+	done; \
+	[ ! $(BUILD)/flow/final.odb -nt $(1)/vld.lef ] || { echo "check_views FAIL: $(1) is older than $(BUILD)/flow/final.odb"; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(1)/vld_$$corner.spef \
+	    CHECK_SDC=$(VIEWS_WORK)/vld_views.sdc CHECK_OUT=$(2) timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/check_views.tcl \
+	    > $(2)/timing_$$corner.log 2>&1 || { tail -3 $(2)/timing_$$corner.log; echo "check_views FAIL: no block timing at $$corner"; exit 1; }; \
+	done; \
+	python3 scripts/check_views.py $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/vld_$(corner).lib $(2)/timing_$(corner).txt) \
+	    --abstract $(1)/vld.lef $(BUILD)/flow/final.def signoff/vld.toml --gds $(1)/vld.gds $(BUILD)/flow/final.def \
+	    --supplies $(1)/vld_pg.v $(BUILD)/flow/final.def > $(2)/check.log; \
+	status=$$?; grep -E 'FAIL' $(2)/check.log | head -40; grep -Ev 'FAIL' $(2)/check.log; exit $$status
+
+check-views:
+	@mkdir -p $(VIEWS_WORK)/check
+	@$(call check_views_run,$(HANDOFF),$(VIEWS_WORK)/check)
+
+# The bad views of tests/cases/bad_views.txt: the slow model stands as the fast one, a pin leaves its edge,
+# a bump loses its supply pin, M7 loses its obstruction, a flop its layout and a clamp its always-on supply.
+# Each must fail.
+test-check-views:
+	@rm -rf $(VIEWS_WORK)/bad && mkdir -p $(VIEWS_WORK)/bad/check
+	@python3 scripts/check_views.py --edit tests/cases/bad_views.txt $(HANDOFF) $(VIEWS_WORK)/bad
+	@if ( $(call check_views_run,$(VIEWS_WORK)/bad,$(VIEWS_WORK)/bad/check) ) > $(VIEWS_WORK)/bad/run.log 2>&1; then \
+	    echo "test-check-views FAIL: the check passed tests/cases/bad_views.txt"; exit 1; \
+	fi; \
+	status=0; \
+	for expected in 'FAIL timing FF .* clock-to-output' 'FAIL abstract pin s_axis_tready' 'FAIL abstract supply VDD_AON' \
+	    'FAIL abstract obstruction M7' 'FAIL gds merged' 'FAIL supply netlist'; do \
+	    grep -q "$$expected" $(VIEWS_WORK)/bad/check/check.log || { echo "test-check-views FAIL: no '$$expected'"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "test-check-views PASS: the check failed every bad view of tests/cases/bad_views.txt, as expected"; \
+	exit $$status
 
 # SIGN-OFF
 # Synthesis to GDS, the whole sign-off and the project's own checks. Both parts run, and either failing fails the target.

@@ -1,43 +1,398 @@
 Integration notes
 =================
 
-These notes are for the chip level. The block is one VLD instance, and the decoder carries two of them.
+The VLD is one stream's bitstream parser and VLC decoder, a hard block of 185.166 x 123.930 um in ASAP7,
+and the decoder carries two instances. These notes give what the top level must do for each instance and
+what it may rely on. The ports, registers and sequences themselves are specified in "VLD interface".
 
-Clocks
-------
-
-``clk`` and ``axil_clk`` come from one source. ``axil_clk`` is ``clk`` divided by two, with its rising edges
-on every other rising edge of ``clk``. The block times paths between them as synchronous paths, with a window
-of 50 ps between the two clock ports added as inter-clock uncertainty in both directions for setup and hold.
-The top level must hold the arrival of ``axil_clk`` at its port within 50 ps of ``clk`` at its port, at every
-corner. The block's insertion delay is at most 350 ps on ``clk`` and 420 ps on ``axil_clk`` at the slow
-corner.
-
-Resets
-------
-
-All three resets are synchronous and active low, and each is registered once at its port. ``rst_n`` and
-``pwr_sw_rst_n`` must be held for at least 8 ``clk`` cycles and ``s_axil_aresetn`` for at least 4
-``axil_clk`` cycles. "VLD interface", section Resets, gives what each one keeps.
-
-Power
------
-
-VDD_AON and VDD_SW enter from bumps on a 40 um pitch over the block, and VSS is shared. The chip's power
-controller drives ``pwr_sleep_req``, ``pwr_iso_en`` and ``pwr_sw_rst_n``, and switches VDD_SW, in the order of
-the sleep and wake sequence in "VLD interface", section Sleep and wake. The block contains no power switch. The UPF
-(constraints/vld.upf) gives both domains, their supplies and every clamp.
+Unless a row says otherwise, the figures below come from the views that ``make handoff`` builds from the
+layout of the release run of commit 687a936, and the drop figures from that run's sign-off.
 
 Pins
 ----
 
-The stream enters on the west edge and the results leave on the east edge. The AXI4-Lite port, the power
-control, the clocks, the resets, ``irq`` and the scan ports are on the south edge, within the span of the
-always-on region.
+Every signal pin is 0.024 um wide and reaches 0.084 um into the block from its edge, west and east pins on
+M4 and south pins on M5. The abstract gives each position.
 
-Hand-off views
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
+     - west
+     - M4
+     - y = 47.0 to 84.0
+   * - ``s_axis_tready``
+     - west
+     - M4
+     - y = 24.0, below the others
+   * - ``m_axis_rec_`` (99 pins)
+     - east
+     - M4
+     - y = 22.9 to 44.8
+   * - ``m_axis_coef_`` (131 pins)
+     - east
+     - M4
+     - y = 32.2 to 45.0, interleaved with the records
+   * - ``s_axil_``, ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_out``
+     - south
+     - M5
+     - x = 75.0 to 131.4
+   * - ``s_axil_wstrb[3:1]`` (unread) and ``scan_in``
+     - south
+     - M5
+     - x = 180.0 to 182.0
+   * - ``clk``, ``axil_clk``
+     - south
+     - M5
+     - x = 91.6 and 93.6
+
+The south pins lie within the span of the always-on area (x = 72.9 to 184.1 um, y = 1.1 to 47.0 um), so
+that their port buffers stand on VDD_AON rows. The abstract blocks M1 to M7 over the whole block. M8 and M9 carry the block's own
+power mesh, which the abstract lists as obstructions outside the supply pins, so the top level routes no
+signal over the block.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``axil_clk`` (500 MHz) come from one source, and ``axil_clk`` is ``clk`` divided by two,
+rising with every other rising edge of ``clk``. The block times paths between them as synchronous paths, with
+a window of 50 ps between the two clock ports added to the uncertainty in both directions, for setup and hold.
+The top level must hold the arrival of ``axil_clk`` at its port within 50 ps of ``clk`` at its port, at every
+corner.
+
+The insertion delay below runs from an ideal edge at the clock port (0 ps slew) to the clock pins of the
+registers and macros, without derates. The timing models give the same figures as the clock pins' latency
+(``min_clock_tree_path`` and ``max_clock_tree_path``) against the slew at the port. To balance the block with
+its neighbours, the top level clocks a neighbour's registers that talk to the block at the block's clock port
+plus the mean of the port registers, and the spread below is what stays unbalanced.
+
+.. list-table:: Insertion delay in ps, earliest / mean / latest
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - every register and macro
+     - port registers
+   * - ``clk``
+     - SS
+     - 201.7 / 241.6 / 280.9
+     - 225.8 / 240.7 / 280.8
+   * - ``clk``
+     - TT
+     - 154.0 / 182.6 / 208.2
+     - 169.4 / 180.7 / 208.1
+   * - ``clk``
+     - FF
+     - 123.7 / 149.4 / 165.4
+     - 137.7 / 147.0 / 165.4
+   * - ``axil_clk``
+     - SS
+     - 117.7 / 123.2 / 128.3
+     - 117.7 / 123.2 / 128.3
+   * - ``axil_clk``
+     - TT
+     - 90.6 / 94.5 / 98.4
+     - 90.6 / 94.5 / 98.4
+   * - ``axil_clk``
+     - FF
+     - 74.7 / 78.6 / 81.8
+     - 74.7 / 78.6 / 81.8
+
+Port registers take data from an input or give it to an output, scan and clock ports aside (798 on ``clk``,
+all 126 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at these
+registers, with the SDC's driving cell (BUFx2) on the clock ports and 5% derates, which gives a mean of 260 ps
+on ``clk`` and 159 ps on ``axil_clk`` at SS in that run.
+
+The block's constraints give each port a budget, counted from the mean clock arrival at the block's
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``s_axis_``, ``m_axis_coef_``, ``m_axis_rec_``
+     - ``clk``
+     - 450
+     - 400
+   * - ``s_axil_``
+     - ``axil_clk``
+     - 1,000
+     - 1,000
+   * - ``pwr_``, ``rst_n``, ``irq``
+     - ``clk`` (``irq``: ``axil_clk``)
+     - 550
+     - 550
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` (chain 0: ``axil_clk``)
+     - 550 in ``func``, 3,000 in ``shift``
+     - 550 in ``func``, 3,000 in ``shift``
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output loads 10 fF in the block's constraints. The timing
+models are written without the driving cells, so their arcs start at the port.
+
+Resets
+------
+
+All three resets are synchronous and active low, and each is registered once at its port in the always-on
+part. Each may be asserted alone at any time with both clocks running, and the block needs no order between
+them. "VLD interface", section Resets, gives what each one resets and what the ports show meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - least length
+     - when
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - at power-on, and at any time after; the clamps stay on and the microcode is kept
+   * - ``s_axil_aresetn``
+     - ``axil_clk``
+     - 4 ``axil_clk`` cycles
+     - at power-on, and at any time after; ``FW_VALID`` clears, so software sets it again before the next
+       stream
+   * - ``pwr_sw_rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles after VDD_SW is good
+     - in the sleep and wake sequence below, or alone to restart the parser
+
+At power-on, VDD_AON and VDD_SW come up with all three resets low and both clocks running. After the resets
+are released, software loads the firmware over AXI4-Lite and sets ``FW_VALID``, and the sequencer builds its
+tables and waits for the stream. The switched domain stays in reset for 4 ``clk`` cycles after ``rst_n`` or
+``pwr_sw_rst_n`` rises.
+
+Power
+-----
+
+The block has two supplies and one ground, and no power switch: the chip's power controller switches VDD_SW
+of each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - supplies
+     - off in sleep
+   * - VDD_AON
+     - register file, firmware load, microcode macros, power handshake, clamps, root clock gates, port reset
+       registers
+     - no
+   * - VDD_SW
+     - every other unit and ten macros (FIFO, tables, store, context)
+     - yes
+   * - VSS
+     - both
+     - no
+
+The power controller runs this sequence at the ports, which the sleep simulation of the final netlist
+exercises with the cycle counts in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - controller
+     - block
+     - cycles
+   * - 1
+     - raises ``pwr_sleep_req``
+     - drops ``s_axis_tready`` after the next ``tlast`` beat, parses what it accepted, drains both outputs and
+       raises ``pwr_sleep_ack``
+     - the data in flight; no fixed bound
+   * - 2
+     - raises ``pwr_iso_en``
+     - closes the clamps and raises ``pwr_iso_ack``
+     - 1 ``clk`` cycle
+   * - 3
+     - drives ``pwr_sw_rst_n`` low, then removes VDD_SW
+     - outputs held by the clamps
+     - no count is specified; the simulation removed the supply in the cycle in which ``pwr_sw_rst_n`` fell
+   * - 4
+     - restores VDD_SW and holds ``pwr_sw_rst_n`` low
+     - switched domain in reset
+     - at least 8 ``clk`` cycles after the supply is good (10 in the simulation)
+   * - 5
+     - releases ``pwr_sw_rst_n``, then lowers ``pwr_iso_en``
+     - opens the clamps and lowers ``pwr_iso_ack``
+     - 1 ``clk`` cycle for the acknowledge (``pwr_iso_en`` fell 6 cycles after the release in the simulation)
+   * - 6
+     - none
+     - the run permit reaches the sequencer, which rebuilds the tables and takes the stream again
+     - the table build of the loaded firmware
+
+While isolated, ``s_axis_tready``, both ``tvalid`` outputs and every bit of both ``tdata`` and ``tlast`` are 0,
+``pwr_sleep_ack`` and ``pwr_iso_ack`` stay high, and every output is driven from the always-on part. The
+register file answers on AXI4-Lite throughout, and ``rst_n`` during sleep leaves the clamps on. No switched
+state is kept, so the stream restarts at an MPEG-2 sequence header or at an H.264 access unit preceded by its
+SPS and PPS. The firmware is not reloaded.
+
+In that simulation no output or always-on flop was unknown over 146 cycles asleep, and a short slice after the
+wake gave its 192 coefficient beats and 10 records.
+
+The UPF (vld.upf) describes both domains, their supply sets and every clamp instance, with every name relative
+to the block, which is its design top. The top level loads it once for each instance into that instance's
+scope (``load_upf vld.upf -scope u_vld0``) and connects its own nets to the block's supply ports
+(``connect_supply_net VDD_SW_0 -ports u_vld0/VDD_SW``, and likewise VDD_AON and VSS). The isolation signal is
+the block's own clamp enable, so the top level adds no isolation strategy for the block's outputs. No
+top-level tool has read the UPF in this project.
+
+Bumps and drop
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF
-and SDC under build/handoff/. Each Liberty view is written in a session with one corner loaded, from an SDC
-without the port driving cells.
+Bumps of 16 um stand on a 40 um grid over the block. Each bump lands on the M9 straps of its net under it, and
+the abstract has one supply pin shape for each strap under a bump (16 um long, the strap's 1.8 um wide).
+
+.. list-table:: Bump centres in um (x, y)
+   :header-rows: 1
+
+   * - net
+     - bumps
+   * - VDD_SW
+     - (16, 20), (56, 60), (176, 60), (16, 100), (96, 100), (136, 100)
+   * - VDD_AON
+     - (96, 20), (176, 20)
+   * - VSS
+     - (56, 20), (136, 20), (16, 60), (96, 60), (136, 60), (56, 100), (176, 100)
+
+The limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the chip's supply
+to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its bumps to its
+cells, is below, from the release run's sign-off at TT (0.7 V) with the workload's power (80.8 mW, of which
+74.0 mW is the macros' 2 mW each). Static drop is linear in the current, so at 1.25 times the power it is 1.25
+times these figures, and the rest of 21 mV (3% of 0.7 V) is what the chip's grid may drop up to the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - block's drop at 1.0 times
+     - at 1.25 times
+     - left for the chip at 1.25 times
+   * - VDD_SW
+     - 16.30 mV (2.33%)
+     - 20.4 mV
+     - 0.6 mV
+   * - VSS
+     - 13.62 mV (1.95%)
+     - 17.0 mV
+     - 4.0 mV
+   * - VDD_AON
+     - 9.50 mV (1.36%)
+     - 11.9 mV
+     - 9.1 mV
+
+VDD_SW leaves the chip only 0.6 mV, so the block's own drop on that net must fall before the top level can
+meet the limit there.
+
+Scan
+----
+
+There are 16 chains, each on one clock and one supply. Both clocks shift at 100 MHz from one source
+(``shift`` mode). ``scan_en`` drives the test enable of every clock gate and holds the clamps open, so the
+switched chains shift through their clamps. ASAP7's scan flops have only an inverted output, so a chain inverts
+at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - supply
+     - flops
+   * - 0
+     - ``axil_clk``
+     - VDD_AON
+     - 126
+   * - 1
+     - ``clk``
+     - VDD_AON
+     - 16
+   * - 2 to 14
+     - ``clk``
+     - VDD_SW
+     - 519 each
+   * - 15
+     - ``clk``
+     - VDD_SW
+     - 515
+
+The chains of the switched domain read 0 at ``scan_out`` while it is isolated.
+
+SRAM estimates
+--------------
+
+The twelve SRAM macros are the kit's stand-ins, with a typical view only and no layout. The following figures
+rest on that view and are estimates:
+
+- Every arc of the timing models at SS and FF through a macro, which carries the typical view with a 10% derate
+  instead of the corner's.
+- The clock arrival at the macros' clock pins, which the insertion delay above includes.
+- The power of the workload and the drop figures above, which take 2 mW for each macro on top of its view.
+
+The macros' cells in the GDS are empty, so the chip's merge must not expect a layout for them.
+
+Hand-off files
+--------------
+
+``make handoff`` builds every view into build/handoff/ from the layout that the flow made, and then runs
+``make check-views``. It compares each corner's timing model with the block's own timing at that corner
+(setup, hold and clock-to-output of every port within 2% of the period, and the clock pins' latency), and the
+abstract (pins, edges, layers, supply pins and obstructions), the GDS (every cell's layout merged) and the
+supply netlist (each cell on its area's supply) with the final DEF. ``make test-check-views`` shows it failing
+on the bad views of tests/cases/bad_views.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - vld.gds
+     - layout, merged with the cells' layouts
+     - ``make finish``, copied by ``make handoff``
+   * - vld.lef
+     - abstract
+     - ``make handoff`` (flow/views.tcl)
+   * - vld_SS.lib, vld_TT.lib, vld_FF.lib
+     - timing models, each written with one corner loaded
+     - ``make handoff`` (flow/views.tcl)
+   * - vld.v
+     - netlist without supplies or physical cells, for timing
+     - ``make handoff`` (flow/views.tcl)
+   * - vld_pg.v
+     - netlist with every cell, taps, fill and decaps included, and VDD_SW, VDD_AON and VSS on each cell's
+       supply pins, for power-aware simulation and layout comparison
+     - ``make handoff`` (flow/views.tcl)
+   * - vld_SS.spef, vld_TT.spef, vld_FF.spef
+     - parasitics of each corner that the sign-off extracts
+     - ``make handoff`` (flow/views.tcl)
+   * - vld_func.sdc, vld_sleep.sdc, vld_shift.sdc
+     - the block's constraints for each mode, with the insertion delay above
+     - ``make handoff`` (flow/views_sdc.tcl)
+   * - vld.upf
+     - power intent
+     - ``make upf`` (flow/write_upf.py), copied by ``make handoff``
+   * - ir/ir_VDD_AON.png, ir/ir_VDD_SW.png, ir/ir_VSS.png
+     - drop maps of the release run
+     - ``make ir_maps`` on the release run's drop data, kept as doc/ir/ and copied by ``make handoff``
+
+Notes on the views:
+
+- ASAP7's extraction rules hold a single model, so the three SPEF files carry the same parasitics, as the
+  sign-off's do.
+- The timing models carry the block's 5% derates in every setup, hold and clock-to-output arc, so the top
+  level applies no derate of its own to the block's cell. The clock pins' latency is without derates. The
+  models are written from the functional constraints, with ``scan_en`` held at 0.
+- The SDC files are the block's own constraints with the port budgets tied to named registers: each budget
+  names the register nearest the mean clock arrival at SS in that mode, where the block's sign-off finds that
+  register in the layout at each corner. They keep the driving cells and loads of the block's budgets.
+- The abstract's supply pins are only the M9 strap lengths under the bumps. The rest of the mesh is
+  obstruction.
