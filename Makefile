@@ -216,10 +216,13 @@ upf: synth
 check-floorplan: place
 	python3 flow/check_floorplan.py --floorplan $(BUILD)/flow/floorplan.def $(BUILD)/flow/place.def
 
-# The bad case must fail, so the check is seen to catch it.
+# The bad case must fail, so the check is seen to catch it. Its die is larger than the frozen outline.
 test-check-floorplan:
+	@mkdir -p $(LOGS)
 	@if python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    cat $(LOGS)/check_floorplan_bad.log; echo "check-floorplan passed a bad floorplan"; exit 1; \
+	elif ! grep -q '^FAIL outline/die' $(LOGS)/check_floorplan_bad.log; then \
+	    cat $(LOGS)/check_floorplan_bad.log; echo "check-floorplan failed the bad floorplan, but not on its die"; exit 1; \
 	else \
 	    grep FAIL $(LOGS)/check_floorplan_bad.log; echo "check-floorplan failed the bad floorplan, as expected"; \
 	fi

@@ -10,7 +10,7 @@ FLUSH_UM = 0.3
 LEGAL_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 TOP_SIGNAL_LAYER = 7
 SCAN_CHAINS = 16
-UTILIZATION_TOLERANCE = 0.005
+DBU_UM = 0.001
 WEST_PORTS = r"s_axis_"
 EAST_PORTS = r"m_axis_"
 SOUTH_PORTS = r"(s_axil_|pwr_|rst_n$|irq$|scan_|clk$|axil_clk$)"
@@ -148,19 +148,33 @@ def cell_area(design, sizes, physical):
 
 
 # CHECKS
+def check_outline(design, settings, box):
+    margin = float(settings["core_margin"])
+    width = float(settings["core_width"])
+    height = float(settings["core_height"])
+    row_height = float(settings["row_height"])
+    die = design["die"]
+    frozen = [0.0, 0.0, width + 2 * margin, height + 2 * margin]
+    ok = all(abs(a - b) < DBU_UM for a, b in zip(die, frozen))
+    report(ok, "outline/die", f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+           f"frozen {frozen[2]:.3f} x {frozen[3]:.3f} um")
+    core = [margin, margin, margin + width, margin + height]
+    ok = all(abs(a - b) < DBU_UM for a, b in zip(box, core))
+    report(ok, "outline/core", f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
+           f"frozen ({core[0]:.3f}, {core[1]:.3f}) to ({core[2]:.3f}, {core[3]:.3f}) um")
+    rows = len({round(row[1] / DBU_UM) for row in design["rows"]})
+    wanted = round(height / row_height)
+    report(rows == wanted, "outline/rows", f"{rows} rows, frozen {wanted}")
+
+
 def check_utilization(start, placed, sizes, settings, box):
     core = (box[2] - box[0]) * (box[3] - box[1])
     macros = sum(sizes[m][0] * sizes[m][1] for m, *_ in start["components"].values() if m.startswith("fake"))
-    target = float(settings["target_utilization"])
     util = (cell_area(start, sizes, False) + macros) / core
-    report(abs(util - target) <= UTILIZATION_TOLERANCE, "utilization/start",
-           f"{100 * util:.1f}% of the core at the floorplan, target {100 * target:.0f}%")
+    report(True, "utilization/start", f"{100 * util:.1f}% of the frozen core at the floorplan")
     limit = float(settings["max_placed_utilization"])
     util = (cell_area(placed, sizes, True) + macros) / core
     report(util <= limit, "utilization/placed", f"{100 * util:.1f}% with taps and repairs, at most {100 * limit:.0f}%")
-    report(True, "outline", f"core {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, aspect {(box[2] - box[0]) / (box[3] - box[1]):.3f}")
-    aspect = (box[2] - box[0]) / (box[3] - box[1])
-    report(abs(aspect - float(settings["aspect_ratio"])) < 0.02, "outline/aspect", f"width over height {aspect:.3f}")
 
 
 def check_macros(design, sizes, box):
@@ -326,6 +340,7 @@ def main():
         placed = read_def(args.placed)
         start = read_def(args.floorplan) if args.floorplan else placed
         box = core_box(placed)
+        check_outline(placed, settings, box)
         check_utilization(start, placed, sizes, settings, box)
         check_macros(placed, sizes, box)
         check_pins(placed)

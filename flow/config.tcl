@@ -46,10 +46,13 @@ set synth_netlist build/synth/vld.v
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-set target_utilization 0.52
-set max_placed_utilization 0.70
-set aspect_ratio 1.5
+
+# The outline is frozen at 3389 sites by 451 rows, a 3:2 core sized for 52% utilization by the frozen
+# netlist, so that a later netlist moves the utilization and never the die (185.166 x 123.930 um).
+set core_width 183.006
+set core_height 121.770
 set core_margin 1.08
+set max_placed_utilization 0.70
 set aon_top_min 46.0
 set macro_channel 14.0
 set macro_halo 2.0

@@ -14,8 +14,7 @@ read_verilog $synth_netlist
 link_design $top
 read_sdc $func_sdc
 
-# CORE SIZE
-# The core holds the synthesized cells and the macros at the starting utilization, as a 3:2 rectangle.
+# CELL AREA
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -29,10 +28,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_h [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_w [expr {round($core_area / $core_h / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_w $core_h]
+
+# CORE SIZE
+set core_w $core_width
+set core_h $core_height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, frozen core %.3f x %.3f um" $cell_area $macro_area $core_w $core_h]
 
 proc snap_x {x} {
     return [expr {round($x / $::site_width) * $::site_width}]

@@ -29,10 +29,11 @@ IR_FOLDER = $(SIGNOFF_OUT)/ir
 # Sign-off takes the drop at the typical corner, whose supply is 0.7 V.
 IR_SUPPLY := 0.7
 
-.PHONY: checks reset4 scan_shift sleep_sim sleep_sim_synth isolation slvt_share clock_insertion ir_maps check-models
-.PHONY: test-reset4 test-scan_shift test-sleep_sim test-isolation test-slvt_share test-clock_insertion test-ir_maps test-checks
+.PHONY: checks reset4 scan_shift sleep_sim sleep_sim_synth isolation slvt_share clock_insertion timing_record ir_maps check-models
+.PHONY: test-reset4 test-scan_shift test-sleep_sim test-isolation test-slvt_share test-clock_insertion test-timing_record
+.PHONY: test-ir_maps test-checks
 
-CHECK_NAMES := reset4 scan_shift sleep_sim isolation slvt_share clock_insertion ir_maps
+CHECK_NAMES := reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps
 
 # Every check runs, and the failed ones are named at the end.
 # run_all: targets, summary name
@@ -214,6 +215,53 @@ test-clock_insertion:
 	else \
 	    tail -5 $(CHECKS)/bad_clock_insertion/run.log; \
 	    echo "test-clock_insertion FAIL: the bad input failed for another reason"; exit 1; \
+	fi
+
+# TIMING RECORD
+# Setup paths at the slow corner and hold paths at the fast one, each in a session of its own, on the final
+# database. The parasitics are the sign-off run's own for that corner when they are newer than the database,
+# which gives the sign-off's slack, else the flow's final.spef (one set of extraction rules serves every
+# corner), which read about 4 ps more setup delay on the worst path.
+FINAL_ODB ?= $(BUILD)/flow/final.odb
+RECORD_SECTIONS_slow := WORST SETUP PATHS,WORST SETUP PATH BETWEEN REGISTERS,BRANCH LOOP,CLOCK TREE,LIMIT
+RECORD_SECTIONS_fast := WORST HOLD PATHS,CLOCK TREE
+
+# timing_record_run: constraints, folder
+timing_record_run = mkdir -p $(2); rm -f $(2)/*.txt; status=0; \
+    for corner in slow fast; do \
+        spef=$(SIGNOFF_OUT)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+        [ -f $$spef ] && [ ! $(FINAL_ODB) -nt $$spef ] || spef=$(FINAL_SPEF); \
+        for file in $(FINAL_ODB) $$spef; do \
+            [ -f $$file ] || { echo "timing_record FAIL: missing $$file"; exit 1; }; \
+        done; \
+        [ ! $(FINAL_ODB) -nt $$spef ] || { echo "timing_record FAIL: $$spef is older than $(FINAL_ODB)"; exit 1; }; \
+        RECORD_CORNER=$$corner RECORD_DB=$(FINAL_ODB) RECORD_SPEF=$$spef RECORD_SDC=$(1) RECORD_OUT=$(2)/$$corner.txt \
+            $(TIMING_RUN) scripts/timing_record.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+        grep -h -E "^timing_record|Error" $(2)/$$corner.log; \
+    done; \
+    [ $$status -eq 0 ] || { echo "timing_record FAIL"; exit 1; }; \
+    $(call record_sections,$(RECORD_SECTIONS_slow),$(2)/slow.txt) || exit 1; \
+    $(call record_sections,$(RECORD_SECTIONS_fast),$(2)/fast.txt) || exit 1; \
+    cat $(2)/slow.txt $(2)/fast.txt > $(2)/record.txt
+
+# record_sections: headings, record
+record_sections = echo "$(1)" | tr ',' '\n' | while read -r section; do \
+        grep -q "^$$section" $(2) || { echo "timing_record FAIL: $(2) has no section $$section"; exit 1; }; \
+    done
+
+timing_record:
+	@$(call timing_record_run,constraints/vld_func.sdc,$(CHECKS)/timing_record)
+	@sed -n '/^LIMIT/,$$p' $(CHECKS)/timing_record/slow.txt
+	@echo "timing_record PASS: $(CHECKS)/timing_record/record.txt"
+
+# The clamps are cut from timing, so the branch loop has no path into the microcode macros.
+test-timing_record:
+	@if ( $(call timing_record_run,tests/cases/timing_record_no_loop.sdc,$(CHECKS)/bad_timing_record) ); then \
+	    echo "test-timing_record FAIL: the record passed tests/cases/timing_record_no_loop.sdc"; exit 1; \
+	elif grep -q "branch loop: no setup path" $(CHECKS)/bad_timing_record/slow.log; then \
+	    echo "test-timing_record PASS: the record failed tests/cases/timing_record_no_loop.sdc on the branch loop, as expected"; \
+	else \
+	    echo "test-timing_record FAIL: the bad input failed for another reason"; exit 1; \
 	fi
 
 # IR MAPS

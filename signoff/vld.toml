@@ -17,6 +17,11 @@ gds = "build/flow/vld.gds"
 # (VDD_SW) and 10 um (VDD_AON) plus multiples of the pitch, 8 um in the switched area and 12 um in the
 # always-on area.
 [power]
+# Activity is taken over the middle half of the workload's macroblocks, the window in which the bench
+# measures its steady state, so that the reset, the firmware load and the idle tail do not dilute the peak.
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 sources.VDD_SW = [
     ["M9", 14.0, 13.0], ["M9", 14.0, 15.0], ["M9", 14.0, 17.0], ["M9", 14.0, 19.0],
     ["M9", 14.0, 21.0], ["M9", 14.0, 23.0], ["M9", 14.0, 25.0], ["M9", 14.0, 27.0],
