@@ -262,7 +262,34 @@ include scripts/checks.mk
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them. Generated files must equal what their generators write.
 CI_STEPS := tools-present model-test fw-check generated signoff-ci place timing check-floorplan test-check-floorplan \
-    test-timing-check test-timing-unmatched test-supply-check equiv-place signoff-early
+    test-timing-check test-timing-unmatched test-supply-check equiv-place signoff-early unit-benches \
+    bench-random-start
+
+# UNIT BENCHES AND A RANDOM START
+# The unit benches of the front end, the coefficient unit and the motion-vector unit, each in its own
+# folder. Both scripts run to the end and print every failure.
+.PHONY: unit-benches bench-random-start
+unit-benches:
+	@status=0; \
+	UNIT_BUILD=$(BUILD)/unit tb/unit/run_frontend.sh || status=1; \
+	UNIT_BUILD=$(BUILD)/unit tb/unit/run_coef_mv.sh || status=1; \
+	exit $$status
+
+# Every flop and memory of the bench starts at a random value, and the checks must stay quiet until the
+# first reset. The seeds are fixed, so that a failure can be repeated. With the checks of
+# tests/cases/bad_random_start.diff, which do not wait for a reset, seed 3 fails in the stream FIFO, 18 in
+# the coefficient unit and 32 in the table engine.
+# The bench is compiled without optimization, which takes a fifth of the time for these short runs.
+RANDOM_START_SEEDS := 3 18 32
+bench-random-start:
+	@status=0; build=; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	    echo "random start, seed $$seed"; \
+	    MAKEFLAGS=OPT_FAST=-O0 BENCH_BUILD=$(BUILD)/random_start BENCH_SEED=$$seed \
+	        BENCH_PLUSARGS=+verilator+rand+reset+2 tb/run.sh $$build resets || status=1; \
+	    build=--no-build; \
+	done; \
+	exit $$status
 
 .PHONY: model-test fw-check generated signoff-ci
 

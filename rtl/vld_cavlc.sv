@@ -26,7 +26,10 @@ module vld_cavlc (
   // COEFFICIENTS
   output logic         coef_valid,
   output logic [9:0]   coef_index,
-  output logic [15:0]  coef_value
+  output logic [15:0]  coef_value,
+
+  // STATUS
+  output logic         syntax_error     // an invalid code or a value beyond the block, one cycle later
 );
 
   typedef enum logic [2:0] {
@@ -90,6 +93,7 @@ module vld_cavlc (
   logic [3:0]   zeros_length;
   logic [3:0]   run;
   logic [3:0]   run_length;
+  logic         token_invalid;
   logic [31:0]  after_token;
 
   logic [4:0]   prefix;
@@ -113,21 +117,23 @@ module vld_cavlc (
   logic [15:0]  emit_value;
   logic [3:0]   zeros_position;
   logic [3:0]   run_position;
+  logic         fault;
 
   // TABLES
   vld_cavlc_tables u_tables (
-    .bits         (bits),
-    .token_table  (token_table),
-    .total        (total),
-    .chroma_dc    (kind == KIND_CHROMA_DC),
-    .zeros_left   (zeros_left),
-    .token_total  (token_total),
-    .token_ones   (token_ones),
-    .token_length (token_length),
-    .total_zeros  (total_zeros),
-    .zeros_length (zeros_length),
-    .run          (run),
-    .run_length   (run_length)
+    .bits          (bits),
+    .token_table   (token_table),
+    .total         (total),
+    .chroma_dc     (kind == KIND_CHROMA_DC),
+    .zeros_left    (zeros_left),
+    .token_total   (token_total),
+    .token_ones    (token_ones),
+    .token_length  (token_length),
+    .token_invalid (token_invalid),
+    .total_zeros   (total_zeros),
+    .zeros_length  (zeros_length),
+    .run           (run),
+    .run_length    (run_length)
   );
 
   // NEXT BLOCK
@@ -524,6 +530,40 @@ module vld_cavlc (
       default: begin
       end
     endcase
+  end
+
+  // SYNTAX ERRORS
+  // The block decodes on after a fault as it would otherwise, and the unit's error flag stops the rest.
+  // A level_prefix of 18 or more is beyond the 32-bit window. TotalCoeff and total_zeros beyond the block
+  // are possible only in blocks of 15 coefficients.
+  always_comb begin
+    fault = 1'b0;
+    case (state)
+      TOKEN: begin
+        fault = ready && token_invalid;
+      end
+      LEVEL: begin
+        fault = ready && (bits[31:14] == 18'd0);
+      end
+      ZEROS: begin
+        fault = (total > max_coefficients)
+             || (total != max_coefficients && ready
+                 && (zeros_length == 4'd0 || {1'b0, total_zeros} > max_coefficients - total));
+      end
+      RUN: begin
+        fault = (zeros_left != 4'd0) && ready && (run_length == 4'd0 || run > zeros_left);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      syntax_error <= 1'b0;
+    end else begin
+      syntax_error <= fault;
+    end
   end
 
   // COEFFICIENT OUTPUT

@@ -8,6 +8,7 @@ module vld_cavlc_tables (
   output logic [4:0]  token_total,
   output logic [1:0]  token_ones,
   output logic [4:0]  token_length,
+  output logic        token_invalid, // no code matched
   output logic [3:0]  total_zeros,
   output logic [3:0]  zeros_length,
   output logic [3:0]  run,
@@ -227,7 +228,8 @@ module vld_cavlc_tables (
       3'd3:    {token_total, token_ones, token_length} = token[3];
       default: {token_total, token_ones, token_length} = token[4];
     endcase
-    if (token_length == 5'd0) begin
+    token_invalid = (token_length == 5'd0);
+    if (token_invalid) begin
       token_length = 5'd16;
     end
   end

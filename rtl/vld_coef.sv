@@ -12,6 +12,7 @@ module vld_coef
   input  logic [4:0]   ucmd_op,
   input  logic [30:0]  ucmd_arg,
   output logic         ucmd_ready_coef,
+  input  logic         unit_error,
 
   // COEFFICIENTS FROM THE FRONT END
   input  logic         coef_wr_valid,
@@ -178,9 +179,10 @@ module vld_coef
         half_state[drain_candidate] <= HALF_DRAINING;
       end
 
-      // A macroblock with an unsupported or syntax error status drains nothing.
+      // A macroblock with an unsupported or syntax error status drains nothing, and so does one whose
+      // unit has its error flag set.
       if (end_fire) begin
-        if (ucmd_arg[3] && ucmd_arg[5:4] == 2'd0) begin
+        if (ucmd_arg[3] && ucmd_arg[5:4] == 2'd0 && !unit_error) begin
           half_state[fill_half] <= HALF_HANDED;
           if (half_state[~fill_half] != HALF_HANDED) begin
             older_half <= fill_half;
@@ -449,10 +451,17 @@ module vld_coef
                    ~read_valid & ~return_valid & ~beat_valid & (writes_pending == '0);
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (!reset_q) begin
+  // Judged only once a reset has been seen, because the state before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(push_valid && !push_ready)) else $error("coefficient beat queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -109,6 +109,7 @@ module vld_core
   logic         imode_prev_flag;
   logic [2:0]   imode_rem;
   logic [31:0]  unit_head;
+  logic         unit_error;
 
   // back units to the output queues
   logic [127:0] beat_data;
@@ -221,7 +222,8 @@ module vld_core
     .imode_rem       (imode_rem),
     .unit_head       (unit_head),
     .fe_empty        (fe_empty),
-    .ev_overrun      (ev_overrun)
+    .ev_overrun      (ev_overrun),
+    .unit_error      (unit_error)
   );
 
   // TABLE ENGINE
@@ -255,6 +257,7 @@ module vld_core
     .ucmd_op         (ucmd_op),
     .ucmd_arg        (ucmd_arg),
     .ucmd_ready_coef (ucmd_ready_coef),
+    .unit_error      (unit_error),
     .coef_wr_valid   (coef_wr_valid),
     .coef_wr_index   (coef_wr_index),
     .coef_wr_value   (coef_wr_value),
@@ -295,6 +298,7 @@ module vld_core
     .left_avail      (left_avail),
     .bottom_counts   (bottom_counts),
     .unit_head       (unit_head),
+    .unit_error      (unit_error),
     .mv_tbl_req      (mv_tbl_req),
     .mv_tbl_we       (mv_tbl_we),
     .mv_tbl_row      (mv_tbl_row),

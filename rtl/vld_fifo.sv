@@ -172,11 +172,18 @@ module vld_fifo (
   );
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  // Judged only once a reset has been seen, because the state before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(read && count == 7'd0));
       assert (!(stage_valid && count_next > 7'(DEPTH)));
     end
   end
+`endif
 
 endmodule

@@ -61,7 +61,8 @@ module vld_frontend
   // STATUS
   output logic [31:0]  unit_head,
   output logic         fe_empty,
-  output logic         ev_overrun
+  output logic         ev_overrun,
+  output logic         unit_error       // the unit read past its end or held an invalid residual code
 );
 
   // FIFO
@@ -106,6 +107,9 @@ module vld_frontend
   logic [2:0]   held_entry;
   logic [3:0]   mode_count;
   logic         unit_discard;
+  logic [31:0]  result_word;
+  logic         result_error;
+  logic         result_cleared;
 
   logic         field_advance;
   logic [5:0]   field_length;
@@ -144,6 +148,8 @@ module vld_frontend
   logic         block_coef_valid;
   logic [9:0]   block_coef_index;
   logic [15:0]  block_coef_value;
+  logic         resid_error;
+  logic         block_error;
   logic         engine_busy;
 
   logic         mb_start;
@@ -323,12 +329,12 @@ module vld_frontend
       mode_count   <= 4'd0;
       unit_discard <= 1'b0;
       fe_res_valid <= 1'b0;
-      fe_res_data  <= 32'd0;
+      result_word  <= 32'd0;
       engine_busy  <= 1'b0;
     end else begin
       busy         <= active && !complete;
       fe_res_valid <= active && complete;
-      fe_res_data  <= (active && complete) ? result : 32'd0;
+      result_word  <= (active && complete) ? result : 32'd0;
       if (take) begin
         held_op  <= fe_cmd_op;
         held_arg <= fe_cmd_arg;
@@ -384,6 +390,37 @@ module vld_frontend
     end
   end
 
+  // UNIT ERROR
+  // An overrun or an invalid residual code sets the flag. Each event comes one cycle after its cause, so
+  // EOU also takes the events themselves. The completing NEXTUNIT never meets an event of the unit it
+  // ends, because it is taken after the field or block.
+  // While the flag is set, GETU, PEEK and MORE return 0 as they do past the end of the unit, so the
+  // firmware's end-of-slice tests end the unit after the macroblock. The decoders raise their events by
+  // the cycle of done, so the flag is set before a later command completes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_error <= 1'b0;
+    end else if (active && complete && op == OP_NEXTUNIT) begin
+      unit_error <= 1'b0;
+    end else if (ev_overrun || resid_error || block_error) begin
+      unit_error <= 1'b1;
+    end
+  end
+
+  // EOU's error bit and the cleared results join the result after its register, which keeps them out of
+  // the pointer's path to the result. The sequencer reads the result only with fe_res_valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_error   <= 1'b0;
+      result_cleared <= 1'b0;
+    end else begin
+      result_error   <= (op == OP_EOU) && (unit_error || ev_overrun || resid_error || block_error);
+      result_cleared <= (op == OP_GETU || op == OP_PEEK || op == OP_MORE) && unit_error;
+    end
+  end
+
+  assign fe_res_data = (result_cleared ? 32'd0 : result_word) | {30'd0, result_error, 1'b0};
+
   // INTRA MODES OUTPUT
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,7 +458,8 @@ module vld_frontend
     .bottom_counts  (bottom_counts),
     .coef_valid     (resid_coef_valid),
     .coef_index     (resid_coef_index),
-    .coef_value     (resid_coef_value)
+    .coef_value     (resid_coef_value),
+    .syntax_error   (resid_error)
   );
 
   vld_mpeg2_block u_mpeg2 (
@@ -444,7 +482,8 @@ module vld_frontend
     .tbl_rd_stall   (tbl_rd_stall),
     .coef_valid     (block_coef_valid),
     .coef_index     (block_coef_index),
-    .coef_value     (block_coef_value)
+    .coef_value     (block_coef_value),
+    .syntax_error   (block_error)
   );
 
   // SHARED PATHS

@@ -27,7 +27,10 @@ module vld_mpeg2_block (
   // COEFFICIENTS
   output logic         coef_valid,
   output logic [9:0]   coef_index,
-  output logic [15:0]  coef_value
+  output logic [15:0]  coef_value,
+
+  // STATUS
+  output logic         syntax_error     // an invalid code or a value out of range, one cycle later
 );
 
   typedef enum logic [2:0] {
@@ -68,16 +71,21 @@ module vld_mpeg2_block (
 
   logic [15:0]  differential_bits;
   logic [11:0]  differential;
+  logic [12:0]  dc_sum;
   logic [11:0]  dc_value;
   logic [11:0]  reset_value;
   logic         dc_pending;
   logic [11:0]  dc_held;
+  logic         dc_negative;
+  logic         dc_high;
 
   logic         emit;
   logic [6:0]   emit_scan;
   logic [15:0]  emit_value;
   logic         finish;
   logic [11:0]  escape_level;
+  logic         fault;
+  logic         escape_fault;
 
   // TABLE ACCESS
   vld_lookup u_lookup (
@@ -119,11 +127,13 @@ module vld_mpeg2_block (
 
   always_comb begin
     case (component)
-      2'd0:    dc_value = predictor[0] + differential;
-      2'd1:    dc_value = predictor[1] + differential;
-      default: dc_value = predictor[2] + differential;
+      2'd0:    dc_sum = {1'b0, predictor[0]} + {differential[11], differential};
+      2'd1:    dc_sum = {1'b0, predictor[1]} + {differential[11], differential};
+      default: dc_sum = {1'b0, predictor[2]} + {differential[11], differential};
     endcase
   end
+
+  assign dc_value = dc_sum[11:0];
 
   assign reset_value = 12'd128 << mode[6:5];
 
@@ -273,9 +283,10 @@ module vld_mpeg2_block (
         end
       end
       DC_DIFFERENTIAL: begin
-        descriptor <= coef_descriptor;
-        dc_pending <= ready;
-        dc_held    <= dc_value;
+        descriptor  <= coef_descriptor;
+        dc_pending  <= ready;
+        dc_held     <= dc_value;
+        dc_negative <= dc_sum[12];
       end
       COEF_LOOKUP: begin
         entry      <= entry_now;
@@ -307,6 +318,49 @@ module vld_mpeg2_block (
       default: begin
       end
     endcase
+  end
+
+  // SYNTAX ERRORS
+  // A code without a table entry reads as its entry, end of block in the DCT tables, and the block decodes
+  // on after every fault as it would otherwise. The unit's error flag stops the rest. The DC value is checked
+  // from its register in the first lookup cycle, against 0 to 2^(8 + intra_dc_precision) - 1.
+  always_comb begin
+    case (mode[6:5])
+      2'd0:    dc_high = (dc_held[11:8] != 4'd0);
+      2'd1:    dc_high = (dc_held[11:9] != 3'd0);
+      2'd2:    dc_high = (dc_held[11:10] != 2'd0);
+      default: dc_high = dc_held[11];
+    endcase
+  end
+
+  always_comb begin
+    fault = 1'b0;
+    case (state)
+      DC_DATA, COEF_DATA: begin
+        fault = leaf && (leaf_length == 4'd0);
+      end
+      COEF_LOOKUP: begin
+        fault = dc_pending && (dc_negative || dc_high);
+      end
+      default: begin
+      end
+    endcase
+    if (emit && emit_scan[6]) begin
+      fault = 1'b1;
+    end
+  end
+
+  // An escape level of 0 or -2048 is found in the coefficient register, which keeps the check off the
+  // window's bits. No other value sent has its low 11 bits clear before a fault: the first non-intra
+  // coefficient is 1 or -1, a table level is 1 to 40 and a DC value of 0 is not sent.
+  assign escape_fault = coef_valid && (coef_value[10:0] == 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      syntax_error <= 1'b0;
+    end else begin
+      syntax_error <= fault || escape_fault;
+    end
   end
 
   // DC PREDICTORS

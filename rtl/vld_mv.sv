@@ -35,6 +35,7 @@ module vld_mv
   output logic         left_avail,
   input  logic [31:0]  bottom_counts,
   input  logic [31:0]  unit_head,
+  input  logic         unit_error,
 
   // TABLE ROWS 496 TO 511
   output logic         mv_tbl_req,
@@ -65,6 +66,7 @@ module vld_mv
   localparam logic [2:0] MAIN_RECORDS = 3'd2;
   localparam logic [2:0] MAIN_FLUSH   = 3'd3;
   localparam logic [2:0] MAIN_UNIT    = 3'd4;
+  localparam logic [2:0] MAIN_RECORD  = 3'd5;
 
   localparam logic [2:0] LOAD_IDLE         = 3'd0;
   localparam logic [2:0] LOAD_READ         = 3'd1;
@@ -90,6 +92,8 @@ module vld_mv
   logic         unit_capture;
   logic         end_fire;
   logic         unit_fire;
+  logic         record_fire;
+  logic         record_capture;
   logic         vector_fire;
   logic         skip_fire;
   logic         mpeg2_fire;
@@ -98,6 +102,7 @@ module vld_mv
   logic         end_decoded;
   logic [1:0]   end_status;
   logic [1:0]   unit_code;
+  logic [1:0]   unit_code_merged;
 
   // POSITION AND AVAILABILITY
   logic [46:0]  position;
@@ -172,7 +177,6 @@ module vld_mv
   logic         two_partitions;
   logic [1:0]   vector_partition;
   logic [1:0]   vector_reference;
-  logic         vector_component;
   logic         h264_done;
   logic [31:0]  h264_vector;
   logic         mpeg2_done;
@@ -194,6 +198,8 @@ module vld_mv
   logic [95:0]  unit_record;
   logic [1:0]   unit_status;
   logic [15:0]  unit_macroblocks;
+  logic [95:0]  record;
+  logic         record_last;
 
   always_ff @(posedge clk) begin
     reset_q <= rst;
@@ -216,7 +222,8 @@ module vld_mv
       OP_MVD,
       OP_MVSKIP,
       OP_M2MV,
-      OP_M2RESET:  command_ready = main_idle;
+      OP_M2RESET,
+      OP_RECORD:   command_ready = main_idle;
       default:     command_ready = 1'b1;
     endcase
   end
@@ -237,20 +244,24 @@ module vld_mv
 
   // Wide captures repeat every cycle that their command waits and keep the values of the cycle it
   // fires, so their enables leave out the slower ready terms.
-  assign start_capture = ucmd_valid & ~taken & (ucmd_op == OP_MBSTART) & main_idle;
-  assign end_capture   = ucmd_valid & ~taken & (ucmd_op == OP_MBEND);
-  assign unit_capture  = ucmd_valid & ~taken & (ucmd_op == OP_UNITEND);
-  assign end_fire      = fire & (ucmd_op == OP_MBEND);
-  assign unit_fire     = fire & (ucmd_op == OP_UNITEND);
-  assign vector_fire   = fire & (ucmd_op == OP_MVD);
-  assign skip_fire     = fire & (ucmd_op == OP_MVSKIP);
-  assign mpeg2_fire    = fire & (ucmd_op == OP_M2MV);
-  assign reset_fire    = fire & (ucmd_op == OP_M2RESET);
+  assign start_capture  = ucmd_valid & ~taken & (ucmd_op == OP_MBSTART) & main_idle;
+  assign end_capture    = ucmd_valid & ~taken & (ucmd_op == OP_MBEND) & (main_state != MAIN_RECORD);
+  assign unit_capture   = ucmd_valid & ~taken & (ucmd_op == OP_UNITEND);
+  assign record_capture = ucmd_valid & ~taken & (ucmd_op == OP_RECORD) & main_idle;
+  assign end_fire       = fire & (ucmd_op == OP_MBEND);
+  assign unit_fire      = fire & (ucmd_op == OP_UNITEND);
+  assign vector_fire    = fire & (ucmd_op == OP_MVD);
+  assign skip_fire      = fire & (ucmd_op == OP_MVSKIP);
+  assign mpeg2_fire     = fire & (ucmd_op == OP_M2MV);
+  assign reset_fire     = fire & (ucmd_op == OP_M2RESET);
+  assign record_fire    = fire & (ucmd_op == OP_RECORD);
 
-  // MBEND carries the status as flags [4] and [5], UNITEND as a code in [1:0].
-  assign end_status  = ucmd_arg[5] ? 2'd2 : (ucmd_arg[4] ? 2'd1 : 2'd0);
-  assign end_decoded = (end_status == 2'd0);
-  assign unit_code   = ucmd_arg[1] ? 2'd2 : ucmd_arg[1:0];
+  // MBEND carries the status as flags [4] and [5], UNITEND as a code in [1:0]. The unit's error flag
+  // (a read past its end or an invalid residual code) makes both a syntax error.
+  assign end_status       = (ucmd_arg[5] || unit_error) ? 2'd2 : (ucmd_arg[4] ? 2'd1 : 2'd0);
+  assign end_decoded      = (end_status == 2'd0);
+  assign unit_code        = ucmd_arg[1] ? 2'd2 : ucmd_arg[1:0];
+  assign unit_code_merged = unit_error ? 2'd2 : unit_code;
 
   // POSITION
   assign position = {sr_mode[0], sr_pic_w[9:0], sr_slice_xy[24:16], sr_slice_xy[8:0], sr_mb_y[8:0],
@@ -626,9 +637,6 @@ module vld_mv
       vector_partition <= skip_fire ? 2'd3 : ucmd_arg[1:0];
       vector_reference <= skip_fire ? 2'd0 : ucmd_d[1:0];
     end
-    if (mpeg2_fire) begin
-      vector_component <= ucmd_arg[0];
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -647,12 +655,9 @@ module vld_mv
         reference0 <= vector_reference;
         vector0    <= h264_vector;
       end
-    end else if (mpeg2_done) begin
-      if (vector_component) begin
-        vector0[31:16] <= predictor_y;
-      end else begin
-        vector0[15:0]  <= predictor_x;
-      end
+    end else if (end_capture && !h264) begin
+      // An MPEG-2 vector is the predictor at MBEND, so a component without M2MV (motion_code 0) keeps it.
+      vector0 <= {predictor_y, predictor_x};
     end
   end
 
@@ -708,6 +713,9 @@ module vld_mv
           if (unit_fire) begin
             main_state <= row_dirty ? MAIN_FLUSH : MAIN_UNIT;
           end
+          if (record_fire) begin
+            main_state <= MAIN_RECORD;
+          end
         end
         MAIN_VECTOR: begin
           if (h264_done || mpeg2_done) begin
@@ -720,6 +728,11 @@ module vld_mv
             if (record_index == record_total) begin
               main_state <= MAIN_IDLE;
             end
+          end
+        end
+        MAIN_RECORD: begin
+          if (rec_ready) begin
+            main_state <= MAIN_IDLE;
           end
         end
         MAIN_FLUSH: begin
@@ -746,10 +759,21 @@ module vld_mv
   // status other than 0 sends its header alone.
   assign vector_records = !ucmd_arg[2] ? 2'd0 : ((h264 && two_partitions) ? 2'd2 : 2'd1);
 
+  // RECORD shares the header register, so a waiting MBEND does not capture while it is sent.
+  assign record = {ucmd_arg[3:0], ucmd_d[27:0], ucmd_a, ucmd_b};
+
   always_ff @(posedge clk) begin
     if (end_capture) begin
       header_q   <= header;
       send_modes <= ucmd_arg[1];
+    end else if (record_capture) begin
+      header_q <= record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_capture) begin
+      record_last <= ucmd_arg[4];
     end
   end
 
@@ -758,7 +782,7 @@ module vld_mv
       unit_record          <= '0;
       unit_record[95:92]   <= REC_UNIT;
       unit_record[79:48]   <= unit_head;
-      unit_record[47:46]   <= (unit_code > unit_status) ? unit_code : unit_status;
+      unit_record[47:46]   <= (unit_code_merged > unit_status) ? unit_code_merged : unit_status;
       unit_record[15:0]    <= unit_macroblocks;
     end
   end
@@ -791,17 +815,21 @@ module vld_mv
       rec_valid = 1'b1;
       rec_last  = 1'b1;
       rec_data  = unit_record;
+    end else if (main_state == MAIN_RECORD) begin
+      rec_valid = 1'b1;
+      rec_last  = record_last;
     end
   end
 
   // EVENTS
+  // SYNTAX_ERROR follows the status as sent, with the unit's error flag merged.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       ev_unsupported  <= 1'b0;
       ev_syntax_error <= 1'b0;
     end else begin
       ev_unsupported  <= (end_fire & ucmd_arg[4]) | (unit_fire & (unit_code == 2'd1));
-      ev_syntax_error <= (end_fire & ucmd_arg[5]) | (unit_fire & (unit_code == 2'd2));
+      ev_syntax_error <= (end_fire & (end_status == 2'd2)) | (unit_fire & (unit_code_merged == 2'd2));
     end
   end
 

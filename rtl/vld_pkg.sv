@@ -29,6 +29,7 @@ package vld_pkg;
   localparam logic [4:0] OP_M2RESET  = 5'd24;
   localparam logic [4:0] OP_TSTAGE   = 5'd25;
   localparam logic [4:0] OP_TWRITE   = 5'd26;
+  localparam logic [4:0] OP_RECORD   = 5'd27;
 
   // FLOW
   localparam logic [3:0] FLOW_NEXT = 4'd0;

@@ -91,6 +91,7 @@ module vld_sequencer
   logic             is_twrite;
   logic             is_te;
   logic             is_mvd;
+  logic             is_record;
   logic             is_vector;
   logic             needs_empty;
   logic             conditional;
@@ -220,12 +221,13 @@ module vld_sequencer
   assign is_twrite   = (op == OP_TWRITE);
   assign is_te       = (op == OP_TE);
   assign is_mvd      = (op == OP_MVD);
+  assign is_record   = (op == OP_RECORD);
   assign is_vector   = (op == OP_MVD) | (op == OP_M2MV);
   assign is_blocking = (op == OP_NEXTUNIT) | (op == OP_RESID) | (op == OP_M2BLK) | (op == OP_IMODES);
   assign is_field    = ((op >= OP_GETU) & (op <= OP_NEXTUNIT)) | (op == OP_RESID) | (op == OP_M2BLK)
                      | (op == OP_IMODES);
   assign is_unit     = (op == OP_MBSTART) | (op == OP_MBEND) | (op == OP_UNITEND) | (op == OP_MVD)
-                     | (op == OP_MVSKIP) | (op == OP_M2MV) | (op == OP_M2RESET);
+                     | (op == OP_MVSKIP) | (op == OP_M2MV) | (op == OP_M2RESET) | (op == OP_RECORD);
 
   // TSTAGE carries data in the flow field, and LOOP must have NEXT.
   assign flow        = (is_tstage | is_loop) ? FLOW_NEXT : head_instr[43:40];
@@ -237,10 +239,10 @@ module vld_sequencer
   assign needs_empty = is_unit | is_blocking | is_twrite;
 
   // SCOREBOARD
-  assign writes_rd = (rd != 5'd0) & ~is_tstage & ~is_mvd;
-  assign reads_ra  = is_alu | is_te | is_loop | is_vector;
-  assign reads_rb  = (is_alu & ~operand[20]) | is_vector;
-  assign reads_rd  = is_mvd;
+  assign writes_rd = (rd != 5'd0) & ~is_tstage & ~is_mvd & ~is_record;
+  assign reads_ra  = is_alu | is_te | is_loop | is_vector | is_record;
+  assign reads_rb  = (is_alu & ~operand[20]) | is_vector | is_record;
+  assign reads_rd  = is_mvd | is_record;
 
   // Field results are written in order, so only a write outside the field path waits for a
   // pending field write to the same register.

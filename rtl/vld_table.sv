@@ -149,11 +149,18 @@ module vld_table (
 
   // CHECKS
   // A TWRITE comes at most every fourth cycle, so the previous one has landed unless
-  // the motion-vector unit held bank 1 for three cycles in a row.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  // the motion-vector unit held bank 1 for three cycles in a row. Judged only once a reset has been
+  // seen, because the state before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(twrite_valid && write_pending && !write_done));
     end
   end
+`endif
 
 endmodule

@@ -11,6 +11,7 @@ module coef_tb;
   logic [4:0]   ucmd_op = 0;
   logic [30:0]  ucmd_arg = 0;
   logic         ucmd_ready_coef;
+  logic         unit_error = 0;
   logic         coef_wr_valid = 0;
   logic [9:0]   coef_wr_index = 0;
   logic [15:0]  coef_wr_value = 0;

@@ -90,7 +90,9 @@ class Reader(BitReader):
             quiet[0] -= 1
         length = self.pos - start
         if table is mpeg2_tables.ADDRESS_INCREMENT and DESCRIPTORS:
-            emit("F %d %d %d" % (OP["VLC"], DESCRIPTORS["b1"], value))
+            # The image's table holds the increment less 1, and 33 for the escape.
+            entry = 33 if value == mpeg2_tables.ESCAPE else value - 1
+            emit("F %d %d %d" % (OP["VLC"], DESCRIPTORS["b1"], entry))
         else:
             self.pos = start
             emit_getu(length, BitReader.peek(self, length))
@@ -199,14 +201,14 @@ def trace_mpeg2(units):
         picture = self.picture
         emit("D %d" % (picture["intra_dc_precision"] << 5 | picture["intra_vlc_format"] << 3))
 
-    def traced_block(self, number, intra):
+    def traced_block(self, number, intra, coefficients):
         component = 0 if number < 4 else 1 + (number - 4) % 2
-        levels = quietly(block, self, number, intra)
+        quietly(block, self, number, intra, coefficients)
+        levels = coefficients[64 * number:64 * number + 64]
         writes = [(64 * number + index, value) for index, value in enumerate(levels) if value]
         emit("B %d %d" % (number | intra << 4 | component << 5, len(writes)))
         for index, value in writes:
             emit("W %d %d" % (index, value & 0xFFFF))
-        return levels
 
     slice_class.reset_dc = traced_reset
     slice_class.block = traced_block
@@ -264,7 +266,8 @@ def trace_table(units, case):
 
 
 # UNIT ENDS
-# A 3-byte unit read past its end (one overrun), then a 20-byte unit ending inside its second word.
+# A 3-byte unit read past its end (one overrun, EOU 3 at once and later), then a 20-byte unit ending
+# inside its second word, whose EOU shows the overrun flag cleared.
 
 def directed_ends(folder):
     first = bytes([0xA5, 0x3C, 0x80])
@@ -283,7 +286,7 @@ def directed_ends(folder):
     emit("N 0")
     for op, arg, value in [("GETU", 2, 5), ("ALIGN", 0, 0), ("EOU", 0, 0), ("MORE", 0, 1), ("GETU", 7, 0x3C),
                            ("MORE", 0, 0), ("EOU", 0, 0), ("GETU", 7, 0x80), ("EOU", 0, 1), ("GETU", 15, 0),
-                           ("PEEK", 31, 0)]:
+                           ("EOU", 0, 3), ("PEEK", 31, 0), ("EOU", 0, 3)]:
         emit("F %d %d %d" % (OP[op], arg, value))
     emit("N 1")
     for op, arg, value in [("GETU", 31, word(second[0:4])), ("SKIP", 31, 0), ("SKIP", 31, 0),

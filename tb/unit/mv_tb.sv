@@ -18,6 +18,7 @@ module mv_tb;
   logic         above_avail, left_avail;
   logic [31:0]  bottom_counts = 0;
   logic [31:0]  unit_head = 0;
+  logic         unit_error = 0;
   logic         mv_tbl_req, mv_tbl_we;
   logic [3:0]   mv_tbl_row;
   logic [127:0] mv_tbl_wdata;
@@ -36,7 +37,7 @@ module mv_tb;
     .sr_mb_x(sr[16]), .sr_mb_y(sr[17]), .sr_pic_w(sr[18]), .sr_mb_type(sr[19]), .sr_cbp(sr[20]),
     .sr_qp(sr[21]), .sr_slice_xy(sr[22]), .sr_mode(sr[23]), .sr_f_code(sr[24]), .sr_chroma_pred(sr[27]),
     .imode_valid, .imode_prev_flag, .imode_rem, .above_counts, .above_avail, .left_avail,
-    .bottom_counts, .unit_head, .mv_tbl_req, .mv_tbl_we, .mv_tbl_row, .mv_tbl_wdata, .mv_tbl_rdata,
+    .bottom_counts, .unit_head, .unit_error, .mv_tbl_req, .mv_tbl_we, .mv_tbl_row, .mv_tbl_wdata, .mv_tbl_rdata,
     .mv_tbl_gnt, .rec_data, .rec_last, .rec_valid, .rec_ready, .mb_count, .unit_count,
     .ev_unsupported, .ev_syntax_error
   );

@@ -207,12 +207,16 @@ def mpeg2_trace(rng, width, units):
             trace.command(OP_MBSTART)
             vector = [0, 0]
             if kind == "forward":
+                # A motion_code of 0 sometimes sends no M2MV, as in the firmware, and the record keeps the
+                # predictor for that component.
                 for component in range(2):
                     code = rng.randint(-16, 16)
                     f = 1 << (f_codes[component] - 1)
                     residual = rng.randint(0, f - 1) if f > 1 and code != 0 else 0
-                    trace.command(OP_M2MV, component, code, residual)
-                    predictor[component] = mpeg2_vector(predictor[component], code, residual, f_codes[component])
+                    if code != 0 or rng.random() < 0.5:
+                        trace.command(OP_M2MV, component, code, residual)
+                        predictor[component] = mpeg2_vector(predictor[component], code, residual,
+                                                            f_codes[component])
                     vector[component] = predictor[component]
             else:
                 trace.command(OP_M2RESET, 1)

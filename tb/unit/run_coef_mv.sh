@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 seeds=${1:-5}  # seeds of each trace
-build=build/back
+build=${UNIT_BUILD:-build}/back
 mkdir -p "$build"
 failures=0
 options="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"

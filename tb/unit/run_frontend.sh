@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/../.."
-build=build/unit/frontend
+build=${UNIT_BUILD:-build/unit}/frontend
 mkdir -p "$build"
 
 rtl="rtl/vld_pkg.sv rtl/vld_rf_64x64.sv rtl/vld_ram_256x128.sv rtl/vld_fifo.sv rtl/vld_window.sv

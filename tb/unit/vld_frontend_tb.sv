@@ -45,6 +45,7 @@ module vld_frontend_tb;
   logic [31:0]  unit_head;
   logic         fe_empty;
   logic         ev_overrun;
+  logic         unit_error;
   logic         tstage_valid = 0;
   logic [1:0]   tstage_slot = 0;
   logic [47:0]  tstage_data = 0;
@@ -64,7 +65,7 @@ module vld_frontend_tb;
     .coef_wr_valid, .coef_wr_index, .coef_wr_value,
     .above_counts, .above_avail, .left_avail, .bottom_counts,
     .imode_valid, .imode_prev_flag, .imode_rem,
-    .unit_head, .fe_empty, .ev_overrun
+    .unit_head, .fe_empty, .ev_overrun, .unit_error
   );
 
   vld_table u_tbl (
