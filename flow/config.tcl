@@ -94,6 +94,15 @@ set aon_mesh_pitch 12.0
 set mesh_offsets {VSS 2.0 VDD_SW 6.0 VDD_AON 10.0}
 set bridge_gap 12.0
 
+# Over the coefficient store the M6 straps stand at a third of the core pitch.
+set store_master fakeregfile_128x64
+set macro_m6_strap {0.288 0.096 1.8 0.3}
+
+# Rows stop short of a macro's halo, which cuts the core straps, so the last cells of a row beside a macro
+# hang on up to 5 um of rail, where the macro clock buffers stand. A pair of M5 straps just outside each
+# switched macro's halo feeds them.
+set row_end_gap 0.15
+
 # SCAN
 set scan_chains 16
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
