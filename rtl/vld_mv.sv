@@ -828,7 +828,7 @@ module vld_mv
       ev_unsupported  <= 1'b0;
       ev_syntax_error <= 1'b0;
     end else begin
-      ev_unsupported  <= (end_fire & ucmd_arg[4]) | (unit_fire & (unit_code == 2'd1));
+      ev_unsupported  <= (end_fire & (end_status == 2'd1)) | (unit_fire & (unit_code_merged == 2'd1));
       ev_syntax_error <= (end_fire & (end_status == 2'd2)) | (unit_fire & (unit_code_merged == 2'd2));
     end
   end
