@@ -151,3 +151,187 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - ``awready``, ``wready`` and ``arready`` are low while the ``clk`` domain is in reset; an accepted write
        completes after the reset.
      - bench run ``resets``
+   * - 23
+     - An H.264 slice cut inside a macroblock: the model gives the macroblock and the unit status 2, while the
+       block raises only ``OVERRUN`` and its unit-end record says 0.
+     - serious
+     - ``MBEND`` and ``UNITEND`` merge the unit's overrun as status 2. The H.264 firmware tests ``EOU`` bit 1
+       after an SPS, a PPS, a slice header and a skip run, and the model's header for that macroblock carries
+       the fields as the block sends them.
+     - bench run ``h264_p`` (case ``h264_truncated``), ``make fw-check``
+   * - 24
+     - H.264 reconstruction cannot dequantize chroma or deblock from the results: ``chroma_qp_index_offset``,
+       ``disable_deblocking_filter_idc`` and its offsets, the slice type and ``constrained_intra_pred_flag``
+       are in no record.
+     - serious
+     - Each slice sends a parameter record (kind 4) ahead of its first macroblock, built by the firmware with
+       ``RECORD``. Scaling matrices and explicit weighted prediction are unsupported (status 1).
+     - every H.264 case (bench runs ``workload``, ``h264_p``), ``fw_unsupported``
+   * - 25
+     - H.264 ``frame_num`` wraps at 16 with two references, or a slice modifies its reference list: the records
+       give neither ``MaxFrameNum`` nor the commands, so ``ref_idx`` 1 maps to the wrong picture.
+     - serious
+     - The parameter record carries ``log2_max_frame_num_minus4``, ``max_num_ref_frames`` and
+       ``no_output_of_prior_pics_flag``. List modification, adaptive marking, long-term IDR, redundant slices
+       and gaps in ``frame_num`` end with status 1.
+     - ``fw_unsupported`` (simulator and bench run ``h264_p``)
+   * - 26
+     - After a wake the stream names a PPS that was only sent before the sleep, or a PPS ends in an error: the
+       block might decode slices on a stale set.
+     - minor
+     - No change to the block: the reset entry marks every set missing, and a set that ends with status 1 or 2
+       is kept as unsupported or missing, so its slices end with status 1 or 2. The formats now say so, and
+       that the stream must repeat its parameter sets after a wake.
+     - ``fw_syntax``, ``fw_unsupported``
+   * - 27
+     - H.264 fields the firmware did not check: a huge ``first_mb_in_slice`` keeps the firmware in its
+       row-subtraction loop for up to 2^32 iterations, a skip run or a macroblock beyond the picture is sent,
+       and a set ``forbidden_zero_bit``, chroma QP offsets, deblocking fields, ``SliceQPY`` and
+       ``ref_idx_l0`` out of range all give status 0.
+     - serious
+     - Each is checked, with status 2 as the model gives it. The macroblock count of the kept SPS bounds
+       ``first_mb_in_slice``, every skip run and every macroblock. ``intra_chroma_pred_mode`` and
+       ``mb_qp_delta`` stay unchecked, to keep tests out of the I_NxN loop, and the formats give their outcome,
+       which the model follows.
+     - ``fw_syntax`` (simulator and bench)
+   * - 28
+     - An invalid ``coeff_token``, ``total_zeros`` or ``run_before`` code, or a level beyond 16 bits, inside an
+       H.264 slice: the block decodes on with status 0, the model gives status 2.
+     - minor
+     - The CAVLC decoder flags these codes, ``TotalCoeff`` or ``TotalCoeff + total_zeros`` beyond the block, a
+       ``run_before`` above the zeros left and a ``level_prefix`` of 18 or more into the unit's error flag, which
+       an overrun also sets. ``MBEND`` and ``UNITEND`` merge it as status 2, and ``GETU``, ``PEEK`` and ``MORE``
+       return 0 while it is set, so the firmware's slice loop ends the unit after the macroblock. The model
+       ends the macroblock there as after a read past the end.
+     - bench runs ``h264_p`` (case ``h264_residual``, one slice a code) and ``damaged`` (``damaged_h264``, 21
+       units differed before), ``make fw-check``
+   * - 29
+     - An MPEG-2 slice cut inside a macroblock: the model gives the macroblock and the unit status 2, while the
+       block raises only ``OVERRUN`` and its unit-end record says 0.
+     - serious
+     - ``MBEND`` and ``UNITEND`` merge the unit's overrun as status 2. The MPEG-2 firmware tests ``EOU`` bit 1 at
+       the end of each header unit, after a slice header and before a skip run, and the model follows the
+       firmware's order of reads.
+     - bench run ``mpeg2`` (case ``mpeg2_truncated``), ``make fw-check``
+   * - 30
+     - MPEG-2 reconstruction cannot use the results: ``alternate_scan``, ``q_scale_type``, ``intra_dc_precision``,
+       loaded quantiser matrices and each macroblock's ``dct_type`` are in no record.
+     - serious
+     - Each slice sends a parameter record (kind 4) and each loaded matrix eight quantiser matrix records (kind 5),
+       both built by the firmware with ``RECORD``. ``dct_type`` goes to header bit 70.
+     - every MPEG-2 case (bench run ``mpeg2``), ``make fw-check``
+   * - 31
+     - A B picture carries a quant matrix extension: its unit is unsupported and sent no matrix, so the next P
+       pictures are dequantized with the old matrix, all with status 0.
+     - serious
+     - An unsupported picture still reads its extensions and sends its matrices, and matrix records take effect
+       unless their unit ends with status 2.
+     - ``mpeg2_truncated`` (simulator and bench run ``mpeg2``)
+   * - 32
+     - An MPEG-2 picture or sequence header unit ends with status 1 or 2: the formats did not say which state its
+       later pictures and slices use.
+     - serious
+     - The formats give the state: a sequence or picture is kept only after its unit ends with status 0, and a
+       picture unit with status 2 drops the sequence too, as it may have lost a matrix. Pictures without a sequence
+       end with status 2, slices without a picture with status 1.
+     - ``mpeg2_truncated``, ``fw_syntax_mpeg2``
+   * - 33
+     - An MPEG-2 sequence wider or taller than 512 macroblocks: the formats listed no outcome.
+     - minor
+     - None in the block, which already ends such a sequence header with status 1. The formats now list it.
+     - ``fw_unsupported_mpeg2``
+   * - 34
+     - An interlaced MPEG-2 sequence of 720 lines has 46 macroblock rows, but the firmware counted 45 and no record
+       carried the height.
+     - minor
+     - The firmware reads ``progressive_sequence`` and rounds the row count up to even for interlaced sequences,
+       and the parameter record carries the height and width in macroblocks.
+     - ``mpeg2_truncated`` (row 45 decodes, row 46 fails)
+   * - 35
+     - The formats did not say how coefficient beats pair with header records, or from when a parameter or matrix
+       record applies, so a receiver could match them by time.
+     - minor
+     - The interface specification gives the pairing by count and that these records govern the macroblocks whose
+       header records follow them.
+     - none needed
+   * - 36
+     - The MPEG-2 unit definition said "up to the next start code", which would put each extension in a unit of its
+       own.
+     - minor
+     - The formats say that extension and user data start codes stay in the unit of the header they follow, and
+       give the status of group of pictures and sequence end units.
+     - none needed
+   * - 37
+     - MPEG-2 conditions the firmware did not check: a slice row or a macroblock address beyond the picture
+       was decoded with the row wrapping, a start code inside a header unit was ignored by the block and a fault
+       in the model, and a DC out of range, escape levels 0 and -2048, a run beyond the block and an invalid DCT
+       code were faults in the model but decoded by the block.
+     - serious
+     - Rows and addresses are checked (status 2), with a slice kept in one row as the standard requires. The
+       block decoder now flags the block faults as a read past the end, and the firmware tests ``EOU`` after
+       each macroblock so that no further macroblock is sent. A start code inside a header unit stays passed
+       over, as the formats say, since its check needs 4 words and the image has none free.
+     - ``mpeg2_truncated`` (bench run ``mpeg2``), bench run ``damaged`` (case ``damaged_mpeg2``)
+   * - 38
+     - On damaged MPEG-2 data the model raised a fault at codes that B.15, B.10 or B.9 lack, while the block's
+       table walk decodes them (B.15's missing codes as in B.14, the others as 0).
+     - minor
+     - The model follows the table walk of the MPEG-2 image, and the formats give the outcome.
+     - ``damaged_mpeg2`` (simulator), bench run ``damaged``
+   * - 39
+     - The run records give no timing path, so nothing shows what limits the clock, how much of the branch loop
+       through the clamps is left, or where the macros are clocked against the registers.
+     - minor
+     - A timing record of the final layout: the worst setup paths at SS and hold paths at FF split into clock
+       latency, clock-to-output, cell delay by unit and wire delay, both halves of the branch loop, each macro
+       group's clock arrival against the registers' mean, and the limiting path of each clock.
+     - ``make timing_record`` (run by ``make signoff``), ``make test-timing_record``
+   * - 40
+     - The drop limit was judged at the average power of the whole workload run, reset, firmware load and idle
+       tail included, so the peak workload's activity was diluted.
+     - minor
+     - The power check counts activity over the bench's steady-state window of the workload (the middle half of
+       its macroblocks). On the layout of the frozen netlist this raised the power from 80.83 to 81.30 mW and
+       the drop on VDD_SW from 2.33% to 2.34% (limit 2.4%).
+     - sign-off ``power`` and ``ir``
+   * - 41
+     - An MPEG-2 macroblock with a ``motion_code`` of 0 in one component: the firmware skipped ``M2MV`` for it,
+       and the block's vector record sends 0 for that component instead of the predictor.
+     - serious
+     - The firmware runs ``M2MV`` for every component of a forward vector, with no residual for a code of 0,
+       at no cost in words.
+     - ``mpeg2_truncated`` (bench run ``mpeg2``, record 55 failed before), ``damaged_mpeg2``
+   * - 42
+     - A unit ends with status 2 only through the unit's error flag (a read past the end or an invalid residual
+       code): ``SYNTAX_ERROR`` was not raised, since it followed the firmware's flags alone.
+     - minor
+     - ``SYNTAX_ERROR`` is raised by every header or unit-end record sent with status 2. ``OVERRUN`` stays for
+       reads past the end only, and the interface specification says so.
+     - bench runs ``h264_p`` and ``mpeg2`` (cases ``h264_residual`` and ``mpeg2_residual``, ``EVENTS`` cleared
+       before each), ``damaged``
+   * - 43
+     - The MPEG-2 vector record carried only the components that ``M2MV`` had run for in the macroblock, so its
+       content depended on the firmware's choice for a ``motion_code`` of 0.
+     - minor
+     - The record takes both predictors at ``MBEND``, which ``M2RESET`` clears and a code of 0 leaves as they are.
+       With today's image, which runs ``M2MV`` for both components, no case tells the two rules apart.
+     - ``mpeg2_residual`` (a vector component with ``motion_code`` 0 next to one without), bench run ``mpeg2``
+   * - 44
+     - The instruction-set simulator took a ``coded_block_pattern`` code number above 47 as code 0 (pattern 47 in
+       an intra macroblock) and read an Exp-Golomb prefix of 32 zeros, where the block and the model give
+       pattern 0 and stop the prefix at 31 zeros.
+     - minor
+     - The simulator follows the block, as the formats give it.
+     - ``make fw-check`` (``damaged_h264``, 8 records differed before)
+   * - 45
+     - An H.264 unit whose value read past the end is unsupported syntax (a slice's ``pic_parameter_set_id``
+       above 3, an SPS's ``frame_mbs_only_flag`` 0, a P ``mb_type`` of 3): the model gave status 1, where the
+       block merges the read past the end as status 2. The firmware then kept such an SPS or PPS as
+       unsupported, so a slice on it ended with status 1, not 2 as for a missing set.
+     - minor
+     - The model lets the read past the end outrank unsupported syntax, for the unit and for the macroblock's
+       header, and drops a parameter set that read past its end. The firmware tests ``EOU`` bit 1 where an SPS
+       or PPS is found unsupported and keeps it as missing then, for 2 words.
+     - ``h264_truncated`` in bench run ``h264_p`` (the model from before stops its generator, and the image
+       from before fails 2 of its records in the simulator), ``damaged_h264`` (2 records failed before),
+       bench run ``damaged``

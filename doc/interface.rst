@@ -180,6 +180,12 @@ are ignored with OKAY. ``wstrb`` is ignored: every write writes the whole regist
      - RO
      - ``[3:0]`` ``COEF_LANES``
 
+``SYNTAX_ERROR`` is set by every header or unit-end record sent with status 2, whether the firmware reported
+the fault or the unit's error flag (a read past the end or an invalid residual code) gave the status.
+``UNSUPPORTED`` is set by every header or unit-end record sent with status 1, so a status 1 that the
+unit's error flag raises to 2 sets only ``SYNTAX_ERROR``. ``OVERRUN`` is set by a read past the end of a unit
+only.
+
 ``irq`` is high while any bit of ``EVENTS`` is set and ``IRQ_ENABLE`` is set. Events from the switched
 domain are taken through the clamps, so none are raised while it is isolated.
 
@@ -200,7 +206,11 @@ Ordering
 - Firmware load against fetch: no write reaches the microcode while the sequencer can fetch (see above).
 - Table build against lookup: in instruction order.
 - Store halves: MBSTART waits until a half is free; a half drains in macroblock order.
-- Output streams: coefficient beats and records are independent streams, each in macroblock order.
+- Output streams: coefficient beats and records are independent streams, each in macroblock order. They
+  are paired by count, never by arrival time. A header record with skipped 0 and status 0 owns the next
+  ``tlast``-delimited group of beats, and no other record owns beats. A parameter record or an MPEG-2
+  quantiser matrix record governs the macroblocks whose header records follow it in the record stream, so a
+  receiver may read records ahead of the beats that they govern.
 
 Resets
 ------

@@ -129,10 +129,10 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - 0
    * - 1
      - GETU
-     - ``u(n)``, the next ``n`` bits, ``n = operand[4:0] + 1``
+     - ``u(n)``, the next ``n`` bits, ``n = operand[4:0] + 1``, and 0 while the unit's error flag is set
    * - 2
      - PEEK
-     - the next ``n`` bits without advancing
+     - the next ``n`` bits without advancing, and 0 while the unit's error flag is set
    * - 3
      - SKIP
      - 0, advances ``n`` bits
@@ -157,10 +157,11 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - 0, advances to the next byte boundary of the unit
    * - 10
      - MORE
-     - H.264 ``more_rbsp_data()``, 1 or 0
+     - H.264 ``more_rbsp_data()``, 1 or 0, and 0 while the unit's error flag is set
    * - 11
      - EOU
-     - 1 if every bit of the unit has been read, else 0
+     - bit 0 is 1 when every bit of the unit has been read, and bit 1 is the unit's error flag (see Front
+       end), so ``R`` is 3 after a read past the end
    * - 12
      - NEXTUNIT
      - 0. With ``operand[0]`` set, discards the rest of the current unit. Then, if the run permit is low, the
@@ -170,7 +171,8 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - ALU
      - ``reg[ra] op B``, where ``B`` is ``operand[15:0]`` sign-extended when ``operand[20]`` is 1, else
        ``reg[rb]``; ``op = operand[19:16]``: 0 ADD, 1 SUB, 2 AND, 3 OR, 4 XOR, 5 SHL, 6 SHR, 7 SAR, 8 MOV (B),
-       9 SLT (signed, 1 or 0), 10 SEQ (1 or 0), 11 MIN (signed), 12 MAX (signed), 13 SLTU. Shifts use ``B[4:0]``
+       9 SLT (signed, 1 or 0), 10 SEQ (1 or 0), 11 MIN (signed), 12 MAX (signed), 13 SLTU. Shifts use ``B[4:0]``.
+       Functions 14 and 15 are reserved and give 0
    * - 14
      - LOOP
      - 0. Runs the body from the next address to ``target`` inclusive ``count`` times, where ``count`` is
@@ -185,21 +187,29 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - 0. Ends the macroblock: sends its records, hands its store half to the drain when ``operand[3]`` is
        set, and writes its context. Flags: ``operand[0]`` skipped, ``[1]`` send the intra mode record,
        ``[2]`` send the vector records, ``[3]`` coded (drain), ``[4]`` unsupported (status 1), ``[5]``
-       syntax error (status 2)
+       syntax error (status 2). The unit's error flag gives status 2 as well. A macroblock with a status
+       other than 0 sends its header record alone and drains nothing. With no flags the header record is
+       sent alone. The header takes ``MB_TYPE[5:0]`` (0 for a skipped H.264 macroblock), ``QP[5:0]`` and
+       ``CBP[5:0]`` in H.264 or ``CBP[11:0]`` in MPEG-2. The records follow in the order header, intra mode,
+       vectors, in either format. The intra mode record holds the modes of the last IMODES (all 2 after a
+       reset of the switched domain). In MPEG-2 one vector record holds the two predictors. In H.264 the
+       first vector record holds the last 16x16, upper or P_Skip vector of the macroblock (reference 0 and
+       vector 0 when there is none), and a second follows once a lower MVD has run
    * - 17
      - UNITEND
      - 0. Sends the unit-end record with the unit's status and macroblock count. ``operand[1:0]`` is a
-       status for the unit as a whole (1 unsupported, 2 syntax error), merged with those of its macroblocks
-       (the larger wins)
+       status for the unit as a whole (1 unsupported, 2 syntax error, and 3 gives 2), merged with those of its
+       macroblocks and with status 2 when the unit's error flag is set (the larger wins)
    * - 18
      - RESID
      - 0. H.264 residual of the macroblock, run by the front end and the coefficient unit on their own:
-       ``operand[0]`` Intra 16x16, the coded block pattern from ``CBP``. The sequencer waits until it is done
+       ``operand[0]`` Intra 16x16, the coded block pattern from ``CBP``. The sequencer waits until it is done.
+       An invalid code sets the unit's error flag (see Front end)
    * - 19
      - M2BLK
      - 0. One MPEG-2 block: ``operand[3:0]`` block number, ``operand[4]`` intra, ``operand[6:5]`` component
        (0 Y, 1 Cb, 2 Cr). Uses the DCT tables named in ``TBL_DCT`` and ``TBL_DC``. The sequencer waits until it
-       is done
+       is done. An invalid code or value sets the unit's error flag (see Front end)
    * - 20
      - IMODES
      - 0. H.264 Intra 4x4 prediction modes: sixteen ``prev_intra4x4_pred_mode_flag`` and
@@ -216,7 +226,8 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - M2MV
      - 0. MPEG-2 forward vector component: ``motion_code`` in ``reg[ra]``, ``motion_residual`` in
        ``reg[rb]``, ``operand[0]`` 0 horizontal, 1 vertical; updates the predictor with the ``F_CODE``
-       range rule
+       range rule. The unit takes ``motion_code`` from bits 5:0 and ``motion_residual`` from bits 7:0, and
+       an ``f_code`` of 0 as 1 and one above 9 as 9
    * - 24
      - M2RESET
      - 0. MPEG-2: ``operand[0]`` resets the vector predictors to 0, ``operand[1]`` resets the DC predictors to
@@ -229,6 +240,12 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
    * - 26
      - TWRITE
      - 0. Writes the staging register to table row ``operand[8:0]`` (0 to 511) and clears it
+   * - 27
+     - RECORD
+     - 0. Sends one record on ``m_axis_rec_``, in order with the records of MBEND and UNITEND: the kind
+       ``operand[3:0]`` in bits ``[95:92]``, ``reg[rd][27:0]`` in ``[91:64]`` (``rd`` is a source here and is
+       not written), ``reg[ra]`` in ``[63:32]`` and ``reg[rb]`` in ``[31:0]``, with ``tlast`` from
+       ``operand[4]``. Waits while the record path holds an earlier record
 
 A field instruction that needs more bits than the window holds waits for the stream. The window is
 counted as holding data once it has two words, or the unit's last beat, so the first field of a unit waits
@@ -271,7 +288,7 @@ record assembly; the firmware writes them like any other register.
    * - 23
      - ``MODE``
      - ``[0]`` format (0 MPEG-2, 1 H.264), ``[2:1]`` chroma format (1, 2, 3), ``[3]`` intra_vlc_format,
-       ``[4]`` P picture or slice, ``[6:5]`` intra_dc_precision, ``[7]`` intra macroblock, ``[8]``
+       ``[4]`` H.264 P slice, ``[6:5]`` intra_dc_precision, ``[7]`` intra macroblock, ``[8]``
        constrained_intra_pred_flag
    * - 24
      - ``F_CODE``
@@ -318,8 +335,62 @@ pairs through the B.14 or B.15 table until end of block, reading the sign bit an
 12-bit level itself, and the special first code of a non-intra block.
 
 End of data. ``MORE`` looks at the unit's last kept byte and returns 0 when only the stop bit and its
-trailing zeros remain. ``EOU`` returns 1 when the pointer has reached the end of the last kept byte. Both wait
-until the unit's ``tlast`` beat is in the window when the answer depends on it.
+trailing zeros remain. ``EOU`` sets bit 0 when the pointer has reached the end of the last kept byte. Both
+wait until the unit's ``tlast`` beat is in the window when the answer depends on it.
+
+A field or block decoder that advances the pointer past the end of the last kept byte reads zeros there,
+raises the ``OVERRUN`` event and sets the unit's error flag. A ``PEEK`` past the end sets nothing. The block
+decoders also set the flag on an invalid residual code (below), which raises no ``OVERRUN``. The flag is
+sticky and clears when NEXTUNIT moves to the next unit. ``EOU`` returns it in bit 1, and MBEND and UNITEND
+merge it into their records as status 2, so firmware that branches on ``EOU`` being nonzero still sees the
+end of the unit. While the flag is set, ``GETU``, ``PEEK`` and ``MORE`` return 0, as they do past the end of
+the unit, so firmware that ends a slice on a ``MORE`` or a peeked code of 0 ends the unit after the macroblock
+in which the flag was set.
+
+Invalid residual codes. A block decoder that meets one of the codes below sets the unit's error flag before
+the sequencer sees its RESID or M2BLK complete, and decodes on as the table gives, to the end of its block and
+macroblock. Nothing it sends after the code counts, because MBEND then sends the header record alone with
+status 2 and the macroblock drains nothing.
+
+.. list-table:: Invalid residual codes
+   :header-rows: 1
+
+   * - decoder
+     - code or value
+     - taken as
+   * - RESID
+     - a ``coeff_token`` that the table for ``nC`` lacks
+     - 16 bits, no coefficients
+   * - RESID
+     - ``TotalCoeff`` 16 in a block of 15 coefficients
+     - as decoded
+   * - RESID
+     - a ``total_zeros`` that the table for ``TotalCoeff`` lacks
+     - 0 bits, value 0
+   * - RESID
+     - ``TotalCoeff + total_zeros`` beyond the block
+     - as decoded
+   * - RESID
+     - a ``run_before`` that the table for ``zerosLeft`` lacks
+     - 0 bits, value 0
+   * - RESID
+     - ``run_before`` above ``zerosLeft``
+     - ends the block's runs
+   * - RESID
+     - a ``level_prefix`` of 18 or more, beyond the 32-bit window (every level beyond 16 bits has one)
+     - as decoded
+   * - M2BLK
+     - a code whose table entry is a leaf of length 0 (no code)
+     - the entry's value, end of block in the MPEG-2 image's DCT tables
+   * - M2BLK
+     - an escape level of 0 or -2048
+     - written as read
+   * - M2BLK
+     - a coefficient at scan position 64 or beyond
+     - placed at the position's low 6 bits
+   * - M2BLK
+     - an intra DC value outside 0 to 2^(8 + ``intra_dc_precision``) - 1
+     - sent modulo 4096, kept by the predictor
 
 Table engine
 ------------
@@ -395,7 +466,8 @@ register as the macroblock column moves on. The entry of column ``x - 1`` is hel
 current row overwrites it, for the above-left neighbour.
 
 Record assembly is in this unit. MBEND sends the header record from the syntax registers, then the intra
-mode record or the vector records.
+mode record or the vector records. RECORD loads its record into the header register once the earlier records
+have left, and a following MBEND waits until it has been sent.
 
 Run permit, reset entry and firmware reload
 -------------------------------------------
@@ -428,15 +500,15 @@ assembler (``fw/asm.py``) builds ``fw/mpeg2.hex`` and ``fw/h264.hex`` and report
      - table rows
      - total words
    * - MPEG-2
-     - 261
-     - 250
-     - 72
-     - 511
+     - 267
+     - 245
+     - 70
+     - 512
    * - H.264
-     - 459
+     - 492
      - 0
      - 0
-     - 459
+     - 492
 
 The H.264 image keeps one SPS, the last one received, whatever its ``seq_parameter_set_id``, and the PPS with
 identifiers 0 to 3. A PPS with a larger identifier ends its unit with status 1 and is not kept, and a slice
@@ -518,10 +590,13 @@ copy is pipelined.
 Floorplan
 ---------
 
-The core holds the synthesized cells and the macros at 52% utilization, as a 3:2 rectangle. At the current
-netlist the standard cells take 4,379 um2 and the twelve macros 7,210 um2, so the core is 22,285 um2, or
-183.01 x 121.77 um (451 rows), and the die, with a margin of 1.08 um on each side, is 185.17 x 123.93 um. The plan's first estimate of
-206 x 137 um assumed 50,000 cells, and synthesis gives about 29,000 at eight lanes.
+The outline is frozen. It was sized from the netlist at the freeze, in which the standard cells take 4,379
+um2 and the twelve macros 7,210 um2. At 52% starting utilization the core needs 22,285 um2, which as a 3:2
+rectangle on the site grid is 183.006 x 121.770 um (3,389 sites by 451 rows). With a margin of 1.08 um on
+each side the die is 185.166 x 123.930 um, or 22,948 um2, within the outline goal of 22,950 um2. The flow
+settings hold the core as these numbers, so a later netlist changes only the utilization that the floorplan
+stage reports, and the floorplan check fails a die, core or row count that differs from them. An early
+estimate of 206 x 137 um assumed 50,000 cells, and synthesis gives about 29,000 at eight lanes.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -570,17 +645,22 @@ to them needs two cuts. In the switched area the mesh carries VSS and VDD_SW at 
 always-on area it carries VSS and VDD_AON at 12 um, the least pitch at which the grid generator keeps all
 three nets' straps there. VSS straps stand at the same offsets in both grids, so they line up across the
 fence and are joined there. The store and FIFO register files draw about 10 mA each, so they get M5 straps of
-their own every 1.62 um, clear of their pin columns, which spread the current over more M6 crossings. The
-other macros' M4 supply straps are crossed by the M5 straps of their domain. Supply pins of every cell, taps
-and fill included, are connected by region in a script that counts them, and a count with an open pin stops
-the flow.
+their own every 1.62 um, clear of their pin columns, which spread the current over more M6 crossings. Over the
+store they also get M6 straps every 1.8 um, joined to the core's M7. Rows stop short of a macro's halo, and
+the halo cuts the core straps, so a pair of M5 straps stands just outside the halo of each switched macro to
+feed the row ends, where the macro clock buffers stand. The other macros' M4 supply straps are crossed by the
+M5 straps of their domain. Supply pins of every cell, taps and fill included, are connected by region in a
+script that counts them, and a count with an open pin stops the flow.
 
 Bumps of 16 um stand on a 40 um grid over the block, columns at x = 16, 56, 96, 136 and 176 um and rows at
 y = 20, 60 and 100 um, so that the east column stands over the coefficient store. VSS takes seven sites,
 VDD_SW six and VDD_AON two, both in the always-on row, which carry its load without straps over the switched
 area. Each bump feeds every M9 strap of its net with at least half its width under the pad, at points 2 um
 apart along it, which is how sign-off is given the sources. The limit is 2.4% of the supply at the typical
-corner on each net.
+corner on each net. The drop is taken at the power of the peak workload, the bench run ``workload`` (a
+high-rate all-intra H.264 CAVLC stream of small blocks), with its activity counted over the middle half of
+its macroblocks, where the bench measures the steady state, so that the reset, the firmware load and the idle
+tail are left out.
 
 Clock tree
 ----------
@@ -589,15 +669,23 @@ Clock tree
 feeds the always-on registers and the microcode macros, and the switched root gate, standing in the always-on
 area under the die's centre, drives a trunk buffer at the core's centre, from which a balanced tree of LVT
 buffers reaches the unit clock gates (ICGx2 in LVT) and the registers. The tree is routed on M5 and M6 with
-double spacing; the router keeps the least width on those layers, so the plan's double width is not built. The
+double spacing; the router keeps the least width on those layers, so double width is not built. The
 SRAM clock pins are taken off the network while the tree is built and then hung on the register tree, each
-behind a buffer beside the macro on the branch whose arrival comes nearest the registers' mean.
+behind a buffer beside the macro on the branch whose arrival, with that buffer, comes nearest 15 ps ahead of
+the registers' mean. The early clock eases hold at the macro inputs and setup from the macro outputs, while
+setup into the macros has hundreds of picoseconds to spare.
 ``axil_clk`` has a tree of its own in the always-on area.
 
 Insertion delay at the slow corner must be at most 350 ps on ``clk`` and 420 ps on ``axil_clk``, macro clock
 pins included. Port registers of each clock must lie within 5% of the period of their mean arrival, which is
 50 ps on ``clk``, so the always-on port registers of ``rst_n`` and ``pwr_`` hang on a branch matched to the
 switched leaves.
+
+The timing record (``make timing_record``, run by ``make signoff``) gives, from the final layout, the worst
+setup paths at SS and hold paths at FF with the delay split into clock latency, clock-to-output, cell delay by
+unit and wire delay, both halves of the branch loop (sequencer through the clamps into the microcode macros,
+and the instruction back into the sequencer), and each macro group's clock arrival against the registers'
+mean.
 
 Scan
 ----

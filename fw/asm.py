@@ -10,14 +10,14 @@ OPS = {
     "nop": 0, "getu": 1, "peek": 2, "skip": 3, "ue": 4, "se": 5, "te": 6, "me": 7, "vlc": 8, "align": 9,
     "more": 10, "eou": 11, "nextunit": 12, "alu": 13, "loop": 14, "mbstart": 15, "mbend": 16, "unitend": 17,
     "resid": 18, "m2blk": 19, "imodes": 20, "mvd": 21, "mvskip": 22, "m2mv": 23, "m2reset": 24,
-    "tstage": 25, "twrite": 26,
+    "tstage": 25, "twrite": 26, "record": 27,
 }
 
 FLOWS = {"next": 0, "jump": 1, "bz": 2, "bnz": 3, "bneg": 4, "disp": 5, "call": 6, "ret": 7}
 
 ALU_OPS = {
     "add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar": 7, "mov": 8, "slt": 9,
-    "seq": 10, "min": 11, "max": 12, "sltu": 13,
+    "seq": 10, "min": 11, "max": 12, "sltu": 13, "alu14": 14, "alu15": 15,
 }
 
 REGISTER_NAMES = {
@@ -31,6 +31,7 @@ M2RESET_FLAGS = {"mv": 1, "dc": 2}
 UNIT_STATUS = {"unsupported": 1, "syntax_error": 2}
 COMPONENTS = {"y": 0, "cb": 1, "cr": 2}
 PARTITIONS = {"whole": 0, "upper": 1, "lower": 2}
+RECORD_KINDS = {"param": 4, "qmatrix": 5}
 
 TABLE_BUILD_OPS = (OPS["tstage"], OPS["twrite"])
 
@@ -605,7 +606,7 @@ class Assembler:
                     raise AsmError("%s: loop end before the loop" % line.where())
             elif mnemonic == "mbend":
                 need(1)
-                operand = keywords(arguments[0], MBEND_FLAGS)
+                operand = keywords(arguments[0], dict(MBEND_FLAGS, none=0))
             elif mnemonic == "resid":
                 if arguments:
                     need(1)
@@ -622,6 +623,21 @@ class Assembler:
                 ra = self.register(arguments[1], line)
                 rb = self.register(arguments[2], line)
                 operand = keywords(arguments[3], PARTITIONS)
+            elif mnemonic == "record":
+                if len(arguments) not in (4, 5):
+                    raise AsmError("%s: record takes 4 or 5 operands" % line.where())
+                rd = self.register(arguments[0], line)
+                ra = self.register(arguments[1], line)
+                rb = self.register(arguments[2], line)
+                kind_text = arguments[3].strip()
+                if kind_text.lower() in RECORD_KINDS:
+                    operand = RECORD_KINDS[kind_text.lower()]
+                else:
+                    operand = self.evaluate(kind_text, line)
+                    if not 0 <= operand <= 15:
+                        raise AsmError("%s: record kind %d beyond 4 bits" % (line.where(), operand))
+                if len(arguments) == 5:
+                    operand |= keywords(arguments[4], {"last": 16})
             elif mnemonic == "m2mv":
                 need(3)
                 ra = self.register(arguments[0], line)

@@ -10,10 +10,10 @@ from model import h264_plans as plans                                    # noqa:
 from model.bitstream import BitWriter                                    # noqa: E402
 from model.decode import decode_units                                    # noqa: E402
 from model.h264_encoder import H264Encoder, SLICE_I, SLICE_P             # noqa: E402
-from model.mpeg2_encoder import Mpeg2Encoder, start_code                 # noqa: E402
+from model.mpeg2_encoder import Mpeg2Encoder, start_code, picture_fields  # noqa: E402
 from model import mpeg2_tables as tables                                  # noqa: E402
 from model.outputs import (Output, header_record, vector_record, stream_beats, stream_lines, coef_lines,  # noqa: E402
-                           record_lines)
+                           record_lines, parameter_record)
 from model.streamgen import vector_target, first_difference, mpeg2_slice_plans   # noqa: E402
 
 GENERATOR = "python3 -m fw.cases"
@@ -24,8 +24,7 @@ def header_variants(rng):
     """H.264 header syntax that the firmware parses but the other cases leave out."""
     expect = Output()
     encoder = H264Encoder(rng, expect)
-    encoder.sequence_parameter_set(profile=100, level=40, width=11, height=3, log2_max_frame_num=9, poc_type=1,
-                                   extra_high=True)
+    encoder.sequence_parameter_set(profile=100, level=40, width=11, height=3, log2_max_frame_num=9, poc_type=1)
     encoder.picture_parameter_set(identifier=3, references=3, init_qp=33, bottom_field_poc=1, extension=True)
     encoder.picture_parameter_set(identifier=2, references=1, init_qp=21, constrained=1, deblocking=0,
                                   bottom_field_poc=1)
@@ -87,7 +86,8 @@ def h264_unit(encoder, writer, nal_ref_idc, nal_type, status):
 
 
 def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0, frame_mbs_only=1, width=11,
-             height=3, identifier=0, poc_type=0, poc_cycle=0):
+             height=3, identifier=0, poc_type=0, poc_cycle=0, bypass=0, scaling=0, frame_num_bits=4, references=4,
+             gaps=0):
     writer = BitWriter()
     writer.u(8, profile)
     writer.u(8, 0)
@@ -99,8 +99,9 @@ def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0
             writer.u(1, 0)
         writer.ue(luma_depth)
         writer.ue(chroma_depth)
-        writer.u(2, 0)
-    writer.ue(0)                # log2_max_frame_num 4
+        writer.u(1, bypass)
+        writer.u(1, scaling)
+    writer.ue(frame_num_bits - 4)
     writer.ue(poc_type)
     if poc_type == 0:
         writer.ue(2)            # log2_max_pic_order_cnt_lsb 6
@@ -111,8 +112,8 @@ def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0
         writer.ue(poc_cycle)
         for _ in range(min(poc_cycle, 255)):
             writer.se(2)
-    writer.ue(4)
-    writer.u(1, 0)
+    writer.ue(references)
+    writer.u(1, gaps)
     writer.ue(width - 1)
     writer.ue(height - 1)
     writer.u(1, frame_mbs_only)
@@ -123,7 +124,7 @@ def h264_sps(encoder, status, profile=77, chroma=1, luma_depth=0, chroma_depth=0
 
 
 def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8=None, sps=0, references=1,
-             init_qp=26):
+             init_qp=26, weighted=0, chroma=0, scaling=0, second_chroma=0):
     writer = BitWriter()
     writer.ue(identifier)
     writer.ue(sps)
@@ -136,21 +137,24 @@ def h264_pps(encoder, identifier, status, cabac=0, slice_groups=0, transform_8x8
             writer.ue(3)
     writer.ue(references - 1)
     writer.ue(0)
-    writer.u(3, 0)
+    writer.u(1, weighted)
+    writer.u(2, 0)
     writer.se(init_qp - 26)
     writer.se(0)
-    writer.se(0)
+    writer.se(chroma)
     writer.u(3, 0b100)
     if transform_8x8 is not None:
-        writer.u(2, transform_8x8 << 1)
-        writer.se(0)
+        writer.u(1, transform_8x8)
+        writer.u(1, scaling)
+        writer.se(second_chroma)
     h264_unit(encoder, writer, 3, 8, status)
 
 
-def h264_slice_header(encoder, slice_type, status, pps=0, references=None):
+def h264_slice_header(encoder, slice_type, status, pps=0, references=None, first_mb=0, modification=0, adaptive=0,
+                      qp_delta=0, deblocking=(1,), weighted=0):
     """A non-IDR slice header on the SPS of h264_sps and a PPS with deblocking fields, then one skip run."""
     writer = BitWriter()
-    writer.ue(0)
+    writer.ue(first_mb)
     writer.ue(slice_type)
     writer.ue(pps)
     writer.u(4, 1)
@@ -159,10 +163,22 @@ def h264_slice_header(encoder, slice_type, status, pps=0, references=None):
         writer.u(1, references is not None)
         if references is not None:
             writer.ue(references - 1)
-        writer.u(1, 0)
-    writer.u(1, 0)              # adaptive_ref_pic_marking_mode_flag
-    writer.se(0)
-    writer.ue(1)                # disable_deblocking_filter_idc
+        writer.u(1, modification)
+        if modification:
+            writer.ue(0)
+            writer.ue(0)
+            writer.ue(3)
+        if weighted:
+            writer.string("1 1 0 0")    # both denominators 0, no weights for the one reference
+    writer.u(1, adaptive)
+    if adaptive:
+        writer.ue(1)
+        writer.ue(0)
+        writer.ue(0)
+    writer.se(qp_delta)
+    writer.ue(deblocking[0])    # disable_deblocking_filter_idc
+    for offset in deblocking[1:]:
+        writer.se(offset)
     writer.ue(0)
     h264_unit(encoder, writer, 2, 1, status)
 
@@ -203,10 +219,19 @@ def unsupported_h264(rng):
     # sequence parameter sets, each followed by a slice on it
     for fields in (dict(profile=100, chroma=2), dict(profile=100, chroma=0), dict(profile=100, chroma=3),
                    dict(profile=100, luma_depth=2), dict(profile=100, chroma_depth=1), dict(frame_mbs_only=0),
-                   dict(width=513), dict(height=513)):
+                   dict(width=513), dict(height=513), dict(profile=100, bypass=1), dict(profile=100, scaling=1),
+                   dict(gaps=1)):
         h264_sps(encoder, UNSUPPORTED, **fields)
         h264_slice_header(encoder, 2, UNSUPPORTED)
     h264_sps(encoder, 0, width=512, height=512)
+
+    # scaling matrices, weighted prediction, list modification and adaptive marking
+    h264_pps(encoder, 1, UNSUPPORTED, transform_8x8=0, scaling=1)
+    h264_slice_header(encoder, 2, UNSUPPORTED, pps=1)
+    h264_pps(encoder, 2, 0, weighted=1)
+    h264_slice_header(encoder, 0, UNSUPPORTED, pps=2, weighted=1)
+    h264_slice_header(encoder, 0, UNSUPPORTED, modification=1)
+    h264_slice_header(encoder, 2, UNSUPPORTED, adaptive=1)
     h264_sps(encoder, 0, profile=100)
     encoder.new_picture(pps=0)
     encoder.slice([plans.intra4x4(rng, density) for _ in range(5)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
@@ -232,7 +257,13 @@ def syntax_h264(rng):
     h264_sps(encoder, SYNTAX_ERROR, poc_type=1, poc_cycle=256)
     h264_slice_header(encoder, 2, SYNTAX_ERROR)
     h264_sps(encoder, 0, poc_type=1, poc_cycle=255)
+    h264_sps(encoder, SYNTAX_ERROR, frame_num_bits=17)
+    h264_sps(encoder, SYNTAX_ERROR, references=17)
     encoder.sequence_parameter_set(**sequence)
+
+    # a forbidden_zero_bit set
+    encoder.units.append(bytes([0xE7]) + encoder.units[-1][1:])
+    expect.unit_end(SYNTAX_ERROR, encoder.units[-1], 0)
 
     # PPS identifiers above 3 are not kept, and fields out of range leave the identifier without a set
     h264_pps(encoder, 256, SYNTAX_ERROR)
@@ -248,6 +279,15 @@ def syntax_h264(rng):
     for init_qp in (-1, 52):
         h264_pps(encoder, 3, SYNTAX_ERROR, init_qp=init_qp)
         h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=3)
+    for fields in (dict(chroma=13), dict(chroma=-13), dict(transform_8x8=0, second_chroma=-13)):
+        h264_pps(encoder, 3, SYNTAX_ERROR, **fields)
+        h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=3)
+
+    # slice header fields out of range, and a first macroblock beyond the picture
+    h264_pps(encoder, 3, 0)
+    for fields in (dict(deblocking=(3,)), dict(deblocking=(0, 7, 0)), dict(deblocking=(2, 0, -7)),
+                   dict(qp_delta=26), dict(first_mb=33)):
+        h264_slice_header(encoder, 2, SYNTAX_ERROR, pps=3, **fields)
     encoder.new_picture(pps=0)
     encoder.slice([plans.intra4x4(rng, density) for _ in range(3)], 0, SLICE_I, pps=0, idr=True, nal_ref_idc=1)
 
@@ -365,11 +405,12 @@ def unsupported_mpeg2(rng):
 
     # sequence headers, each followed by a picture and a slice
     for fields in (dict(extension=False), dict(extensions=(5,)), dict(extensions=(2, 3)), dict(extensions=(4,)),
-                   dict(horizontal=8193), dict(vertical=8208), dict(user_data=True, extensions=(5,))):
+                   dict(extensions=(2, 7)), dict(horizontal=8193), dict(vertical=8208),
+                   dict(user_data=True, extensions=(5,))):
         mpeg2_sequence(encoder, UNSUPPORTED, **fields)
         mpeg2_raw(encoder, 0x00, SYNTAX_ERROR)
         mpeg2_slice_start(encoder, UNSUPPORTED)
-    mpeg2_sequence(encoder, 0, horizontal=8192, vertical=8192, user_data=True, extensions=(2, 7))
+    mpeg2_sequence(encoder, 0, horizontal=8192, vertical=8192, user_data=True, extensions=(2, 0))
     mpeg2_sequence(encoder, 0, extensions=(2,))
     encoder.sequence_header(352, 64)
     encoder.picture_header(1)
@@ -377,17 +418,24 @@ def unsupported_mpeg2(rng):
     return encoder.units, expect
 
 
-def mpeg2_slice_raw(encoder, row, quant, bits, status, fault=None, count=0):
+def mpeg2_parameters(encoder):
+    picture = encoder.picture
+    encoder.expect.parameters(parameter_record(0, picture["type"] == 1, picture_fields(picture, encoder.sequence)))
+
+
+def mpeg2_slice_raw(encoder, row, quant, bits, status, fault=None, count=0, fault_row=None):
     """A slice of hand-written macroblock bits, and the header record of the macroblock that fails."""
     writer = BitWriter()
     start_code(writer, row + 1)
     writer.u(5, quant)
     writer.u(1, 0)
     writer.string(bits)
+    if quant:
+        mpeg2_parameters(encoder)
     if fault is not None:
         x, mb_type, intra, fault_quant = fault
-        encoder.expect.macroblock(header_record(x, row, 0, intra=intra, mb_type=mb_type, quant=fault_quant,
-                                                status=status))
+        encoder.expect.macroblock(header_record(x, row if fault_row is None else fault_row, 0, intra=intra,
+                                                mb_type=mb_type, quant=fault_quant, status=status))
     writer.align_zero()
     encoder.units.append(writer.tobytes())
     encoder.expect.unit_end(status, encoder.units[-1], count)
@@ -407,18 +455,21 @@ def syntax_mpeg2(rng):
         mpeg2_slice_start(encoder, UNSUPPORTED)
     encoder.sequence_header(352, 64)
 
-    # forward f_code 0 and 10 in a P picture, and 0 in an I picture where it is not used
+    # forward f_code 0 and 10 in a P picture, and 0 in an I picture where it is not used. A picture that fails
+    # drops its sequence, as it may have lost a matrix.
     for f_code in ((0, 3), (3, 10)):
         mpeg2_picture(encoder, SYNTAX_ERROR, 2, f_code=f_code)
         mpeg2_slice_start(encoder, UNSUPPORTED)
+        mpeg2_picture(encoder, SYNTAX_ERROR, 1)
+        encoder.sequence_header(352, 64)
     mpeg2_picture(encoder, 0, 1, f_code=(0, 0))
 
     # I picture: quantiser_scale_code 0 in a slice and in a macroblock, a first macroblock beyond the row,
     # a skipped macroblock, the stuffing code and an invalid macroblock_type
     encoder.picture_header(1)
     mpeg2_slice_raw(encoder, 0, 0, "11", SYNTAX_ERROR)
-    mpeg2_slice_raw(encoder, 1, 9, "1" + "01" + "00000", SYNTAX_ERROR, fault=(0, 0x11, 1, 0))
-    mpeg2_slice_raw(encoder, 2, 9, "00000100010" + "1", SYNTAX_ERROR, fault=(0, 0, 0, 9))
+    mpeg2_slice_raw(encoder, 1, 9, "1" + "01" + "00000", SYNTAX_ERROR, fault=(0, 0x11, 0, 0))
+    mpeg2_slice_raw(encoder, 2, 9, "00000100010" + "1", SYNTAX_ERROR, fault=(0, 0, 0, 9), fault_row=3)
     mpeg2_slice_raw(encoder, 3, 7, "00000001111" + "1", SYNTAX_ERROR, fault=(0, 0, 0, 7))
     mpeg2_slice_raw(encoder, 0, 7, "1" + "00" + "1111", SYNTAX_ERROR, fault=(0, 0, 0, 7))
     encoder.slice(1, 12, 0, mpeg2_slice_plans(rng, 1, 6, 0, 4))
@@ -426,6 +477,7 @@ def syntax_mpeg2(rng):
     start_code(writer, 3)
     writer.u(5, 10)
     writer.u(1, 0)
+    mpeg2_parameters(encoder)
     encoder.quant = 10
     encoder.reset_dc()
     encoder.vector = [0, 0]
@@ -452,6 +504,7 @@ def syntax_mpeg2(rng):
     start_code(writer, 2)
     writer.u(5, 5)
     writer.u(1, 0)
+    mpeg2_parameters(encoder)
     writer.string("1" + "01" + "000000001" + "00")
     expect.macroblock(header_record(0, 1, 0, mb_type=0x2, quant=5), [vector_record(0, 0, 0, 0)], [0] * 512)
     encoder.unit(writer, 2, 1)

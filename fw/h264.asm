@@ -19,12 +19,20 @@
 .reg PPS2, r29
 .reg PPS3, r30
 .reg PPSF, r31              # the slice's picture parameter set, see PPS FLAGS below
+.reg TOTAL, r24             # macroblocks in the picture of the kept SPS
+.reg LEFT, r25              # macroblocks left in the picture during slice data
+.reg MAX_REFS, r26          # max_num_ref_frames of the kept SPS
+.reg PAR_HIGH, r8           # parameter record [91:64], [63:32] and [31:0] during the slice header
+.reg PAR_MID, r6
+.reg PAR_LOW, r7
+.reg POC, r9
 
 # SPS FIELDS
-.equ SPS_POC_LSB, 0x10000   # pic_order_cnt_lsb present
-.equ SPS_POC_DELTA, 0x20000 # delta_pic_order_cnt present
-.equ SPS_POC_SHIFT, 8       # log2_max_pic_order_cnt_lsb in [12:8], log2_max_frame_num in [4:0]
-.equ SPS_ID_SHIFT, 24       # seq_parameter_set_id in [28:24], also for an unsupported SPS
+.equ SPS_POC_LSB, 0x20      # pic_order_cnt_lsb present
+.equ SPS_POC_DELTA, 0x40    # delta_pic_order_cnt present
+.equ SPS_HEIGHT_SHIFT, 9    # pic_height_in_map_units_minus1 in [17:9], log2_max_frame_num in [4:0]
+.equ SPS_POC_SHIFT, 18      # log2_max_pic_order_cnt_lsb in [22:18]
+.equ SPS_ID_SHIFT, 26       # seq_parameter_set_id in [30:26], also for an unsupported SPS
 .equ SPS_UNSUPPORTED, 0x8000    # in the upper half, tested by the sign
 .equ SPS_MISSING, -2        # none received since reset, or the last one was a syntax error
 
@@ -33,10 +41,11 @@
 .equ PPS_WEIGHTED, 0x2
 .equ PPS_DEBLOCKING, 0x4
 .equ PPS_REDUNDANT, 0x8
-.equ PPS_CONSTRAINED, 0x100
-.equ PPS_REF_SHIFT, 10      # num_ref_idx_l0_default_active_minus1 in [15:10]
-.equ PPS_QP_SHIFT, 16       # pic_init_qp in [23:16]
-.equ PPS_SPS_SHIFT, 24      # seq_parameter_set_id in [28:24]
+.equ PPS_CONSTRAINED, 0x10
+.equ PPS_REF_SHIFT, 5       # num_ref_idx_l0_default_active_minus1 in [9:5]
+.equ PPS_CHROMA_SHIFT, 10   # chroma_qp_index_offset in [14:10], the second one in [19:15]
+.equ PPS_QP_SHIFT, 20       # pic_init_qp in [25:20]
+.equ PPS_SPS_SHIFT, 26      # seq_parameter_set_id in [30:26]
 .equ PPS_UNSUPPORTED, -1    # the whole word, tested by its sign
 .equ PPS_MISSING, -2        # none received since reset
 
@@ -86,6 +95,7 @@ unit_end:
 # NAL UNIT HEADER
 unit_start:
     getu NAL, 3             # forbidden_zero_bit, nal_ref_idc
+    sltu r0, NAL, 4 ; bz unit_syntax_error
     getu T1, 5 ; disp nal_types
 nal_type:
     shl NAL, NAL, 5
@@ -133,20 +143,9 @@ sps:
     ue SPS_ID               # seq_parameter_set_id
     sltu r0, SPS_ID, 32 ; bz unit_syntax_error
     shl SPS_ID, SPS_ID, SPS_ID_SHIFT
-    seq r0, T1, 100 ; bnz sps_high
-    seq r0, T1, 110 ; bnz sps_high
-    seq r0, T1, 122 ; bnz sps_high
-    seq r0, T1, 244 ; bnz sps_high
-    seq r0, T1, 44 ; bnz sps_high
-    seq r0, T1, 83 ; bnz sps_high
-    seq r0, T1, 86 ; bnz sps_high
-    seq r0, T1, 118 ; bnz sps_high
-    seq r0, T1, 128 ; bnz sps_high
-    seq r0, T1, 138 ; bnz sps_high
-    seq r0, T1, 139 ; bnz sps_high
-    seq r0, T1, 134 ; bnz sps_high
-    seq r0, T1, 135 ; bnz sps_high
-    jump sps_frame
+    seq r0, T1, 66 ; bnz sps_frame
+    seq r0, T1, 77 ; bnz sps_frame
+    seq r0, T1, 88 ; bnz sps_frame
 sps_high:
     ue T2                   # chroma_format_idc
     seq r0, T2, 3 ; bz sps_depth
@@ -156,31 +155,11 @@ sps_depth:
     ue T4                   # bit_depth_chroma_minus8
     seq r0, T2, 1 ; bz sps_unsupported
     or r0, T3, T4 ; bnz sps_unsupported
-    skip 1                  # qpprime_y_zero_transform_bypass_flag
-    getu r0, 1 ; bz sps_frame
-    mov T3, 0               # list index
-    loop 8, sps_list_next
-    getu r0, 1 ; bz sps_list_next
-    sltu T4, T3, 6          # 4x4 lists first
-    shl T4, T4, 1
-    mov r6, 64
-    shr r6, r6, T4          # 16 or 64 entries
-    mov r7, 8               # lastScale
-    mov r8, 8               # nextScale
-    loop r6, sps_scale_end
-    mov r0, r8 ; bz sps_scale_keep
-    se r9                   # delta_scale
-    add r8, r7, r9
-    and r8, r8, 255
-sps_scale_keep:
-    mov r0, r8 ; bz sps_scale_end
-    mov r7, r8
-sps_scale_end:
-    nop
-sps_list_next:
-    add T3, T3, 1
+    getu r0, 1 ; bnz sps_unsupported    # qpprime_y_zero_transform_bypass_flag
+    getu r0, 1 ; bnz sps_unsupported    # seq_scaling_matrix_present_flag
 sps_frame:
     ue SPS
+    sltu r0, SPS, 13 ; bz sps_syntax_error
     add SPS, SPS, 4         # log2_max_frame_num
     ue T1 ; bz sps_poc0     # pic_order_cnt_type
     sub T1, T1, 1 ; bz sps_poc1
@@ -189,8 +168,7 @@ sps_syntax_error:
     mov SPS, SPS_MISSING ; jump unit_syntax_error
 sps_poc1:
     getu T2, 1 ; bnz sps_poc1_zero
-    li T2, SPS_POC_DELTA
-    or SPS, SPS, T2
+    or SPS, SPS, SPS_POC_DELTA
 sps_poc1_zero:
     se r0                   # offset_for_non_ref_pic
     se r0                   # offset_for_top_to_bottom_field
@@ -202,24 +180,46 @@ sps_cycle_end:
     jump sps_refs
 sps_poc0:
     ue T1
+    sltu r0, T1, 13 ; bz sps_syntax_error
     add T1, T1, 4           # log2_max_pic_order_cnt_lsb
     shl T1, T1, SPS_POC_SHIFT
     or SPS, SPS, T1
-    li T1, SPS_POC_LSB
-    or SPS, SPS, T1
+    or SPS, SPS, SPS_POC_LSB
 sps_refs:
-    ue r0                   # max_num_ref_frames
-    skip 1                  # gaps_in_frame_num_value_allowed_flag
-    ue PIC_W
-    add PIC_W, PIC_W, 1
+    ue MAX_REFS             # max_num_ref_frames
+    sltu r0, MAX_REFS, 17 ; bz sps_syntax_error
+    getu r0, 1 ; bnz sps_unsupported    # gaps_in_frame_num_value_allowed_flag
+    ue PIC_W                # pic_width_in_mbs_minus1
     ue T1                   # pic_height_in_map_units_minus1
     getu r0, 1 ; bz sps_unsupported    # frame_mbs_only_flag
-    sltu r0, PIC_W, 513 ; bz sps_unsupported
+    skip 1                  # direct_8x8_inference_flag
+    getu r0, 1 ; bz sps_vui # frame_cropping_flag
+    loop 4, sps_crop
+sps_crop:
+    ue r0
+# A VUI is skipped unread, so only an SPS without one can have read past its end. An unsupported SPS comes
+# here too, because one that has read past its end is dropped.
+sps_vui:
+    getu r0, 1 ; bnz sps_size
+sps_overrun:
+    eou T2
+    and r0, T2, 2 ; bnz sps_syntax_error
+    slt r0, SPS, 0 ; bnz unit_unsupported
+sps_size:
+    sltu r0, PIC_W, 512 ; bz sps_unsupported
     sltu r0, T1, 512 ; bz sps_unsupported
+    add PIC_W, PIC_W, 1
+    shl T2, T1, SPS_HEIGHT_SHIFT
+    or SPS, SPS, T2
+    add T1, T1, 1
+    mov TOTAL, 0
+    loop T1, sps_total
+sps_total:
+    add TOTAL, TOTAL, PIC_W
     or SPS, SPS, SPS_ID ; jump unit_end
 sps_unsupported:
     li SPS, SPS_UNSUPPORTED << 16
-    or SPS, SPS, SPS_ID ; jump unit_unsupported
+    or SPS, SPS, SPS_ID ; jump sps_overrun
 
 # PICTURE PARAMETER SET
 # Identifiers above 3 are not kept and end with status 1. A range fault in T3 is reported after the
@@ -251,19 +251,38 @@ pps:
     shl T1, T1, PPS_QP_SHIFT
     or PPSF, PPSF, T1
     se r0                   # pic_init_qs_minus26
-    se r0                   # chroma_qp_index_offset
+    se r5                   # chroma_qp_index_offset
+    add T1, r5, 12
+    sltu T2, T1, 25
+    and T3, T3, T2
+    mov r6, r5
     getu T1, 1              # deblocking_filter_control_present_flag
     shl T1, T1, 2
     or PPSF, PPSF, T1
     getu T1, 1              # constrained_intra_pred_flag
-    shl T1, T1, 8
+    shl T1, T1, 4
     or PPSF, PPSF, T1
     getu T1, 1              # redundant_pic_cnt_present_flag
     shl T1, T1, 3
     or PPSF, PPSF, T1
     more r0 ; bz pps_range
     getu r0, 1 ; bnz pps_unsupported   # transform_8x8_mode_flag
+    getu r0, 1 ; bnz pps_unsupported   # pic_scaling_matrix_present_flag
+    se r6                   # second_chroma_qp_index_offset
+    add T1, r6, 12
+    sltu T2, T1, 25
+    and T3, T3, T2
 pps_range:
+    and r5, r5, 31
+    shl r5, r5, PPS_CHROMA_SHIFT
+    or PPSF, PPSF, r5
+    and r6, r6, 31
+    shl r6, r6, PPS_CHROMA_SHIFT + 5
+    or PPSF, PPSF, r6
+pps_overrun:
+    eou T1
+    sltu T1, T1, 2          # no read past the end
+    and T3, T3, T1
     mov r0, T3 ; bnz pps_save
 pps_syntax_error:
     mov PPSF, PPS_MISSING
@@ -279,7 +298,8 @@ pps_done:
     slt r0, PPSF, 0 ; bnz unit_unsupported
     jump unit_end
 pps_unsupported:
-    mov PPSF, PPS_UNSUPPORTED ; jump pps_save
+    mov T3, 1
+    mov PPSF, PPS_UNSUPPORTED ; jump pps_overrun
 pps_load:
     mov PPSF, PPS0 ; jump slice_frame
     mov PPSF, PPS1 ; jump slice_frame
@@ -299,6 +319,7 @@ slice_type_known:
     mov r0, T2 ; bnz unit_unsupported  # B, SP and SI
 slice_type_ok:
     ue T1                   # pic_parameter_set_id
+    shl PAR_MID, T1, 29
     min r0, T1, 4 ; disp pps_load
 # The block keeps one SPS, so a slice whose PPS names another identifier finds none.
 slice_frame:
@@ -309,44 +330,51 @@ slice_frame:
     and T1, T1, 31 ; bnz unit_syntax_error
     slt r0, SPS, 0 ; bnz unit_unsupported
     and T1, SPS, 31
+    mov PAR_LOW, 0
     loop T1, slice_frame_num
+    getu T4, 1
+    shl PAR_LOW, PAR_LOW, 1
 slice_frame_num:
-    skip 1
+    or PAR_LOW, PAR_LOW, T4
     and T1, NAL, 31
     seq r0, T1, 5 ; bz slice_poc
-    ue r0                   # idr_pic_id
+    shl T1, T1, 31          # IDR
+    or PAR_MID, PAR_MID, T1
+    ue T1                   # idr_pic_id
+    shl T1, T1, 16
+    shr PAR_LOW, T1, 16
 slice_poc:
-    li T1, SPS_POC_LSB
-    and r0, SPS, T1 ; bz slice_poc1
+    and r0, SPS, SPS_POC_LSB ; bz slice_poc1
     shr T1, SPS, SPS_POC_SHIFT
     and T1, T1, 31
+    mov POC, 0
     loop T1, slice_poc_lsb
+    getu T4, 1
+    shl POC, POC, 1
 slice_poc_lsb:
-    skip 1
+    or POC, POC, T4
+    shl POC, POC, 16
+    or PAR_LOW, PAR_LOW, POC
     and r0, PPSF, PPS_BOTTOM_POC ; bz slice_redundant
     se r0                   # delta_pic_order_cnt_bottom
     jump slice_redundant
 slice_poc1:
-    li T1, SPS_POC_DELTA
-    and r0, SPS, T1 ; bz slice_redundant
+    and r0, SPS, SPS_POC_DELTA ; bz slice_redundant
     se r0                   # delta_pic_order_cnt[0]
     and r0, PPSF, PPS_BOTTOM_POC ; bz slice_redundant
     se r0                   # delta_pic_order_cnt[1]
 slice_redundant:
     and r0, PPSF, PPS_REDUNDANT ; bz slice_refs
-    ue r0                   # redundant_pic_cnt
+    ue r0 ; bnz unit_unsupported        # redundant_pic_cnt
 slice_refs:
     shr REFMAX, PPSF, PPS_REF_SHIFT
-    and REFMAX, REFMAX, 63
+    and REFMAX, REFMAX, 31
     mov r0, T2 ; bnz slice_marking
     getu r0, 1 ; bz slice_modification
     ue REFMAX               # num_ref_idx_l0_active_minus1
+    sltu r0, REFMAX, 32 ; bz unit_syntax_error
 slice_modification:
-    getu r0, 1 ; bz slice_weights
-slice_modification_next:
-    ue T1                   # modification_of_pic_nums_idc
-    seq r0, T1, 3 ; bnz slice_weights
-    ue r0 ; jump slice_modification_next
+    getu r0, 1 ; bnz unit_unsupported   # ref_pic_list_modification_flag_l0
 slice_weights:
     and r0, PPSF, PPS_WEIGHTED ; bz slice_marking
     ue r0                   # luma_log2_weight_denom
@@ -369,26 +397,47 @@ slice_marking:
     and r0, NAL, 0x60 ; bz slice_qp
     and T1, NAL, 31
     seq r0, T1, 5 ; bz slice_adaptive
-    skip 2                  # no_output_of_prior_pics_flag, long_term_reference_flag
+    getu T1, 1              # no_output_of_prior_pics_flag
+    or PAR_MID, PAR_MID, T1
+    getu r0, 1 ; bnz unit_unsupported   # long_term_reference_flag
     jump slice_qp
 slice_adaptive:
-    getu r0, 1 ; bz slice_qp
-slice_mmco:
-    ue T1 ; bz slice_qp     # memory_management_control_operation
-    seq r0, T1, 5 ; bnz slice_mmco
-    ue r0
-    seq r0, T1, 3 ; bz slice_mmco
-    ue r0 ; jump slice_mmco
+    getu r0, 1 ; bnz unit_unsupported   # adaptive_ref_pic_marking_mode_flag
 slice_qp:
     se T1                   # slice_qp_delta
     shr QP, PPSF, PPS_QP_SHIFT
     and QP, QP, 63
     add QP, QP, T1
-    and r0, PPSF, PPS_DEBLOCKING ; bz slice_position
+    sltu r0, QP, 52 ; bz unit_syntax_error
+    mov PAR_HIGH, 0
+    and r0, PPSF, PPS_DEBLOCKING ; bz slice_checks
     ue T1                   # disable_deblocking_filter_idc
-    seq r0, T1, 1 ; bnz slice_position
-    se r0                   # slice_alpha_c0_offset_div2
-    se r0                   # slice_beta_offset_div2
+    sltu r0, T1, 3 ; bz unit_syntax_error
+    shl PAR_HIGH, T1, 20
+    seq r0, T1, 1 ; bnz slice_checks
+    se T1                   # slice_alpha_c0_offset_div2
+    se T4                   # slice_beta_offset_div2
+    add POC, T1, 6
+    sltu r0, POC, 13 ; bz unit_syntax_error
+    add POC, T4, 6
+    sltu r0, POC, 13 ; bz unit_syntax_error
+    and T1, T1, 15
+    shl T1, T1, 24
+    or PAR_MID, PAR_MID, T1
+    and T4, T4, 15
+    shl T4, T4, 20
+    or PAR_MID, PAR_MID, T4
+
+# HEADER CHECKS IN THE MODEL'S ORDER
+slice_checks:
+    eou T1
+    and r0, T1, 2 ; bnz unit_syntax_error
+    mov r0, T2 ; bnz slice_first
+    sltu r0, REFMAX, 4 ; bz unit_unsupported    # more than four reference pictures
+    and r0, PPSF, PPS_WEIGHTED ; bnz unit_unsupported
+slice_first:
+    sltu r0, T3, TOTAL ; bz unit_syntax_error
+    sub LEFT, TOTAL, T3
 
 # FIRST MACROBLOCK BY REPEATED SUBTRACTION
 slice_position:
@@ -402,9 +451,43 @@ slice_row_done:
     shl T1, MB_Y, 16
     or SLICE_XY, T1, MB_X
     and MODE, PPSF, PPS_CONSTRAINED
+    shl MODE, MODE, 4
     or MODE, MODE, MODE_H264_420
+
+# PARAMETER RECORD
+    li T1, 0x3FE00
+    and T1, SPS, T1         # pic_height_in_map_units_minus1
+    or PAR_HIGH, PAR_HIGH, T1
+    sub T1, PIC_W, 1
+    or PAR_HIGH, PAR_HIGH, T1
+    and T1, NAL, 0x60       # nal_ref_idc
+    shl T1, T1, 17
+    or PAR_HIGH, PAR_HIGH, T1
+    add T1, T2, 1           # intra and the format
+    shl T1, T1, 24
+    or PAR_HIGH, PAR_HIGH, T1
+    li T1, 0xFFC00          # both chroma offsets
+    and T1, PPSF, T1
+    or PAR_MID, PAR_MID, T1
+    and T1, PPSF, PPS_CONSTRAINED
+    shl T1, T1, 24
+    or PAR_MID, PAR_MID, T1
+    and T1, SPS, 31         # log2_max_frame_num
+    sub T1, T1, 4
+    shl T1, T1, 6
+    or PAR_MID, PAR_MID, T1
+    shl T1, MAX_REFS, 1
+    or PAR_MID, PAR_MID, T1
+    mov r0, T2 ; bnz slice_record
+    shl T1, REFMAX, 18
+    or PAR_HIGH, PAR_HIGH, T1
+slice_record:
+    record PAR_HIGH, PAR_MID, PAR_LOW, param, last
     mov r0, T2 ; bz p_slice
     or MODE, MODE, MODE_INTRA
+    shr LEFT, SPS, SPS_HEIGHT_SHIFT
+    and LEFT, LEFT, 511
+    sub LEFT, LEFT, MB_Y
 
 # I SLICE DATA
 # I_NxN is the peak workload. It falls through every branch, so its only bubbles are the loop branch's.
@@ -424,9 +507,13 @@ i_next:
 i_more:
     more T1 ; bnz i_mb
     jump unit_end
+# An I slice counts rows in LEFT, so that the address test costs nothing inside a row.
 i_row:
     mov MB_X, 0
-    add MB_Y, MB_Y, 1 ; jump i_more
+    add MB_Y, MB_Y, 1
+    more T1 ; bz unit_end
+    sub LEFT, LEFT, 1 ; bneg unit_syntax_error
+    jump i_mb
 i_qp_wrap:
     qp_wrap i_resid
 i_uncoded:
@@ -436,9 +523,7 @@ i_uncoded:
 i_other:
     mov T1, MB_TYPE ; jump intra16
 intra16_i_done:
-    advance
-    more T1 ; bnz i_mb
-    jump unit_end
+    jump i_next
 
 # I_16x16 with T1 holding the I-slice mb_type and T2 the slice type for the return
 intra16:
@@ -469,7 +554,9 @@ unsupported:
     mbend unsupported ; jump unit_end
 syntax_error:
     and MODE, MODE, NOT_INTRA
-    min MB_TYPE, MB_TYPE, 63
+    sltu r0, MB_TYPE, 64 ; bnz syntax_error_send
+    mov MB_TYPE, 63
+syntax_error_send:
     mov CBP, 0
     mov CHROMA_PRED, 0
     mbend syntax_error ; jump unit_end
@@ -480,22 +567,21 @@ syntax_error:
 # loop head. One loop serves a single reference picture, which has no ref_idx_l0, and one serves
 # more. Every other macroblock type returns through p_done.
 p_slice:
-    sltu r0, REFMAX, 4 ; bz unit_unsupported    # more than four reference pictures
     or MODE, MODE, MODE_P
     sub LAST_X, PIC_W, 1
     mov REF0, 0
-p_select:
-    mov r0, REFMAX ; bnz p_refs_mb
     jump p_mb
 
-# ONE REFERENCE PICTURE
 p_step:
     and MB_X, MB_X, T4
 p_mb:
     ue SKIPRUN ; bnz p_skip
 p_coded:
+    sub LEFT, LEFT, 1 ; bneg unit_syntax_error
     mbstart
     ue MB_TYPE ; bnz p_other
+    mov r0, REFMAX ; bnz p_ref
+p_vector:
     se MVX0
     se MVY0
     seq T4, MB_X, LAST_X
@@ -515,38 +601,17 @@ p_resid_coded:
     mbend vectors|coded ; jump p_next
 p_resid_wrap:
     qp_wrap p_resid_coded
-
-# MORE REFERENCE PICTURES
-p_refs_step:
-    and MB_X, MB_X, T4
-p_refs_mb:
-    ue SKIPRUN ; bnz p_skip
-p_refs_coded:
-    mbstart
-    ue MB_TYPE ; bnz p_other
+p_ref:
     te REF0, REFMAX
-    se MVX0
-    se MVY0
-    seq T4, MB_X, LAST_X
-    mvd REF0, MVX0, MVY0, whole
-    me CBP, inter ; bnz p_refs_resid
-    mbend vectors|coded
-p_refs_next:
-    add MB_Y, MB_Y, T4
-    sub T4, T4, 1
-    add MB_X, MB_X, 1
-    more r0 ; bnz p_refs_step
-    and MB_X, MB_X, T4 ; jump unit_end
-p_refs_resid:
-    qp_delta p_refs_resid_wrap
-p_refs_resid_coded:
-    resid
-    mbend vectors|coded ; jump p_refs_next
-p_refs_resid_wrap:
-    qp_wrap p_refs_resid_coded
+    sltu r0, REFMAX, REF0 ; bnz syntax_error
+    jump p_vector
 
 # SKIPPED MACROBLOCKS
 p_skip:
+    eou T1
+    and r0, T1, 2 ; bnz unit_end
+    sltu r0, LEFT, SKIPRUN ; bnz unit_syntax_error
+    sub LEFT, LEFT, SKIPRUN
     mov MB_TYPE, 0
     mov CBP, 0
     mov CHROMA_PRED, 0
@@ -562,11 +627,12 @@ p_skip:
 p_skip_end:
     and MB_X, MB_X, T1
     more r0 ; bz unit_end
-    mov r0, REFMAX ; bnz p_refs_coded
     jump p_coded
 
 # OTHER MACROBLOCK TYPES OF A P SLICE
 p_other:
+    sub T1, MB_TYPE, 5
+    sltu r0, MB_TYPE, 6 ; bz p_intra
     sub r0, MB_TYPE, 1 ; disp p_types
 p_types:
     and MODE, MODE, NOT_INTRA ; jump p_16x8      # 1 P_L0_L0_16x8
@@ -574,17 +640,6 @@ p_types:
     and MODE, MODE, NOT_INTRA ; jump unsupported # 3 P_8x8
     and MODE, MODE, NOT_INTRA ; jump unsupported # 4 P_8x8ref0
     or MODE, MODE, MODE_INTRA ; jump p_inxn      # 5 I_NxN
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 6
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 7
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 8
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 9
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 10
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 11
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 12
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 13
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 14
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 15
-    sub T1, MB_TYPE, 5 ; jump p_intra            # 16 and above
 p_intra:
     sltu r0, T1, 26 ; bz syntax_error
     or MODE, MODE, MODE_INTRA ; jump intra16
@@ -607,6 +662,8 @@ p_16x8:
     mov r0, REFMAX ; bz p_16x8_mvd
     te REF0, REFMAX
     te REF1, REFMAX
+    sltu r0, REFMAX, REF0 ; bnz syntax_error
+    sltu r0, REFMAX, REF1 ; bnz syntax_error
 p_16x8_mvd:
     se MVX0
     se MVY0
@@ -626,7 +683,7 @@ p_done:
     and MODE, MODE, NOT_INTRA
     mov CHROMA_PRED, 0
     advance
-    more r0 ; bnz p_select
+    more r0 ; bnz p_mb
     jump unit_end
 p_inter_qp_wrap:
     qp_wrap p_inter_resid

@@ -28,7 +28,7 @@ FIELD_LATENCY = 2
 REDIRECT = 3
 FIELD_OPS = frozenset(range(1, 13)) | {18, 19, 20}
 BLOCKING_OPS = frozenset((12, 18, 19, 20))
-UNIT_OPS = frozenset((15, 16, 17, 21, 22, 23, 24))
+UNIT_OPS = frozenset((15, 16, 17, 21, 22, 23, 24, 27))
 
 FLOW_NAMES = ["next", "jump", "bz", "bnz", "bneg", "disp", "call", "ret"]
 
@@ -108,6 +108,7 @@ class H264Units:
     def mbstart(self, address):
         decoder = self.context()
         mb = h264_model.Macroblock(address)
+        mb.modes = list(self.machine.modes)
         decoder.current = mb
         return mb
 
@@ -115,6 +116,7 @@ class H264Units:
         mb.kind = h264_model.I4X4
         mb.intra = True
         self.slice.intra_modes(mb)
+        self.machine.modes = list(mb.modes)
 
     def resid(self, mb, intra16):
         regs = self.machine.regs
@@ -130,7 +132,8 @@ class H264Units:
         mb.cbp = regs[CBP] & 63
         reader = self.machine.reader
         before = reader.symbols
-        self.slice.residual(mb, self.machine.store)
+        if self.slice.residual(mb, self.machine.store):
+            self.machine.residual_fault = True
         return max(1, reader.symbols - before)
 
     def mvd(self, mb, reference, horizontal, vertical, partition):
@@ -181,8 +184,12 @@ class H264Units:
         extra = []
         if flags & 2:
             extra.append(intra_record(mb.modes))
+        # The block keeps one vector for 16x16, the upper partition and P_Skip, cleared at MBSTART, and one
+        # for the lower partition, so MBEND sends the first always and the second once a lower MVD ran.
         if flags & 4:
-            for partition, reference, vector in self.machine.partitions:
+            upper = [entry for entry in self.machine.partitions if entry[0] == 0]
+            lower = [entry for entry in self.machine.partitions if entry[0] == 1]
+            for partition, reference, vector in (upper[-1:] or [(0, 0, (0, 0))]) + lower[-1:]:
                 extra.append(vector_record(partition, reference, vector[0], vector[1]))
         return extra
 
@@ -205,7 +212,9 @@ class Mpeg2Units:
             self.dc = [1 << (precision + 7)] * 3
 
     def motion(self, code, residual, vertical):
-        f_code = (self.machine.regs[F_CODE] >> (4 * vertical)) & 15
+        # The block takes f_code 0 as 1 and above 9 as 9, and the residual from bits 7:0.
+        f_code = min(max((self.machine.regs[F_CODE] >> (4 * vertical)) & 15, 1), 9)
+        residual &= 0xFF
         size = f_code - 1
         scale = 1 << size
         code = ((code & 63) ^ 32) - 32     # the block takes motion_code from bits 5:0
@@ -229,9 +238,11 @@ class Mpeg2Units:
         cycles = 0
         position = 0
         levels = [0] * 64
+        fault = False
         if intra:
             descriptor = regs[TBL_DC] & 0xFFF if component == 0 else (regs[TBL_DC] >> 12) & 0xFFF
             size, levels_used = machine.table_lookup(descriptor)
+            fault = machine.invalid_code
             cycles += 2 * levels_used
             difference = 0
             if size:
@@ -239,8 +250,13 @@ class Mpeg2Units:
                 if not difference >> (size - 1):
                     difference -= (1 << size) - 1
                 cycles += 1
-            self.dc[component] += difference
-            levels[0] = self.dc[component]
+            # The predictor and the value wrap at 12 bits, as in the block, and a value out of range is a fault.
+            value = self.dc[component] + difference
+            precision = (regs[MODE] >> 5) & 3
+            if not 0 <= value < 256 << precision:
+                fault = True
+            self.dc[component] = value & 0xFFF
+            levels[0] = self.dc[component] - 0x1000 if self.dc[component] & 0x800 else self.dc[component]
             position = 1
         use_one = intra and regs[MODE] & 0x8
         descriptor = (regs[TBL_DCT] >> 12) & 0xFFF if use_one else regs[TBL_DCT] & 0xFFF
@@ -252,6 +268,7 @@ class Mpeg2Units:
                 cycles += 1
             else:
                 value, levels_used = machine.table_lookup(descriptor)
+                fault = fault or machine.invalid_code
                 cycles += 2 * levels_used
                 run, level = value >> 6, value & 63
                 if level == 0 and run == 0:
@@ -260,20 +277,24 @@ class Mpeg2Units:
             if level == 0 and run == 1:
                 run = reader.u(6)
                 level = reader.u(12)
+                if not level & 0x7FF:
+                    fault = True
                 if level & 0x800:
                     level -= 0x1000
                 cycles += 1
             elif reader.u(1):
                 level = -level
-            position += run
-            if position > 63:
-                machine.note("coefficient beyond block %d" % block)
-                break
-            levels[position] = level
-            position += 1
+            # The scan position has 7 bits, of which the low 6 place the coefficient.
+            if position + run > 63:
+                fault = True
+            position = (position + run) & 127
+            levels[position & 63] = level
+            position = (position + 1) & 127
         for index, level in enumerate(levels):
             if level:
                 machine.store[64 * block + index] = level
+        if fault:
+            machine.residual_fault = True
         return max(1, cycles) + M2BLK_START
 
 
@@ -302,6 +323,8 @@ class Machine:
         self.reader = None
         self.unit_status = 0
         self.unit_count = 0
+        self.residual_fault = False
+        self.invalid_code = False
         self.records = []
         self.beats = []
         self.h264 = H264Units(self)
@@ -309,6 +332,7 @@ class Machine:
         self.mb = None
         self.store = None
         self.partitions = []
+        self.modes = [2] * 16           # the last IMODES result, DC after reset
         self.mb_starts = []
         self.mb_kinds = []
         self.notes = []
@@ -340,19 +364,20 @@ class Machine:
         self.reader = CountingReader(self.units[self.unit_index])
         self.unit_status = 0
         self.unit_count = 0
+        self.residual_fault = False
 
     def exp_golomb(self):
+        """The code number plus one, as the model's reader takes it (a prefix of 31 zeros or more is 31 zeros and
+        a 32-bit code), and the cycles."""
         reader = self.need_reader()
-        zeros = 0
-        while reader.peek(1) == 0 and zeros < 32:
-            reader.u(1)
-            zeros += 1
-        reader.u(1)
-        value = (1 << zeros) - 1 + (reader.u(zeros) if zeros else 0)
-        cycles = 1 if 2 * zeros + 1 <= SHORT_CODE_BITS and not self.long_codes else 2
-        return value & MASK32, cycles
+        start = reader.pos
+        code = reader.golomb_code()
+        cycles = 1 if reader.pos - start <= SHORT_CODE_BITS and not self.long_codes else 2
+        return code, cycles
 
     def table_lookup(self, descriptor):
+        """The entry's value and the levels walked. invalid_code tells whether the entry marks a code that the
+        table does not hold (a leaf of length 0)."""
         reader = self.need_reader()
         levels = 0
         while True:
@@ -368,6 +393,7 @@ class Machine:
                 length = (entry >> 11) & 15
                 if length:
                     reader.u(length)
+                self.invalid_code = length == 0
                 return entry & 0x7FF, levels
             reader.u(bits)
             descriptor = ((entry >> 12) & 7) << 9 | (entry & 0x1FF)
@@ -399,23 +425,26 @@ class Machine:
     def mbend(self, flags):
         regs = self.regs
         h264 = regs[MODE] & 1
-        status = 2 if flags & 32 else (1 if flags & 16 else 0)
+        status = 2 if flags & 32 or self.unit_error() else (1 if flags & 16 else 0)
         intra = (regs[MODE] >> 7) & 1
-        mb_type = min(regs[MB_TYPE], 63) if h264 else regs[MB_TYPE] & 31
+        mb_type = 0 if h264 and flags & 1 else regs[MB_TYPE] & 63
+        cbp = regs[CBP] & (63 if h264 else 0xFFF)
         header = header_record(regs[MB_X] & 0x1FF, regs[MB_Y] & 0x1FF, h264, skipped=flags & 1, intra=intra,
-                               mb_type=mb_type, quant=regs[QP] & 63, cbp=regs[CBP] & 0xFFF, status=status,
+                               mb_type=mb_type, quant=regs[QP] & 63, cbp=cbp, status=status,
                                chroma_mode=regs[CHROMA_PRED] & 3 if h264 and intra else 0)
         extra = []
         if h264 and self.mb is not None:
             extra = self.h264.mbend(self.mb, flags)
-        elif flags & 4:
-            extra = [vector_record(0, 0, self.mpeg2.vector[0], self.mpeg2.vector[1])]
-        elif flags & 2:
-            self.note("intra mode record in MPEG-2")
-        words = [header] + extra
+        else:
+            if flags & 2:
+                extra.append(intra_record(self.modes))
+            if flags & 4:
+                extra.append(vector_record(0, 0, self.mpeg2.vector[0], self.mpeg2.vector[1]))
+        # A macroblock with a status other than 0 sends its header alone and drains nothing.
+        words = [header] + (extra if status == 0 else [])
         for index, word in enumerate(words):
             self.records.append((1 if index == len(words) - 1 else 0, word))
-        if flags & 8:
+        if flags & 8 and status == 0:
             beats = pack_beats(self.store[:self.coefficient_count()])
             self.beats.extend(beats)
             start = max([self.cycles] + self.drain_ends[-1:])
@@ -426,8 +455,16 @@ class Machine:
         self.mb_kinds.append((flags, self.cycles))
         self.mb = None
 
+    def record(self, kind, high, middle, low, last):
+        word = (kind & 15) << 92 | (high & 0xFFFFFFF) << 64 | (middle & MASK32) << 32 | (low & MASK32)
+        self.records.append((last, word))
+
+    def unit_error(self):
+        """The unit's error flag: a read past its end or an invalid residual code."""
+        return self.reader is not None and (self.reader.overrun or self.residual_fault)
+
     def unitend(self, status=0):
-        self.unit_status = max(self.unit_status, status)
+        self.unit_status = max(self.unit_status, status, 2 if self.unit_error() else 0)
         head = 0
         if 0 <= self.unit_index < len(self.units):
             data = self.units[self.unit_index][:4]
@@ -466,7 +503,8 @@ class Machine:
             return max(signed32(a), signed32(b)) & MASK32
         if operation == 13:
             return 1 if a < b else 0
-        raise IssError("pc %d: ALU operation %d" % (self.pc, operation))
+        # 14 and 15 are reserved and give 0, as the block does.
+        return 0
 
     def step(self):
         pc = self.pc
@@ -489,28 +527,33 @@ class Machine:
         elif op in (1, 2, 3):
             count = (operand & 31) + 1
             reader = self.need_reader()
+            # While the unit's error flag is set, fields read 0 as they do past the end of the unit.
+            error = self.unit_error()
             if op == 1:
                 result = reader.u(count)
             elif op == 2:
                 result = reader.peek(count)
             else:
                 reader.u(count)
+            if error:
+                result = 0
         elif op in (4, 5, 6, 7):
             reader = self.need_reader()
             if op == 6 and regs[ra] == 1:
                 result = 1 - reader.u(1)
             else:
-                value, cycles = self.exp_golomb()
+                code, cycles = self.exp_golomb()
+                value = (code - 1) & MASK32
                 if op == 4 or op == 6:
                     result = value
                 elif op == 5:
-                    result = ((value + 1) >> 1 if value & 1 else -(value >> 1)) & MASK32
+                    result = (-(code >> 1) if code & 1 else code >> 1) & MASK32
                 else:
                     table = h264_tables.CBP_INTER if operand & 1 else h264_tables.CBP_INTRA
+                    # The block takes code numbers above 47 as pattern 0.
                     if value > 47:
                         self.note("coded_block_pattern code %d" % value)
-                        value = 0
-                    result = table[value]
+                    result = table[value] if value <= 47 else 0
         elif op == 8:
             result, levels = self.table_lookup(operand & 0xFFF)
             cycles = 2 * levels
@@ -518,10 +561,10 @@ class Machine:
             reader = self.need_reader()
             reader.pos = (reader.pos + 7) // 8 * 8
         elif op == 10:
-            result = 1 if self.need_reader().more_rbsp_data() else 0
+            result = 1 if self.need_reader().more_rbsp_data() and not self.unit_error() else 0
         elif op == 11:
             reader = self.need_reader()
-            result = 1 if reader.pos >= reader.size else 0
+            result = (1 if reader.pos >= reader.size else 0) | (2 if self.unit_error() else 0)
         elif op == 12:
             self.next_unit(operand & 1)
             if self.done:
@@ -548,7 +591,7 @@ class Machine:
         elif op == 16:
             self.mbend(operand & 63)
         elif op == 17:
-            self.unitend(operand & 3)
+            self.unitend(2 if operand & 2 else operand & 1)
         elif op == 18:
             if self.mb is None:
                 raise IssError("pc %d: RESID outside an H.264 macroblock" % pc)
@@ -561,7 +604,7 @@ class Machine:
             self.h264.imodes(self.mb)
             cycles = IMODES_CYCLES
         elif op == 21:
-            self.h264.mvd(self.mb, regs[rd], signed32(regs[ra]), signed32(regs[rb]), operand & 3)
+            self.h264.mvd(self.mb, regs[rd] & 3, signed32(regs[ra]), signed32(regs[rb]), operand & 3)
             write = False
         elif op == 22:
             self.h264.mvskip(self.mb)
@@ -585,9 +628,12 @@ class Machine:
             row = operand & 0x1FF
             self.table[row] = [(self.staging >> (16 * index)) & 0xFFFF for index in range(8)]
             self.staging = 0
+        elif op == 27:
+            self.record(operand & 15, regs[rd], regs[ra], regs[rb], (operand >> 4) & 1)
+            write = False
         else:
             raise IssError("pc %d: unknown operation %d" % (pc, op))
-        if write and rd and op != 21:
+        if write and rd and op not in (21, 27):
             regs[rd] = result & MASK32
         self.field_counts[op] = self.field_counts.get(op, 0) + 1
 
@@ -653,7 +699,7 @@ class Machine:
             reads = [ra, rd] if operand & (1 << 20) else [ra, rb, rd]
         elif op in (6, 14):
             reads = [ra]
-        elif op == 21:
+        elif op in (21, 27):
             reads = [ra, rb, rd]
         elif op == 23:
             reads = [ra, rb]

@@ -9,20 +9,23 @@
 .reg RSIZE_H, r9            # f_code[0][0] - 1
 .reg RSIZE_V, r10           # f_code[0][1] - 1
 .reg PTYPE, r11             # picture_coding_type
-.reg PICF, r12              # see PICTURE FLAGS below
-.reg SEQF, r13              # see SEQUENCE FLAGS below
+.reg SEQF, r13              # see SEQUENCE FLAGS below, also the parameter record's bits 31:0
 .reg EXTRA, r14             # blocks beyond six: 0, 2 or 6
 .reg BLOCKMASK, r15         # every block of the chroma format
+.reg PIC_H, r27             # picture height in macroblocks (CHROMA_PRED is H.264 only)
 .reg LAST_X, r29            # PIC_W - 1
+.reg PICP, r30              # picture part of the parameter record, 0 without a supported picture
+.reg PART, r31              # quantiser matrix record: matrices in [7:4], part in [3:0]
+.reg MASK, r3               # header units only: the matrices of the next flag
+.reg VALUES, r5             # header units only: four matrix values
+.reg PROGRESSIVE, r6        # header units only: progressive_sequence
 
 # SEQUENCE FLAGS
+# chroma_format in [2:1], picture height in macroblocks in [25:16]
 .equ SEQ_SHORT, 0x1         # vertical_size at most 2800
-.equ SEQ_CHROMA_SHIFT, 1    # chroma_format in [2:1]
 .equ SEQ_NONE, 0x8          # no supported sequence header
 
-# PICTURE FLAGS
-.equ PIC_FRAME_DCT, 0x1     # frame_pred_frame_dct
-.equ PIC_UNSUPPORTED, 0x2   # no supported picture: B, D or field picture, concealment vectors
+.equ PIC_FRAME_DCT, 0x10    # frame_pred_frame_dct in PICP
 
 .equ MODE_INTRA, 0x80
 .equ NOT_INTRA, -129
@@ -32,6 +35,7 @@
 .equ MB_FORWARD, 0x8
 .equ MB_PATTERN, 0x2
 .equ MB_INTRA, 0x1
+.equ DCT_TYPE_SHIFT, 5        # dct_type goes to the header record above the flags
 
 # address increment codes that are not increments
 .equ INC_ESCAPE, 33           # adds 33, as the increment is held less 1
@@ -42,198 +46,8 @@
 .equ ESCAPE, 64
 
 # TABLES
-# B.1 macroblock_address_increment, held as the increment less 1
-.table b1 invalid=INC_INVALID
-    1 0
-    011 1
-    010 2
-    0011 3
-    0010 4
-    00011 5
-    00010 6
-    0000111 7
-    0000110 8
-    00001011 9
-    00001010 10
-    00001001 11
-    00001000 12
-    00000111 13
-    00000110 14
-    0000010111 15
-    0000010110 16
-    0000010101 17
-    0000010100 18
-    0000010011 19
-    0000010010 20
-    00000100011 21
-    00000100010 22
-    00000100001 23
-    00000100000 24
-    00000011111 25
-    00000011110 26
-    00000011101 27
-    00000011100 28
-    00000011011 29
-    00000011010 30
-    00000011001 31
-    00000011000 32
-    00000001000 INC_ESCAPE
-.end
-
-# B.2 macroblock_type in I pictures
-.table b2 invalid=0
-    1 MB_INTRA
-    01 MB_QUANT|MB_INTRA
-.end
-
-# B.3 macroblock_type in P pictures
-.table b3 invalid=0
-    1 MB_FORWARD|MB_PATTERN
-    01 MB_PATTERN
-    001 MB_FORWARD
-    00011 MB_INTRA
-    00010 MB_QUANT|MB_FORWARD|MB_PATTERN
-    00001 MB_QUANT|MB_PATTERN
-    000001 MB_QUANT|MB_INTRA
-.end
-
-# B.9 coded_block_pattern, held as a block mask with block 0 in bit 0
-.table b9
-    111 reverse(60,6)
-    1101 reverse(4,6)
-    1100 reverse(8,6)
-    1011 reverse(16,6)
-    1010 reverse(32,6)
-    10011 reverse(12,6)
-    10010 reverse(48,6)
-    10001 reverse(20,6)
-    10000 reverse(40,6)
-    01111 reverse(28,6)
-    01110 reverse(44,6)
-    01101 reverse(52,6)
-    01100 reverse(56,6)
-    01011 reverse(1,6)
-    01010 reverse(61,6)
-    01001 reverse(2,6)
-    01000 reverse(62,6)
-    001111 reverse(24,6)
-    001110 reverse(36,6)
-    001101 reverse(3,6)
-    001100 reverse(63,6)
-    0010111 reverse(5,6)
-    0010110 reverse(9,6)
-    0010101 reverse(17,6)
-    0010100 reverse(33,6)
-    0010011 reverse(6,6)
-    0010010 reverse(10,6)
-    0010001 reverse(18,6)
-    0010000 reverse(34,6)
-    00011111 reverse(7,6)
-    00011110 reverse(11,6)
-    00011101 reverse(19,6)
-    00011100 reverse(35,6)
-    00011011 reverse(13,6)
-    00011010 reverse(49,6)
-    00011001 reverse(21,6)
-    00011000 reverse(41,6)
-    00010111 reverse(14,6)
-    00010110 reverse(50,6)
-    00010101 reverse(22,6)
-    00010100 reverse(42,6)
-    00010011 reverse(15,6)
-    00010010 reverse(51,6)
-    00010001 reverse(23,6)
-    00010000 reverse(43,6)
-    00001111 reverse(25,6)
-    00001110 reverse(37,6)
-    00001101 reverse(26,6)
-    00001100 reverse(38,6)
-    00001011 reverse(29,6)
-    00001010 reverse(45,6)
-    00001001 reverse(53,6)
-    00001000 reverse(57,6)
-    00000111 reverse(30,6)
-    00000110 reverse(46,6)
-    00000101 reverse(54,6)
-    00000100 reverse(58,6)
-    000000111 reverse(31,6)
-    000000110 reverse(47,6)
-    000000101 reverse(55,6)
-    000000100 reverse(59,6)
-    000000011 reverse(27,6)
-    000000010 reverse(39,6)
-    000000001 0
-.end
-
-# B.10 motion_code, held as a 6-bit two's complement value
-.table b10 invalid=0
-    00000011001 48
-    00000011011 49
-    00000011101 50
-    00000011111 51
-    00000100001 52
-    00000100011 53
-    0000010011 54
-    0000010101 55
-    0000010111 56
-    00000111 57
-    00001001 58
-    00001011 59
-    0000111 60
-    00011 61
-    0011 62
-    011 63
-    1 0
-    010 1
-    0010 2
-    00010 3
-    0000110 4
-    00001010 5
-    00001000 6
-    00000110 7
-    0000010110 8
-    0000010100 9
-    0000010010 10
-    00000100010 11
-    00000100000 12
-    00000011110 13
-    00000011100 14
-    00000011010 15
-    00000011000 16
-.end
-# B.12 dct_dc_size_luminance
-.table b12
-    100 0
-    00 1
-    01 2
-    101 3
-    110 4
-    1110 5
-    11110 6
-    111110 7
-    1111110 8
-    11111110 9
-    111111110 10
-    111111111 11
-.end
-
-# B.13 dct_dc_size_chrominance
-.table b13
-    00 0
-    01 1
-    10 2
-    110 3
-    1110 4
-    11110 5
-    111110 6
-    1111110 7
-    11111110 8
-    111111110 9
-    1111111110 10
-    1111111111 11
-.end
-
 # B.14 DCT coefficients table zero, without the sign bit
+# It comes first, at row 0, so that TBL_DCT loads in two words.
 # The first coefficient of a non-intra block is decoded by the block decoder itself.
 # Four index bits at the first level let B.15 share more of B.14's rows, which saves 16 words over the
 # narrowest levels and takes the codes of up to four bits in one level.
@@ -471,27 +285,206 @@
     0000000000011011 31<<6|1
 .end
 
-
-# I PICTURE LOOKUP
-# Address increment 1 and an intra macroblock_type without quantiser_scale_code in one lookup. Any other
-# code reads as 0 and consumes nothing, so the general path decodes it from the same bit.
-.table ifast invalid=0 root=2
-    11 MB_INTRA
+# B.1 macroblock_address_increment, held as the increment less 1
+.table b1 invalid=INC_INVALID
+    1 0
+    011 1
+    010 2
+    0011 3
+    0010 4
+    00011 5
+    00010 6
+    0000111 7
+    0000110 8
+    00001011 9
+    00001010 10
+    00001001 11
+    00001000 12
+    00000111 13
+    00000110 14
+    0000010111 15
+    0000010110 16
+    0000010101 17
+    0000010100 18
+    0000010011 19
+    0000010010 20
+    00000100011 21
+    00000100010 22
+    00000100001 23
+    00000100000 24
+    00000011111 25
+    00000011110 26
+    00000011101 27
+    00000011100 28
+    00000011011 29
+    00000011010 30
+    00000011001 31
+    00000011000 32
+    00000001000 INC_ESCAPE
 .end
 
-# P PICTURE LOOKUP
-# Address increment 1 reads as 0, and any other code reads as 1 without consuming a bit.
-.table pinc invalid=1 root=1
+# B.2 macroblock_type in I pictures
+.table b2 invalid=0
+    1 MB_INTRA
+    01 MB_QUANT|MB_INTRA
+.end
+
+# B.3 macroblock_type in P pictures
+.table b3 invalid=0
+    1 MB_FORWARD|MB_PATTERN
+    01 MB_PATTERN
+    001 MB_FORWARD
+    00011 MB_INTRA
+    00010 MB_QUANT|MB_FORWARD|MB_PATTERN
+    00001 MB_QUANT|MB_PATTERN
+    000001 MB_QUANT|MB_INTRA
+.end
+
+# B.9 coded_block_pattern, held as a block mask with block 0 in bit 0
+.table b9
+    111 reverse(60,6)
+    1101 reverse(4,6)
+    1100 reverse(8,6)
+    1011 reverse(16,6)
+    1010 reverse(32,6)
+    10011 reverse(12,6)
+    10010 reverse(48,6)
+    10001 reverse(20,6)
+    10000 reverse(40,6)
+    01111 reverse(28,6)
+    01110 reverse(44,6)
+    01101 reverse(52,6)
+    01100 reverse(56,6)
+    01011 reverse(1,6)
+    01010 reverse(61,6)
+    01001 reverse(2,6)
+    01000 reverse(62,6)
+    001111 reverse(24,6)
+    001110 reverse(36,6)
+    001101 reverse(3,6)
+    001100 reverse(63,6)
+    0010111 reverse(5,6)
+    0010110 reverse(9,6)
+    0010101 reverse(17,6)
+    0010100 reverse(33,6)
+    0010011 reverse(6,6)
+    0010010 reverse(10,6)
+    0010001 reverse(18,6)
+    0010000 reverse(34,6)
+    00011111 reverse(7,6)
+    00011110 reverse(11,6)
+    00011101 reverse(19,6)
+    00011100 reverse(35,6)
+    00011011 reverse(13,6)
+    00011010 reverse(49,6)
+    00011001 reverse(21,6)
+    00011000 reverse(41,6)
+    00010111 reverse(14,6)
+    00010110 reverse(50,6)
+    00010101 reverse(22,6)
+    00010100 reverse(42,6)
+    00010011 reverse(15,6)
+    00010010 reverse(51,6)
+    00010001 reverse(23,6)
+    00010000 reverse(43,6)
+    00001111 reverse(25,6)
+    00001110 reverse(37,6)
+    00001101 reverse(26,6)
+    00001100 reverse(38,6)
+    00001011 reverse(29,6)
+    00001010 reverse(45,6)
+    00001001 reverse(53,6)
+    00001000 reverse(57,6)
+    00000111 reverse(30,6)
+    00000110 reverse(46,6)
+    00000101 reverse(54,6)
+    00000100 reverse(58,6)
+    000000111 reverse(31,6)
+    000000110 reverse(47,6)
+    000000101 reverse(55,6)
+    000000100 reverse(59,6)
+    000000011 reverse(27,6)
+    000000010 reverse(39,6)
+    000000001 0
+.end
+
+# B.10 motion_code, held as a 6-bit two's complement value
+.table b10 invalid=0
+    00000011001 48
+    00000011011 49
+    00000011101 50
+    00000011111 51
+    00000100001 52
+    00000100011 53
+    0000010011 54
+    0000010101 55
+    0000010111 56
+    00000111 57
+    00001001 58
+    00001011 59
+    0000111 60
+    00011 61
+    0011 62
+    011 63
     1 0
+    010 1
+    0010 2
+    00010 3
+    0000110 4
+    00001010 5
+    00001000 6
+    00000110 7
+    0000010110 8
+    0000010100 9
+    0000010010 10
+    00000100010 11
+    00000100000 12
+    00000011110 13
+    00000011100 14
+    00000011010 15
+    00000011000 16
+.end
+
+# B.12 dct_dc_size_luminance
+.table b12
+    100 0
+    00 1
+    01 2
+    101 3
+    110 4
+    1110 5
+    11110 6
+    111110 7
+    1111110 8
+    11111110 9
+    111111110 10
+    111111111 11
+.end
+
+# B.13 dct_dc_size_chrominance
+.table b13
+    00 0
+    01 1
+    10 2
+    110 3
+    1110 4
+    11110 5
+    111110 6
+    1111110 7
+    11111110 8
+    111111110 9
+    1111111110 10
+    1111111111 11
 .end
 
 # RESET ENTRY
 reset:
     .build
-    li TBL_DCT, b14|b15<<12
+    mov TBL_DCT, b15<<3|b14>>9
+    shl TBL_DCT, TBL_DCT, 9
     li TBL_DC, b12|b13<<12
     mov SEQF, SEQ_NONE
-    mov PICF, PIC_UNSUPPORTED
+    mov PICP, 0
     nextunit ; jump unit_start
 
 # START CODE
@@ -502,54 +495,72 @@ unit_start:
     seq r0, T1, 0xB3 ; bnz sequence
     seq r0, T1, 0xB8 ; bnz unit_end     # group of pictures
     seq r0, T1, 0xB2 ; bnz unit_end     # user data
-    seq r0, T1, 0xB7 ; bz unit_unsupported      # sequence end
-unit_end:
-    unitend
-unit_discard:
-    nextunit discard ; jump unit_start
+    seq r0, T1, 0xB7 ; bnz unit_end     # sequence end
 unit_unsupported:
     unitend unsupported ; jump unit_discard
 unit_syntax_error:
     unitend syntax_error ; jump unit_discard
+# After the last macroblock of the row only the end of the slice may follow.
+mb_row_end:
+    peek r0, 23 ; bnz mb_beyond
+unit_end:
+    unitend
+unit_discard:
+    nextunit discard ; jump unit_start
+
+# EXTENSION SEARCH
+# Returns the next extension_start_code_identifier in T4, or at the end of the unit -3, and -1 after a read
+# past the end. EOU is tested before each byte, so that nothing is read past the end of the unit.
+scan:
+    align
+scan_byte:
+    eou T4 ; bnz scan_end
+    peek T4, 32
+    seq r0, T4, 0x1B5 ; bnz scan_extension
+    skip 8 ; jump scan_byte
+scan_extension:
+    skip 32
+    getu T4, 4 ; ret
+scan_end:
+    sub T4, T4, 4 ; ret
+
+# QUANTISER MATRICES
+# T4 load flags, each followed by its matrix when set. MASK runs 0x50, 0xA0, 0x40 and 0x80, so that a
+# luma matrix also replaces its chroma matrix.
+matrices:
+    mov MASK, 0x50
+    loop T4, matrices_next
+    getu r0, 1 ; bz matrices_next
+    mov PART, MASK
+    loop 8, matrices_part
+    getu T4, 32
+    getu VALUES, 32
+    record PART, T4, VALUES, qmatrix, last
+matrices_part:
+    add PART, PART, 1
+matrices_next:
+    shl MASK, MASK, 1
+    and MASK, MASK, 0xF0
+    nop ; ret
 
 # SEQUENCE HEADER AND EXTENSIONS
-# The extensions are found a byte at a time up to the end of the unit, so that nothing is read past it.
-# Quantiser matrix, copyright and sequence scalable extensions are not supported here.
 sequence:
-    mov PICF, PIC_UNSUPPORTED
+    mov PICP, 0
     mov SEQF, SEQ_NONE
     getu T1, 12             # horizontal_size_value
     getu T2, 12             # vertical_size_value
     skip 26                 # aspect ratio, frame rate, bit rate
     getu r0, 1 ; bz unit_syntax_error   # marker_bit
     skip 11                 # vbv_buffer_size_value, constrained_parameters_flag
-    getu r0, 1 ; bz sequence_non_intra
-    loop 16, sequence_intra_matrix
-sequence_intra_matrix:
-    skip 32
-sequence_non_intra:
-    getu r0, 1 ; bz sequence_scan_start
-    loop 16, sequence_non_intra_matrix
-sequence_non_intra_matrix:
-    skip 32
-sequence_scan_start:
-    mov T3, -1              # no sequence extension yet
+    mov T4, 2 ; call matrices
+# MASK (T3) leaves the matrices at 0x40, above every chroma_format, until a sequence extension is read.
 sequence_scan:
-    align
-sequence_byte:
-    eou r0 ; bnz sequence_checks
-    peek T4, 32
-    seq r0, T4, 0x1B5 ; bnz sequence_found
-    skip 8 ; jump sequence_byte
-sequence_found:
-    skip 32
-    getu T4, 4              # extension_start_code_identifier
-    seq r0, T4, 1 ; bnz sequence_extension
-    sub T4, T4, 3
-    sltu r0, T4, 3 ; bz sequence_scan
-    jump unit_unsupported
-sequence_extension:
-    skip 9                  # profile_and_level_indication, progressive_sequence
+    nop ; call scan
+    mov r0, T4 ; bneg sequence_checks
+    sltu r0, T4, 3 ; bz unit_unsupported            # quant matrix, copyright or any later extension
+    seq r0, T4, 1 ; bz sequence_scan
+    skip 8                  # profile_and_level_indication
+    getu PROGRESSIVE, 1
     getu T3, 2              # chroma_format
     getu T4, 2              # horizontal_size_extension
     shl T4, T4, 12
@@ -563,39 +574,43 @@ sequence_extension:
 
 # The checks follow the whole unit, as a fault inside it comes first.
 sequence_checks:
-    mov r0, T3 ; bneg unit_unsupported                  # no sequence extension: MPEG-1
+    add r0, T4, 3 ; bnz unit_syntax_error               # read past the end
+    sltu r0, T3, 4 ; bz unit_unsupported                # no sequence extension: MPEG-1
     mov EXTRA, 1            # 4:2:0 none, 4:2:2 two, 4:4:4 six
     shl EXTRA, EXTRA, T3
     sub EXTRA, EXTRA, 2 ; bneg unit_syntax_error        # chroma_format 0 is reserved
     add PIC_W, T1, 15
     shr PIC_W, PIC_W, 4 ; bz unit_syntax_error          # horizontal_size 0
-    seq r0, T2, 0 ; bnz unit_syntax_error               # vertical_size 0
+    # An interlaced sequence has an even number of macroblock rows: (rows + 1 - progressive) & (progressive - 2).
+    add PIC_H, T2, 31
+    shr PIC_H, PIC_H, 4
+    sub PIC_H, PIC_H, PROGRESSIVE
+    sub T4, PROGRESSIVE, 2
+    and PIC_H, PIC_H, T4 ; bz unit_syntax_error         # vertical_size 0
     sltu r0, T1, 8193 ; bz unit_unsupported
     sltu r0, T2, 8193 ; bz unit_unsupported
     sub LAST_X, PIC_W, 1
+    shl T4, PIC_H, 15
+    or T4, T4, T3
+    shl T4, T4, 1
     slt SEQF, T2, 2801
-    shl T4, T3, SEQ_CHROMA_SHIFT
     or SEQF, SEQF, T4
     mov BLOCKMASK, 0x40
     shl BLOCKMASK, BLOCKMASK, EXTRA
     sub BLOCKMASK, BLOCKMASK, 1 ; jump unit_end
 
-# PICTURE HEADER AND CODING EXTENSION
+# PICTURE HEADER AND EXTENSIONS
 picture:
-    and r0, SEQF, SEQ_NONE ; bnz picture_syntax_error
+    mov PICP, 0
+    and r0, SEQF, SEQ_NONE ; bnz unit_syntax_error
     skip 10                 # temporal_reference
     getu PTYPE, 3
-    skip 16                 # vbv_delay
-    seq r0, PTYPE, 1 ; bnz picture_extra
-    seq r0, PTYPE, 2 ; bz picture_unsupported
-    skip 4                  # full_pel_forward_vector, forward_f_code
-picture_extra:
-    getu r0, 1 ; bz picture_extension
-    skip 8 ; jump picture_extra
-picture_extension:
-    align
-    skip 32                 # extension_start_code
-    skip 4                  # identifier
+    # The search passes over vbv_delay, forward_f_code and extra_information_picture, which hold no start
+    # code where a valid stream has one.
+    sub T2, PTYPE, 1
+    sltu r0, T2, 2 ; bz picture_skip                    # not an I or P picture
+    nop ; call scan
+    seq r0, T4, 8 ; bz picture_error                    # picture coding extension first
     getu T1, 4              # f_code[0][0]
     getu T2, 4              # f_code[0][1]
     sub RSIZE_H, T1, 1
@@ -604,13 +619,31 @@ picture_extension:
     sub SHIFT_V, r0, RSIZE_V
     shl T2, T2, 4
     or F_CODE, T1, T2
-    # f_code[1][*], intra_dc_precision, picture_structure, top_field_first, frame_pred_frame_dct,
+    skip 8                  # f_code[1][0], f_code[1][1]
+    # intra_dc_precision, picture_structure, top_field_first, frame_pred_frame_dct,
     # concealment_motion_vectors, q_scale_type, intra_vlc_format, alternate_scan
-    getu T1, 18
+    getu T1, 10
     and T2, T1, 0xC8
-    seq r0, T2, 0xC0 ; bz picture_unsupported          # frame picture, no concealment vectors
-    shr PICF, T1, 4
-    and PICF, PICF, PIC_FRAME_DCT
+    seq r0, T2, 0xC0 ; bz picture_skip              # frame picture, no concealment vectors
+    seq r0, PTYPE, 1 ; bnz picture_scan
+    sltu r0, RSIZE_H, 9 ; bz picture_error       # f_code 1 to 9
+    sltu r0, RSIZE_V, 9 ; bz picture_error
+picture_scan:
+    nop ; call scan
+    mov r0, T4 ; bneg picture_checks
+    seq r0, T4, 3 ; bz picture_scan
+    mov T4, 4 ; call matrices                       # quant matrix extension
+    jump picture_scan
+# An unsupported picture still sends the matrices of its quant matrix extension.
+picture_skip:
+    mov PTYPE, 0 ; jump picture_scan
+# A picture unit that fails may have lost a matrix, so the sequence is dropped as well.
+picture_error:
+    mov SEQF, SEQ_NONE ; jump unit_syntax_error
+
+picture_checks:
+    add r0, T4, 3 ; bnz picture_error               # read past the end
+    mov r0, PTYPE ; bz unit_unsupported
     and MODE, SEQF, 0x6
     shr T2, T1, 3
     and T2, T2, 0x60
@@ -618,20 +651,13 @@ picture_extension:
     shl T2, T1, 2
     and T2, T2, 0x8
     or MODE, MODE, T2
-    seq T2, PTYPE, 2
-    shl T2, T2, 4
-    or MODE, MODE, T2
-    seq r0, PTYPE, 1 ; bnz unit_end
-    sltu r0, RSIZE_H, 9 ; bz picture_syntax_error   # f_code 1 to 9
-    sltu r0, RSIZE_V, 9 ; bnz unit_end
-picture_syntax_error:
-    mov PICF, PIC_UNSUPPORTED ; jump unit_syntax_error
-picture_unsupported:
-    mov PICF, PIC_UNSUPPORTED ; jump unit_unsupported
+    seq T2, PTYPE, 1
+    shl T2, T2, 25
+    or PICP, T1, T2 ; jump unit_end
 
 # SLICE
 slice:
-    and r0, PICF, PIC_UNSUPPORTED ; bnz unit_unsupported
+    mov r0, PICP ; bz unit_unsupported
     sub MB_Y, T1, 1
     and r0, SEQF, SEQ_SHORT ; bnz slice_quant
     getu T2, 3              # slice_vertical_position_extension
@@ -639,70 +665,78 @@ slice:
     add MB_Y, MB_Y, T2
 slice_quant:
     getu QP, 5 ; bz unit_syntax_error
-    getu r0, 1 ; bz slice_data
-    skip 8                  # intra_slice, reserved_bits
+# intra_slice_flag with intra_slice and reserved_bits reads like extra_bit_slice with its byte
 slice_extra:
     getu r0, 1 ; bz slice_data
     skip 8 ; jump slice_extra
 slice_data:
-    shl SLICE_XY, MB_Y, 16
+    sltu r0, MB_Y, PIC_H ; bz unit_syntax_error     # slice row beyond the picture
+    eou T1
+    sltu r0, T1, 2 ; bz unit_end                    # header read past the end
+    record PICP, PIC_W, SEQF, param, last
     m2reset mv|dc
     mov FIRST, -1
-    # A macroblock loop is left on a branch, so both loop levels are closed here.
-    loop 1, slice_flush
-    loop 1, slice_flush
-slice_flush:
-    mov MB_X, 0
-    jump slice_loops
+    mov MB_X, 0 ; jump mb_loop
 
 # MACROBLOCK LOOPS
 # One pass a macroblock, and MB_X holds the next macroblock's place for increment 1. P pictures decode
 # the increment and macroblock_type through B.1 and B.3. In I pictures one lookup takes increment 1 with
 # a plain intra macroblock_type, and any other code reads as 0 without consuming a bit. Intra macroblocks
-# of P pictures use the I picture's blocks, and both loops end at mb_end.
-p_loop:
+# of P pictures use the I picture's blocks, and both loops end at mb_end. A slice stays in its row, so a
+# loop never runs its 65535 passes and a loop left on a branch needs no closing.
+mb_loop:
     loop 0xFFFF, mb_end
-    vlc T1, pinc ; bnz mb_increment
+    peek T1, 1 ; bz mb_increment        # increment 1 is the code 1
+    skip 1
+mb_placed:
+    seq r0, PTYPE, 1 ; bz p_type
+    vlc MB_TYPE, b2 ; bz mb_error
+    jump p_header
 p_type:
     vlc MB_TYPE, b3 ; bz mb_error
 p_header:
     mbstart
     and MODE, MODE, NOT_INTRA
     mov CBP, 0
-    and r0, PICF, PIC_FRAME_DCT ; bnz p_quant
+    and r0, PICP, PIC_FRAME_DCT ; bnz p_quant
     and r0, MB_TYPE, MB_FORWARD ; bz p_dct_type
     getu T1, 2              # frame_motion_type
     seq r0, T1, 2 ; bz unsupported
 p_dct_type:
     and r0, MB_TYPE, MB_PATTERN|MB_INTRA ; bz p_quant
-    skip 1                  # dct_type
+    getu T1, 1              # dct_type
+    shl T1, T1, DCT_TYPE_SHIFT
+    or MB_TYPE, MB_TYPE, T1
 p_quant:
-    and r0, MB_TYPE, MB_QUANT ; bnz p_quant_code
+    and r0, MB_TYPE, MB_QUANT ; bz p_modes
+    getu QP, 5 ; bz mb_error_end
 p_modes:
     and r0, MB_TYPE, MB_INTRA ; bnz p_intra
     and r0, MB_TYPE, MB_FORWARD ; bz p_no_vector
     m2reset dc
-    vlc T1, b10 ; bz p_vector_v
+    # A motion_code of 0 has no residual, and M2MV still runs so that the vector record has the component.
+    vlc T1, b10 ; bz p_motion_h
     peek T2, 32
     loop RSIZE_H, p_residual_h
 p_residual_h:
     skip 1
     shr T2, T2, SHIFT_H
+p_motion_h:
     m2mv T1, T2, h
-p_vector_v:
-    vlc T1, b10 ; bz p_vectors_done
+    vlc T1, b10 ; bz p_motion_v
     peek T2, 32
     loop RSIZE_V, p_residual_v
 p_residual_v:
     skip 1
     shr T2, T2, SHIFT_V
+p_motion_v:
     m2mv T1, T2, v
 p_vectors_done:
     and r0, MB_TYPE, MB_PATTERN ; bz p_tail
 p_pattern:
-    vlc CBP, b9 ; bz p_pattern_zero
-p_pattern_more:
+    vlc CBP, b9
     mov r0, EXTRA ; bnz p_pattern_extra
+    mov r0, CBP ; bz mb_error_end                   # coded_block_pattern 0 in 4:2:0
 p_blocks:
     and r0, CBP, 0x1 ; bz p_block_1
     m2blk 0, inter, y
@@ -726,12 +760,6 @@ p_block_6:
 p_tail:
     mbend vectors|coded ; jump mb_next
 
-i_loop:
-    loop 0xFFFF, mb_end
-    vlc MB_TYPE, ifast ; bz mb_increment
-    and r0, PICF, PIC_FRAME_DCT ; bz i_dct_type
-i_mbstart:
-    mbstart
 i_blocks:
     m2blk 0, intra, y
     m2blk 1, intra, y
@@ -742,15 +770,13 @@ i_blocks:
     mov r0, EXTRA ; bnz i_blocks_extra
 i_mbend:
     mbend coded
+# A block fault or a read past the end has made the macroblock's status 2, and ends the slice.
 mb_next:
-    seq FIRST, MB_X, LAST_X ; bnz mb_wrap
+    eou T1
+    sltu r0, T1, 2 ; bz unit_end
+    seq FIRST, MB_X, LAST_X ; bnz mb_row_end
 mb_end:
     add MB_X, MB_X, 1
-# Both loops run 65535 passes and are then entered again.
-slice_loops:
-    seq r0, PTYPE, 1 ; bz p_loop
-    or MODE, MODE, MODE_INTRA
-    mov CBP, BLOCKMASK ; jump i_loop
 
 p_no_vector:
     m2reset mv|dc ; jump p_pattern
@@ -758,15 +784,7 @@ p_intra:
     or MODE, MODE, MODE_INTRA
     mov CBP, BLOCKMASK
     m2reset mv ; jump i_blocks
-p_quant_code:
-    getu QP, 5 ; bnz p_modes
-    and r0, MB_TYPE, MB_INTRA ; bz mb_error_end
-    or MODE, MODE, MODE_INTRA ; jump mb_error_end
-i_dct_type:
-    skip 1 ; jump i_mbstart             # dct_type
-mb_wrap:
-    mov MB_X, -1
-    add MB_Y, MB_Y, 1 ; jump mb_end
+
 
 i_blocks_extra:
     m2blk 6, intra, cb
@@ -779,15 +797,13 @@ i_blocks_extra:
 
 # coded_block_pattern_1 or _2, block 6 first
 p_pattern_extra:
-    mov T4, 6
+    mov T4, 0x40
     loop EXTRA, p_pattern_bit
-    getu T1, 1
-    shl T1, T1, T4
-    or CBP, CBP, T1
+    getu r0, 1 ; bz p_pattern_bit
+    or CBP, CBP, T4
 p_pattern_bit:
-    add T4, T4, 1
+    shl T4, T4, 1
     jump p_blocks
-
 
 p_blocks_extra:
     and r0, CBP, 0x40 ; bz p_block_7
@@ -816,33 +832,31 @@ mb_increment:
     mov INC, 0
 mb_increment_code:
     vlc T1, b1
-
     add INC, INC, T1
     sltu r0, T1, INC_ESCAPE ; bz mb_increment_other
     mov r0, FIRST ; bneg mb_first
     mov r0, INC ; bz mb_placed
     seq r0, PTYPE, 1 ; bnz mb_error     # skipped macroblocks in an I picture
-    nop ; call mb_clear
+    eou T2 ; call mb_clear
+    sltu r0, T2, 2 ; bz mb_error        # increment read past the end
     loop INC, mb_skipped
     mbstart
     m2reset mv|dc
     mbend skipped|vectors
     add MB_X, MB_X, 1
-    seq T3, MB_X, PIC_W
-    add MB_Y, MB_Y, T3
-    sub T3, T3, 1
+# A taken branch on the loop's last word leaves the loop.
 mb_skipped:
-    and MB_X, MB_X, T3
-mb_placed:
-    seq r0, PTYPE, 1 ; bz p_type
-    vlc MB_TYPE, b2 ; bz mb_error
-    jump p_header
+    seq r0, MB_X, PIC_W ; bnz mb_beyond     # past the end of the row
+    jump mb_placed
 
-# The first macroblock stays in the slice's row.
+# The first macroblock stays in the slice's row. A macroblock beyond the row fails at the first place
+# after it.
 mb_first:
     add MB_X, MB_X, INC
     sub r0, MB_X, PIC_W ; bneg mb_placed
-    mov MB_X, 0 ; jump mb_error
+mb_beyond:
+    mov MB_X, 0
+    add MB_Y, MB_Y, 1 ; jump mb_error
 
 # FAULTS
 unsupported:
@@ -854,9 +868,6 @@ mb_error:
     mbstart ; call mb_clear
 mb_error_end:
     mbend syntax_error ; jump unit_end
-p_pattern_zero:
-    mov r0, EXTRA ; bz mb_error_end
-    jump p_pattern_more
 mb_clear:
     mov MB_TYPE, 0
     mov CBP, 0

@@ -58,19 +58,29 @@ class BitReader:
     def bits_left(self):
         return self.size - self.pos
 
-    def ue(self):
+    def golomb_code(self):
+        """Code number plus one, as the block's Exp-Golomb decoder takes it.
+
+        A prefix of 31 zeros or more is taken as 31 zeros, and the next 32 bits are the code, so a longer
+        prefix (or one that runs past the end of the unit) gives a code below 1 << 31 and no fault.
+        """
         zeros = 0
-        while self.u(1) == 0:
+        while zeros < 31 and self.peek(1) == 0:
+            self.u(1)
             zeros += 1
-            if zeros > 31 or self.overrun:
-                raise SyntaxFault("exp-golomb prefix")
-        return (1 << zeros) - 1 + self.u(zeros)
+        if zeros == 31:
+            return self.u(32)
+        self.u(1)
+        return (1 << zeros) + self.u(zeros)
+
+    def ue(self):
+        return (self.golomb_code() - 1) & 0xFFFFFFFF
 
     def se(self):
-        code = self.ue()
+        code = self.golomb_code()
         if code & 1:
-            return (code + 1) >> 1
-        return -(code >> 1)
+            return -(code >> 1)
+        return code >> 1
 
     def te(self, largest):
         if largest > 1:

@@ -1,12 +1,13 @@
 from . import h264_tables as tables
 from .bitstream import BitReader, SyntaxFault, Unsupported
-from .outputs import (Output, header_record, intra_record, vector_record,
+from .outputs import (Output, header_record, intra_record, vector_record, parameter_record,
                       STATUS_DECODED, STATUS_UNSUPPORTED, STATUS_SYNTAX)
 
 SLICE_P = 0
 SLICE_I = 2
 
-HIGH_PROFILES = (100, 110, 122, 244, 44, 83, 86, 118, 128, 138, 139, 134, 135)
+# Profiles without chroma_format_idc and the fields after it. Every other profile_idc is parsed as a high one.
+BASE_PROFILES = (66, 77, 88)
 IGNORED_UNITS = (0, 6, 9, 10, 11, 12)
 UNSUPPORTED_UNITS = (2, 3, 4, 14, 15, 20, 21)
 
@@ -15,6 +16,47 @@ I4X4 = "I4x4"
 I16X16 = "I16x16"
 INTER = "inter"
 SKIP = "skip"
+
+
+class Beyond(SyntaxFault):
+    """A macroblock address beyond the picture, which sends no header record."""
+
+
+class Truncated(SyntaxFault):
+    """A read past the end of the unit or an invalid residual code, whose macroblock has sent its header record
+    already."""
+
+
+def parameter_fields(slice_header):
+    """Bits 87:0 of the H.264 parameter record."""
+    h = slice_header
+    fields = h["nal_ref_idc"] << 86
+    fields |= h["deblocking_idc"] << 84
+    fields |= (h["references"] - 1 if h["slice_type"] == SLICE_P else 0) << 82
+    fields |= (h["height"] - 1) << 73
+    fields |= (h["width"] - 1) << 64
+    fields |= h["idr"] << 63
+    fields |= h["pps_id"] << 61
+    fields |= h["constrained_intra_pred"] << 60
+    fields |= (h["alpha"] & 15) << 56
+    fields |= (h["beta"] & 15) << 52
+    fields |= (h["second_chroma_offset"] & 31) << 47
+    fields |= (h["chroma_offset"] & 31) << 42
+    fields |= (h["log2_max_frame_num"] - 4) << 38
+    fields |= h["max_num_ref_frames"] << 33
+    fields |= h["no_output"] << 32
+    fields |= h["poc_lsb"] << 16
+    fields |= h["idr_pic_id"] & 0xFFFF if h["idr"] else h["frame_num"]
+    return fields
+
+
+def slice_parameter_record(slice_header):
+    return parameter_record(1, slice_header["slice_type"] == SLICE_I, parameter_fields(slice_header))
+
+
+def wrap32(value):
+    value &= 0xFFFFFFFF
+    return value - 0x100000000 if value & 0x80000000 else value
 
 
 def wrap16(value):
@@ -80,16 +122,25 @@ class H264Decoder:
                 count, status = self.slice(reader, nal_ref_idc, nal_type)
             elif nal_type in UNSUPPORTED_UNITS:
                 raise Unsupported("nal_unit_type %d" % nal_type)
-            if reader.overrun:
-                raise SyntaxFault("overrun")
         except Unsupported:
             status = STATUS_UNSUPPORTED
         except SyntaxFault:
+            status = STATUS_SYNTAX
+        # A read past the end outranks unsupported syntax, also syntax read from the zeros past the end.
+        if reader.overrun:
             status = STATUS_SYNTAX
         self.output.unit_end(status, data, count)
         return status
 
     # PARAMETER SETS
+
+    @staticmethod
+    def unsupported_set(sets, identifier, reader, fault):
+        """Keep the set as unsupported, unless it has read past its end: its unit then ends with status 2 and
+        the set is dropped."""
+        if not reader.overrun:
+            sets[identifier] = fault
+        raise fault
 
     def sequence_parameter_set(self, reader):
         sps = {}
@@ -102,27 +153,29 @@ class H264Decoder:
         # The block keeps one SPS, so a new one replaces it whatever its identifier.
         self.sps = {}
         sps["chroma_format_idc"] = 1
-        if sps["profile_idc"] in HIGH_PROFILES:
+        if sps["profile_idc"] not in BASE_PROFILES:
             sps["chroma_format_idc"] = reader.ue()
             if sps["chroma_format_idc"] == 3:
                 reader.u(1)
             luma_depth = reader.ue()
             chroma_depth = reader.ue()
-            reader.u(1)
-            if reader.u(1):
-                for index in range(8 if sps["chroma_format_idc"] != 3 else 12):
-                    if reader.u(1):
-                        scaling_list(reader, 16 if index < 6 else 64)
             if sps["chroma_format_idc"] != 1:
-                self.sps[identifier] = Unsupported("chroma format")
-                raise Unsupported("chroma_format_idc %d" % sps["chroma_format_idc"])
+                fault = Unsupported("chroma_format_idc %d" % sps["chroma_format_idc"])
+                self.unsupported_set(self.sps, identifier, reader, fault)
             if luma_depth or chroma_depth:
-                self.sps[identifier] = Unsupported("bit depth")
-                raise Unsupported("bit depth")
+                self.unsupported_set(self.sps, identifier, reader, Unsupported("bit depth"))
+            if reader.u(1):
+                self.unsupported_set(self.sps, identifier, reader, Unsupported("transform bypass"))
+            if reader.u(1):
+                self.unsupported_set(self.sps, identifier, reader, Unsupported("seq_scaling_matrix_present_flag 1"))
         sps["log2_max_frame_num"] = reader.ue() + 4
+        if sps["log2_max_frame_num"] > 16:
+            raise SyntaxFault("log2_max_frame_num_minus4")
         sps["pic_order_cnt_type"] = reader.ue()
         if sps["pic_order_cnt_type"] == 0:
             sps["log2_max_poc_lsb"] = reader.ue() + 4
+            if sps["log2_max_poc_lsb"] > 16:
+                raise SyntaxFault("log2_max_pic_order_cnt_lsb_minus4")
         elif sps["pic_order_cnt_type"] == 1:
             sps["delta_pic_order_always_zero_flag"] = reader.u(1)
             reader.se()
@@ -134,14 +187,16 @@ class H264Decoder:
                 reader.se()
         elif sps["pic_order_cnt_type"] != 2:
             raise SyntaxFault("pic_order_cnt_type")
-        reader.ue()
-        reader.u(1)
+        sps["max_num_ref_frames"] = reader.ue()
+        if sps["max_num_ref_frames"] > 16:
+            raise SyntaxFault("max_num_ref_frames")
+        if reader.u(1):
+            self.unsupported_set(self.sps, identifier, reader, Unsupported("gaps_in_frame_num_value_allowed_flag 1"))
         sps["width"] = reader.ue() + 1
         sps["height"] = reader.ue() + 1
         frame_mbs_only = reader.u(1)
         if not frame_mbs_only:
-            self.sps[identifier] = Unsupported("field coding")
-            raise Unsupported("frame_mbs_only_flag 0")
+            self.unsupported_set(self.sps, identifier, reader, Unsupported("frame_mbs_only_flag 0"))
         reader.u(1)
         if reader.u(1):
             for _ in range(4):
@@ -153,8 +208,7 @@ class H264Decoder:
         elif reader.overrun:
             raise SyntaxFault("overrun")
         if sps["width"] > 512 or sps["height"] > 512:
-            self.sps[identifier] = Unsupported("picture size")
-            raise Unsupported("picture size")
+            self.unsupported_set(self.sps, identifier, reader, Unsupported("picture size"))
         self.sps[identifier] = sps
 
     def picture_parameter_set(self, reader):
@@ -169,33 +223,33 @@ class H264Decoder:
         if pps["sps"] > 31:
             raise SyntaxFault("seq_parameter_set_id")
         if reader.u(1):
-            self.pps[identifier] = Unsupported("CABAC")
-            raise Unsupported("entropy_coding_mode_flag 1")
+            self.unsupported_set(self.pps, identifier, reader, Unsupported("entropy_coding_mode_flag 1"))
         pps["bottom_field_pic_order_in_frame_present_flag"] = reader.u(1)
         if reader.ue() != 0:
-            self.pps[identifier] = Unsupported("slice groups")
-            raise Unsupported("num_slice_groups_minus1")
+            self.unsupported_set(self.pps, identifier, reader, Unsupported("num_slice_groups_minus1"))
         pps["num_ref_idx_active"] = reader.ue() + 1
         reader.ue()
         pps["weighted_pred_flag"] = reader.u(1)
         reader.u(2)
         pps["pic_init_qp"] = 26 + reader.se()
         reader.se()
-        reader.se()
+        pps["chroma_offset"] = reader.se()
         pps["deblocking_filter_control_present_flag"] = reader.u(1)
         pps["constrained_intra_pred_flag"] = reader.u(1)
         pps["redundant_pic_cnt_present_flag"] = reader.u(1)
+        pps["second_chroma_offset"] = pps["chroma_offset"]
         if reader.more_rbsp_data():
             if reader.u(1):
-                self.pps[identifier] = Unsupported("8x8 transform")
-                raise Unsupported("transform_8x8_mode_flag 1")
+                self.unsupported_set(self.pps, identifier, reader, Unsupported("transform_8x8_mode_flag 1"))
             if reader.u(1):
-                for _ in range(6):
-                    if reader.u(1):
-                        scaling_list(reader, 16)
-            reader.se()
+                self.unsupported_set(self.pps, identifier, reader, Unsupported("pic_scaling_matrix_present_flag 1"))
+            pps["second_chroma_offset"] = reader.se()
         if pps["num_ref_idx_active"] > 32 or not 0 <= pps["pic_init_qp"] <= 51:
             raise SyntaxFault("picture parameter range")
+        if not -12 <= pps["chroma_offset"] <= 12 or not -12 <= pps["second_chroma_offset"] <= 12:
+            raise SyntaxFault("chroma_qp_index_offset")
+        if reader.overrun:
+            raise SyntaxFault("overrun")
         self.pps[identifier] = pps
 
     # SLICE HEADER
@@ -222,19 +276,21 @@ class H264Decoder:
             raise SyntaxFault("missing sequence parameter set")
         if isinstance(sps, Unsupported):
             raise Unsupported("sequence parameter set")
-        reader.u(sps["log2_max_frame_num"])
+        header["frame_num"] = reader.u(sps["log2_max_frame_num"])
+        header["idr_pic_id"] = 0
         if nal_type == 5:
-            reader.ue()
+            header["idr_pic_id"] = reader.ue()
+        header["poc_lsb"] = 0
         if sps["pic_order_cnt_type"] == 0:
-            reader.u(sps["log2_max_poc_lsb"])
+            header["poc_lsb"] = reader.u(sps["log2_max_poc_lsb"])
             if pps["bottom_field_pic_order_in_frame_present_flag"]:
                 reader.se()
         elif sps["pic_order_cnt_type"] == 1 and not sps["delta_pic_order_always_zero_flag"]:
             reader.se()
             if pps["bottom_field_pic_order_in_frame_present_flag"]:
                 reader.se()
-        if pps["redundant_pic_cnt_present_flag"]:
-            reader.ue()
+        if pps["redundant_pic_cnt_present_flag"] and reader.ue():
+            raise Unsupported("redundant slice")
         references = pps["num_ref_idx_active"]
         if slice_type == SLICE_P:
             if reader.u(1):
@@ -242,63 +298,56 @@ class H264Decoder:
                 if references > 32:
                     raise SyntaxFault("num_ref_idx_l0_active_minus1")
             if reader.u(1):
-                while True:
-                    operation = reader.ue()
-                    if operation == 3:
-                        break
-                    if operation > 3 or reader.overrun:
-                        raise SyntaxFault("modification_of_pic_nums_idc")
-                    reader.ue()
+                raise Unsupported("ref_pic_list_modification_flag_l0 1")
             if pps["weighted_pred_flag"]:
                 pred_weight_table(reader, references)
+        header["no_output"] = 0
         if nal_ref_idc:
             if nal_type == 5:
-                reader.u(2)
+                header["no_output"] = reader.u(1)
+                if reader.u(1):
+                    raise Unsupported("long_term_reference_flag 1")
             elif reader.u(1):
-                while True:
-                    operation = reader.ue()
-                    if operation == 0:
-                        break
-                    if operation > 6 or reader.overrun:
-                        raise SyntaxFault("memory_management_control_operation")
-                    if operation in (1, 3):
-                        reader.ue()
-                    if operation == 2:
-                        reader.ue()
-                    if operation in (3, 6):
-                        reader.ue()
-                    if operation == 4:
-                        reader.ue()
+                raise Unsupported("adaptive_ref_pic_marking_mode_flag 1")
         qp = pps["pic_init_qp"] + reader.se()
         if not 0 <= qp <= 51:
             raise SyntaxFault("slice_qp_delta")
+        header["deblocking_idc"] = 0
+        header["alpha"] = 0
+        header["beta"] = 0
         if pps["deblocking_filter_control_present_flag"]:
-            if reader.ue() != 1:
-                reader.se()
-                reader.se()
+            header["deblocking_idc"] = reader.ue()
+            if header["deblocking_idc"] > 2:
+                raise SyntaxFault("disable_deblocking_filter_idc")
+            if header["deblocking_idc"] != 1:
+                header["alpha"] = reader.se()
+                header["beta"] = reader.se()
+                if not -6 <= header["alpha"] <= 6 or not -6 <= header["beta"] <= 6:
+                    raise SyntaxFault("deblocking filter offset")
         if reader.overrun:
             raise SyntaxFault("overrun")
         if slice_type == SLICE_P and references > 4:
             raise Unsupported("more than four reference pictures")
+        if slice_type == SLICE_P and pps["weighted_pred_flag"]:
+            raise Unsupported("explicit weighted prediction")
+        if header["first_mb"] >= sps["width"] * sps["height"]:
+            raise SyntaxFault("first_mb_in_slice beyond the picture")
         header["slice_type"] = slice_type
         header["references"] = references
         header["qp"] = qp
         header["width"] = sps["width"]
+        header["height"] = sps["height"]
         header["size"] = sps["width"] * sps["height"]
         header["constrained_intra_pred"] = pps["constrained_intra_pred_flag"]
+        header["nal_ref_idc"] = nal_ref_idc
+        header["idr"] = 1 if nal_type == 5 else 0
+        header["pps_id"] = pps_id
+        header["chroma_offset"] = pps["chroma_offset"]
+        header["second_chroma_offset"] = pps["second_chroma_offset"]
+        header["log2_max_frame_num"] = sps["log2_max_frame_num"]
+        header["max_num_ref_frames"] = sps["max_num_ref_frames"]
+        self.output.parameters(slice_parameter_record(header))
         return SliceDecoder(self.output, reader, header).run()
-
-
-def scaling_list(reader, size):
-    last = 8
-    following = 8
-    for _ in range(size):
-        if following:
-            delta = reader.se()
-            if not -128 <= delta <= 127:
-                raise SyntaxFault("delta_scale")
-            following = (last + delta + 256) % 256
-        last = following if following else last
 
 
 def pred_weight_table(reader, references):
@@ -335,7 +384,9 @@ class SliceDecoder:
                 if self.header["slice_type"] != SLICE_I:
                     run = reader.ue()
                     if reader.overrun:
-                        raise SyntaxFault("overrun")
+                        raise Truncated("mb_skip_run")
+                    if address + run > self.header["size"]:
+                        raise Beyond("mb_skip_run beyond the picture")
                     for _ in range(run):
                         self.check_address(address)
                         self.skipped_macroblock(address)
@@ -350,8 +401,11 @@ class SliceDecoder:
                 more = reader.more_rbsp_data()
                 address += 1
         except Unsupported:
-            self.fault_header(STATUS_UNSUPPORTED)
-            return count, STATUS_UNSUPPORTED
+            status = STATUS_SYNTAX if reader.overrun else STATUS_UNSUPPORTED
+            self.fault_header(status)
+            return count, status
+        except (Beyond, Truncated):
+            return count, STATUS_SYNTAX
         except SyntaxFault:
             self.fault_header(STATUS_SYNTAX)
             return count, STATUS_SYNTAX
@@ -360,16 +414,14 @@ class SliceDecoder:
     def check_address(self, address):
         self.current = Macroblock(address)
         if address >= self.header["size"]:
-            raise SyntaxFault("macroblock address beyond the picture")
+            raise Beyond("macroblock address beyond the picture")
 
     def fault_header(self, status):
         mb = self.current
         if mb is None:
             return
         x, y = mb.address % self.width, mb.address // self.width
-        if mb.address >= self.header["size"]:
-            x, y = 0, 0
-        word = header_record(x, y, 1, intra=mb.intra, mb_type=mb.mb_type, quant=self.qp, status=status)
+        word = header_record(x, y, 1, intra=mb.intra, mb_type=mb.mb_type, quant=self.qp & 63, status=status)
         self.output.macroblock(word)
 
     def emit(self, mb, coefficients):
@@ -382,7 +434,7 @@ class SliceDecoder:
                 vector = mb.vectors[block]
                 extra.append(vector_record(index, mb.references[block], vector[0], vector[1]))
         word = header_record(mb.address % self.width, mb.address // self.width, 1, skipped=mb.skipped,
-                             intra=mb.intra, mb_type=mb.mb_type, quant=self.qp, cbp=mb.cbp,
+                             intra=mb.intra, mb_type=mb.mb_type, quant=self.qp & 63, cbp=mb.cbp,
                              chroma_mode=mb.chroma_mode)
         self.output.macroblock(word, extra, coefficients)
 
@@ -455,34 +507,40 @@ class SliceDecoder:
             raise Unsupported("I_PCM")
         if mb_type in (2, 3, 4) and not mb.intra:
             raise Unsupported("P macroblock type %d" % mb_type)
+        # intra_chroma_pred_mode above 3 is not checked, and its two low bits are sent.
         if mb.intra and intra_type == 0:
             mb.kind = I4X4
             self.intra_modes(mb)
-            mb.chroma_mode = reader.ue()
+            mb.chroma_mode = reader.ue() & 3
         elif mb.intra:
             mb.kind = I16X16
-            mb.chroma_mode = reader.ue()
+            mb.chroma_mode = reader.ue() & 3
         else:
             mb.kind = INTER
             self.inter_prediction(mb)
-        if mb.chroma_mode > 3:
-            raise SyntaxFault("intra_chroma_pred_mode")
         if mb.kind == I16X16:
             mb.cbp = (15 if intra_type >= 13 else 0) | ((intra_type - 1) // 4 % 3) << 4
         else:
+            # The block takes code numbers above 47 as pattern 0.
             code = reader.ue()
-            if code > 47:
-                raise SyntaxFault("coded_block_pattern")
-            mb.cbp = (tables.CBP_INTRA if mb.intra else tables.CBP_INTER)[code]
+            mb.cbp = (tables.CBP_INTRA if mb.intra else tables.CBP_INTER)[code] if code <= 47 else 0
         coefficients = [0] * 384
         if mb.cbp or mb.kind == I16X16:
-            delta = reader.se()
-            if not -26 <= delta <= 25:
-                raise SyntaxFault("mb_qp_delta")
-            self.qp = (self.qp + delta + 52) % 52
-            self.residual(mb, coefficients)
-        if reader.overrun:
-            raise SyntaxFault("overrun")
+            # mb_qp_delta is not checked. QP_Y is taken into 0 to 51 by one step of 52, which is exact for
+            # every delta in range, and kept in 32 bits.
+            qp = wrap32(self.qp + reader.se())
+            if not 0 <= qp <= 51:
+                qp = wrap32(qp + 52 if qp < 0 else qp - 52)
+            self.qp = qp
+            fault = self.residual(mb, coefficients)
+        else:
+            fault = False
+        if reader.overrun or fault:
+            word = header_record(address % self.width, address // self.width, 1, intra=mb.intra,
+                                 mb_type=mb.mb_type, quant=self.qp & 63, cbp=mb.cbp,
+                                 chroma_mode=mb.chroma_mode if mb.intra else 0, status=STATUS_SYNTAX)
+            self.output.macroblock(word)
+            raise Truncated("residual fault or read past the end of the unit")
         self.macroblocks[address] = mb
         self.emit(mb, coefficients)
 
@@ -592,6 +650,15 @@ class SliceDecoder:
     # RESIDUAL
 
     def residual(self, mb, coefficients):
+        """True when the residual holds an invalid code or reads past the end of the unit. The block decodes on
+        after either, but the macroblock sends its header alone and ends the unit, so the model stops there."""
+        try:
+            self.residual_blocks(mb, coefficients)
+        except SyntaxFault:
+            return True
+        return False
+
+    def residual_blocks(self, mb, coefficients):
         luma_pattern = mb.cbp & 15
         chroma_pattern = mb.cbp >> 4
         if mb.kind == I16X16:
@@ -623,10 +690,22 @@ class SliceDecoder:
                     coefficients[start + 1:start + 16] = levels
                     mb.chroma_counts[component][block] = total
 
+    def code(self, table, invalid_length):
+        """A CAVLC code. The block takes an invalid one as invalid_length bits, so one that reaches past the
+        end of the unit counts as a read past the end."""
+        reader = self.reader
+        try:
+            return reader.vlc(table)
+        except SyntaxFault:
+            if reader.pos + table.lengths[-1] > reader.size:
+                reader.pos += invalid_length
+                reader.overrun = True
+            raise
+
     def residual_block(self, count_context, start, end, largest):
         reader = self.reader
         levels = [0] * largest
-        total, ones = reader.vlc(tables.coeff_token_table(count_context))
+        total, ones = self.code(tables.coeff_token_table(count_context), 16)
         if total > largest:
             raise SyntaxFault("TotalCoeff beyond the block")
         if total == 0:
@@ -640,8 +719,8 @@ class SliceDecoder:
             prefix = 0
             while reader.u(1) == 0:
                 prefix += 1
-                if prefix > 31 or reader.overrun:
-                    raise SyntaxFault("level_prefix")
+                if prefix > 17 or reader.overrun:
+                    raise SyntaxFault("level_prefix beyond the block's window")
             code = min(15, prefix) << suffix_length
             if suffix_length > 0 or prefix >= 14:
                 if prefix == 14 and suffix_length == 0:
@@ -668,9 +747,9 @@ class SliceDecoder:
                 suffix_length += 1
         if total < end - start + 1:
             if largest == 4:
-                zeros = reader.vlc(tables.CHROMA_DC_ZEROS[total - 1])
+                zeros = self.code(tables.CHROMA_DC_ZEROS[total - 1], 0)
             else:
-                zeros = reader.vlc(tables.TOTAL_ZEROS[total - 1])
+                zeros = self.code(tables.TOTAL_ZEROS[total - 1], 0)
         else:
             zeros = 0
         if total + zeros > end - start + 1:
@@ -678,7 +757,7 @@ class SliceDecoder:
         runs = []
         for _ in range(total - 1):
             if zeros > 0:
-                run = reader.vlc(tables.RUN_BEFORE[min(zeros, 7) - 1])
+                run = self.code(tables.RUN_BEFORE[min(zeros, 7) - 1], 0)
                 if run > zeros:
                     raise SyntaxFault("run_before")
             else:

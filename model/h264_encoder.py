@@ -1,6 +1,7 @@
 from . import h264_tables as tables
 from .bitstream import BitWriter
 from .outputs import header_record, intra_record, vector_record
+from .h264 import slice_parameter_record
 
 SLICE_P = 0
 SLICE_I = 2
@@ -243,17 +244,21 @@ class H264Encoder:
         writer.u(2, 0)
         writer.se(init_qp - 26)
         writer.se(0)
-        writer.se(self.rng.randint(-2, 2))
+        chroma_offset = self.rng.randint(-2, 2)
+        writer.se(chroma_offset)
         writer.u(1, deblocking)
         writer.u(1, constrained)
         writer.u(1, 0)
+        second_chroma_offset = chroma_offset
         if extension:
             writer.u(1, 0)
             writer.u(1, 0)
-            writer.se(self.rng.randint(-2, 2))
+            second_chroma_offset = self.rng.randint(-2, 2)
+            writer.se(second_chroma_offset)
         writer.trailing_bits()
         self.pps[identifier] = dict(sps=sps, references=references, init_qp=init_qp, constrained=constrained,
-                                    deblocking=deblocking, bottom_field_poc=bottom_field_poc)
+                                    deblocking=deblocking, bottom_field_poc=bottom_field_poc,
+                                    chroma_offset=chroma_offset, second_chroma_offset=second_chroma_offset)
         self.expect.unit_end(0, self.nal(writer, 3, 8), 0)
 
     def new_picture(self, pps=0):
@@ -273,11 +278,20 @@ class H264Encoder:
         writer.ue(first_mb)
         writer.ue(slice_type + (5 if rng.random() < 0.5 else 0))
         writer.ue(pps)
-        writer.u(sps["log2_max_frame_num"], frame_num % (1 << sps["log2_max_frame_num"]))
+        header = dict(slice_type=slice_type, nal_ref_idc=nal_ref_idc, idr=1 if idr else 0, pps_id=pps,
+                      width=sps["width"], height=sps["height"], constrained_intra_pred=pps_set["constrained"],
+                      chroma_offset=pps_set["chroma_offset"],
+                      second_chroma_offset=pps_set["second_chroma_offset"], no_output=0,
+                      log2_max_frame_num=sps["log2_max_frame_num"], max_num_ref_frames=4, poc_lsb=0,
+                      idr_pic_id=0, deblocking_idc=0, alpha=0, beta=0)
+        header["frame_num"] = frame_num % (1 << sps["log2_max_frame_num"])
+        writer.u(sps["log2_max_frame_num"], header["frame_num"])
         if idr:
-            writer.ue(rng.randint(0, 3))
+            header["idr_pic_id"] = rng.randint(0, 3)
+            writer.ue(header["idr_pic_id"])
         if sps["poc_type"] == 0:
-            writer.u(sps["log2_max_poc_lsb"], rng.randrange(1 << sps["log2_max_poc_lsb"]))
+            header["poc_lsb"] = rng.randrange(1 << sps["log2_max_poc_lsb"])
+            writer.u(sps["log2_max_poc_lsb"], header["poc_lsb"])
             if pps_set["bottom_field_poc"]:
                 writer.se(rng.randint(-2, 2))
         elif sps["poc_type"] == 1:
@@ -291,34 +305,27 @@ class H264Encoder:
             if override:
                 active = references
                 writer.ue(active - 1)
-            modification = rng.random() < 0.3
-            writer.u(1, modification)
-            if modification:
-                for _ in range(rng.randint(1, 2)):
-                    operation = rng.randint(0, 2)
-                    writer.ue(operation)
-                    writer.ue(rng.randint(0, 5))
-                writer.ue(3)
+            writer.u(1, 0)          # ref_pic_list_modification_flag_l0
         if nal_ref_idc:
             if idr:
-                writer.u(1, 0)
+                writer.u(1, 0)      # no_output_of_prior_pics_flag
                 writer.u(1, 0)
             else:
-                adaptive = rng.random() < 0.3
-                writer.u(1, adaptive)
-                if adaptive:
-                    writer.ue(1)
-                    writer.ue(rng.randint(0, 3))
-                    writer.ue(0)
+                writer.u(1, 0)      # adaptive_ref_pic_marking_mode_flag
         if qp is None:
             qp = pps_set["init_qp"]
         writer.se(qp - pps_set["init_qp"])
         if pps_set["deblocking"]:
             disable = rng.randint(0, 2)
+            header["deblocking_idc"] = disable
             writer.ue(disable)
             if disable != 1:
-                writer.se(rng.randint(-6, 6))
-                writer.se(rng.randint(-6, 6))
+                header["alpha"] = rng.randint(-6, 6)
+                header["beta"] = rng.randint(-6, 6)
+                writer.se(header["alpha"])
+                writer.se(header["beta"])
+        header["references"] = active
+        self.expect.parameters(slice_parameter_record(header))
         header_bits = len(writer)
         state = SliceState(self, writer, slice_type, first_mb, qp, active, pps_set["constrained"],
                            sps["profile"] >= 100)

@@ -1,6 +1,6 @@
 from . import mpeg2_tables as tables
 from .bitstream import BitWriter
-from .outputs import header_record, vector_record
+from .outputs import header_record, vector_record, parameter_record, matrix_record
 
 BLOCKS = {1: 6, 2: 8, 3: 12}
 
@@ -17,6 +17,12 @@ class Mpeg2Macroblock:
         self.vector = vector            # target vector (horizontal, vertical) in half samples
         self.blocks = blocks or {}      # block index to 64 levels in scan order
         self.dct_type = dct_type
+
+
+def picture_fields(picture, sequence):
+    """Bits 87:0 of the MPEG-2 parameter record."""
+    fields = picture["flags"] << 64 | sequence["width"] << 32 | sequence["height"] << 16
+    return fields | sequence["chroma_format"] << 1 | (1 if sequence["vertical"] <= 2800 else 0)
 
 
 def start_code(writer, value):
@@ -38,7 +44,19 @@ class Mpeg2Encoder:
         self.units.append(writer.tobytes())
         self.expect.unit_end(status, self.units[-1], count)
 
-    def sequence_header(self, horizontal, vertical, chroma_format=1, user_data=False, matrices=False):
+    def matrix(self, writer, matrices):
+        """64 random matrix values and their eight quantiser matrix records."""
+        values = [self.rng.randint(1, 255) for _ in range(64)]
+        for value in values:
+            writer.u(8, value)
+        for part in range(8):
+            word = 0
+            for value in values[8 * part:8 * part + 8]:
+                word = word << 8 | value
+            self.expect.parameters(matrix_record(matrices, part, word))
+
+    def sequence_header(self, horizontal, vertical, chroma_format=1, user_data=False, matrices=False,
+                        progressive=1):
         rng = self.rng
         writer = BitWriter()
         start_code(writer, 0xB3)
@@ -50,15 +68,14 @@ class Mpeg2Encoder:
         writer.u(1, 1)
         writer.u(10, rng.randrange(1 << 10))
         writer.u(1, 0)
-        for _ in range(2):
+        for flags in (0x5, 0xA):
             writer.u(1, matrices)
             if matrices:
-                for _ in range(64):
-                    writer.u(8, rng.randint(1, 255))
+                self.matrix(writer, flags)
         start_code(writer, 0xB5)
         writer.u(4, 1)
         writer.u(8, 0x44 if chroma_format == 1 else 0x14)
-        writer.u(1, 1)
+        writer.u(1, progressive)
         writer.u(2, chroma_format)
         writer.u(2, horizontal >> 12)
         writer.u(2, vertical >> 12)
@@ -72,19 +89,22 @@ class Mpeg2Encoder:
             start_code(writer, 0xB2)
             for _ in range(rng.randint(1, 6)):
                 writer.u(8, rng.randint(1, 255))
-        self.sequence = dict(width=(horizontal + 15) // 16, height=(vertical + 15) // 16, vertical=vertical,
-                             blocks=BLOCKS[chroma_format])
+        height = (vertical + 15) // 16 if progressive else 2 * ((vertical + 31) // 32)
+        self.sequence = dict(width=(horizontal + 15) // 16, height=height, vertical=vertical,
+                             blocks=BLOCKS[chroma_format], chroma_format=chroma_format)
         self.unit(writer, 0xB3)
 
     def picture_header(self, coding_type, f_code=(15, 15), intra_dc_precision=0, frame_pred_frame_dct=1,
-                       q_scale_type=0, intra_vlc_format=0, alternate_scan=0, extra_information=False):
+                       q_scale_type=0, intra_vlc_format=0, alternate_scan=0, extra_information=False,
+                       quant_matrices=None, top_field_first=0, status=0):
+        """quant_matrices, when given, holds the four load flags of a quant matrix extension."""
         rng = self.rng
         writer = BitWriter()
         start_code(writer, 0x00)
         writer.u(10, rng.randrange(1 << 10))
         writer.u(3, coding_type)
         writer.u(16, 0xFFFF)
-        if coding_type == 2:
+        for _ in range({2: 1, 3: 2}.get(coding_type, 0)):
             writer.u(1, 0)
             writer.u(3, 7)
         if extra_information:
@@ -97,21 +117,26 @@ class Mpeg2Encoder:
         writer.u(4, f_code[1])
         writer.u(4, 15)
         writer.u(4, 15)
-        writer.u(2, intra_dc_precision)
-        writer.u(2, 3)
-        writer.u(1, 0)
-        writer.u(1, frame_pred_frame_dct)
-        writer.u(1, 0)
-        writer.u(1, q_scale_type)
-        writer.u(1, intra_vlc_format)
-        writer.u(1, alternate_scan)
+        flags = intra_dc_precision << 8 | 3 << 6 | top_field_first << 5 | frame_pred_frame_dct << 4
+        flags |= q_scale_type << 2 | intra_vlc_format << 1 | alternate_scan
+        writer.u(10, flags)
         writer.u(1, 0)
         writer.u(1, 1)
         writer.u(1, 1)
         writer.u(1, 0)
+        if quant_matrices is not None:
+            start_code(writer, 0xB5)
+            writer.u(4, 3)
+            for load, matrices in zip(quant_matrices, (0x5, 0xA, 0x4, 0x8)):
+                writer.u(1, load)
+                if load:
+                    self.matrix(writer, matrices)
         self.picture = dict(type=coding_type, f_code=f_code, precision=intra_dc_precision,
-                            frame_pred_frame_dct=frame_pred_frame_dct, intra_vlc_format=intra_vlc_format)
-        self.unit(writer, 0x00)
+                            frame_pred_frame_dct=frame_pred_frame_dct, intra_vlc_format=intra_vlc_format,
+                            flags=flags)
+        if status:
+            self.picture = None
+        self.unit(writer, 0x00, status=status)
 
     # SLICE
 
@@ -133,6 +158,8 @@ class Mpeg2Encoder:
                 writer.u(1, 1)
                 writer.u(8, rng.randrange(256))
         writer.u(1, 0)
+        fields = picture_fields(self.picture, sequence)
+        self.expect.parameters(parameter_record(0, self.picture["type"] == 1, fields))
         self.quant = quant
         self.reset_dc()
         self.vector = [0, 0]
@@ -168,11 +195,13 @@ class Mpeg2Encoder:
         flags = (quant, 1 if plan.forward else 0, 0, 1 if pattern else 0, 1 if plan.intra else 0)
         table = tables.MB_TYPE_I if picture["type"] == 1 else tables.MB_TYPE_P
         writer.code(table, flags)
+        dct_type = 0
         if not picture["frame_pred_frame_dct"]:
             if plan.forward:
                 writer.u(2, tables.FRAME_MOTION_FRAME)
             if plan.intra or pattern:
                 writer.u(1, plan.dct_type)
+                dct_type = plan.dct_type
         if quant:
             writer.u(5, plan.quant)
             self.quant = plan.quant
@@ -211,7 +240,7 @@ class Mpeg2Encoder:
                 self.block(writer, levels, plan.intra)
                 coefficients[64 * block:64 * block + 64] = levels
         x, y = address % sequence["width"], address // sequence["width"]
-        flag_word = quant << 4 | flags[1] << 3 | flags[3] << 1 | flags[4]
+        flag_word = dct_type << 5 | quant << 4 | flags[1] << 3 | flags[3] << 1 | flags[4]
         self.expect.macroblock(header_record(x, y, 0, intra=plan.intra, mb_type=flag_word, quant=self.quant,
                                              cbp=mask), extra, coefficients)
 

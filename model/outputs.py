@@ -1,6 +1,8 @@
 KIND_HEADER = 1
 KIND_INTRA = 2
 KIND_VECTOR = 3
+KIND_PARAMETERS = 4
+KIND_MATRIX = 5
 KIND_UNIT_END = 15
 
 STATUS_DECODED = 0
@@ -51,6 +53,24 @@ def vector_record(partition, reference, horizontal, vertical):
     return word
 
 
+def parameter_record(h264, intra, fields):
+    """Parameter record with the format's own part in bits 87:0."""
+    word = field(KIND_PARAMETERS, 95, 92)
+    word |= field(1 if intra else 0, 89, 89)
+    word |= field(1 if h264 else 0, 88, 88)
+    word |= field(fields, 87, 0)
+    return word
+
+
+def matrix_record(matrices, part, values):
+    """MPEG-2 quantiser matrix record: values 8 * part to 8 * part + 7, the first in bits 63:56."""
+    word = field(KIND_MATRIX, 95, 92)
+    word |= field(matrices, 71, 68)
+    word |= field(part, 67, 64)
+    word |= field(values, 63, 0)
+    return word
+
+
 def unit_end_record(status, unit, count):
     word = field(KIND_UNIT_END, 95, 92)
     word |= field(status, 47, 46)
@@ -79,6 +99,10 @@ def describe_record(word):
     elif kind == KIND_UNIT_END:
         names = [("status", 47, 46), ("head", 79, 48), ("count", 15, 0)]
         text = "unit_end"
+    elif kind == KIND_MATRIX:
+        return "matrix matrices=%x part=%d %016x" % ((word >> 68) & 15, (word >> 64) & 15, word & ((1 << 64) - 1))
+    elif kind == KIND_PARAMETERS:
+        return "parameters intra=%d h264=%d %022x" % ((word >> 89) & 1, (word >> 88) & 1, word & ((1 << 88) - 1))
     else:
         return "kind %d %024x" % (kind, word)
     for name, high, low in names:
@@ -104,6 +128,9 @@ class Output:
             self.records.append((1 if index == len(words) - 1 else 0, word))
         if coefficients is not None:
             self.beats.extend(pack_beats(coefficients))
+
+    def parameters(self, word):
+        self.records.append((1, word))
 
     def unit_end(self, status, unit, count):
         self.records.append((1, unit_end_record(status, unit, count)))

@@ -3,6 +3,7 @@ import os
 import random
 import sys
 
+from . import damage
 from . import h264_plans as plans
 from .bitstream import BitWriter, CodeTable
 from .decode import decode_units
@@ -373,6 +374,168 @@ def short(rng):
     return CaseResult("h264", encoder.units, expect)
 
 
+@case("h264_truncated", 1011)
+def h264_truncated(rng):
+    # Units are cut after their encode, so the expected outputs are the model's, checked here against the
+    # specification's outcome for a read past the end of a unit.
+    encoder = H264Encoder(rng, Output())
+    width, height = 8, 4
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(identifier=0, references=1, init_qp=28)
+    encoder.picture_parameter_set(identifier=1, references=2, init_qp=30)
+    encoder.picture_parameter_set(identifier=2, references=1, init_qp=24)
+    density = plans.Density(block=0.6, chroma=0.5, chroma_ac=0.5)
+    cut_units = []
+    header_units = []
+
+    def cut_slice(macroblocks, first, slice_type, index, **fields):
+        before = len(encoder.mb_bits)
+        header_bits, _ = encoder.slice(macroblocks, first, slice_type, **fields)
+        bits = encoder.mb_bits[before:]
+        offset = header_bits + sum(bits[:index]) + bits[index] // 2
+        encoder.units[-1] = encoder.units[-1][:1 + offset // 8]
+        cut_units.append(len(encoder.units) - 1)
+
+    # I slices cut inside a macroblock, each followed by a whole one
+    encoder.new_picture(pps=0)
+    cut_slice([plans.intra4x4(rng, density) for _ in range(16)], 0, SLICE_I, 5, idr=True, nal_ref_idc=3)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(16)], 16, SLICE_I, idr=True, nal_ref_idc=3)
+    cut_slice([plans.intra16x16(rng, density) for _ in range(8)], 8, SLICE_I, 2, idr=True, nal_ref_idc=3)
+
+    # P slices cut inside a macroblock, on one and on two reference pictures
+    encoder.new_picture(pps=0)
+    mixed = [plans.skip() if rng.random() < 0.3 else plans.inter(rng, density, "16x16", [vector_target(rng, 1)])
+             for _ in range(16)]
+    cut_slice(mixed, 0, SLICE_P, 4, pps=0, frame_num=1)
+    mixed = [plans.inter(rng, density, "16x8", [vector_target(rng, 2), vector_target(rng, 2)])
+             for _ in range(16)]
+    cut_slice(mixed, 16, SLICE_P, 3, pps=1, frame_num=1)
+    encoder.slice([plans.skip() for _ in range(32)], 0, SLICE_P, pps=0, frame_num=2)
+
+    # a picture parameter set cut short, and a slice on it
+    encoder.picture_parameter_set(identifier=2, references=1, init_qp=24)
+    encoder.units[-1] = encoder.units[-1][:2]
+    header_units.append(len(encoder.units) - 1)
+    encoder.new_picture(pps=2)
+    encoder.slice([plans.intra4x4(rng, density) for _ in range(4)], 0, SLICE_I, pps=2, idr=True, nal_ref_idc=3)
+
+    # Parameter sets that read an unsupported value past their end are dropped, so a slice on one ends with
+    # status 2. The PPS ends before num_slice_groups_minus1, the SPS before frame_mbs_only_flag.
+    def slice_on(identifier):
+        writer = BitWriter()
+        writer.ue(0)
+        writer.ue(SLICE_I + 5)
+        writer.ue(identifier)
+        writer.trailing_bits()
+        encoder.nal(writer, 3, 5)
+        header_units.append(len(encoder.units) - 1)
+
+    writer = BitWriter()
+    writer.ue(3)
+    writer.ue(0)
+    writer.u(2, 0)
+    encoder.nal(writer, 3, 8)
+    header_units.append(len(encoder.units) - 1)
+    slice_on(3)
+    writer = BitWriter()
+    for value in (77, 0, 62):
+        writer.u(8, value)
+    for _ in range(5):
+        writer.ue(0)
+    writer.u(1, 0)
+    writer.ue(15)
+    writer.ue(15)
+    encoder.nal(writer, 3, 7)
+    header_units.append(len(encoder.units) - 1)
+    slice_on(0)
+
+    expect = decode_units(encoder.units, "h264")
+    check_truncated(expect, encoder.units, cut_units, header_units)
+    return CaseResult("h264", encoder.units, expect, [("cut_units", " ".join(map(str, cut_units)))])
+
+
+def h264_raw_slice(encoder, bits):
+    """An IDR I slice at address 0 on picture parameter set 0 (no deblocking fields, order type 2) whose
+    macroblock layer is given as bits."""
+    sps = encoder.sps[encoder.pps[0]["sps"]]
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(SLICE_I + 5)
+    writer.ue(0)
+    writer.u(sps["log2_max_frame_num"], 0)
+    writer.ue(0)
+    writer.u(2, 0)
+    writer.se(0)
+    writer.string(bits)
+    writer.trailing_bits()
+    encoder.nal(writer, 3, 5)
+
+
+@case("h264_residual", 1012)
+def h264_residual(rng):
+    """Each invalid residual code in a slice of its own, between two macroblocks that decode. The
+    macroblock that holds it sends its header with status 2, and its unit ends there."""
+    encoder = H264Encoder(rng, Output())
+    encoder.sequence_parameter_set(profile=77, level=62, width=4, height=2, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    writer = BitWriter()
+    writer.ue(3)
+    plain = "".join(map(str, writer.bits))      # I_16x16_2_0_0
+    writer = BitWriter()
+    writer.ue(15)
+    coded = "".join(map(str, writer.bits))      # I_16x16_2_0_1, with luma AC
+    empty = plain + "1" + "1" + "1"             # intra_chroma_pred_mode, mb_qp_delta, no DC coefficient
+    faults = [
+        # coeff_token that no table holds (nC 0)
+        plain + "11" + "0000000000000000" + "1111",
+        # TotalCoeff 16 in an AC block of 15
+        coded + "11" + "1" + "0000000000000100" + "1" * 16,
+        # total_zeros that the table for TotalCoeff 1 lacks
+        plain + "11" + "01" + "0" + "000000000" + "1111",
+        # TotalCoeff 1 and total_zeros 15 in an AC block of 15
+        coded + "11" + "1" + "01" + "0" + "000000001" + "1" * 15,
+        # run_before that the table for zerosLeft above 6 lacks (TotalCoeff 2, total_zeros 10)
+        plain + "11" + "001" + "00" + "00010" + "00000000000" + "1111",
+        # run_before 8 with 7 zeros left (TotalCoeff 2, total_zeros 7)
+        plain + "11" + "001" + "00" + "0011" + "00001" + "1111",
+        # level_prefix of 18 zeros (TotalCoeff 1, no trailing ones)
+        plain + "11" + "000101" + "0" * 18 + "1" + "0" * 15 + "1111",
+    ]
+    fault_units = []
+    for fault in faults:
+        h264_raw_slice(encoder, empty + fault + empty)
+        fault_units.append(len(encoder.units) - 1)
+    h264_raw_slice(encoder, empty * 3)
+    expect = decode_units(encoder.units, "h264")
+    check_truncated(expect, encoder.units, fault_units, [], "h264_residual", 2)
+    return CaseResult("h264", encoder.units, expect, [("fault_units", " ".join(map(str, fault_units)))])
+
+
+def check_truncated(expect, units, cut_units, header_units, name="h264_truncated", expected_headers=None):
+    groups = []
+    current = []
+    for _, word in expect.records:
+        current.append(word)
+        if word >> 92 == 15:
+            groups.append(current)
+            current = []
+    if len(groups) != len(units):
+        raise SystemExit("%s: %d unit-end records for %d units" % (name, len(groups), len(units)))
+    for index in cut_units:
+        words = groups[index]
+        headers = [word for word in words if word >> 92 == 1]
+        statuses = [(word >> 45) & 3 for word in headers]
+        if not headers or statuses[-1] != 2 or any(statuses[:-1]) or words[-2] != headers[-1]:
+            raise SystemExit("%s: unit %d does not end in a macroblock with status 2" % (name, index))
+        if (words[-1] >> 46) & 3 != 2 or words[-1] & 0xFFFF != len(headers) - 1:
+            raise SystemExit("%s: unit %d has the wrong unit-end record" % (name, index))
+        if expected_headers is not None and len(headers) != expected_headers:
+            raise SystemExit("%s: unit %d sends %d headers" % (name, index, len(headers)))
+    for index in header_units:
+        if len(groups[index]) != 1 or (groups[index][0] >> 46) & 3 != 2:
+            raise SystemExit("%s: header unit %d does not end with status 2 alone" % (name, index))
+
+
 @case("filler", 1008)
 def filler(rng):
     # One filler data unit of four beats, the last one partly kept. The firmware ends the unit after its
@@ -553,13 +716,184 @@ def mpeg2_chroma(rng):
     return CaseResult("mpeg2", encoder.units, expect)
 
 
+def mpeg2_raw_slice(encoder, row, quant, bits):
+    writer = BitWriter()
+    writer.align_zero()
+    writer.u(24, 1)
+    writer.u(8, row + 1)
+    writer.u(5, quant)
+    writer.u(1, 0)
+    writer.string(bits)
+    writer.align_zero()
+    encoder.units.append(writer.tobytes())
+
+
+def intra_macroblock(first_block, last_block=None):
+    """An I picture macroblock of table zero with increment 1: DC sizes 0 and end of block, apart from the
+    bits given for block 0 and block 5."""
+    luma, chroma = "100" + "10", "00" + "10"
+    return "1" + "1" + first_block + luma * 3 + chroma + (chroma if last_block is None else last_block)
+
+
+def cut_slice(encoder, row, quant, plans, macroblock):
+    """A slice cut inside the blocks of one macroblock, 24 bits after its header."""
+    start = len(encoder.units)
+    marks = []
+    original = encoder.macroblock
+
+    def marked(writer, plan, address):
+        marks.append(len(writer))
+        original(writer, plan, address)
+        marks.append(len(writer))
+    encoder.macroblock = marked
+    encoder.slice(row, quant, 0, plans)
+    encoder.macroblock = original
+    begin, end = marks[2 * macroblock], marks[2 * macroblock + 1]
+    cut = (begin + 24 + 7) // 8
+    if 8 * cut >= end - 16:
+        raise ValueError("macroblock too short to cut")
+    encoder.units[start] = encoder.units[start][:cut]
+
+
+@case("mpeg2_truncated", 2003)
+def mpeg2_truncated(rng):
+    """Cut units and the syntax faults that the block passes over, as the specification gives their results.
+    The model's decode is the expected result, checked below for the cut slice."""
+    encoder = Mpeg2Encoder(rng, Output())
+
+    # a slice cut in its fourth macroblock, between two slices that decode
+    encoder.sequence_header(720, 64, matrices=True)
+    encoder.picture_header(1, intra_dc_precision=1, q_scale_type=1, alternate_scan=1)
+    encoder.slice(0, 10, 0, mpeg2_slice_plans(rng, 1, 6, 1, 6))
+    cut_slice(encoder, 1, 12, mpeg2_slice_plans(rng, 1, 6, 1, 6), 3)
+    encoder.slice(2, 14, 0, mpeg2_slice_plans(rng, 1, 6, 1, 5))
+
+    # P picture with dct_type and a quant matrix extension, a slice cut in its header and an empty slice
+    encoder.picture_header(2, f_code=(4, 3), frame_pred_frame_dct=0, quant_matrices=(0, 1, 0, 0))
+    encoder.slice(0, 9, 0, mpeg2_slice_plans(rng, 2, 6, 0, 45, skip=0.3))
+    encoder.units.append(bytes([0, 0, 1, 2, 0x26]))
+    mpeg2_raw_slice(encoder, 3, 9, "")
+
+    # a B picture with a quant matrix extension is unsupported and sends its matrices, then a P picture
+    encoder.picture_header(3, quant_matrices=(1, 0, 0, 0))
+    mpeg2_raw_slice(encoder, 0, 9, "1")
+    encoder.picture_header(2, f_code=(2, 2))
+    # skipped macroblocks past the end of the row, and a macroblock after the last column (forward only, zero
+    # vectors)
+    forward = "001" + "1" + "1"
+    mpeg2_raw_slice(encoder, 0, 9, "00000001000" + "0000111" + forward + "00001011" + forward)
+    mpeg2_raw_slice(encoder, 1, 9, "00000001000" + "00001001" + forward + "1" + forward)
+
+    # block faults, each in the second macroblock of its slice: a DC out of range, escape levels 0 and -2048,
+    # a run beyond the block and a DCT code of twelve zeros
+    encoder.picture_header(1)
+    plain = intra_macroblock("100" + "10")
+    for row, block in enumerate(("111111111" + "11111111111" + "10",
+                                 "100" + "000001" + "000000" + "000000000000" + "10",
+                                 "100" + "000001" + "000010" + "100000000000" + "10",
+                                 "100" + "000001" + "111111" + "000000000101" + "10")):
+        mpeg2_raw_slice(encoder, row, 9, plain + intra_macroblock(block) + plain)
+    mpeg2_raw_slice(encoder, 0, 9, plain + intra_macroblock("100" + "10", "00" + "000000000000") + plain)
+
+    # a picture unit with a stray start code decodes, a unit without its prefix is taken by its code
+    writer_units = len(encoder.units)
+    encoder.picture_header(1)
+    encoder.units[writer_units] += bytes([0, 0, 1, 0xAF, 0x55])
+    encoder.slice(1, 7, 40, mpeg2_slice_plans(rng, 1, 6, 0, 5))
+    encoder.units.append(bytes([0, 0, 2, 0xB8, 0x12, 0x34]))
+
+    # a picture cut in its quant matrix extension drops the sequence
+    before = len(encoder.units)
+    encoder.picture_header(2, f_code=(2, 2), quant_matrices=(1, 1, 0, 0))
+    encoder.units[before] = encoder.units[before][:-40]
+    mpeg2_raw_slice(encoder, 0, 9, "1")
+    encoder.picture_header(1)
+
+    # a sequence header cut in its intra matrix, then an interlaced sequence of 46 rows for 720 lines
+    before = len(encoder.units)
+    encoder.sequence_header(720, 64, matrices=True)
+    encoder.units[before] = encoder.units[before][:30]
+    encoder.sequence_header(352, 720, progressive=0)
+    encoder.picture_header(1)
+    encoder.slice(45, 6, 0, mpeg2_slice_plans(rng, 1, 6, 0, 3))
+    mpeg2_raw_slice(encoder, 46, 9, "1")
+
+    expect = decode_units(encoder.units, "mpeg2")
+    cut = [word for last, word in expect.records if word >> 92 == 1 and (word >> 45) & 3 == 2]
+    if not cut or (cut[0] >> 74) & 0x1FF != 1 or (cut[0] >> 83) & 0x1FF != 3:
+        raise SystemExit("mpeg2_truncated: the cut slice does not end at its fourth macroblock")
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+@case("mpeg2_residual", 2004)
+def mpeg2_residual(rng):
+    """Each invalid block code or value in a slice of its own, in the second of three intra macroblocks. The
+    first macroblock holds the last valid value of the same kind, the second sends its header with status 2,
+    and its unit ends there. A slice of a P picture then keeps a vector component whose motion_code is 0."""
+    encoder = Mpeg2Encoder(rng, Output())
+    encoder.sequence_header(64, 32)
+    encoder.picture_header(1)
+    plain = "100" + "10"
+    pairs = [
+        # DC of 255, then 256 (intra_dc_precision 0)
+        ("111110" + "1111111" + "10", "00" + "1" + "10"),
+        # DC of 0, then -1
+        ("1111110" + "01111111" + "10", "00" + "0" + "10"),
+        # escape levels 2047 and 0
+        ("100" + "000001" + "000000" + "011111111111" + "10", "100" + "000001" + "000000" + "000000000000" + "10"),
+        # escape levels -2047 and -2048
+        ("100" + "000001" + "000000" + "100000000001" + "10", "100" + "000001" + "000000" + "100000000000" + "10"),
+        # a coefficient at position 63, then one at 64
+        ("100" + "000001" + "111110" + "000000000101" + "10", "100" + "000001" + "111111" + "000000000101" + "10"),
+        # a DCT code of twelve zeros
+        (plain, "100" + "000000000000"),
+    ]
+    fault_units = []
+    for valid, fault in pairs:
+        mpeg2_raw_slice(encoder, 0, 9, intra_macroblock(valid) + intra_macroblock(fault) + intra_macroblock(plain))
+        fault_units.append(len(encoder.units) - 1)
+    mpeg2_raw_slice(encoder, 1, 9, intra_macroblock(plain) * 3)
+
+    # DC of 2047, then 2048 (intra_dc_precision 3)
+    encoder.picture_header(1, intra_dc_precision=3)
+    mpeg2_raw_slice(encoder, 0, 9, intra_macroblock("111111110" + "1111111111" + "10")
+                    + intra_macroblock("00" + "1" + "10") + intra_macroblock(plain))
+    fault_units.append(len(encoder.units) - 1)
+    mpeg2_raw_slice(encoder, 1, 9, intra_macroblock(plain) * 3)
+
+    # a forward vector (1, 1), then one whose horizontal motion_code is 0, which keeps its predictor: (1, 2)
+    encoder.picture_header(2, f_code=(2, 2))
+    mpeg2_raw_slice(encoder, 0, 9, "1" + "001" + "010" + "0" + "010" + "0" + "1" + "001" + "1" + "010" + "0")
+    expect = decode_units(encoder.units, "mpeg2")
+    check_truncated(expect, encoder.units, fault_units, [], "mpeg2_residual", 2)
+    vectors = [((word >> 68) & 0xFFFF, (word >> 52) & 0xFFFF) for _, word in expect.records if word >> 92 == 3]
+    if vectors[-2:] != [(1, 1), (1, 2)]:
+        raise SystemExit("mpeg2_residual: vectors %s" % vectors[-2:])
+    return CaseResult("mpeg2", encoder.units, expect, [("fault_units", " ".join(map(str, fault_units)))])
+
+
+# DAMAGED STREAMS
+# Valid streams with flipped bits, cut units and stray start codes; the model's decode is the expected result.
+
+@case("damaged_h264", 6001)
+def damaged_h264(rng):
+    units, expect, info, notes = damage.h264_case(rng)
+    return CaseResult("h264", units, expect, info, extra_files={"units.txt": notes})
+
+
+@case("damaged_mpeg2", 6002)
+def damaged_mpeg2(rng):
+    units, expect, info, notes = damage.mpeg2_case(rng, mpeg2_slice_plans)
+    return CaseResult("mpeg2", units, expect, info, extra_files={"units.txt": notes})
+
+
 # MICROCODE CASE
 # A program of the instruction set with its own tables and one unit of fields. Each result register
 # is copied into a header record's fields, so the records show every result.
 
 OPS = {"nop": 0, "getu": 1, "peek": 2, "skip": 3, "ue": 4, "se": 5, "te": 6, "me": 7, "vlc": 8, "align": 9,
        "more": 10, "eou": 11, "nextunit": 12, "alu": 13, "loop": 14, "mbstart": 15, "mbend": 16, "unitend": 17,
-       "tstage": 25, "twrite": 26}
+       "tstage": 25, "twrite": 26, "record": 27}
 FLOWS = {"next": 0, "jump": 1, "bz": 2, "bnz": 3, "bneg": 4, "disp": 5, "call": 6, "ret": 7}
 ALU = {"add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar": 7, "mov": 8, "slt": 9,
        "seq": 10, "min": 11, "max": 12, "sltu": 13}
@@ -813,8 +1147,8 @@ def microcode(rng):
         folded_record([registers[1], registers[MB_TYPE], registers[QP], registers[CBP]])
 
     # END OF DATA
-    # The unit ends with a plain byte and a byte holding the stop bit. A last field reads past the end of
-    # data: zeros, and the overrun event.
+    # The unit ends with a plain byte and a byte holding the stop bit. The read past the end comes last in
+    # the unit, because every macroblock after it has status 2.
     writer.align_zero()
     data = writer.tobytes() + bytes([0xA5, 0x80])
     program.emit("align")
@@ -826,7 +1160,6 @@ def microcode(rng):
     program.emit("eou", rd=1)
     program.emit("getu", rd=2, operand=7)
     program.emit("eou", rd=3)
-    program.emit("getu", rd=4, operand=7)
     record([0, 0x80, 1, 0])
 
     # SIGNED MINIMUM AND MAXIMUM
@@ -921,9 +1254,18 @@ def microcode(rng):
     record([6, 6, 6, 15])
 
     # END OF THE UNIT
-    # A macroblock with status 1 is not counted, and the unit's own status 2 is the larger.
+    # A macroblock with status 1 is not counted. Two RECORDs follow its header in order; the second reads
+    # the first one's rd again, which RECORD must not write. A field then reads past the end of data:
+    # zeros, the overrun event, EOU of 3, and status 2 for the next macroblock. The unit's status is 2.
     clear(1, 2, 3, 4)
     record([0, 0, 0, 0], status=1)
+    program.emit("record", rd=8, ra=5, rb=6, operand=4)
+    program.emit("record", rd=8, ra=6, rb=5, operand=5 | 1 << 4)
+    raw = [(0, 4 << 92 | (values[8] & 0xFFFFFFF) << 64 | values[5] << 32 | values[6]),
+           (1, 5 << 92 | (values[8] & 0xFFFFFFF) << 64 | values[6] << 32 | values[5])]
+    program.emit("getu", rd=2, operand=7)
+    program.emit("eou", rd=3)
+    record([0, 0, 3, 0], status=2)
     program.emit("unitend", operand=2)
     program.label("idle")
     program.emit("nextunit", flow="jump", target="idle", operand=1)
@@ -961,6 +1303,8 @@ def microcode(rng):
 
     for index, (mb_y, mb_type, quant, cbp, status) in enumerate(groups):
         expect.macroblock(header_record(index, mb_y, 1, mb_type=mb_type, quant=quant, cbp=cbp, status=status))
+        if index == len(groups) - 2:
+            expect.records.extend(raw)
     expect.unit_end(2, data, sum(1 for group in groups if group[4] == 0))
     image = "".join(line + "\n" for line in program.image())
     return CaseResult("program", [data], expect, [("program_words", len(program.words))],

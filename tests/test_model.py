@@ -112,13 +112,17 @@ class HandStreamTest(unittest.TestCase):
         idr = assemble("0 11 00101", "1", "0001000", "1", "0000", "1", "0", "0", "1", "00100", "1", "1",
                        "000010001110010111101101", "1")
         output = decode_units([sps, pps, idr], "h264")
-        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 1, 15])
-        header = output.records[2][1]
+        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 4, 1, 15])
+        parameters = output.records[2][1]
+        self.assertEqual((parameters >> 88) & 3, 3)
+        self.assertEqual((parameters >> 86) & 3, 3)
+        self.assertEqual((parameters >> 63) & 1, 1)
+        header = output.records[3][1]
         self.assertEqual((header >> 65) & 63, 3)
         self.assertEqual((header >> 59) & 63, 26)
         self.assertEqual((header >> 71) & 1, 1)
-        self.assertEqual((output.records[3][1] >> 72) & 0xFF, 0x65)
-        self.assertEqual(output.records[3][1] & 0xFFFF, 1)
+        self.assertEqual((output.records[4][1] >> 72) & 0xFF, 0x65)
+        self.assertEqual(output.records[4][1] & 0xFFFF, 1)
         coefficients = []
         for _, word in output.beats:
             coefficients += [((word >> (16 * lane)) & 0xFFFF) for lane in range(8)]
@@ -138,14 +142,18 @@ class HandStreamTest(unittest.TestCase):
                         "00101", "1", "010", "1")
         output = decode_units([sps, pps, unit], "h264")
         from model.outputs import describe_record
-        self.assertEqual([describe_record(word) for _, word in output.records[2:]], [
+        parameters = output.records[2][1]
+        self.assertEqual((parameters >> 88) & 3, 1)
+        self.assertEqual((parameters >> 82) & 3, 1)
+        self.assertEqual(parameters & 0xFFFF, 1)
+        self.assertEqual([describe_record(word) for _, word in output.records[3:]], [
             "header mb_x=0 mb_y=0 h264=1 skipped=0 intra=0 mb_type=0 quant=26 cbp=0 status=0 chroma=0",
             "vector part=0 ref=1 mv=(3,-2)",
             "header mb_x=1 mb_y=0 h264=1 skipped=1 intra=0 mb_type=0 quant=26 cbp=0 status=0 chroma=0",
             "vector part=0 ref=0 mv=(0,0)",
             "unit_end status=0 head=%d count=2" % 0x419A238C,
         ])
-        self.assertEqual([last for last, _ in output.records[2:]], [0, 1, 0, 1, 1])
+        self.assertEqual([last for last, _ in output.records[2:]], [1, 0, 1, 0, 1, 1])
         self.assertEqual(output.beats, [(0, 0)] * 47 + [(1, 0)])
 
     def test_mpeg2_intra_macroblock(self):
@@ -162,13 +170,19 @@ class HandStreamTest(unittest.TestCase):
                               "10101010", "0", "1", "1", "01 11", "11 0", "10", "100 10", "100 10", "100 10",
                               "01 0 10", "00 10")
         output = decode_units([sequence, picture, slice_unit], "mpeg2")
-        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 1, 15])
-        header = output.records[2][1]
+        self.assertEqual([word >> 92 for _, word in output.records], [15, 15, 4, 1, 15])
+        # parameter record: I picture, frame picture with frame_pred_frame_dct, 1 x 1 macroblocks, 4:2:0
+        parameters = output.records[2][1]
+        self.assertEqual((parameters >> 88) & 15, 2)
+        self.assertEqual((parameters >> 64) & 0x3FF, 0x0D0)
+        self.assertEqual((parameters >> 32) & 0x3FF, 1)
+        self.assertEqual(parameters & 0xFFFFFFFF, 1 << 16 | 1 << 1 | 1)
+        header = output.records[3][1]
         self.assertEqual((header >> 59) & 63, 8)
         self.assertEqual((header >> 47) & 0xFFF, 63)
         self.assertEqual((header >> 65) & 31, 1)
-        self.assertEqual((output.records[3][1] >> 48) & 0xFFFFFFFF, 0x00000101)
-        self.assertEqual(output.records[3][1] & 0xFFFF, 1)
+        self.assertEqual((output.records[4][1] >> 48) & 0xFFFFFFFF, 0x00000101)
+        self.assertEqual(output.records[4][1] & 0xFFFF, 1)
         coefficients = []
         for _, word in output.beats:
             coefficients += [((word >> (16 * lane)) & 0xFFFF) for lane in range(8)]
