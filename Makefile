@@ -318,6 +318,7 @@ generated:
 	python3 -m model.streamgen --all > $(LOGS)/streamgen.log 2>&1 || { tail $(LOGS)/streamgen.log; exit 1; }
 	python3 -m fw.asm --all > $(LOGS)/asm.log 2>&1 || { tail $(LOGS)/asm.log; exit 1; }
 	python3 -m fw.cases > $(LOGS)/fw_cases.log 2>&1 || { tail $(LOGS)/fw_cases.log; exit 1; }
+	python3 -m fw.isa_case > $(LOGS)/isa_case.log 2>&1 || { tail $(LOGS)/isa_case.log; exit 1; }
 	@changed=$$(git status --porcelain -- fw tests/cases); \
 	if [ -n "$$changed" ]; then echo "generated files differ from their generators:"; echo "$$changed"; exit 1; fi; \
 	echo "generated files equal their generators"

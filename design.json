@@ -90,9 +90,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=fl_rate",
-      "+test=eg_rate",
-      "+test=vlc_rate",
+      "+test=rates",
       "+test=coef_rate",
       "+test=mpeg2",
       "+test=h264_p",
@@ -100,7 +98,9 @@
       "+test=sleep",
       "+test=backpressure",
       "+test=fw_reload",
-      "+test=axil"
+      "+test=axil",
+      "+test=isa",
+      "+test=damaged"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests_default="workload fl_rate eg_rate vlc_rate coef_rate mpeg2 h264_p resets sleep backpressure fw_reload axil"
+tests_default="workload rates coef_rate mpeg2 h264_p resets sleep backpressure fw_reload axil isa damaged"
 mode=verilator
 faults=0
 rebuild=1
@@ -44,16 +44,19 @@ if [ $mode = verilator ] && [ $rebuild = 1 ]; then
   printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 fi
 
+# BENCH_SEED and BENCH_PLUSARGS change the simulator's seed and add plusargs to every run, for example
+# +verilator+rand+reset+2 for a random initial state.
 run_one() {
   if [ $mode = verilator ]; then
-    "$build/obj/bench" +verilator+seed+1 "$@" +period_ns=1
+    "$build/obj/bench" +verilator+seed+${BENCH_SEED:-1} ${BENCH_PLUSARGS:-} "$@" +period_ns=1
   else
     tools/bench_sim.sh "$build/files.f" vld_tb "$@" +period_ns=1
   fi
 }
 
 # FAULTS
-# One coefficient of the workload, one record bit of the short case and one stream bit of the short case.
+# One coefficient of the workload, one record bit of the short case and one stream bit of the short case, and
+# a stall in the damaged run.
 if [ $faults = 1 ]; then
   bad=$build/faults
   status=0
@@ -75,6 +78,14 @@ open(path, "w").write("\n".join(rows))
       status=1
     fi
   done
+  # a damaged case that expects one record more than the block sends: the damaged run must see the stall
+  run_one +test=damaged +cases=tests/cases/bad_damaged_stall/ > $bad.log 2>&1
+  if grep -q "BENCH FAIL.*no transfer on any stream port" $bad.log; then
+    echo "stall caught by damaged: $(grep -m 1 "BENCH FAIL" $bad.log | cut -c 1-200)"
+  else
+    echo "stall NOT caught by damaged"
+    status=1
+  fi
   exit $status
 fi
 

@@ -941,6 +941,9 @@ module vld_tb;
     rate_tready_q = s_axis_tready && s_axis_tvalid;
   end
 
+  // one measurement from its own reset and image; a rate below its minimum is noted, not failed at once
+  string rate_shortfall;
+
   task automatic run_rate(input string name, input string figure, input real minimum);
     int code_bits;
     real rate;
@@ -964,7 +967,20 @@ module vld_tb;
     $display("%s: %0d words of %0d-bit codes accepted in cycles %0d to %0d", name, rate_words, code_bits,
              rate_start, rate_end);
     $display("FIGURE %s %0.2f", figure, rate);
-    if (rate < minimum) fail($sformatf("%s: %0.2f fields per 100 cycles, below %0.0f", name, rate, minimum));
+    rate_on = 0;
+    if (rate < minimum) begin
+      if (rate_shortfall != "") rate_shortfall = {rate_shortfall, "; "};
+      rate_shortfall = {rate_shortfall, $sformatf("%s: %0.2f fields per 100 cycles, below %0.0f", name, rate, minimum)};
+    end
+  endtask
+
+  // fixed-length fields, short Exp-Golomb codes and first-level table hits, one code length each
+  task automatic run_rates();
+    rate_shortfall = "";
+    run_rate("fl_rate", "fl_fields_per_100_cycles", 99.0);
+    run_rate("eg_rate", "eg_fields_per_100_cycles", 99.0);
+    run_rate("vlc_rate", "vlc_fields_per_100_cycles", 49.0);
+    if (rate_shortfall != "") fail(rate_shortfall);
   endtask
 
   task automatic run_coef_rate();
@@ -1006,6 +1022,26 @@ module vld_tb;
     wait_outputs(4 * decode_timeout(), "mpeg2_chroma");
     check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_chroma");
     check_events("mpeg2_chroma");
+    // cut units and the faults that the block passes over, from a sequence header on
+    mbs += expect_mbs;
+    units += expect_units;
+    load_case("mpeg2_truncated");
+    if (!case_mpeg2 || !expect_syntax_error) fail("case mpeg2_truncated is not MPEG-2 with status 2");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "mpeg2_truncated");
+    check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_truncated");
+    axil_expect(ADDR_EVENTS, EVENT_UNSUPPORTED | EVENT_SYNTAX_ERROR | EVENT_OVERRUN, 32'hF, "mpeg2_truncated: EVENTS");
+    // each invalid block code or value in a slice of its own, from a sequence header on
+    mbs += expect_mbs;
+    units += expect_units;
+    axil_write(ADDR_EVENTS, 32'h7);
+    load_case("mpeg2_residual");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "mpeg2_residual");
+    check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_residual");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_UNSUPPORTED | EVENT_SYNTAX_ERROR, "mpeg2_residual: EVENTS");
   endtask
 
   task automatic run_h264_p();
@@ -1068,6 +1104,27 @@ module vld_tb;
     wait_outputs(4 * decode_timeout(), "above");
     check_counts(mbs + expect_mbs, units + expect_units, "above");
     check_events("above");
+
+    // slices cut inside a macroblock and a picture parameter set cut short, each ending with status 2
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    load_case("h264_truncated");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "h264_truncated");
+    check_counts(mbs + expect_mbs, units + expect_units, "h264_truncated");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR | EVENT_OVERRUN, 32'hF, "h264_truncated: EVENTS");
+
+    // each invalid residual code in a slice of its own, from its sequence parameter set on
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    axil_write(ADDR_EVENTS, 32'h7);
+    load_case("h264_residual");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "h264_residual");
+    check_counts(mbs + expect_mbs, units + expect_units, "h264_residual");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_UNSUPPORTED | EVENT_SYNTAX_ERROR, "h264_residual: EVENTS");
   endtask
 
   // RESETS
@@ -1173,6 +1230,7 @@ module vld_tb;
       axil_write(ADDR_UC_DATA_LO, 32'h5A5A_0001);
     join_none
     cycles(12);
+    if (pwr_iso_ack !== 1'b1) fail("pwr_iso_ack is not 1 while rst_n is low (the clamp-enable flop resets to 1)");
     axil_sample_point();
     check_restart();
     source_restart(10);
@@ -1535,6 +1593,310 @@ module vld_tb;
     axil_expect(ADDR_EVENTS, EVENT_OVERRUN, EVENT_OVERRUN, "microcode: EVENTS.OVERRUN after a field past the end");
   endtask
 
+  // DAMAGED STREAMS
+  // Besides the comparison with the model, every unit must send its unit-end record within UNIT_WAIT cycles
+  // of its last beat or of the unit before, and no port may stand still for STALL_WAIT cycles while outputs
+  // are due. Header records must lie inside the picture of the slice's parameter record (rows only when the
+  // macroblock decoded), and each coded macroblock must drain the beats of its chroma format.
+  localparam int UNIT_WAIT = 20000;
+  localparam int STALL_WAIT = 5000;
+  bit damaged_on;
+  bit damaged_parameters;   // the case's expected records hold parameter records
+  int damaged_units_in;
+  int damaged_units_out;
+  int damaged_end_cycle;
+  int damaged_wait_max;
+  int damaged_progress;
+  int unit_tlast_cycle [0:STREAM_MAX-1];
+  int unit_end_cycle [0:STREAM_MAX-1];
+  bit picture_known;
+  int picture_width;
+  int picture_height;
+  int picture_beats;
+  int beats_due [$];        // per coded macroblock from its header record; 0 when any chroma format fits
+  int beats_sent [$];
+  int beats_in_macroblock;
+  int positions_checked;
+  int beat_counts_checked;
+
+  function automatic int unit_wait_start();
+    if (damaged_units_out >= damaged_units_in) return cycle;
+    return unit_tlast_cycle[damaged_units_out] > damaged_end_cycle ? unit_tlast_cycle[damaged_units_out]
+                                                                     : damaged_end_cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    if (damaged_on) begin
+      if (s_axis_tvalid && s_axis_tready || m_axis_rec_tvalid && m_axis_rec_tready ||
+          m_axis_coef_tvalid && m_axis_coef_tready) begin
+        damaged_progress = cycle;
+      end
+      if (s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
+        unit_tlast_cycle[damaged_units_in] = cycle;
+        damaged_units_in++;
+      end
+
+      // records
+      if (m_axis_rec_tvalid && m_axis_rec_tready) begin
+        case (m_axis_rec_tdata[95:92])
+          4'h4: begin
+            picture_known = 1;
+            if (m_axis_rec_tdata[88]) begin
+              picture_width = int'(m_axis_rec_tdata[72:64]) + 1;
+              picture_height = int'(m_axis_rec_tdata[81:73]) + 1;
+              picture_beats = 48;
+            end else begin
+              picture_width = int'(m_axis_rec_tdata[41:32]);
+              picture_height = int'(m_axis_rec_tdata[25:16]);
+              picture_beats = m_axis_rec_tdata[2:1] == 3 ? 96 : m_axis_rec_tdata[2:1] == 2 ? 64 : 48;
+            end
+          end
+          4'h1: begin
+            if (picture_known) begin
+              if (int'(m_axis_rec_tdata[91:83]) >= picture_width ||
+                  m_axis_rec_tdata[46:45] == 0 && int'(m_axis_rec_tdata[82:74]) >= picture_height) begin
+                fail($sformatf("unit %0d: macroblock (%0d, %0d) status %0d outside the %0d x %0d picture of its parameter record",
+                               damaged_units_out, m_axis_rec_tdata[91:83], m_axis_rec_tdata[82:74],
+                               m_axis_rec_tdata[46:45], picture_width, picture_height));
+              end
+              positions_checked++;
+            end else if (damaged_parameters && m_axis_rec_tdata[46:45] == 0) begin
+              fail($sformatf("unit %0d: decoded macroblock with no parameter record ahead of it", damaged_units_out));
+            end
+            if (m_axis_rec_tdata[46:45] == 0 && !m_axis_rec_tdata[72]) begin
+              beats_due.push_back(picture_known ? picture_beats : m_axis_rec_tdata[73] ? 48 : 0);
+            end
+          end
+          4'hF: begin
+            if (damaged_units_out < damaged_units_in && cycle - unit_wait_start() > damaged_wait_max) begin
+              damaged_wait_max = cycle - unit_wait_start();
+            end
+            unit_end_cycle[damaged_units_out] = cycle;
+            damaged_units_out++;
+            damaged_end_cycle = cycle;
+            picture_known = 0;
+          end
+          default: ;
+        endcase
+      end
+
+      // beats of each macroblock against its header record
+      if (m_axis_coef_tvalid && m_axis_coef_tready) begin
+        beats_in_macroblock++;
+        if (m_axis_coef_tlast) begin
+          beats_sent.push_back(beats_in_macroblock);
+          beats_in_macroblock = 0;
+        end
+      end
+      while (beats_due.size() > 0 && beats_sent.size() > 0) begin
+        if (beats_due[0] != 0 ? beats_sent[0] != beats_due[0]
+                              : beats_sent[0] != 48 && beats_sent[0] != 64 && beats_sent[0] != 96) begin
+          fail($sformatf("coded macroblock %0d drained %0d beats, expected %0d", beat_counts_checked,
+                         beats_sent[0], beats_due[0]));
+        end
+        void'(beats_due.pop_front());
+        void'(beats_sent.pop_front());
+        beat_counts_checked++;
+      end
+
+      // bounded waits
+      if (damaged_units_out < damaged_units_in && cycle - unit_wait_start() > UNIT_WAIT) begin
+        fail($sformatf("unit %0d: no unit-end record %0d cycles after its last beat (%0d records, %0d beats so far)",
+                       damaged_units_out, UNIT_WAIT, rec_got, coef_got));
+      end
+      if ((rec_got < rec_count || coef_got < coef_count) && cycle - damaged_progress > STALL_WAIT) begin
+        fail($sformatf("unit %0d: no transfer on any stream port for %0d cycles, with %0d of %0d records and %0d of %0d beats",
+                       damaged_units_out, STALL_WAIT, rec_got, rec_count, coef_got, coef_count));
+      end
+    end
+  end
+
+  // EVENTS BY UNIT
+  // UNSUPPORTED and SYNTAX_ERROR are read and cleared while the case runs. A read must show the events of
+  // every unit ended before it began, and no event beyond those of the units ended before it returned and
+  // the unit then in progress. The units ended during a read are only allowed in the next window, since the
+  // clear after the read may take their events.
+  logic [1:0] unit_required [0:STREAM_MAX-1];   // from the unit-end record
+  logic [1:0] unit_allowed [0:STREAM_MAX-1];    // from every record of the unit
+  localparam int EVENT_DELAY = 32;
+  bit events_on;
+  bit events_idle;
+  int events_from;
+  int events_allowed_from;
+  int events_reads;
+
+  function automatic logic [1:0] status_bits(input logic [1:0] status);
+    return status == 2'd1 ? 2'b01 : status == 2'd2 ? 2'b10 : 2'b00;
+  endfunction
+
+  task automatic unit_events_table();
+    int unit;
+    unit = 0;
+    unit_allowed[0] = 0;
+    for (int i = 0; i < rec_count && unit < STREAM_MAX; i++) begin
+      if (rec_mem[i][95:92] == 4'h1) unit_allowed[unit] |= status_bits(rec_mem[i][46:45]);
+      if (rec_mem[i][95:92] == 4'hF) begin
+        unit_required[unit] = status_bits(rec_mem[i][47:46]);
+        unit_allowed[unit] |= unit_required[unit];
+        unit++;
+        if (unit < STREAM_MAX) unit_allowed[unit] = 0;
+      end
+    end
+  endtask
+
+  // one read of EVENTS and the clear of what it shows
+  task automatic events_window();
+    logic [31:0] data;
+    logic [1:0] required;
+    logic [1:0] allowed;
+    int settled;
+    int reached;
+    // an event reaches EVENTS through the clamps and the axil_clk synchronizer some cycles after its record
+    settled = damaged_units_out;
+    while (settled > events_from && cycle - unit_end_cycle[settled - 1] < EVENT_DELAY) settled--;
+    axil_read(ADDR_EVENTS, data);
+    reached = damaged_units_out;
+    required = 0;
+    allowed = 0;
+    for (int u = events_from; u < settled; u++) required |= unit_required[u];
+    for (int u = events_allowed_from; u <= reached && u < expect_units; u++) allowed |= unit_allowed[u];
+    if ((data[1:0] & required) != required || (data[1:0] & ~allowed) != 0) begin
+      fail($sformatf("%s: EVENTS reads %h after units %0d to %0d, which need %b and allow %b", case_name, data,
+                     events_from, settled - 1, required, allowed));
+    end
+    if (data[1:0] != 0) axil_write(ADDR_EVENTS, {30'd0, data[1:0]});
+    events_from = damaged_units_out;
+    events_allowed_from = settled;
+    events_reads++;
+  endtask
+
+  task automatic damaged_events();
+    forever begin
+      events_idle = 1;
+      while (!events_on) cycles(1);
+      events_idle = 0;
+      events_window();
+      cycles(100);
+    end
+  endtask
+
+  // one damaged case from a fresh reset, then a stop at a unit boundary
+  task automatic damaged_case(input string name, input int gap_pct, input int ready_pct);
+    reset_all();
+    load_case(name);
+    damaged_parameters = 0;
+    for (int i = 0; i < rec_count; i++) begin
+      if (rec_mem[i][95:92] == 4'h4) damaged_parameters = 1;
+    end
+    unit_events_table();
+    check_restart();
+    coef_ready_pct = ready_pct;
+    rec_ready_pct = ready_pct;
+    load_firmware(image_of_case());
+    events_from = 0;
+    events_allowed_from = 0;
+    events_reads = 0;
+    damaged_units_in = 0;
+    damaged_units_out = 0;
+    damaged_end_cycle = cycle;
+    damaged_wait_max = 0;
+    damaged_progress = cycle;
+    picture_known = 0;
+    beats_due.delete();
+    beats_sent.delete();
+    beats_in_macroblock = 0;
+    positions_checked = 0;
+    beat_counts_checked = 0;
+    source_restart(gap_pct);
+    damaged_on = 1;
+    write_ctrl(CTRL_FW_VALID);
+    events_on = 1;
+    wait_outputs(4 * decode_timeout(), name);
+    events_on = 0;
+    while (!events_idle) cycles(1);
+    events_window();
+    damaged_on = 0;
+    if (damaged_units_in != expect_units || damaged_units_out != expect_units) begin
+      fail($sformatf("%s: %0d units sent and %0d unit-end records, for %0d units", name, damaged_units_in,
+                     damaged_units_out, expect_units));
+    end
+    if (beats_due.size() != 0 || beats_sent.size() != 0 || beats_in_macroblock != 0) begin
+      fail($sformatf("%s: %0d coded macroblocks without beats, %0d beat groups without a macroblock", name,
+                     beats_due.size(), beats_sent.size()));
+    end
+    check_counts(expect_mbs, expect_units, name);
+    write_ctrl(0);
+    wait_status(STATUS_STOPPED, STATUS_STOPPED, 2000, {name, ": stop at the unit boundary"});
+    $display("%s: %0d units, longest wait for a unit-end record %0d cycles, %0d positions and %0d beat counts checked, EVENTS read %0d times",
+             name, expect_units, damaged_wait_max, positions_checked, beat_counts_checked, events_reads);
+  endtask
+
+  task automatic run_damaged();
+    fork
+      damaged_events();
+    join_none
+    damaged_case("damaged_h264", 20, 70);
+    damaged_case("damaged_mpeg2", 10, 60);
+  endtask
+
+  // INSTRUCTION SET
+  // fw/isa.hex on its own case, with both outputs often stalled. Records, beats, counters and events are
+  // those that the instruction-set simulator gives.
+  task automatic run_isa();
+    int events;
+    int held;
+    int start;
+    reset_all();
+    load_case("isa");
+    events = info_value("isa", "events");
+    if (events < 0) fail({cases_dir, "isa/info.txt gives no events"});
+    held = info_value("isa", "held_records");
+    if (held < 0) fail({cases_dir, "isa/info.txt gives no held_records"});
+    check_restart();
+    coef_ready_pct = 0;
+    rec_ready_pct = 40;
+    source_restart(0);
+    // The upper half is loaded first, so that a write to the lower half that also reaches the upper
+    // macro spoils the program.
+    load_image("fw/isa.hex");
+    write_ctrl(ctrl_value & ~CTRL_FW_VALID);
+    wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "isa: firmware load");
+    for (int half = 1; half >= 0; half--) begin
+      axil_write(ADDR_UC_ADDR, 256 * half);
+      for (int i = 256 * half; i < 256 * half + 256; i++) begin
+        axil_write(ADDR_UC_DATA_LO, fw_mem[i][31:0]);
+        axil_write(ADDR_UC_DATA_HI, fw_mem[i][63:32]);
+      end
+    end
+    axil_expect(ADDR_UC_ADDR, 256, 32'h1FF, "isa: UC_ADDR after the lower half");
+    write_ctrl(CTRL_FW_VALID);
+
+    // COEFFICIENT OUTPUT HELD
+    // Decode goes on until an MBSTART finds both store halves handed over, and stops there. A reset of the
+    // switched domain in that state must free both halves, so the program then stops at the same place.
+    for (int pass = 0; pass < 2; pass++) begin
+      start = cycle;
+      while (rec_got < held && cycle - start < 20000) @(negedge clk);
+      cycles(500);
+      if (rec_got != held || coef_got != 0) begin
+        fail($sformatf("isa: %0d records and %0d beats with the coefficient output held (pass %0d), expected %0d and 0",
+                       rec_got, coef_got, pass, held));
+      end
+      if (pass == 0) begin
+        pwr_sw_rst_n <= 0;
+        source_on = 0;
+        cycles(12);
+        check_restart();
+        source_restart(0);
+        pwr_sw_rst_n <= 1;
+      end
+    end
+    coef_ready_pct = 60;
+    wait_outputs(4 * decode_timeout(), "isa");
+    check_counts(expect_mbs, expect_units, "isa");
+    axil_expect(ADDR_EVENTS, events, 32'hF, "isa: EVENTS");
+  endtask
+
   // REGISTER PORT
   task automatic run_axil();
     logic [1:0] write_response;
@@ -1786,9 +2148,8 @@ module vld_tb;
     case (test_name)
       "workload": run_workload();
       // one field a cycle, short Exp-Golomb codes in one, a first-level table hit in two
-      "fl_rate": run_rate("fl_rate", "fl_fields_per_100_cycles", 99.0);
-      "eg_rate": run_rate("eg_rate", "eg_fields_per_100_cycles", 99.0);
-      "vlc_rate": run_rate("vlc_rate", "vlc_fields_per_100_cycles", 49.0);
+      "rates": run_rates();
+      "isa": run_isa();
       "coef_rate": run_coef_rate();
       "mpeg2": run_mpeg2();
       "h264_p": run_h264_p();
@@ -1797,6 +2158,7 @@ module vld_tb;
       "backpressure": decode_case("dc_after_dense", 30, 50);
       "fw_reload": run_fw_reload();
       "axil": run_axil();
+      "damaged": run_damaged();
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin
