@@ -647,8 +647,9 @@ three nets' straps there. VSS straps stand at the same offsets in both grids, so
 fence and are joined there. The store and FIFO register files draw about 10 mA each, so they get M5 straps of
 their own every 1.62 um, clear of their pin columns, which spread the current over more M6 crossings. Over the
 store they also get M6 straps every 1.8 um, joined to the core's M7. Rows stop short of a macro's halo, and
-the halo cuts the core straps, so a pair of M5 straps stands just outside the halo of each switched macro to
-feed the row ends, where the macro clock buffers stand. The other macros' M4 supply straps are crossed by the
+the halo cuts the core straps, so a pair of M5 straps stands just outside the halo of each store macro to
+feed the row ends, where the store's macro clock buffers stand. Such pairs beside every switched macro took
+enough M3 tracks with their via stacks to make global routing overflow. The other macros' M4 supply straps are crossed by the
 M5 straps of their domain. Supply pins of every cell, taps and fill included, are connected by region in a
 script that counts them, and a count with an open pin stops the flow.
 

@@ -100,7 +100,7 @@ set macro_m6_strap {0.288 0.096 1.8 0.3}
 
 # Rows stop short of a macro's halo, which cuts the core straps, so the last cells of a row beside a macro
 # hang on up to 5 um of rail, where the macro clock buffers stand. A pair of M5 straps just outside each
-# switched macro's halo feeds them.
+# store macro's halo feeds them.
 set row_end_gap 0.15
 
 # SCAN

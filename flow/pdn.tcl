@@ -25,9 +25,10 @@ proc mesh_offset {net origin pitch} {
 }
 
 # ROW-END STRAPS
-# A pair stands on each side of a switched macro's halo that faces rows, unless a core pair outside the
-# halo stands closer than the strap spacing. Core pairs that reach into the halo are cut there. Offsets
-# place a strap's centre.
+# A pair stands on each side of a store macro's halo that faces rows, unless a core pair outside the halo
+# stands closer than the strap spacing. Core pairs that reach into the halo are cut there. Offsets place a
+# strap's centre. Pairs beside every switched macro took so many M3 tracks with their via stacks that
+# global routing overflowed, and the store's row ends hold the macro clock buffers that drew the drop.
 proc add_row_end_straps {grid origin_x nets} {
     lassign $::m5_strap width spacing pitch offset
     set block [ord::get_db_block]
@@ -35,7 +36,7 @@ proc add_row_end_straps {grid origin_x nets} {
     set core [$block getCoreArea]
     set pair [expr {2 * $width + $spacing}]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || [is_aon_path [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $::store_master} continue
         set box [$inst getBBox]
         set halo_west [expr {[$box xMin] / $dbu - $::macro_halo}]
         set halo_east [expr {[$box xMax] / $dbu + $::macro_halo}]
