@@ -190,10 +190,12 @@ test-check-views:
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
+# The hand-off's IR maps are then replaced by those of this run.
 signoff: finish views picture
 	@status=0; \
 	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	cp $(CHECKS)/ir_maps/ir_VDD_AON.png $(CHECKS)/ir_maps/ir_VDD_SW.png $(CHECKS)/ir_maps/ir_VSS.png $(HANDOFF)/ir/ || status=1; \
 	exit $$status
 
 # NETLISTS AND EQUIVALENCE
