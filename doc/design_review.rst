@@ -335,3 +335,10 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - ``h264_truncated`` in bench run ``h264_p`` (the model from before stops its generator, and the image
        from before fails 2 of its records in the simulator), ``damaged_h264`` (2 records failed before),
        bench run ``damaged``
+   * - 46
+     - A unit or macroblock that reaches unsupported syntax only in bits read past its end is sent with status
+       2, but ``UNSUPPORTED`` was raised as well, since it followed the firmware's flags before the merge.
+     - minor
+     - ``UNSUPPORTED`` is raised by every header or unit-end record sent with status 1, as ``SYNTAX_ERROR`` is
+       for status 2, and the interface specification says so.
+     - bench run ``damaged`` (case ``damaged_h264_extra``, whose unit 89 raised ``UNSUPPORTED`` before)

@@ -45,7 +45,7 @@ Organisation
    * - ``streamgen.py``
      - the cases, their seeds, and the writer of ``tests/cases/``
    * - ``damage.py``
-     - damaged streams for the ``damaged_h264`` and ``damaged_mpeg2`` cases
+     - damaged streams for the ``damaged_h264``, ``damaged_h264_extra`` and ``damaged_mpeg2`` cases
 
 The encoder does not share the decoder's neighbour code. It keeps picture-wide grids of 4x4 blocks and finds
 neighbours by sample position, while the decoder follows the standard's macroblock address and block index
@@ -190,6 +190,10 @@ below are from the current generator.
      - 274 units of nine MPEG-2 sequences and a clean one, 140 of them damaged and 15 extra
      - 498
      - 217,904
+   * - ``damaged_h264_extra``
+     - 215 units of fourteen H.264 groups and a clean one from seed 8001, 124 of them damaged and 14 extra
+     - 703
+     - 96,944
 
 The rate streams fill their unit exactly, so their firmware can read fields until the unit ends. Their
 ``coef.hex`` is empty and their ``rec.hex`` holds the one unit-end record that every unit sends.
@@ -197,10 +201,10 @@ The rate streams fill their unit exactly, so their firmware can read fields unti
 Damaged streams
 ---------------
 
-The cases ``damaged_h264`` and ``damaged_mpeg2`` are valid streams that ``damage.py`` damages unit by unit,
-from the seed of the case. Their expected results are the model's decode of the damaged stream, so they show
-that the block and the model agree on bad data, and that the block keeps going. Each case has a
-``units.txt`` that lists every unit with its first four bytes and what was done to it.
+The cases ``damaged_h264``, ``damaged_mpeg2`` and ``damaged_h264_extra`` are valid streams that ``damage.py``
+damages unit by unit, from the seed of the case. Their expected results are the model's decode of the damaged
+stream, so they show that the block and the model agree on bad data, and that the block keeps going. Each case
+has a ``units.txt`` that lists every unit with its first four bytes and what was done to it.
 
 The valid streams are small pictures, so that a few hundred units decode in a few seconds of simulation:
 
@@ -247,10 +251,10 @@ never carry the sequence or picture start code. The first unit of each case is l
 keeps its format, and each case ends with a clean group (a sequence or SPS and PPS, an I picture and a P
 picture), so that the bench sees the block decode again after the damage.
 
-The bench run ``damaged`` decodes both cases, each from its own reset with its format's image, with gaps in
-the stream (20% and 10% of cycles) and both outputs ready in 70% and 60% of cycles. Besides comparing every
-beat and record with the model and checking ``MB_COUNT`` and ``UNIT_COUNT``, it checks the following from the
-ports:
+The bench run ``damaged`` decodes ``damaged_h264``, ``damaged_mpeg2`` and ``damaged_h264_extra`` in turn, each
+from its own reset with its format's image. The stream has gaps in 20% of cycles for H.264 and 10% for MPEG-2,
+and both outputs are ready in 70% and 60% of cycles. Besides comparing every beat and record with the model
+and checking ``MB_COUNT`` and ``UNIT_COUNT``, it checks the following from the ports:
 
 - Every unit sends its unit-end record within 20,000 cycles of its last beat (or of the unit-end record before
   it, if that is later), and no stream port stands still for 5,000 cycles while outputs are due.
@@ -263,6 +267,11 @@ ports:
   reach the register), and no event that none of the units around the read gives in its records.
 - After the last unit, the sequencer stops within 2,000 cycles once ``FW_VALID`` is cleared, so it waits at a
   unit boundary.
+
+The case ``damaged_h264_extra`` is there for the events check. Its unit 89 is a P slice cut at bit 47, whose
+macroblock (4,0) reads an unsupported ``mb_type`` from beyond the end. The macroblock and the unit are sent
+with status 2, so ``UNSUPPORTED`` must stay clear. The two other cases hold no such unit, and a block that
+raised ``UNSUPPORTED`` from the firmware's flag rather than from the status as sent passed them.
 
 The case ``bad_damaged_stall`` holds three valid H.264 units whose expected records end with one header
 record more than the model gives. ``tb/run.sh --faults`` runs ``damaged`` on it and must see the stall.

@@ -887,6 +887,14 @@ def damaged_mpeg2(rng):
     return CaseResult("mpeg2", units, expect, info, extra_files={"units.txt": notes})
 
 
+# Unit 89 of this seed is a P slice cut at bit 47, so its mb_type 3 (unsupported) is read past the end and the
+# macroblock and unit end with status 2. UNSUPPORTED must stay clear for it.
+@case("damaged_h264_extra", 8001)
+def damaged_h264_extra(rng):
+    units, expect, info, notes = damage.h264_case(rng)
+    return CaseResult("h264", units, expect, info, extra_files={"units.txt": notes})
+
+
 # MICROCODE CASE
 # A program of the instruction set with its own tables and one unit of fields. Each result register
 # is copied into a header record's fields, so the records show every result.

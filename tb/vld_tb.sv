@@ -1837,6 +1837,7 @@ module vld_tb;
     join_none
     damaged_case("damaged_h264", 20, 70);
     damaged_case("damaged_mpeg2", 10, 60);
+    damaged_case("damaged_h264_extra", 20, 70);
   endtask
 
   // INSTRUCTION SET
