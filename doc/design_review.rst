@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and
 again later from the plan and the requirements alone. Each row is a case that failed on the plan as written,
-what we changed, and the test or run that covers it. Rows 18 to 22 come from the second review.
+what we changed, and the test or run that covers it. Rows 18 to 22 come from the second review. Rows 23 to 50
+come from reading the first full pass and from the damaged-stream and instruction-set runs; the result-record
+change of rows 24 to 36 was reviewed from the statement of work and the specification alone before it was
+built.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +23,8 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - serious
      - Rates are counted only in steady state, from the first cycle that ``tready`` falls with ``tvalid``
        high, over at least 200 words, one code length a run. Each rate firmware states its loop body.
-     - bench runs ``fl_rate``, ``eg_rate``, ``vlc_rate``, which fail below one field a cycle (two for a
-       table-coded field)
+     - bench run ``rates`` (three measurements), which fails below one field a cycle (two for a table-coded
+       field)
    * - 2
      - One field a cycle with two-cycle Exp-Golomb and table fields needs 148 cycles for an intra 4x4
        macroblock of 120 bits of short codes, against 128.
@@ -342,3 +345,30 @@ what we changed, and the test or run that covers it. Rows 18 to 22 come from the
      - ``UNSUPPORTED`` is raised by every header or unit-end record sent with status 1, as ``SYNTAX_ERROR`` is
        for status 2, and the interface specification says so.
      - bench run ``damaged`` (case ``damaged_h264_extra``, whose unit 89 raised ``UNSUPPORTED`` before)
+   * - 47
+     - The bench caught 24 and 25 of 30 mutants on two other draws: ALU functions 14 and 15, ``M2MV`` with one
+       component and ``MBEND`` flag combinations are function of the reloadable microcode, but no image of the
+       two formats runs them.
+     - serious
+     - An image of the project's own runs every operation, ALU function, flow, loop form, dispatch, table
+       write and read, macroblock and unit flag and ``RECORD``, and its outputs are checked against the
+       instruction-set simulator. The specification gives the encodings it had left open as the block does them.
+     - bench run ``isa``; the five mutant draws in runs/mutant_draws.rst
+   * - 48
+     - The front-end unit bench failed its MPEG-2 scripts, since it derived the commands from the model's reads
+       with the table's old increment coding.
+     - minor
+     - The script follows the table's coding and the model's block interface. All unit benches run in CI.
+     - ``make unit-benches``
+   * - 49
+     - From a random initial state the FIFO, store and table assertions fired before the first reset.
+     - minor
+     - The assertions wait until a reset has been seen. One bench run from a random initial state runs in CI.
+     - ``make bench-random-start`` (three seeds, each failed with ``tests/cases/bad_random_start.diff``)
+   * - 50
+     - With the activity of the workload's steady state, VDD_SW dropped 17.75 mV (2.54%) at the store's macro
+       clock buffer, at a row end fed over 4 um of rail, since the macro's halo cuts the nearest core strap.
+     - serious
+     - A pair of M5 straps stands just outside each store macro's halo, and the store gets M6 straps every 1.8
+       um. On the trial layout the drop fell to 14.47 mV (2.07%), at the store macro's pin.
+     - sign-off ``ir``, own IR maps
