@@ -216,7 +216,7 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
        ``rem_intra4x4_pred_mode`` pairs, one a cycle, and the derived ``Intra4x4PredMode`` of each block
    * - 21
      - MVD
-     - 0. H.264 vector of one partition: ``ref_idx`` in ``reg[rd]`` (``rd`` is a source here and is not
+     - 0. H.264 vector of one partition: ``ref_idx`` in ``reg[rd][1:0]`` (``rd`` is a source here and is not
        written), ``mvd`` in ``reg[ra]`` (horizontal) and ``reg[rb]`` (vertical); ``operand[1:0]`` partition: 0
        16x16, 1 upper 16x8, 2 lower 16x8
    * - 22

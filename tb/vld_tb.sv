@@ -568,6 +568,9 @@ module vld_tb;
         if (s_axis_tready) fail("s_axis_tready high while isolated");
         if (m_axis_coef_tvalid) fail("m_axis_coef_tvalid high while isolated");
         if (m_axis_rec_tvalid) fail("m_axis_rec_tvalid high while isolated");
+        if (m_axis_coef_tdata != 0 || m_axis_coef_tlast || m_axis_rec_tdata != 0 || m_axis_rec_tlast) begin
+          fail("output tdata or tlast not 0 while isolated");
+        end
       end
       if (axil_clk) begin
         if (!rst_n_q && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
