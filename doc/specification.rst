@@ -628,6 +628,10 @@ pitch (48 nm), so its pins lie on tracks, and its pin column sits halfway betwee
 on a track never reaches the macro's M4 supply straps. Channels beside macros are at least 14 um wide,
 because narrower rows get no taps.
 
+Global placement keeps one free site to the right of every cell at a target density of 60%. The netlist
+with the ``RECORD`` operation, about 1,000 cells larger than the frozen one, left one to six gcell edges over
+capacity after repair without that padding, and with it global routing ends without overflow.
+
 The always-on area is an exclusive fence from the east side of the second table macro to the east edge, 45.9
 um tall (the 42 um microcode macros and 14 rows), which is 111.2 x 45.9 um. The stream pins are on the west
 edge north of the always-on height, the result pins on the east edge within it, and the AXI4-Lite, power,

@@ -108,7 +108,10 @@ set scan_chains 16
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # PLACEMENT
+# One free site right of every cell at placement. Without it the netlist grown by the RECORD operation left
+# one to six gcell edges over capacity after repair, with 4.8% of the die above what detailed routing fills.
 set place_density 0.60
+set place_padding 1
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7

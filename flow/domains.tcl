@@ -37,6 +37,38 @@ proc is_core_path {name} {
     return [regexp {^\\?u_core[./]} $name]
 }
 
+# Repairs put a new buffer into the group of the cell that it drives, so a buffer between a switched
+# driver and a clamp lands in the always-on area, where its input floats in sleep. Added cells with a
+# switched driver leave the group, followed through chains, and evict_from_domain then moves them out.
+proc release_switched_driven {} {
+    set group [aon_group]
+    set released 0
+    for {set pass 0} {$pass < 100} {incr pass} {
+        set changed 0
+        foreach inst [$group getInsts] {
+            if {[is_aon_path [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set switched 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && ![in_group [$other getInst] $group]} {
+                        set switched 1
+                    }
+                }
+            }
+            if {$switched} {
+                $group removeInst $inst
+                incr released
+                set changed 1
+            }
+        }
+        if {!$changed} break
+    }
+    return $released
+}
+
 # Netlist cells go by their path, and taps by place. A cell added later (buffer, tie) joins the always-on
 # area when it is fed from the always-on side and feeds it, because such a cell must stay powered in sleep.
 proc assign_domains {} {
@@ -44,6 +76,10 @@ proc assign_domains {} {
     set group [aon_group]
     set region [$group getRegion]
     set box [lindex [$region getBoundaries] 0]
+    set released [release_switched_driven]
+    if {$released > 0} {
+        puts "domains: added cells with a switched driver released from the always-on area $released"
+    }
     set added 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL"} continue

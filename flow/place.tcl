@@ -18,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $synth_dont_use
 
 # GLOBAL PLACEMENT
+set_placement_padding -global -right $place_padding
 global_placement -density $place_density
 puts "place: scan chains [stitch_scan_chains $scan_chains]"
 
@@ -30,6 +31,7 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -
 # cell on the way stands on switched rows.
 set_dont_touch [[[ord::get_db_block] findBTerm s_axis_tready] getNet]
 puts "place: always-on cells added [assign_domains]"
+puts "place: switched cells moved out of the always-on area [evict_from_domain]"
 
 # CLAMPS
 # The power intent names every isolation clamp, so repairs may neither resize nor rebuild them.
@@ -47,16 +49,19 @@ puts "place: clamps held $clamps"
 
 global_placement -incremental -timing_driven -density $place_density
 puts "place: always-on cells added [assign_domains]"
+puts "place: switched cells moved out of the always-on area [evict_from_domain]"
 
 # REPAIR
 # scan_en is under case analysis in the functional constraints, and still needs its tree.
 estimate_parasitics -placement
 repair_design -case_ports
 puts "place: always-on cells added [assign_domains]"
+puts "place: switched cells moved out of the always-on area [evict_from_domain]"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 puts "place: always-on cells added [assign_domains]"
+puts "place: switched cells moved out of the always-on area [evict_from_domain]"
 connect_supplies
 
 # LEGAL PLACEMENT
