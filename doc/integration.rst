@@ -5,8 +5,10 @@ The VLD is one stream's bitstream parser and VLC decoder, a hard block of 185.16
 and the decoder carries two instances. These notes give what the top level must do for each instance and
 what it may rely on. The ports, registers and sequences themselves are specified in "VLD interface".
 
-Unless a row says otherwise, the figures below come from the views that ``make handoff`` builds from the
-layout of the release run of commit 687a936, and the drop figures from that run's sign-off.
+The figures below come from the closing run of commit 2b66af0. Pins and insertion delay are read from the
+views that ``make handoff`` builds from its layout, the clock, power and drop figures from the sign-off of
+that layout, the chain lengths from the flow's scan report, and the sleep counts from the sleep simulation
+of its final netlist.
 
 Pins
 ----
@@ -24,7 +26,7 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
      - west
      - M4
-     - y = 47.0 to 84.0
+     - y = 47.1 to 91.5
    * - ``s_axis_tready``
      - west
      - M4
@@ -32,15 +34,15 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``m_axis_rec_`` (99 pins)
      - east
      - M4
-     - y = 22.9 to 44.8
+     - y = 23.0 to 32.5
    * - ``m_axis_coef_`` (131 pins)
      - east
      - M4
-     - y = 32.2 to 45.0, interleaved with the records
+     - y = 32.6 to 44.9, above the records, and ``m_axis_coef_tvalid`` at y = 29.6 among them
    * - ``s_axil_``, ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_out``
      - south
      - M5
-     - x = 75.0 to 131.4
+     - x = 75.0 to 136.5
    * - ``s_axil_wstrb[3:1]`` (unread) and ``scan_in``
      - south
      - M5
@@ -79,33 +81,58 @@ plus the mean of the port registers, and the spread below is what stays unbalanc
      - port registers
    * - ``clk``
      - SS
-     - 201.7 / 241.6 / 280.9
-     - 225.8 / 240.7 / 280.8
+     - 208.4 / 245.5 / 271.5
+     - 227.8 / 243.1 / 268.9
    * - ``clk``
      - TT
-     - 154.0 / 182.6 / 208.2
-     - 169.4 / 180.7 / 208.1
+     - 156.9 / 185.2 / 204.6
+     - 173.1 / 183.7 / 201.1
    * - ``clk``
      - FF
-     - 123.7 / 149.4 / 165.4
-     - 137.7 / 147.0 / 165.4
+     - 128.4 / 151.5 / 168.4
+     - 141.9 / 150.5 / 163.6
    * - ``axil_clk``
      - SS
-     - 117.7 / 123.2 / 128.3
-     - 117.7 / 123.2 / 128.3
+     - 116.7 / 122.3 / 128.5
+     - 116.7 / 122.3 / 128.5
    * - ``axil_clk``
      - TT
-     - 90.6 / 94.5 / 98.4
-     - 90.6 / 94.5 / 98.4
+     - 88.8 / 93.3 / 97.7
+     - 88.8 / 93.3 / 97.7
    * - ``axil_clk``
      - FF
-     - 74.7 / 78.6 / 81.8
-     - 74.7 / 78.6 / 81.8
+     - 73.3 / 77.1 / 80.4
+     - 73.3 / 77.1 / 80.4
 
 Port registers take data from an input or give it to an output, scan and clock ports aside (798 on ``clk``,
-all 126 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at these
-registers, with the SDC's driving cell (BUFx2) on the clock ports and 5% derates, which gives a mean of 260 ps
-on ``clk`` and 159 ps on ``axil_clk`` at SS in that run.
+all 126 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at its port
+registers (823 on ``clk`` and 126 on ``axil_clk`` in ``func``), with the SDC's driving cell (BUFx2) on the
+clock ports and 5% derates. It gives the means below, and the furthest port register from the mean, against
+limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
+
+.. list-table:: Sign-off clock arrival at the port registers in ``func``, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` furthest from mean
+     - ``axil_clk`` mean
+     - ``axil_clk`` furthest from mean
+   * - SS
+     - 262.1
+     - 18.9
+     - 150.1
+     - 2.4
+   * - TT
+     - 196.0
+     - 10.5
+     - 110.7
+     - 2.3
+   * - FF
+     - 159.1
+     - 8.1
+     - 89.2
+     - 2.2
 
 The block's constraints give each port a budget, counted from the mean clock arrival at the block's
 registers:
@@ -235,8 +262,8 @@ register file answers on AXI4-Lite throughout, and ``rst_n`` during sleep leaves
 state is kept, so the stream restarts at an MPEG-2 sequence header or at an H.264 access unit preceded by its
 SPS and PPS. The firmware is not reloaded.
 
-In that simulation no output or always-on flop was unknown over 146 cycles asleep, and a short slice after the
-wake gave its 192 coefficient beats and 10 records.
+In that simulation no output or always-on flop was unknown over 145 cycles asleep, and a short slice after the
+wake gave its 192 coefficient beats and 11 records, as it did before the sleep.
 
 The UPF (vld.upf) describes both domains, their supply sets and every clamp instance, with every name relative
 to the block, which is its design top. The top level loads it once for each instance into that instance's
@@ -263,11 +290,13 @@ the abstract has one supply pin shape for each strap under a bump (16 um long, t
    * - VSS
      - (56, 20), (136, 20), (16, 60), (96, 60), (136, 60), (56, 100), (176, 100)
 
-The limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the chip's supply
-to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its bumps to its
-cells, is below, from the release run's sign-off at TT (0.7 V) with the workload's power (80.8 mW, of which
-74.0 mW is the macros' 2 mW each). Static drop is linear in the current, so at 1.25 times the power it is 1.25
-times these figures, and the rest of 21 mV (3% of 0.7 V) is what the chip's grid may drop up to the bumps.
+The specification's limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the
+chip's supply to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its
+bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.56 mW,
+of which the twelve macros take 74.03 mW, their views' figures plus 2 mW each). Static drop is linear in the
+current, so at 1.25 times the power it is 1.25 times these figures, and the rest of 21 mV (3% of 0.7 V) is what
+the chip's grid may drop up to the bumps. The sign-off holds the block's own drop on each net to 2.4% at 1.0
+times, which is 3% at 1.25 times.
 
 .. list-table::
    :header-rows: 1
@@ -277,20 +306,20 @@ times these figures, and the rest of 21 mV (3% of 0.7 V) is what the chip's grid
      - at 1.25 times
      - left for the chip at 1.25 times
    * - VDD_SW
-     - 16.30 mV (2.33%)
-     - 20.4 mV
-     - 0.6 mV
+     - 14.48 mV (2.07%)
+     - 18.1 mV
+     - 2.9 mV
    * - VSS
-     - 13.62 mV (1.95%)
-     - 17.0 mV
-     - 4.0 mV
+     - 13.03 mV (1.86%)
+     - 16.3 mV
+     - 4.7 mV
    * - VDD_AON
-     - 9.50 mV (1.36%)
+     - 9.51 mV (1.36%)
      - 11.9 mV
      - 9.1 mV
 
-VDD_SW leaves the chip only 0.6 mV, so the block's own drop on that net must fall before the top level can
-meet the limit there.
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a macro
+clock buffer in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV at 1.25 times.
 
 Scan
 ----
@@ -318,7 +347,7 @@ at every flop.
    * - 2 to 14
      - ``clk``
      - VDD_SW
-     - 519 each
+     - 524 each
    * - 15
      - ``clk``
      - VDD_SW
@@ -381,8 +410,9 @@ on the bad views of tests/cases/bad_views.txt.
      - power intent
      - ``make upf`` (flow/write_upf.py), copied by ``make handoff``
    * - ir/ir_VDD_AON.png, ir/ir_VDD_SW.png, ir/ir_VSS.png
-     - drop maps of the release run
-     - ``make ir_maps`` on the release run's drop data, kept as doc/ir/ and copied by ``make handoff``
+     - drop maps of the sign-off run
+     - ``make ir_maps`` on the sign-off's drop data. ``make handoff`` copies the committed doc/ir/, and
+       ``make signoff`` replaces them with the maps of its own run
 
 Notes on the views:
 

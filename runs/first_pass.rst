@@ -1,5 +1,5 @@
-Release run of commit 687a936
-=============================
+First whole run, commit 687a936
+===============================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 687a936 rebuilt the block from
 synthesis to GDS in about seven minutes (four threads, eight for detailed routing) and ran the whole

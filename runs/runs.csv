@@ -8,11 +8,11 @@ first layout,tree of 18:06 (before 9925ff5),detailed route,func,slow,22.1,0,11.6
 first whole sign-off,tree of 18:17 (before 9925ff5),sign-off,func,slow and fast,20.7,0,11.5,0,gds cells a row off,,,first_layout.rst
 layout 4 whole sign-off,tree of 20:32 (before 3fa1170),sign-off,all,slow and fast,32.8,0,14.4,0,0,,39042,first_layout.rst
 CI check,tree of 20:40 (before 3fa1170),placement,func,slow,53.2,0,13.1,,,12546,37222,sleep_domains.rst
-release,687a936,placement,func and sleep,slow,33.0,0,13.9,,,,36973,release.rst
-release,687a936,placement,shift,slow,3063.4,0,31.9,,,,36973,release.rst
-release,687a936,global route,func,slow and fast,22.4,0,-3.0,0,,,,release.rst
-release,687a936,detailed route,func,slow and fast,22.5,0,15.0,0,0,,,release.rst
-release,687a936,ECO (shift then func),func,slow and fast,24.4,0,16.2,0,0,,,release.rst
-release,687a936,sign-off,func and sleep,SS,26.1,0,41.7,0,0,5844,38867,release.rst
-release,687a936,sign-off,func and sleep,FF,176.6,0,15.6,0,0,5844,38867,release.rst
-release,687a936,sign-off,shift,SS,3114.7,0,41.7,0,0,5844,38867,release.rst
+first pass,687a936,placement,func and sleep,slow,33.0,0,13.9,,,,36973,first_pass.rst
+first pass,687a936,placement,shift,slow,3063.4,0,31.9,,,,36973,first_pass.rst
+first pass,687a936,global route,func,slow and fast,22.4,0,-3.0,0,,,,first_pass.rst
+first pass,687a936,detailed route,func,slow and fast,22.5,0,15.0,0,0,,,first_pass.rst
+first pass,687a936,ECO (shift then func),func,slow and fast,24.4,0,16.2,0,0,,,first_pass.rst
+first pass,687a936,sign-off,func and sleep,SS,26.1,0,41.7,0,0,5844,38867,first_pass.rst
+first pass,687a936,sign-off,func and sleep,FF,176.6,0,15.6,0,0,5844,38867,first_pass.rst
+first pass,687a936,sign-off,shift,SS,3114.7,0,41.7,0,0,5844,38867,first_pass.rst

@@ -29,4 +29,4 @@ on its supply.
 
 In the release run of commit 687a936 the sleep simulation of the final netlist passed: 142 always-on state
 bits and every output stayed known over the sleep, registers were read and written while asleep, and the
-short slice after wake gave all 192 beats and 10 records (runs/release.rst).
+short slice after wake gave all 192 beats and 10 records (runs/first_pass.rst).
