@@ -5,7 +5,7 @@ The VLD is one stream's bitstream parser and VLC decoder, a hard block of 185.16
 and the decoder carries two instances. These notes give what the top level must do for each instance and
 what it may rely on. The ports, registers and sequences themselves are specified in "VLD interface".
 
-The figures below come from the closing run of commit 2b66af0. Pins and insertion delay are read from the
+The figures below come from the closing run of commit 581e188. Pins and insertion delay are read from the
 views that ``make handoff`` builds from its layout, the clock, power and drop figures from the sign-off of
 that layout, the chain lengths from the flow's scan report, and the sleep counts from the sleep simulation
 of its final netlist.
@@ -81,28 +81,28 @@ plus the mean of the port registers, and the spread below is what stays unbalanc
      - port registers
    * - ``clk``
      - SS
-     - 208.4 / 245.5 / 271.5
-     - 227.8 / 243.1 / 268.9
+     - 204.5 / 249.7 / 278.7
+     - 226.9 / 244.0 / 273.6
    * - ``clk``
      - TT
-     - 156.9 / 185.2 / 204.6
-     - 173.1 / 183.7 / 201.1
+     - 153.0 / 188.1 / 209.9
+     - 170.7 / 183.9 / 207.0
    * - ``clk``
      - FF
-     - 128.4 / 151.5 / 168.4
-     - 141.9 / 150.5 / 163.6
+     - 124.6 / 153.7 / 171.3
+     - 139.5 / 150.4 / 169.2
    * - ``axil_clk``
      - SS
-     - 116.7 / 122.3 / 128.5
-     - 116.7 / 122.3 / 128.5
+     - 105.0 / 110.7 / 116.4
+     - 105.0 / 110.7 / 116.4
    * - ``axil_clk``
      - TT
-     - 88.8 / 93.3 / 97.7
-     - 88.8 / 93.3 / 97.7
+     - 81.1 / 85.7 / 90.1
+     - 81.1 / 85.7 / 90.1
    * - ``axil_clk``
      - FF
-     - 73.3 / 77.1 / 80.4
-     - 73.3 / 77.1 / 80.4
+     - 68.0 / 71.9 / 75.8
+     - 68.0 / 71.9 / 75.8
 
 Port registers take data from an input or give it to an output, scan and clock ports aside (798 on ``clk``,
 all 126 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at its port
@@ -119,20 +119,20 @@ limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
      - ``axil_clk`` mean
      - ``axil_clk`` furthest from mean
    * - SS
-     - 262.1
-     - 18.9
-     - 150.1
-     - 2.4
+     - 268.2
+     - 16.3
+     - 142.4
+     - 1.5
    * - TT
-     - 196.0
-     - 10.5
-     - 110.7
-     - 2.3
+     - 200.1
+     - 13.3
+     - 105.1
+     - 1.5
    * - FF
-     - 159.1
-     - 8.1
-     - 89.2
-     - 2.2
+     - 162.2
+     - 11.2
+     - 84.9
+     - 1.4
 
 The block's constraints give each port a budget, counted from the mean clock arrival at the block's
 registers:
@@ -292,7 +292,7 @@ the abstract has one supply pin shape for each strap under a bump (16 um long, t
 
 The specification's limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the
 chip's supply to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its
-bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.56 mW,
+bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.88 mW,
 of which the twelve macros take 74.03 mW, their views' figures plus 2 mW each). Static drop is linear in the
 current, so at 1.25 times the power it is 1.25 times these figures, and the rest of 21 mV (3% of 0.7 V) is what
 the chip's grid may drop up to the bumps. The sign-off holds the block's own drop on each net to 2.4% at 1.0
@@ -306,7 +306,7 @@ times, which is 3% at 1.25 times.
      - at 1.25 times
      - left for the chip at 1.25 times
    * - VDD_SW
-     - 14.48 mV (2.07%)
+     - 14.51 mV (2.07%)
      - 18.1 mV
      - 2.9 mV
    * - VSS
@@ -314,12 +314,13 @@ times, which is 3% at 1.25 times.
      - 16.3 mV
      - 4.7 mV
    * - VDD_AON
-     - 9.51 mV (1.36%)
-     - 11.9 mV
-     - 9.1 mV
+     - 9.62 mV (1.37%)
+     - 12.0 mV
+     - 9.0 mV
 
-The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a macro
-clock buffer in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV at 1.25 times.
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a leaf
+buffer of the clock tree in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV at
+1.25 times.
 
 Scan
 ----

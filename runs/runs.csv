@@ -16,3 +16,17 @@ first pass,687a936,ECO (shift then func),func,slow and fast,24.4,0,16.2,0,0,,,fi
 first pass,687a936,sign-off,func and sleep,SS,26.1,0,41.7,0,0,5844,38867,first_pass.rst
 first pass,687a936,sign-off,func and sleep,FF,176.6,0,15.6,0,0,5844,38867,first_pass.rst
 first pass,687a936,sign-off,shift,SS,3114.7,0,41.7,0,0,5844,38867,first_pass.rst
+trial of the RTL in progress,working tree of 00:10,ECO (shift then func),func,slow and fast,15.0,0,15.1,0,0,,,closure.rst
+new netlist,3b836ab,global route,func,slow and fast,18.7,0,15.0,1 edge,,,37931,closure.rst
+row-end straps beside every macro,d91be4e,global route,func,slow and fast,7.7,0,15.0,6 edges,,,37931,closure.rst
+placement density 0.58,d91be4e with density 0.58,global route,func,slow and fast,-211.2,-6790.6,8.6,1 edge,,,38018,closure.rst
+layer adjustment 0.10,d91be4e with adjustment 0.10,global route,func,slow and fast,9.0,0,15.0,1 edge,,,37974,closure.rst
+100 congestion iterations,d91be4e with 100 iterations,global route,func,slow and fast,7.7,0,15.0,1 edge,,,37974,closure.rst
+row-end straps beside the store,ee31272,ECO (shift then func),func,slow and fast,13.5,0,15.3,0,0,,37865,closure.rst
+layout of 2b66af0 (pre-check),2b66af0,sign-off,func and sleep,SS,32.7,0,41.6,0,0,5939,39351,closure.rst
+layout of 2b66af0 (pre-check),2b66af0,sign-off,func and sleep,FF,171.2,0,11.6,0,0,5939,39351,closure.rst
+released buffers without padding,581e188 without padding,global route,func,slow and fast,17.7,0,15.0,1 edge,,,37970,closure.rst
+closing run,581e188,placement,func,slow,43.3,0,,,,,37990,closure.rst
+closing run,581e188,global route,func,slow and fast,-7.4,-24.2,-6.1,0,,,,closure.rst
+closing run,581e188,detailed route,func,slow and fast,14.1,0,15.0,0,0,,,closure.rst
+closing run,581e188,ECO (shift then func),func,slow and fast,27.3,0,16.0,0,0,,,closure.rst
