@@ -17,16 +17,20 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.0
 
-The closing run below is the basis of release 1.0. Integration takes the block from this repository:
-`make handoff` builds the views, and the integration notes (doc/integration.rst) give what the top level must
-do and may rely on.
+Release 1.0 is commit a22f540 (tag `v1.0`): the design, flow and checks of commit 581e188 with the documents
+and records of its closing run. `signoff run signoff/vld.toml --release` on that commit, after `make signoff`
+on a clean checkout, gave **SIGNOFF PASS** (30 checks passed, with the record check against runs/signoff.csv,
+the goals and all four faults of this design; frozen, antenna, rebuilt and levels not applicable). The run
+record is runs/release_1.0.rst. Integration takes the block from this repository: `make handoff` builds the
+views, the integration notes (doc/integration.rst) give what the top level must do and may rely on, and
+tools/README.rst names the tools that run each step.
 
 ## Targets and results
 
 All figures below come from the closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit 581e188 (synthesis to GDS, hand-off views, the whole sign-off and the project's own checks), unless the
 row names another run. Its verdict is **SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable), and every own check passed**. Later commits change only documents and run
-records. Timing is at the slow (SS), typical and fast (FF) corners with extracted parasitics and 5% OCV; the
+records; the release run of commit a22f540 gave the same figures. Timing is at the slow (SS), typical and fast (FF) corners with extracted parasitics and 5% OCV; the
 SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are estimates.
 
 | target | limit | measured |
@@ -51,7 +55,7 @@ SRAM macros have a typical view only, with a 10% derate, so their timing, power 
 | coverage of lines and branches | at least 90% | 99.4%, 98.3% |
 | mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw); draws 1 to 5 in runs/mutant_draws.rst |
 | gate-level runs, synthesized and final netlist | all pass from four starts | 24 of 24 |
-| faults of this design | each fails a check | 2 of 2 in the closing run (the other two are planted at a release) |
+| faults of this design | each fails a check | 2 of 2 in the closing run, 4 of 4 in the release run |
 | four-state reset check (own) | no control output unknown | 3,744 control-output samples known, synthesized and final netlists |
 | scan shift through every chain (own) | every bit back | 16 chains (126, 16, 13 x 524, 515 flops), 0 wrong bits |
 | sleep simulation of the final netlist (own) | outputs and always-on flops known, a slice after wake matches | 0 unknown output or always-on flop samples over 145 cycles asleep; the short slice after wake gave its 192 beats and 11 records with no firmware reload |
