@@ -30,3 +30,8 @@ closing run,581e188,placement,func,slow,43.3,0,,,,,37990,closure.rst
 closing run,581e188,global route,func,slow and fast,-7.4,-24.2,-6.1,0,,,,closure.rst
 closing run,581e188,detailed route,func,slow and fast,14.1,0,15.0,0,0,,,closure.rst
 closing run,581e188,ECO (shift then func),func,slow and fast,27.3,0,16.0,0,0,,,closure.rst
+closing run,581e188,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,closure.rst
+closing run,581e188,sign-off,func and sleep,FF,168.7,0,15.3,0,0,6066,40590,closure.rst
+closing run,581e188,sign-off,shift,SS,3607.5,0,45.3,0,0,6066,40590,closure.rst
+release 1.0,a22f540,sign-off (release bars),func and sleep,SS,18.7,0,45.3,0,0,6066,40590,release_1.0.rst
+release 1.0,a22f540,sign-off (release bars),func and sleep,FF,168.7,0,15.3,0,0,6066,40590,release_1.0.rst

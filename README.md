@@ -29,9 +29,10 @@ tools/README.rst names the tools that run each step.
 
 All figures below come from the closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit 581e188 (synthesis to GDS, hand-off views, the whole sign-off and the project's own checks), unless the
-row names another run. Its verdict is **SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable), and every own check passed**. Later commits change only documents and run
-records; the release run of commit a22f540 gave the same figures. Timing is at the slow (SS), typical and fast (FF) corners with extracted parasitics and 5% OCV; the
-SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are estimates.
+row names another run. Its verdict is **SIGNOFF PASS** (29 checks passed; frozen, antenna,
+rebuilt, levels and record not applicable), and every own check passed. Later commits change only documents and run
+records; the release run of commit a22f540 gave the same figures. Timing is at the slow (SS), typical and
+fast (FF) corners with extracted parasitics and 5% OCV; the SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are estimates.
 
 | target | limit | measured |
 |---|---|---|
