@@ -404,14 +404,16 @@ macroblock of the unit.
    * - residual
      - a ``coeff_token``, ``total_zeros`` or ``run_before`` code that its table lacks, ``TotalCoeff`` or
        ``TotalCoeff + total_zeros`` beyond the block, ``run_before`` above the zeros left, a ``level_prefix``
-       of 18 or more
+       of 20 or more, a ``level_prefix`` of 19 with a level outside -32,768 to 32,767 (release 1.0: a
+       ``level_prefix`` of 18 or more)
 
 A residual fault is found by the block as it reads the code, like a read past the end of the unit. The
 macroblock sends its header record alone with status 2, with the fields of a decoded macroblock (``QP_Y``
 after ``mb_qp_delta``, the coded block pattern and the chroma prediction mode as read), no further macroblock
-of the unit is sent, and the unit-end record follows with status 2. The block decodes a ``level_prefix`` of
-up to 17 (levels up to 14,816 in magnitude). One of 18 or more is a fault, although a prefix of 18 can code
-levels that fit 16 bits (up to 31,201 in magnitude).
+of the unit is sent, and the unit-end record follows with status 2. From release 1.1 the block decodes every
+level of an 8-bit stream, -32,768 to 32,767, with a ``level_prefix`` of up to 19. A code of prefix 18 or 19
+costs the block one more cycle. Release 1.0 decodes a ``level_prefix`` of up to 17 (levels up to 14,816 in
+magnitude) and takes one of 18 or more as a fault.
 
 A macroblock address beyond the picture (after ``mb_skip_run`` or at the next coded macroblock) sends no
 record for that address or any later one, and the unit-end record follows with status 2. An ``mb_skip_run``

@@ -98,7 +98,8 @@ The formats leave some points open. The model decides them as follows, and the f
   invalid ``coeff_token`` moves the position by 16 bits, as the block does. A read past the end in
   ``mb_skip_run``, and a macroblock address beyond the picture, send no header record.
 - Inside the data, an invalid CAVLC code, ``TotalCoeff`` or ``TotalCoeff + total_zeros`` beyond the block,
-  a ``run_before`` beyond the zeros left and a ``level_prefix`` of 18 or more end the macroblock as a read past
+  a ``run_before`` beyond the zeros left, a ``level_prefix`` of 20 or more and one of 19 whose level lies outside
+  -32,768 to 32,767 (release 1.0: a ``level_prefix`` of 18 or more) end the macroblock as a read past
   the end does, with its header as decoded and status 2, as the block decoder flags them. The model stops the
   macroblock at the code, where the block decodes on to its end and sends nothing more.
 - One SPS is kept, the last received, and the PPS with identifiers 0 to 3. A PPS with a larger identifier

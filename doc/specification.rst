@@ -318,9 +318,9 @@ cycle. The Exp-Golomb variants ``ue``, ``se``, ``te`` and ``me`` share one decod
 "Reconfigurable Parser Architecture Design with Microprogrammed Controller for Multiple Purposes".
 
 Short-code tables beside the shifter decode H.264's ``coeff_token`` (with the trailing ones' signs),
-``level_prefix`` with ``level_suffix``, ``total_zeros`` and ``run_before``, each in one cycle. All CAVLC
-tables are in logic, because the standard fixes them and they are small, so the table macros serve MPEG-2 and
-any firmware-defined code.
+``level_prefix`` with ``level_suffix``, ``total_zeros`` and ``run_before``, each in one cycle, except the
+long level codes below. All CAVLC tables are in logic, because the standard fixes them and they are small, so
+the table macros serve MPEG-2 and any firmware-defined code.
 
 The CAVLC block decoder in the front end runs RESID. It walks the blocks of the macroblock in the order of
 the standard's ``residual()`` syntax for 4:2:0, skips blocks that the coded block pattern leaves out, computes
@@ -328,6 +328,58 @@ the standard's ``residual()`` syntax for 4:2:0, skips blocks that the coded bloc
 context, and blocks of the current macroblock), and sends each nonzero coefficient with its position in
 macroblock order to the coefficient unit. Levels are decoded from the highest frequency down, so a block's
 levels are held until its runs place them.
+
+Long level codes (from release 1.1). A ``level_prefix`` of 18 or 19 gives a code of 34 or 36 bits, longer than
+the 32-bit window, so the level decoder reads it in two steps. When the first 18 bits of the window are zero it
+moves the pointer by those 18 bits and stores nothing. In the next cycle a 1 in the first bit means prefix 18 and
+a 15-bit ``level_suffix`` (the pointer moves 16 bits), and 01 means prefix 19 and a 16-bit ``level_suffix`` (the
+pointer moves 18 bits). The level is then formed and stored as for a shorter code, and ``suffixLength`` steps up
+as the standard gives (every such level is above 96 in magnitude). A long code therefore takes two cycles, and
+no other code changes its timing. Levels are kept as a 16-bit ``levelCode`` (level ``levelCode / 2 + 1`` for an
+even code, ``-(levelCode + 1) / 2`` for an odd one), which holds every level of an 8-bit stream.
+
+.. list-table:: Level codes by prefix (levelCode for suffixLength 0 to 6, trailing-ones adjustment included)
+   :header-rows: 1
+
+   * - ``level_prefix``
+     - code bits
+     - levelCode
+     - level magnitude
+     - decoded from
+   * - 15
+     - 28
+     - 30 to 5,055
+     - 16 to 2,528
+     - release 1.0
+   * - 16
+     - 30
+     - 4,126 to 13,247
+     - 2,064 to 6,624
+     - release 1.0
+   * - 17
+     - 32
+     - 12,318 to 29,631
+     - 6,160 to 14,816
+     - release 1.0
+   * - 18
+     - 34
+     - 28,702 to 62,399
+     - 14,352 to 31,200
+     - release 1.1
+   * - 19
+     - 36
+     - 61,470 to 65,535, not 65,534
+     - 30,736 to 32,767, and to 32,768 for a negative level
+     - release 1.1
+
+A prefix of 19 whose ``levelCode`` is 65,534 or above 65,535 gives a level outside -32,768 to 32,767, the
+coefficient range of an 8-bit stream, and a prefix of 20 or more has no valid level. Both are invalid residual
+codes (below). The block does not check the bound of 15 on ``level_prefix`` that the standard sets for profiles
+66, 77 and 88. In release 1.0 every prefix of 18 or more is an invalid residual code.
+
+A long code that reaches past the end of the unit is a read past the end, as for any field: the step whose
+move passes the last kept byte raises ``OVERRUN`` and sets the unit's error flag. A second step that starts past
+the end reads zeros, which is a prefix of 20 or more.
 
 The MPEG-2 block decoder runs M2BLK. For an intra block it decodes ``dct_dc_size`` through the table named in
 ``TBL_DC`` and ``dct_dc_differential``, and adds the component's DC predictor. It then decodes run and level
@@ -377,8 +429,9 @@ status 2 and the macroblock drains nothing.
      - ``run_before`` above ``zerosLeft``
      - ends the block's runs
    * - RESID
-     - a ``level_prefix`` of 18 or more, beyond the 32-bit window (every level beyond 16 bits has one)
-     - as decoded
+     - a ``level_prefix`` of 20 or more, or of 19 with a level outside -32,768 to 32,767 (release 1.0: a
+       ``level_prefix`` of 18 or more)
+     - as a prefix of 19, so the second step moves the pointer 18 bits
    * - M2BLK
      - a code whose table entry is a leaf of length 0 (no code)
      - the entry's value, end of block in the MPEG-2 image's DCT tables
