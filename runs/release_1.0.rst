@@ -1,7 +1,7 @@
 Release 1.0, commit a22f540
 ===========================
 
-Release 1.0 is commit a22f540 (tag ``v1.0``). It holds the design, flow and checks of commit 581e188, whose
+Release 1.0 is commit a22f540. It holds the design, flow and checks of commit 581e188, whose
 clean checkout was rebuilt from synthesis to GDS by ``make signoff SIGNOFF_FLAGS=--record`` (runs/closure.rst),
 and adds only documents, run records and the renewed runs/signoff.csv. On that build,
 ``signoff run signoff/vld.toml --release -j 8`` then ran every check again at the release bars, with the record

@@ -17,7 +17,7 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.0
 
-Release 1.0 is commit a22f540 (tag `v1.0`): the design, flow and checks of commit 581e188 with the documents
+Release 1.0 is commit a22f540: the design, flow and checks of commit 581e188 with the documents
 and records of its closing run. `signoff run signoff/vld.toml --release` on that commit, after `make signoff`
 on a clean checkout, gave **SIGNOFF PASS** (30 checks passed, with the record check against runs/signoff.csv,
 the goals and all four faults of this design; frozen, antenna, rebuilt and levels not applicable). The run
