@@ -224,7 +224,7 @@ test-clock_insertion:
 # corner), which read about 4 ps more setup delay on the worst path.
 FINAL_ODB ?= $(BUILD)/flow/final.odb
 RECORD_SECTIONS_slow := WORST SETUP PATHS,WORST SETUP PATH BETWEEN REGISTERS,BRANCH LOOP,CLOCK TREE,LIMIT
-RECORD_SECTIONS_fast := WORST HOLD PATHS,CLOCK TREE
+RECORD_SECTIONS_fast := BRANCH LOOP HOLD BUFFERS,WORST HOLD PATHS,CLOCK TREE
 
 # timing_record_run: constraints, folder
 timing_record_run = mkdir -p $(2); rm -f $(2)/*.txt; status=0; \

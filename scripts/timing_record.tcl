@@ -255,6 +255,59 @@ if {$corner eq "slow"} {
     line ""
 }
 
+# BRANCH LOOP HOLD BUFFERS
+# Hold buffers on the fetch path serve another path that shares the segment they sit on. The worst hold path
+# through them is reported with the slack that it would keep without them.
+if {$corner eq "fast"} {
+    set sequencer_clocks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_core.u_seq.* [get_full_name $pin]]} { lappend sequencer_clocks $pin }
+    }
+    set ucode [get_cells -quiet -filter "ref_name =~ fake*" u_aon.u_ucode.*]
+    set clamp_outputs [get_pins -quiet -of_objects [get_cells -quiet u_aon.g_clamp*] -filter "direction == output"]
+    if {![llength $sequencer_clocks] || ![llength $ucode] || ![llength $clamp_outputs]} {
+        fail "branch loop hold: [llength $sequencer_clocks] sequencer registers, [llength $ucode] microcode macros,\
+            [llength $clamp_outputs] clamps"
+    }
+    set ucode_inputs [get_pins -of_objects $ucode -filter "direction == input"]
+    set ends [worst_paths max 1 -from $sequencer_clocks -through $clamp_outputs -to $ucode_inputs]
+    if {![llength $ends]} { fail "branch loop hold: no fetch path at $corner_name" }
+    set buffers {}
+    foreach point [get_property [lindex $ends 0] points] {
+        set pin [get_property $point pin]
+        set cell [instance_of [get_full_name $pin]]
+        if {$cell ne "" && [get_property $pin direction] eq "output" && [cell_group $cell] eq "hold buffers"} {
+            lappend buffers $cell
+        }
+    }
+    line "BRANCH LOOP HOLD BUFFERS"
+    if {![llength $buffers]} {
+        line "  the fetch path holds no hold buffer"
+    } else {
+        line "  fetch path: [llength $buffers] hold buffers, [lindex $buffers 0] to [lindex $buffers end]"
+        set input [get_pins -quiet -of_objects [get_cells [lindex $buffers 0]] -filter "direction == input"]
+        set holds [worst_paths min 1 -through $input]
+        if {![llength $holds]} { fail "branch loop hold: no hold path through [lindex $buffers 0]" }
+        set hold [lindex $holds 0]
+        set delay 0.0
+        set previous ""
+        foreach point [get_property $hold points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set cell [instance_of [get_full_name $pin]]
+            if {$previous ne "" && [get_property $pin direction] eq "output" && $cell in $buffers} {
+                set delay [expr {$delay + $arrival - $previous}]
+            }
+            set previous $arrival
+        }
+        line "  worst hold path through them:"
+        set found [describe $hold min]
+        line [format "  they give it %.1f ps, so without them its hold slack would be %.1f ps" $delay \
+            [expr {[dict get $found slack] - $delay}]]
+    }
+    line ""
+}
+
 # HOLD
 if {$corner eq "fast"} {
     line "WORST HOLD PATHS"
