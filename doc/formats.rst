@@ -424,7 +424,8 @@ taken as 31 zeros followed by a 32-bit code, so it gives a large value (``ue`` 0
 code, ``se`` 0) that the range checks above then meet. A ``coded_block_pattern`` code number above 47 gives
 pattern 0. ``intra_chroma_pred_mode`` above 3 is sent as its two low bits. ``mb_qp_delta`` is not checked
 either: ``QP_Y + mb_qp_delta`` outside 0 to 51 is brought back by one step of 52, which is exact for every
-delta from -26 to 25, and the header carries the six low bits of the result.
+delta from -26 to 25, and the header carries the six low bits of the result. A ``level_prefix`` above 15 is
+decoded in every profile, although the standard allows it only in profiles other than 66, 77 and 88.
 
 MPEG-2 header state
 -------------------

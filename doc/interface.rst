@@ -132,6 +132,9 @@ Register map
 Registers are 32 bits at word addresses. Reads of unmapped addresses return 0 with OKAY, and writes to them
 are ignored with OKAY. ``wstrb`` is ignored: every write writes the whole register.
 
+``ID[7:0]`` is the release, so that software can tell release 1.1, which decodes every ``level_prefix`` up to
+19, from release 1.0, which flags 18 and 19 as faults.
+
 .. list-table::
    :header-rows: 1
 
@@ -142,7 +145,7 @@ are ignored with OKAY. ``wstrb`` is ignored: every write writes the whole regist
    * - 0x000
      - ``ID``
      - RO
-     - 0x564C4401
+     - 0x564C4402 from release 1.1, 0x564C4401 in release 1.0
    * - 0x004
      - ``CTRL``
      - RW

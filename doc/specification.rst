@@ -330,13 +330,14 @@ macroblock order to the coefficient unit. Levels are decoded from the highest fr
 levels are held until its runs place them.
 
 Long level codes (from release 1.1). A ``level_prefix`` of 18 or 19 gives a code of 34 or 36 bits, longer than
-the 32-bit window, so the level decoder reads it in two steps. When the first 18 bits of the window are zero it
-moves the pointer by those 18 bits and stores nothing. In the next cycle a 1 in the first bit means prefix 18 and
-a 15-bit ``level_suffix`` (the pointer moves 16 bits), and 01 means prefix 19 and a 16-bit ``level_suffix`` (the
-pointer moves 18 bits). The level is then formed and stored as for a shorter code, and ``suffixLength`` steps up
-as the standard gives (every such level is above 96 in magnitude). A long code therefore takes two cycles, and
-no other code changes its timing. Levels are kept as a 16-bit ``levelCode`` (level ``levelCode / 2 + 1`` for an
-even code, ``-(levelCode + 1) / 2`` for an odd one), which holds every level of an 8-bit stream.
+the 32-bit window, so the level decoder reads it in two steps. When the first 18 bits of the window are zero
+it moves the pointer by those 18 bits and stores nothing. In the next cycle in which the window is ready, a 1
+in the first bit means prefix 18 and a 15-bit ``level_suffix`` (the pointer moves 16 bits), and 01 means
+prefix 19 and a 16-bit ``level_suffix`` (the pointer moves 18 bits). The level is then formed and stored as
+for a shorter code, and ``suffixLength`` steps up as the standard gives (every such level is above 96 in
+magnitude). A long code therefore takes two cycles, and no other code changes its timing. Levels are kept as a
+16-bit ``levelCode`` (level ``levelCode / 2 + 1`` for an even code, ``-(levelCode + 1) / 2`` for an odd one),
+which holds every level of an 8-bit stream.
 
 .. list-table:: Level codes by prefix (levelCode for suffixLength 0 to 6, trailing-ones adjustment included)
    :header-rows: 1
@@ -377,9 +378,10 @@ coefficient range of an 8-bit stream, and a prefix of 20 or more has no valid le
 codes (below). The block does not check the bound of 15 on ``level_prefix`` that the standard sets for profiles
 66, 77 and 88. In release 1.0 every prefix of 18 or more is an invalid residual code.
 
-A long code that reaches past the end of the unit is a read past the end, as for any field: the step whose
-move passes the last kept byte raises ``OVERRUN`` and sets the unit's error flag. A second step that starts past
-the end reads zeros, which is a prefix of 20 or more.
+Each step moves the pointer only in a cycle in which the window is ready, as every field does. A long code
+that reaches past the end of the unit is a read past the end: each step whose move passes the last kept byte
+raises ``OVERRUN`` and sets the unit's error flag. A second step that starts past the end reads zeros, which is
+a prefix of 20 or more and an invalid residual code as well.
 
 The MPEG-2 block decoder runs M2BLK. For an intra block it decodes ``dct_dc_size`` through the table named in
 ``TBL_DC`` and ``dct_dc_differential``, and adds the component's DC predictor. It then decodes run and level
