@@ -6,7 +6,9 @@ again later from the plan and the requirements alone. Each row is a case that fa
 what we changed, and the test or run that covers it. Rows 18 to 22 come from the second review. Rows 23 to 50
 come from reading the first full pass and from the damaged-stream and instruction-set runs; the result-record
 change of rows 24 to 36 was reviewed from the statement of work and the specification alone before it was
-built.
+built. Rows 51 to 58 come from the review of the release 1.1 change (long level codes), made from the
+statement of work, the specification and the change plan before its RTL was written, and from writing its
+tests.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,8 @@ built.
        H.264 slice: the block decodes on with status 0, the model gives status 2.
      - minor
      - The CAVLC decoder flags these codes, ``TotalCoeff`` or ``TotalCoeff + total_zeros`` beyond the block, a
-       ``run_before`` above the zeros left and a ``level_prefix`` of 18 or more into the unit's error flag, which
+       ``run_before`` above the zeros left and a ``level_prefix`` of 18 or more (20 or more, or 19 out of range,
+       from release 1.1, row 51) into the unit's error flag, which
        an overrun also sets. ``MBEND`` and ``UNITEND`` merge it as status 2, and ``GETU``, ``PEEK`` and ``MORE``
        return 0 while it is set, so the firmware's slice loop ends the unit after the macroblock. The model
        ends the macroblock there as after a read past the end.
@@ -372,3 +375,59 @@ built.
      - A pair of M5 straps stands just outside each store macro's halo, and the store gets M6 straps every 1.8
        um. On the trial layout the drop fell to 14.47 mV (2.07%), at the store macro's pin.
      - sign-off ``ir``, own IR maps
+   * - 51
+     - Release 1.1: unit 8 of the case ``h264_residual`` is a ``level_prefix`` of 18, a fault in release 1.0.
+       With long codes it decodes (level 14,353), its padding is parsed as a further macroblock, and the
+       case's expected records are wrong.
+     - minor
+     - The unit's code has 20 zeros, a fault in both releases. Its records and coefficients are unchanged.
+     - bench run ``h264_p`` (case ``h264_residual``) on both releases
+   * - 52
+     - Release 1.1: the window adds the decoders' ORed length to the pointer in every cycle, whether or not
+       they advance. A second step that drives 18 bits while the window is not ready moves the pointer each
+       cycle that it waits.
+     - serious
+     - Both steps give a length only in a cycle in which the window is ready, as every decoder does, and the
+       specification says so. An assertion in the CAVLC decoder checks that the length is 0 without an
+       advance.
+     - bench run ``h264_p`` (case ``h264_long_levels`` with 90% stream gaps), the assertion in every run
+   * - 53
+     - Release 1.1: the out-of-range cases (prefix 19 at 32,768 and -32,769, prefix 20) give status 2 in
+       release 1.0 too, so they prove nothing there. A decoder that checks the range before the trailing-ones
+       adjustment, or leaves out levelCode 65,534, sends 0x8000 with status 0.
+     - serious
+     - The case has levelCode 65,534 (a fault) and 65,535 (-32,768, valid) after the adjustment, and the
+       largest prefix-19 codes. The sign-off of release 1.1 plants a decoder without the 65,534 term.
+     - case ``h264_long_levels`` (units 19 to 28), fault ``eco_range_edge`` of the release 1.1 sign-off
+   * - 54
+     - Release 1.1: the README and the formats give 31,201 as the largest level of prefix 18. It is 31,200
+       (levelCode 62,399); 31,201 is the first level of prefix 19 at suffixLength 6.
+     - minor
+     - The formats, the specification's table of level codes and the README give the bounds of each prefix.
+     - ``LongLevelTest`` in tests/test_model.py
+   * - 55
+     - Release 1.1: the bound of 15 on ``level_prefix`` for profiles 66, 77 and 88 is not checked, but only the
+       specification says so. A profile-77 stream with prefix 16 to 19 gets status 0.
+     - minor
+     - The formats and the model's description say it too.
+     - case ``h264_long_levels`` (unit 31, profile 77 with prefixes 18 and 19)
+   * - 56
+     - Release 1.1: software cannot tell the releases apart, although a prefix of 18 gives status 2 on one and
+       decodes on the other.
+     - minor
+     - ``ID[7:0]`` is the release: 0x564C4402 from release 1.1.
+     - bench runs ``axil`` and ``resets``, and the sleep simulation's register reads
+   * - 57
+     - Release 1.1: the specification said the second step comes in the next cycle, and that the step whose
+       move passes the end raises ``OVERRUN``, although a step waits for the window and both steps can pass it.
+     - minor
+     - The specification says that a step waits for a ready window and that each step past the end raises
+       ``OVERRUN`` (a sticky event).
+     - case ``h264_long_levels`` (units 12 to 18, codes cut by the end)
+   * - 58
+     - Release 1.1: the specification does not say what ``MORE`` returns when a unit's data ends on its last bit
+       with no stop bit, which the cases of a long code at the end of a unit depend on.
+     - minor
+     - The last 1 of the last kept byte is the stop bit in every unit, and a code that ends at the end of the
+       unit is no read past the end, as the block and the model already behaved.
+     - case ``h264_long_levels`` (units 9 to 11)

@@ -86,7 +86,7 @@ The formats leave some points open. The model decides them as follows, and the f
   list modification, adaptive marking, long-term and redundant slices among them) ends its unit with status 1.
   A slice that refers to such a parameter set also ends with status 1, and one that refers to a missing set
   with status 2. ``profile_idc`` 66, 77 and 88 have no ``chroma_format_idc``, and every other value is parsed as
-  a high profile.
+  a high profile. The bound of 15 on ``level_prefix`` for profiles 66, 77 and 88 is not checked, as in the block.
 - Each H.264 slice whose header ends with status 0 sends its parameter record before its first macroblock.
 - H.264 Exp-Golomb codes follow the block's decoder: a prefix of 31 zeros or more is 31 zeros and a 32-bit code,
   so no code is a fault in itself. A ``coded_block_pattern`` code number above 47 gives pattern 0,

@@ -390,7 +390,9 @@ pairs through the B.14 or B.15 table until end of block, reading the sign bit an
 
 End of data. ``MORE`` looks at the unit's last kept byte and returns 0 when only the stop bit and its
 trailing zeros remain. ``EOU`` sets bit 0 when the pointer has reached the end of the last kept byte. Both
-wait until the unit's ``tlast`` beat is in the window when the answer depends on it.
+wait until the unit's ``tlast`` beat is in the window when the answer depends on it. The last 1 of the last
+kept byte is taken as the stop bit, also in a unit whose data ends on its last bit with no stop bit, and
+``MORE`` returns 0 from that bit on. A code that ends exactly at the end of the unit is no read past the end.
 
 A field or block decoder that advances the pointer past the end of the last kept byte reads zeros there,
 raises the ``OVERRUN`` event and sets the unit's error flag. A ``PEEK`` past the end sets nothing. The block
