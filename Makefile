@@ -17,7 +17,7 @@ RTL_LIST ?= $(BUILD)/synth/rtl_files.txt
 FLOW_COMMON := flow/config.tcl flow/domains.tcl
 SYNTH_NETLIST := $(BUILD)/synth/vld.v
 
-.PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views handoff check-views test-check-views signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
+.PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views views-only handoff check-views test-check-views signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
 
 all: place check-floorplan
 
@@ -122,9 +122,15 @@ picture: finish
 HANDOFF ?= $(BUILD)/handoff
 VIEWS_WORK ?= $(HANDOFF)_work
 VIEW_CORNERS := SS TT FF
-VIEWS_RUN = HANDOFF=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) $(ROUTER)
+# VIEWS_DB and VIEWS_GDS name the layout, release 1.0's unless the ECO's checks set them.
+VIEWS_DB ?= $(BUILD)/flow/final.odb
+VIEWS_DEF ?= $(BUILD)/flow/final.def
+VIEWS_GDS ?= $(BUILD)/flow/vld.gds
+VIEWS_RUN = HANDOFF=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) $(ROUTER)
 
-views: finish
+views: finish views-only
+
+views-only:
 	@rm -rf $(HANDOFF) $(VIEWS_WORK)
 	@mkdir -p $(HANDOFF)/ir $(VIEWS_WORK) $(LOGS)
 	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(VIEWS_WORK)/vld_views.sdc
@@ -138,7 +144,7 @@ views: finish
 	    grep '^views:' $(LOGS)/views_$$mode.log; \
 	done; \
 	echo "views: done in $$(( $$(date +%s) - start )) s"
-	@cp $(BUILD)/flow/vld.gds constraints/vld.upf $(HANDOFF)/
+	@cp $(VIEWS_GDS) constraints/vld.upf $(HANDOFF)/
 	@cp doc/ir/ir_VDD_AON.png doc/ir/ir_VDD_SW.png doc/ir/ir_VSS.png $(HANDOFF)/ir/
 	@ls $(HANDOFF) $(HANDOFF)/ir
 
@@ -149,18 +155,18 @@ handoff: views
 # supply netlist against the final DEF.
 # Views older than the final layout were made from another database, and fail.
 # check_views_run: hand-off folder, work folder
-check_views_run = for file in $(BUILD)/flow/final.odb $(BUILD)/flow/final.def $(1)/vld.lef; do \
+check_views_run = for file in $(VIEWS_DB) $(VIEWS_DEF) $(1)/vld.lef; do \
 	    [ -f $$file ] || { echo "check_views FAIL: missing $$file"; exit 1; }; \
 	done; \
-	[ ! $(BUILD)/flow/final.odb -nt $(1)/vld.lef ] || { echo "check_views FAIL: $(1) is older than $(BUILD)/flow/final.odb"; exit 1; }; \
+	[ ! $(VIEWS_DB) -nt $(1)/vld.lef ] || { echo "check_views FAIL: $(1) is older than $(VIEWS_DB)"; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
-	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(1)/vld_$$corner.spef \
+	    CHECK_CORNER=$$corner CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(1)/vld_$$corner.spef \
 	    CHECK_SDC=$(VIEWS_WORK)/vld_views.sdc CHECK_OUT=$(2) timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/check_views.tcl \
 	    > $(2)/timing_$$corner.log 2>&1 || { tail -3 $(2)/timing_$$corner.log; echo "check_views FAIL: no block timing at $$corner"; exit 1; }; \
 	done; \
 	python3 scripts/check_views.py $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/vld_$(corner).lib $(2)/timing_$(corner).txt) \
-	    --abstract $(1)/vld.lef $(BUILD)/flow/final.def signoff/vld.toml --gds $(1)/vld.gds $(BUILD)/flow/final.def \
-	    --supplies $(1)/vld_pg.v $(BUILD)/flow/final.def > $(2)/check.log; \
+	    --abstract $(1)/vld.lef $(VIEWS_DEF) signoff/vld.toml --gds $(1)/vld.gds $(VIEWS_DEF) \
+	    --supplies $(1)/vld_pg.v $(VIEWS_DEF) > $(2)/check.log; \
 	status=$$?; grep -E 'FAIL' $(2)/check.log | head -40; grep -Ev 'FAIL' $(2)/check.log; exit $$status
 
 check-views:

@@ -20,7 +20,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat $corner_libs $macro_libs] {
     read_liberty $lib
 }
-read_db build/flow/final.odb
+read_db $::env(VIEWS_DB)
 
 # PARASITICS
 # The kit's extraction rules hold a single model, so the three corners get the same parasitics, as in

@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
-read_db build/flow/final.odb
+read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
 read_spef $handoff/vld_SS.spef
 read_sdc constraints/vld_$mode.sdc

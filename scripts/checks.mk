@@ -3,7 +3,10 @@ CHECK_MODELS := $(CHECKS)/models.f
 
 # A run still going after this many seconds has failed.
 CHECK_TIMEOUT := 1800
-GATE_RUN := CHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/gate_run.sh
+GATE_RUN = CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_MODELS=$(CHECK_MODELS) scripts/gate_run.sh
+
+# The gate-level benches; a patched copy of the sources brings its own.
+GATE_BENCHES ?= tests/gate
 TIMING_RUN := timeout $(CHECK_TIMEOUT) $(ROUTER)
 
 # LAYOUTS
@@ -68,8 +71,8 @@ fresh_layout = for file in $(1) $(2); do [ -f $$file ] || { echo "$(3) FAIL: mis
 # The synthesized netlist and the layout's.
 reset4: check-models
 	@status=0; \
-	$(GATE_RUN) reset4 $(SYNTH_NETLIST) tests/gate/reset_tb.sv reset_tb $(CHECKS)/reset4/synth || status=1; \
-	$(GATE_RUN) reset4 $(LAYOUT_NETLIST) tests/gate/reset_tb.sv reset_tb $(CHECKS)/reset4/layout || status=1; \
+	$(GATE_RUN) reset4 $(SYNTH_NETLIST) $(GATE_BENCHES)/reset_tb.sv reset_tb $(CHECKS)/reset4/synth || status=1; \
+	$(GATE_RUN) reset4 $(LAYOUT_NETLIST) $(GATE_BENCHES)/reset_tb.sv reset_tb $(CHECKS)/reset4/layout || status=1; \
 	[ -f $(FINAL_NETLIST) ] || echo "reset4: note: no final netlist $(FINAL_NETLIST) yet, the placed one stands in"; \
 	exit $$status
 
@@ -78,7 +81,7 @@ reset4: check-models
 test-reset4: check-models
 	@mkdir -p $(CHECKS)/bad_reset4
 	@python3 scripts/netlist.py edit $(SYNTH_NETLIST) tests/cases/bad_reset_iso_enable.txt $(CHECKS)/bad_reset4/vld.v
-	@if $(GATE_RUN) reset4 $(CHECKS)/bad_reset4/vld.v tests/gate/reset_tb.sv reset_tb $(CHECKS)/bad_reset4; then \
+	@if $(GATE_RUN) reset4 $(CHECKS)/bad_reset4/vld.v $(GATE_BENCHES)/reset_tb.sv reset_tb $(CHECKS)/bad_reset4; then \
 	    echo "test-reset4 FAIL: the check passed tests/cases/bad_reset_iso_enable.txt"; exit 1; \
 	elif grep -q "pwr_iso_ack (0x) unknown" $(CHECKS)/bad_reset4/sim.log; then \
 	    echo "test-reset4 PASS: the check failed tests/cases/bad_reset_iso_enable.txt on pwr_iso_ack, as expected"; \
@@ -92,7 +95,7 @@ test-reset4: check-models
 scan_shift_run = $(call fresh_layout,$(1),$(2),scan_shift); mkdir -p $(3); \
     python3 scripts/netlist.py scan $(1) $(CHECK_MODELS) $(SCAN_REPORT) $(3)/chains.svh > $(3)/trace.log; \
     status=$$?; cat $(3)/trace.log; \
-    $(GATE_RUN) scan_shift $(1) tests/gate/scan_tb.sv scan_tb $(3) || status=1; \
+    $(GATE_RUN) scan_shift $(1) $(GATE_BENCHES)/scan_tb.sv scan_tb $(3) || status=1; \
     if [ $$status -ne 0 ]; then echo "scan_shift FAIL"; exit 1; fi
 
 scan_shift: check-models
@@ -117,7 +120,7 @@ test-scan_shift: check-models
 # sleep_sim_run: netlist, layout, folder
 sleep_sim_run = $(call fresh_layout,$(1),$(2),sleep_sim); mkdir -p $(3); \
     python3 scripts/netlist.py sleep $(1) $(2) $(CHECK_MODELS) $(3)/sleep.svh || exit 1; \
-    $(GATE_RUN) sleep_sim $(1) tests/gate/sleep_tb.sv sleep_tb $(3) +case=tests/cases/short +image=fw/h264.hex
+    $(GATE_RUN) sleep_sim $(1) $(GATE_BENCHES)/sleep_tb.sv sleep_tb $(3) +case=tests/cases/short +image=fw/h264.hex
 
 sleep_sim: check-models
 	@$(call sleep_sim_run,$(LAYOUT_NETLIST),$(LAYOUT_DEF),$(CHECKS)/sleep_sim)
@@ -127,7 +130,7 @@ sleep_sim: check-models
 sleep_sim_synth: check-models
 	@mkdir -p $(CHECKS)/sleep_sim_synth
 	@python3 scripts/netlist.py sleep $(SYNTH_NETLIST) hierarchy $(CHECK_MODELS) $(CHECKS)/sleep_sim_synth/sleep.svh
-	@$(GATE_RUN) sleep_sim $(SYNTH_NETLIST) tests/gate/sleep_tb.sv sleep_tb $(CHECKS)/sleep_sim_synth \
+	@$(GATE_RUN) sleep_sim $(SYNTH_NETLIST) $(GATE_BENCHES)/sleep_tb.sv sleep_tb $(CHECKS)/sleep_sim_synth \
 	    +case=tests/cases/short +image=fw/h264.hex
 
 # The clamp of m_axis_coef_tvalid has its enable tied open, so the switched domain's unknown reaches

@@ -6,7 +6,7 @@ bench=$3
 top=$4
 folder=$5
 shift 5
-models=build/checks/models.f
+models=${CHECK_MODELS:-build/checks/models.f}
 for file in "$netlist" "$bench" "$models"; do
     [ -f "$file" ] || { echo "$name FAIL: missing $file"; exit 1; }
 done
