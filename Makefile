@@ -148,8 +148,8 @@ views-only:
 	@cp doc/ir/ir_VDD_AON.png doc/ir/ir_VDD_SW.png doc/ir/ir_VSS.png $(HANDOFF)/ir/
 	@ls $(HANDOFF) $(HANDOFF)/ir
 
-handoff: views
-	@$(MAKE) --no-print-directory check-views
+# The hand-off is that of the current release, 1.1: the views of the ECO's layout (flow/eco.mk).
+handoff: eco-handoff
 
 # Each corner's timing model against the block's own timing at that corner; the abstract, the GDS and the
 # supply netlist against the final DEF.
@@ -191,17 +191,21 @@ test-check-views:
 	exit $$status
 
 # SIGN-OFF
-# Synthesis to GDS, the whole sign-off and the project's own checks. Both parts run, and either failing fails the target.
+# Release 1.0 from synthesis to GDS, then the ECO of release 1.1 on its routed database, the whole sign-off
+# of both levels, and the project's own checks and the hand-off views on the ECO's layout. Every part runs,
+# and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be committed.
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
-# The hand-off's IR maps are then replaced by those of this run.
-signoff: finish views picture
+# The hand-off's IR maps are then replaced by those of the ECO's run.
+signoff: finish picture eco-layout eco-design eco-views
 	@status=0; \
 	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	cp $(CHECKS)/ir_maps/ir_VDD_AON.png $(CHECKS)/ir_maps/ir_VDD_SW.png $(CHECKS)/ir_maps/ir_VSS.png $(HANDOFF)/ir/ || status=1; \
+	signoff run signoff/vld_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	cp $(ECO)/checks/ir_maps/ir_VDD_AON.png $(ECO)/checks/ir_maps/ir_VDD_SW.png $(ECO)/checks/ir_maps/ir_VSS.png \
+	    $(ECO)/handoff/ir/ || status=1; \
 	exit $$status
 
 # NETLISTS AND EQUIVALENCE
@@ -266,6 +270,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS) $(LOGS)
 
 include scripts/checks.mk
+include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them. Generated files must equal what their generators write.
@@ -301,8 +306,11 @@ bench-random-start:
 
 .PHONY: model-test fw-check generated signoff-ci
 
+# The ECO level's lock, design and bench run beside the other steps, and count as one more.
 ci:
-	@passed=0; failed=0; failures=; \
+	@mkdir -p $(LOGS); \
+	( $(MAKE) --no-print-directory eco-ci > $(LOGS)/eco_ci.log 2>&1; echo $$? > $(LOGS)/eco_ci.status ) & \
+	passed=0; failed=0; failures=; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$(date +%s); \
@@ -312,6 +320,12 @@ ci:
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; \
 	    fi; \
 	done; \
+	wait; echo "== eco-ci"; cat $(LOGS)/eco_ci.log; \
+	if [ "$$(cat $(LOGS)/eco_ci.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "== eco-ci passed"; \
+	else \
+	    failed=$$((failed + 1)); failures="$$failures eco-ci"; echo "== eco-ci FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
 	[ $$failed -eq 0 ]
 
@@ -333,3 +347,8 @@ generated:
 
 signoff-ci:
 	signoff run signoff/vld.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# The patched copy of release 1.1: lock, design and bench of its sign-off.
+.PHONY: eco-ci
+eco-ci: eco-design
+	signoff run signoff/vld_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci -j $(THREADS)

@@ -1,0 +1,255 @@
+# PLACEMENT OF NEW CELLS
+# Fillers are indexed by row as runs of abutting cells, and a new cell takes the nearest run that is wide
+# enough, in its own domain. The fillers under it go, and filler_placement fills what is left of the run.
+proc filler_rows {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_fill $inst] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set runs [dict create]
+    dict for {y items} $rows {
+        set items [lsort -integer -index 0 $items]
+        set list {}
+        set current {}
+        foreach item $items {
+            lassign $item x0 x1 inst
+            set group [$inst getGroup]
+            set domain [expr {$group eq "NULL" ? "" : [$group getName]}]
+            if {[llength $current] && [lindex $current 1] == $x0 && [lindex $current 2] eq $domain} {
+                lset current 1 $x1
+                set cells [lindex $current 3]
+                lappend cells $inst
+                lset current 3 $cells
+            } else {
+                if {[llength $current]} {
+                    lappend list $current
+                }
+                set current [list $x0 $x1 $domain [list $inst]]
+            }
+        }
+        if {[llength $current]} {
+            lappend list $current
+        }
+        dict set runs $y $list
+    }
+    return $runs
+}
+
+proc row_orient {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "no row at y $y"
+}
+
+# A cell is pulled by the drivers of its inputs and the loads of its outputs, not by the other loads of a
+# net it reads, which would draw it towards the middle of a wide net.
+proc pin_centroid {inst placed} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set output [$iterm isOutputSignal]
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || ![dict exists $placed $peer]} continue
+            if {!$output && ![$other isOutputSignal]} continue
+            lassign [dict get $placed $peer] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            set is_input [expr {[$bterm getIoType] eq "INPUT"}]
+            if {$output == $is_input} continue
+            set box [$bterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Each new cell goes where its placed neighbours pull it; cells that hang on other new cells follow in
+# later rounds. Returns the number of cells placed.
+proc place_new_cells {insts domain site_width padding_sites} {
+    set block [ord::get_db_block]
+    set placed [dict create]
+    set new [dict create]
+    foreach inst $insts {
+        dict set new $inst 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![dict exists $new $inst]} {
+            set box [$inst getBBox]
+            dict set placed $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set targets [dict create]
+    for {set round 0} {$round < 20} {incr round} {
+        set progress 0
+        foreach inst $insts {
+            set centre [pin_centroid $inst $placed]
+            if {$centre eq {}} continue
+            if {![dict exists $targets $inst] || [dict get $targets $inst] ne $centre} {
+                set progress 1
+            }
+            dict set targets $inst $centre
+            dict set placed $inst $centre
+        }
+        if {!$progress} break
+    }
+
+    set runs [filler_rows]
+    set count 0
+    foreach inst $insts {
+        if {![dict exists $targets $inst]} {
+            error "eco: new cell [$inst getName] has no placed neighbour"
+        }
+        lassign [dict get $targets $inst] tx ty
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        set best_cost {}
+        foreach pass {1 0} {
+            set need [expr {$width + $pass * $padding_sites * $site_width}]
+            set rows [lsort -integer -index 1 [lmap y [dict keys $runs] { list $y [expr {abs($y - $ty)}] }]]
+            foreach entry $rows {
+                lassign $entry y dy
+                if {$best_cost ne {} && $dy > $best_cost} break
+                set list [dict get $runs $y]
+                set index 0
+                foreach run $list {
+                    lassign $run x0 x1 run_domain
+                    if {$run_domain eq $domain && $x1 - $x0 >= $need} {
+                        set x [expr {$tx - $width / 2}]
+                        set x [expr {max($x0, min($x, $x1 - $need))}]
+                        set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+                        set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+                        if {$best_cost eq {} || $cost < $best_cost} {
+                            set best_cost $cost
+                            set best [list $y $index $x]
+                        }
+                    }
+                    incr index
+                }
+            }
+            if {$best ne {}} break
+        }
+        if {$best eq {}} {
+            error "eco: no room for [$inst getName] in domain '$domain'"
+        }
+        lassign $best y index x
+        set list [dict get $runs $y]
+        lassign [lindex $list $index] x0 x1 run_domain fillers
+        set left {}
+        set right {}
+        foreach filler $fillers {
+            set box [$filler getBBox]
+            if {[$box xMax] <= $x} {
+                lappend left $filler
+            } elseif {[$box xMin] >= $x + $width} {
+                lappend right $filler
+            } else {
+                odb::dbInst_destroy $filler
+            }
+        }
+        $inst setOrient [row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        # the run splits around the new cell
+        set pieces {}
+        if {[llength $left]} {
+            lappend pieces [list $x0 [[[lindex $left end] getBBox] xMax] $run_domain $left]
+        }
+        if {[llength $right]} {
+            lappend pieces [list [[[lindex $right 0] getBBox] xMin] $x1 $run_domain $right]
+        }
+        dict set runs $y [concat [lrange $list 0 [expr {$index - 1}]] $pieces [lrange $list [expr {$index + 1}] end]]
+        incr count
+    }
+    return $count
+}
+
+# Every cell but the given ones is held while the detailed placer runs, and gets its own status back.
+proc place_holding_others {movable} {
+    set free [dict create]
+    foreach inst $movable {
+        dict set free $inst 1
+    }
+    set held [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $free $inst] || ![$inst isPlaced]} continue
+        dict set held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+}
+
+# TIMING REPAIR OF THE PATCH
+# The release's placed cells are held FIRM, so that repair can neither move nor resize them: it sizes the
+# patch's own cells, adds buffers and clones, and leaves the release's buffers in place. The statuses come
+# back afterwards.
+proc hold_release_cells {new_cells} {
+    set new [dict create]
+    foreach inst $new_cells {
+        dict set new $inst 1
+    }
+    set held [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $new $inst] || ![$inst isPlaced] || [is_fill $inst]} continue
+        dict set held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus FIRM
+    }
+    return $held
+}
+
+proc release_cells {held} {
+    dict for {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+}
+
+# A release cell on a failing path may take the same cell in the fastest threshold voltage, which has the
+# same footprint, so that the cell keeps its place. Registers, clock gates, the clock tree, macros and
+# clamps keep their cells.
+proc swap_threshold {start rounds} {
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set changed 0
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {![dict exists $start $name]} continue
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [is_kept $inst]} continue
+                set master [[$inst getMaster] getName]
+                if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} continue
+                set target [[ord::get_db] findMaster $faster]
+                if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} continue
+                $inst swapMaster $target
+                incr changed
+            }
+        }
+        if {!$changed} break
+        incr swapped $changed
+    }
+    return $swapped
+}
