@@ -1,10 +1,19 @@
 Release 1.1: the CAVLC level decoder reads level_prefix 18 and 19 in two steps; ID gives the release.
 
 diff --git a/rtl/vld_cavlc.sv b/rtl/vld_cavlc.sv
-index 4a828e1..7c8ad2a 100644
+index 4a828e1..f81d533 100644
 --- a/rtl/vld_cavlc.sv
 +++ b/rtl/vld_cavlc.sv
-@@ -37,7 +37,8 @@ module vld_cavlc (
+@@ -14,6 +14,8 @@ module vld_cavlc (
+   input  logic         ready,
+   output logic         advance,
+   output logic [5:0]   advance_length,
++  output logic         long_step,       // a step of a long level code, which the window takes in place of the length
++  output logic [4:0]   long_length,
+ 
+   // MACROBLOCK CONTEXT
+   input  logic         mb_start,
+@@ -37,7 +39,8 @@ module vld_cavlc (
      TOKEN,
      LEVEL,
      ZEROS,
@@ -14,7 +23,7 @@ index 4a828e1..7c8ad2a 100644
    } state_t;
  
    typedef enum logic [2:0] {
-@@ -109,6 +110,13 @@ module vld_cavlc (
+@@ -109,6 +112,13 @@ module vld_cavlc (
    logic [15:0]  threshold;            // levelCode that raises suffixLength
    logic [2:0]   suffix_next;
  
@@ -28,7 +37,7 @@ index 4a828e1..7c8ad2a 100644
    logic [4:0]   max_coefficients;
    logic         ac_block;
    logic         block_end;
-@@ -337,6 +345,7 @@ module vld_cavlc (
+@@ -337,6 +347,7 @@ module vld_cavlc (
  
    // LEVEL DECODE
    // level_prefix up to 17 fits the 32-bit window (codes of 32 bits and levels up to 14,816).
@@ -36,7 +45,7 @@ index 4a828e1..7c8ad2a 100644
    always_comb begin
      prefix = 5'd18;
      for (int i = 0; i <= 17; i++) begin
-@@ -377,6 +386,32 @@ module vld_cavlc (
+@@ -377,12 +388,44 @@ module vld_cavlc (
      end
    end
  
@@ -69,22 +78,19 @@ index 4a828e1..7c8ad2a 100644
    // LEVEL VALUE
    // Levels are held as levelCode and turned into values when they are sent, which keeps the
    // adders out of the decode cycle. The magnitude is levelCode / 2 + 1, negative for an odd code.
-@@ -406,7 +441,13 @@ module vld_cavlc (
-       LEVEL: begin
-         if (ready) begin
-           advance        = 1'b1;
--          advance_length = {1'b0, prefix} + 6'd1 + {1'b0, suffix_size};
-+          advance_length = long_start ? 6'd18 : {1'b0, prefix} + 6'd1 + {1'b0, suffix_size};
-+        end
-+      end
-+      LEVEL_LONG: begin
-+        if (ready) begin
-+          advance        = 1'b1;
-+          advance_length = long_19 ? 6'd18 : 6'd16;
-         end
-       end
-       ZEROS: begin
-@@ -467,10 +508,17 @@ module vld_cavlc (
+   assign emit_magnitude = (emit_code >> 1) + 16'd1;
+   assign emit_value     = emit_code[0] ? -emit_magnitude : emit_magnitude;
+ 
++  // LONG STEPS
++  // The window takes a long code's steps from their own length, which keeps them out of the adder of the
++  // other lengths. The first step moves 18 bits, the second 16 for prefix 18 and 18 for prefix 19.
++  assign long_step   = ready && ((state == LEVEL && long_start) || state == LEVEL_LONG);
++  assign long_length = (state == LEVEL_LONG && !long_19) ? 5'd16 : 5'd18;
++
+   // CONTROL
+   assign after_token    = bits << token_length;
+   assign zeros_position = 4'(total + {1'b0, total_zeros} - 5'd1);
+@@ -467,10 +510,17 @@ module vld_cavlc (
              end
            end
            LEVEL: begin
@@ -103,7 +109,7 @@ index 4a828e1..7c8ad2a 100644
            ZEROS: begin
              if (emit) begin
                state <= RUN;
-@@ -507,12 +555,19 @@ module vld_cavlc (
+@@ -507,12 +557,19 @@ module vld_cavlc (
          end
        end
        LEVEL: begin
@@ -124,7 +130,7 @@ index 4a828e1..7c8ad2a 100644
        ZEROS: begin
          if (emit) begin
            zeros_left <= (total == max_coefficients) ? 4'd0 : total_zeros;
-@@ -534,16 +589,15 @@ module vld_cavlc (
+@@ -534,16 +591,15 @@ module vld_cavlc (
  
    // SYNTAX ERRORS
    // The block decodes on after a fault as it would otherwise, and the unit's error flag stops the rest.
@@ -144,7 +150,7 @@ index 4a828e1..7c8ad2a 100644
        end
        ZEROS: begin
          fault = (total > max_coefficients)
-@@ -630,4 +684,19 @@ module vld_cavlc (
+@@ -630,4 +686,19 @@ module vld_cavlc (
    assign bottom_counts = {chroma_count[7], chroma_count[6], chroma_count[3], chroma_count[2],
                            luma_count[15], luma_count[14], luma_count[11], luma_count[10]};
  
@@ -164,6 +170,37 @@ index 4a828e1..7c8ad2a 100644
 +`endif
 +
  endmodule
+diff --git a/rtl/vld_frontend.sv b/rtl/vld_frontend.sv
+index d334903..83aaf3a 100644
+--- a/rtl/vld_frontend.sv
++++ b/rtl/vld_frontend.sv
+@@ -135,6 +135,8 @@ module vld_frontend
+   logic         resid_start;
+   logic         resid_done;
+   logic         resid_advance;
++  logic         long_step;
++  logic [4:0]   long_length;
+   logic [5:0]   resid_length;
+   logic         resid_coef_valid;
+   logic [9:0]   resid_coef_index;
+@@ -189,6 +191,8 @@ module vld_frontend
+     .advance        (advance),
+     .advance_length (advance_length),
+     .advance_extra  (advance_extra),
++    .long_step      (long_step),
++    .long_length    (long_length),
+     .discard        (discard),
+     .bits           (bits),
+     .ready          (ready),
+@@ -450,6 +454,8 @@ module vld_frontend
+     .ready          (ready),
+     .advance        (resid_advance),
+     .advance_length (resid_length),
++    .long_step      (long_step),
++    .long_length    (long_length),
+     .mb_start       (mb_start),
+     .mb_end         (mb_end),
+     .above_counts   (above_counts),
 diff --git a/rtl/vld_regfile.sv b/rtl/vld_regfile.sv
 index 3f09d9c..5d44ee6 100644
 --- a/rtl/vld_regfile.sv
@@ -176,4 +213,55 @@ index 3f09d9c..5d44ee6 100644
 +  localparam logic [31:0] ID_VALUE = 32'h564C4402;
    localparam logic [1:0]  OKAY     = 2'b00;
    localparam logic [1:0]  SLVERR   = 2'b10;
+ 
+diff --git a/rtl/vld_window.sv b/rtl/vld_window.sv
+index 45ca298..65adb3b 100644
+--- a/rtl/vld_window.sv
++++ b/rtl/vld_window.sv
+@@ -15,6 +15,8 @@ module vld_window (
+   input  logic         advance,
+   input  logic [5:0]   advance_length,  // 0 to 32 bits
+   input  logic         advance_extra,   // one more bit
++  input  logic         long_step,       // a long level code's step: long_length replaces the sum
++  input  logic [4:0]   long_length,
+   input  logic         discard,         // drop word 0 at a unit change
+   output logic [31:0]  bits,            // next 32 bits, first in bit 31
+   output logic         ready,           // bits hold data or lie past the end of the unit
+@@ -45,6 +47,8 @@ module vld_window (
+   logic         shift;
+   logic         pop;
+   logic [7:0]   pointer_next;
++  logic [7:0]   sum_long;
++  logic [7:0]   step;
+ 
+   logic [255:0] span;
+   logic [255:0] span_shifted;
+@@ -100,9 +104,13 @@ module vld_window (
+   assign shift    = pop || consumed;
+   assign sum      = pointer + {2'd0, advance_length} + {7'd0, advance_extra};
+ 
+-  // The decoders give a length of 0 when they do not advance, so the sum needs no select.
++  // The decoders give a length of 0 when they do not advance, so the sum needs no select. A long level
++  // code's step has a sum of its own, selected after the adder, since it is decided as late as the lengths.
++  assign sum_long = pointer + {3'd0, long_length};
++  assign step     = long_step ? sum_long : sum;
++
+   always_comb begin
+-    pointer_next = (last[0] && sum[7]) ? 8'd128 : sum;
++    pointer_next = (last[0] && step[7]) ? 8'd128 : step;
+     if (consumed) begin
+       pointer_next[7] = 1'b0;
+     end
+@@ -206,7 +214,11 @@ module vld_window (
+     if (rst) begin
+       overrun <= 1'b0;
+     end else begin
+-      overrun <= advance && ready && ({1'b0, sum} > end_position);
++      if (long_step) begin
++        overrun <= ({1'b0, sum_long} > end_position);
++      end else begin
++        overrun <= advance && ready && ({1'b0, sum} > end_position);
++      end
+     end
+   end
  
