@@ -55,10 +55,13 @@ set held [hold_release_cells $new_cells]
 estimate_parasitics -placement
 puts [format "eco: patch placed, setup WNS %.1f ps TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+# The patch's paths lost about 30 ps from placement estimates to routed wires in a trial, so repair aims
+# that much higher.
+set eco_setup_margin [expr {$setup_margin + 30}]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts "eco: release cells moved to a faster threshold voltage [swap_threshold $start 4]"
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts [format "eco: patch repaired, setup WNS %.1f ps TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 release_cells $held
@@ -87,6 +90,40 @@ if {[file exists $eco/flow/congestion_function.rpt]} {
         error "eco: global route overflows on $edges edges, see $eco/flow/congestion_function.rpt"
     }
 }
+# REPAIR ON GLOBAL ROUTES
+# Placement estimates missed the routed delays of the patch's paths by 30 to 45 ps in trials, so the patch
+# is repaired once more on its global routes before the detailed router runs, with the release's cells
+# held as before.
+estimate_parasitics -global_routing
+puts [format "eco: patch globally routed, setup WNS %.1f ps TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set movable {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && ![is_fill $inst]} {
+        lappend movable $inst
+    }
+}
+set held [hold_release_cells $movable]
+set before [net_signatures]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+release_cells $held
+set movable {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && ![is_fill $inst]} {
+        lappend movable $inst
+    }
+}
+puts "eco: always-on cells added [assign_domains]"
+place_holding_others $movable
+check_placement
+set rerouted [destroy_changed_wires $before $eco/flow/rerouted_global.txt]
+puts "eco: nets routed again after the repair on global routes $rerouted"
+global_route -end_incremental -congestion_report_file $eco/flow/congestion_global.rpt
+estimate_parasitics -global_routing
+puts [format "eco: patch repaired on global routes, setup WNS %.1f ps TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
 filler_placement -prefix ECO_FILL_ $fill_cells
 puts "eco: always-on cells added [assign_domains]"
 connect_supplies

@@ -1,7 +1,8 @@
-include = "signoff/vld_eco.limits.toml"
+include = ["signoff/vld_eco.limits.toml", "signoff/vld_eco_removed.toml"]
 # Release 1.1: the functional change of eco/ on the routed database of release 1.0. The design is the
-# patched copy that make writes under build/eco/src, with its paths from the project's root.
-design = "build/eco/src/design.json"
+# patched copy that make writes under build/eco/src, through build/eco/design.json, whose paths count from
+# the project's root (make eco-design).
+design = "build/eco/design.json"
 
 # axil_clk is clk divided by two outside the block, with a fixed phase.
 related_clocks = [["clk", "axil_clk"]]
@@ -18,8 +19,12 @@ gds = "build/eco/flow/vld.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "cells that the change removes leave the placement, and new flops join the clock tree"
+reason = "release 1.0's cells that the ECO's sweep removed, because they drive nothing once the changed cones are in, leave the placement; signoff/vld_eco_removed.toml lists them and equals the list that the ECO writes"
+
+# The list of removed cells is written by the ECO and committed.
+[[rebuilt]]
+committed = "signoff/vld_eco_removed.toml"
+built = "build/eco/flow/vld_eco_removed.toml"
 
 # ECO TARGETS
 [[goal]]
