@@ -192,17 +192,21 @@ test-check-views:
 
 # SIGN-OFF
 # Release 1.0 from synthesis to GDS, then the ECO of release 1.1 on its routed database, the whole sign-off
-# of both levels, and the project's own checks and the hand-off views on the ECO's layout. Every part runs,
-# and any failing fails the target.
+# of both levels side by side, and the project's own checks and the hand-off views on the ECO's layout.
+# Every part runs, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be committed.
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
 # The hand-off's IR maps are then replaced by those of the ECO's run.
 signoff: finish picture eco-layout eco-design eco-views
-	@status=0; \
-	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/vld_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; mkdir -p $(LOGS); \
+	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld.log 2>&1 & \
+	release=$$!; \
+	signoff run signoff/vld_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld_eco.log 2>&1 & \
+	change=$$!; \
+	wait $$release || status=1; wait $$change || status=1; \
+	cat $(LOGS)/signoff_vld.log $(LOGS)/signoff_vld_eco.log; \
 	$(MAKE) eco-checks || status=1; \
 	cp $(ECO)/checks/ir_maps/ir_VDD_AON.png $(ECO)/checks/ir_maps/ir_VDD_SW.png $(ECO)/checks/ir_maps/ir_VSS.png \
 	    $(ECO)/handoff/ir/ || status=1; \

@@ -55,8 +55,8 @@ set held [hold_release_cells $new_cells]
 estimate_parasitics -placement
 puts [format "eco: patch placed, setup WNS %.1f ps TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-# The patch's paths lost about 30 ps from placement estimates to routed wires in a trial, so repair aims
-# that much higher.
+# The patch's paths lost 30 to 45 ps from placement estimates to routed wires in trials, so repair aims
+# 30 ps higher, on placement estimates and again on global routes.
 set eco_setup_margin [expr {$setup_margin + 30}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
@@ -106,7 +106,9 @@ foreach inst [$block getInsts] {
 set held [hold_release_cells $movable]
 set before [net_signatures]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+puts "eco: release cells moved to a faster threshold voltage [swap_threshold $start 4]"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 release_cells $held
 set movable {}
 foreach inst [$block getInsts] {
