@@ -65,7 +65,7 @@ ECO_LIB_ARGS = $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$s
 ECO_GATES_NETLIST := $(ECO)/synth/vld_gates.v
 EQUIVALENCE_NETLISTS := tools/equiv_netlists.sh
 
-eco-points: eco-synth
+eco-points: eco-synth synth
 	$(call eco_stage,eco_points,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py tools/equiv_netlists.sh,$(ECO)/points/points.txt,\
 	    { python3 scripts/eco_patch.py gates --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_LIB_ARGS) --out $(ECO_GATES_NETLIST) && \
 	      $(EQUIVALENCE_NETLISTS) $(SYNTH_NETLIST) $(ECO_GATES_NETLIST) $(ECO)/points points; })
@@ -75,7 +75,7 @@ eco-points: eco-synth
 # Rounds of plan, edit and proof on the release's database, until the edited netlist matches the new one.
 ECO_PATCH_ROUNDS := 6
 
-eco-patch: eco-points
+eco-patch: eco-points finish
 	$(call eco_stage,eco_patch,$(BUILD)/flow/final.odb $(SYNTH_NETLIST) $(ECO_GATES_NETLIST) $(ECO)/points/points.txt \
 	    scripts/eco_patch.py scripts/eco_patch.sh tools/sat.sh flow/eco_patch.tcl flow/eco_common.tcl $(FLOW_COMMON) $(EQUIVALENCE_NETLISTS),\
 	    $(ECO)/patch/plan.tcl,scripts/eco_patch.sh $(ECO) $(ECO_PATCH_ROUNDS) "$(ROUTER)" $(EQUIVALENCE_NETLISTS))

@@ -49,7 +49,8 @@ puts "eco: new always-on cells placed [place_new_cells $aon AON $site $place_pad
 # TIMING REPAIR
 # The patch's cells come from synthesis with no wires, and their loads fall on nets that the release
 # sized for its own. With the release's cells held, repair works on placement parasitics before routing;
-# the fillers go first to give it room and come back after global routing.
+# the fillers go first to give it room and come back after global routing. A release cell on a failing path
+# may take a faster threshold voltage of its footprint, or another size that fits at its own origin.
 remove_fillers
 set held [hold_release_cells $new_cells]
 estimate_parasitics -placement
@@ -61,6 +62,7 @@ set eco_setup_margin [expr {$setup_margin + 30}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts "eco: release cells moved to a faster threshold voltage [swap_threshold $start 4]"
+puts "eco: release cells sized in place [size_in_place $start 3]"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts [format "eco: patch repaired, setup WNS %.1f ps TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
@@ -108,6 +110,7 @@ set before [net_signatures]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts "eco: release cells moved to a faster threshold voltage [swap_threshold $start 4]"
+puts "eco: release cells sized in place [size_in_place $start 3]"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 release_cells $held
 set movable {}

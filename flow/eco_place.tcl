@@ -236,10 +236,8 @@ proc swap_threshold {start rounds} {
             foreach point [get_property $end points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
-                set name [get_full_name [get_cells -of_objects $pin]]
-                if {![dict exists $start $name]} continue
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || [is_kept $inst]} continue
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {$inst eq "NULL" || ![dict exists $start [$inst getName]] || [is_kept $inst]} continue
                 set master [[$inst getMaster] getName]
                 if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} continue
                 set target [[ord::get_db] findMaster $faster]
@@ -252,4 +250,196 @@ proc swap_threshold {start rounds} {
         incr swapped $changed
     }
     return $swapped
+}
+
+# SIZING IN PLACE
+# A release cell on a failing path may take another size of its own function if the larger footprint fits
+# at the same lower-left corner: into free sites or fillers on its right, inside its row and its power
+# domain. A mirrored cell keeps its transform's origin when its master changes, so its corner is set back.
+# A register at either end of a failing path may only change its threshold voltage, in the same footprint,
+# so that its clock pin and place stay as the clock tree has them. With scope all, the ECO's own cells on
+# failing paths are sized the same way, in place, which keeps their routes. Each
+# size is tried with the timer and kept only if it raises the worst slack, or the total negative slack
+# without lowering the worst. Returns the number of release cells that changed their size.
+proc equivalent_masters {} {
+    set classes [dict create]
+    set seen [dict create]
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set key {}
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            lappend key [list [get_name $port] [$port function]]
+        }
+        $iterator finish
+        set key [lsort $key]
+        if {[regexp {^(DHL|DLL|ICG|TAP|FILL|DECAP)} $name]} continue
+        set dont_use 0
+        foreach pattern $::synth_dont_use {
+            if {[string match $pattern $name]} {
+                set dont_use 1
+            }
+        }
+        dict lappend classes $key $name
+        dict set ::master_class $name $key
+        dict set ::master_usable $name [expr {!$dont_use || [is_register_master $name]}]
+    }
+    set ::master_classes $classes
+}
+
+proc is_register_master {name} {
+    return [regexp {^(SDF|DFF)} $name]
+}
+
+proc row_occupancy {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    return $rows
+}
+
+# Whether inst, widened to width at its origin, overlaps only fillers and stays in its row and domain.
+# Returns the fillers that it would cover, or -1.
+proc fits_in_place {inst width rows} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + $width}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set inside 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] == $y0 && [$rbox xMin] <= $x0 && [$rbox xMax] >= $x1} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        return -1
+    }
+    set group [$inst getGroup]
+    foreach region [$block getRegions] {
+        foreach rb [$region getBoundaries] {
+            set overlaps [expr {$x0 < [$rb xMax] && $x1 > [$rb xMin] && $y0 < [$rb yMax] && $y1 > [$rb yMin]}]
+            set within [expr {$x0 >= [$rb xMin] && $x1 <= [$rb xMax] && $y0 >= [$rb yMin] && $y1 <= [$rb yMax]}]
+            set mine [expr {$group ne "NULL" && [$group getRegion] eq $region}]
+            if {$mine && $overlaps && !$within} {
+                return -1
+            }
+            if {!$mine && $overlaps} {
+                return -1
+            }
+        }
+    }
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        set within 0
+        foreach rb [[$group getRegion] getBoundaries] {
+            if {$x0 >= [$rb xMin] && $x1 <= [$rb xMax] && $y0 >= [$rb yMin] && $y1 <= [$rb yMax]} {
+                set within 1
+            }
+        }
+        if {!$within} {
+            return -1
+        }
+    }
+    set covered {}
+    if {[dict exists $rows $y0]} {
+        foreach item [dict get $rows $y0] {
+            lassign $item a b other
+            if {$other eq $inst || $b <= $x0 || $a >= $x1} continue
+            if {![is_fill $other]} {
+                return -1
+            }
+            lappend covered $other
+        }
+    }
+    return $covered
+}
+
+proc size_in_place {start rounds {scope release}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    if {![info exists ::master_classes]} {
+        equivalent_masters
+    }
+    set resized [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set cells {}
+        set listed [dict create]
+        foreach end $ends {
+            set pins {}
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    lappend pins $pin
+                }
+            }
+            lappend pins [get_property $end endpoint]
+            foreach pin $pins {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {$inst eq "NULL"} continue
+                set name [$inst getName]
+                set release [dict exists $start $name]
+                if {[dict exists $listed $name] || !($release || $scope eq "all") || ![$inst isPlaced]} continue
+                dict set listed $name 1
+                if {[is_kept $inst] && !($release && [is_register_master [[$inst getMaster] getName]])} continue
+                lappend cells $inst
+            }
+        }
+        set rows [row_occupancy]
+        set changed 0
+        foreach inst $cells {
+            set original [$inst getMaster]
+            set name [$original getName]
+            if {![dict exists $::master_class $name]} continue
+            set location [$inst getLocation]
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            set best $original
+            set best_wns [sta::worst_slack_cmd max]
+            set best_tns [sta::total_negative_slack_cmd max]
+            set best_cover {}
+            foreach candidate [dict get $::master_classes [dict get $::master_class $name]] {
+                if {$candidate eq $name || ![dict get $::master_usable $candidate]} continue
+                set master [$db findMaster $candidate]
+                if {$master eq "NULL" || [$master getHeight] != [$original getHeight]} continue
+                if {[is_register_master $name] && [regsub {_ASAP7_75t_(R|L|SL)$} $candidate ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $name ""]} continue
+                set cover [fits_in_place $inst [$master getWidth] $rows]
+                if {$cover eq "-1"} continue
+                $inst swapMaster $master
+                $inst setLocation {*}$location
+                set wns [sta::worst_slack_cmd max]
+                set tns [sta::total_negative_slack_cmd max]
+                if {$wns > $best_wns + 1e-13 || ($wns >= $best_wns - 1e-14 && $tns > $best_tns + 5e-13)} {
+                    set best $master
+                    set best_wns $wns
+                    set best_tns $tns
+                    set best_cover $cover
+                }
+            }
+            $inst swapMaster $best
+            $inst setLocation {*}$location
+            $inst setPlacementStatus $status
+            if {$best ne $original} {
+                foreach fill $best_cover {
+                    odb::dbInst_destroy $fill
+                }
+                dict set resized [$inst getName] 1
+                dict set ::sized_in_place [$inst getName] [$best getName]
+                incr changed
+                set rows [row_occupancy]
+            }
+        }
+        if {!$changed} break
+    }
+    return [dict size $resized]
 }

@@ -51,7 +51,8 @@ if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
 
 # REPAIR
 # The release's cells are held FIRM, so that repair sizes the patch's cells and adds buffers, and a
-# release cell on a failing path may only take a faster threshold voltage in the same footprint.
+# release cell on a failing path may only take a faster threshold voltage in the same footprint, or another
+# size of its function that fits at its own origin.
 # Each repair runs only where its own kind of violation is left, since a repair that finds nothing to do
 # still takes the wires off the nets that it tried.
 set release [read_record $eco/flow/start_record.tsv]
@@ -67,25 +68,27 @@ global_route -start_incremental
 if {$slew + $capacitance + $fanout > 0} {
     repair_design
 }
+# On routed wires, setup is mended only by sizes that fit in place, judged on the extracted parasitics. The
+# repair's buffers are not used here: in trials their new wires cost more than they won.
 if {$mode eq "func" && $setup < 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    if {[sta::worst_slack_cmd max] < 0} {
-        puts "eco: $mode release cells moved to a faster threshold voltage [swap_threshold $release 4]"
-        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    }
+    puts "eco: $mode release cells moved to a faster threshold voltage [swap_threshold $release 4]"
+    puts "eco: $mode cells sized in place [size_in_place $release 6 all]"
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 }
 release_cells $held
 
-# New and resized cells go into gaps of the fill, like those of the patch.
+# New cells, and cells that the repair resized, go into gaps of the fill like those of the patch; cells
+# sized in place stay where they are.
 set added {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} {
         lappend added $inst
-    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] && ![dict exists $release $name]} {
+    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] && ![dict exists $release $name]
+              && !([info exists ::sized_in_place] && [dict exists $::sized_in_place $name]
+                   && [dict get $::sized_in_place $name] eq [[$inst getMaster] getName])} {
         lappend added $inst
     }
 }
