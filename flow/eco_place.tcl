@@ -256,8 +256,8 @@ proc swap_threshold {start rounds} {
 # A release cell on a failing path may take another size of its own function if the larger footprint fits
 # at the same lower-left corner: into free sites or fillers on its right, inside its row and its power
 # domain. A mirrored cell keeps its transform's origin when its master changes, so its corner is set back.
-# A register at either end of a failing path may only change its threshold voltage, in the same footprint,
-# so that its clock pin and place stay as the clock tree has them. With scope all, the ECO's own cells on
+# A register at either end of a failing path may take another size or threshold voltage of its own cell
+# (SDFH to SDFH), at the same corner, so that its clock pin stays where the clock tree has it. With scope all, the ECO's own cells on
 # failing paths are sized the same way, in place, which keeps their routes. Each
 # size is tried with the timer and kept only if it raises the worst slack, or the total negative slack
 # without lowering the worst. Returns the number of release cells that changed their size.
@@ -412,7 +412,7 @@ proc size_in_place {start rounds {scope release}} {
                 if {$candidate eq $name || ![dict get $::master_usable $candidate]} continue
                 set master [$db findMaster $candidate]
                 if {$master eq "NULL" || [$master getHeight] != [$original getHeight]} continue
-                if {[is_register_master $name] && [regsub {_ASAP7_75t_(R|L|SL)$} $candidate ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $name ""]} continue
+                if {[is_register_master $name] && [regsub {x[0-9]+_ASAP7_75t_(R|L|SL)$} $candidate ""] ne [regsub {x[0-9]+_ASAP7_75t_(R|L|SL)$} $name ""]} continue
                 set cover [fits_in_place $inst [$master getWidth] $rows]
                 if {$cover eq "-1"} continue
                 $inst swapMaster $master
@@ -442,4 +442,185 @@ proc size_in_place {start rounds {scope release}} {
         if {!$changed} break
     }
     return [dict size $resized]
+}
+
+# SPLITTING SLOW GATES
+# An AND-OR or OR-AND gate of the ECO's own (AO*, OA*, AOI*, OAI*) whose input on a failing path takes more
+# than delay_limit (user units) may be split in two: a gate of its other terms, and a small gate that joins
+# the critical term to it, so that the critical input passes one fast stage. Each split is timed with the
+# new gates at the old one's place and kept only if it raises the worst slack, or the total negative slack
+# without lowering the worst. Release cells are never split. Returns the number of gates split; the new
+# gates are left for the caller to place.
+proc term_groups {master} {
+    set groups [dict create]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        set pin [$mterm getName]
+        dict lappend groups [string index $pin 0] $pin
+    }
+    set list {}
+    foreach letter [lsort [dict keys $groups]] {
+        lappend list [lsort [dict get $groups $letter]]
+    }
+    return $list
+}
+
+proc usable_master {names} {
+    set db [ord::get_db]
+    foreach name $names {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} continue
+        set banned 0
+        foreach pattern $::synth_dont_use {
+            if {[string match $pattern $name]} {
+                set banned 1
+            }
+        }
+        if {!$banned} {
+            return $master
+        }
+    }
+    return NULL
+}
+
+# The gate that forms the other terms, as {gate MASTER NET_GROUPS}, or {net NAME} if one input is left.
+# NET_GROUPS lists the nets of each term, largest term first.
+proc rest_gate {kind groups nets} {
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+    set net_groups [lmap group $groups { lmap pin $group { dict get $nets $pin } }]
+    if {[llength $groups] == 1 && [llength [lindex $groups 0]] == 1} {
+        return [list net [lindex $net_groups 0 0]]
+    }
+    set sizes [lmap group $groups { llength $group }]
+    if {[llength $groups] == 1} {
+        set base [expr {$kind eq "AO" ? "AND" : "OR"}][llength [lindex $groups 0]]
+        set net_groups [lmap net [lindex $net_groups 0] { list $net }]
+    } elseif {[lsearch -not -exact $sizes 1] < 0} {
+        set base [expr {$kind eq "AO" ? "OR" : "AND"}][llength $groups]
+    } else {
+        set base $kind[join $sizes ""]
+    }
+    set master [usable_master [list ${base}x1_ASAP7_75t_SL ${base}x2_ASAP7_75t_SL]]
+    if {$master eq "NULL"} {
+        return {}
+    }
+    return [list gate $master $net_groups]
+}
+
+# Connects the input terms of inst to net groups of the same sizes, in the order of its pin letters.
+proc connect_terms {inst net_groups} {
+    set block [ord::get_db_block]
+    set targets [term_groups [$inst getMaster]]
+    if {[llength $targets] != [llength $net_groups]} {
+        error "eco: [[$inst getMaster] getName] has [llength $targets] terms, not [llength $net_groups]"
+    }
+    foreach target $targets nets $net_groups {
+        if {[llength $target] != [llength $nets]} {
+            error "eco: term sizes of [[$inst getMaster] getName] differ from the split gate's"
+        }
+        foreach pin $target net $nets {
+            [$inst findITerm $pin] connect [$block findNet $net]
+        }
+    }
+}
+
+proc split_slow_gates {start delay_limit} {
+    set block [ord::get_db_block]
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set candidates [dict create]
+    foreach end $ends {
+        set previous {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && [llength $previous]} {
+                lassign $previous in_pin in_arrival
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set in_inst [sta::sta_to_db_inst [get_cells -of_objects $in_pin]]
+                if {$inst ne "NULL" && $inst eq $in_inst && $arrival - $in_arrival > $delay_limit
+                    && ![dict exists $start [$inst getName]] && ![dict exists $candidates $inst]} {
+                    dict set candidates $inst [lindex [split [get_full_name $in_pin] /] end]
+                }
+            }
+            set previous [list $pin $arrival]
+        }
+    }
+    set split 0
+    dict for {inst critical} $candidates {
+        set master [$inst getMaster]
+        if {![regexp {^(AOI|OAI|AO|OA)[0-9]+x} [$master getName] -> family]} continue
+        set kind [string range $family 0 1]
+        set inverted [expr {[string length $family] == 3}]
+        set nets [dict create]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+            }
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set critical_group {}
+        set rest {}
+        foreach group [term_groups $master] {
+            if {[lsearch -exact $group $critical] >= 0} {
+                set critical_group $group
+            } else {
+                lappend rest $group
+            }
+        }
+        set size [llength $critical_group]
+        if {!$size || ![llength $rest]} continue
+        if {$inverted} {
+            set join_names [dict get {AO {1 NOR2 2 AOI21} OA {1 NAND2 2 OAI21}} $kind]
+        } else {
+            set join_names [dict get {AO {1 OR2 2 AO21 3 AO31} OA {1 AND2 2 OA21 3 OA31}} $kind]
+        }
+        if {![dict exists $join_names $size]} continue
+        set join_base [dict get $join_names $size]
+        set join_master [usable_master [list ${join_base}x2_ASAP7_75t_SL ${join_base}x1_ASAP7_75t_SL]]
+        set rest_spec [rest_gate $kind $rest $nets]
+        if {$join_master eq "NULL" || ![llength $rest_spec]} continue
+
+        # Trial: the new gates stand at the old one's place and take over its output.
+        set name [$inst getName]
+        set location [$inst getLocation]
+        set wns [sta::worst_slack_cmd max]
+        set tns [sta::total_negative_slack_cmd max]
+        set made {}
+        if {[lindex $rest_spec 0] eq "net"} {
+            set rest_net [lindex $rest_spec 1]
+        } else {
+            set rest_net ${name}_rest_y
+            odb::dbNet_create $block $rest_net
+            set rest_inst [odb::dbInst_create $block [lindex $rest_spec 1] ${name}_rest]
+            connect_terms $rest_inst [lindex $rest_spec 2]
+            [$rest_inst findITerm Y] connect [$block findNet $rest_net]
+            $rest_inst setLocation {*}$location
+            $rest_inst setPlacementStatus PLACED
+            lappend made $rest_inst
+        }
+        set out_net [$output getNet]
+        set join_inst [odb::dbInst_create $block $join_master ${name}_join]
+        connect_terms $join_inst [list [lmap pin $critical_group { dict get $nets $pin }] [list $rest_net]]
+        $join_inst setLocation {*}$location
+        $join_inst setPlacementStatus PLACED
+        lappend made $join_inst
+        $output disconnect
+        [$join_inst findITerm Y] connect $out_net
+        set new_wns [sta::worst_slack_cmd max]
+        set new_tns [sta::total_negative_slack_cmd max]
+        if {$new_wns > $wns + 1e-13 || ($new_wns >= $wns - 1e-14 && $new_tns > $tns + 5e-13)} {
+            odb::dbInst_destroy $inst
+            incr split
+        } else {
+            foreach cell $made {
+                odb::dbInst_destroy $cell
+            }
+            if {[lindex $rest_spec 0] ne "net"} {
+                odb::dbNet_destroy [$block findNet $rest_net]
+            }
+            $output connect $out_net
+        }
+    }
+    return $split
 }

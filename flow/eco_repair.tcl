@@ -68,14 +68,21 @@ global_route -start_incremental
 if {$slew + $capacitance + $fanout > 0} {
     repair_design
 }
-# On routed wires, setup is mended only by sizes that fit in place, judged on the extracted parasitics. The
-# repair's buffers are not used here: in trials their new wires cost more than they won.
+# On routed wires, setup is mended only by sizes that fit in place and by splitting the ECO's slow gates,
+# each judged on the extracted parasitics. The repair's buffers are not used here: in trials their new wires
+# cost more than they won.
 if {$mode eq "func" && $setup < 0} {
     puts "eco: $mode release cells moved to a faster threshold voltage [swap_threshold $release 4]"
     puts "eco: $mode cells sized in place [size_in_place $release 6 all]"
+    puts "eco: $mode slow gates of the ECO split [split_slow_gates $release 30]"
+    puts "eco: $mode cells sized in place [size_in_place $release 3 all]"
 }
-if {$hold < 0} {
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+# Hold is judged again after the setup sizes, which can speed up a short path as well. The ECO mends hold
+# misses with a margin of its own: the release's 15 ps would buffer every release path between 0 and 15 ps
+# (1,220 buffers in a trial), which sign-off passes.
+set eco_hold_margin 3
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 }
 release_cells $held
 
