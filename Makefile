@@ -199,7 +199,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
 # The hand-off's IR maps are then replaced by those of the ECO's run.
-signoff: finish picture eco-layout eco-design eco-views
+signoff: finish picture eco-layout eco-picture eco-design eco-views
 	@status=0; mkdir -p $(LOGS); \
 	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld.log 2>&1 & \
 	release=$$!; \

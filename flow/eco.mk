@@ -108,6 +108,12 @@ eco-layout: eco-repair
 	    grep '^eco: timing' $(ECO_LOGS)/eco_timing_$$mode.log; \
 	done
 
+# The ECO's placement against release 1.0's, for the README: added cells red, resized cells blue.
+.PHONY: eco-picture
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd start_def=$(BUILD)/flow/final.def -rd def_file=$(ECO_FLOW)/final.def \
+	    -rd "lef_files=$(PICTURE_LEFS)" -rd out_file=doc/placement_eco.png -rd width=800 -r flow/eco_picture.py
+
 # PROOF OF THE PATCH
 # The edited database before any layout change, and the final netlist, against the new netlist; all
 # without the scan outputs and with scan_en held at 0.
