@@ -10,6 +10,51 @@ views that ``make handoff`` builds from its layout, the clock, power and drop fi
 that layout, the chain lengths from the flow's scan report, and the sleep counts from the sleep simulation
 of its final netlist.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the block's function in one place: the CAVLC decoder reads a ``level_prefix`` of 18 and
+19, and ``ID`` reads 0x564C4402. It was made as an ECO on release 1.0's routed layout, and its hand-off comes
+from that layout (``make handoff``). For the top level:
+
+- Unchanged: the ports, the pin shapes, edges and order, the outline, the bumps and supply pins, the power
+  domains and the UPF, the clock tree but for its sinks' loads, the scan chains (no flop was added or
+  removed), the resets and sequences, and every constraint.
+- Changed: the netlists, the parasitics, the timing models and the GDS, which must all be taken from release
+  1.1 together. The sections below give release 1.0's figures; release 1.1's differ as the table below
+  gives. Its clock insertion and arrival figures moved by under 1 ps (the ECO added no clock-tree cell; 229
+  resized cells, registers among them, changed only the loads of the tree's leaves). The timing models are
+  made from the ECO's layout; their port figures were not compared with release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells placed and routed
+     - 40,590
+     - 41,756
+   * - setup at SS, ``func``
+     - +18.7 ps
+     - +0.5 ps
+   * - hold at FF
+     - +15.3 ps
+     - +2.4 ps
+   * - power of the workload's steady state, TT
+     - 81.88 mW
+     - 82.14 mW
+   * - drop VDD_SW / VSS / VDD_AON
+     - 2.07% / 1.86% / 1.37%
+     - 2.07% / 1.86% / 1.38%
+   * - insertion delay ``clk`` / ``axil_clk`` (own check)
+     - 313.5 / 156.7 ps
+     - 314.0 / 157.0 ps
+
+Release 1.1's setup and hold margins are thinner than release 1.0's, on paths between the block's own
+registers in the CAVLC decoder and the window; no port budget moved, and the release 1.1 timing models give
+the port timing that the top level must use.
+
 Pins
 ----
 
@@ -372,8 +417,8 @@ The macros' cells in the GDS are empty, so the chip's merge must not expect a la
 Hand-off files
 --------------
 
-``make handoff`` builds every view into build/handoff/ from the layout that the flow made, and then runs
-``make check-views``. It compares each corner's timing model with the block's own timing at that corner
+``make handoff`` builds every view of release 1.1 into build/eco/handoff/ from the ECO's layout, and then runs
+``make check-views`` on them (``make views check-views`` gives release 1.0's, in build/handoff/). It compares each corner's timing model with the block's own timing at that corner
 (setup, hold and clock-to-output of every port within 2% of the period, and the clock pins' latency), and the
 abstract (pins, edges, layers, supply pins and obstructions), the GDS (every cell's layout merged) and the
 supply netlist (each cell on its area's supply) with the final DEF. ``make test-check-views`` shows it failing

@@ -35,3 +35,10 @@ closing run,581e188,sign-off,func and sleep,FF,168.7,0,15.3,0,0,6066,40590,closu
 closing run,581e188,sign-off,shift,SS,3607.5,0,45.3,0,0,6066,40590,closure.rst
 release 1.0,a22f540,sign-off (release bars),func and sleep,SS,18.7,0,45.3,0,0,6066,40590,release_1.0.rst
 release 1.0,a22f540,sign-off (release bars),func and sleep,FF,168.7,0,15.3,0,0,6066,40590,release_1.0.rst
+ECO layout 8,51bcb1f,ECO route (flow),func,SS,-33.5,-940.2,15.4,0,0,,41705,eco_1.1.rst
+ECO layout 8 slack run,51bcb1f,sign-off (slack only),func and sleep,SS,-20.4,-121.8,14.3,,,,41705,eco_1.1.rst
+ECO layout 11,125899a,ECO route (flow),func,SS,-24.7,-49.7,2.9,0,0,,41618,eco_1.1.rst
+ECO layout 11 slack run,125899a,sign-off (slack only),func and sleep,SS,-11.0,-14.6,2.4,,,,41618,eco_1.1.rst
+closing run 1.1,13b1be1,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,eco_1.1.rst
+closing run 1.1,13b1be1,sign-off,func and sleep,FF,167.8,0,2.4,0,0,6182,41756,eco_1.1.rst
+closing run 1.1,13b1be1,sign-off,shift,SS,3616.1,0,14.9,0,0,6182,41756,eco_1.1.rst

@@ -1,0 +1,362 @@
+Release 1.1: long level codes, a functional ECO on release 1.0's layout
+=====================================================================
+
+Cause
+-----
+
+Release 1.0 took an H.264 ``level_prefix`` of 18 or more as a residual fault (status 2), because the CAVLC
+level decoder sees a 32-bit window and such codes are 34 or 36 bits long. Every ``profile_idc`` other than 66,
+77 and 88 is parsed as a high profile, where an 8-bit stream may carry any level from -32,768 to 32,767, and
+levels from 14,817 up need a prefix of 18 or 19. A valid low-QP intra stream could therefore end its unit with
+status 2.
+
+Change
+------
+
+The specification and the formats give the behaviour from release 1.1 ("VLD specification", Front end, Long
+level codes). The change plan was reviewed from the statement of work, the specification and the plan before
+any RTL was written; its findings are rows 51 to 58 of the design review. The decoder reads a long code in two
+steps: the first moves the pointer past 18 zeros, the second reads the rest of the prefix and the 15- or
+16-bit suffix. A prefix of 20 or more, and a prefix of 19 whose level lies outside the 8-bit range, stay
+faults. ``ID`` reads 0x564C4402.
+
+Release 1.0's RTL and flow are unchanged, so ``make`` still rebuilds its database. The RTL, model and test
+changes are eco/level_codes_rtl.patch and eco/level_codes_tests.patch, which ``make eco-source`` applies to a
+copy under build/eco/src. The RTL patch touches the CAVLC decoder (one more state in the existing 3-bit
+register, so no new flop), the window (a long step has a pointer sum of its own, selected after the adder of
+the other lengths) and the ID constant.
+
+Tests first
+-----------
+
+The directed case h264_long_levels (35 units, about 1,080 level codes of prefixes 15 to 19, written by the
+model) runs in the bench run ``h264_p``. With the tests patch alone on release 1.0's RTL the bench failed, as
+it must:
+
+::
+
+    h264_p        FAIL    2.0 s  BENCH FAIL h264_p: record 3 of case h264_long_levels: expected tlast 0 kind 1
+                                 tdata 10000280e017800000000000, got tlast 1 kind 1 tdata 10000280e017c00000000000
+    resets        FAIL    0.2 s  BENCH FAIL resets: background read of ID gave 564c4401 response 0
+    axil          FAIL    0.0 s  BENCH FAIL axil: ID: register 000 reads 564c4401, expected 564c4402
+    9 passed, 3 failed
+
+Every unit that release 1.1 decodes fails on release 1.0 with status 2 at its first macroblock with a prefix
+of 18 or 19; the out-of-range faults and the prefix-17 control give the same results on both. On the patched
+copy all twelve runs pass. The sign-off of the ECO level plants the same undoing as its fault
+``eco_fix_undone``.
+
+The ECO
+-------
+
+``make eco-layout`` runs on release 1.0's routed, filled database (build/flow/final.odb):
+
+- ``eco-synth`` synthesises the patched copy with the project's synthesis script and settings.
+- ``eco-points`` names the new netlist's clock gates after the release's gates that clock the same pins, and
+  proves the two netlists register by register; the compare points that differ are the changed registers.
+- ``eco-patch`` matches every net of the new netlist's changed cones with a net of the database where one has
+  the same function (structure first, then random simulation confirmed by a SAT proof), creates the cells
+  that have no match, reconnects the changed pins and sweeps the cells that then drive nothing. The edited
+  netlist is proved equal to the new one before any layout change.
+- ``eco-function`` places the new cells in the gaps of the fill nearest the drivers of their inputs and the
+  loads of their outputs, holds every release cell FIRM, repairs on placement estimates and again on global
+  routes (buffers and the patch's own sizes; release cells on failing paths to the fastest threshold voltage
+  of their footprint, or to a larger size of their function where it fits at their own lower-left corner;
+  registers at the ends of failing paths to another size or threshold voltage of their own cell at their
+  corner), legalizes the new cells alone, routes the changed nets incrementally, refills and routes in detail.
+- ``eco-repair`` mends hold and setup in shift and then in func, each in a session of its own. On routed wires
+  setup is mended only by sizes in place and by splitting a slow AND-OR gate of the ECO's on a failing path,
+  each kept only where the timer gains; hold misses are mended with a margin of 3 ps. ``eco-layout`` writes
+  the final database, netlists, parasitics, the GDS and the list of removed cells.
+
+The patch adds no flop, so the scan chains keep release 1.0's order; the patch stage stops on any new or
+removed flop, changed clock pin or port.
+
+Attempts
+--------
+
+Every layout below holds routing clean (0 router markers); the figures are the flow's own timing at SS in
+``func`` after routing, on release 1.0's database with the same extraction, and, where a sign-off slack run
+(``signoff run signoff/vld_eco.toml --only slack``) was made on the layout, its figures. The flow's view read
+10 to 14 ps worse than sign-off's on these paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL
+     - method
+     - setup WNS / TNS (ps)
+     - cells added / removed
+   * - 1
+     - a first draft of the change
+     - release cells ``dont_touch``, repair on the routed database only
+     - -267.6 / -39,487 (sign-off: -234.2)
+     - 501 / 363
+   * - 2
+     - long step through the window's own length
+     - as 1
+     - -400.5 / -64,909
+     - 722 / 292
+   * - 3
+     - as 2
+     - release cells held FIRM; repair on placement estimates before routing; release cells on failing paths
+       to the fastest threshold voltage of their footprint
+     - -91.7 / -7,067
+     - 1,134 / 292
+   * - 4
+     - as 2
+     - as 3, new cells placed by the drivers of their inputs and the loads of their outputs instead of every
+       pin of their nets
+     - -54.8 / -2,260
+     - 1,289 / 292
+   * - 5
+     - as 2
+     - as 4, repair aiming 30 ps higher
+     - -46.2 / -1,066
+     - 1,240 / 292
+   * - 6
+     - release 1.0's next pointer, overrun and level writes kept as nets, the long step selected last
+     - as 5
+     - -60.8 / -5,360 (before the routed repair)
+     - 1,526 / 220
+   * - 7
+     - as 2
+     - as 5, and a second repair on global routes before detailed routing
+     - -34.5 / -967
+     - 1,438 / 292
+   * - 8
+     - as 2
+     - as 7, the threshold swap also on global routes
+     - -33.5 / -940 (sign-off: -20.4, 17 endpoints)
+     - 1,407 / 292
+   * - 9
+     - as 2
+     - as 8, and release cells on failing paths may take a larger size of their function where it fits at the
+       same lower-left corner, into fillers on their right; each size kept only where the timer gains
+     - -18.0 / -220
+     - 1,224 / 292
+   * - 10
+     - as 2
+     - as 9, and the registers at the ends of failing paths to a faster threshold voltage in their footprint
+     - -26.7 / -78
+     - 1,320 / 292
+   * - 11
+     - as 2
+     - as 10, and on routed wires only sizes in place, no repair buffers
+     - -24.7 / -50 (sign-off: -11.0, 2 endpoints; hold +2.4)
+     - 1,320 / 292
+   * - 12
+     - as 2
+     - as 11, and the registers may also take a larger size of their own cell at the same corner
+     - -13.7 / -32 (sign-off: +0.7; hold -0.011)
+     - 1,320 / 292
+   * - 13
+     - as 2
+     - as 12, with the ECO's slow AND-OR gates on failing paths split where the timer gains, and hold judged
+       again after the sizes with the release's margin of 15 ps
+     - -13.5 / -32 (sign-off: +0.5; hold +17.1), with 1,220 hold buffers
+     - 2,540 / 292
+   * - 14
+     - as 2
+     - as 13, with a hold margin of 3 ps for the ECO's own hold repair
+     - -14.0 / -31 (sign-off: +0.5; hold +2.4)
+     - 1,458 / 292
+
+Layout 14 is the one signed off below. Three further trials on layout 11 gained nothing and were dropped:
+setting each new cell on a failing path at the middle of its neighbours on that path (-33.7 / -391), a repair
+aiming 60 ps higher (-27.5 / -55), and a second round of repair on global routes (-24.0 / -295).
+
+What closed the gap: the worst paths end on the registers that the change touches (``suffix_length`` of the
+CAVLC decoder, the window's ``overrun``, bits of the level store, ``syntax_error``, two pointer bits), which
+release 1.0 closed with 41.6 to 55.3 ps to spare. Each now ends in a tail of four to six new cells after
+release 1.0's logic, since synthesis of the patched copy merged the new select into the last gates of each
+cone, so the proof finds no net of the database for them. The tails lost 30 to 50 ps between placement
+estimates and routed wires. With the release's placement frozen, the gain came from cells that keep their
+place: larger sizes of release cells and registers at their own corner (their clock pins stay where the tree
+has them), the fastest threshold voltage, and splitting a slow AND-OR gate of the ECO so that the late input
+passes one small gate. Repair buffers on routed wires cost more in new wires than they won. The closing
+margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off.
+
+Closing run
+-----------
+
+``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a clean build of commit 13b1be1 (release
+1.0 rebuilt, the ECO, both sign-offs side by side, the project's own checks on the ECO's layout) gave SIGNOFF
+PASS at ``vld`` (29 checks, with release 1.0's figures unchanged) and at ``vld_eco``, and every own check
+passed. The sign-off of ``vld_eco``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  grid         9 of 9 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  design       14 of 14 items passed, 173 s
+    PASS  frozen       7 of 7 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 288 s
+    PASS  lvs          7 of 7 items passed, 320 s
+    PASS  crossings    6 of 6 items passed, 513 s
+    PASS  electrical   19 of 19 items passed, 644 s
+    PASS  parasitics   3 of 3 items passed, 646 s
+    PASS  corners      14 of 14 items passed, 650 s
+    PASS  slack        54 of 54 items passed, 651 s
+    PASS  coverage     3 of 3 items passed, 716 s
+    PASS  routing      5 of 5 items passed, 945 s
+    PASS  rtl          7 of 7 items passed, 985 s
+    PASS  power        4 of 4 items passed, 1509 s
+    PASS  bench        16 of 16 items passed, 1664 s
+    PASS  exceptions   3 of 3 items passed, 1767 s
+    PASS  constrained  26 of 26 items passed, 1768 s
+    PASS  clocks       24 of 24 items passed, 1768 s
+    PASS  drc          3 of 3 items passed, 1769 s
+    PASS  sdc          30 of 30 items passed, 1770 s
+    PASS  macros       19 of 19 items passed, 1794 s
+    PASS  ir           3 of 3 items passed, 1816 s
+    PASS  gatesim      24 of 24 items passed, 2035 s
+    PASS  mutants      2 of 2 items passed, 2043 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 146 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vld_eco: 31 passed; not applicable: antenna, levels, record
+
+Its faults: the two of ``vld`` that are planted outside a release (a clamp missing from the UPF, a broken scan
+chain) and the ECO's two, ``eco_fix_undone`` (the change undone in the patched copy) and ``eco_range_edge``
+(levelCode 65,534 left out of the range check), each caught, the last two by ``h264_p`` on the case
+h264_long_levels. The own checks on the ECO's layout: the four-state reset check on the synthesized and final
+netlists (3,744 control-output samples known in each), the scan shift (16 chains of 126, 16, 13 x 524 and 515
+flops, 0 wrong bits), the sleep simulation of the final netlist (145 cycles asleep with 0 unknown output or
+always-on flop samples; the slices before sleep and after wake gave their 192 beats and 11 records), isolation
+(291 crossings of the final netlist, each through one of the UPF's 291 clamps), the SLVT share (15.1% of
+41,756 cells), the insertion delay, the timing record, the IR maps and the hand-off views.
+
+Frozen figures
+--------------
+
+Against release 1.0's routed database (sign-off's ``frozen`` check, 7 of 7 items): ports, pin shapes, pin
+order, outline and clock tree unchanged; no release cell moved; 292 release cells removed, each listed in
+signoff/vld_eco_removed.toml, which the ECO writes and the ``rebuilt`` check compares. Cells added 1,458 (722
+of the patch, the rest repair and hold buffers and the gates of one split), resized 229 (release cells and
+registers at their own corner), moved 0, nets routed again 3,222 (sign-off's count; the flow counts 2,777),
+each within the ECO's goals (2,000, 400, 400, 0 and 4,186). The picture doc/placement_eco.png shows the added
+cells red and the resized ones blue.
+
+Before and after
+----------------
+
+Release 1.0 from its closing run (commit 581e188), release 1.1 from the closing run above; timing is sign-off's
+at each corner in ``func`` (``sleep`` equal), power at TT on the workload's steady state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells synthesized / placed and routed
+     - 30,136 / 40,590
+     - 30,419 / 41,756
+   * - cell area, utilisation
+     - 6,066.4 um2, 60.2%
+     - 6,182.3 um2, 60.7%
+   * - wire length
+     - 355,519 um
+     - 366,171 um
+   * - setup SS / TT / FF
+     - +18.7 / +114.2 / +168.7 ps
+     - +0.5 / +114.3 / +167.8 ps
+   * - setup ``shift`` SS
+     - +3,607.5 ps
+     - +3,616.1 ps
+   * - hold SS / TT / FF
+     - +45.3 / +26.3 / +15.3 ps
+     - +14.9 / +7.5 / +2.4 ps
+   * - clock skew, port skew (SS)
+     - 35.3, 21.3 ps
+     - 35.3, 21.3 ps
+   * - insertion delay ``clk`` / ``axil_clk`` (own check, SS)
+     - 313.5 / 156.7 ps
+     - 314.0 / 157.0 ps
+   * - drop VDD_SW / VSS / VDD_AON
+     - 2.07% / 1.86% / 1.37%
+     - 2.07% / 1.86% / 1.38%
+   * - power (TT)
+     - 81.88 mW
+     - 82.14 mW
+   * - SLVT share
+     - 12.9%
+     - 15.1%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - ``FIGURE mb_cycles``
+     - 85.95
+     - 85.95
+
+DRC windows
+-----------
+
+The drc check judges 50 of the die's 247 windows (19 x 13, about 9.7 um square) in a run. On the release 1.1
+layout, besides the closing run's draw, the check ran with further seeds, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - markers beyond the stock classes
+     - windows new to the draws above
+   * - closing run (no seed)
+     - PASS
+     - 0
+     - 50
+   * - ``--seed 16``
+     - PASS
+     - 0
+     - 39
+   * - ``--seed 18``
+     - PASS
+     - 0
+     - 29
+   * - ``--seed 145``
+     - PASS
+     - 0
+     - 20
+   * - ``--seed 128``
+     - PASS
+     - 0
+     - 13
+   * - ``--seed 129``
+     - PASS
+     - 0
+     - 9
+   * - ``--seed 148``
+     - PASS
+     - 0
+     - 8
+
+Every draw found no marker outside the rules that stock blocks break too (14 or 15 such rules a draw, 91,000
+to 95,600 stock markers, which the check does not judge).
+
+The seeds were chosen by starting 60 draws (seeds 100 to 159), reading their window files once cut, and
+stopping them before the deck ran; the draws above were then run in full, in the order that adds the most
+windows not yet judged. ``scripts/drc_windows.py`` places each window file on the grid (it fails on a window
+file that it can't place, seen on a window with no cut via). Together the seven draws judged 168 of the 247 windows; 79 were left.
+
+Not run or not met
+------------------
+
+- DRC windows: 79 of the 247 windows of the release 1.1 layout were judged by no draw. In 60 further draws
+  that were started only to read their window files (seeds 100 to 159), 23 windows were never drawn by any
+  draw: the check draws by content, and
+  these lie under macros or in the empty south-east corner. Running every draw that adds a window (about 30
+  more, most adding one or two) was not done for lack of time.
+- The release 1.0 tests patch was run once on release 1.0's RTL, in the bench only; the gate-level runs and
+  the other checks ran on the ECO.
+- The ECO's margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off. The flow's own view
+  reads setup 14 ps worse than sign-off on the ECO's worst paths, so the flow could not aim at sign-off's
+  figure directly.

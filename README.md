@@ -15,54 +15,71 @@ Registers by unit: front end blue, sequencer red, table engine purple, coefficie
 unit orange, always-on part magenta, other switched cells and added buffers grey; macros outlined. The die is
 185.166 x 123.930 um, with the always-on area along the south edge east of the table macros.
 
+## Release 1.1
+
+Release 1.1 is the commit that brings this section: the design, flow and checks of commit 13b1be1 with the
+documents and records of its closing run. It decodes every H.264 level of an 8-bit stream, -32,768 to 32,767, with a
+`level_prefix` of up to 19 (release 1.0 took 18 or more as a fault), and `ID` reads 0x564C4402. The change is
+a functional ECO on release 1.0's routed database: release 1.0's RTL and flow are unchanged, so `make` still
+rebuilds its layout, and the RTL, model and test changes are the patches in eco/, which `make` applies to a
+copy and places and routes on that database. Its sign-off configuration is signoff/vld_eco.toml, with the same
+locked limits, a frozen table against release 1.0's layout and the ECO's own goals. Its release run is `signoff run signoff/vld_eco.toml --release` on that commit. The run record
+is runs/eco_1.1.rst: the cause, the change, the failing cases before and after, the layouts tried, the frozen
+figures and a before-and-after table.
+
+![Placement of the ECO against release 1.0](doc/placement_eco.png)
+
+The ECO's placement (`make signoff` draws it): cells that it added red, release cells that it resized blue,
+release cells grey; no release cell moved. The added cells lie by the CAVLC decoder and the window in the front
+end, and a few by the register file (the `ID` constant).
+
 ## Release 1.0
 
-Release 1.0 is commit a22f540: the design, flow and checks of commit 581e188 with the documents
-and records of its closing run. `signoff run signoff/vld.toml --release` on that commit, after `make signoff`
-on a clean checkout, gave **SIGNOFF PASS** (30 checks passed, with the record check against runs/signoff.csv,
-the goals and all four faults of this design; frozen, antenna, rebuilt and levels not applicable). The run
-record is runs/release_1.0.rst. Integration takes the block from this repository: `make handoff` builds the
-views, the integration notes (doc/integration.rst) give what the top level must do and may rely on, and
-tools/README.rst names the tools that run each step.
+Release 1.0 is commit a22f540: the design, flow and checks of commit 581e188 with the documents and records of
+its closing run. `signoff run signoff/vld.toml --release` on that commit gave **SIGNOFF PASS** (30 checks
+passed, with the record, the goals and all four faults of this design). Its run record is
+runs/release_1.0.rst.
 
 ## Targets and results
 
-All figures below come from the closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 581e188 (synthesis to GDS, hand-off views, the whole sign-off and the project's own checks), unless the
-row names another run. Its verdict is **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-rebuilt, levels and record not applicable), and every own check passed. Later commits change only documents and run
-records; the release run of commit a22f540 gave the same figures. Timing is at the slow (SS), typical and
-fast (FF) corners with extracted parasitics and 5% OCV; the SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are estimates.
+Release 1.0's figures come from its closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 581e188 (SIGNOFF PASS, 29 checks passed; the release run of commit a22f540 gave the same figures).
+Release 1.1's come from the closing run of commit 13b1be1, `make signoff THREADS=8 ROUTE_THREADS=8
+SIGNOFF_FLAGS=--record` on a clean build (release 1.0 rebuilt with the same figures and SIGNOFF PASS, 29
+checks; the ECO; SIGNOFF PASS at `vld_eco`, 31 checks passed, antenna, levels and record not applicable; every
+own check on the ECO's layout passed; runs/eco_1.1.rst). Timing is at the slow (SS), typical and fast (FF) corners with extracted parasitics and 5%
+OCV; the SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are
+estimates.
 
-| target | limit | measured |
-|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +18.7 / +114.2 / +168.7 ps, TNS 0 |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,607.5 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +45.3 / +26.3 / +15.3 ps |
-| clock latency (sign-off, mean at registers, SS) | | `clk` 268 ps, `axil_clk` 142 ps, skew 35.3 ps, port skew 21.3 ps (limit 50 ps) |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 313.5 ps (macro pins 282.7), `axil_clk` 156.7 ps; port registers within 21.5 ps and 1.5 ps of their means (2.2% and 0.1% of the period) |
-| static IR drop at 1.0 times the workload's steady-state power | 2.4% each (3% at 1.25 times) | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% |
-| power of the workload's steady state (TT) | | 81.88 mW, of which macros 74.03 mW (2 mW each added) |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS connections traced, macros as black boxes |
-| routing | M1 to M7 signal | 0 router violations, 0 overflow |
-| SLVT share (own check) | at most 32% of cells | 12.9% of 40,590 cells |
-| cells | at most 100,000 (estimate 50,000) | 30,136 synthesized, 40,590 placed and routed |
-| outline (locked goal) | die at most 22,950 um2, 3:2 at 52% | die 185.166 x 123.930 um = 22,948 um2 (frozen); 52.5% at the floorplan, 60.2% final |
-| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 |
-| fixed-length fields per 100 cycles | at least 99 | 100.00 |
-| Exp-Golomb fields per 100 cycles | at least 49 | 100.00 |
-| table-coded fields per 100 cycles | at least 49 | 50.00 |
-| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 |
-| coverage of lines and branches | at least 90% | 99.4%, 98.3% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw); draws 1 to 5 in runs/mutant_draws.rst |
-| gate-level runs, synthesized and final netlist | all pass from four starts | 24 of 24 |
-| faults of this design | each fails a check | 2 of 2 in the closing run, 4 of 4 in the release run |
-| four-state reset check (own) | no control output unknown | 3,744 control-output samples known, synthesized and final netlists |
-| scan shift through every chain (own) | every bit back | 16 chains (126, 16, 13 x 524, 515 flops), 0 wrong bits |
-| sleep simulation of the final netlist (own) | outputs and always-on flops known, a slice after wake matches | 0 unknown output or always-on flop samples over 145 cycles asleep; the short slice after wake gave its 192 beats and 11 records with no firmware reload |
-| isolation (own) | every switched output through a clamp that the UPF names | 291 crossings of the final netlist, each through one of the 291 clamps of the UPF |
-| hand-off views (own) | timing models within 2% of the period of the block's timing; abstract as the DEF | SS, TT and FF models within the limit (1,032 port and clock figures each); abstract, GDS merge and supply netlist as the DEF |
-| IR maps of VDD_AON, VDD_SW, VSS (own) | maps from the sign-off drop data | doc/ir/ |
+| target | limit | release 1.0 | release 1.1 (ECO) |
+|---|---|---|---|
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +18.7 / +114.2 / +168.7 ps, TNS 0 | +0.5 / +114.3 / +167.8 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,607.5 ps | +3,616.1 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +45.3 / +26.3 / +15.3 ps | +14.9 / +7.5 / +2.4 ps |
+| clock latency (sign-off, mean at registers, SS) | | `clk` 268 ps, `axil_clk` 142 ps, skew 35.3 ps, port skew 21.3 ps (limit 50 ps) | `clk` 269 ps, `axil_clk` 143 ps, skew 35.3 ps, port skew 21.3 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 313.5 ps (macro pins 282.7), `axil_clk` 156.7 ps; port registers within 21.5 ps and 1.5 ps of their means (2.2% and 0.1% of the period) | `clk` 314.0 ps (macro pins 283.2), `axil_clk` 157.0 ps; port registers within 21.8 ps and 1.6 ps of their means |
+| static IR drop at 1.0 times the workload's steady-state power | 2.4% each (3% at 1.25 times) | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
+| power of the workload's steady state (TT) | | 81.88 mW, of which macros 74.03 mW (2 mW each added) | 82.14 mW, of which macros 74.03 mW |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS connections traced, macros as black boxes | 0 violations in the closing run's draw and in every further draw (runs/eco_1.1.rst); LVS as release 1.0 |
+| routing | M1 to M7 signal | 0 router violations, 0 overflow | 0 router violations, 0 overflow |
+| SLVT share (own check) | at most 32% of cells | 12.9% of 40,590 cells | 15.1% of 41,756 cells |
+| cells | at most 100,000 (estimate 50,000) | 30,136 synthesized, 40,590 placed and routed | 30,419 synthesized, 41,756 placed and routed (1,458 added, 292 removed, 229 resized, 0 moved) |
+| outline (locked goal) | die at most 22,950 um2, 3:2 at 52% | die 185.166 x 123.930 um = 22,948 um2 (frozen); 52.5% at the floorplan, 60.2% final | unchanged (frozen); 60.7% final |
+| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
+| fixed-length fields per 100 cycles | at least 99 | 100.00 | 100.00 |
+| Exp-Golomb fields per 100 cycles | at least 49 | 100.00 | 100.00 |
+| table-coded fields per 100 cycles | at least 49 | 50.00 | 50.00 |
+| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | 783.67 / 8 = 97.96 |
+| coverage of lines and branches | at least 90% | 99.4%, 98.3% | 99.4%, 98.2% |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw); draws 1 to 5 in runs/mutant_draws.rst | 27 of 30, 18 of 20 (default draw) |
+| gate-level runs, synthesized and final netlist | all pass from four starts | 24 of 24 | 24 of 24 |
+| faults of this design | each fails a check | 2 of 2 in the closing run, 4 of 4 in the release run | 4 of 4 in the closing run (two of `vld`, the ECO's two) |
+| four-state reset check (own) | no control output unknown | 3,744 control-output samples known, synthesized and final netlists | 3,744 control-output samples known, synthesized and final netlists |
+| scan shift through every chain (own) | every bit back | 16 chains (126, 16, 13 x 524, 515 flops), 0 wrong bits | 16 chains, the same lengths, 0 wrong bits |
+| sleep simulation of the final netlist (own) | outputs and always-on flops known, a slice after wake matches | 0 unknown output or always-on flop samples over 145 cycles asleep; the short slice after wake gave its 192 beats and 11 records with no firmware reload | 0 unknown samples over 145 cycles asleep; 192 beats and 11 records after wake |
+| isolation (own) | every switched output through a clamp that the UPF names | 291 crossings of the final netlist, each through one of the 291 clamps of the UPF | 291 crossings of the final netlist, each through one of the 291 clamps |
+| hand-off views (own) | timing models within 2% of the period of the block's timing; abstract as the DEF | SS, TT and FF models within the limit (1,032 port and clock figures each); abstract, GDS merge and supply netlist as the DEF | SS, TT and FF models within the limit (1,032 figures each); abstract, GDS merge and supply netlist as the DEF |
+| IR maps of VDD_AON, VDD_SW, VSS (own) | maps from the sign-off drop data | doc/ir/ | made from the ECO's sign-off drop data into the hand-off (build/eco/handoff/ir) |
 
 ## Status
 
@@ -86,8 +103,32 @@ Closed:
 - The faults special to this design in signoff/vld.toml: a clamp missing from the UPF, a broken scan chain,
   the clamp enable's reset value inverted and the front end's ready before the run permit.
 
+Release 1.1, closed:
+
+- The long level codes in the specification and the formats, marked as from release 1.1, reviewed from the
+  statement of work, the specification and the change plan before any RTL (design review rows 51 to 58).
+- The directed case h264_long_levels, written by the model (prefixes 15 to 19 at their edges in both signs,
+  suffixLength 0 and 6, after trailing ones, at the end of a unit, cut by it, and just out of range). With the
+  tests alone on release 1.0's RTL the bench failed in `h264_p`, `resets` and `axil`; on the ECO all twelve
+  runs pass.
+- The ECO as scripted stages on release 1.0's routed database (flow/eco.mk), proved equal to the
+  resynthesised patched copy; the sign-off configuration signoff/vld_eco.toml with its frozen table, goals and
+  faults; SIGNOFF PASS at both levels in the closing run, with every own check and the hand-off views' check on
+  the ECO's layout; CI runs the ECO level's lock, design and bench. Setup closed at +0.5 ps and hold at +2.4
+  ps, after fourteen layouts (runs/eco_1.1.rst).
+- The timing record names the path that the hold buffers on the branch loop's fetch path serve. The releases
+  are named by their commits.
+- The integration notes say what release 1.1 changed for the top level and what it did not
+  (doc/integration.rst, Release 1.1).
+
 Open:
 
+- The DRC deck judged 168 of the release 1.1 layout's 247 windows, in the closing run's draw and six further
+  draws (seeds 16, 18, 128, 129, 145 and 148), all PASS with no marker beyond the stock classes
+  (runs/eco_1.1.rst lists them). Every window was not reached: the check draws its 50 windows by their
+  content, and in 60 more draws that were started only to read their window files (and stopped), 23 windows
+  were never drawn, most of them under macros or in the empty south-east corner. The draws that would add the
+  rest, most one or two windows each, were not run for lack of time.
 - Stray start codes inside MPEG-2 header units are passed over, not checked: the check needs 4 words and the
   MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at the ports.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
@@ -95,9 +136,8 @@ Open:
 - H.264 P macroblocks are limited to those whose bottom row carries one vector (P_L0_16x16, P_L0_L0_16x8,
   P_Skip), four reference pictures and 4:2:0, because a 64-bit above-row context entry holds one bottom-row
   vector; other types end with the unsupported status. This limit is open for the architects.
-- An H.264 level_prefix of 18 or more gives status 2, although such a prefix can code valid levels up to
-  31,201; MPEG-2 codes that only B.14 holds decode as B.14 in a B.15 block, not flagged. Both are written in
-  the formats.
+- MPEG-2 codes that only B.14 holds decode as B.14 in a B.15 block, not flagged, as the formats say. (Release
+  1.0 also took an H.264 level_prefix of 18 or more as a fault; release 1.1 decodes it.)
 - The OVERRUN event covers reads past the end only; an invalid residual code shows as SYNTAX_ERROR and
   status 2, with no event of its own.
 - Mutants: draw 2 meets the 85% bar with no margin; the survivors not visible at the ports, or needing a
@@ -117,12 +157,14 @@ Open:
     .ci/run          # what CI runs on a clean checkout: make ci
     make ci          # model and firmware checks, generated files, sign-off of the design, bench, coverage
                      # and mutants, the flow through placement with its failing-input checks, equivalence
-                     # of the placed netlist, the early sign-off, the unit benches and a random-start run
-                     # (about 20 minutes)
+                     # of the placed netlist, the early sign-off, the unit benches, a random-start run, and
+                     # the lock, design and bench of vld_eco on the patched copy (about 20 minutes)
     tb/run.sh        # the twelve bench runs in Verilator
-    make signoff     # synthesis to GDS, the hand-off views, the whole sign-off in every mode and the
-                     # project's own checks
-    make handoff     # the hand-off views under build/handoff/ and their check (doc/integration.rst lists them)
+    make signoff     # release 1.0 from synthesis to GDS, then the release 1.1 ECO on its database; the
+                     # hand-off views, the sign-off of both levels (vld, vld_eco) in every mode and the
+                     # project's own checks on the ECO's layout
+    make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
+    make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
     make test-checks # each own check on its bad input
     make lanes       # synthesis at four and at eight coefficient lanes
 
@@ -143,5 +185,5 @@ names them. `build/` may be a link to a cache folder, and every result is rebuil
 | Reference model | doc/model.rst |
 | Integration notes | doc/integration.rst |
 | Design review | doc/design_review.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, mutant_draws.rst, runs.csv) |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, runs.csv) |
 | Tools | tools/README.rst |
