@@ -234,6 +234,52 @@ always-on flop samples; the slices before sleep and after wake gave their 192 be
 (291 crossings of the final netlist, each through one of the UPF's 291 clamps), the SLVT share (15.1% of
 41,756 cells), the insertion delay, the timing record, the IR maps and the hand-off views.
 
+Release run
+-----------
+
+``signoff run signoff/vld_eco.toml --release`` on commit f50cc54 (the records of the closing run), in the
+closing run's build, gave SIGNOFF PASS with the same figures: the record check compared 25 figures with
+runs/signoff.csv, and all six faults were caught (the four of ``vld``, two of them planted only at a release,
+and the ECO's two).
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  grid         9 of 9 items passed, 77 s
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  design       14 of 14 items passed, 206 s
+    PASS  frozen       7 of 7 items passed, 241 s
+    PASS  equiv        6 of 6 items passed, 265 s
+    PASS  crossings    6 of 6 items passed, 367 s
+    PASS  lvs          7 of 7 items passed, 393 s
+    PASS  electrical   19 of 19 items passed, 489 s
+    PASS  parasitics   3 of 3 items passed, 490 s
+    PASS  slack        54 of 54 items passed, 496 s
+    PASS  corners      14 of 14 items passed, 497 s
+    PASS  bench        16 of 16 items passed, 608 s
+    PASS  routing      5 of 5 items passed, 782 s
+    PASS  coverage     3 of 3 items passed, 785 s
+    PASS  macros       19 of 19 items passed, 864 s
+    PASS  power        4 of 4 items passed, 1317 s
+    PASS  exceptions   3 of 3 items passed, 1361 s
+    PASS  constrained  26 of 26 items passed, 1362 s
+    PASS  clocks       24 of 24 items passed, 1362 s
+    PASS  sdc          30 of 30 items passed, 1363 s
+    PASS  rtl          7 of 7 items passed, 1410 s
+    PASS  ir           3 of 3 items passed, 1443 s
+    PASS  drc          3 of 3 items passed, 1444 s
+    PASS  gatesim      24 of 24 items passed, 1592 s
+    PASS  mutants      2 of 2 items passed, 1616 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 125 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vld_eco: 32 passed; not applicable: antenna, levels
+
 Frozen figures
 --------------
 
@@ -338,23 +384,41 @@ layout, besides the closing run's draw, the check ran with further seeds, each w
      - PASS
      - 0
      - 8
+   * - ``--seed 156``
+     - PASS
+     - 0
+     - 7
+   * - ``--seed 139``
+     - PASS
+     - 0
+     - 5
+   * - ``--seed 149``
+     - PASS
+     - 0
+     - 5
+   * - ``--seed 134``
+     - PASS
+     - 0
+     - 4
 
 Every draw found no marker outside the rules that stock blocks break too (14 or 15 such rules a draw, 91,000
 to 95,600 stock markers, which the check does not judge).
 
-The seeds were chosen by starting 60 draws (seeds 100 to 159), reading their window files once cut, and
-stopping them before the deck ran; the draws above were then run in full, in the order that adds the most
-windows not yet judged. ``scripts/drc_windows.py`` places each window file on the grid (it fails on a window
-file that it can't place, seen on a window with no cut via). Together the seven draws judged 168 of the 247 windows; 79 were left.
+Seeds 16 and 18 came first, as the two draws that had added the most windows on release 1.0's layout. The
+others were chosen by starting 60 draws (seeds 100 to 159), reading their window files once cut, and stopping
+them before the deck ran; those above were then run in full, in the order that adds the most windows not yet
+judged. ``scripts/drc_windows.py`` places each window file on the grid (it fails on a window file that it
+can't place, seen on a window with no cut via). Together the eleven draws judged 189 of the 247 windows; 58
+were left, 17 of them at least 90% under macros and 13 with no macro over them.
 
 Not run or not met
 ------------------
 
-- DRC windows: 79 of the 247 windows of the release 1.1 layout were judged by no draw. In 60 further draws
-  that were started only to read their window files (seeds 100 to 159), 23 windows were never drawn by any
-  draw: the check draws by content, and
-  these lie under macros or in the empty south-east corner. Running every draw that adds a window (about 30
-  more, most adding one or two) was not done for lack of time.
+- DRC windows: 58 of the 247 windows of the release 1.1 layout were judged by no draw. Of these, 23 were in
+  no draw at all, counting the 60 draws that were started only to read their window files (seeds 100 to
+  159): the check draws by content, and 14 of them lie 86% or more under macros, five in the sparse
+  south-east corner and three partly under macros. The other 35 lie in draws that add one to three windows
+  each (25 draws), which were not run for lack of time.
 - The release 1.0 tests patch was run once on release 1.0's RTL, in the bench only; the gate-level runs and
   the other checks ran on the ECO.
 - The ECO's margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off. The flow's own view

@@ -42,3 +42,5 @@ ECO layout 11 slack run,125899a,sign-off (slack only),func and sleep,SS,-11.0,-1
 closing run 1.1,13b1be1,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,eco_1.1.rst
 closing run 1.1,13b1be1,sign-off,func and sleep,FF,167.8,0,2.4,0,0,6182,41756,eco_1.1.rst
 closing run 1.1,13b1be1,sign-off,shift,SS,3616.1,0,14.9,0,0,6182,41756,eco_1.1.rst
+release 1.1,f50cc54,sign-off (release bars),func and sleep,SS,0.5,0,14.9,0,0,6182,41756,eco_1.1.rst
+release 1.1,f50cc54,sign-off (release bars),func and sleep,FF,167.8,0,2.4,0,0,6182,41756,eco_1.1.rst

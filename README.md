@@ -17,21 +17,23 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section: the design, flow and checks of commit 13b1be1 with the
-documents and records of its closing run. It decodes every H.264 level of an 8-bit stream, -32,768 to 32,767, with a
+Release 1.1 is commit f50cc54: the design, flow and checks of commit 13b1be1 with the documents and records
+of its closing run. It decodes every H.264 level of an 8-bit stream, -32,768 to 32,767, with a
 `level_prefix` of up to 19 (release 1.0 took 18 or more as a fault), and `ID` reads 0x564C4402. The change is
 a functional ECO on release 1.0's routed database: release 1.0's RTL and flow are unchanged, so `make` still
 rebuilds its layout, and the RTL, model and test changes are the patches in eco/, which `make` applies to a
 copy and places and routes on that database. Its sign-off configuration is signoff/vld_eco.toml, with the same
-locked limits, a frozen table against release 1.0's layout and the ECO's own goals. Its release run is `signoff run signoff/vld_eco.toml --release` on that commit. The run record
-is runs/eco_1.1.rst: the cause, the change, the failing cases before and after, the layouts tried, the frozen
-figures and a before-and-after table.
+locked limits, a frozen table against release 1.0's layout and the ECO's own goals. `signoff run
+signoff/vld_eco.toml --release` on that commit, after its closing run's build, gave **SIGNOFF PASS** (32 checks
+passed, with the record check against runs/signoff.csv, 25 of 25, the goals and all six faults; antenna and
+levels not applicable). Later commits change only documents and run records. The run record is
+runs/eco_1.1.rst: the cause, the change, the failing cases before and after, the layouts tried, the frozen
+figures, a before-and-after table and the DRC draws.
 
 ![Placement of the ECO against release 1.0](doc/placement_eco.png)
 
 The ECO's placement (`make signoff` draws it): cells that it added red, release cells that it resized blue,
-release cells grey; no release cell moved. The added cells lie by the CAVLC decoder and the window in the front
-end, and a few by the register file (the `ID` constant).
+release cells grey; no release cell moved. Most added cells lie in one cluster near the middle of the die.
 
 ## Release 1.0
 
@@ -120,15 +122,16 @@ Release 1.1, closed:
   are named by their commits.
 - The integration notes say what release 1.1 changed for the top level and what it did not
   (doc/integration.rst, Release 1.1).
+- The release run of release 1.1, commit f50cc54: SIGNOFF PASS at the release bars.
 
 Open:
 
-- The DRC deck judged 168 of the release 1.1 layout's 247 windows, in the closing run's draw and six further
-  draws (seeds 16, 18, 128, 129, 145 and 148), all PASS with no marker beyond the stock classes
-  (runs/eco_1.1.rst lists them). Every window was not reached: the check draws its 50 windows by their
+- The DRC deck judged 189 of the release 1.1 layout's 247 windows, in the closing run's draw and ten further
+  draws (seeds 16, 18, 128, 129, 134, 139, 145, 148, 149 and 156), all PASS with no marker beyond the stock
+  classes (runs/eco_1.1.rst lists them). Not every window was reached: the check draws its 50 windows by their
   content, and in 60 more draws that were started only to read their window files (and stopped), 23 windows
-  were never drawn, most of them under macros or in the empty south-east corner. The draws that would add the
-  rest, most one or two windows each, were not run for lack of time.
+  were never drawn, most of them under macros or in the sparse south-east corner. The 25 draws that would add
+  the other 35, one to three windows each, were not run for lack of time.
 - Stray start codes inside MPEG-2 header units are passed over, not checked: the check needs 4 words and the
   MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at the ports.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
