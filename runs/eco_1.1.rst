@@ -173,8 +173,8 @@ release 1.0 closed with 41.6 to 55.3 ps to spare. Each now ends in a tail of fou
 release 1.0's logic, since synthesis of the patched copy merged the new select into the last gates of each
 cone, so the proof finds no net of the database for them. The tails lost 30 to 50 ps between placement
 estimates and routed wires. With the release's placement frozen, the gain came from cells that keep their
-place: larger sizes of release cells and registers at their own corner (their clock pins stay where the tree
-has them), the fastest threshold voltage, and splitting a slow AND-OR gate of the ECO so that the late input
+place: larger sizes of release cells and registers at their own corner (the frozen clock-tree check found no
+change), the fastest threshold voltage, and splitting a slow AND-OR gate of the ECO so that the late input
 passes one small gate. Repair buffers on routed wires cost more in new wires than they won. The closing
 margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off.
 
