@@ -212,6 +212,29 @@ signoff: finish picture eco-layout eco-picture eco-design eco-views
 	    $(ECO)/handoff/ir/ || status=1; \
 	exit $$status
 
+# DRC DRAWS
+# The drc check judges a draw of 50 of the die's 247 windows in a run, and --seed draws others. With the draw
+# of a run without a seed, these seeds together judged every window of release 1.1's layout as built at eight
+# threads (runs/eco_1.1.rst, DRC windows). Each draw runs with its own output folder, DRC_LANES side by side
+# at two cores each (about 16 minutes a draw); the target fails if a draw fails, or if scripts/drc_windows.py
+# finds a window that no draw judged.
+DRC_SEEDS := 16 18 106 108 114 117 120 121 123 124 128 129 131 132 134 136 139 143 145 148 149 150 155 156 174 186 187 188 190 191 203 216 219 228 239 245 283 291 327 353 365 410
+DRC_LANES ?= 4
+DRC_DRAWS := $(BUILD)/signoff/drc_draws
+DRC_MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
+
+.PHONY: drc-draws
+drc-draws: eco-layout eco-design
+	@mkdir -p $(DRC_DRAWS) $(LOGS); status=0; \
+	printf '%s\n' default $(DRC_SEEDS) | xargs -P $(DRC_LANES) -I{} sh -c \
+	    'if [ {} = default ]; then seed=; else seed="--seed {}"; fi; \
+	     signoff run signoff/vld_eco.toml --only drc $$seed --out $(DRC_DRAWS)/{} -j 2 > $(LOGS)/drc_draw_{}.log 2>&1; \
+	     code=$$?; echo "draw {}: $$(grep -E "^ *(PASS|FAIL) +drc" $(LOGS)/drc_draw_{}.log)"; exit $$code' || status=1; \
+	python3 scripts/drc_windows.py --gds $(ECO_FLOW)/vld.gds --def $(ECO_FLOW)/final.def --lef $(DRC_MACRO_LEFS) \
+	    --require-all -- $(addprefix $(DRC_DRAWS)/,default $(DRC_SEEDS)) > $(LOGS)/drc_windows.log 2>&1 || status=1; \
+	grep -v ' 50 windows: ' $(LOGS)/drc_windows.log; \
+	exit $$status
+
 # NETLISTS AND EQUIVALENCE
 netlist: place
 	$(call run_stage,netlist,$(BUILD)/flow/place.odb flow/netlist.tcl flow/config.tcl,$(BUILD)/flow/place_without_scan_outputs.v,STAGE=place $(ROUTER) flow/netlist.tcl)

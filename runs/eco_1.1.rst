@@ -400,25 +400,161 @@ layout, besides the closing run's draw, the check ran with further seeds, each w
      - PASS
      - 0
      - 4
+   * - ``--seed 117``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 106``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 120``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 108``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 124``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 123``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 131``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 136``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 190``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 187``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 188``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 228``
+     - PASS
+     - 0
+     - 3
+   * - ``--seed 155``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 203``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 219``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 283``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 291``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 114``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 121``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 327``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 353``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 132``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 143``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 150``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 365``
+     - PASS
+     - 0
+     - 2
+   * - ``--seed 186``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 174``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 191``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 245``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 216``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 239``
+     - PASS
+     - 0
+     - 1
+   * - ``--seed 410``
+     - PASS
+     - 0
+     - 1
 
-Every draw found no marker outside the rules that stock blocks break too (14 or 15 such rules a draw, 91,000
-to 95,600 stock markers, which the check does not judge).
+Every draw found no marker outside the rules that stock blocks break too (14 or 15 such rules a draw, 88,500
+to 99,900 stock markers, which the check does not judge). Each draw took 15 to 20 minutes at two cores.
 
 Seeds 16 and 18 came first, as the two draws that had added the most windows on release 1.0's layout. The
-others were chosen by starting 60 draws (seeds 100 to 159), reading their window files once cut, and stopping
-them before the deck ran; those above were then run in full, in the order that adds the most windows not yet
-judged. ``scripts/drc_windows.py`` places each window file on the grid (it fails on a window file that it
-can't place, seen on a window with no cut via). Together the eleven draws judged 189 of the 247 windows; 58
-were left, 17 of them at least 90% under macros and 13 with no macro over them.
+others were chosen by starting draws with seeds 100 to 417 (318 draws), reading their window files once cut,
+and stopping them before the deck ran; those above were then run in full, each time the one that adds the
+most windows not yet judged. Every one of the 32 draws run in full after that choice judged exactly the
+windows that its started draw had cut. ``scripts/drc_windows.py`` places each window file on the grid (it
+fails on a window file that it can't place, seen on a window with no cut via). The check draws by content,
+so windows under macros and in the sparse south-east corner come seldom: the last window found, (9,10), 98%
+under macros, came in only one of the started draws, that of seed 410. The draws ran on the layout of
+commit f50cc54 (the design and flow of 13b1be1), built at eight threads.
+
+Together the 43 draws judged all 247 windows. The script over the 43 output folders, with ``--require-all``
+(it exits 1 with nine of the draws, 77 windows left)::
+
+    drc_windows: die 185.166 x 123.930 um, 19 x 13 = 247 windows
+    drc_windows: 247 of 247 windows judged by 43 draws, 0 left
+    drc_windows: done
+
+37 of the draws each judged a window that no other did. ``make drc-draws`` runs the same 43 draws on the
+ECO's layout, DRC_LANES side by side, and fails if a draw fails or a window is left.
 
 Not run or not met
 ------------------
 
-- DRC windows: 58 of the 247 windows of the release 1.1 layout were judged by no draw. Of these, 23 were in
-  no draw at all, counting the 60 draws that were started only to read their window files (seeds 100 to
-  159): the check draws by content, and 14 of them lie 86% or more under macros, five in the sparse
-  south-east corner and three partly under macros. The other 35 lie in draws that add one to three windows
-  each (25 draws), which were not run for lack of time.
 - The release 1.0 tests patch was run once on release 1.0's RTL, in the bench only; the gate-level runs and
   the other checks ran on the ECO.
 - The ECO's margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off. The flow's own view

@@ -26,7 +26,8 @@ copy and places and routes on that database. Its sign-off configuration is signo
 locked limits, a frozen table against release 1.0's layout and the ECO's own goals. `signoff run
 signoff/vld_eco.toml --release` on that commit, after its closing run's build, gave **SIGNOFF PASS** (32 checks
 passed, with the record check against runs/signoff.csv, 25 of 25, the goals and all six faults; antenna and
-levels not applicable). Later commits change only documents and run records. The run record is
+levels not applicable). Later commits change only documents, run records and the make target that repeats
+the DRC draws (`make drc-draws`). The run record is
 runs/eco_1.1.rst: the cause, the change, the failing cases before and after, the layouts tried, the frozen
 figures, a before-and-after table and the DRC draws.
 
@@ -62,7 +63,7 @@ estimates.
 | insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 313.5 ps (macro pins 282.7), `axil_clk` 156.7 ps; port registers within 21.5 ps and 1.5 ps of their means (2.2% and 0.1% of the period) | `clk` 314.0 ps (macro pins 283.2), `axil_clk` 157.0 ps; port registers within 21.8 ps and 1.6 ps of their means |
 | static IR drop at 1.0 times the workload's steady-state power | 2.4% each (3% at 1.25 times) | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
 | power of the workload's steady state (TT) | | 81.88 mW, of which macros 74.03 mW (2 mW each added) | 82.14 mW, of which macros 74.03 mW |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS connections traced, macros as black boxes | 0 violations in the closing run's draw and in every further draw (runs/eco_1.1.rst); LVS as release 1.0 |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS connections traced, macros as black boxes | 0 violations in each of 43 draws, which together judged all 247 windows (runs/eco_1.1.rst); LVS as release 1.0 |
 | routing | M1 to M7 signal | 0 router violations, 0 overflow | 0 router violations, 0 overflow |
 | SLVT share (own check) | at most 32% of cells | 12.9% of 40,590 cells | 15.1% of 41,756 cells |
 | cells | at most 100,000 (estimate 50,000) | 30,136 synthesized, 40,590 placed and routed | 30,419 synthesized, 41,756 placed and routed (1,458 added, 292 removed, 229 resized, 0 moved) |
@@ -123,15 +124,12 @@ Release 1.1, closed:
 - The integration notes say what release 1.1 changed for the top level and what it did not
   (doc/integration.rst, Release 1.1).
 - The release run of release 1.1, commit f50cc54: SIGNOFF PASS at the release bars.
+- The DRC deck judged every one of the release 1.1 layout's 247 windows, in 43 draws (the closing run's and
+  seeds 16 to 410 in `make drc-draws`), each PASS with no marker beyond the stock classes; the draws and the
+  windows each added are in runs/eco_1.1.rst, DRC windows.
 
 Open:
 
-- The DRC deck judged 189 of the release 1.1 layout's 247 windows, in the closing run's draw and ten further
-  draws (seeds 16, 18, 128, 129, 134, 139, 145, 148, 149 and 156), all PASS with no marker beyond the stock
-  classes (runs/eco_1.1.rst lists them). Not every window was reached: the check draws its 50 windows by their
-  content, and in 60 more draws that were started only to read their window files (and stopped), 23 windows
-  were never drawn, most of them under macros or in the sparse south-east corner. The 25 draws that would add
-  the other 35, one to three windows each, were not run for lack of time.
 - Stray start codes inside MPEG-2 header units are passed over, not checked: the check needs 4 words and the
   MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at the ports.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
@@ -168,6 +166,7 @@ Open:
                      # project's own checks on the ECO's layout
     make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
     make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
+    make drc-draws   # the 43 DRC draws on release 1.1's layout, DRC_LANES=4 side by side, and the windows they judged
     make test-checks # each own check on its bad input
     make lanes       # synthesis at four and at eight coefficient lanes
 
