@@ -550,7 +550,10 @@ Together the 43 draws judged all 247 windows. The script over the 43 output fold
     drc_windows: done
 
 37 of the draws each judged a window that no other did. ``make drc-draws`` runs the same 43 draws on the
-ECO's layout, DRC_LANES side by side, and fails if a draw fails or a window is left.
+ECO's layout, DRC_LANES side by side, and fails if a draw fails or a window is left. On a clean checkout of
+commit 6142c23 (``make drc-draws THREADS=8 ROUTE_THREADS=8 DRC_LANES=7``, 93 minutes with the rebuild of both
+layouts) the DEF came out byte for byte as above, every draw gave PASS with the same stock marker counts
+(88,461 to 99,899), and the script printed ``247 of 247 windows judged by 43 draws, 0 left``.
 
 Not run or not met
 ------------------

@@ -150,8 +150,8 @@ Open:
 - The clock tree's non-default rule on M5 and M6 is double spacing only, since the router keeps the least
   width on those layers.
 - The SRAM macros have typical views only, so their timing, power and the drop are estimates; the DRC deck's
-  stock markers (about 95,600 in 15 rules) are not judged by the sign-off, and LVS traces metal to the cells'
-  pins with the macros as black boxes, since ASAP7 has no LVS deck.
+  stock markers (88,500 to 99,900 a draw, in 14 or 15 rules) are not judged by the sign-off, and LVS traces
+  metal to the cells' pins with the macros as black boxes, since ASAP7 has no LVS deck.
 
 ## How to test
 
