@@ -1,0 +1,236 @@
+VLD derivative vld_wide: specification
+=======================================
+
+The derivative ``vld_wide`` is the VLD with twice the microcode and a 256-bit above-row context. With them it
+takes every H.264 P macroblock type with up to 16 active references, I_PCM in I and P slices, and checks
+MPEG-2 header units for stray start codes. Everything else is the VLD of release 1.1, as "VLD specification",
+"VLD interface" and "Stream and result formats" give it: ports, clocks, modes, budgets, the front end, the
+table engine, the coefficient unit and the peak workload. This document gives only what differs.
+
+Releases 1.0 and 1.1 (levels ``vld`` and ``vld_eco``) are built from their own files, which the derivative
+leaves as they are. The derivative's versions of the files that it changes stand as whole files under
+``wide/``, in the same folders as the files they replace (``wide/rtl``, ``wide/fw``, ``wide/model``,
+``wide/tb``, ``wide/flow``, ``wide/constraints``). Its directed cases are in ``tests/cases/wide/``. make builds
+the derivative's tree under ``build/wide/src`` from release 1.1's patched copy, then lays the files of
+``wide/`` and ``tests/cases/wide/`` over it, so the derivative carries release 1.1's level fix.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - supply
+     - ``vld``
+     - ``vld_wide``
+   * - microcode
+     - AON
+     - 512 x 64, 2 x fakeram_256x64
+     - 1,024 x 64, 4 x fakeram_256x64 (``u_ucode.u_bank0`` to ``u_bank3``)
+   * - above-row context
+     - SW
+     - 512 x 64, 2 x fakeram_256x64
+     - 512 x 256, 4 x fakeram_256x128 (``u_mv.u_context.u_even_low``, ``u_even_high``, ``u_odd_low``,
+       ``u_odd_high``)
+   * - stream FIFO, code tables, block store
+     - SW
+     - 2, 2 and 4 macros
+     - unchanged
+
+Microcode address bits ``[9:8]`` select the macro, and only the selected macro is enabled for a fetch or a
+write. The read word is selected by those bits registered with the fetch.
+
+Column ``x`` of the above-row context is in bank ``x mod 2`` at row ``x / 2``, so the entries of ``x`` and
+``x + 1`` are read in one cycle. Each bank is two macros side by side: bits ``[127:0]`` of the entry in the
+low macro and ``[255:128]`` in the high one. The entry of column ``x - 1`` is held in a register before the
+current macroblock overwrites it, for the above-left neighbour.
+
+The table macro rows 496 to 511, which ``vld`` kept for the upper vector bits, return to the firmware.
+
+Context entry
+-------------
+
+.. list-table:: Above-row context entry (256 bits)
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 15:0
+     - total coefficient counts of the bottom row's luma blocks 10, 11, 14 and 15, 4 bits each, saturated at 15
+   * - 31:16
+     - counts of Cb blocks 2 and 3, then Cr blocks 2 and 3
+   * - 33:32
+     - kind: 0 unavailable, 1 intra (Intra 4x4 or Intra 16x16), 2 inter (P_Skip included), 3 I_PCM
+   * - 49:34
+     - Intra 4x4 prediction modes of blocks 10, 11, 14 and 15; 2 for every other kind
+   * - 63:50
+     - zero
+   * - 95:64, 127:96, 159:128, 191:160
+     - vectors of blocks 10, 11, 14 and 15: horizontal component in the low 16 bits, vertical in the high 16
+       bits, zero for a macroblock that is not inter
+   * - 195:192
+     - ``ref_idx_l0`` of the bottom-left 8x8 quadrant (blocks 10 and 11)
+   * - 199:196
+     - ``ref_idx_l0`` of the bottom-right 8x8 quadrant (blocks 14 and 15)
+   * - 255:200
+     - zero
+
+186 bits carry information. An intra or I_PCM neighbour is available for vector prediction with reference
+index -1, which no ``ref_idx_l0`` equals, and vector 0. An I_PCM neighbour counts as 16 coefficients in every
+block for ``nC``, and as an intra macroblock other than Intra 4x4 for mode prediction. With
+``constrained_intra_pred_flag`` set, an inter neighbour (P_Skip included) makes an Intra 4x4 block take
+mode 2.
+
+Motion-vector unit registers
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - content
+   * - left neighbour
+     - kind, vectors of the right column (blocks 5, 7, 13, 15), ``ref_idx_l0`` of the right quadrants (1 and
+       3), the four luma and four chroma counts of the right column, and the four Intra 4x4 modes of the right
+       column
+   * - current macroblock
+     - sixteen 4x4 vectors, four quadrant ``ref_idx_l0`` values, and a decoded flag for each 4x4 block
+   * - partition list
+     - shape, ``mbPartIdx`` and ``subMbPartIdx`` of each MVD of the macroblock in order, up to 16, from which
+       MBEND sends the vector records
+
+The left kind is used as the above entry's kind is, so a P_Skip beside an Intra 4x4 left neighbour takes the
+left neighbour as available with reference index -1.
+
+Vector prediction
+-----------------
+
+Each MVD predicts the vector of one partition or sub-partition by the standard's rules (H.264, 8.4.1.3), adds
+the difference and writes the vector into every 4x4 block that the partition covers. The neighbours are
+taken at the partition's corners: A left of its upper-left block, B above it, C above and right of its
+upper-right block at the partition's prediction width, and D above and left of its upper-left block. A
+neighbour inside the current macroblock is available only when its block has been decoded, and one in the
+macroblock to the right of the current row, or beyond the picture or before the slice's first macroblock, is
+not available. C is replaced by D when C is not available. The directional rules of 16x8 and 8x16 and the
+median rule (one matching reference index takes its vector; B and C both unavailable with A available takes
+A) follow the standard. P_Skip is predicted as in ``vld``.
+
+Instruction set
+---------------
+
+The derivative's microinstruction keeps ``vld``'s fields and operations, with a 10-bit ``target`` and a
+30-bit ``operand``.
+
+.. list-table:: Instruction fields of vld_wide
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:59
+     - ``op``
+   * - 58:54
+     - ``rd``
+   * - 53:49
+     - ``ra``
+   * - 48:44
+     - ``rb``
+   * - 43:40
+     - ``flow``
+   * - 39:30
+     - ``target``, a microcode address of 0 to 1,023
+   * - 29:0
+     - ``operand``
+
+The assembler takes the target width and the image size (``vld``: 9 bits and 512 words; ``vld_wide``: 10
+bits and 1,024 words) as the level's setting, so ``vld``'s images assemble exactly as released. TSTAGE keeps
+its layout (``instruction[47:0]`` into slot ``instruction[50:48]``).
+
+Operations that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - result ``R`` and action in vld_wide
+   * - 16
+     - MBEND
+     - as in ``vld``, with ``operand[6]`` I_PCM: the macroblock's context kind is I_PCM. With the vectors flag
+       it sends one vector record for each MVD of the macroblock, in order, or one record from MVSKIP. With
+       the vectors flag and neither, it sends one record with reference 0 and vector 0
+   * - 21
+     - MVD
+     - 0. Vector of one partition or sub-partition: ``ref_idx_l0`` in ``reg[rd][3:0]`` (``rd`` is a source
+       here and is not written), ``mvd`` in ``reg[ra]`` (horizontal) and ``reg[rb]`` (vertical).
+       ``operand[1:0]`` macroblock partition shape (0 16x16, 1 16x8, 2 8x16, 3 8x8), ``operand[3:2]``
+       ``mbPartIdx``, ``operand[5:4]`` sub-macroblock shape for shape 3 (0 8x8, 1 8x4, 2 4x8, 3 4x4),
+       ``operand[7:6]`` ``subMbPartIdx``
+   * - 28
+     - PCM
+     - 0. I_PCM samples: advances to the next byte boundary of the unit (``pcm_alignment_zero_bit`` is not
+       checked), then reads 384 samples of 8 bits, one a cycle, as coefficients 0 to 383 of the current store
+       half, and sets the total coefficient count of every luma and chroma block of the macroblock to 16 for
+       ``nC``. The sequencer waits until it is done. A read past the end of the unit sets the unit's error flag
+
+Records
+-------
+
+.. list-table:: Motion vector record (kind 3) of vld_wide
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 91:88
+     - ``mbPartIdx``: 0 for 16x16 and P_Skip, 0 or 1 for 16x8 (upper, lower) and 8x16 (left, right), 0 to 3
+       for the 8x8 quadrants
+   * - 87:84
+     - ``ref_idx_l0`` (0 for P_Skip and MPEG-2)
+   * - 83:68
+     - horizontal component, signed 16 bits
+   * - 67:52
+     - vertical component, signed 16 bits
+   * - 51:50
+     - ``subMbPartIdx`` (0 unless the shape is 8x4, 4x8 or 4x4)
+   * - 49:47
+     - shape: 0 16x16 (also P_Skip and MPEG-2), 1 16x8, 2 8x16, 3 8x8, 4 8x4, 5 4x8, 6 4x4
+
+An H.264 P macroblock sends one vector record for each partition or sub-partition in decoding order, up to 16.
+The header record of an I_PCM macroblock has ``mb_type`` 25 in an I slice and 30 in a P slice, the intra flag,
+``QP_Y`` unchanged (it has no ``mb_qp_delta``), coded block pattern 0 and ``intra_chroma_pred_mode`` 0.
+
+I_PCM on the coefficient port
+-----------------------------
+
+An I_PCM macroblock drains as 48 beats like any 4:2:0 H.264 macroblock. Sample ``k`` of the macroblock in
+stream order (256 luma samples in raster order, then 64 Cb and 64 Cr samples in raster order) is coefficient
+``k``: beat ``k / 8``, lane ``k mod 8`` (bits ``[16 * (k mod 8) + 15 : 16 * (k mod 8)]``), zero-extended to 16
+bits. The receiver tells the beats of an I_PCM macroblock from coefficients by the ``mb_type`` of the header
+record that owns them.
+
+MPEG-2 stray start codes
+------------------------
+
+In a sequence header or picture unit, the firmware searches past the header for extension and user data
+start codes. A byte-aligned start code prefix (0x000001) followed by any other code ends the unit with
+status 2 (syntax error), as a fault in a header unit: only the unit-end record is sent, and the unit's
+quantiser matrix records do not take effect. ``vld`` passes over such a start code.
+
+Interface changes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - vld_wide
+   * - ``ID`` (0x000)
+     - 0x564C5701
+   * - ``UC_ADDR`` (0x010)
+     - ``[9:0]`` microcode address of the next write; the image is 1,024 words at addresses 0 to 1,023
+
+H.264 support adds the macroblock types P_L0_L0_8x16, P_8x8 and P_8x8ref0 with every sub-macroblock type,
+I_PCM in I and P slices, and up to 16 active references (``num_ref_idx_l0_active_minus1`` up to 15; a P slice
+with more is parsed to the end of its header and ends with status 1). Still unsupported, with status 1 as in
+``vld``: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, chroma formats other than
+4:2:0, weighted prediction, reference list modification, adaptive reference marking and scaling matrices.
