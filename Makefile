@@ -298,6 +298,7 @@ clean:
 
 include scripts/checks.mk
 include flow/eco.mk
+include flow/wide.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them. Generated files must equal what their generators write.

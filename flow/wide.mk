@@ -1,0 +1,157 @@
+# DERIVATIVE vld_wide
+# The derivative is built in a run folder, build/wide/run, that stands in for the project's root. Its flow/
+# and constraints/ are the released files with the whole files of wide/flow and wide/constraints laid over
+# them, tools/ and scripts/ are copies of the project's, the sources link to the derivative's tree, and
+# build/ links to build/wide/build. The released Makefile's recipes then run there unchanged, with their
+# stamps and logs under build/wide/build, and release builds stay as they are.
+WIDE := $(BUILD)/wide
+WIDE_SRC := $(WIDE)/src
+WIDE_RUN := $(WIDE)/run
+WIDE_DESIGN := $(WIDE)/design.json
+WIDE_STAMPS := $(WIDE)/stamps
+WIDE_LOGS := $(WIDE)/logs
+WIDE_TOP := vld_wide
+WIDE_SOURCES := rtl tb model tests fw design.json tools/bench_sim.sh wide tests/cases/wide eco
+WIDE_LINKS := rtl tb model tests fw design.json
+WIDE_FOLDERS := flow constraints tools scripts
+
+# Paths inside the run folder, where build/ is the derivative's.
+WIDE_VARS = SYNTH_NETLIST=build/synth/$(WIDE_TOP).v UPF=constraints/$(WIDE_TOP).upf \
+    SIGNOFF_OUT=build/signoff/$(WIDE_TOP) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
+WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_RUN) -f $(CURDIR)/Makefile $(WIDE_VARS)
+WIDE_FLOW := $(WIDE)/build/flow
+
+.PHONY: wide-source wide-design wide-run wide-synth wide-upf wide-floorplan wide-pdn wide-scan wide-place wide-timing
+.PHONY: wide-cts wide-route wide-eco wide-finish wide-placed-checks wide-equiv wide-early wide-checks wide-signoff
+.PHONY: wide-ci wide-clean
+
+# wide_stage: name, input files, result, command
+# As run_stage, with stamps and logs in the derivative's own folder.
+define wide_stage
+	@mkdir -p $(WIDE_STAMPS) $(WIDE_LOGS)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(WIDE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(WIDE_STAMPS)/$(1); \
+	    start=$$(date +%s); \
+	    if $(4) > $(WIDE_LOGS)/$(1).log 2>&1; then \
+	        echo "$$sum" > $(WIDE_STAMPS)/$(1); \
+	        echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(WIDE_LOGS)/$(1).log"; \
+	    else \
+	        tail -20 $(WIDE_LOGS)/$(1).log; \
+	        echo "$(1): failed after $$(( $$(date +%s) - start )) s, log $(WIDE_LOGS)/$(1).log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+# TREE AND DESIGN FILE
+# Release 1.1's patched copy with the derivative's committed files laid over it. The derivative's flow
+# files reach the run folder, not the tree, so they do not count here.
+WIDE_SOURCE_FILES = $(shell git ls-files $(WIDE_SOURCES) | grep -Ev '^wide/(flow|constraints)/')
+
+wide-source:
+	$(call wide_stage,wide_source,$(WIDE_SOURCE_FILES) scripts/wide_source.sh scripts/eco_source.sh flow/wide.mk,\
+	    $(WIDE_SRC)/design.json,scripts/wide_source.sh $(WIDE_SRC))
+	@grep -E '^(eco_source|wide_source):' $(WIDE_LOGS)/wide_source.log | tail -2
+
+# Sign-off reads the tree through a design file whose paths count from the project's root.
+wide-design: wide-source
+	@python3 scripts/eco_design.py $(WIDE_SRC) $(WIDE_DESIGN)
+
+# RUN FOLDER
+# Copies are made again on every call, and a file is replaced only where its content differs, so that a
+# run under way keeps its scripts. The derivative's files replace released ones of the same name. The
+# proof script names the released top, so the run folder's copy names the derivative's.
+wide-run:
+	@[ -f $(WIDE_SRC)/design.json ] || { echo "wide-run: no derivative tree in $(WIDE_SRC) (make wide-source)"; exit 1; }
+	@mkdir -p $(WIDE)/build $(WIDE_RUN)
+	@for name in $(WIDE_LINKS); do ln -sfn ../src/$$name $(WIDE_RUN)/$$name; done
+	@ln -sfn ../build $(WIDE_RUN)/build
+	@for folder in $(WIDE_FOLDERS); do \
+	    rm -rf $(WIDE_RUN)/.stage && mkdir -p $(WIDE_RUN)/.stage $(WIDE_RUN)/$$folder || exit 1; \
+	    cp -pr $$folder/. $(WIDE_RUN)/.stage/ || exit 1; \
+	    [ ! -d wide/$$folder ] || cp -pr wide/$$folder/. $(WIDE_RUN)/.stage/ || exit 1; \
+	    [ $$folder != tools ] || sed -i 's/\<vld\>/$(WIDE_TOP)/g' $(WIDE_RUN)/.stage/equiv.sh || exit 1; \
+	    ( cd $(WIDE_RUN)/.stage && find . -type f ) | while read -r file; do \
+	        mkdir -p $$(dirname $(WIDE_RUN)/$$folder/$$file); \
+	        cmp -s $(WIDE_RUN)/.stage/$$file $(WIDE_RUN)/$$folder/$$file || cp -p $(WIDE_RUN)/.stage/$$file $(WIDE_RUN)/$$folder/$$file; \
+	    done; \
+	    ( cd $(WIDE_RUN)/$$folder && find . -type f ) | while read -r file; do \
+	        [ -f $(WIDE_RUN)/.stage/$$file ] || rm -f $(WIDE_RUN)/$$folder/$$file; \
+	    done; \
+	done; rm -rf $(WIDE_RUN)/.stage
+
+# SYNTHESIS AND UPF
+wide-synth: wide-source wide-run
+	@$(WIDE_MAKE) synth
+
+# The UPF names every clamp of the derivative's synthesized netlist; it is committed with its generator.
+wide-upf: wide-synth
+	python3 wide/flow/write_upf.py $(WIDE)/build/synth/$(WIDE_TOP).v wide/constraints/$(WIDE_TOP).upf
+
+# LAYOUT
+# Each stage is the released recipe of the same name, run in the run folder.
+WIDE_STAGES := floorplan pdn scan place timing cts route eco finish
+
+$(addprefix wide-,$(WIDE_STAGES)): wide-%: wide-source wide-run
+	@$(WIDE_MAKE) $*
+
+# CHECKS OF THE PLACED DESIGN
+# The floorplan and scan targets of the derivative's outline and macros, the timing step on every mode,
+# and each check seen to fail on its bad input.
+WIDE_PLACED_CHECKS := timing check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check
+
+wide-placed-checks: wide-source wide-run
+	@$(WIDE_MAKE) place
+	@status=0; \
+	for target in $(WIDE_PLACED_CHECKS); do $(WIDE_MAKE) $$target || status=1; done; \
+	exit $$status
+
+# EQUIVALENCE
+# The placed netlist with its scan chains stitched, against the derivative's RTL.
+wide-equiv: wide-source wide-run
+	@$(WIDE_MAKE) equiv-place
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed DEF in every mode.
+WIDE_SIGNOFF := $(WIDE)/signoff
+
+wide-early: wide-design wide-place
+	signoff run signoff/$(WIDE_TOP).toml --early $(WIDE_FLOW)/place.def --out $(WIDE_SIGNOFF)/early -j $(THREADS)
+
+# OWN CHECKS
+# The project's own checks on the derivative's layout, run in the run folder, so that the netlists,
+# layouts, gate-level benches, firmware images and cases are the derivative's. One check alone, for the
+# faults of its sign-off: make wide-check-NAME.
+wide-checks: wide-run
+	@$(WIDE_MAKE) checks
+
+wide-check-%: wide-run
+	@$(WIDE_MAKE) $*
+
+# SIGN-OFF
+# The derivative from its tree to GDS, its whole sign-off, then its own checks. Every part runs, and any
+# failing fails the target.
+WIDE_SIGNOFF_FLAGS ?=
+
+wide-signoff: wide-design wide-finish
+	@status=0; mkdir -p $(WIDE_LOGS); \
+	signoff run signoff/$(WIDE_TOP).toml --out $(WIDE)/build/signoff/$(WIDE_TOP) -j $(THREADS) $(WIDE_SIGNOFF_FLAGS) \
+	    > $(WIDE_LOGS)/signoff.log 2>&1 || status=1; \
+	cat $(WIDE_LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory wide-checks || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# Lock, design and bench of the derivative's sign-off, its flow through global placement with the checks
+# of the placed design, the proof of the placed netlist and the early sign-off.
+wide-ci: wide-design
+	@status=0; \
+	signoff run signoff/$(WIDE_TOP).toml --only lock,design,bench --out $(WIDE_SIGNOFF)/ci -j $(THREADS) || status=1; \
+	for target in wide-placed-checks wide-equiv wide-early; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+wide-clean:
+	rm -rf $(WIDE)
