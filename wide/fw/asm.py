@@ -782,7 +782,7 @@ def report(name, assembler, kinds):
     return "\n".join(lines)
 
 
-IMAGES = ("h264", "mpeg2", "fl_rate", "eg_rate", "vlc_rate")
+IMAGES = ("h264", "mpeg2", "fl_rate", "eg_rate", "vlc_rate", "isa")
 
 
 def assemble_file(source, output, listing_path=None, level=DEFAULT_LEVEL, check=False):

@@ -9,6 +9,13 @@
 .reg REF1, r8
 .reg MVX1, r9
 .reg MVY1, r10
+.reg REFS, r5               # P_8x8: ref_idx_l0 of the quadrants, four bits each, quadrant 0 lowest
+.reg MVX, r6
+.reg MVY, r7
+.reg SUB0, r8               # P_8x8: sub_mb_type of each quadrant
+.reg SUB1, r9
+.reg SUB2, r10
+.reg SUB3, r3
 .reg REFMAX, r11            # num_ref_idx_l0_active_minus1
 .reg NAL, r12               # NAL unit header byte
 .reg SPS_ID, r12            # seq_parameter_set_id << 24 while an SPS is parsed
@@ -77,6 +84,61 @@
     sub QP, QP, 52 ; jump \back
 \@low:
     add QP, QP, 52 ; jump \back
+.endm
+
+# REF_IDX_L0 OF TWO PARTITIONS
+.macro two_refs done
+    mov REF0, 0
+    mov REF1, 0
+    mov r0, REFMAX ; bz \done
+    te REF0, REFMAX
+    te REF1, REFMAX
+    sltu r0, REFMAX, REF0 ; bnz syntax_error
+    sltu r0, REFMAX, REF1 ; bnz syntax_error
+.endm
+
+# REF_IDX_L0 OF ONE MORE QUADRANT, INTO REFS AT A SHIFT
+.macro quadrant_ref shift
+    te T1, REFMAX
+    sltu r0, REFMAX, T1 ; bnz syntax_error
+    shl T1, T1, \shift
+    or REFS, REFS, T1
+.endm
+
+# VECTORS OF ONE 8X8 QUADRANT
+# A dispatch on its sub_mb_type, then one MVD for each sub-partition, with ref_idx_l0 in REFS[3:0].
+.macro quadrant index, type, done
+    mov r0, \type ; disp \@types
+\@types:
+    jump \@8x8
+    jump \@8x4
+    jump \@4x8
+    sub_vector \index, 4x4, 0
+    sub_vector \index, 4x4, 1
+    sub_vector \index, 4x4, 2
+    se MVX
+    se MVY
+    mvd REFS, MVX, MVY, 8x8, \index, 4x4, 3 ; jump \done
+\@8x8:
+    se MVX
+    se MVY
+    mvd REFS, MVX, MVY, 8x8, \index, 8x8, 0 ; jump \done
+\@8x4:
+    sub_vector \index, 8x4, 0
+    se MVX
+    se MVY
+    mvd REFS, MVX, MVY, 8x8, \index, 8x4, 1 ; jump \done
+\@4x8:
+    sub_vector \index, 4x8, 0
+    se MVX
+    se MVY
+    mvd REFS, MVX, MVY, 8x8, \index, 4x8, 1 ; jump \done
+.endm
+
+.macro sub_vector index, shape, part
+    se MVX
+    se MVY
+    mvd REFS, MVX, MVY, 8x8, \index, \shape, \part
 .endm
 
 # RESET ENTRY
@@ -433,7 +495,7 @@ slice_checks:
     eou T1
     and r0, T1, 2 ; bnz unit_syntax_error
     mov r0, T2 ; bnz slice_first
-    sltu r0, REFMAX, 4 ; bz unit_unsupported    # more than four reference pictures
+    sltu r0, REFMAX, 16 ; bz unit_unsupported   # more than 16 reference pictures
     and r0, PPSF, PPS_WEIGHTED ; bnz unit_unsupported
 slice_first:
     sltu r0, T3, TOTAL ; bz unit_syntax_error
@@ -479,7 +541,11 @@ slice_row_done:
     shl T1, MAX_REFS, 1
     or PAR_MID, PAR_MID, T1
     mov r0, T2 ; bnz slice_record
-    shl T1, REFMAX, 18
+    and T1, REFMAX, 3
+    shl T1, T1, 18
+    or PAR_HIGH, PAR_HIGH, T1
+    shr T1, REFMAX, 2
+    shl T1, T1, 26
     or PAR_HIGH, PAR_HIGH, T1
 slice_record:
     record PAR_HIGH, PAR_MID, PAR_LOW, param, last
@@ -548,10 +614,15 @@ intra16_qp_wrap:
     qp_wrap intra16_resid
 intra16_pcm:
     seq r0, T1, 25 ; bz syntax_error
-unsupported:
+
+# I_PCM: mb_type 25 of an I slice or 30 of a P slice, QP_Y unchanged
+pcm_mb:
     mov CBP, 0
     mov CHROMA_PRED, 0
-    mbend unsupported ; jump unit_end
+    pcm
+    mbend pcm|coded
+    mov r0, T2 ; bnz intra16_i_done
+    jump p_done
 syntax_error:
     and MODE, MODE, NOT_INTRA
     sltu r0, MB_TYPE, 64 ; bnz syntax_error_send
@@ -636,9 +707,9 @@ p_other:
     sub r0, MB_TYPE, 1 ; disp p_types
 p_types:
     and MODE, MODE, NOT_INTRA ; jump p_16x8      # 1 P_L0_L0_16x8
-    and MODE, MODE, NOT_INTRA ; jump unsupported # 2 P_L0_L0_8x16
-    and MODE, MODE, NOT_INTRA ; jump unsupported # 3 P_8x8
-    and MODE, MODE, NOT_INTRA ; jump unsupported # 4 P_8x8ref0
+    and MODE, MODE, NOT_INTRA ; jump p_8x16      # 2 P_L0_L0_8x16
+    and MODE, MODE, NOT_INTRA ; jump p_8x8       # 3 P_8x8
+    and MODE, MODE, NOT_INTRA ; jump p_8x8       # 4 P_8x8ref0
     or MODE, MODE, MODE_INTRA ; jump p_inxn      # 5 I_NxN
 p_intra:
     sltu r0, T1, 26 ; bz syntax_error
@@ -657,20 +728,24 @@ p_inxn_qp_wrap:
     qp_wrap p_inxn_resid
 
 p_16x8:
-    mov REF0, 0
-    mov REF1, 0
-    mov r0, REFMAX ; bz p_16x8_mvd
-    te REF0, REFMAX
-    te REF1, REFMAX
-    sltu r0, REFMAX, REF0 ; bnz syntax_error
-    sltu r0, REFMAX, REF1 ; bnz syntax_error
+    two_refs p_16x8_mvd
 p_16x8_mvd:
     se MVX0
     se MVY0
     se MVX1
     se MVY1
-    mvd REF0, MVX0, MVY0, upper
-    mvd REF1, MVX1, MVY1, lower
+    mvd REF0, MVX0, MVY0, 16x8, 0
+    mvd REF1, MVX1, MVY1, 16x8, 1 ; jump p_inter_residual
+
+p_8x16:
+    two_refs p_8x16_mvd
+p_8x16_mvd:
+    se MVX0
+    se MVY0
+    se MVX1
+    se MVY1
+    mvd REF0, MVX0, MVY0, 8x16, 0
+    mvd REF1, MVX1, MVY1, 8x16, 1
 
 p_inter_residual:
     me CBP, inter ; bz p_inter_end
@@ -687,3 +762,36 @@ p_done:
     jump unit_end
 p_inter_qp_wrap:
     qp_wrap p_inter_resid
+
+# P_8X8 AND P_8X8REF0
+# The four sub_mb_type values come first, then the four ref_idx_l0 values unless the type is P_8x8ref0,
+# then the vectors quadrant by quadrant. One test of all four types suffices, since every type below 4
+# leaves bits 31:2 of their OR clear.
+p_8x8:
+    ue SUB0
+    ue SUB1
+    ue SUB2
+    ue SUB3
+    or T1, SUB0, SUB1
+    or T1, T1, SUB2
+    or T1, T1, SUB3
+    sltu r0, T1, 4 ; bz syntax_error
+    mov REFS, 0
+    seq r0, MB_TYPE, 4 ; bnz p_8x8_q0
+    mov r0, REFMAX ; bz p_8x8_q0
+    te REFS, REFMAX
+    sltu r0, REFMAX, REFS ; bnz syntax_error
+    quadrant_ref 4
+    quadrant_ref 8
+    quadrant_ref 12
+p_8x8_q0:
+    quadrant 0, SUB0, p_8x8_q1
+p_8x8_q1:
+    shr REFS, REFS, 4
+    quadrant 1, SUB1, p_8x8_q2
+p_8x8_q2:
+    shr REFS, REFS, 4
+    quadrant 2, SUB2, p_8x8_q3
+p_8x8_q3:
+    shr REFS, REFS, 4
+    quadrant 3, SUB3, p_inter_residual

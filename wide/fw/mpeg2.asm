@@ -19,6 +19,7 @@
 .reg MASK, r3               # header units only: the matrices of the next flag
 .reg VALUES, r5             # header units only: four matrix values
 .reg PROGRESSIVE, r6        # header units only: progressive_sequence
+.reg PREFIX, r12            # header units only: the 24 bits ahead of the search's next byte
 
 # SEQUENCE FLAGS
 # chroma_format in [2:1], picture height in macroblocks in [25:16]
@@ -509,18 +510,26 @@ unit_discard:
     nextunit discard ; jump unit_start
 
 # EXTENSION SEARCH
-# Returns the next extension_start_code_identifier in T4, or at the end of the unit -3, and -1 after a read
-# past the end. EOU is tested before each byte, so that nothing is read past the end of the unit.
+# Returns the next extension_start_code_identifier in T4, or at the end of the unit -3, -1 after a read
+# past the end and -2 at a start code other than an extension or user data start code. Each caller
+# takes every negative value other than -3 as a syntax error. EOU is tested before each byte, so that
+# nothing is read past the end of the unit.
 scan:
     align
 scan_byte:
     eou T4 ; bnz scan_end
     peek T4, 32
     seq r0, T4, 0x1B5 ; bnz scan_extension
+    shr PREFIX, T4, 8
+    seq r0, PREFIX, 1 ; bz scan_next
+    seq r0, T4, 0x1B2 ; bz scan_stray        # user data is searched past
+scan_next:
     skip 8 ; jump scan_byte
 scan_extension:
     skip 32
     getu T4, 4 ; ret
+scan_stray:
+    mov T4, -2 ; ret
 scan_end:
     sub T4, T4, 4 ; ret
 
@@ -574,7 +583,7 @@ sequence_scan:
 
 # The checks follow the whole unit, as a fault inside it comes first.
 sequence_checks:
-    add r0, T4, 3 ; bnz unit_syntax_error               # read past the end
+    add r0, T4, 3 ; bnz unit_syntax_error               # read past the end, stray start code
     sltu r0, T3, 4 ; bz unit_unsupported                # no sequence extension: MPEG-1
     mov EXTRA, 1            # 4:2:0 none, 4:2:2 two, 4:4:4 six
     shl EXTRA, EXTRA, T3
@@ -642,7 +651,7 @@ picture_error:
     mov SEQF, SEQ_NONE ; jump unit_syntax_error
 
 picture_checks:
-    add r0, T4, 3 ; bnz picture_error               # read past the end
+    add r0, T4, 3 ; bnz picture_error               # read past the end, stray start code
     mov r0, PTYPE ; bz unit_unsupported
     and MODE, SEQF, 0x6
     shr T2, T1, 3
