@@ -43,8 +43,10 @@ write. The read word is selected by those bits registered with the fetch.
 
 Column ``x`` of the above-row context is in bank ``x mod 2`` at row ``x / 2``, so the entries of ``x`` and
 ``x + 1`` are read in one cycle. Each bank is two macros side by side: bits ``[127:0]`` of the entry in the
-low macro and ``[255:128]`` in the high one. The entry of column ``x - 1`` is held in a register before the
-current macroblock overwrites it, for the above-left neighbour.
+low macro and ``[255:128]`` in the high one. Each macroblock reads its own column's entry as its above
+neighbour and holds that entry in a register when its MBEND overwrites the column, so the next macroblock
+takes its above-left neighbour from the register. At column 0, and for the first macroblock of a slice, the
+above-left neighbour comes from the availability rules alone.
 
 The table macro rows 496 to 511, which ``vld`` kept for the upper vector bits, return to the firmware.
 
@@ -79,8 +81,8 @@ Context entry
 186 bits carry information. An intra or I_PCM neighbour is available for vector prediction with reference
 index -1, which no ``ref_idx_l0`` equals, and vector 0. An I_PCM neighbour counts as 16 coefficients in every
 block for ``nC``, and as an intra macroblock other than Intra 4x4 for mode prediction. With
-``constrained_intra_pred_flag`` set, an inter neighbour (P_Skip included) makes an Intra 4x4 block take
-mode 2.
+``constrained_intra_pred_flag`` set, an inter neighbour (P_Skip included) makes the predicted mode of an
+Intra 4x4 block 2, and ``prev_intra4x4_pred_mode_flag`` and ``rem_intra4x4_pred_mode`` then apply as usual.
 
 Motion-vector unit registers
 ----------------------------
@@ -196,6 +198,10 @@ Records
      - shape: 0 16x16 (also P_Skip and MPEG-2), 1 16x8, 2 8x16, 3 8x8, 4 8x4, 5 4x8, 6 4x4
 
 An H.264 P macroblock sends one vector record for each partition or sub-partition in decoding order, up to 16.
+
+The H.264 parameter record (kind 4) carries ``num_ref_idx_l0_active_minus1`` of a P slice in two places:
+bits ``[1:0]`` in ``[83:82]`` as in ``vld``, and bits ``[3:2]`` in ``[91:90]``, which are zero in ``vld``'s
+record. Every other record is as in ``vld``.
 The header record of an I_PCM macroblock has ``mb_type`` 25 in an I slice and 30 in a P slice, the intra flag,
 ``QP_Y`` unchanged (it has no ``mb_qp_delta``), coded block pattern 0 and ``intra_chroma_pred_mode`` 0.
 
@@ -213,8 +219,9 @@ MPEG-2 stray start codes
 
 In a sequence header or picture unit, the firmware searches past the header for extension and user data
 start codes. A byte-aligned start code prefix (0x000001) followed by any other code ends the unit with
-status 2 (syntax error), as a fault in a header unit: only the unit-end record is sent, and the unit's
-quantiser matrix records do not take effect. ``vld`` passes over such a start code.
+status 2 (syntax error), as a fault in a header unit. Quantiser matrix records already read are sent, as on
+an overrun, and the unit-end record with status 2 keeps them from taking effect. ``vld`` passes over such a
+start code.
 
 Interface changes
 -----------------
@@ -225,7 +232,8 @@ Interface changes
    * - register
      - vld_wide
    * - ``ID`` (0x000)
-     - 0x564C5701
+     - 0x564C5702: ``ID[15:8]`` is 0x57 for the derivative, and ``ID[7:0]`` is 2 because the derivative decodes
+       every ``level_prefix`` up to 19 as release 1.1 does
    * - ``UC_ADDR`` (0x010)
      - ``[9:0]`` microcode address of the next write; the image is 1,024 words at addresses 0 to 1,023
 
