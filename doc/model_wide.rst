@@ -93,6 +93,8 @@ Rules we fixed
   release 1.1. P_8x8ref0 reads no ``ref_idx_l0``, also with several references.
 - ``sub_mb_type`` above 3 is a syntax error of the macroblock (status 2), as ``mb_type`` beyond the slice
   type's range is.
+- The prediction width of a sub-partition of P_8x8ref0 is the sub-partition's width, as in P_8x8, so both
+  types predict alike and differ only in the reference indices.
 - The parameter record keeps ``num_ref_idx_l0_active_minus1[1:0]`` in bits 83:82 and carries bits 3:2 in
   bits 91:90, which are zero in release 1.1. So a slice with at most four references sends the record of
   release 1.1.
