@@ -384,6 +384,41 @@ def partitions_h264(rng):
     return encoder.units, expect
 
 
+# CYCLES OF EACH MACROBLOCK TYPE
+# One slice a type, of 33 macroblocks without residual, every vector its own prediction, so that each
+# difference is a one-bit code. The simulator's cycles of a slice divided by its macroblocks give the type's
+# cycles.
+TIMING_TYPES = [("16x16", None, 1), ("16x8", None, 1), ("8x16", None, 1), ("8x8", [0, 0, 0, 0], 1),
+                ("8x8", [1, 1, 1, 1], 1), ("8x8", [2, 2, 2, 2], 1), ("8x8", [3, 3, 3, 3], 1),
+                ("8x8ref0", [0, 0, 0, 0], 2), ("16x16", None, 16), ("16x8", None, 16), ("8x16", None, 16),
+                ("8x8", [0, 0, 0, 0], 16), ("8x8", [3, 3, 3, 3], 16)]
+
+
+def timing_h264(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    empty = plans.Density(block=0.0, chroma=0.0, empty_pattern=0.0, qp_delta=0.0)
+    encoder.sequence_parameter_set(profile=77, level=40, width=11, height=3, log2_max_frame_num=4, poc_type=2)
+    encoder.picture_parameter_set(identifier=0, references=1)
+
+    def same(predicted):
+        return predicted
+
+    for shape, sub_types, references in TIMING_TYPES:
+        encoder.new_picture(pps=0)
+        if sub_types is None:
+            partitions = [(references - 1, same)] * (1 if shape == "16x16" else 2)
+        else:
+            partitions = [(references - 1, [same] * (1, 2, 2, 4)[sub_type]) for sub_type in sub_types]
+        macroblocks = [plans.inter(rng, empty, shape, partitions, sub_types=sub_types) for _ in range(33)]
+        encoder.slice(macroblocks, 0, SLICE_P, pps=0, frame_num=1, references=references)
+    for slice_type in (SLICE_I, SLICE_P):
+        encoder.new_picture(pps=0)
+        encoder.slice([plans.pcm(rng) for _ in range(33)], 0, slice_type, pps=0, idr=slice_type == SLICE_I,
+                      frame_num=1, nal_ref_idc=1)
+    return encoder.units, expect
+
+
 def mpeg2_unit(encoder, writer, status):
     writer.align_zero()
     encoder.units.append(writer.tobytes())
@@ -635,7 +670,7 @@ def syntax_mpeg2(rng):
 CASES = {"fw_headers": (header_variants, "h264"), "fw_unsupported": (unsupported_h264, "h264"),
          "fw_unsupported_mpeg2": (unsupported_mpeg2, "mpeg2"), "fw_syntax": (syntax_h264, "h264"),
          "fw_syntax_mpeg2": (syntax_mpeg2, "mpeg2"), "fw_partitions": (partitions_h264, "h264"),
-         "fw_stray_mpeg2": (stray_mpeg2, "mpeg2")}
+         "fw_stray_mpeg2": (stray_mpeg2, "mpeg2"), "fw_timing": (timing_h264, "h264")}
 
 
 def write_case(name, root, check=False):

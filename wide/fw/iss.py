@@ -412,6 +412,7 @@ class Machine:
         self.skip_vector = None
         self.modes = [2] * 16           # the last IMODES result, DC after reset
         self.mb_starts = []
+        self.unit_starts = []           # (cycle, macroblocks started) at each unit's first instruction
         self.mb_kinds = []
         self.notes = []
         self.overruns = 0
@@ -435,6 +436,7 @@ class Machine:
         if self.reader is not None and self.reader.overrun:
             self.overruns += 1
         self.unit_index += 1
+        self.unit_starts.append((self.cycles, len(self.mb_starts)))
         if self.unit_index >= len(self.units):
             self.reader = None
             self.done = True
@@ -891,6 +893,17 @@ def cycles_report(machine):
                                                    machine.drain_stall, machine.lanes))
 
 
+def units_report(machine):
+    """Cycles and macroblocks of each unit, from its first instruction to the next unit's, and the mean
+    cycles a macroblock of units that have macroblocks."""
+    lines = []
+    for index, ((start, first), (end, last)) in enumerate(zip(machine.unit_starts, machine.unit_starts[1:])):
+        count = last - first
+        mean = " %.1f a macroblock" % ((end - start) / count) if count else ""
+        lines.append("unit %d: %d cycles, %d macroblocks%s" % (index, end - start, count, mean))
+    return "\n".join(lines)
+
+
 def run_case(case, image_path, trace=False, lanes=4, long_codes=False):
     units = read_stream_hex(os.path.join(case, "stream.hex"))
     if image_path is None:
@@ -995,6 +1008,7 @@ def main(argv=None):
     parser.add_argument("--lanes", type=int, default=4, help="COEF_LANES for the drain model")
     parser.add_argument("--long-codes", action="store_true", help="count two cycles for every Exp-Golomb field")
     parser.add_argument("--tables", action="store_true", help="check fw/mpeg2.hex's tables against the model's")
+    parser.add_argument("--units", action="store_true", help="with --run, the cycles and macroblocks of each unit")
     arguments = parser.parse_args(argv)
     if arguments.check:
         status = 0
@@ -1015,6 +1029,8 @@ def main(argv=None):
             with open(os.path.join(arguments.out, "rec.hex"), "w") as handle:
                 handle.write("".join(line + "\n" for line in record_lines(machine.records)))
         print(cycles_report(machine))
+        if arguments.units:
+            print(units_report(machine))
         fields = sum(machine.field_counts.get(op, 0) for op in (1, 4, 5, 6, 7, 8))
         print("field operations %d in %d cycles, %.1f a 100 cycles" % (fields, machine.cycles,
                                                                         100.0 * fields / max(1, machine.cycles)))
