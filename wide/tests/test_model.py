@@ -332,6 +332,32 @@ class HandStreamTest(unittest.TestCase):
         ])
         self.assertEqual(output.beats, [])
 
+    def test_h264_16_references(self):
+        sps = assemble(*self.P_SPS)
+        # P_PPS with num_ref_idx_l0_default_active_minus1 15
+        pps = assemble(*(self.P_PPS[:6] + ("000010000",) + self.P_PPS[7:]))
+        head = ("0 10 00001", "1", "00110", "1", "0001")
+        tail = ("0", "0", "1")
+        # 16 references by default, P_L0_16x16 with ref_idx_l0 15, then ref_idx_l0 16; then an override to 17
+        units = [assemble(*(head + ("0",) + tail + ("1", "1", "000010000", "1", "1", "1", "1"))),
+                 assemble(*(head + ("0",) + tail + ("1", "1", "000010001", "1", "1", "1", "1"))),
+                 assemble(*(head + ("1", "000010001") + tail + ("1", "1", "1", "1", "1", "1", "1")))]
+        output = decode_units([sps, pps] + units, "h264")
+        records = [word for _, word in output.records[2:]]
+        self.assertEqual((records[0] >> 90) & 3, 3)
+        self.assertEqual((records[0] >> 82) & 3, 3)
+        self.assertEqual([describe_record(word) for word in records[1:]], [
+            "header mb_x=0 mb_y=0 h264=1 skipped=0 intra=0 mb_type=0 quant=26 cbp=0 status=0 chroma=0",
+            "vector part=0 ref=15 mv=(0,0) sub=0 shape=16x16",
+            describe_record(records[3]),
+            describe_record(records[4]),
+            "header mb_x=0 mb_y=0 h264=1 skipped=0 intra=0 mb_type=0 quant=26 cbp=0 status=2 chroma=0",
+            describe_record(records[6]),
+            describe_record(records[7]),
+        ])
+        self.assertEqual([word >> 92 for word in records], [4, 1, 3, 15, 4, 1, 15, 15])
+        self.assertEqual([(word >> 46) & 3 for word in records if word >> 92 == 15], [0, 2, 1])
+
     def test_mpeg2_stray_start_codes(self):
         # (unit bytes after the header, identifier found or the fault)
         searches = [
