@@ -25,7 +25,8 @@ decodes as in release 1.1.
    * - ``streamgen.py``
      - the derivative's cases
    * - ``tests/test_model.py``
-     - hand-assembled P_8x8, P_L0_L0_8x16 and I_PCM streams, the stray start-code search, and every case
+     - hand-assembled P_8x8, P_L0_L0_8x16, I_PCM and 16-reference streams, the stray start-code search,
+       and every case
 
 H.264 P macroblocks
 -------------------
