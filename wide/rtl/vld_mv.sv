@@ -178,6 +178,8 @@ module vld_mv
   logic [6:0]   partitions [16];
   logic [4:0]   partition_count;
   logic [6:0]   partition_entry;
+  logic         partition_write;
+  logic         partition_shift;
   logic [2:0]   entry_shape;
   logic [1:0]   entry_part;
   logic [1:0]   entry_sub_part;
@@ -190,10 +192,8 @@ module vld_mv
   logic [4:0]   vector_records;
   logic [4:0]   record_index;
   logic [4:0]   record_total;
-  logic [4:0]   vector_index;
   logic         single_record;
   logic [31:0]  single_vector;
-  logic [6:0]   record_entry;
   logic [31:0]  record_vector;
   logic [3:0]   record_reference;
   logic [95:0]  unit_record;
@@ -580,17 +580,26 @@ module vld_mv
     end
   end
 
+  assign partition_write = (vector_fire | skip_fire) & ~partition_count[4];
+
   always_ff @(posedge clk) begin
     if (reset_q || start_capture) begin
       partition_count <= '0;
-    end else if ((vector_fire || skip_fire) && !partition_count[4]) begin
+    end else if (partition_write) begin
       partition_count <= partition_count + 5'd1;
     end
   end
 
+  // The list moves up one entry as each vector record leaves, so the record in flight is always entry 0
+  // and the record path has no list select.
+  assign partition_shift = (main_state == MAIN_RECORDS) & rec_ready & (record_index != 5'd0) &
+                           ~(send_modes & (record_index == 5'd1));
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if ((vector_fire || skip_fire) && !partition_count[4] && partition_count[3:0] == 4'(i)) begin
+      if (partition_shift) begin
+        partitions[i] <= partitions[(i + 1) % 16];
+      end else if (partition_write && partition_count[3:0] == 4'(i)) begin
         partitions[i] <= partition_entry;
       end
     end
@@ -724,12 +733,9 @@ module vld_mv
 
   // VECTOR RECORD
   // The vector and reference index of a partition are those of its upper-left 4x4 block.
-  assign vector_index = send_modes ? record_index - 5'd2 : record_index - 5'd1;
-  assign record_entry = partitions[vector_index[3:0]];
-
-  assign entry_shape    = record_entry[6:4];
-  assign entry_part     = record_entry[3:2];
-  assign entry_sub_part = record_entry[1:0];
+  assign entry_shape    = partitions[0][6:4];
+  assign entry_part     = partitions[0][3:2];
+  assign entry_sub_part = partitions[0][1:0];
 
   always_comb begin
     case (entry_shape)
