@@ -94,6 +94,10 @@ def tally_neighbours(trace, decoder, mb, shape, part, sub_shape, sub):
     c = decoder.partition_neighbour(x + width, y - 1)
     if not c.available:
         trace.tally["C replaced by D"] += 1
+        if x == 0 and y == 0 and decoder.partition_neighbour(-1, -1).available:
+            trace.tally["D from the above-left macroblock"] += 1
+    elif x + width == 16 and y == 0:
+        trace.tally["C from the above-right macroblock"] += 1
     for name, (nx, ny) in (("A", (x - 1, y)), ("B", (x, y - 1))):
         neighbour, _, _ = decoder.neighbour_address(nx, ny, 16)
         if neighbour is None:
@@ -242,6 +246,8 @@ def h264_trace(rng, width, height):
         constrained = 1 if rng.random() < 0.3 else 0
         decoder, reader = slice_decoder(trace, width, first, total, references, constrained)
         trace.tally["slice"] += 1
+        if first % width:
+            trace.tally["slice starting inside a row"] += 1
         for address in range(first, first + count):
             h264_macroblock(trace, rng, decoder, reader, address, width, references, constrained, rng.choice(choices))
         trace.unit_end(rng.getrandbits(32), 0, 0, count)

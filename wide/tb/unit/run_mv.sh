@@ -21,7 +21,8 @@ fi
 # Every trace's coverage lines are kept, and their sums are printed at the end.
 rm -f "$build/coverage.txt"
 for seed in $(seq 1 "$seeds"); do
-  for trace in "h264 --width $((seed * 23 % 61 + 1))" "h264 --width 480" "directed" "mpeg2"; do
+  for trace in "h264 --width $((seed * 23 % 61 + 1))" "h264 --width $((seed % 3 + 1))" "h264 --width 480" \
+      "directed" "mpeg2"; do
     if ! python3 tb/unit/mv_trace.py $trace --seed $seed --out "$build/trace" > "$build/trace.log" 2>&1; then
       echo "mv $trace seed $seed: TRACE FAIL"
       cat "$build/trace.log"
