@@ -116,7 +116,8 @@ neighbour inside the current macroblock is available only when its block has bee
 macroblock to the right of the current row, or beyond the picture or before the slice's first macroblock, is
 not available. C is replaced by D when C is not available. The directional rules of 16x8 and 8x16 and the
 median rule (one matching reference index takes its vector; B and C both unavailable with A available takes
-A) follow the standard. P_Skip is predicted as in ``vld``.
+A) follow the standard. Inside an 8x8 quadrant the prediction width is the sub-partition's width, for
+P_8x8ref0 as for P_8x8. P_Skip is predicted as in ``vld``.
 
 Instruction set
 ---------------
@@ -217,9 +218,12 @@ record that owns them.
 MPEG-2 stray start codes
 ------------------------
 
-In a sequence header or picture unit, the firmware searches past the header for extension and user data
-start codes. A byte-aligned start code prefix (0x000001) followed by any other code ends the unit with
-status 2 (syntax error), as a fault in a header unit. Quantiser matrix records already read are sent, as on
+In a sequence header or picture unit, the firmware searches past the header for extension start codes. The
+search looks at 32 bits at every byte boundary from where it starts to the end of the unit, with zeros past
+the end. An extension start code (0xB5) is taken, and a user data start code (0xB2) is passed over like other
+bytes. Any other start code prefix (0x000001) ends the unit with status 2 (syntax error) at once, as a fault
+in a header unit, also a prefix in the unit's last three bytes (code 0). A picture unit so ended drops the
+sequence, also for a B picture. Quantiser matrix records already read are sent, as on
 an overrun, and the unit-end record with status 2 keeps them from taking effect. ``vld`` passes over such a
 start code.
 
@@ -236,6 +240,9 @@ Interface changes
        every ``level_prefix`` up to 19 as release 1.1 does
    * - ``UC_ADDR`` (0x010)
      - ``[9:0]`` microcode address of the next write; the image is 1,024 words at addresses 0 to 1,023
+
+A ``sub_mb_type`` above 3 in a P slice is a syntax error of the macroblock (status 2), as a ``mb_type`` beyond
+the slice type's range is.
 
 H.264 support adds the macroblock types P_L0_L0_8x16, P_8x8 and P_8x8ref0 with every sub-macroblock type,
 I_PCM in I and P slices, and up to 16 active references (``num_ref_idx_l0_active_minus1`` up to 15; a P slice
