@@ -151,6 +151,24 @@ module mv_tb;
       end else if (kind == "H") begin
         code = $sscanf(line, "H %h", field0);
         unit_head = field0;
+      end else if (kind == "W") begin
+        code = $sscanf(line, "W %d", field0);
+        field1 = 0;
+        while (checked < field0 && field1 < 100000) begin
+          @(negedge clk);
+          field1++;
+        end
+        if (checked != field0) begin
+          $display("WAIT for %0d records ended at %0d", field0, checked);
+          errors++;
+        end
+      end else if (kind == "Z") begin
+        // The reset comes in the middle of a macroblock or between units, and the next command follows
+        // in the first cycle after it.
+        @(negedge clk);
+        rst = 1'b1;
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
       end
     end
     repeat (50) @(posedge clk);

@@ -248,10 +248,43 @@ def h264_trace(rng, width, height):
         trace.tally["slice"] += 1
         if first % width:
             trace.tally["slice starting inside a row"] += 1
+        cut = first + rng.randrange(count) if rng.random() < 0.15 else None
         for address in range(first, first + count):
+            if address == cut:
+                reset_inside(trace, rng, decoder, address, width)
+                break
             h264_macroblock(trace, rng, decoder, reader, address, width, references, constrained, rng.choice(choices))
-        trace.unit_end(rng.getrandbits(32), 0, 0, count)
+        else:
+            trace.unit_end(rng.getrandbits(32), 0, 0, count)
+            if rng.random() < 0.1:
+                reset(trace)
+                trace.tally["reset between units"] += 1
     return trace
+
+
+def reset(trace):
+    trace.lines.append("W %d" % len(trace.records))
+    trace.lines.append("Z")
+
+
+def reset_inside(trace, rng, decoder, address, width):
+    """A macroblock cut by a reset after some of its MVDs, with vectors still in the pipeline. It sends no
+    record, and its slice ends there."""
+    x, y = address % width, address // width
+    trace.register(REG_MB_X, x)
+    trace.register(REG_MB_Y, y)
+    trace.register(REG_MODE, 0x13)
+    trace.command(OP_MBSTART)
+    decoder.current = h264.Macroblock(address)
+    above, _, _ = decoder.neighbour_address(0, -1, 16)
+    left, _, _ = decoder.neighbour_address(-1, 0, 16)
+    trace.lines.append("A %d %d %x" % (left is not None, above is not None,
+                                       trace.counts_by_column[x] if above is not None else 0))
+    for part in range(rng.randint(0, 4)):
+        trace.command(OP_MVD, layout(h264.SHAPE_8X8, part, h264.SHAPE_8X8, 0), difference(rng), difference(rng),
+                      rng.randint(0, 15))
+    reset(trace)
+    trace.tally["reset inside a macroblock"] += 1
 
 
 def directed_trace(rng):
