@@ -894,13 +894,17 @@ def cycles_report(machine):
 
 
 def units_report(machine):
-    """Cycles and macroblocks of each unit, from its first instruction to the next unit's, and the mean
-    cycles a macroblock of units that have macroblocks."""
+    """Cycles and macroblocks of each unit, from its first instruction to the next unit's. A unit of three
+    macroblocks or more also gives its mean cycles from the second macroblock's MBSTART to the last one's,
+    which leaves out the slice header and the first macroblock."""
     lines = []
+    starts = machine.mb_starts
     for index, ((start, first), (end, last)) in enumerate(zip(machine.unit_starts, machine.unit_starts[1:])):
         count = last - first
-        mean = " %.1f a macroblock" % ((end - start) / count) if count else ""
-        lines.append("unit %d: %d cycles, %d macroblocks%s" % (index, end - start, count, mean))
+        text = "unit %d: %d cycles, %d macroblocks" % (index, end - start, count)
+        if count >= 3:
+            text += ", %.1f cycles a macroblock after the first" % ((starts[last - 1] - starts[first + 1]) / (count - 2))
+        lines.append(text)
     return "\n".join(lines)
 
 

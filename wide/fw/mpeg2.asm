@@ -19,7 +19,6 @@
 .reg MASK, r3               # header units only: the matrices of the next flag
 .reg VALUES, r5             # header units only: four matrix values
 .reg PROGRESSIVE, r6        # header units only: progressive_sequence
-.reg PREFIX, r12            # header units only: the 24 bits ahead of the search's next byte
 
 # SEQUENCE FLAGS
 # chroma_format in [2:1], picture height in macroblocks in [25:16]
@@ -518,12 +517,13 @@ scan:
     align
 scan_byte:
     eou T4 ; bnz scan_end
+    peek T4, 24
+    seq r0, T4, 1 ; bnz scan_code
+    skip 8 ; jump scan_byte
+scan_code:
     peek T4, 32
     seq r0, T4, 0x1B5 ; bnz scan_extension
-    shr PREFIX, T4, 8
-    seq r0, PREFIX, 1 ; bz scan_next
     seq r0, T4, 0x1B2 ; bz scan_stray        # user data is searched past
-scan_next:
     skip 8 ; jump scan_byte
 scan_extension:
     skip 32
