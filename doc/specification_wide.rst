@@ -94,15 +94,16 @@ Motion-vector unit registers
      - content
    * - left neighbour
      - kind, vectors of the right column (blocks 5, 7, 13, 15), ``ref_idx_l0`` of the right quadrants (1 and
-       3), the four luma and four chroma counts of the right column, and the four Intra 4x4 modes of the right
-       column
+       3), and the four Intra 4x4 modes of the right column
    * - current macroblock
      - sixteen 4x4 vectors, four quadrant ``ref_idx_l0`` values, and a decoded flag for each 4x4 block
    * - partition list
      - shape, ``mbPartIdx`` and ``subMbPartIdx`` of each MVD of the macroblock in order, up to 16, from which
        MBEND sends the vector records
 
-The left kind is used as the above entry's kind is, so a P_Skip beside an Intra 4x4 left neighbour takes the
+The left neighbour's total coefficient counts stay in the front end's CAVLC decoder, as in ``vld``. The
+unit never writes kind 0 into an entry, since availability comes from the macroblock's position and the
+slice's first macroblock. The left kind is used as the above entry's kind is, so a P_Skip beside an Intra 4x4 left neighbour takes the
 left neighbour as available with reference index -1.
 
 Vector prediction
@@ -116,7 +117,8 @@ neighbour inside the current macroblock is available only when its block has bee
 macroblock to the right of the current row, or beyond the picture or before the slice's first macroblock, is
 not available. C is replaced by D when C is not available. The directional rules of 16x8 and 8x16 and the
 median rule (one matching reference index takes its vector; B and C both unavailable with A available takes
-A) follow the standard. Inside an 8x8 quadrant the prediction width is the sub-partition's width, for
+A) follow the standard. An MVD or MVSKIP takes the unit for 5 cycles, and MBSTART and MBEND wait one cycle
+more for the last sum. An MVD beyond the sixteenth of a macroblock sends no record. Inside an 8x8 quadrant the prediction width is the sub-partition's width, for
 P_8x8ref0 as for P_8x8. P_Skip is predicted as in ``vld``.
 
 Instruction set
