@@ -563,3 +563,87 @@ Not run or not met
 - The ECO's margins are thin: setup +0.5 ps at SS and hold +2.4 ps at FF at sign-off. The flow's own view
   reads setup 14 ps worse than sign-off on the ECO's worst paths, so the flow could not aim at sign-off's
   figure directly.
+
+Timers on the worst path
+------------------------
+
+Three timers read the ECO's worst setup path at SS in ``func`` apart: sign-off gives +0.5 ps, the timing
+record -0.1 ps and the flow's last stage report (``eco: timing func setup WNS``) -14.0 ps. To find why, the
+ECO of commit f50cc54 was built again on release 1.0's database in a folder of its own (``make eco-layout``
+at four threads). It gave the closing run's layout by every figure: 1,458 cells added, 292 removed, 229
+resized, 2,777 nets routed again by the flow's count, the flow's -14.0 / -31.3 ps, and at sign-off
+(``signoff run signoff/vld_eco.toml --only slack``) setup +0.464 ps at SS and hold +2.4 ps at FF. The
+timing record is ``make eco-check-timing_record`` on that sign-off run's parasitics. Each setting was then
+changed alone in a copy of the flow's timing session, in the router and in OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - flow's stage report
+     - timing record
+     - sign-off
+   * - worst setup path
+     - -14.0 ps, ``u_window.last[0]`` to ``u_window.overrun``
+     - -0.1 ps, ``u_window.pointer[6]`` to ``u_cavlc.suffix_length[1]``
+     - +0.5 ps, the same path
+   * - ``pointer[6]`` to ``suffix_length[1]``
+     - -12.5 ps
+     - -0.1 ps
+     - +0.5 ps
+   * - timer
+     - the router
+     - the router
+     - OpenROAD
+   * - parasitics
+     - the router's extraction (final.spef)
+     - sign-off's
+     - OpenROAD's extraction, via cuts with their resistance
+   * - session
+     - both corners, constraints before parasitics
+     - SS alone, parasitics before and after the constraints
+     - one corner and mode a session, as the record
+   * - gap to the next column and its cause
+     - 12.4 ps on the path, 14.6 ps on the flow's worst: the router's extraction reads 9% more capacitance
+     - 0.5 ps: the router's delay calculation against OpenROAD's on the same files
+     -
+
+Both extractions use the kit's rules file, and both count the via resistance (OpenROAD's reads the path
+10.2 ps better without it). On the ECO's nets the router's extraction totals 67.1 pF (48.2 grounded, 18.9
+coupled) where OpenROAD's totals 61.4 pF (30.0 and 31.5), with the resistance within 2%. Read into the
+flow's own session, sign-off's parasitics move the path from -12.5 to -0.1 ps and the flow's worst path from
+-14.0 to +0.6 ps. None of the router's extraction settings that we tried moves its capacitance toward
+OpenROAD's: via cut resistances and a process corner set as sign-off sets them, the older extraction
+versions (65.9 pF), the neighbour reach, the context depth, the coupling threshold and exact pricing. On
+release 1.0's layout the same gap is 2.4 ps on the flow's worst path and 8 ps on this one, so it grows with
+the wire in a path and no fixed offset stands in for it.
+
+The last 0.5 ps is the timer. The flow's session run in OpenROAD on the layout as sign-off exports it reads
++0.46 ps with sign-off's parasitics and -11.9 ps with the router's, 0.5 ps above the router each time; the
+router's stages come 0.01 to 0.05 ps slower along the path. Nothing else differs on this path: one corner
+or two, ``read_spef -corner`` for each, the order of constraints and parasitics, the SRAM libraries read
+for both corners (the path meets no macro), the derates (5% on cells and nets and 10% on the macros in
+both sessions' written constraints), the 30 ps uncertainty, propagated clocks with the tree marked built,
+and reconvergence pessimism removal, on in all three with a credit of 19.5 ps (without it the path reads
+19.5 ps worse). The clock port's driving cell adds 0.4 to 0.7 ps more in OpenROAD, which the common clock
+path takes back.
+
+The order does matter on port paths. The port budgets count from a register near the mean clock arrival,
+chosen when the constraints are read, and the flow reads them before any parasitics: ``rst_n`` to
+``u_aon.u_regfile.state[2]`` reads +29.1 ps in the flow's session on sign-off's parasitics, +18.4 ps in
+the timing record and +21.1 ps at sign-off.
+
+With final.def extracted in OpenROAD as sign-off does (17 s at four threads) and read in place of
+final.spef, the flow's own stage report gives sign-off's figures within 0.6 ps, hold included:
+
+::
+
+    eco: timing func setup WNS -14.0 ps TNS -31.3 ps, hold WNS 3.0 ps, slew 0, capacitance 0    (final.spef)
+    eco: timing func setup WNS -0.1 ps TNS -0.1 ps, hold WNS 2.4 ps, slew 0, capacitance 0      (OpenROAD's)
+    clk: -0.1 ps of slack at SS, from u_core.u_fe.u_window.pointer[6]$_DFF_P_/QN to
+         u_core.u_fe.u_cavlc.suffix_length[1]$_DFFE_PP_/D                                      (record)
+    figures: setup_slack_func_SS_ns=0.000464 ... hold_slack_func_FF_ns=0.002403                (sign-off)
+
+Not checked: the TT corner, hold and port paths path by path beyond the lines above, why the router's
+extraction reads more capacitance (only its settings were tried), and what the repair would have made of
+the ECO had it judged on OpenROAD's parasitics. The release build was not changed.
