@@ -8,7 +8,9 @@ come from reading the first full pass and from the damaged-stream and instructio
 change of rows 24 to 36 was reviewed from the statement of work and the specification alone before it was
 built. Rows 51 to 58 come from the review of the release 1.1 change (long level codes), made from the
 statement of work, the specification and the change plan before its RTL was written, and from writing its
-tests.
+tests. Rows 59 to 62 restate the review of the derivative ``vld_wide``'s plan, and rows 63 to 72 come from
+the review of the derivative's specification, made from the statement of work, the specification and the
+change plan alone before its RTL was frozen, and from writing its model.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +433,96 @@ tests.
      - The last 1 of the last kept byte is the stop bit in every unit, and a code that ends at the end of the
        unit is no read past the end, as the block and the model already behaved.
      - case ``h264_long_levels`` (units 9 to 11)
+   * - 59
+     - Derivative: firmware, assembler and bench were to be shared with ``vld``. With a 10-bit ``target`` a
+       rebuilt ``vld`` loads an H.264 image whose branches its 9-bit field misreads, and the MPEG-2 image with
+       the stray start-code check exceeds 512 words.
+     - serious
+     - Everything ``vld`` builds from stays as released. The derivative's files stand whole in ``wide/`` and are
+       laid over release 1.1's patched copy; the assembler takes the target width and image size as the level's
+       setting; the derivative has its own images and bench ``vld_wide_tb``.
+     - ``make generated`` (``vld``'s images and cases equal their generators), ``vld_tb`` and ``vld_eco`` sign-
+       off in CI beside the derivative
+   * - 60
+     - Derivative: four microcode macros facing one fetch channel stack 84 um tall and push the always-on area
+       east, away from the clock root.
+     - moderate
+     - One row of two facing pairs, each across its own fetch channel, with the address clamps between the
+       channels, spanning the die's centre.
+     - derivative floorplan check; own insertion-delay check on the derivative's layout
+   * - 61
+     - Derivative: the left-neighbour registers had no kind, and a 4-bit reference index cannot hold -1. Beside
+       an Intra 4x4 left neighbour a P_Skip with B and C at (8, 0), reference 0, must take (8, 0), not (0, 0).
+     - moderate
+     - The left kind is kept and used as the above entry's kind, so an intra or I_PCM neighbour is available
+       with reference index -1.
+     - case ``p_skip_intra_left`` in run ``h264_p`` of ``vld_wide_tb``; unit bench of the motion-vector unit
+   * - 62
+     - Derivative: context banks of two macros side by side leave the outer macro's pins facing the inner
+       macro's back, and stacked banks do not fit the height.
+     - minor
+     - Each bank is a facing pair across its own channel, placed as the derivative's floorplan derives.
+     - derivative floorplan check; sign-off placement and routing
+   * - 63
+     - Derivative: the specification had no floorplan, power grid or clock tree, so the released 22,285 um2 core
+       would hold 12,828 um2 of macros (57.6% before any cell), and 84 um context macros over the always-on area
+       need 129.9 um of height against 121.8 um.
+     - serious
+     - The derivative has its own floorplan, bump plan and clock tree, derived in its own document, and its
+       outline is frozen with its RTL.
+     - derivative floorplan check; the first full pass
+   * - 64
+     - Derivative: the parameter record's 2-bit ``num_ref_idx_l0_active_minus1`` cannot carry 6 to 16
+       references, while the vector records carry ``ref_idx_l0`` up to 15.
+     - moderate
+     - Bits ``[3:2]`` go into bits ``[91:90]`` of the H.264 parameter record.
+     - case ``references_16`` (16, 5 and 2 references)
+   * - 65
+     - Derivative: the specification made an Intra 4x4 block beside an inter neighbour with constrained intra
+       prediction take mode 2. With ``rem_intra4x4_pred_mode`` 4 the standard gives mode 5.
+     - moderate
+     - The predicted mode is 2, and the flag and remainder apply as usual.
+     - case ``constrained_intra``
+   * - 66
+     - Derivative: no image sizes, cycles of the new macroblock types or load time were given, and a P_8x8
+       macroblock of sixteen 4x4 sub-partitions beside an intra one must fit 256 cycles at level 6.2.
+     - moderate
+     - The derivative's firmware document gives the image sizes, the cycles of each new type and the load time.
+     - the firmware document's cycle table from the instruction-set simulator; bench run ``h264_p``
+   * - 67
+     - Derivative: ``ID`` 0x564C5701 reads as release 1.0 in ``ID[7:0]``, whose ``level_prefix`` 18 and 19 are
+       faults, although the derivative decodes them.
+     - minor
+     - ``ID`` is 0x564C5702: ``ID[15:8]`` marks the derivative and ``ID[7:0]`` stays the release of the level
+       fix.
+     - bench runs ``axil`` and ``resets`` of ``vld_wide_tb``
+   * - 68
+     - Derivative: the stray start-code rule said that only the unit-end record is sent, and also that the
+       matrix records do not take effect, which presumes that they were sent.
+     - minor
+     - Matrix records already read are sent, and the unit-end record with status 2 keeps them from taking
+       effect; the search is stated exactly, including a prefix in the unit's last three bytes.
+     - case ``mpeg2_stray`` in run ``mpeg2`` of ``vld_wide_tb``
+   * - 69
+     - Derivative: at column 479 the above-left neighbour is column 478 of the row above, which macroblock (478,
+       y) has already overwritten, so holding column x - 1 before the current macroblock writes gives the left
+       macroblock's vector.
+     - minor
+     - Each macroblock holds its own column's old entry when its MBEND overwrites it, for the next macroblock.
+     - case ``row_480``; unit bench of the motion-vector unit (480-column trace)
+   * - 70
+     - Derivative: a ``sub_mb_type`` above 3 had no outcome.
+     - minor
+     - It is a syntax error of the macroblock (status 2).
+     - firmware case ``fw_partitions``
+   * - 71
+     - Derivative: the prediction width rule names P_8x8, and P_8x8ref0 was left open.
+     - minor
+     - P_8x8ref0 takes the sub-partition's width as P_8x8 does.
+     - case ``p_partitions``
+   * - 72
+     - Derivative: the motion-vector unit's registers were said to hold the left counts, which the front end's
+       CAVLC decoder holds, and the record bound of a macroblock was unstated.
+     - minor
+     - The counts stay in the front end; an MVD beyond the sixteenth sends no record.
+     - unit bench of the motion-vector unit
