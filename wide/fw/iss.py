@@ -209,12 +209,15 @@ class H264Units:
         x, y, width, height, shape, index, sub_index = partition_rectangle(operand)
         predictor = predict_partition(self.slice, x, y, width, reference, operand & 3)
         vector = (h264_model.wrap16(predictor[0] + horizontal), h264_model.wrap16(predictor[1] + vertical))
+        # The unit keeps a vector for each 4x4 block but one reference index for each 8x8 quadrant, so
+        # an MVD sets the index of every quadrant that it touches.
         for row in range(y, y + height, 4):
             for column in range(x, x + width, 4):
                 block = h264_model.luma_block(column, row)
-                mb.references[block] = reference
+                quadrant = block // 4
+                mb.references[4 * quadrant:4 * quadrant + 4] = [reference] * 4
                 mb.vectors[block] = vector
-        self.machine.partitions.append((index, reference, vector, sub_index, shape))
+        self.machine.partitions.append((index, sub_index, shape, h264_model.luma_block(x, y)))
 
     def pcm(self, mb):
         """I_PCM samples into the store, and 16 coefficients in every block for nC."""
@@ -260,14 +263,17 @@ class H264Units:
         extra = []
         if flags & 2:
             extra.append(intra_record(mb.modes))
-        # One record for each MVD in order, else the P_Skip vector, else reference 0 and vector 0.
+        # One record for each MVD in order, else the P_Skip vector, else reference 0 and vector 0. MBEND reads
+        # each record's vector and reference index from the macroblock's registers at the partition's
+        # first block, as the unit does from its partition list.
         if flags & 4:
             entries = self.machine.partitions[:16]
             if not entries:
                 vector = self.machine.skip_vector or (0, 0)
-                entries = [(0, 0, vector, 0, 0)]
-            for index, reference, vector, sub_index, shape in entries:
-                extra.append(vector_word(index, reference, vector[0], vector[1], sub_index, shape))
+                extra.append(vector_word(0, 0, vector[0], vector[1], 0, 0))
+            for index, sub_index, shape, block in entries:
+                vector = mb.vectors[block]
+                extra.append(vector_word(index, mb.references[block], vector[0], vector[1], sub_index, shape))
         return extra
 
 
