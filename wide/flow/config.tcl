@@ -85,8 +85,9 @@ set rail_width 0.018
 # a cut, so the straps there are wide enough for arrays of cuts. M7 is at the widest entry of its width
 # table. M6 stays narrower, since at that width its straps overflow the signal routes over the table
 # macros. M8 and M9 straps are 1.8 um, just under the width from which a via to them needs two cuts, at
-# the least pitches for which the grid generator keeps every net's straps: 8 um for the two nets of the
-# switched area, 12 um for the three of the always-on area.
+# 8 um in both areas, each of which carries two nets on them. VDD_AON takes the switched area's VDD_SW
+# offset, so that each of its bumps covers two of its straps, as the others do, for the four microcode
+# macros.
 set m5_strap {0.312 0.216 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.5 5.4 1.0}
@@ -95,8 +96,8 @@ set macro_m5_offset_r0 0.6
 set macro_m5_offset_my 1.08
 set mesh_width 1.8
 set core_mesh_pitch 8.0
-set aon_mesh_pitch 12.0
-set mesh_offsets {VSS 2.0 VDD_SW 6.0 VDD_AON 10.0}
+set aon_mesh_pitch 8.0
+set mesh_offsets {VSS 2.0 VDD_SW 6.0 VDD_AON 6.0}
 set bridge_gap 12.0
 
 # Over the coefficient store the M6 straps stand at a third of the core pitch.
@@ -123,20 +124,22 @@ set clock_layers M4-M7
 
 # CLOCK TREE
 # The root buffer and the switched root gate stand in the always-on area below the die's centre, and a
-# trunk buffer at the core's centre drives the switched tree. Clock wires are estimated on M5.
+# trunk buffer at the core's centre drives the switched tree. Clock wires are estimated on M5. The tree,
+# the root gates and the unit clock gates are SLVT: across a die about 24% wider than vld's, an LVT tree
+# gave 330 to 355 ps of insertion against the cap of 350 ps, and the same tree in SLVT 249 to 271 ps.
 set clock_root_gate u_aon/u_power/u_clock_gate/u_cell
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_root_gate_cell ICGx4_ASAP7_75t_L
-set clock_unit_gate_cell ICGx2_ASAP7_75t_L
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_gate_cell ICGx4_ASAP7_75t_SL
+set clock_unit_gate_cell ICGx2_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_depth 3.0
 set clock_root_rise 0.54
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_sink_cluster 24
 set clock_max_skew 30
-set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_macro_buffer BUFx16f_ASAP7_75t_SL
 set clock_macro_buffer_delay 50.0
 set clock_macro_wire 0.4
 set clock_macro_reach 30.0

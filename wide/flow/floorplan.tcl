@@ -175,11 +175,12 @@ proc place_one {master path x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+set south_y [macro_y 0.0]
 foreach name $context_names orientation {MY R0 MY R0} x $context_x {
-    place_one fakeram_256x128 u_core/u_mv/u_context/u_$name/u_macro $x 0.0 $orientation
+    place_one fakeram_256x128 u_core/u_mv/u_context/u_$name/u_macro $x $south_y $orientation
 }
 foreach bank {0 1 2 3} orientation {MY R0 MY R0} x $ucode_x {
-    place_one fakeram_256x64 u_aon/u_ucode/u_bank$bank/u_macro $x 0.0 $orientation
+    place_one fakeram_256x64 u_aon/u_ucode/u_bank$bank/u_macro $x $south_y $orientation
 }
 place_one fakeregfile_64x64 u_core/u_fe/u_fifo/u_mem0/u_macro $fifo0_x $fifo_y MY
 place_one fakeregfile_64x64 u_core/u_fe/u_fifo/u_mem1/u_macro $fifo1_x $fifo_y R0
