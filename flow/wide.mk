@@ -51,9 +51,14 @@ endef
 # files reach the run folder, not the tree, so they do not count here.
 WIDE_SOURCE_FILES = $(shell git ls-files $(WIDE_SOURCES) | grep -Ev '^wide/(flow|constraints)/')
 
+# The tree is written beside the old one and takes its place only where it differs, so that a run
+# reading the old tree loses it for no longer than a rename.
 wide-source:
 	$(call wide_stage,wide_source,$(WIDE_SOURCE_FILES) scripts/wide_source.sh scripts/eco_source.sh flow/wide.mk,\
-	    $(WIDE_SRC)/design.json,scripts/wide_source.sh $(WIDE_SRC))
+	    $(WIDE_SRC)/design.json,{ scripts/wide_source.sh $(WIDE_SRC).next && \
+	      if diff -rq $(WIDE_SRC).next $(WIDE_SRC) > /dev/null 2>&1; then rm -rf $(WIDE_SRC).next; \
+	      else rm -rf $(WIDE_SRC).old; { [ ! -d $(WIDE_SRC) ] || mv $(WIDE_SRC) $(WIDE_SRC).old; } && \
+	          mv $(WIDE_SRC).next $(WIDE_SRC) && rm -rf $(WIDE_SRC).old; fi; })
 	@grep -E '^(eco_source|wide_source):' $(WIDE_LOGS)/wide_source.log | tail -2
 
 # Sign-off reads the tree through a design file whose paths count from the project's root.
