@@ -628,13 +628,22 @@ and reconvergence pessimism removal, on in all three with a credit of 19.5 ps (w
 19.5 ps worse). The clock port's driving cell adds 0.4 to 0.7 ps more in OpenROAD, which the common clock
 path takes back.
 
+Over all 16,275 endpoints of register paths, on the same parasitics, the router reads a median 0.02 ps
+under sign-off and never more than 0.75 ps over it, but 1.1 ps or more under it at one endpoint in ten, and
+0.1 to 7.9 ps under it among the 100 worst. The one large gap that we traced is a gate on a resistive net:
+``u_core.eco_cell_41646`` (OA331x2, driving 1.2 kohm and 10.4 fF with its loads) takes 68.7 ps in the
+router against 63.6 ps in OpenROAD, which puts the router 5.5 ps under sign-off on
+``u_cavlc.levels[9][11]``.
+
 The order does matter on port paths. The port budgets count from a register near the mean clock arrival,
 chosen when the constraints are read, and the flow reads them before any parasitics: ``rst_n`` to
 ``u_aon.u_regfile.state[2]`` reads +29.1 ps in the flow's session on sign-off's parasitics, +18.4 ps in
-the timing record and +21.1 ps at sign-off.
+the timing record and +21.1 ps at sign-off. Over the 269 endpoints of paths from input ports the flow's
+session reads a median 8.4 ps over sign-off, and 1.9 ps under it once the parasitics are read before the
+constraints as well.
 
 With final.def extracted in OpenROAD as sign-off does (17 s at four threads) and read in place of
-final.spef, the flow's own stage report gives sign-off's figures within 0.6 ps, hold included:
+final.spef, the flow's own stage report gives sign-off's worst setup and hold within 0.6 ps:
 
 ::
 
@@ -644,6 +653,6 @@ final.spef, the flow's own stage report gives sign-off's figures within 0.6 ps, 
          u_core.u_fe.u_cavlc.suffix_length[1]$_DFFE_PP_/D                                      (record)
     figures: setup_slack_func_SS_ns=0.000464 ... hold_slack_func_FF_ns=0.002403                (sign-off)
 
-Not checked: the TT corner, hold and port paths path by path beyond the lines above, why the router's
-extraction reads more capacitance (only its settings were tried), and what the repair would have made of
-the ECO had it judged on OpenROAD's parasitics. The release build was not changed.
+Not checked: the TT corner, hold path by path, paths to output ports, why the router's extraction reads
+more capacitance (only its settings were tried), and what the repair would have made of the ECO had it
+judged on OpenROAD's parasitics.
