@@ -22,7 +22,8 @@ WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_RUN) -f $(CURDIR)/Makefile $(
 WIDE_FLOW := $(WIDE)/build/flow
 
 .PHONY: wide-source wide-design wide-run wide-synth wide-upf wide-floorplan wide-pdn wide-scan wide-place wide-timing
-.PHONY: wide-cts wide-route wide-eco wide-finish wide-placed-checks wide-equiv wide-early wide-checks wide-signoff
+.PHONY: wide-cts wide-route wide-eco wide-finish wide-placed-checks wide-test-check-floorplan wide-equiv wide-early wide-checks
+.PHONY: wide-signoff
 .PHONY: wide-ci wide-clean
 
 # wide_stage: name, input files, result, command
@@ -106,12 +107,29 @@ $(addprefix wide-,$(WIDE_STAGES)): wide-%: wide-source wide-run
 # CHECKS OF THE PLACED DESIGN
 # The floorplan and scan targets of the derivative's outline and macros, the timing step on every mode,
 # and each check seen to fail on its bad input.
-WIDE_PLACED_CHECKS := timing check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check
+WIDE_PLACED_CHECKS := timing check-floorplan test-timing-check test-timing-unmatched test-supply-check
 
 wide-placed-checks: wide-source wide-run
 	@$(WIDE_MAKE) place
 	@status=0; \
 	for target in $(WIDE_PLACED_CHECKS); do $(WIDE_MAKE) $$target || status=1; done; \
+	$(MAKE) --no-print-directory wide-test-check-floorplan || status=1; \
+	exit $$status
+
+# The derivative's bad floorplan (tests/cases/wide/floorplan_bad.def) has a die of 1.6 to 1, a microcode
+# macro whose pins face its neighbour's back at 13 um, a context macro turned by 90 degrees, and a fence
+# east of the die's centre. The check must fail on each.
+WIDE_BAD_FLOORPLAN := outline/die arrangement/pins arrangement/microcode arrangement/context/even macros/orientation arrangement/always-on
+
+wide-test-check-floorplan: wide-run
+	@mkdir -p $(WIDE_LOGS)
+	@cd $(WIDE_RUN) && python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(CURDIR)/$(WIDE_LOGS)/check_floorplan_bad.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "wide-test-check-floorplan FAIL: the check passed the bad floorplan"; exit 1; fi; \
+	status=0; \
+	for item in $(WIDE_BAD_FLOORPLAN); do \
+	    grep -q "^FAIL $$item" $(WIDE_LOGS)/check_floorplan_bad.log || { echo "wide-test-check-floorplan FAIL: no failure of $$item"; status=1; }; \
+	done; \
+	[ $$status -ne 0 ] || echo "wide-test-check-floorplan PASS: the check failed the bad floorplan on $(WIDE_BAD_FLOORPLAN), as expected"; \
 	exit $$status
 
 # EQUIVALENCE

@@ -124,7 +124,7 @@ set clock_layers M4-M7
 
 # CLOCK TREE
 # The root buffer and the switched root gate stand in the always-on area below the die's centre, and a
-# trunk buffer at the core's centre drives the switched tree. Clock wires are estimated on M5. The tree,
+# trunk buffer just north of the gate drives the switched tree. Clock wires are estimated on M5. The tree,
 # the root gates and the unit clock gates are SLVT: across a die about 24% wider than vld's, an LVT tree
 # gave 330 to 355 ps of insertion against the cap of 350 ps, and the same tree in SLVT 249 to 271 ps.
 set clock_root_gate u_aon/u_power/u_clock_gate/u_cell
