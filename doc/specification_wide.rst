@@ -229,6 +229,52 @@ sequence, also for a B picture. Quantiser matrix records already read are sent, 
 an overrun, and the unit-end record with status 2 keeps them from taking effect. ``vld`` passes over such a
 start code.
 
+Cycles
+------
+
+The peak workload decodes as in ``vld``, since the I slice loop of the derivative's H.264 image is release
+1.1's word for word. The new macroblock types take these cycles in the instruction-set simulator, on slices of
+33 macroblocks of one type without residual, from the second macroblock's MBSTART to the last one's (see
+"Firmware of vld_wide" for the method). The bench has not traced them, so they are the simulator's figures.
+
+.. list-table:: Cycles a macroblock without residual
+   :header-rows: 1
+
+   * - macroblock type
+     - 1 reference
+     - 16 references
+   * - P_L0_16x16
+     - 39
+     - 52
+   * - P_L0_L0_16x8
+     - 72
+     - 80
+   * - P_L0_L0_8x16
+     - 70
+     - 78
+   * - P_8x8, four 8x8 sub-macroblocks
+     - 150
+     - 185
+   * - P_8x8, four 8x4 or four 4x8
+     - 178
+     -
+   * - P_8x8, four 4x4
+     - 218
+     - 253
+   * - P_8x8ref0, four 8x8
+     - 147
+     -
+   * - I_PCM in an I slice, in a P slice
+     - 435, 453
+     -
+
+A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 304 cycles,
+against the 256 that two macroblocks get at 8K60. The derivative's throughput goal covers the all-intra peak
+workload only, and P streams of small partitions decode below 8K60.
+
+A 1,024-word firmware load takes at least 8 ``axil_clk`` cycles a word (3 for ``UC_DATA_LO``, 5 for the commit
+of ``UC_DATA_HI``), 8,195 cycles or 16.4 us at 500 MHz with the ``UC_ADDR`` write, against 8.2 us for ``vld``.
+
 Interface changes
 -----------------
 
