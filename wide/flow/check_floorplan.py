@@ -276,6 +276,36 @@ def check_arrangement(design, sizes, box):
               and LEGAL_ORIENTATIONS.get(low[5]) == "MY" and LEGAL_ORIENTATIONS.get(high[5]) == "R0")
         report(ok, f"arrangement/context/{bank}", "a facing pair side by side" if ok else "not a facing pair side by side")
 
+    # Address clamps: every clamp whose output reaches a microcode macro's address or enable pin through
+    # at most four gates stands over the back-to-back banks, between the two fetch channels.
+    if len(ucode) == 4:
+        loads = {}
+        for net, (pins, _) in design["nets"].items():
+            for inst, pin in pins:
+                loads.setdefault(net, []).append((inst, pin))
+        output = {}
+        for net, (pins, _) in design["nets"].items():
+            for inst, pin in pins:
+                if pin == "Y":
+                    output[inst] = net
+
+        def reaches(net, depth):
+            for inst, pin in loads.get(net, []):
+                if re.fullmatch(UCODE, inst) and re.match(r"(addr_in|ce_in)", pin):
+                    return True
+                if depth and inst in output and not re.match(r"(SDF|DFF|ICG)", design["components"].get(inst, ("",))[0]):
+                    if reaches(output[inst], depth - 1):
+                        return True
+            return False
+
+        low, high = ucode[1][0], ucode[2][2]
+        clamps = [n for n in design["components"] if re.fullmatch(r"u_aon\.g_clamp\\?\[\d+\\?\]\.u_clamp\.u_cell", n)]
+        address = [n for n in clamps if n in output and reaches(output[n], 4)]
+        outside = [n for n in address if not low <= design["components"][n][1] <= high]
+        report(bool(address) and not outside, "arrangement/address-clamps",
+               f"{len(address)} clamps reach the microcode's address and enables, {len(outside)} of them outside "
+               f"x = {low:.2f} to {high:.2f} um")
+
     # Always-on area: on the south edge, one macro row tall, to the east edge, across the die's centre,
     # holding the microcode and no switched macro.
     if region is None:

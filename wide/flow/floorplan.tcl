@@ -202,6 +202,75 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 puts "floorplan: always-on cells with taps [assign_domains]"
 
+# ADDRESS CLAMPS
+# The clamps of the microcode address and enable stand in the fence's top row over the back-to-back banks
+# 1 and 2, between the two fetch channels, where the address from the sequencer enters the fence and
+# reaches both channels alike. They are the clamps whose output reaches a microcode macro's address or
+# enable pin through at most four gates.
+proc reaches_ucode {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            if {[regexp {u_ucode} [$inst getName]] && [regexp {^(addr_in|ce_in)} [[$iterm getMTerm] getName]]} {
+                return 1
+            }
+            continue
+        }
+        if {$depth == 0 || [$inst findITerm CLK] ne "NULL"} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_ucode [$out getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set address_clamps {}
+foreach inst [$block getInsts] {
+    if {![regexp {u_aon[./]g_clamp\\?\[\d+\\?\][./]u_clamp[./]u_cell$} [$inst getName]]} continue
+    set out [$inst findITerm Y]
+    if {[$out getNet] ne "NULL" && [reaches_ucode [$out getNet] 4]} {
+        lappend address_clamps $inst
+    }
+}
+if {[llength $address_clamps] == 0} {
+    error "floorplan: no clamp reaches the microcode macros"
+}
+
+set clamp_row NULL
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($y1 * $dbu) && [$box xMin] < round(($core_margin + [lindex $ucode_x 2]) * $dbu)
+        && [$box xMax] > round(($core_margin + [lindex $ucode_x 2]) * $dbu)
+        && ($clamp_row eq "NULL" || [$box yMin] > [[$clamp_row getBBox] yMin])} {
+        set clamp_row $row
+    }
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_box [$clamp_row getBBox]
+# Each keeps the free site to its right that placement leaves beside every cell.
+set clamp_width [tcl::mathop::+ {*}[lmap inst $address_clamps { expr {[[$inst getMaster] getWidth] + $place_padding * $site_dbu} }]]
+set x [expr {round(($core_margin + [lindex $ucode_x 2]) * $dbu) - $clamp_width / 2}]
+foreach item [lsort -dictionary -index 0 [lmap inst $address_clamps { list [$inst getName] $inst }]] {
+    set inst [lindex $item 1]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    foreach other [$block getInsts] {
+        if {![$other isPlaced] || [[$other getMaster] isBlock]} continue
+        set box [$other getBBox]
+        if {[$box yMin] != [$row_box yMin] || [$box xMax] <= $x || [$box xMin] >= $x + $width} continue
+        set x [expr {[$row_box xMin] + (([$box xMax] - [$row_box xMin] + $site_dbu - 1) / $site_dbu + $place_padding) * $site_dbu}]
+    }
+    $inst setOrient [$clamp_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + $place_padding * $site_dbu}]
+}
+puts [format "floorplan: %d address clamps fixed at y = %.3f um between the fetch channels" [llength $address_clamps] \
+    [expr {[$row_box yMin] / double($dbu)}]]
+
 # PINS
 # Stream on the west edge above the context macros, beside the FIFO, results on the east edge within the
 # always-on height, AXI4-Lite, power control, scan and clocks on the south edge within the always-on span.
