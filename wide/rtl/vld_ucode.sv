@@ -18,6 +18,7 @@ module vld_ucode (
 );
 
   logic        load_start;
+  logic        load_held;
   logic        load_write;
   logic        write_permit;
   logic [9:0]  macro_addr;
@@ -28,9 +29,8 @@ module vld_ucode (
 
   // WRITE PERMIT
   // The permit is registered so that the sequencer's stop state, which crosses the clamps, ends at a flop
-  // here instead of at the bank enables. The sequencer fetches no earlier than the second cycle after it
-  // leaves the stopped state, so the permit is never one cycle late into a fetch. It has no reset: the
-  // permit is high during every reset, so a request held across a reset is served in its first cycle.
+  // here instead of at the bank enables. It has no reset: the permit is high during every reset, so a
+  // request held across a reset is served in its first cycle.
   always_ff @(posedge clk) begin
     write_permit <= load_allowed;
   end
@@ -39,14 +39,18 @@ module vld_ucode (
   // The request is a level held by the register file until it sees the acknowledge, and the
   // acknowledge falls only after the request falls. A reset here drops the acknowledge, so a
   // request still held is served again after the reset, which rewrites the same word.
+  // A permit one cycle old is still high in the first cycle in which the clamps open on a switched domain
+  // that was isolated but not reset, and a fetch held from before the isolation then goes on. The write
+  // waits for a cycle without a fetch, so it never displaces one.
   assign load_start = load_req & ~load_ack;
-  assign load_write = load_start & write_permit;
+  assign load_held  = write_permit & fetch_en;
+  assign load_write = load_start & write_permit & ~fetch_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_ack     <= 1'b0;
       load_refused <= 1'b0;
-    end else if (load_start) begin
+    end else if (load_start && !load_held) begin
       load_ack     <= 1'b1;
       load_refused <= ~write_permit;
     end else if (!load_req) begin
@@ -55,8 +59,7 @@ module vld_ucode (
   end
 
   // PORT MUX
-  // The permit is high only while the sequencer cannot fetch, so the write never displaces a fetch.
-  // Address bits 9:8 enable one bank.
+  // A write never displaces a fetch. Address bits 9:8 enable one bank.
   assign macro_addr = load_write ? load_addr : fetch_addr;
   assign macro_we   = load_write;
 
