@@ -201,9 +201,10 @@ command = "make wide-check-isolation"
 says = "which is not in the UPF"
 needs = ["build/wide/build/synth/vld_wide.v", "build/wide/build/flow/final.v", "build/wide/build/flow/final.def"]
 
+# The cell models list paths inside the run folder, so the netlist is edited from there.
 [[fault]]
 name = "scan_chain_broken"
-build = "make wide-check-check-models && python3 scripts/netlist.py edit build/wide/build/flow/final.v tests/cases/bad_scan_bypass.txt build/wide/build/flow/final.v build/wide/build/checks/models.f"
+build = "make wide-check-check-models && cd build/wide/run && python3 scripts/netlist.py edit build/flow/final.v tests/cases/bad_scan_bypass.txt build/flow/final.v build/checks/models.f"
 command = "make wide-check-scan_shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/wide/build/flow/final.v", "build/wide/build/flow/final.def", "build/wide/build/logs/place.log", "build/wide/build/synth/vld_wide.v"]
