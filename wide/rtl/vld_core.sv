@@ -57,7 +57,7 @@ module vld_core
   // unit commands
   logic         ucmd_valid;
   logic [4:0]   ucmd_op;
-  logic [30:0]  ucmd_arg;
+  logic [29:0]  ucmd_arg;
   logic [31:0]  ucmd_a;
   logic [31:0]  ucmd_b;
   logic [31:0]  ucmd_d;
@@ -243,7 +243,7 @@ module vld_core
     .rst             (rst_q),
     .ucmd_valid      (ucmd_valid),
     .ucmd_op         (ucmd_op),
-    .ucmd_arg        (ucmd_arg),
+    .ucmd_arg        ({1'b0, ucmd_arg}),
     .ucmd_ready_coef (ucmd_ready_coef),
     .unit_error      (unit_error),
     .coef_wr_valid   (coef_wr_valid),
@@ -263,7 +263,7 @@ module vld_core
     .rst             (rst_q),
     .ucmd_valid      (ucmd_valid),
     .ucmd_op         (ucmd_op),
-    .ucmd_arg        (ucmd_arg),
+    .ucmd_arg        ({1'b0, ucmd_arg}),
     .ucmd_a          (ucmd_a),
     .ucmd_b          (ucmd_b),
     .ucmd_d          (ucmd_d),

@@ -25,7 +25,7 @@ module vld_frontend
   // UNIT COMMANDS
   input  logic         ucmd_valid,
   input  logic [4:0]   ucmd_op,
-  input  logic [30:0]  ucmd_arg,
+  input  logic [29:0]  ucmd_arg,
   input  logic [31:0]  ucmd_a,
   input  logic [31:0]  ucmd_b,
   output logic         ucmd_ready_fe,

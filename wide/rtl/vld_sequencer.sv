@@ -22,7 +22,7 @@ module vld_sequencer
   // UNIT COMMANDS
   output logic        ucmd_valid,
   output logic [4:0]  ucmd_op,
-  output logic [30:0] ucmd_arg,
+  output logic [29:0] ucmd_arg,
   output logic [31:0] ucmd_a,
   output logic [31:0] ucmd_b,
   output logic [31:0] ucmd_d,
@@ -624,7 +624,7 @@ module vld_sequencer
       ucmd_d   <= '0;
     end else if (!ucmd_valid) begin
       ucmd_op  <= op;
-      ucmd_arg <= {1'b0, operand};
+      ucmd_arg <= operand;
       ucmd_a   <= ra_data;
       ucmd_b   <= rb_data;
       ucmd_d   <= rd_data;
