@@ -176,7 +176,9 @@ Operations that change:
      - 0. I_PCM samples: advances to the next byte boundary of the unit (``pcm_alignment_zero_bit`` is not
        checked), then reads 384 samples of 8 bits, one a cycle, as coefficients 0 to 383 of the current store
        half, and sets the total coefficient count of every luma and chroma block of the macroblock to 16 for
-       ``nC``. The sequencer waits until it is done. A read past the end of the unit sets the unit's error flag
+       ``nC``. The sequencer waits until it is done. A read past the end of the unit sets the unit's error flag.
+       PCM takes one cycle to align and then one sample a cycle while the window is ready, 385 cycles with
+       the stream ahead
 
 Records
 -------
@@ -271,6 +273,11 @@ The peak workload decodes as in ``vld``, since the I slice loop of the derivativ
 A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 304 cycles,
 against the 256 that two macroblocks get at 8K60. The derivative's throughput goal covers the all-intra peak
 workload only, and P streams of small partitions decode below 8K60.
+
+The microcode's write permit is registered on the always-on side, so the sequencer's stop state no longer
+reaches the bank enables through the clamps. Being one cycle old, it still accepts a commit in the first cycle
+of ``STATUS.RUNNING``, in which no fetch can happen yet, and a commit that meets a fetch waits for a cycle
+without one.
 
 A 1,024-word firmware load takes at least 8 ``axil_clk`` cycles a word (3 for ``UC_DATA_LO``, 5 for the commit
 of ``UC_DATA_HI``), 8,195 cycles or 16.4 us at 500 MHz with the ``UC_ADDR`` write, against 8.2 us for ``vld``.
