@@ -66,6 +66,9 @@ set macro_track_offset 0.0
 set macro_pin_width 0.024
 set macro_pin_column_offset 0.024
 set domain_gap 1.08
+# Macros that stand back to back keep a tenth of a micron apart: their obstructions on M1 to M4 are wide
+# metal, which must stay 72 nm from other metal, and abutted macros left 40 nm after rounding.
+set macro_back_gap 0.1
 set context_channel 16.0
 set ucode_channel 18.0
 set table_channel 16.0

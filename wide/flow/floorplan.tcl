@@ -100,7 +100,7 @@ proc macro_y {y} {
 set context_names {even_low even_high odd_low odd_high}
 set context_x {}
 set x 0.0
-foreach name $context_names orientation {MY R0 MY R0} gap [list 0.0 $context_channel 0.0 $context_channel] {
+foreach name $context_names orientation {MY R0 MY R0} gap [list 0.0 $context_channel $macro_back_gap $context_channel] {
     set x [macro_x [expr {$x + $gap}] $context_w $orientation]
     lappend context_x $x
     set x [expr {$x + $context_w}]
@@ -108,7 +108,7 @@ foreach name $context_names orientation {MY R0 MY R0} gap [list 0.0 $context_cha
 set context_east $x
 
 set ucode_x {}
-foreach orientation {MY R0 MY R0} gap [list 0.0 $ucode_channel 0.0 $ucode_channel] {
+foreach orientation {MY R0 MY R0} gap [list $macro_back_gap $ucode_channel $macro_back_gap $ucode_channel] {
     set x [macro_x [expr {$x + $gap}] $ucode_w $orientation]
     lappend ucode_x $x
     set x [expr {$x + $ucode_w}]
@@ -126,7 +126,7 @@ set fifo_y [macro_y [expr {$core_h - $fifo_h}]]
 set fifo0_x [macro_x 0.0 $fifo_w MY]
 set fifo1_x [macro_x [expr {$fifo0_x + $fifo_w + $fifo_channel}] $fifo_w R0]
 set table_y [macro_y [expr {$core_h - $table_h}]]
-set table0_x [macro_x $context_east $table_w MY]
+set table0_x [macro_x [expr {$context_east + $macro_back_gap}] $table_w MY]
 set table1_x [macro_x [expr {$table0_x + $table_w + $table_channel}] $table_w R0]
 set store1_x [macro_x_west [expr {$core_w - $store_w}] $store_w R0]
 set store0_x [macro_x_west [expr {$store1_x - $store_channel - $store_w}] $store_w MY]
