@@ -123,7 +123,7 @@ WIDE_BAD_FLOORPLAN := outline/die arrangement/pins arrangement/microcode arrange
 
 wide-test-check-floorplan: wide-run
 	@mkdir -p $(WIDE_LOGS)
-	@cd $(WIDE_RUN) && python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(CURDIR)/$(WIDE_LOGS)/check_floorplan_bad.log 2>&1; \
+	@( cd $(WIDE_RUN) && python3 flow/check_floorplan.py tests/cases/floorplan_bad.def ) > $(WIDE_LOGS)/check_floorplan_bad.log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "wide-test-check-floorplan FAIL: the check passed the bad floorplan"; exit 1; fi; \
 	status=0; \
 	for item in $(WIDE_BAD_FLOORPLAN); do \

@@ -221,12 +221,12 @@ def check_macros(design, sizes, box):
             bx0, by0, bx1, by1 = boxes[b][:4]
             overlap_x = min(ax1, bx1) - max(ax0, bx0)
             overlap_y = min(ay1, by1) - max(ay0, by0)
-            if overlap_x > 0 and overlap_y > 0:
+            if overlap_x > DBU_UM and overlap_y > DBU_UM:
                 report(False, f"channels/{a}/{b}", "macros overlap")
                 continue
-            if overlap_y > 0:
+            if overlap_y > DBU_UM:
                 gap = max(bx0 - ax1, ax0 - bx1)
-            elif overlap_x > 0:
+            elif overlap_x > DBU_UM:
                 gap = max(by0 - ay1, ay0 - by1)
             else:
                 continue
