@@ -1,7 +1,7 @@
 # DERIVATIVE vld_wide
 # The derivative is built in a run folder, build/wide/run, that stands in for the project's root. Its flow/
 # and constraints/ are the released files with the whole files of wide/flow and wide/constraints laid over
-# them, tools/ and scripts/ are copies of the project's, the sources link to the derivative's tree, and
+# them, tools/, scripts/ and the Makefile are copies of the project's, the sources link to the derivative's tree, and
 # build/ links to build/wide/build. The released Makefile's recipes then run there unchanged, with their
 # stamps and logs under build/wide/build, and release builds stay as they are.
 WIDE := $(BUILD)/wide
@@ -18,7 +18,7 @@ WIDE_FOLDERS := flow constraints tools scripts
 # Paths inside the run folder, where build/ is the derivative's.
 WIDE_VARS = SYNTH_NETLIST=build/synth/$(WIDE_TOP).v UPF=constraints/$(WIDE_TOP).upf \
     SIGNOFF_OUT=build/signoff/$(WIDE_TOP) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
-WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_RUN) -f $(CURDIR)/Makefile $(WIDE_VARS)
+WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_RUN) $(WIDE_VARS)
 WIDE_FLOW := $(WIDE)/build/flow
 
 .PHONY: wide-source wide-design wide-run wide-synth wide-upf wide-floorplan wide-pdn wide-scan wide-place wide-timing
@@ -67,14 +67,15 @@ wide-design: wide-source
 	@python3 scripts/eco_design.py $(WIDE_SRC) $(WIDE_DESIGN)
 
 # RUN FOLDER
-# Copies are made again on every call, and a file is replaced only where its content differs, so that a
-# run under way keeps its scripts. The derivative's files replace released ones of the same name. The
+# Copies are made again on every call, the Makefile among them, and a file is replaced only where its
+# content differs, so that a run under way keeps its scripts. The derivative's files replace released ones of the same name. The
 # proof script names the released top, so the run folder's copy names the derivative's.
 wide-run:
 	@[ -f $(WIDE_SRC)/design.json ] || { echo "wide-run: no derivative tree in $(WIDE_SRC) (make wide-source)"; exit 1; }
 	@mkdir -p $(WIDE)/build $(WIDE_RUN)
 	@for name in $(WIDE_LINKS); do ln -sfn ../src/$$name $(WIDE_RUN)/$$name; done
 	@ln -sfn ../build $(WIDE_RUN)/build
+	@cmp -s Makefile $(WIDE_RUN)/Makefile || cp -p Makefile $(WIDE_RUN)/Makefile
 	@for folder in $(WIDE_FOLDERS); do \
 	    rm -rf $(WIDE_RUN)/.stage && mkdir -p $(WIDE_RUN)/.stage $(WIDE_RUN)/$$folder || exit 1; \
 	    cp -pr $$folder/. $(WIDE_RUN)/.stage/ || exit 1; \
