@@ -1,9 +1,9 @@
 # DERIVATIVE vld_wide
 # The derivative is built in a run folder, build/wide/run, that stands in for the project's root. Its flow/
 # and constraints/ are the released files with the whole files of wide/flow and wide/constraints laid over
-# them, tools/, scripts/ and the Makefile are copies of the project's, the sources link to the derivative's tree, and
-# build/ links to build/wide/build. The released Makefile's recipes then run there unchanged, with their
-# stamps and logs under build/wide/build, and release builds stay as they are.
+# them, tools/, scripts/ and the Makefile are copies of the project's, the sources link to the derivative's
+# tree, and build/ links to build/wide/build. The released Makefile's recipes then run there unchanged, with
+# their stamps and logs under build/wide/build, and release builds stay as they are.
 WIDE := $(BUILD)/wide
 WIDE_SRC := $(WIDE)/src
 WIDE_RUN := $(WIDE)/run
