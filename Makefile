@@ -334,10 +334,14 @@ bench-random-start:
 
 .PHONY: model-test fw-check generated signoff-ci
 
-# The ECO level's lock, design and bench run beside the other steps, and count as one more.
+# The ECO level's lock, design and bench, and the derivative's function and flow checks, run beside the
+# other steps, and count as three more.
 ci:
 	@mkdir -p $(LOGS); \
 	( $(MAKE) --no-print-directory eco-ci > $(LOGS)/eco_ci.log 2>&1; echo $$? > $(LOGS)/eco_ci.status ) & \
+	( $(MAKE) --no-print-directory wide-function-ci > $(LOGS)/wide_function_ci.log 2>&1; \
+	  echo $$? > $(LOGS)/wide_function_ci.status ) & \
+	( $(MAKE) --no-print-directory wide-flow-ci > $(LOGS)/wide_flow_ci.log 2>&1; echo $$? > $(LOGS)/wide_flow_ci.status ) & \
 	passed=0; failed=0; failures=; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
@@ -348,12 +352,16 @@ ci:
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; \
 	    fi; \
 	done; \
-	wait; echo "== eco-ci"; cat $(LOGS)/eco_ci.log; \
-	if [ "$$(cat $(LOGS)/eco_ci.status 2>/dev/null)" = 0 ]; then \
-	    passed=$$((passed + 1)); echo "== eco-ci passed"; \
-	else \
-	    failed=$$((failed + 1)); failures="$$failures eco-ci"; echo "== eco-ci FAILED"; \
-	fi; \
+	wait; \
+	for step in eco-ci wide-function-ci wide-flow-ci; do \
+	    name=$$(echo $$step | tr - _); \
+	    echo "== $$step"; cat $(LOGS)/$$name.log; \
+	    if [ "$$(cat $(LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; \
+	    fi; \
+	done; \
 	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
 	[ $$failed -eq 0 ]
 
@@ -380,3 +388,35 @@ signoff-ci:
 .PHONY: eco-ci
 eco-ci: eco-design
 	signoff run signoff/vld_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci -j $(THREADS)
+
+# DERIVATIVE vld_wide
+# The lock, design, bench, coverage and mutants of its sign-off; in its tree, the model's self-test (which
+# writes every case again and compares it with the tree's), the firmware check with its failing-input test
+# and the motion-vector unit's bench. Every part runs, and any failing fails the step.
+.PHONY: wide-function-ci wide-flow-ci wide-model-test wide-fw-check wide-unit-bench
+wide-function-ci: wide-design
+	@status=0; \
+	signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants --out $(WIDE)/signoff/ci -j $(THREADS) \
+	    || status=1; \
+	for target in wide-model-test wide-fw-check wide-unit-bench; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
+	done; \
+	exit $$status
+
+wide-model-test: wide-source
+	cd $(WIDE_SRC) && python3 -m unittest discover -s tests -p 'test_model.py'
+
+wide-fw-check: wide-source
+	$(MAKE) --no-print-directory -C $(WIDE_SRC)/fw check test-check
+
+wide-unit-bench: wide-source
+	cd $(WIDE_SRC) && UNIT_BUILD=$(CURDIR)/$(WIDE)/unit tb/unit/run_mv.sh 2
+
+# Its flow through placement with the checks of the placed design and their failing inputs, the proof of
+# the placed netlist against its RTL, and the early sign-off of the placed DEF.
+wide-flow-ci: wide-design
+	@status=0; \
+	for target in wide-placed-checks wide-equiv wide-early; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
+	done; \
+	exit $$status
