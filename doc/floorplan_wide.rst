@@ -131,15 +131,15 @@ its west edge (96).
      - VSS
      - VDD_SW
      - VSS
-     - VDD_SW
      - VSS
+     - VDD_SW
    * - y = 100
      - VSS
      - VDD_SW
      - VSS
      - VDD_SW
-     - VSS
      - VDD_SW
+     - VSS
    * - y = 60
      - VDD_SW
      - VSS
@@ -156,8 +156,11 @@ its west edge (96).
      - VSS
 
 VSS takes twelve sites, VDD_SW ten and VDD_AON two. The always-on row keeps two VSS sites, since the
-microcode macros return their current through VSS as much as they draw it from VDD_AON. The east column
-puts a VDD_SW bump over the lower store pair and a VSS bump over the upper one, where ``vld``'s drop peaked.
+microcode macros return their current through VSS as much as they draw it from VDD_AON. The sites alternate
+between VSS and VDD_SW, except in the north-east corner, where the store's upper pair stands flush with the
+north and east edges. There the east column has VDD_SW over the upper pair and VSS over the lower one: with
+the plain alternation VDD_SW reached the upper pair's row ends from 35 um away and dropped 2.53%, and with
+this corner 1.79%, while VSS stayed at 2.12% (``signoff run --only ir`` on the same layout).
 
 The drop is estimated from ``vld``'s closing figures (2.07% on VDD_SW, 1.86% on VSS, 1.37% on VDD_AON) by
 the load on each bump, with the limit of 2.4% at the typical corner:

@@ -15,7 +15,7 @@ gds = "build/wide/build/flow/vld.gds"
 # POWER
 # Bumps of 16 um stand on a 40 um grid, columns at x = 16, 56, 96, 136, 176 and 216 um and rows at y = 20,
 # 60, 100 and 140 um: VSS twelve, VDD_SW ten and VDD_AON two, at x = 136 and 176 um in the always-on row,
-# as the floorplan note derives them. Each bump feeds every M9 strap of its net with at least half its
+# as the floorplan note derives them. Over the store the east column has VDD_SW at the top and VSS below. Each bump feeds every M9 strap of its net with at least half its
 # width under the pad, at points 2 um apart along it. The straps stand at x = 2 um (VSS) and 6 um (VDD_SW
 # and VDD_AON) plus multiples of 8 um in both areas.
 [power]
@@ -49,10 +49,10 @@ sources.VDD_SW = [
     ["M9", 142.0, 101.0], ["M9", 142.0, 103.0], ["M9", 142.0, 105.0], ["M9", 142.0, 107.0],
     ["M9", 134.0, 93.0], ["M9", 134.0, 95.0], ["M9", 134.0, 97.0], ["M9", 134.0, 99.0],
     ["M9", 134.0, 101.0], ["M9", 134.0, 103.0], ["M9", 134.0, 105.0], ["M9", 134.0, 107.0],
-    ["M9", 222.0, 93.0], ["M9", 222.0, 95.0], ["M9", 222.0, 97.0], ["M9", 222.0, 99.0],
-    ["M9", 222.0, 101.0], ["M9", 222.0, 103.0], ["M9", 222.0, 105.0], ["M9", 222.0, 107.0],
-    ["M9", 214.0, 93.0], ["M9", 214.0, 95.0], ["M9", 214.0, 97.0], ["M9", 214.0, 99.0],
-    ["M9", 214.0, 101.0], ["M9", 214.0, 103.0], ["M9", 214.0, 105.0], ["M9", 214.0, 107.0],
+    ["M9", 182.0, 93.0], ["M9", 182.0, 95.0], ["M9", 182.0, 97.0], ["M9", 182.0, 99.0],
+    ["M9", 182.0, 101.0], ["M9", 182.0, 103.0], ["M9", 182.0, 105.0], ["M9", 182.0, 107.0],
+    ["M9", 174.0, 93.0], ["M9", 174.0, 95.0], ["M9", 174.0, 97.0], ["M9", 174.0, 99.0],
+    ["M9", 174.0, 101.0], ["M9", 174.0, 103.0], ["M9", 174.0, 105.0], ["M9", 174.0, 107.0],
     ["M9", 22.0, 133.0], ["M9", 22.0, 135.0], ["M9", 22.0, 137.0], ["M9", 22.0, 139.0],
     ["M9", 22.0, 141.0], ["M9", 22.0, 143.0], ["M9", 22.0, 145.0], ["M9", 22.0, 147.0],
     ["M9", 14.0, 133.0], ["M9", 14.0, 135.0], ["M9", 14.0, 137.0], ["M9", 14.0, 139.0],
@@ -61,10 +61,10 @@ sources.VDD_SW = [
     ["M9", 102.0, 141.0], ["M9", 102.0, 143.0], ["M9", 102.0, 145.0], ["M9", 102.0, 147.0],
     ["M9", 94.0, 133.0], ["M9", 94.0, 135.0], ["M9", 94.0, 137.0], ["M9", 94.0, 139.0],
     ["M9", 94.0, 141.0], ["M9", 94.0, 143.0], ["M9", 94.0, 145.0], ["M9", 94.0, 147.0],
-    ["M9", 182.0, 133.0], ["M9", 182.0, 135.0], ["M9", 182.0, 137.0], ["M9", 182.0, 139.0],
-    ["M9", 182.0, 141.0], ["M9", 182.0, 143.0], ["M9", 182.0, 145.0], ["M9", 182.0, 147.0],
-    ["M9", 174.0, 133.0], ["M9", 174.0, 135.0], ["M9", 174.0, 137.0], ["M9", 174.0, 139.0],
-    ["M9", 174.0, 141.0], ["M9", 174.0, 143.0], ["M9", 174.0, 145.0], ["M9", 174.0, 147.0],
+    ["M9", 222.0, 133.0], ["M9", 222.0, 135.0], ["M9", 222.0, 137.0], ["M9", 222.0, 139.0],
+    ["M9", 222.0, 141.0], ["M9", 222.0, 143.0], ["M9", 222.0, 145.0], ["M9", 222.0, 147.0],
+    ["M9", 214.0, 133.0], ["M9", 214.0, 135.0], ["M9", 214.0, 137.0], ["M9", 214.0, 139.0],
+    ["M9", 214.0, 141.0], ["M9", 214.0, 143.0], ["M9", 214.0, 145.0], ["M9", 214.0, 147.0],
 ]
 sources.VDD_AON = [
     ["M9", 142.0, 13.0], ["M9", 142.0, 15.0], ["M9", 142.0, 17.0], ["M9", 142.0, 19.0],
@@ -109,10 +109,10 @@ sources.VSS = [
     ["M9", 98.0, 101.0], ["M9", 98.0, 103.0], ["M9", 98.0, 105.0], ["M9", 98.0, 107.0],
     ["M9", 90.0, 93.0], ["M9", 90.0, 95.0], ["M9", 90.0, 97.0], ["M9", 90.0, 99.0],
     ["M9", 90.0, 101.0], ["M9", 90.0, 103.0], ["M9", 90.0, 105.0], ["M9", 90.0, 107.0],
-    ["M9", 178.0, 93.0], ["M9", 178.0, 95.0], ["M9", 178.0, 97.0], ["M9", 178.0, 99.0],
-    ["M9", 178.0, 101.0], ["M9", 178.0, 103.0], ["M9", 178.0, 105.0], ["M9", 178.0, 107.0],
-    ["M9", 170.0, 93.0], ["M9", 170.0, 95.0], ["M9", 170.0, 97.0], ["M9", 170.0, 99.0],
-    ["M9", 170.0, 101.0], ["M9", 170.0, 103.0], ["M9", 170.0, 105.0], ["M9", 170.0, 107.0],
+    ["M9", 218.0, 93.0], ["M9", 218.0, 95.0], ["M9", 218.0, 97.0], ["M9", 218.0, 99.0],
+    ["M9", 218.0, 101.0], ["M9", 218.0, 103.0], ["M9", 218.0, 105.0], ["M9", 218.0, 107.0],
+    ["M9", 210.0, 93.0], ["M9", 210.0, 95.0], ["M9", 210.0, 97.0], ["M9", 210.0, 99.0],
+    ["M9", 210.0, 101.0], ["M9", 210.0, 103.0], ["M9", 210.0, 105.0], ["M9", 210.0, 107.0],
     ["M9", 58.0, 133.0], ["M9", 58.0, 135.0], ["M9", 58.0, 137.0], ["M9", 58.0, 139.0],
     ["M9", 58.0, 141.0], ["M9", 58.0, 143.0], ["M9", 58.0, 145.0], ["M9", 58.0, 147.0],
     ["M9", 50.0, 133.0], ["M9", 50.0, 135.0], ["M9", 50.0, 137.0], ["M9", 50.0, 139.0],
@@ -121,10 +121,10 @@ sources.VSS = [
     ["M9", 138.0, 141.0], ["M9", 138.0, 143.0], ["M9", 138.0, 145.0], ["M9", 138.0, 147.0],
     ["M9", 130.0, 133.0], ["M9", 130.0, 135.0], ["M9", 130.0, 137.0], ["M9", 130.0, 139.0],
     ["M9", 130.0, 141.0], ["M9", 130.0, 143.0], ["M9", 130.0, 145.0], ["M9", 130.0, 147.0],
-    ["M9", 218.0, 133.0], ["M9", 218.0, 135.0], ["M9", 218.0, 137.0], ["M9", 218.0, 139.0],
-    ["M9", 218.0, 141.0], ["M9", 218.0, 143.0], ["M9", 218.0, 145.0], ["M9", 218.0, 147.0],
-    ["M9", 210.0, 133.0], ["M9", 210.0, 135.0], ["M9", 210.0, 137.0], ["M9", 210.0, 139.0],
-    ["M9", 210.0, 141.0], ["M9", 210.0, 143.0], ["M9", 210.0, 145.0], ["M9", 210.0, 147.0],
+    ["M9", 178.0, 133.0], ["M9", 178.0, 135.0], ["M9", 178.0, 137.0], ["M9", 178.0, 139.0],
+    ["M9", 178.0, 141.0], ["M9", 178.0, 143.0], ["M9", 178.0, 145.0], ["M9", 178.0, 147.0],
+    ["M9", 170.0, 133.0], ["M9", 170.0, 135.0], ["M9", 170.0, 137.0], ["M9", 170.0, 139.0],
+    ["M9", 170.0, 141.0], ["M9", 170.0, 143.0], ["M9", 170.0, 145.0], ["M9", 170.0, 147.0],
 ]
 
 # MODES
