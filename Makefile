@@ -336,8 +336,10 @@ bench-random-start:
 
 # The ECO level's lock, design and bench, and the derivative's function and flow checks, run beside the
 # other steps, and count as three more.
+# The derivative's tree is written once before its two steps start, since both read it.
 ci:
 	@mkdir -p $(LOGS); \
+	$(MAKE) --no-print-directory wide-design > $(LOGS)/wide_design.log 2>&1 || cat $(LOGS)/wide_design.log; \
 	( $(MAKE) --no-print-directory eco-ci > $(LOGS)/eco_ci.log 2>&1; echo $$? > $(LOGS)/eco_ci.status ) & \
 	( $(MAKE) --no-print-directory wide-function-ci > $(LOGS)/wide_function_ci.log 2>&1; \
 	  echo $$? > $(LOGS)/wide_function_ci.status ) & \
