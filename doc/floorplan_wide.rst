@@ -67,7 +67,7 @@ tall, is open for the sequencer, directly north of the second microcode pair.
      - back to back with bank 1, MY and R0 across an 18 um fetch channel
    * - FIFO
      - 2 x 8.36 x 28.0
-     - north-west corner beside the stream pins, MY and R0 across a 16 um channel
+     - west edge beside the stream pins, centred at y = 120 um, MY and R0 across a 16 um channel
    * - tables
      - 2 x 16.72 x 84.0
      - north edge, the first back to back over the odd bank's R0 macro, MY and R0 across the table engine's
@@ -160,7 +160,10 @@ microcode macros return their current through VSS as much as they draw it from V
 between VSS and VDD_SW, except in the north-east corner, where the store's upper pair stands flush with the
 north and east edges. There the east column has VDD_SW over the upper pair and VSS over the lower one: with
 the plain alternation VDD_SW reached the upper pair's row ends from 35 um away and dropped 2.53%, and with
-this corner 1.79%, while VSS stayed at 2.12% (``signoff run --only ir`` on the same layout).
+this corner 1.79%, while VSS stayed at 2.12% (``signoff run --only ir`` on the same layout). That 2.12% was
+at the FIFO, which then stood flush with the north edge under a VDD_SW bump alone. Centred between the
+rows at y = 100 and 140 um it has a VSS bump over one end and a VDD_SW bump over the other, and VSS drops
+2.06%, at the store.
 
 The drop is estimated from ``vld``'s closing figures (2.07% on VDD_SW, 1.86% on VSS, 1.37% on VDD_AON) by
 the load on each bump, with the limit of 2.4% at the typical corner:

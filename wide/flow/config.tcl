@@ -74,6 +74,10 @@ set ucode_channel 18.0
 set table_channel 16.0
 set store_channel 16.0
 set fifo_channel 16.0
+# The FIFO pair's centre lies halfway between the bump rows at y = 100 and 140 um, so that a VSS and a
+# VDD_SW bump each stand over one end of it. Flush with the north edge it had VDD_SW alone overhead, and
+# VSS dropped 2.12% there, against 2.06% elsewhere with it here.
+set fifo_centre_y 120.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_horizontal M4

@@ -118,11 +118,11 @@ if {$core_w - $ucode_east < $macro_channel} {
     error [format "floorplan: %.2f um east of the microcode macros, at least %.1f needed" [expr {$core_w - $ucode_east}] $macro_channel]
 }
 
-# North edge: the FIFO as a facing pair in the north-west corner beside the stream pins, the table macros
+# North edge: the FIFO as a facing pair on the west edge beside the stream pins, the table macros
 # facing each other across the table engine with the first one back to back over the last context macro,
 # and the coefficient store at the east edge as two facing pairs stacked, with the lane logic in their
 # channel. The sequencer takes the open column between the tables and the store, above the microcode.
-set fifo_y [macro_y [expr {$core_h - $fifo_h}]]
+set fifo_y [macro_y [expr {$fifo_centre_y - $core_margin - $fifo_h / 2}]]
 set fifo0_x [macro_x 0.0 $fifo_w MY]
 set fifo1_x [macro_x [expr {$fifo0_x + $fifo_w + $fifo_channel}] $fifo_w R0]
 set table_y [macro_y [expr {$core_h - $table_h}]]
