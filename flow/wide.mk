@@ -23,7 +23,7 @@ WIDE_FLOW := $(WIDE)/build/flow
 
 .PHONY: wide-source wide-design wide-run wide-synth wide-upf wide-floorplan wide-pdn wide-scan wide-place wide-timing
 .PHONY: wide-cts wide-route wide-eco wide-finish wide-placed-checks wide-test-check-floorplan wide-equiv wide-early wide-checks
-.PHONY: wide-signoff
+.PHONY: wide-signoff wide-picture
 .PHONY: wide-ci wide-clean
 
 # wide_stage: name, input files, result, command
@@ -154,6 +154,13 @@ wide-checks: wide-run
 
 wide-check-%: wide-run
 	@$(WIDE_MAKE) $*
+
+# PICTURE
+# The derivative's final placement with the registers coloured by unit and the macros outlined, for its
+# floorplan note.
+wide-picture: wide-finish
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(WIDE_FLOW)/final.def -rd "lef_files=$(PICTURE_LEFS)" \
+	    -rd out_file=doc/placement_wide.png -rd width=800 -r flow/unit_picture.py
 
 # SIGN-OFF
 # The derivative from its tree to GDS, its whole sign-off, then its own checks. Every part runs, and any
