@@ -235,42 +235,40 @@ Cycles
 ------
 
 The peak workload decodes as in ``vld``, since the I slice loop of the derivative's H.264 image is release
-1.1's word for word. The new macroblock types take these cycles in the instruction-set simulator, on slices of
-33 macroblocks of one type without residual, from the second macroblock's MBSTART to the last one's (see
-"Firmware of vld_wide" for the method). The bench has not traced them, so they are the simulator's figures.
+1.1's word for word. The bench run ``h264_p`` measures the new macroblock types on the firmware's timing case:
+slices of 33 macroblocks of one type without residual, each vector equal to its prediction, timed from the
+second macroblock's MBSTART to the last one's. At eight lanes the drain takes 48 cycles a macroblock, which
+sets the pace of P_L0_16x16 with one reference.
 
-.. list-table:: Cycles a macroblock without residual
+.. list-table:: Cycles a macroblock without residual (bench)
    :header-rows: 1
 
    * - macroblock type
      - 1 reference
      - 16 references
    * - P_L0_16x16
-     - 39
-     - 52
-   * - P_L0_L0_16x8
-     - 72
-     - 80
-   * - P_L0_L0_8x16
-     - 70
-     - 78
+     - 48.42
+     - 53
+   * - P_L0_L0_16x8, P_L0_L0_8x16
+     - 74
+     - 82
    * - P_8x8, four 8x8 sub-macroblocks
-     - 150
-     - 185
+     - 151
+     - 186
    * - P_8x8, four 8x4 or four 4x8
-     - 178
+     - 179
      -
    * - P_8x8, four 4x4
-     - 218
-     - 253
-   * - P_8x8ref0, four 8x8
-     - 147
+     - 219
+     - 254
+   * - P_8x8ref0, four 8x8 (two references)
+     - 148
      -
    * - I_PCM in an I slice, in a P slice
-     - 435, 453
+     - 434.58, 453
      -
 
-A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 304 cycles,
+A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 305 cycles,
 against the 256 that two macroblocks get at 8K60. The derivative's throughput goal covers the all-intra peak
 workload only, and P streams of small partitions decode below 8K60.
 
