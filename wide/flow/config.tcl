@@ -47,13 +47,14 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 
-# Until the RTL freezes, the core is a 3:2 rectangle on the site grid that the synthesized netlist fills to
-# 52% with its macros. At the freeze its sites and rows are written here, so that a later netlist moves the
-# utilization and never the die.
+# The outline is frozen at 4202 sites by 561 rows, the least 3:2 core on the site grid that the netlist of
+# the RTL freeze fills to 52% with its macros (17,842 um2), so that a later netlist moves the utilization and
+# never the die (229.068 x 153.630 um). Without these two figures the floorplan sizes the core from the
+# netlist it is given.
 set start_utilization 0.52
 set core_aspect 1.5
-set core_sites {}
-set core_rows {}
+set core_sites 4202
+set core_rows 561
 set core_margin 1.08
 set max_placed_utilization 0.70
 set aon_top_min 46.0
