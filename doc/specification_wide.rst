@@ -280,6 +280,18 @@ without one.
 A 1,024-word firmware load takes at least 8 ``axil_clk`` cycles a word (3 for ``UC_DATA_LO``, 5 for the commit
 of ``UC_DATA_HI``), 8,195 cycles or 16.4 us at 500 MHz with the ``UC_ADDR`` write, against 8.2 us for ``vld``.
 
+Floorplan and frozen outline
+----------------------------
+
+The derivative has a floorplan of its own, derived in "VLD derivative vld_wide: floorplan". The sections
+Floorplan, Power grid and Clock tree of "VLD specification" describe ``vld`` and do not apply to it. The
+outline was frozen with the RTL: the RTL of commit 9891e41 synthesizes to 33,109 cells, whose 5,015 um2 with
+the sixteen macros' 12,828 um2 fill a 3:2 core of 4,202 sites by 561 rows (226.908 x 151.470 um) to 51.9%.
+With 1.08 um on each side the die is 229.068 x 153.630 um, 35,192 um2. The context banks stand on the south
+edge west of the always-on area, the four microcode macros stand in one row of the always-on area as two
+facing pairs, each across its own fetch channel, with the address clamps between the channels, and the tables
+are the only tall macros above the always-on area.
+
 Interface changes
 -----------------
 
