@@ -193,7 +193,9 @@ test-check-views:
 # SIGN-OFF
 # Release 1.0 from synthesis to GDS, then the ECO of release 1.1 on its routed database, the whole sign-off
 # of both levels side by side, and the project's own checks and the hand-off views on the ECO's layout.
-# Every part runs, and any failing fails the target.
+# The derivative vld_wide follows, from its tree to GDS, with its sign-off and own checks, after the
+# released levels so that no two whole sign-offs share the machine's memory with it. Every part runs, and
+# any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be committed.
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
@@ -210,6 +212,7 @@ signoff: finish picture eco-layout eco-picture eco-design eco-views
 	$(MAKE) eco-checks || status=1; \
 	cp $(ECO)/checks/ir_maps/ir_VDD_AON.png $(ECO)/checks/ir_maps/ir_VDD_SW.png $(ECO)/checks/ir_maps/ir_VSS.png \
 	    $(ECO)/handoff/ir/ || status=1; \
+	$(MAKE) --no-print-directory wide-signoff WIDE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # DRC DRAWS
