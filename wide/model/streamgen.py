@@ -1500,7 +1500,8 @@ def mpeg2_stray(rng):
 
 # MICROCODE CASE
 # A program of the instruction set with its own tables and one unit of fields. Each result register
-# is copied into a header record's fields, so the records show every result.
+# is copied into a header record's fields, so the records show every result. The image is the derivative's
+# 1,024 words, and the subroutines stand in its upper two banks.
 
 OPS = {"nop": 0, "getu": 1, "peek": 2, "skip": 3, "ue": 4, "se": 5, "te": 6, "me": 7, "vlc": 8, "align": 9,
        "more": 10, "eou": 11, "nextunit": 12, "alu": 13, "loop": 14, "mbstart": 15, "mbend": 16, "unitend": 17,
@@ -1510,7 +1511,9 @@ ALU = {"add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar
        "seq": 10, "min": 11, "max": 12, "sltu": 13}
 MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE = 16, 17, 18, 19, 20, 21, 22, 23
 RESULTS = (MB_Y, MB_TYPE, QP, CBP)
-IMAGE_WORDS = 512
+IMAGE_WORDS = 1024
+TARGET_SHIFT = 30
+OPERAND_BITS = 30
 
 
 class Program:
@@ -1520,6 +1523,15 @@ class Program:
 
     def label(self, name):
         self.labels[name] = len(self.words)
+
+    def org(self, address):
+        """Continue at address. The words passed over hold the idle loop."""
+        if address < len(self.words):
+            raise SystemExit("microcode case: .org %d lies below word %d" % (address, len(self.words)))
+        self.words += [None] * (address - len(self.words))
+
+    def size(self):
+        return sum(1 for word in self.words if word is not None)
 
     def emit(self, op, rd=0, ra=0, rb=0, flow="next", target=None, operand=0):
         self.words.append((OPS[op], rd, ra, rb, FLOWS[flow], target, operand))
@@ -1542,17 +1554,24 @@ class Program:
         self.emit("twrite", operand=row)
 
     def image(self):
+        if len(self.words) > IMAGE_WORDS:
+            raise SystemExit("microcode case: program of %d words" % len(self.words))
+        idle = "%016x" % ((OPS["nop"] << 59) | (FLOWS["jump"] << 40) | (self.labels["idle"] << TARGET_SHIFT))
         lines = []
-        for op, rd, ra, rb, flow, target, operand in self.words:
+        for index, entry in enumerate(self.words):
+            if entry is None:
+                lines.append(idle)
+                continue
+            op, rd, ra, rb, flow, target, operand = entry
             if rd is None:
                 word = (op << 59) | operand
             else:
+                if operand >> OPERAND_BITS:
+                    raise SystemExit("microcode case: operand of word %d too wide" % index)
                 address = self.labels[target] if isinstance(target, str) else (target or 0)
-                word = (op << 59) | (rd << 54) | (ra << 49) | (rb << 44) | (flow << 40) | (address << 31) | operand
+                word = ((op << 59) | (rd << 54) | (ra << 49) | (rb << 44) | (flow << 40) | (address << TARGET_SHIFT)
+                        | operand)
             lines.append("%016x" % word)
-        if len(lines) > IMAGE_WORDS:
-            raise SystemExit("microcode case: program of %d words" % len(lines))
-        idle = "%016x" % ((OPS["nop"] << 59) | (FLOWS["jump"] << 40) | (self.labels["idle"] << 31))
         return lines + [idle] * (IMAGE_WORDS - len(lines))
 
 
@@ -1882,25 +1901,37 @@ def microcode(rng):
     program.emit("nextunit", flow="jump", target="idle", operand=1)
 
     # SUBROUTINES
-    for depth, name in enumerate(("first_call", "second_call", "third_call", "fourth_call")):
-        program.label(name)
+    # The calls four deep alternate between banks 2 and 3, the dispatch table straddles words 767 and 768,
+    # and the fold subroutine ends on word 1,023.
+    names = ("first_call", "second_call", "third_call", "fourth_call")
+
+    def subroutine(depth):
+        program.label(names[depth])
         program.alu(1, 1, "add", immediate=10 ** (3 - depth))
         if depth < 3:
-            program.emit("nop", flow="call", target=("second_call", "third_call", "fourth_call")[depth])
+            program.emit("nop", flow="call", target=names[depth + 1])
         program.emit("nop", flow="ret")
+
+    program.org(512)
+    subroutine(0)
+    subroutine(2)
     program.label("dispatch_small")
     program.alu(0, 0, "mov", immediate=2, flow="disp", target="dispatch_table")
     program.label("dispatch_large")
     program.alu(0, 0, "mov", immediate=20, flow="disp", target="dispatch_table")
     program.label("dispatch_negative")
     program.alu(0, 0, "mov", rb=5, flow="disp", target="dispatch_table")
+    program.org(760)
     program.label("dispatch_table")
     for value in range(16):
         program.alu(3, 0, "mov", immediate=value, flow="ret")
+    subroutine(1)
+    subroutine(3)
 
     # FOLD AND RECORD
     # MB_Y, MB_TYPE, QP and CBP each take the exclusive or of their six-bit groups in their low bits, and
     # are sent as one macroblock's header.
+    program.org(IMAGE_WORDS - 4 * len(RESULTS) - 3)
     program.label("fold_record")
     for register in RESULTS:
         program.alu(12, 0, "mov", rb=register)
@@ -1911,6 +1942,8 @@ def microcode(rng):
     program.emit("mbstart")
     program.emit("mbend")
     program.emit("nop", flow="ret")
+    if len(program.words) != IMAGE_WORDS:
+        raise SystemExit("microcode case: the fold subroutine ends on word %d" % (len(program.words) - 1))
 
     for index, (mb_y, mb_type, quant, cbp, status) in enumerate(groups):
         expect.macroblock(header_record(index, mb_y, 1, mb_type=mb_type, quant=quant, cbp=cbp, status=status))
@@ -1918,7 +1951,7 @@ def microcode(rng):
             expect.records.extend(raw)
     expect.unit_end(2, data, sum(1 for group in groups if group[4] == 0))
     image = "".join(line + "\n" for line in program.image())
-    return CaseResult("program", [data], expect, [("program_words", len(program.words))],
+    return CaseResult("program", [data], expect, [("program_words", program.size())],
                       extra_files={"image.hex": image})
 
 
