@@ -13,25 +13,25 @@ Outline
 -------
 
 The core is a 3:2 rectangle on the site grid (0.054 x 0.270 um) that the synthesized netlist fills to 52%
-with its macros. Until the RTL freezes the floorplan stage computes it from the netlist it is given. At the
-freeze the sites and rows are written into the flow settings, and the die stays as it is while the netlist
-changes.
+with its macros. Before the RTL froze, the floorplan stage computed it from the netlist it was given. It is
+now frozen in the flow settings as the outline of the frozen netlist, and a later netlist moves only the
+utilization.
 
-.. list-table:: Outline of the netlist of commit 4472834 (first complete RTL)
+.. list-table:: Outline at the RTL freeze
    :header-rows: 1
 
    * - figure
      - value
    * - standard cells at the floorplan
-     - 5,005 um2 (32,986 cells from synthesis)
+     - 5,015 um2 (33,109 cells from synthesis)
    * - macros
      - 12,828 um2
-   * - core at 52%
-     - 4,201 sites by 560 rows, 226.854 x 151.200 um
+   * - core
+     - 4,202 sites by 561 rows, 226.908 x 151.470 um, filled to 51.9%
    * - die, with 1.08 um on each side
-     - 229.014 x 153.360 um, 35,122 um2
+     - 229.068 x 153.630 um, 35,192 um2
 
-The plan's estimate of 229 x 153 um holds.
+The plan's estimate of 229 x 153 um holds. Synthesis gives 33,109 cells against the plan's 40,000.
 
 Macro rows
 ----------
@@ -44,7 +44,7 @@ always-on area the core has 105.3 um, so an 84 um macro there leaves a band of 2
 and context both stand on the north edge they take 6 x 16.72 um plus their channels, about 150 of the 227 um,
 and the sequencer, which must sit north of the microcode, is left in that 21 um band. Stacking them needs
 182 um of height. So the two context banks stand on the south edge west of the always-on area, and the tables
-are the only tall macros above it. The column between the tables and the store, 45.7 um wide and 105 um
+are the only tall macros above it. The column between the tables and the store, 45.6 um wide and 105 um
 tall, is open for the sequencer, directly north of the second microcode pair.
 
 .. list-table:: Macros, west to east along each edge
@@ -78,18 +78,20 @@ tall, is open for the sequencer, directly north of the second microcode pair.
        channel
 
 Along the south edge the context banks take 4 x 16.72 + 2 x 16 = 98.9 um and the microcode row 4 x 16.72 +
-2 x 18 = 102.9 um. Of the 226.9 um core that leaves 24.9 um east of the microcode, at least 14 um as a channel
-must be. The fetch channels are 2 um wider than the others because each holds the address, enables and
+2 x 18 = 102.9 um, with 0.1 um between macros that stand back to back. Of the 226.9 um core that leaves
+24.7 um east of the microcode, at least 14 um as a channel must be. The fetch channels are 2 um wider than the others because each holds the address, enables and
 write data of two macros and their read data. Macros that meet stand back to back, so that no channel under
-14 um opens between them. Origins lie on the M4 pitch and pin columns halfway between M5 tracks, as in ``vld``.
+14 um opens between them, 0.1 um apart, because their obstructions on M1 to M4 are wide metal that must keep
+72 nm from other metal (abutted, they stood 40 nm apart after rounding, and the router marked four spacing
+faults). Origins lie on the M4 pitch and pin columns halfway between M5 tracks, as in ``vld``.
 
 Always-on area
 --------------
 
 The always-on area is an exclusive fence from the east side of the odd bank's R0 macro to the east edge,
-45.9 um tall (the 42 um microcode macros and 14 rows), 127.9 x 45.9 um from x = 100.02 um. It spans the die's
-centre (x = 114.51 um), so the clock root stands in it. It is sized to its content: the microcode row, the
-rows above it and the 24.9 um strip to the east edge, where the result clamps and port buffers stand at the
+45.9 um tall (the 42 um microcode macros and 14 rows), 127.9 x 45.9 um from x = 100.12 um. It spans the die's
+centre (x = 114.53 um), so the clock root stands in it. It is sized to its content: the microcode row, the
+rows above it and the 24.7 um strip to the east edge, where the result clamps and port buffers stand at the
 result pins. Its logic is small, about 1,000 cells of 120 um2 before scan and the port buffers. The eleven
 clamps of the microcode address and enable are fixed in the fence's top row over banks 1 and 2, between the
 two fetch channels, where the address from the sequencer enters the fence and reaches both channels alike.
@@ -179,12 +181,45 @@ the load on each bump, with the limit of 2.4% at the typical corner:
 VDD_AON's own row therefore holds its load. Were it to read over the limit, its M9 straps would run north
 over the switched area (M8 and M9 carry power alone) to the VSS site at (136, 60), taken for VDD_AON.
 
+.. list-table:: Drop at the typical corner on the layout of the RTL freeze (sign-off ``ir``, limit 2.4%)
+   :header-rows: 1
+
+   * - net
+     - estimate
+     - sign-off
+     - where
+   * - VDD_AON
+     - 1.5%
+     - 1.55%
+     - a clock buffer at the fence's west end, 34 um west of the nearer VDD_AON bump
+   * - VDD_SW
+     - 1.4%, near 2.1% at the store
+     - 1.79%
+     - the store's lower R0 macro
+   * - VSS
+     - 1.3%
+     - 2.06%
+     - the store's upper R0 macro
+
+The workload drew 101.5 mW against the 99 mW assumed, and the store's corner gives VSS more drop than the
+average per bump suggests.
+
 Clock root
 ----------
 
 ``clk`` enters at the die's centre on the south edge, and the root buffer stands beside the pin. The
 switched root gate stands in the fence's top rows below the die's centre, and the trunk buffer just north
 of it at the die's centre, since the core's centre falls on the first table macro. From there the tree
-reaches the north-west FIFO corner and the north-east store in about 220 um, as ``vld``'s did in 216 um. The
+reaches the north-west corner and the north-east store in about 220 um, as ``vld``'s did in 216 um. The
 tree, the root gates and the unit clock gates are SLVT. In LVT the first layout had 330 to 355 ps of
-insertion on ``clk``, over the cap of 350 ps; in SLVT it has 249 to 270 ps, with 21 ps of skew.
+insertion on ``clk``, over the cap of 350 ps; in SLVT it had 249 to 270 ps, with 21 ps of skew. On the
+routed layout of the RTL freeze (``make wide-checks``, clock_insertion) ``clk`` reaches its sinks in 208 to
+299 ps (mean 250 ps, macro pins 208 to 268 ps) against the cap of 350 ps, its 798 port registers lie within
+44.7 ps of their mean (the limit is 50 ps), and ``axil_clk`` reaches its 127 registers in 114 to 117 ps
+against 420 ps.
+
+.. figure:: placement_wide.png
+
+   Placement of the RTL freeze's layout, registers coloured by unit, macros outlined (``make wide-picture``).
+   West to east along the south edge: the two context banks, then the always-on fence with the four
+   microcode macros. North: the FIFO pair on the west edge, the table pair and the store pairs.

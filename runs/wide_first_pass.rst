@@ -1,0 +1,133 @@
+Derivative vld_wide: first layouts and first full pass
+======================================================
+
+The derivative's flow runs the released stage scripts in ``build/wide/run``, with its own floorplan, clock
+tree, routing, ECO and finishing scripts laid over them (``flow/wide.mk``). Its first layouts were built on the
+RTL before the freeze, and each one that stopped or failed decided a change below. The first full pass then
+ran ``make wide-signoff THREADS=8`` on the frozen RTL (``wide/rtl`` as of 9891e41) and the frozen outline
+(commit 1c07708): synthesis to GDS, the whole sign-off in ``func``, ``sleep`` and ``shift`` at SS, TT and FF,
+and the project's own checks on the derivative's layout. The floorplan itself is derived in "VLD derivative
+vld_wide: floorplan".
+
+Layouts before the freeze
+-------------------------
+
+Macro pins off their tracks. The first floorplan put the south row of macros at y = 1.080 um, which is not on
+the 48 nm M4 grid, and detailed routing stopped at once with DRT-0073 (1,484 macro pins without an access
+point). The row now stands on the grid, as every other macro does.
+
+Insertion delay. With the released LVT tree the clock reached its registers in 330 to 355 ps on ``clk``,
+against the cap of 350 ps, across a die 24% wider than ``vld``'s. The mean clock arrival sets the port
+budgets, so the path from ``rst_n`` into the register file on ``axil_clk`` (130 ps of insertion) read -60 ps
+at global routing, and the route stage stopped short of its 30 ps reach:
+
+::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_aon.u_regfile.state[0]$_SDFFE_PP0P_ (rising edge-triggered flip-flop clocked by axil_clk)
+                      377.7 1377.7   clock network delay (propagated)
+                      550.0 1927.7 v input external delay
+                            2073.8   data arrival time
+                            2013.7   data required time
+                             -60.1   slack (VIOLATED)
+
+The same tree in SLVT (root gates, unit clock gates and buffers) reached its registers in 249 to 271 ps, and
+the layout routed. A trunk at the centre of the switched registers, moved clear of the table macro that holds
+it, gave 249 to 290 ps with 41 ps of skew; the trunk stays just north of the root gate (249 to 270 ps, 21 ps).
+
+Spacing between macros. Macros that stood back to back were 40 nm apart after rounding, and their wide M4
+obstructions left the router four spacing markers. They now keep 0.1 um apart, and routing ends without
+markers.
+
+Timer against sign-off. The router's own extraction read release 1.1's worst path 14 ps under sign-off's
+(run record of release 1.1, section Timers on the worst path). The derivative's route, ECO and finishing
+scripts extract the DEF in OpenROAD with the kit's via resistances, as sign-off does, and read the constraints
+again between two reads of the parasitics. On the same layout the functional ECO pass read +9.6 ps before and
++16.6 ps after, against +16.5 ps at sign-off.
+
+Drop. With the bumps alternating between VSS and VDD_SW everywhere, VDD_SW dropped 2.53% at the row ends of
+the store's upper pair, 35 um from its nearest bump. With VDD_SW over the upper pair and VSS over the lower
+one it dropped 1.79%, and VSS stayed at 2.12%, at the FIFO in the north-west corner. Centred between two bump
+rows, the FIFO has a bump of each net over it, and VSS drops 2.06%, at the store.
+
+.. list-table:: Layouts before the freeze (setup and hold on OpenROAD's extraction where routed)
+   :header-rows: 1
+
+   * - layout
+     - result
+     - change that followed
+   * - first floorplan, released tree
+     - detailed routing stopped, 1,484 macro pins off track
+     - south macro row on the M4 grid
+   * - macros on track, LVT tree
+     - insertion 330 to 355 ps, -63.8 ps at global routing, stopped
+     - SLVT tree
+   * - SLVT tree
+     - routed, 4 spacing markers, setup -7.5 ps on the router's extraction
+     - 0.1 um between macros back to back; OpenROAD's extraction
+   * - address clamps fixed between the fetch channels
+     - routed, 0 markers, setup +16.7 ps, hold +8.3 ps; sign-off: 28 passed, ``ir`` failed (VDD_SW 2.53%)
+     - east bump column turned over the store
+   * - FIFO centred between two bump rows
+     - routed, setup +25.0 ps, hold +15.1 ps; sign-off: 29 passed, ``record`` failed
+     - none
+
+First full pass
+---------------
+
+``make wide-signoff THREADS=8`` took 34 minutes: 4 for the flow from the floorplan on, 28 for the sign-off and 2
+for the own checks. The flow's timer read the routed layout within 0.4 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, synthesized / final without taps and fill
+     - 33,109 / 44,877 (33,089 of the 80,000 planned, by sign-off's count)
+   * - utilization at the floorplan / placed
+     - 51.9% / 55%
+   * - setup at SS, placed with ideal clocks
+     - +30.3 ps, TNS 0
+   * - setup at SS, routed: the flow / sign-off
+     - +25.0 ps / +25.4 ps
+   * - hold at FF, routed: the flow / sign-off
+     - +15.1 ps / +15.1 ps
+   * - insertion on ``clk`` / ``axil_clk`` at SS
+     - 208 to 299 ps / 114 to 117 ps (caps 350 and 420 ps)
+   * - power of the workload, TT
+     - 101.5 mW
+   * - drop VDD_AON / VDD_SW / VSS (limit 2.4%)
+     - 1.55% / 1.79% / 2.06%
+   * - router markers, DRC
+     - 0, PASS (74 of 368 windows drawn)
+
+::
+
+    PASS  slack        54 of 54 items passed, 342 s
+    PASS  clocks       24 of 24 items passed, 744 s
+    PASS  ir           3 of 3 items passed, 1108 s
+    PASS  drc          3 of 3 items passed, 1262 s
+    PASS  mutants      2 of 2 items passed, 1424 s
+    PASS  gatesim      24 of 24 items passed, 1449 s
+    PASS  faults       3 of 3 items passed, 234 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for vld_wide: run once with --record, and commit it
+    SIGNOFF FAIL vld_wide (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks (``make wide-checks``) passed on the derivative's layout but for the hand-off views: reset4
+on the synthesized and final netlists, the scan shift through all sixteen chains, the sleep simulation of the
+final netlist, isolation (292 clamps), the SLVT share (15.7%), clock insertion, the timing record and the IR
+maps. The timing record gives the worst register path at SS as the firmware load into microcode bank 0
+(+25.0 ps, 624 of its 957 ps in hold buffers), and the branch loop keeps 166.0 ps on its fetch and 309.9 ps on
+its instruction.
+
+Failed or unchecked
+-------------------
+
+- ``record``: the derivative has no row in runs/signoff.csv until its closing run; listed as pending.
+- ``check-views``: the hand-off views and their check are written for ``vld``'s names, and the derivative
+  builds no views; listed as pending.
+- The macros' timing and power views are typical only, so their paths and the drop are estimates. The DRC
+  deck judged 74 of the die's 368 windows, and draws with other seeds were not run.
+- The port-register spread on ``clk`` is 44.7 ps against 50 ps, the smallest margin of the clock checks.
