@@ -17,8 +17,7 @@ script and settings with the derivative's top), gave 32,986 cells and 4,750 um2 
 sixteen macros, against the plan's estimate of 40,000 cells and ``vld``'s 30,148. The frozen RTL of commit
 9891e41 gives 33,109 cells and 8,415 registers. The motion-vector unit grows from about 6,100 to about 10,200
 cells in trial syntheses of the unit alone, and the microcode and context banks add macros rather than cells.
-The count is 17% under the estimate, which rests on cells that the plan counted for a wider motion-vector
-unit, so the planned size is corrected to 33,000. ``COEF_LANES`` stays at ``vld``'s 8, the larger of the two
+The count is 17% under the estimate, so the planned size is corrected to 33,000 cells; nothing is padded. ``COEF_LANES`` stays at ``vld``'s 8, the larger of the two
 values that the rate allows, since the count gives no reason to change it.
 
 Layouts before the freeze
