@@ -20,6 +20,38 @@ cells in trial syntheses of the unit alone, and the microcode and context banks 
 The count is 17% under the estimate, so the planned size is corrected to 33,000 cells; nothing is padded. ``COEF_LANES`` stays at ``vld``'s 8, the larger of the two
 values that the rate allows, since the count gives no reason to change it.
 
+The new cases on release 1.1
+----------------------------
+
+Each directed case of the derivative ran once on release 1.1's design and bench (``vld_tb`` on the patched
+copy, the case standing in for ``dc_after_dense`` in the run ``backpressure``), before the derivative's RTL
+was used. All but one fail there, at the first record that the derivative changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - first difference on release 1.1
+   * - ``p_partitions``
+     - record 6: a vector record without the shape field
+   * - ``partition_edges``
+     - record 4: a vector predicted as 0 where the derivative's rules give a neighbour's
+   * - ``references_16``
+     - record 2: a unit-end record with status 1 (more than four references) in place of the parameter record
+   * - ``row_480``
+     - record 3: a header record with status 1 (P_L0_L0_8x16 unsupported)
+   * - ``pcm``
+     - record 5: a header record with status 1 (I_PCM unsupported)
+   * - ``p_skip_intra_left``
+     - record 36: status 1 at the I_PCM left neighbour; the P_Skip predictions beside Intra 4x4 and Intra
+       16x16 neighbours match
+   * - ``mpeg2_stray``
+     - record 7: a unit-end record with status 0 where the derivative gives 2
+   * - ``h264_p`` (written again by the derivative's model)
+     - record 46: a vector record without the shape field
+   * - ``constrained_intra``
+     - passes: release 1.1 predicts these modes as the derivative does
+
 Layouts before the freeze
 -------------------------
 

@@ -43,6 +43,57 @@ its closing run. `signoff run signoff/vld.toml --release` on that commit gave **
 passed, with the record, the goals and all four faults of this design). Its run record is
 runs/release_1.0.rst.
 
+## Derivative vld_wide
+
+`vld_wide` is the block's first derivative, for the next SoC: twice the microcode (1,024 x 64 in four
+fakeram_256x64) and a 256-bit above-row context (512 x 256 in four fakeram_256x128), sixteen macros in all,
+on an outline of its own (229.068 x 153.630 um). With them it decodes every H.264 P macroblock type
+(P_L0_L0_8x16, P_8x8 and P_8x8ref0 with every sub-macroblock type, besides those of `vld`) with up to 16
+active references, I_PCM in I and P slices, and checks MPEG-2 header units for stray start codes. Its ports,
+clocks, modes, budgets and peak workload are `vld`'s; `UC_ADDR` is [9:0] and `ID` reads 0x564C5702. The
+released levels are untouched: the derivative's own files stand whole under wide/ and tests/cases/wide/, and
+make lays them over release 1.1's patched copy in build/wide/src, so the derivative carries release 1.1's
+level fix. Its specification is doc/specification_wide.rst.
+
+State: **RTL frozen** at commit 9891e41 (wide/rtl as of that commit; later RTL changes need a reason from a
+report, a review or a failing test), with its outline frozen in the flow settings (commit 1c07708). The first
+full pass is done and is **not signed off**: the closing run and the release follow once the outline is in
+the locked limits. `make wide-signoff THREADS=8` on the frozen RTL and outline (commit 1c07708, run record
+runs/wide_first_pass.rst) passed 29 of 30 sign-off checks; `record` fails only because runs/signoff.csv has no
+row for the derivative before its closing run, and the hand-off views are not built yet. Both stand in
+signoff/pending.
+
+![Placement of the derivative's first full pass](doc/placement_wide.png)
+
+The derivative's placement by unit, coloured as above (`make wide-picture`). The context banks stand on the
+south edge west of the always-on area, and the four microcode macros in one row of the always-on area as two
+facing pairs, each across its own fetch channel.
+
+| target | limit | vld_wide, first full pass |
+|---|---|---|
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +25.4 / +116.0 / +161.3 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,595.9 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +46.0 / +26.9 / +15.1 ps |
+| clock latency (sign-off, mean at registers, SS) | | `clk` 230 ps, `axil_clk` 106 ps, skew 65.5 ps, port skew 49.0 ps (limit 50 ps) |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 298.9 ps (macro pins 267.9), `axil_clk` 116.6 ps; port registers within 44.7 ps and 1.2 ps of their means |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.55% |
+| power of the workload's steady state (TT) | | 101.54 mW, of which macros 93.30 mW |
+| DRC, LVS, routing | as `vld` | 0 violations (74 of the die's 368 windows drawn), LVS as `vld`, 0 router violations |
+| cells | at most 80,000 (estimate 40,000) | 33,093 synthesized, 44,877 placed and routed |
+| outline | 3:2 at 52%, frozen at RTL freeze | die 229.068 x 153.630 um = 35,192 um2; 51.9% at the floorplan, 57.4% final |
+| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 |
+| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 |
+| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 |
+| coverage of lines and branches | at least 90% | 99.4%, 98.4% |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 |
+| scan shift, sleep simulation, clock insertion (own) | as `vld` | 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 0 unknown samples over 145 cycles asleep and the slice after wake as expected; both clocks within their caps |
+
+The figures come from the sign-off and own checks of the first full pass; the coverage and mutant figures
+from `signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants` on the frozen RTL. The
+SRAM macros have typical views only, so timing, power and drop are estimates. The new macroblock types'
+cycles, measured by the bench, are in the derivative's specification (section Cycles).
+
 ## Targets and results
 
 Release 1.0's figures come from its closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
@@ -130,13 +181,15 @@ Release 1.1, closed:
 
 Open:
 
-- Stray start codes inside MPEG-2 header units are passed over, not checked: the check needs 4 words and the
-  MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at the ports.
+- Releases 1.0 and 1.1: stray start codes inside MPEG-2 header units are passed over, not checked: the check
+  needs 4 words and the MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at
+  the ports. The derivative `vld_wide` checks them.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
   bound by the block decoder; no goal covers MPEG-2, whose levels need far less than 8K60.
-- H.264 P macroblocks are limited to those whose bottom row carries one vector (P_L0_16x16, P_L0_L0_16x8,
-  P_Skip), four reference pictures and 4:2:0, because a 64-bit above-row context entry holds one bottom-row
-  vector; other types end with the unsupported status. This limit is open for the architects.
+- Releases 1.0 and 1.1: H.264 P macroblocks are limited to those whose bottom row carries one vector
+  (P_L0_16x16, P_L0_L0_16x8, P_Skip), four reference pictures and 4:2:0, because a 64-bit above-row context
+  entry holds one bottom-row vector; other types end with the unsupported status. The derivative `vld_wide`
+  lifts the limit of types and references; 4:2:0 stays.
 - MPEG-2 codes that only B.14 holds decode as B.14 in a B.15 block, not flagged, as the formats say. (Release
   1.0 also took an H.264 level_prefix of 18 or more as a fault; release 1.1 decodes it.)
 - The OVERRUN event covers reads past the end only; an invalid residual code shows as SYNTAX_ERROR and
@@ -152,6 +205,55 @@ Open:
 - The SRAM macros have typical views only, so their timing, power and the drop are estimates; the DRC deck's
   stock markers (88,500 to 99,900 a draw, in 14 or 15 rules) are not judged by the sign-off, and LVS traces
   metal to the cells' pins with the macros as black boxes, since ASAP7 has no LVS deck.
+
+Derivative vld_wide, closed:
+
+- The locked limits' copy, signoff/vld_wide.limits.toml, and the derivative's sign-off configuration
+  signoff/vld_wide.toml with its bumps, modes and faults (the microcode bank select inverted, a clamp missing
+  from its UPF, a broken scan chain, and `vld`'s two bench faults at release).
+- The specification (doc/specification_wide.rst): memories, the 256-bit context entry, the microcode and its
+  encoding, the new and changed operations, records, the I_PCM layout on the coefficient port, the stray
+  start-code rule, the cycles of each new macroblock type as the bench measures them, the 1,024-word load, the
+  interface changes and the frozen outline. It was reviewed from the statement of work, the specification and
+  the change plan before the RTL froze, and each fault found, with the plan's own review, is a row of the
+  design review (rows 59 to 72) with its case or run.
+- The model (doc/model_wide.rst), the assembler's level setting (target width and image size; `vld`'s six
+  images assemble bit for bit with it), the derivative's images (H.264 664 and MPEG-2 517 of 1,024 words), the
+  instruction-set simulator and the firmware note (doc/firmware_wide.rst). Directed cases written by the
+  model: every P macroblock and sub-macroblock type, P_Skip beside intra left neighbours, constrained intra
+  prediction beside an inter neighbour, 16 references and a `ref_idx_l0` above the count, partitions at the
+  picture's edges and a slice start, two full 480-column rows, I_PCM in I and P slices at a unit's end and cut
+  by it, and MPEG-2 stray start codes. On release 1.1 every one of them fails but `constrained_intra`
+  (runs/wide_first_pass.rst).
+- The RTL of every unit at full size with all sixteen macros behind wrappers, the motion-vector unit first.
+  `vld_wide_tb` passes its twelve runs (8 s), with the runs and figure lines of `vld_tb`; coverage, mutants,
+  the model's self-test, the firmware check, the motion-vector unit's bench, the flow through placement with
+  its failing-input checks, the proof of the placed netlist and the early sign-off run in CI beside the
+  released levels' checks.
+- The first synthesis (32,986 cells at commit 4472834; 33,109 frozen, against the plan's 40,000, which is
+  corrected) with `COEF_LANES` at 8; the floorplan (doc/floorplan_wide.rst), placed timing within the period
+  from the first run with the mission clock; the first full pass (29 of 30 sign-off checks, the own checks but
+  the hand-off views).
+- **RTL freeze** of the derivative at commit 9891e41, and its outline frozen at commit 1c07708.
+- Review of release 1.1: the three timers' figures on the ECO's worst path side by side, with the cause of
+  each difference (runs/eco_1.1.rst, Timers on the worst path). The derivative's flow extracts its routed
+  layouts as sign-off does and reads within 0.4 ps of it.
+
+Derivative vld_wide, open:
+
+- Not signed off. `record` waits for the closing run's row in runs/signoff.csv, and the hand-off views and
+  their check are written for `vld`'s names, so the derivative builds none yet (signoff/pending).
+- The port registers on `clk` spread 49.0 ps about their mean at sign-off, against 50 ps: the thinnest margin.
+- One DRC draw judged 74 of the die's 368 windows; no other draws were run.
+- P streams of small partitions decode below 8K60: a P_8x8 macroblock of sixteen 4x4 sub-partitions takes 219
+  cycles without residual, so with an Intra 4x4 neighbour about 305 against 256 for the pair. The goals cover
+  the all-intra workload only.
+- Mutants that survive: a second FIFO read enable stuck at 1 (the window takes FIFO data only in the cycle
+  after a read, so no output changes) and a sequencer tag entry beyond the second (at most two fields are in
+  flight in every run, so six of the eight entries never fill).
+- The proof script of tools/ names the released top; the derivative's run folder uses a copy with its own top.
+- The released levels' open items on MPEG-2 B.14 codes, the OVERRUN event, typical-only SRAM views and LVS
+  with black-box macros hold for the derivative too.
 
 ## How to test
 
