@@ -261,11 +261,16 @@ Derivative vld_wide, open:
     make ci          # model and firmware checks, generated files, sign-off of the design, bench, coverage
                      # and mutants, the flow through placement with its failing-input checks, equivalence
                      # of the placed netlist, the early sign-off, the unit benches, a random-start run, and
-                     # the lock, design and bench of vld_eco on the patched copy (about 20 minutes)
+                     # the lock, design and bench of vld_eco on the patched copy; for vld_wide its lock,
+                     # design, bench, coverage and mutants, model self-test, firmware check, motion-vector
+                     # unit bench, flow through placement with its failing-input checks, proof of the
+                     # placed netlist and early sign-off (about 20 minutes)
     tb/run.sh        # the twelve bench runs in Verilator
     make signoff     # release 1.0 from synthesis to GDS, then the release 1.1 ECO on its database; the
                      # hand-off views, the sign-off of both levels (vld, vld_eco) in every mode and the
-                     # project's own checks on the ECO's layout
+                     # project's own checks on the ECO's layout; then the derivative (make wide-signoff)
+    make wide-signoff # vld_wide from its tree to GDS, its sign-off in every mode and its own checks
+    make wide-source # the derivative's tree in build/wide/src, whose tb/run.sh runs vld_wide_tb
     make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
     make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
     make drc-draws   # the 43 DRC draws on release 1.1's layout, DRC_LANES=4 side by side, and the windows they judged
@@ -289,5 +294,9 @@ names them. `build/` may be a link to a cache folder, and every result is rebuil
 | Reference model | doc/model.rst |
 | Integration notes | doc/integration.rst |
 | Design review | doc/design_review.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, runs.csv) |
+| VLD derivative vld_wide: specification | doc/specification_wide.rst |
+| VLD derivative vld_wide: floorplan | doc/floorplan_wide.rst |
+| Firmware of vld_wide | doc/firmware_wide.rst |
+| Reference model of vld_wide | doc/model_wide.rst |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, runs.csv) |
 | Tools | tools/README.rst |
