@@ -49,7 +49,10 @@ runs/release_1.0.rst.
 fakeram_256x64) and a 256-bit above-row context (512 x 256 in four fakeram_256x128), sixteen macros in all,
 on an outline of its own (229.068 x 153.630 um). With them it decodes every H.264 P macroblock type
 (P_L0_L0_8x16, P_8x8 and P_8x8ref0 with every sub-macroblock type, besides those of `vld`) with up to 16
-active references, I_PCM in I and P slices, and checks MPEG-2 header units for stray start codes. Its ports,
+active references, I_PCM in I and P slices, and checks MPEG-2 header units for stray start codes. Still
+unsupported, with status 1: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, H.264 chroma
+formats other than 4:2:0, weighted prediction, reference list modification, adaptive reference marking and
+scaling matrices. Its ports,
 clocks, modes, budgets and peak workload are `vld`'s; `UC_ADDR` is [9:0] and `ID` reads 0x564C5702. The
 released levels are untouched: the derivative's own files stand whole under wide/ and tests/cases/wide/, and
 make lays them over release 1.1's patched copy in build/wide/src, so the derivative carries release 1.1's
