@@ -386,8 +386,8 @@ def partitions_h264(rng):
 
 # CYCLES OF EACH MACROBLOCK TYPE
 # One slice a type, of 33 macroblocks without residual, every vector its own prediction, so that each
-# difference is a one-bit code. The simulator's cycles of a slice divided by its macroblocks give the type's
-# cycles.
+# difference is a one-bit code, then one of P_Skip and one of P_Skip between P_8x8 macroblocks. The
+# simulator's cycles of a slice divided by its macroblocks give the type's cycles.
 TIMING_TYPES = [("16x16", None, 1), ("16x8", None, 1), ("8x16", None, 1), ("8x8", [0, 0, 0, 0], 1),
                 ("8x8", [1, 1, 1, 1], 1), ("8x8", [2, 2, 2, 2], 1), ("8x8", [3, 3, 3, 3], 1),
                 ("8x8ref0", [0, 0, 0, 0], 2), ("16x16", None, 16), ("16x8", None, 16), ("8x16", None, 16),
@@ -416,6 +416,15 @@ def timing_h264(rng):
         encoder.new_picture(pps=0)
         encoder.slice([plans.pcm(rng) for _ in range(33)], 0, slice_type, pps=0, idr=slice_type == SLICE_I,
                       frame_num=1, nal_ref_idc=1)
+
+    # P_Skip alone, then each P_Skip after the sixteen vector records of a P_8x8 of 4x4 sub-partitions
+    encoder.new_picture(pps=0)
+    encoder.slice([plans.skip() for _ in range(33)], 0, SLICE_P, pps=0, frame_num=2)
+    encoder.new_picture(pps=0)
+    smallest = [(0, [same] * 4)] * 4
+    alternating = [plans.skip() if index % 2 else plans.inter(rng, empty, "8x8", smallest, sub_types=[3, 3, 3, 3])
+                   for index in range(33)]
+    encoder.slice(alternating, 0, SLICE_P, pps=0, frame_num=2)
     return encoder.units, expect
 
 
