@@ -231,6 +231,13 @@ sequence, also for a B picture. Quantiser matrix records already read are sent, 
 an overrun, and the unit-end record with status 2 keeps them from taking effect. ``vld`` passes over such a
 start code.
 
+The search only peeks at the bits past the end of the unit and reads none of them, as ``PEEK`` does in
+``vld``. A stray start code therefore raises ``SYNTAX_ERROR`` but not ``OVERRUN``, also a prefix in the unit's
+last three bytes. A header unit that is cut short still raises ``OVERRUN`` when a field is read past its end.
+
+A reset of the switched domain sets both MPEG-2 vector predictors to 0, as M2RESET with ``operand[0]`` does,
+so an MBEND with the vectors flag before the first M2MV after the reset sends vector 0 in both.
+
 Cycles
 ------
 
@@ -271,6 +278,29 @@ sets the pace of P_L0_16x16 with one reference.
 A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 305 cycles,
 against the 256 that two macroblocks get at 8K60. The derivative's throughput goal covers the all-intra peak
 workload only, and P streams of small partitions decode below 8K60.
+
+The motion-vector unit loads the next macroblock's context while MBEND still sends its vector records. This
+matters when the receiver takes the records slowly, so that a macroblock's sixteen vector records outlast the
+parsing of a P_Skip after it. The timing case ends with a slice of 33 P_Skip and one in which P_8x8 of sixteen
+4x4 sub-partitions and P_Skip alternate, and the bench plays it twice: with every record taken at once, and
+with a receiver that takes a record only in every twelfth cycle. The design meets these bounds, which the
+bench checks:
+
+.. list-table:: Bounds in cycles a macroblock (bench)
+   :header-rows: 1
+
+   * - slice
+     - records taken at once
+     - one record in 12 cycles
+   * - 33 P_Skip
+     - 20.2 (20.19)
+     - 24.0 (24.00)
+   * - P_8x8 of sixteen 4x4 and P_Skip alternating
+     - 135.7 (135.65)
+     - 185.5 (185.42)
+
+The figures in parentheses are those measured. A context load that waits until the records are sent takes
+the alternating slice to 191.61 cycles with the slow receiver, above its bound.
 
 The microcode's write permit is registered on the always-on side, so the sequencer's stop state no longer
 reaches the bank enables through the clamps. Being one cycle old, it still accepts a commit in the first cycle
