@@ -166,8 +166,10 @@ reference (47.4); every other row is the sequencer's own.
 
 A P_8x8 macroblock spends about 13 cycles a quadrant on its dispatch: the ALU result that the dispatch waits
 for, the redirect to the jump table, the jump to the variant and the jump to the next quadrant. I_PCM is PCM's
-385 cycles (the byte alignment and 384 samples) and the macroblock's own instructions. The testbench has not
-traced these paths, so they are the simulator's figures alone.
+385 cycles (the byte alignment and 384 samples) and the macroblock's own instructions. ``fw_timing`` ends with
+a slice of 33 P_Skip macroblocks (16.0 cycles a macroblock) and one of P_8x8 macroblocks of sixteen 4x4
+sub-partitions alternating with P_Skip (127.1). The bench run ``h264_p`` measures every slice of the case on
+the RTL, and the derivative's specification gives those figures and the bounds that the bench holds.
 
 MPEG-2 program
 --------------

@@ -176,7 +176,9 @@ P_L0_L0_8x16 macroblocks change under the derivative's model, and their derivati
 streams are unchanged, except that of ``h264_p``: its last unit now holds a P_L0_L0_8x16 macroblock that
 decodes, followed by three more macroblocks, where release 1.1 ended the unit there with status 1. In
 ``mpeg2_truncated`` the picture unit with a stray start code now ends with status 2 and drops the sequence,
-so the slice after it ends with status 1. Every other case of the generator is the same as release 1.1's.
+so the slice after it ends with status 1. The ``microcode`` case holds a 1,024-word image in the derivative's
+encoding, with its subroutines in banks 2 and 3, a dispatch table across words 767 and 768 and its records
+and stream as released. Every other case of the generator is the same as release 1.1's.
 
 Regenerating and checking
 -------------------------

@@ -88,12 +88,13 @@ facing pairs, each across its own fetch channel.
 | fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 |
 | coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 |
 | coverage of lines and branches | at least 90% | 99.4%, 98.4% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 | gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 |
 | scan shift, sleep simulation, clock insertion (own) | as `vld` | 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 0 unknown samples over 145 cycles asleep and the slice after wake as expected; both clocks within their caps |
 
 The figures come from the sign-off and own checks of the first full pass; the coverage and mutant figures
-from `signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants` on the frozen RTL. The
+from `signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants` on the frozen RTL with the
+bench of commit 0fc05a6. The
 SRAM macros have typical views only, so timing, power and drop are estimates. The new macroblock types'
 cycles, measured by the bench, are in the derivative's specification (section Cycles).
 
