@@ -174,3 +174,44 @@ Failed or unchecked
 - The macros' timing and power views are typical only, so their paths and the drop are estimates. The DRC
   deck judged 74 of the die's 368 windows, and draws with other seeds were not run.
 - The port-register spread on ``clk`` is 44.7 ps against 50 ps, the smallest margin of the clock checks.
+
+Released levels beside the derivative
+-------------------------------------
+
+The derivative changes no file that ``vld`` or ``vld_eco`` builds from; the shared Makefile gained the
+derivative's targets and CI steps only. ``make signoff THREADS=8 ROUTE_THREADS=8`` on a clean checkout of commit
+e56ae60 rebuilt both released levels from synthesis and gave **SIGNOFF PASS** at ``vld`` (29 checks) and at
+``vld_eco`` (31 checks, the record check 25 of 25 items), with the README's figures: setup +18.7 / +114.2 /
++168.7 ps and +0.5 / +114.3 / +167.8 ps, hold +45.3 / +26.3 / +15.3 ps and +14.9 / +7.5 / +2.4 ps at SS / TT /
+FF, 81.88 and 82.14 mW. Its results are bit-identical to the builds before the derivative's work began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - sha256 before (first 16 digits)
+     - sha256 of the clean build
+   * - ``vld`` synthesized netlist
+     - c0b507010f7f4b8c
+     - c0b507010f7f4b8c
+   * - ``vld`` final DEF
+     - e34162e34b02fd10
+     - e34162e34b02fd10
+   * - ``vld`` GDS, dates of its library and cells zeroed
+     - dfb0379823fb7da7
+     - dfb0379823fb7da7
+   * - ``vld_eco`` resynthesized netlist
+     - a8aee31264571b4d
+     - a8aee31264571b4d
+   * - ``vld_eco`` final DEF
+     - e43e4b997acef836
+     - e43e4b997acef836
+   * - ``vld_eco`` GDS, dates zeroed
+     - 4f7c0581cc6a7832
+     - 4f7c0581cc6a7832
+
+The GDS files differ only in the creation dates that the stream writer puts in the library and cell
+headers. The "before" column of ``vld`` is the release build of commit 0579c39; that of ``vld_eco`` is its
+layout rebuilt at the start of this work, whose DEF equals a rebuild of release 1.1's commit f50cc54. The six
+firmware images of ``vld`` (fw/*.hex) assemble bit for bit from the checkout, which CI's ``generated`` step
+checks, and the derivative's assembler writes the same six images at the level ``vld``.
