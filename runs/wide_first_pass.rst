@@ -211,7 +211,8 @@ FF, 81.88 and 82.14 mW. Its results are bit-identical to the builds before the d
      - 4f7c0581cc6a7832
 
 The GDS files differ only in the creation dates that the stream writer puts in the library and cell
-headers. The "before" column of ``vld`` is the release build of commit 0579c39; that of ``vld_eco`` is its
-layout rebuilt at the start of this work, whose DEF equals a rebuild of release 1.1's commit f50cc54. The six
+headers. The "before" column of ``vld`` is the build on hand at the start of this work, whose stage stamps
+matched the inputs of commit 0579c39 at every stage; that of ``vld_eco`` is its layout rebuilt at the start of
+this work, whose DEF equals a rebuild of release 1.1's commit f50cc54. The six
 firmware images of ``vld`` (fw/*.hex) assemble bit for bit from the checkout, which CI's ``generated`` step
 checks, and the derivative's assembler writes the same six images at the level ``vld``.
