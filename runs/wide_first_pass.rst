@@ -210,6 +210,11 @@ FF, 81.88 and 82.14 mW. Its results are bit-identical to the builds before the d
      - 4f7c0581cc6a7832
      - 4f7c0581cc6a7832
 
+The same run took the derivative from its tree to GDS again and gave SIGNOFF OPEN at ``vld_wide`` (28 checks
+passed, ``record`` pending, the lock not compared in a checkout without the locked files) on a final DEF
+bit-identical to the first full pass's, with the figures above, and its own checks passed but for the
+hand-off views (``make signoff`` therefore ends with the derivative's failure, as the pending list says).
+
 The GDS files differ only in the creation dates that the stream writer puts in the library and cell
 headers. The "before" column of ``vld`` is the build on hand at the start of this work, whose stage stamps
 matched the inputs of commit 0579c39 at every stage; that of ``vld_eco`` is its layout rebuilt at the start of

@@ -64,7 +64,11 @@ full pass is done and is **not signed off**: the closing run and the release fol
 the locked limits. `make wide-signoff THREADS=8` on the frozen RTL and outline (commit 1c07708, run record
 runs/wide_first_pass.rst) passed 29 of 30 sign-off checks; `record` fails only because runs/signoff.csv has no
 row for the derivative before its closing run, and the hand-off views are not built yet. Both stand in
-signoff/pending.
+signoff/pending. `make signoff THREADS=8 ROUTE_THREADS=8` on a clean checkout of commit e56ae60 then rebuilt
+all three levels: SIGNOFF PASS at `vld` and `vld_eco` with their netlists and layouts bit-identical to the
+builds before the derivative (runs/wide_first_pass.rst, Released levels beside the derivative), and SIGNOFF
+OPEN at `vld_wide` (record pending) on a final DEF identical to the first full pass's, with every own check
+but the hand-off views passing.
 
 ![Placement of the derivative's first full pass](doc/placement_wide.png)
 
