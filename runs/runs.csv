@@ -47,7 +47,7 @@ release 1.1,f50cc54,sign-off (release bars),func and sleep,FF,167.8,0,2.4,0,0,61
 wide first synthesis,4472834,synthesis,func,slow,,,,,,4750,32986,wide_first_pass.rst
 wide first floorplan,76177c9,detailed route (stopped),func,SS,,,,,,,,wide_first_pass.rst
 wide SLVT tree,f92c5f9,detailed route (flow),func,SS,-7.5,-8.0,15.0,0,4,,,wide_first_pass.rst
-wide pass 1,7238654,sign-off,func and sleep,SS,17.0,0,8.6,0,0,6576,,wide_first_pass.rst
+wide pass 1,7238654,sign-off,func and sleep,SS (hold FF),17.0,0,8.6,0,0,6576,,wide_first_pass.rst
 wide pass 2,855473d,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6732,44877,wide_first_pass.rst
 wide first full pass,1c07708,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6732,44877,wide_first_pass.rst
 clean make signoff vld,e56ae60,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,wide_first_pass.rst
