@@ -41,6 +41,11 @@ Memories
 Microcode address bits ``[9:8]`` select the macro, and only the selected macro is enabled for a fetch or a
 write. The read word is selected by those bits registered with the fetch.
 
+The microcode's write permit is registered on the always-on side, so the sequencer's stop state no longer
+reaches the bank enables through the clamps. Being one cycle old, it still accepts a commit in the first cycle
+of ``STATUS.RUNNING``, in which no fetch can happen yet, and a commit that meets a fetch waits for a cycle
+without one.
+
 Column ``x`` of the above-row context is in bank ``x mod 2`` at row ``x / 2``, so the entries of ``x`` and
 ``x + 1`` are read in one cycle. Each bank is two macros side by side: bits ``[127:0]`` of the entry in the
 low macro and ``[255:128]`` in the high one. Each macroblock reads its own column's entry as its above
@@ -301,11 +306,6 @@ bench checks:
 
 The figures in parentheses are those measured. A context load that waits until the records are sent takes
 the alternating slice to 191.61 cycles with the slow receiver, above its bound.
-
-The microcode's write permit is registered on the always-on side, so the sequencer's stop state no longer
-reaches the bank enables through the clamps. Being one cycle old, it still accepts a commit in the first cycle
-of ``STATUS.RUNNING``, in which no fetch can happen yet, and a commit that meets a fetch waits for a cycle
-without one.
 
 A 1,024-word firmware load takes at least 8 ``axil_clk`` cycles a word (3 for ``UC_DATA_LO``, 5 for the commit
 of ``UC_DATA_HI``), 8,195 cycles or 16.4 us at 500 MHz with the ``UC_ADDR`` write, against 8.2 us for ``vld``.
