@@ -4,6 +4,7 @@ set -euo pipefail
 netlist=$1
 folder=$(readlink -f "$(dirname "$2")")/$(basename "$2")
 scan=${3:-}
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 
 # LIBRARIES
 # eqcheck refuses paths through links, so every path is resolved first.
@@ -25,7 +26,7 @@ if [ "$scan" = scan ]; then
     remove=(--remove-port scan_out)
     constants="constants: {scan_en: 0}"
 fi
-gatesyn ref --top vld $lib_flags "${remove[@]}" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" \
+gatesyn ref --top "$top" $lib_flags "${remove[@]}" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" \
     $(cat build/synth/rtl_files.txt) > "$folder/ref.log" 2>&1
 cp "$netlist" "$folder/in/net.v"
 cp -r build/synth/stages "$folder/in/stages"
@@ -35,8 +36,8 @@ cat > "$folder/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'vld'
-verilog_design2_top: 'vld'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: dont_care
