@@ -68,8 +68,8 @@ wide-design: wide-source
 
 # RUN FOLDER
 # Copies are made again on every call, the Makefile among them, and a file is replaced only where its
-# content differs, so that a run under way keeps its scripts. The derivative's files replace released ones of the same name. The
-# proof script names the released top, so the run folder's copy names the derivative's.
+# content differs, so that a run under way keeps its scripts. The derivative's files replace released ones
+# of the same name.
 wide-run:
 	@[ -f $(WIDE_SRC)/design.json ] || { echo "wide-run: no derivative tree in $(WIDE_SRC) (make wide-source)"; exit 1; }
 	@mkdir -p $(WIDE)/build $(WIDE_RUN)
@@ -80,7 +80,6 @@ wide-run:
 	    rm -rf $(WIDE_RUN)/.stage && mkdir -p $(WIDE_RUN)/.stage $(WIDE_RUN)/$$folder || exit 1; \
 	    cp -pr $$folder/. $(WIDE_RUN)/.stage/ || exit 1; \
 	    [ ! -d wide/$$folder ] || cp -pr wide/$$folder/. $(WIDE_RUN)/.stage/ || exit 1; \
-	    [ $$folder != tools ] || sed -i 's/\<vld\>/$(WIDE_TOP)/g' $(WIDE_RUN)/.stage/equiv.sh || exit 1; \
 	    ( cd $(WIDE_RUN)/.stage && find . -type f ) | while read -r file; do \
 	        mkdir -p $$(dirname $(WIDE_RUN)/$$folder/$$file); \
 	        cmp -s $(WIDE_RUN)/.stage/$$file $(WIDE_RUN)/$$folder/$$file || cp -p $(WIDE_RUN)/.stage/$$file $(WIDE_RUN)/$$folder/$$file; \
