@@ -17,6 +17,9 @@ RTL_LIST ?= $(BUILD)/synth/rtl_files.txt
 FLOW_COMMON := flow/config.tcl flow/domains.tcl
 SYNTH_NETLIST := $(BUILD)/synth/vld.v
 
+# The top module names the hand-off views and their files. The derivative's run folder is given its own.
+TOP := vld
+
 .PHONY: all lanes picture netlist equiv-synth equiv-place upf synth floorplan pdn scan place timing cts route eco finish views views-only handoff check-views test-check-views signoff check-floorplan test-check-floorplan test-timing-check test-timing-unmatched test-supply-check signoff-early ci clean
 
 all: place check-floorplan
@@ -118,7 +121,7 @@ picture: finish
 
 # HAND-OFF VIEWS
 # Liberty and parasitics for each corner in a session of its own, from the functional constraints without
-# driving cells, then the top level's constraints for each mode. The IR maps are those of the release run.
+# driving cells, then the top level's constraints for each mode. Every view is named after the top.
 HANDOFF ?= $(BUILD)/handoff
 VIEWS_WORK ?= $(HANDOFF)_work
 VIEW_CORNERS := SS TT FF
@@ -126,14 +129,19 @@ VIEW_CORNERS := SS TT FF
 VIEWS_DB ?= $(BUILD)/flow/final.odb
 VIEWS_DEF ?= $(BUILD)/flow/final.def
 VIEWS_GDS ?= $(BUILD)/flow/vld.gds
-VIEWS_RUN = HANDOFF=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) $(ROUTER)
+# The supply pins stand under the bumps of the level's sign-off configuration. The IR maps are the
+# committed ones of the release run unless a level draws its own.
+VIEWS_CONFIG ?= signoff/$(TOP).toml
+VIEWS_IR ?= doc/ir
+VIEWS_SDC = $(VIEWS_WORK)/$(TOP)_views.sdc
+VIEWS_RUN = VIEWS_TOP=$(TOP) VIEWS_CONFIG=$(VIEWS_CONFIG) HANDOFF=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) $(ROUTER)
 
 views: finish views-only
 
 views-only:
 	@rm -rf $(HANDOFF) $(VIEWS_WORK)
 	@mkdir -p $(HANDOFF)/ir $(VIEWS_WORK) $(LOGS)
-	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(VIEWS_WORK)/vld_views.sdc
+	@grep -v '^set_driving_cell' constraints/vld_func.sdc > $(VIEWS_SDC)
 	@start=$$(date +%s); \
 	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner $(VIEWS_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail $(LOGS)/views_$$corner.log; exit 1; }; \
@@ -144,8 +152,9 @@ views-only:
 	    grep '^views:' $(LOGS)/views_$$mode.log; \
 	done; \
 	echo "views: done in $$(( $$(date +%s) - start )) s"
-	@cp $(VIEWS_GDS) constraints/vld.upf $(HANDOFF)/
-	@cp doc/ir/ir_VDD_AON.png doc/ir/ir_VDD_SW.png doc/ir/ir_VSS.png $(HANDOFF)/ir/
+	@cp $(VIEWS_GDS) $(HANDOFF)/$(TOP).gds
+	@cp $(UPF) $(HANDOFF)/$(TOP).upf
+	@cp $(VIEWS_IR)/ir_VDD_AON.png $(VIEWS_IR)/ir_VDD_SW.png $(VIEWS_IR)/ir_VSS.png $(HANDOFF)/ir/
 	@ls $(HANDOFF) $(HANDOFF)/ir
 
 # The hand-off is that of the current release, 1.1: the views of the ECO's layout (flow/eco.mk).
@@ -155,18 +164,19 @@ handoff: eco-handoff
 # supply netlist against the final DEF.
 # Views older than the final layout were made from another database, and fail.
 # check_views_run: hand-off folder, work folder
-check_views_run = for file in $(VIEWS_DB) $(VIEWS_DEF) $(1)/vld.lef; do \
+check_views_run = for file in $(VIEWS_DB) $(VIEWS_DEF) $(1)/$(TOP).lef; do \
 	    [ -f $$file ] || { echo "check_views FAIL: missing $$file"; exit 1; }; \
 	done; \
-	[ ! $(VIEWS_DB) -nt $(1)/vld.lef ] || { echo "check_views FAIL: $(1) is older than $(VIEWS_DB)"; exit 1; }; \
+	[ ! $(VIEWS_DB) -nt $(1)/$(TOP).lef ] || { echo "check_views FAIL: $(1) is older than $(VIEWS_DB)"; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
-	    CHECK_CORNER=$$corner CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(1)/vld_$$corner.spef \
-	    CHECK_SDC=$(VIEWS_WORK)/vld_views.sdc CHECK_OUT=$(2) timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/check_views.tcl \
+	    CHECK_CORNER=$$corner CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(1)/$(TOP)_$$corner.spef \
+	    CHECK_SDC=$(VIEWS_SDC) CHECK_OUT=$(2) timeout $(CHECK_TIMEOUT) $(ROUTER) scripts/check_views.tcl \
 	    > $(2)/timing_$$corner.log 2>&1 || { tail -3 $(2)/timing_$$corner.log; echo "check_views FAIL: no block timing at $$corner"; exit 1; }; \
 	done; \
-	python3 scripts/check_views.py $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/vld_$(corner).lib $(2)/timing_$(corner).txt) \
-	    --abstract $(1)/vld.lef $(VIEWS_DEF) signoff/vld.toml --gds $(1)/vld.gds $(VIEWS_DEF) \
-	    --supplies $(1)/vld_pg.v $(VIEWS_DEF) > $(2)/check.log; \
+	python3 scripts/check_views.py --top $(TOP) \
+	    $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/$(TOP)_$(corner).lib $(2)/timing_$(corner).txt) \
+	    --abstract $(1)/$(TOP).lef $(VIEWS_DEF) $(VIEWS_CONFIG) --gds $(1)/$(TOP).gds $(VIEWS_DEF) \
+	    --supplies $(1)/$(TOP)_pg.v $(VIEWS_DEF) > $(2)/check.log; \
 	status=$$?; grep -E 'FAIL' $(2)/check.log | head -40; grep -Ev 'FAIL' $(2)/check.log; exit $$status
 
 check-views:
@@ -178,7 +188,7 @@ check-views:
 # Each must fail.
 test-check-views:
 	@rm -rf $(VIEWS_WORK)/bad && mkdir -p $(VIEWS_WORK)/bad/check
-	@python3 scripts/check_views.py --edit tests/cases/bad_views.txt $(HANDOFF) $(VIEWS_WORK)/bad
+	@python3 scripts/check_views.py --top $(TOP) --edit tests/cases/bad_views.txt $(HANDOFF) $(VIEWS_WORK)/bad
 	@if ( $(call check_views_run,$(VIEWS_WORK)/bad,$(VIEWS_WORK)/bad/check) ) > $(VIEWS_WORK)/bad/run.log 2>&1; then \
 	    echo "test-check-views FAIL: the check passed tests/cases/bad_views.txt"; exit 1; \
 	fi; \

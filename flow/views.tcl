@@ -1,8 +1,10 @@
 source flow/config.tcl
 set_thread_count $threads
 set corner $::env(CORNER)
+set design $::env(VIEWS_TOP)
 set handoff $::env(HANDOFF)
 set work $::env(VIEWS_WORK)
+set views_sdc $work/${design}_views.sdc
 
 # LIBRARIES OF ONE CORNER
 # Each timing view is written in a session of its own, since with several corners loaded every view
@@ -21,37 +23,40 @@ foreach lib [concat $corner_libs $macro_libs] {
     read_liberty $lib
 }
 read_db $::env(VIEWS_DB)
+if {[[ord::get_db_block] getName] ne $design} {
+    error "views: $::env(VIEWS_DB) holds [[ord::get_db_block] getName], not $design"
+}
 
 # PARASITICS
 # The kit's extraction rules hold a single model, so the three corners get the same parasitics, as in
 # the sign-off.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff/vld_$corner.spef
-puts "views: parasitics $handoff/vld_$corner.spef"
+write_spef $handoff/${design}_$corner.spef
+puts "views: parasitics $handoff/${design}_$corner.spef"
 
 # CONSTRAINTS
 # The functional constraints without driving cells, which the timing model would otherwise count into
 # every arc from an input.
 set ::clock_tree_built 1
-read_spef $handoff/vld_$corner.spef
-read_sdc $work/vld_views.sdc
+read_spef $handoff/${design}_$corner.spef
+read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-read_spef $handoff/vld_$corner.spef
+read_spef $handoff/${design}_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name vld_$corner -cell_name vld $work/vld_${corner}_raw.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_${corner}_raw.lib
 
 # The router's model carries the constraints' derates in its setup and hold arcs but leaves them out of
 # clock-to-output, so those tables are scaled by the late and early derates to match the block's own
 # timing. Cell and net derates must be equal for the scaling to hold.
-set sdc [open $work/vld_views.sdc]
+set sdc [open $views_sdc]
 set sdc_text [read $sdc]
 close $sdc
 foreach side {late early} {
     foreach kind {cell_delay net_delay} {
         if {![regexp -line "^set_timing_derate -$side (\[0-9.\]+) -$kind\\s*$" $sdc_text -> value]} {
-            error "views: no $side $kind derate in $work/vld_views.sdc"
+            error "views: no $side $kind derate in $views_sdc"
         }
         dict set derates $side $kind $value
     }
@@ -62,8 +67,8 @@ foreach side {late early} {
 set late [dict get $derates late cell_delay]
 set early [dict get $derates early cell_delay]
 
-set raw [open $work/vld_${corner}_raw.lib]
-set lib [open $handoff/vld_$corner.lib w]
+set raw [open $work/${design}_${corner}_raw.lib]
+set lib [open $handoff/${design}_$corner.lib w]
 set kind ""
 set scale 1.0
 set in_values 0
@@ -90,9 +95,9 @@ while {[gets $raw line] >= 0} {
 close $raw
 close $lib
 if {!$scaled} {
-    error "views: no clock-to-output table in $work/vld_${corner}_raw.lib"
+    error "views: no clock-to-output table in $work/${design}_${corner}_raw.lib"
 }
-puts "views: timing model $handoff/vld_$corner.lib, $scaled rows of clock-to-output scaled by $late and $early"
+puts "views: timing model $handoff/${design}_$corner.lib, $scaled rows of clock-to-output scaled by $late and $early"
 
 # CLOCK LATENCY
 # Without derates, as a tree at the top level balances against it. Port registers take data from an input or
@@ -143,27 +148,27 @@ if {$corner ne "SS"} {
 # NETLISTS
 # One without supplies and physical cells for timing, one with every cell and its supply pins for
 # power-aware simulation and layout comparison.
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $handoff/vld.v
-write_verilog -include_pwr_gnd $handoff/vld_pg.v
-puts "views: netlists $handoff/vld.v and $handoff/vld_pg.v"
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $handoff/$design.v
+write_verilog -include_pwr_gnd $handoff/${design}_pg.v
+puts "views: netlists $handoff/$design.v and $handoff/${design}_pg.v"
 
 # ABSTRACT
 # The router writes the signal pins. The supply pins are the M9 straps under the bumps, which are the
 # sign-off's power sources: each bump's points stand 2 um apart along a strap, so its pin reaches 1 um past
 # the first and the last point. M1 to M7 are blocked over the whole die, M8 and M9 where the grid has metal.
-write_abstract_lef -bloat_occupied_layers $work/vld_raw.lef
+write_abstract_lef -bloat_occupied_layers $work/${design}_raw.lef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bump_pitch 2.0
 
-set config [open signoff/vld.toml]
+set config [open $::env(VIEWS_CONFIG)]
 set config_text [read $config]
 close $config
 set supply_nets {VDD_SW POWER VDD_AON POWER VSS GROUND}
 set pins {}
 dict for {net use} $supply_nets {
     if {![regexp "\nsources\\.$net = \\\[(.*?)\n\\\]" $config_text -> points]} {
-        error "views: no power sources for $net in signoff/vld.toml"
+        error "views: no power sources for $net in $::env(VIEWS_CONFIG)"
     }
     set runs {}
     foreach {all layer x y} [regexp -all -inline {\[\s*"(\w+)",\s*([0-9.]+),\s*([0-9.]+)\s*\]} $points] {
@@ -242,8 +247,8 @@ dict for {net use} $supply_nets {
 set die [$block getDieArea]
 set die_rect [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set raw [open $work/vld_raw.lef]
-set lef [open $handoff/vld.lef w]
+set raw [open $work/${design}_raw.lef]
+set lef [open $handoff/$design.lef w]
 set skip 0
 set signal_pins 0
 while {[gets $raw line] >= 0} {
@@ -262,7 +267,7 @@ while {[gets $raw line] >= 0} {
     if {[regexp {^  PIN } $line]} {
         incr signal_pins
     }
-    if {[regexp {^END vld} $line]} {
+    if {$line eq "END $design"} {
         dict for {net use} $supply_nets {
             puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M9 ;"
             foreach pin [dict get $pins $net] {
@@ -286,4 +291,4 @@ while {[gets $raw line] >= 0} {
 }
 close $raw
 close $lef
-puts "views: abstract $handoff/vld.lef, $signal_pins signal pins, supply pins at [llength [concat {*}[dict values $pins]]] bump straps"
+puts "views: abstract $handoff/$design.lef, $signal_pins signal pins, supply pins at [llength [concat {*}[dict values $pins]]] bump straps"

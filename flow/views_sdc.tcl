@@ -1,6 +1,7 @@
 source flow/config.tcl
 set_thread_count $threads
 set mode $::env(MODE)
+set design $::env(VIEWS_TOP)
 set handoff $::env(HANDOFF)
 set work $::env(VIEWS_WORK)
 
@@ -14,7 +15,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
-read_spef $handoff/vld_SS.spef
+read_spef $handoff/${design}_SS.spef
 read_sdc constraints/vld_$mode.sdc
 
 # REFERENCE PINS
@@ -78,7 +79,7 @@ foreach line [split $text "\n"] {
 if {$replaced != 3} {
     error "views: constraints/vld_$mode.sdc has $replaced of the three lines that name the sign-off's helper"
 }
-set out [open $handoff/vld_$mode.sdc w]
+set out [open $handoff/${design}_$mode.sdc w]
 puts -nonewline $out [join $lines "\n"]
 close $out
-puts "views: constraints $handoff/vld_$mode.sdc, reference pins [join [dict values $references] {, }]"
+puts "views: constraints $handoff/${design}_$mode.sdc, reference pins [join [dict values $references] {, }]"

@@ -375,7 +375,7 @@ def check_abstract(lef_path, def_path, config_path):
 
 
 # LAYOUT
-def check_gds(gds_path, def_path):
+def check_gds(gds_path, def_path, top):
     import klayout.db
     with open(def_path) as f:
         text = f.read()
@@ -386,7 +386,7 @@ def check_gds(gds_path, def_path):
     layout = klayout.db.Layout()
     layout.read(gds_path)
     tops = [cell.name for cell in layout.top_cells()]
-    report(tops == ["vld"], "gds top cell", f"{tops}")
+    report(tops == [top], "gds top cell", f"{tops}")
     missing, empty = [], []
     for master in sorted(masters):
         cell = layout.cell(master)
@@ -442,7 +442,7 @@ def check_supplies(netlist_path, def_path):
 
 
 # BAD VIEWS
-def edit_views(edits_path, handoff, out):
+def edit_views(edits_path, handoff, out, top):
     """Copies of the hand-off views with the edits of a test case applied; the rest are links."""
     import os
     import shutil
@@ -451,10 +451,10 @@ def edit_views(edits_path, handoff, out):
         source = os.path.join(handoff, name)
         if os.path.isfile(source) and not os.path.exists(os.path.join(out, name)):
             os.symlink(os.path.abspath(source), os.path.join(out, name))
-    lef_path = os.path.join(out, "vld.lef")
-    with open(os.path.join(handoff, "vld.lef")) as f:
+    lef_path = os.path.join(out, f"{top}.lef")
+    with open(os.path.join(handoff, f"{top}.lef")) as f:
         lef = f.read()
-    (width, height), _, _ = read_lef(os.path.join(handoff, "vld.lef"))
+    (width, height), _, _ = read_lef(os.path.join(handoff, f"{top}.lef"))
     with open(edits_path) as f:
         lines = [line.split() for line in f if line.strip() and not line.startswith("#")]
     for words in lines:
@@ -496,18 +496,18 @@ def edit_views(edits_path, handoff, out):
         elif words[0] == "empty_cell" and len(words) == 2:
             import klayout.db
             layout = klayout.db.Layout()
-            layout.read(os.path.join(handoff, "vld.gds"))
+            layout.read(os.path.join(handoff, f"{top}.gds"))
             cell = layout.cell(words[1])
             if cell is None:
                 raise ValueError(f"{edits_path}: no cell {words[1]} in the GDS")
             cell.clear_shapes()
-            target = os.path.join(out, "vld.gds")
+            target = os.path.join(out, f"{top}.gds")
             if os.path.lexists(target):
                 os.remove(target)
             layout.write(target)
         elif words[0] == "supply" and len(words) == 3:
-            target = os.path.join(out, "vld_pg.v")
-            with open(os.path.join(handoff, "vld_pg.v")) as f:
+            target = os.path.join(out, f"{top}_pg.v")
+            with open(os.path.join(handoff, f"{top}_pg.v")) as f:
                 netlist = f.read()
             block = re.search(rf"^ \S+ \\?{re.escape(words[1])}\s+\(.*?\);", netlist, re.M | re.S)
             if not block:
@@ -532,6 +532,7 @@ def edit_views(edits_path, handoff, out):
 
 def main(argv):
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("LIB", "TIMING"))
     parser.add_argument("--abstract", nargs=3, metavar=("LEF", "DEF", "CONFIG"))
     parser.add_argument("--gds", nargs=2, metavar=("GDS", "DEF"))
@@ -539,7 +540,7 @@ def main(argv):
     parser.add_argument("--edit", nargs=3, metavar=("EDITS", "HANDOFF", "OUT"))
     args = parser.parse_args(argv)
     if args.edit:
-        edit_views(*args.edit)
+        edit_views(*args.edit, args.top)
         return 0
     try:
         for liberty_path, timing_path in args.liberty:
@@ -547,7 +548,7 @@ def main(argv):
         if args.abstract:
             check_abstract(*args.abstract)
         if args.gds:
-            check_gds(*args.gds)
+            check_gds(*args.gds, args.top)
         if args.supplies:
             check_supplies(*args.supplies)
         if not args.liberty and not args.abstract and not args.gds and not args.supplies:
