@@ -15,15 +15,17 @@ WIDE_SOURCES := rtl tb model tests fw design.json tools/bench_sim.sh wide tests/
 WIDE_LINKS := rtl tb model tests fw design.json
 WIDE_FOLDERS := flow constraints tools scripts
 
-# Paths inside the run folder, where build/ is the derivative's.
+# Paths inside the run folder, where build/ is the derivative's. The hand-off views take the top's name, the
+# bumps of its sign-off configuration at the project's root and the drop maps that its own checks draw.
 WIDE_VARS = SYNTH_NETLIST=build/synth/$(WIDE_TOP).v UPF=constraints/$(WIDE_TOP).upf \
-    SIGNOFF_OUT=build/signoff/$(WIDE_TOP) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
+    SIGNOFF_OUT=build/signoff/$(WIDE_TOP) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+    TOP=$(WIDE_TOP) VIEWS_CONFIG=$(CURDIR)/signoff/$(WIDE_TOP).toml VIEWS_IR=build/checks/ir_maps
 WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_RUN) $(WIDE_VARS)
 WIDE_FLOW := $(WIDE)/build/flow
 
 .PHONY: wide-source wide-design wide-run wide-synth wide-upf wide-floorplan wide-pdn wide-scan wide-place wide-timing
 .PHONY: wide-cts wide-route wide-eco wide-finish wide-placed-checks wide-test-check-floorplan wide-equiv wide-early wide-checks
-.PHONY: wide-signoff wide-picture
+.PHONY: wide-signoff wide-picture wide-views wide-handoff wide-test-check-views
 .PHONY: wide-ci wide-clean
 
 # wide_stage: name, input files, result, command
@@ -154,6 +156,19 @@ wide-checks: wide-run
 wide-check-%: wide-run
 	@$(WIDE_MAKE) $*
 
+# HAND-OFF VIEWS
+# The released view scripts on the derivative's final layout, into build/wide/build/handoff. The drop maps
+# are those that its own checks drew last, which make wide-signoff draws again from its own run first.
+wide-views: wide-finish
+	@$(WIDE_MAKE) views-only
+
+wide-handoff: wide-views
+	@$(WIDE_MAKE) check-views
+
+# The derivative's bad views (tests/cases/wide/bad_views.txt) must fail as the released ones do.
+wide-test-check-views: wide-run
+	@$(WIDE_MAKE) test-check-views
+
 # PICTURE
 # The derivative's final placement with the registers coloured by unit and the macros outlined, for its
 # floorplan note.
@@ -162,8 +177,8 @@ wide-picture: wide-finish
 	    -rd out_file=doc/placement_wide.png -rd width=800 -r flow/unit_picture.py
 
 # SIGN-OFF
-# The derivative from its tree to GDS, its whole sign-off, then its own checks. Every part runs, and any
-# failing fails the target.
+# The derivative from its tree to GDS, its whole sign-off, the drop maps of that run and the hand-off views,
+# then its own checks, the check of the views among them. Every part runs, and any failing fails the target.
 WIDE_SIGNOFF_FLAGS ?=
 
 wide-signoff: wide-design wide-finish
@@ -171,6 +186,8 @@ wide-signoff: wide-design wide-finish
 	signoff run signoff/$(WIDE_TOP).toml --out $(WIDE)/build/signoff/$(WIDE_TOP) -j $(THREADS) $(WIDE_SIGNOFF_FLAGS) \
 	    > $(WIDE_LOGS)/signoff.log 2>&1 || status=1; \
 	cat $(WIDE_LOGS)/signoff.log; \
+	$(WIDE_MAKE) ir_maps || status=1; \
+	$(MAKE) --no-print-directory wide-views || status=1; \
 	$(MAKE) --no-print-directory wide-checks || status=1; \
 	exit $$status
 
