@@ -166,7 +166,7 @@ wide-handoff: wide-views
 	@$(WIDE_MAKE) check-views
 
 # The derivative's bad views (tests/cases/wide/bad_views.txt) must fail as the released ones do.
-wide-test-check-views: wide-run
+wide-test-check-views: wide-source wide-run
 	@$(WIDE_MAKE) test-check-views
 
 # PICTURE
