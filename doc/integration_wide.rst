@@ -1,0 +1,224 @@
+VLD derivative vld_wide: integration notes
+==========================================
+
+The derivative ``vld_wide`` is a hard block of 229.068 x 153.630 um in ASAP7 with the ports, clocks, resets,
+power sequence, scan modes and port budgets of the VLD. "Integration notes" holds for it, except for the
+outline, the places of the pins, the bumps, the clock insertion, the scan chain lengths and the names of the
+hand-off files, which this note gives. Every view is named after the top module ``vld_wide``, and so is the
+cell that the timing models and the GDS hold, so the chip can carry both blocks without a name clash.
+
+The figures come from the views that ``make wide-handoff`` built from the derivative's final layout (final DEF
+with a sha256 beginning 38566aaf12933ccd) and from its own checks on that layout (``make wide-checks``).
+
+What changes for the top level
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vld``, release 1.1
+     - ``vld_wide``
+   * - outline
+     - 185.166 x 123.930 um
+     - 229.068 x 153.630 um
+   * - always-on area
+     - x = 72.9 to 184.1 um, y = 1.1 to 47.0 um
+     - x = 100.1 to 228.0 um, y = 1.1 to 47.0 um
+   * - macros on VDD_AON / VDD_SW
+     - 2 / 10
+     - 4 / 12
+   * - bumps of VDD_SW / VDD_AON / VSS
+     - 6 / 2 / 7
+     - 10 / 2 / 12
+   * - supply pin shapes in the abstract, VDD_SW / VDD_AON / VSS
+     - 12 / 2 / 13
+     - 20 / 4 / 24
+   * - cells of the final DEF, taps, fill and decaps included
+     - 101,269
+     - 127,391
+   * - port registers' mean insertion at SS from the views, ``clk`` / ``axil_clk``
+     - 244.2 / 111.0 ps
+     - 217.6 / 69.6 ps
+   * - ``ID`` reads
+     - 0x564C4402
+     - 0x564C5702
+
+The derivative's clock tree is SLVT, so its insertion is shorter than ``vld``'s although the die is wider.
+A top level that balances its neighbours against ``vld`` must balance them again for ``vld_wide``.
+
+Pins
+----
+
+Pins are 0.024 um wide and reach 0.084 um into the block, on the edges and layers of ``vld``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
+     - west
+     - M4
+     - y = 99.1 to 122.3
+   * - ``s_axis_tready``
+     - west
+     - M4
+     - y = 92.1, below the others
+   * - ``m_axis_rec_`` (99 pins)
+     - east
+     - M4
+     - y = 23.0 to 32.4
+   * - ``m_axis_coef_`` (131 pins)
+     - east
+     - M4
+     - y = 32.5 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest
+   * - ``s_axil_`` (``wstrb[3:1]`` unread), ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_in[5:0]``,
+       ``scan_in[15:10]``, ``scan_out[15:2]``
+     - south
+     - M5
+     - x = 102.2 to 134.6
+   * - ``scan_out[0]``, ``scan_out[1]``
+     - south
+     - M5
+     - x = 175.9 and 176.6
+   * - ``scan_in[9:6]``
+     - south
+     - M5
+     - x = 225.6 to 225.9
+   * - ``clk``, ``axil_clk``
+     - south
+     - M5
+     - x = 113.5 and 115.5
+
+Every south pin lies within the span of the always-on area. The abstract blocks M1 to M7 over the whole block
+and lists the M8 and M9 mesh outside the supply pins as obstructions.
+
+Bumps
+-----
+
+Bumps of 16 um stand on the 40 um grid of "VLD derivative vld_wide: floorplan", section Power grid and bumps,
+which also gives the drop on each net. Each bump covers two M9 straps of its net, and the abstract has one
+supply pin shape for each of them (16 um long, 1.8 um wide).
+
+.. list-table:: Bump centres in um (x, y)
+   :header-rows: 1
+
+   * - net
+     - bumps
+   * - VDD_SW
+     - (56, 20), (16, 60), (96, 60), (176, 60), (56, 100), (136, 100), (176, 100), (16, 140), (96, 140),
+       (216, 140)
+   * - VDD_AON
+     - (136, 20), (176, 20)
+   * - VSS
+     - (16, 20), (96, 20), (216, 20), (56, 60), (136, 60), (216, 60), (16, 100), (96, 100), (216, 100),
+       (56, 140), (136, 140), (176, 140)
+
+VDD_AON feeds the four microcode macros, the register file, the handshake, the clamps and the root clock
+gates. VDD_SW feeds every other unit and twelve macros (FIFO, tables, store and context).
+
+Clocks
+------
+
+The insertion delay below runs from an ideal edge at the clock port to the clock pins of the registers and
+macros, without derates, as the timing models give it. Port registers are those that take data from an input
+or give it to an output, scan and clock ports aside: 798 on ``clk`` and all 127 on ``axil_clk``.
+
+.. list-table:: Insertion delay in ps, earliest / mean / latest
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - every register and macro
+     - port registers
+   * - ``clk``
+     - SS
+     - 174.2 / 214.9 / 268.9
+     - 193.4 / 217.6 / 268.8
+   * - ``clk``
+     - TT
+     - 136.3 / 166.2 / 202.6
+     - 150.2 / 168.8 / 202.6
+   * - ``clk``
+     - FF
+     - 114.2 / 140.8 / 165.7
+     - 127.6 / 143.4 / 165.7
+   * - ``axil_clk``
+     - SS
+     - 65.2 / 69.6 / 73.9
+     - 65.2 / 69.6 / 73.9
+   * - ``axil_clk``
+     - TT
+     - 52.3 / 55.6 / 59.4
+     - 52.3 / 55.6 / 59.4
+   * - ``axil_clk``
+     - FF
+     - 44.2 / 48.6 / 52.5
+     - 44.2 / 48.6 / 52.5
+
+The block's own clock check, which counts the constraints' driving cell and 5% derates at SS, gives ``clk``
+208.1 to 298.9 ps against the cap of 350 ps, with its port registers within 44.7 ps of their mean (the limit
+is 50 ps), and ``axil_clk`` 114.3 to 116.6 ps against 420 ps.
+
+Scan
+----
+
+The chains follow the rules of ``vld``: chain 0 on ``axil_clk`` and chain 1 on ``clk`` in the always-on area,
+chains 2 to 15 on ``clk`` in the switched area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - supply
+     - flops
+   * - 0
+     - ``axil_clk``
+     - VDD_AON
+     - 127
+   * - 1
+     - ``clk``
+     - VDD_AON
+     - 18
+   * - 2 to 14
+     - ``clk``
+     - VDD_SW
+     - 591 each
+   * - 15
+     - ``clk``
+     - VDD_SW
+     - 587
+
+Hand-off files
+--------------
+
+``make wide-handoff`` builds the views into build/wide/build/handoff/ with the released scripts, run in the
+derivative's run folder, and then runs the view check on them. ``make wide-test-check-views`` shows the check
+failing on the derivative's bad views (tests/cases/wide/bad_views.txt). The files are those of "Integration
+notes", section Hand-off files, under the derivative's names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - vld_wide.gds
+     - layout, merged with the cells' layouts, top cell ``vld_wide``
+   * - vld_wide.lef
+     - abstract, macro ``vld_wide``
+   * - vld_wide_SS.lib, vld_wide_TT.lib, vld_wide_FF.lib
+     - timing models, libraries ``vld_wide_SS`` to ``vld_wide_FF`` of the cell ``vld_wide``
+   * - vld_wide.v, vld_wide_pg.v
+     - netlists without and with supplies
+   * - vld_wide_SS.spef, vld_wide_TT.spef, vld_wide_FF.spef
+     - parasitics
+   * - vld_wide_func.sdc, vld_wide_sleep.sdc, vld_wide_shift.sdc
+     - the block's constraints for each mode, with the insertion delay above
+   * - vld_wide.upf
+     - power intent; the top level loads it with ``load_upf vld_wide.upf -scope u_vld0``
+   * - ir/ir_VDD_AON.png, ir/ir_VDD_SW.png, ir/ir_VSS.png
+     - drop maps of the derivative's own sign-off run, which ``make wide-signoff`` draws before the views
