@@ -221,3 +221,158 @@ matched the inputs of commit 0579c39 at every stage; that of ``vld_eco`` is its 
 this work, whose DEF equals a rebuild of release 1.1's commit f50cc54. The six
 firmware images of ``vld`` (fw/*.hex) assemble bit for bit from the checkout, which CI's ``generated`` step
 checks, and the derivative's assembler writes the same six images at the level ``vld``.
+
+Hand-off views
+--------------
+
+The view scripts and their check named every file after ``vld`` and read ``vld``'s bumps, so on the
+derivative's layout the check stopped at the missing build/handoff/vld.lef. The make variable ``TOP``
+(``vld`` unless set) now names the views, the timing models' library and cell, and the GDS top cell that the
+check expects. ``VIEWS_CONFIG`` gives the sign-off configuration whose bumps become the supply pins, ``UPF``
+the power intent and ``VIEWS_IR`` the drop maps. The view script stops on a database whose top is not
+``TOP``, as it did on the derivative's layout with ``TOP`` left at ``vld``. The derivative's make include passes ``TOP=vld_wide``, its configuration at the project's root and
+the maps that its own checks draw. We chose one variable over whole copies under wide/flow because the
+scripts differ only in these names, and copies would have to follow every later fix of the released ones.
+The price is an edit of files that the released levels build from, so their hand-off folders were built
+before and after it and compared below.
+
+::
+
+    make wide-handoff THREADS=4           # views into build/wide/build/handoff, then check-views
+    make wide-test-check-views THREADS=4  # the derivative's bad views must fail
+    make wide-checks THREADS=4            # the own checks, check-views among them
+
+``make wide-signoff``, and with it ``make signoff``, now draws the drop maps of the derivative's sign-off run,
+builds its views and then runs its own checks. The views took 33 s on the final layout (final DEF with a
+sha256 beginning 38566aaf12933ccd), and a second build gave the same hashes for all 17 files. The check
+compared 1,032 port figures at each corner, the worst at SS being 9.1 ps against a limit of 20 ps:
+
+::
+
+    views: abstract build/handoff/vld_wide.lef, 526 signal pins, supply pins at 48 bump straps
+    check_views: PASS latency SS clk max_clock_tree_path: model 268.9 ps, block 268.9 ps over 8304 sinks, limit 20 ps
+    check_views: SS clk setup: worst difference -9.1 ps at s_axis_tkeep[9] (limit 20 ps)
+    check_views: PASS timing SS: 1032 figures of 1048 port and clock pairs compared
+    check_views: PASS abstract size: LEF 229.068 x 153.63 um, DEF die 229.068 x 153.630 um
+    check_views: PASS abstract supply VDD_AON: 4 pin shapes on M9 for 32 source points; off the layer [], ...
+    check_views: PASS gds top cell: ['vld_wide']
+    check_views: PASS gds merged: 259 masters of the DEF; not in the GDS [], without a layout []
+    check_views: PASS supply netlist: 127391 cells of the DEF; missing from build/handoff/vld_wide_pg.v [], ...
+    check_views PASS
+
+The released bad views do not fit the derivative: on its views the edits stopped at the missing vld_SS.lib.
+Its own case, tests/cases/wide/bad_views.txt, makes the same six faults under its names, with the supply pin
+dropped from the west strap of the always-on bump at x = 176 um. The check failed it on 827 items, each
+expected failure among them:
+
+::
+
+    check_views: FAIL latency FF clk max_clock_tree_path: model 268.9 ps, block 165.7 ps over 8304 sinks, limit 20 ps
+    check_views: FAIL abstract pin s_axis_tready: on the east edge on M4, planned west on M4
+    check_views: FAIL abstract supply VDD_AON: 3 pin shapes on M9 for 32 source points; ... source points without a pin [(174.0, 13.0), (174.0, 15.0)]
+    check_views: FAIL abstract obstruction M7: does not cover the die
+    check_views: FAIL gds merged: 259 masters of the DEF; not in the GDS [], without a layout ['SDFHx1_ASAP7_75t_R']
+    check_views: FAIL supply netlist: 127391 cells of the DEF; ... on the wrong supply ["u_aon.g_clamp[0].u_clamp.u_cell ('VDD_SW', 'VSS'), not ('VDD_AON', 'VSS')"]
+    check_views FAIL: 827 failures
+    test-check-views PASS: the check failed every bad view of tests/cases/bad_views.txt, as expected
+
+A first run of ``make wide-checks`` failed ``ir_maps`` alone, because the sign-off output in that build had
+no drop data. A whole sign-off of the derivative then ran in the same build (``-j 4``, 45 minutes), and the
+steps that ``make wide-signoff`` takes after it, ``ir_maps``, ``make wide-views`` and ``make wide-checks``,
+passed one after the other. The views came out bit-identical to the first build, and the own checks passed
+all nine:
+
+::
+
+    ir_maps: VSS: max drop 14.42 mV, 2.06% of 0.700 V at u_core.u_coef.u_store.u_mem3.u_macro (223.804, 135.456), ...
+    ir_maps PASS: 3 maps
+    check_views PASS
+    checks PASS: reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views
+
+That sign-off gave 27 passed, ``record`` open and ``faults`` failed. It had been started by ``make -n
+wide-signoff``, which still runs a recipe line that calls make, and so runs the sign-off itself. Its fault
+commands inherited the dry-run flag, printed their recipes and exited 0, so ``upf_missing_clamp`` and
+``scan_chain_broken`` read as not caught. ``signoff run signoff/vld_wide.toml --only faults`` started
+normally passed 3 of 3. ``make -n`` is therefore no safe preview of ``make signoff`` or ``make wide-signoff``.
+
+Released hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's views (``make views-only``, build/handoff) and release 1.1's (``make handoff``, build/eco/handoff)
+were built from the files of d8459d6, then from those of 023b3f5. Every layout stage of both releases kept its
+stamp, so no layout or netlist was rebuilt. No line of the views carries a date or time: the SPEF's
+``*DATE`` is empty, the Liberty, LEF and netlists carry only the writer's version, and the GDS is a byte copy of
+the finished layout. The hashes are therefore of the whole files, with nothing masked, and two builds before
+the edit already gave the same hashes. ``check-views`` passed on both folders after the edit, and
+``test-check-views`` failed the released bad views on both, as expected.
+
+.. list-table:: sha256 of the hand-off files, first 16 digits, before and after the edit (equal in every row)
+   :header-rows: 1
+
+   * - file
+     - release 1.0
+     - release 1.1
+   * - vld.gds
+     - a70dcbc290452c67
+     - f41193736f3bb887
+   * - vld.lef
+     - d124b2b763e94421
+     - d124b2b763e94421
+   * - vld.upf
+     - ad0a44c8c9681a16
+     - ad0a44c8c9681a16
+   * - vld.v
+     - 1d34204c95800c91
+     - 0f3b36f65b1573da
+   * - vld_pg.v
+     - b36f4b725bde61b4
+     - 4fe2e3870dd67aed
+   * - vld_SS.lib
+     - bc2fe214bc7c32a8
+     - 94c843fa097b5774
+   * - vld_TT.lib
+     - 62e67170f084e704
+     - f4d1494386fa3448
+   * - vld_FF.lib
+     - a19538f53701b28a
+     - 4be26280d394e31d
+   * - vld_SS.spef
+     - 241d957c3375531e
+     - b9da63e6f0766e57
+   * - vld_TT.spef
+     - c55a5770eb6e77fa
+     - 162abb8d6e0cf10e
+   * - vld_FF.spef
+     - 20ac78478009ca9f
+     - e835a69e3f9b9c4b
+   * - vld_func.sdc
+     - 6cd3e36fecb34fb7
+     - c953bab4cf4e74ba
+   * - vld_sleep.sdc
+     - 38b193a00077effa
+     - 674f1b50dbc14709
+   * - vld_shift.sdc
+     - b473735aae4eeef2
+     - e4c8b5ccd235028d
+   * - ir/ir_VDD_AON.png
+     - 0d26a2e2f9815c28
+     - 0d26a2e2f9815c28
+   * - ir/ir_VDD_SW.png
+     - 14bf4a50eb80276c
+     - 14bf4a50eb80276c
+   * - ir/ir_VSS.png
+     - 61d61671ce6a3fda
+     - 61d61671ce6a3fda
+
+Not checked
+~~~~~~~~~~~
+
+- No top-level flow has read the views. The timing models and constraints were compared only with the
+  block's own timing, and the abstract, GDS and supply netlist only with the final DEF.
+- The UPF was not read by a top-level tool, and the macros' arcs in the timing models rest on their typical
+  views, so they are estimates, as in the released views.
+- The SPEF files of the three corners carry the same parasitics, since the kit's extraction rules hold a single
+  model.
+- ``make signoff`` was not run from end to end with these targets. The derivative's part of it ran as its
+  sign-off followed by the three steps above, and the released views as ``make handoff`` and ``make
+  views-only``.
