@@ -344,3 +344,9 @@ I_PCM in I and P slices, and up to 16 active references (``num_ref_idx_l0_active
 with more is parsed to the end of its header and ends with status 1). Still unsupported, with status 1 as in
 ``vld``: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, chroma formats other than
 4:2:0, weighted prediction, reference list modification, adaptive reference marking and scaling matrices.
+
+The hand-off views are those of "Integration notes", section Hand-off files, named after the top ``vld_wide``:
+the GDS with top cell ``vld_wide``, the abstract, the timing models (libraries ``vld_wide_SS``, ``vld_wide_TT``
+and ``vld_wide_FF`` of the cell ``vld_wide``), the netlists with and without supplies, the parasitics, the
+constraints of each mode and the UPF. They are built from the derivative's final layout with the bumps of its
+own sign-off configuration. "VLD derivative vld_wide: integration notes" gives what differs for the top level.
