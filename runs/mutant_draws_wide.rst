@@ -124,10 +124,10 @@ microcode write permit are built for it. The interface does not yet state that r
 Survivors
 ---------
 
-For every survivor left we also ran the twelve runs with the mutant on in the draw's mutated design, with a
-bench copy that keeps a running hash of every output port in every cycle. Each gave the same hash and cycle
-count as the draw's design with no mutant on, in every run. The copy was not kept. A copy with caught mutant
-draw 2, 26 gave another hash in the ``sleep`` run, as it should.
+Twelve survivors stay over the six draws. For every one of them we also ran the twelve runs with the mutant on
+in the draw's mutated design, with a bench copy that keeps a running hash of every output port in every cycle.
+Each gave the same hash and cycle count as the draw's design with no mutant on, in every run. The copy was not
+kept. With caught mutant draw 2, 26 the copy gave another hash in the ``sleep`` run, as it should.
 
 - Default draw, 29: the read enable of the FIFO's upper data macro stuck at 1. The window takes FIFO data
   only with ``read_valid``, the registered read (``vld_window.sv``, the word queue), and in that cycle the
