@@ -345,6 +345,15 @@ with more is parsed to the end of its header and ends with status 1). Still unsu
 ``vld``: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, chroma formats other than
 4:2:0, weighted prediction, reference list modification, adaptive reference marking and scaling matrices.
 
+The power controller may release ``pwr_iso_en`` after step 2 of "VLD interface", section Sleep and wake,
+without driving ``pwr_sw_rst_n`` low or removing VDD_SW, when it abandons a power-down. The switched clock is
+stopped while the clamps are closed, so no beat is accepted while isolated and the switched state is kept.
+After the release the block waits for the stream as after a wake, and the stream restarts at an MPEG-2
+sequence header or at an H.264 access unit preceded by its SPS and PPS. While the switched domain is isolated,
+``MB_COUNT``, ``UNIT_COUNT``, ``STATUS.RUNNING`` and ``STATUS.STOPPED`` read 0, since they are read through the
+clamps. "VLD interface" does not state these rules, and the derivative's bench checks both in its ``sleep``
+run.
+
 The hand-off views are those of "Integration notes", section Hand-off files, named after the top ``vld_wide``:
 the GDS with top cell ``vld_wide``, the abstract, the timing models (libraries ``vld_wide_SS``, ``vld_wide_TT``
 and ``vld_wide_FF`` of the cell ``vld_wide``), the netlists with and without supplies, the parasitics, the
