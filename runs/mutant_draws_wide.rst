@@ -13,7 +13,9 @@ We ran the default draw and draws 1 to 5 on a checkout of commit d8459d6, whose 
 
 Each draw took 200 to 370 seconds. Mutants that the check proved equivalent, or set aside by its rule, are redrawn
 and do not count. A mutant is named by its number in the draw's ``mutants/mutants.csv``. We then added the
-bench checks below (commit 3625e4c) and ran the six draws again on that commit. The RTL did not change.
+bench checks below (commit 3625e4c) and ran the six draws again on that commit. A last check, of the counters
+while isolated (commit bb50717), followed once the derivative's specification gave their value there, and
+draw 5 ran again on it (``-j 6``). The RTL did not change.
 
 .. list-table:: Draws on d8459d6, before the checks below
    :header-rows: 1
@@ -78,8 +80,12 @@ bench checks below (commit 3625e4c) and ran the six draws again on that commit. 
      - 29 of 30
      - 17 of 20
      - 2; control 91, 98, 99
+   * - 5, on bb50717
+     - 30 of 30
+     - 17 of 20
+     - control 91, 98, 99
 
-Every draw passes both bars on both commits. Draw 2 met the bar over all exactly before the checks were added.
+Every draw passes both bars on every commit. Draw 2 met the bar over all exactly before the checks were added.
 
 With no mutant on, ``signoff run signoff/vld_wide.toml --only design,bench,coverage -j 3`` on 3625e4c passes
 all twelve runs, in 8.8 s of simulation together as the simulator reports them, and gives 99.44% of lines
@@ -119,12 +125,18 @@ the draws on 3625e4c.
 
 "VLD interface" (Sleep and wake) describes a power-down with ``pwr_sw_rst_n`` low only. The first check takes
 an isolation released with the supply on as a sequence the block must survive, as the design's clock gate and
-microcode write permit are built for it. The interface does not yet state that rule.
+microcode write permit are built for it. The derivative's specification (Interface changes) now states that rule.
+
+The last check came with the specification's rule for the counters. Before that isolation, the ``sleep`` run
+decodes the one-unit filler case until ``UNIT_COUNT`` reaches 127, so that its seven low bits are set, and
+checks both counters. While isolated it reads ``MB_COUNT``, ``UNIT_COUNT``, ``STATUS.RUNNING`` and
+``STATUS.STOPPED`` as 0, since they are read through the clamps. Draw 5 on bb50717 caught its mutant 2 (the
+clamp on bit 6 of ``UNIT_COUNT`` never enabled) in the ``sleep`` run.
 
 Survivors
 ---------
 
-Twelve survivors stay over the six draws. For every one of them we also ran the twelve runs with the mutant on
+Eleven survivors stay over the six draws. For every one of them we also ran the twelve runs with the mutant on
 in the draw's mutated design, with a bench copy that keeps a running hash of every output port in every cycle.
 Each gave the same hash and cycle count as the draw's design with no mutant on, in every run. The copy was not
 kept. With caught mutant draw 2, 26 the copy gave another hash in the ``sleep`` run, as it should.
@@ -159,10 +171,6 @@ kept. With caught mutant draw 2, 26 the copy gave another hash in the ``sleep`` 
   table rows, so nothing reads the bit.
 - Draw 4, 20: ``tkeep`` applied on beats without ``tlast``. "VLD interface" (Stream contract) allows bytes
   clear only on ``tlast`` beats, so only an input outside the contract shows it.
-- Draw 5, 2: the clamp on bit 6 of ``UNIT_COUNT`` never enabled. "VLD interface" (Register map) gives the units
-  ended since the last reset and does not say what the register reads while the switched domain is isolated,
-  where the design reads 0 through the clamps. A check needs that rule first. With it, the ``sleep`` run could
-  read the register between ``pwr_iso_ack`` and ``pwr_sw_rst_n`` after at least 64 units.
 - Draw 5, control 98: the motion-vector unit's taken flag stuck at 0, so the unit acts on a command again in
   every cycle that the sequencer holds it. The sequencer holds a command after this unit is ready only for
   MBSTART while the coefficient unit has no free half, since the front end is never busy when a unit command
