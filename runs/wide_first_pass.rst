@@ -376,3 +376,29 @@ Not checked
 - ``make signoff`` was not run from end to end with these targets. The derivative's part of it ran as its
   sign-off followed by the three steps above, and the released views as ``make handoff`` and ``make
   views-only``.
+
+Sign-off with the record and the views
+--------------------------------------
+
+The first full pass failed ``record`` only because runs/signoff.csv had no row for the derivative. ``make
+wide-signoff THREADS=8 WIDE_SIGNOFF_FLAGS=--record`` on commit d8459d6 wrote its figures there from the same
+layout (commit 4e201cb), and the pending row went. After the hand-off views and the bench checks of
+runs/mutant_draws_wide.rst had landed, ``make wide-signoff THREADS=8`` on commit c4b7dea took the derivative
+through its sign-off, the drop maps, the views and its own checks. The layout stages kept their stamps, so
+the final DEF is that of the first full pass, and every figure of the record check came out unchanged:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1331 s
+    PASS  gatesim      24 of 24 items passed, 1352 s
+    PASS  rtl          7 of 7 items passed, 1440 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 292 s
+    PASS  record       44 of 44 items passed, 0 s
+    SIGNOFF PASS vld_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    checks PASS: reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views
+
+The bench of c4b7dea gave coverage of 99.44% of lines and 98.40% of branches, and the default mutant draw
+caught 29 of 30 and 19 of 20, as before its new checks. The run took 31 minutes. This is the derivative's
+first signed-off build. It is not a release: the closing run and the release follow once its outline is in
+the locked limits.
