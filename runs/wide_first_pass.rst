@@ -402,3 +402,21 @@ The bench of c4b7dea gave coverage of 99.44% of lines and 98.40% of branches, an
 caught 29 of 30 and 19 of 20, as before its new checks. The run took 31 minutes. This is the derivative's
 first signed-off build. It is not a release: the closing run and the release follow once its outline is in
 the locked limits.
+
+``make signoff THREADS=8 ROUTE_THREADS=8`` on a clean checkout of commit f27d702, with an empty home folder,
+rebuilt all three levels from their sources in 63 minutes. It gave SIGNOFF PASS at ``vld`` (29 checks),
+``vld_eco`` (31, record 25 of 25) and ``vld_wide`` (29, record 44 of 44; the lock is not compared in a checkout
+without the locked files), and every own check passed at ``vld_eco`` and ``vld_wide``, the view checks of both
+hand-off folders among them. Its results equal those above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - sha256 (first 16 digits)
+   * - ``vld`` synthesized netlist / final DEF / GDS with dates zeroed
+     - c0b507010f7f4b8c / e34162e34b02fd10 / dfb0379823fb7da7
+   * - ``vld_eco`` final DEF / GDS with dates zeroed
+     - e43e4b997acef836 / 4f7c0581cc6a7832
+   * - ``vld_wide`` synthesized netlist / final DEF
+     - 3c92b9e8d2728fea / 38566aaf12933ccd

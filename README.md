@@ -60,15 +60,17 @@ level fix. Its specification is doc/specification_wide.rst.
 
 State: **RTL frozen** at commit 9891e41 (wide/rtl as of that commit; later RTL changes need a reason from a
 report, a review or a failing test), with its outline frozen in the flow settings (commit 1c07708). The first
-full pass is done and is **not signed off**: the closing run and the release follow once the outline is in
-the locked limits. `make wide-signoff THREADS=8` on the frozen RTL and outline (commit 1c07708, run record
-runs/wide_first_pass.rst) passed 29 of 30 sign-off checks; `record` fails only because runs/signoff.csv has no
-row for the derivative before its closing run, and the hand-off views are not built yet. Both stand in
-signoff/pending. `make signoff THREADS=8 ROUTE_THREADS=8` on a clean checkout of commit e56ae60 then rebuilt
-all three levels: SIGNOFF PASS at `vld` and `vld_eco` with their netlists and layouts bit-identical to the
-builds before the derivative (runs/wide_first_pass.rst, Released levels beside the derivative), and SIGNOFF
-OPEN at `vld_wide` (record pending) on a final DEF identical to the first full pass's, with every own check
-but the hand-off views passing.
+full pass, `make wide-signoff THREADS=8` on the frozen RTL and outline (commit 1c07708, run record
+runs/wide_first_pass.rst), passed 29 of 30 sign-off checks, all but `record`, since runs/signoff.csv had no row
+for the derivative. Its figures were then recorded from the same layout (commit 4e201cb), its hand-off views
+were built and checked (`make wide-handoff`, doc/integration_wide.rst), and `make wide-signoff THREADS=8` on
+commit c4b7dea gave **SIGNOFF PASS** at `vld_wide` (30 checks, record 44 of 44) on the first full pass's
+final DEF, with every own check passing, the view check among them. This is a signed-off build of the
+derivative, not a release: its closing run and release follow once its outline is in the locked limits.
+`make signoff THREADS=8 ROUTE_THREADS=8` on a clean checkout of commit f27d702 (63 minutes) then rebuilt all
+three levels and gave SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29, the lock not
+compared in a checkout without the locked files) with every own check, both hand-off view checks among them,
+on netlists and layouts bit-identical to those of the builds before (runs/wide_first_pass.rst).
 
 ![Placement of the derivative's first full pass](doc/placement_wide.png)
 
@@ -92,13 +94,13 @@ facing pairs, each across its own fetch channel.
 | fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 |
 | coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 |
 | coverage of lines and branches | at least 90% | 99.4%, 98.4% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw); draws 1 to 5 in runs/mutant_draws_wide.rst |
 | gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 |
 | scan shift, sleep simulation, clock insertion (own) | as `vld` | 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 0 unknown samples over 145 cycles asleep and the slice after wake as expected; both clocks within their caps |
+| hand-off views (own check) | as `vld` | PASS at SS, TT and FF; worst port figure 9.1 ps from the block's own timing (limit 20 ps) |
 
-The figures come from the sign-off and own checks of the first full pass; the coverage and mutant figures
-from `signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants` on the frozen RTL with the
-bench of commit 0fc05a6. The
+The figures come from the sign-off and own checks of the first full pass, which the sign-off of commit c4b7dea
+repeated on the same final DEF; the coverage and mutant figures and the hand-off views from that sign-off. The
 SRAM macros have typical views only, so timing, power and drop are estimates. The new macroblock types'
 cycles, measured by the bench, are in the derivative's specification (section Cycles).
 
@@ -242,6 +244,16 @@ Derivative vld_wide, closed:
   corrected) with `COEF_LANES` at 8; the floorplan (doc/floorplan_wide.rst), placed timing within the period
   from the first run with the mission clock; the first full pass (29 of 30 sign-off checks, the own checks but
   the hand-off views).
+- The derivative's figures in runs/signoff.csv, and its hand-off views (`make wide-handoff`; the view scripts
+  and their check take the top's name from the make variable `TOP`, and the released hand-off folders rebuild
+  bit-identical), with a failing-input case of its own (`make wide-test-check-views`) and the integration
+  note doc/integration_wide.rst. SIGNOFF PASS at `vld_wide` with every own check (commit c4b7dea).
+- Mutant draws 1 to 5 besides the default (runs/mutant_draws_wide.rst): every draw passes both bars, and six
+  survivors got bench checks that catch them (an isolation abandoned without a power-down, the counters read
+  while isolated, and three macroblocks of the bench program for the motion-vector unit). The isolation and
+  counter rules are in the derivative's specification (Interface changes).
+- The proof script reads its top from the design file, so the derivative's run folder proves `vld_wide` with
+  the project's own script (`vld` stays equivalent).
 - **RTL freeze** of the derivative at commit 9891e41, and its outline frozen at commit 1c07708.
 - Review of release 1.1: the three timers' figures on the ECO's worst path side by side, with the cause of
   each difference (runs/eco_1.1.rst, Timers on the worst path). The derivative's flow extracts its routed
@@ -249,17 +261,19 @@ Derivative vld_wide, closed:
 
 Derivative vld_wide, open:
 
-- Not signed off. `record` waits for the closing run's row in runs/signoff.csv, and the hand-off views and
-  their check are written for `vld`'s names, so the derivative builds none yet (signoff/pending).
+- Not released. The closing run and the release wait for the derivative's outline in the locked limits.
 - The port registers on `clk` spread 49.0 ps about their mean at sign-off, against 50 ps: the thinnest margin.
 - One DRC draw judged 74 of the die's 368 windows; no other draws were run.
 - P streams of small partitions decode below 8K60: a P_8x8 macroblock of sixteen 4x4 sub-partitions takes 219
   cycles without residual, so with an Intra 4x4 neighbour about 305 against 256 for the pair. The goals cover
   the all-intra workload only.
-- Mutants that survive: a second FIFO read enable stuck at 1 (the window takes FIFO data only in the cycle
-  after a read, so no output changes) and a sequencer tag entry beyond the second (at most two fields are in
-  flight in every run, so six of the eight entries never fill).
-- The proof script of tools/ names the released top; the derivative's run folder uses a copy with its own top.
+- Mutants that survive: eleven over the six draws, each with the reason that no input at the ports shows it
+  (runs/mutant_draws_wide.rst). The default draw's two are a second FIFO read enable stuck at 1 (the window
+  takes FIFO data only in the cycle after a read, so no output changes) and a sequencer tag entry beyond the
+  second (at most two fields are in flight, so six of the eight entries never fill). One added check depends
+  on the sequencer's present timing (an MBSTART in the first cycle its context is loaded).
+- The hand-off views were checked against the block's own timing and layout only; no top-level flow has read
+  them or the UPF.
 - The released levels' open items on MPEG-2 B.14 codes, the OVERRUN event, typical-only SRAM views and LVS
   with black-box macros hold for the derivative too.
 
@@ -277,7 +291,10 @@ Derivative vld_wide, open:
     make signoff     # release 1.0 from synthesis to GDS, then the release 1.1 ECO on its database; the
                      # hand-off views, the sign-off of both levels (vld, vld_eco) in every mode and the
                      # project's own checks on the ECO's layout; then the derivative (make wide-signoff)
-    make wide-signoff # vld_wide from its tree to GDS, its sign-off in every mode and its own checks
+    make wide-signoff # vld_wide from its tree to GDS, its sign-off in every mode, its hand-off views and its
+                     # own checks
+    make wide-handoff # the derivative's hand-off views under build/wide/build/handoff/ and their check
+    make wide-test-check-views # the view check on the derivative's bad views (tests/cases/wide/bad_views.txt)
     make wide-source # the derivative's tree in build/wide/src, whose tb/run.sh runs vld_wide_tb
     make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
     make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
@@ -304,7 +321,8 @@ names them. `build/` may be a link to a cache folder, and every result is rebuil
 | Design review | doc/design_review.rst |
 | VLD derivative vld_wide: specification | doc/specification_wide.rst |
 | VLD derivative vld_wide: floorplan | doc/floorplan_wide.rst |
+| VLD derivative vld_wide: integration notes | doc/integration_wide.rst |
 | Firmware of vld_wide | doc/firmware_wide.rst |
 | Reference model of vld_wide | doc/model_wide.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, runs.csv) |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, runs.csv) |
 | Tools | tools/README.rst |
