@@ -58,3 +58,6 @@ wide sign-off with record and views,c4b7dea,sign-off,func and sleep,SS,25.4,0,46
 clean make signoff vld,f27d702,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,wide_first_pass.rst
 clean make signoff vld_eco,f27d702,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,wide_first_pass.rst
 clean make signoff vld_wide,f27d702,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6732,44877,wide_first_pass.rst
+new machine make signoff vld,de64ea9,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,wide_first_pass.rst
+new machine make signoff vld_eco,de64ea9,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,wide_first_pass.rst
+new machine make signoff vld_wide,de64ea9,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6732,44877,wide_first_pass.rst

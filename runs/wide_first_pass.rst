@@ -420,3 +420,27 @@ hand-off folders among them. Its results equal those above:
      - e43e4b997acef836 / 4f7c0581cc6a7832
    * - ``vld_wide`` synthesized netlist / final DEF
      - 3c92b9e8d2728fea / 38566aaf12933ccd
+
+Rebuild on a replaced machine
+-----------------------------
+
+The build machine was replaced by a new one of the same kind, now on Debian 13, with an empty build folder.
+``make signoff THREADS=8 ROUTE_THREADS=8`` on commit de64ea9 (clean working tree, the locked limits present)
+rebuilt all three levels from their sources in 65 minutes, and gave:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS vld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vld_eco: 32 passed; not applicable: antenna, levels
+    checks PASS: reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       44 of 44 items passed, 0 s
+    SIGNOFF PASS vld_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    checks PASS: reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views
+
+Every result hashed equals the table above, so the figures of this record and of the README stand on the new
+machine unchanged. The derivative's GDS, with dates zeroed, hashed 830a20446fb19523. ``.ci/run`` on a clean
+clone of the same commit, with an empty home folder, passed 19 steps of 19 in 11 minutes.

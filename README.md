@@ -70,7 +70,10 @@ derivative, not a release: its closing run and release follow once its outline i
 `make signoff THREADS=8 ROUTE_THREADS=8` on a clean checkout of commit f27d702 (63 minutes) then rebuilt all
 three levels and gave SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29, the lock not
 compared in a checkout without the locked files) with every own check, both hand-off view checks among them,
-on netlists and layouts bit-identical to those of the builds before (runs/wide_first_pass.rst).
+on netlists and layouts bit-identical to those of the builds before (runs/wide_first_pass.rst). On a replaced build
+machine (Debian 13), `make signoff THREADS=8 ROUTE_THREADS=8` on commit de64ea9 with the locked limits present
+(65 minutes) gave SIGNOFF PASS at `vld` (30 checks), `vld_eco` (32) and `vld_wide` (30), the lock passing at
+each, with every own check and the same hashes, and `.ci/run` on a clean clone of that commit passed 19 of 19.
 
 ![Placement of the derivative's first full pass](doc/placement_wide.png)
 
