@@ -220,6 +220,21 @@ test-clock_insertion:
 	    echo "test-clock_insertion FAIL: the bad input failed for another reason"; exit 1; \
 	fi
 
+# CLOCK GROUPS
+# A report, not a check: clk's arrivals at SS by group of sinks (switched and always-on registers, macro
+# clock pins, port registers) and axil_clk's, with the tree's paths to each group's earliest and latest
+# sink, on the layout that clock_insertion reads. It stops with an error on a missing input.
+.PHONY: clock-groups
+clock-groups:
+	@mkdir -p $(CHECKS)/clock_groups
+	@[ -f $(CLOCK_DEF) ] || { echo "clock-groups: no clock tree layout $(CLOCK_DEF)"; exit 1; }
+	@GROUPS_DEF=$(CLOCK_DEF) GROUPS_SPEF=$(CLOCK_SPEF) GROUPS_SDC=constraints/vld_func.sdc \
+	    $(TIMING_RUN) scripts/clock_groups.tcl > $(CHECKS)/clock_groups/run.log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING)|^read |generated-by' $(CHECKS)/clock_groups/run.log > $(CHECKS)/clock_groups/report.txt; \
+	sed -n '/^group:/,/^port registers by unit/p' $(CHECKS)/clock_groups/report.txt; \
+	if [ $$status -ne 0 ] || ! grep -q "^clock_groups: done" $(CHECKS)/clock_groups/run.log; then \
+	    echo "clock-groups: failed, $(CHECKS)/clock_groups/run.log"; exit 1; fi
+
 # TIMING RECORD
 # Setup paths at the slow corner and hold paths at the fast one, each in a session of its own, on the final
 # database. The parasitics are the sign-off run's own for that corner when they are newer than the database,

@@ -152,6 +152,12 @@ set clock_macro_buffer_delay 50.0
 set clock_macro_wire 0.4
 set clock_macro_reach 30.0
 
+# The divided clock's delay chain beside its port: its stage, a bound on the stages, and the cells that
+# the stage next to the port may take to trim the chain.
+set clock_axil_buffer BUFx4_ASAP7_75t_SL
+set clock_axil_max_stages 16
+set clock_axil_trim {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+
 # Macros are clocked a little ahead of the registers, which eases hold at their inputs and setup from
 # their outputs; setup into them has hundreds of ps to spare.
 set clock_macro_lead 15.0

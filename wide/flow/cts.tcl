@@ -132,20 +132,34 @@ $root_buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [expr {[$core yMin]
 set_dont_touch [get_cells [$root_buffer getName]]
 puts "cts: root buffer [$root_buffer getName], trunk buffer [$trunk_inst getName]"
 
-# MACROS ON THE REGISTER TREE
-# Each SRAM gets a buffer beside its clock pins, fed from the net of its old branch whose arrival plus
-# the way to the macro comes nearest the registers' mean latency.
-proc register_mean_latency {} {
-    set total 0.0
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set total [expr {$total + $arrival}]
-        incr count
+# ARRIVALS
+# Late rising arrivals at the slow corner, with clock wires estimated from the placement as the tree
+# builder takes them. The sinks are fixed once the tree stands: the switched and always-on registers of
+# clk (clock gates and macros aside) and the registers of axil_clk.
+proc sink_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $ref] || [string match fake* $ref]} continue
+        lappend pins $pin
     }
-    return [expr {$total / $count}]
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "cts: no clock arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + $arrival}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc pin_arrival {inst_name pin_name} {
+    return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
 }
 
 proc branch_nets {root} {
@@ -167,48 +181,246 @@ proc branch_nets {root} {
     return $found
 }
 
+set switched_pins {}
+set aon_pins {}
+foreach pin [sink_pins clk] {
+    if {[string match u_aon.* [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend aon_pins $pin
+    } else {
+        lappend switched_pins $pin
+    }
+}
+set axil_pins [sink_pins axil_clk]
+puts "cts: sinks: clk switched [llength $switched_pins], clk always-on [llength $aon_pins], axil_clk [llength $axil_pins]"
 
-estimate_parasitics -placement
-set target [register_mean_latency]
-puts [format "cts: mean register latency %.1f ps" $target]
+proc report_groups {label} {
+    estimate_parasitics -placement
+    puts [format "cts: %s: mean arrival of clk switched %.1f ps, clk always-on %.1f ps, axil_clk %.1f ps" $label \
+        [mean_arrival $::switched_pins] [mean_arrival $::aon_pins] [mean_arrival $::axil_pins]]
+}
+report_groups "tree as built"
+set target [mean_arrival $switched_pins]
+
+# MACROS ON THE REGISTER TREE
+# Each SRAM gets a buffer beside its clock pins, fed from the net of its old branch whose arrival plus
+# the way to the macro comes nearest the switched registers' mean, less a lead. The first choice rests on
+# a wire and buffer estimate, which missed by up to 73 ps (the context macros 40 ps early, the far store
+# macro 35 ps late). The macro's arrival is then read, the miss of that estimate is carried over to every
+# other net of the branch, and the buffer's input moves to the net that then comes nearest, twice over.
+proc macro_choice {nets bx py correction lead} {
+    global clock_macro_wire clock_macro_buffer_delay clock_macro_reach target dbu
+    set best NULL
+    set best_error 1e30
+    set best_estimate 0.0
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set arrival [pin_arrival [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        lassign [$driver getAvgXY] -> dx dy
+        set distance [expr {(abs($dx - $bx) + abs($dy - $py)) / double($dbu)}]
+        set estimate [expr {$arrival + $clock_macro_wire * $distance + $clock_macro_buffer_delay + $correction}]
+        set error [expr {abs($estimate - $target + $lead) + max(0.0, $distance - $clock_macro_reach)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_estimate $estimate
+        }
+    }
+    return [list $best $best_error $best_estimate]
+}
 
 set macro_pins {}
 foreach item $macro_clock_pins {
     lassign $item iterm name
     dict lappend macro_pins [[$iterm getInst] getName] $item
 }
+set macro_state {}
 dict for {macro items} $macro_pins {
     lassign [lindex $items 0] iterm name
     lassign [$iterm getAvgXY] -> px py
     set inst [$iterm getInst]
     set face [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
     set bx [expr {$px + $face * 2 * $dbu}]
-    set best NULL
-    set best_error 1e30
-    foreach net [branch_nets [$block findNet $name]] {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lassign [$driver getAvgXY] -> dx dy
-        set distance [expr {(abs($dx - $bx) + abs($dy - $py)) / double($dbu)}]
-        set error [expr {abs($arrival + $clock_macro_wire * $distance + $clock_macro_buffer_delay - $target + $clock_macro_lead)
-            + max(0.0, $distance - $clock_macro_reach)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
-    }
+    set nets [branch_nets [$block findNet $name]]
+    lassign [macro_choice $nets $bx $py 0.0 $clock_macro_lead] best best_error
     set pins {}
     foreach item $items {
         set pin [lindex $item 0]
         $pin connect $best
         lappend pins [get_pins $macro/[[$pin getMTerm] getName]]
     }
-    insert_buffer -buffer_cell $clock_macro_buffer -load_pins $pins -location [list [expr {$bx / double($dbu)}] [expr {$py / double($dbu)}]] \
-        -buffer_name clock_macro -net_name clock_macro
+    set buffer [insert_buffer -buffer_cell $clock_macro_buffer -load_pins $pins \
+        -location [list [expr {$bx / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name clock_macro -net_name clock_macro]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    dict set macro_state $macro [list $buffer_inst $nets $bx $py [[lindex $items 0 0] getMTerm]]
     puts [format "cts: %s clocked from %s, error %.1f" $macro [$best getName] $best_error]
 }
+foreach round {1 2} {
+    estimate_parasitics -placement
+    dict for {macro state} $macro_state {
+        lassign $state buffer_inst nets bx py mterm
+        set actual [pin_arrival $macro [$mterm getName]]
+        set input [$buffer_inst findITerm A]
+        set current [$input getNet]
+        # The estimate of the current net with its miss added reproduces the arrival just read.
+        lassign [macro_choice [list $current] $bx $py 0.0 0.0] -> -> current_estimate
+        set correction [expr {$actual - $current_estimate}]
+        lassign [macro_choice $nets $bx $py $correction $clock_macro_lead] best best_error new_estimate
+        if {$best ne $current} {
+            $input disconnect
+            $input connect $best
+        }
+        puts [format "cts: round %d: %s read %.1f ps against %.1f, now from %s, estimate %.1f ps" $round $macro $actual \
+            [expr {$target - $clock_macro_lead}] [$best getName] $new_estimate]
+    }
+}
 set_dont_touch [get_cells clock_macro*]
+report_groups "macros on the tree"
+
+# ALWAYS-ON REGISTERS
+# The tree builder balances the always-on registers of clk against the switched tree below the root gate
+# with a chain of small buffers, whose last stages brought them 43 ps after the switched registers' mean
+# (316 against 273 ps), and they are port registers (rst_n and the power handshake). Each leaf buffer of
+# those registers now hangs from the stage of that chain, and takes the size of the tree's buffers, whose
+# reading comes nearest that mean; stages that then drive nothing are removed.
+set aon_leaves {}
+foreach pin $aon_pins {
+    set parts [split [get_full_name $pin] /]
+    set iterm [[$block findInst [join [lrange $parts 0 end-1] /]] findITerm [lindex $parts end]]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "cts: always-on register [get_full_name $pin] is not driven by a buffer"
+    }
+    dict lappend aon_leaves [[$driver getInst] getName] $pin
+}
+dict for {leaf pins} $aon_leaves {
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set candidates {}
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+        lappend candidates $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [$driver getInst] eq $root_buffer} break
+        if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set best {}
+    set best_error 1e30
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        foreach master $clock_buffers {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([mean_arrival $pins] - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $master]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best net master
+    $input disconnect
+    $input connect $net
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts [format "cts: always-on leaf %s (%d registers) from %s as %s, %.1f ps from the mean" $leaf [llength $pins] \
+        [$net getName] $master $best_error]
+}
+set_dont_touch [get_cells [dict keys $aon_leaves]]
+
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set out [driven_net $inst]
+            set loads 0
+            if {$out ne "NULL"} {
+                foreach iterm [$out getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+                incr loads [llength [$out getBTerms]]
+            }
+            if {$loads == 0} { lappend idle [list $inst $out] }
+        }
+        if {![llength $idle]} break
+        foreach item $idle {
+            lassign $item inst out
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} { odb::dbNet_destroy $out }
+            incr removed
+        }
+    }
+    return $removed
+}
+puts "cts: idle clock buffers removed [remove_idle_clock_buffers]"
+report_groups "always-on leaves moved"
+
+# DIVIDED CLOCK
+# axil_clk comes from clk's source, divided outside the block, and its tree in the always-on area reached
+# its registers about 150 ps before clk reached the macros and registers that the register file writes
+# and reads. Paths between the clocks made that up in hold buffers: the firmware load into the microcode
+# carried 624 ps of them. The divided clock now passes a chain of buffers beside its port before its
+# tree, with as many stages as bring its registers' mean arrival nearest the switched registers' mean,
+# and the stage next to the port sized to trim it.
+set axil_pin_box [[lindex [[$block findBTerm axil_clk] getBPins] 0] getBBox]
+set axil_location [list [expr {[$axil_pin_box xMin] / double($dbu) - 2.0}] \
+    [expr {[$core yMin] / double($dbu) + $clock_root_rise}]]
+set axil_stages {}
+estimate_parasitics -placement
+set axil_error [expr {abs([mean_arrival $axil_pins] - $target)}]
+for {set stage 0} {$stage < $clock_axil_max_stages} {incr stage} {
+    # The resizer places no cell in the always-on area before the assignment of domains counts it there,
+    # so the stage is placed by hand, as the trunk buffer is.
+    set buffer [insert_buffer -buffer_cell $clock_axil_buffer -net axil_clk -buffer_name axil_clock_delay \
+        -net_name axil_clock_delay]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    $buffer_inst setLocation [expr {round([lindex $axil_location 0] * $dbu)}] [expr {round([lindex $axil_location 1] * $dbu)}]
+    $buffer_inst setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $axil_pins] - $target)}]
+    if {$error >= $axil_error} {
+        # One stage too many: take it out again and trim the last one.
+        set in_net [[$buffer_inst findITerm A] getNet]
+        set out_net [driven_net $buffer_inst]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $in_net
+            }
+        }
+        odb::dbInst_destroy $buffer_inst
+        odb::dbNet_destroy $out_net
+        break
+    }
+    lappend axil_stages $buffer_inst
+    set axil_error $error
+}
+if {[llength $axil_stages] == $clock_axil_max_stages} {
+    error "cts: axil_clk still $axil_error ps from the mean after $clock_axil_max_stages stages"
+}
+if {[llength $axil_stages]} {
+    # The stage next to the port is the last one inserted.
+    set last [lindex $axil_stages end]
+    set best_master [[$last getMaster] getName]
+    foreach master $clock_axil_trim {
+        $last swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $axil_pins] - $target)}]
+        if {$error < $axil_error} {
+            set axil_error $error
+            set best_master $master
+        }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best_master]
+    set_dont_touch [get_cells axil_clock_delay*]
+}
+puts [format "cts: axil_clk delayed by %d stages, the first as %s, %.1f ps from the mean" [llength $axil_stages] \
+    [expr {[llength $axil_stages] ? $best_master : "none"}] $axil_error]
+report_groups "divided clock delayed"
 
 # DOMAINS AND LEGAL PLACEMENT
 proc legalize {} {
@@ -241,7 +453,7 @@ check_placement
 estimate_parasitics -placement
 report_clock_latency -scenes slow -digits 1
 report_clock_skew -scenes slow -digits 1
-puts [format "cts: mean register latency %.1f ps" [register_mean_latency]]
+report_groups "after repair"
 dict for {macro items} $macro_pins {
     foreach item $items {
         set pin $macro/[[[lindex $item 0] getMTerm] getName]
