@@ -488,7 +488,11 @@ change plan alone before its RTL was frozen, and from writing its model.
        macroblock of sixteen 4x4 sub-partitions beside an intra one must fit 256 cycles at level 6.2.
      - moderate
      - The derivative's firmware document gives the image sizes, the cycles of each new type and the load time.
-     - the firmware document's cycle table from the instruction-set simulator; bench run ``h264_p``
+       The pair does not fit: it takes 294 cycles without residual, and the worst pair found within level
+       6.2's vector and bit-rate limits takes 540 (derivative specification, section Cycles). Open: no RTL or
+       firmware changes for it in release 2.0, and the figures decide the next job.
+     - the firmware document's cycle table from the instruction-set simulator; bench run ``h264_p``; the
+       bench run ``prate`` with its cycle probe (``scripts/wide_cycles.py``)
    * - 67
      - Derivative: ``ID`` 0x564C5701 reads as release 1.0 in ``ID[7:0]``, whose ``level_prefix`` 18 and 19 are
        faults, although the derivative decodes them.

@@ -249,8 +249,8 @@ Cycles
 The peak workload decodes as in ``vld``, since the I slice loop of the derivative's H.264 image is release
 1.1's word for word. The bench run ``h264_p`` measures the new macroblock types on the firmware's timing case:
 slices of 33 macroblocks of one type without residual, each vector equal to its prediction, timed from the
-second macroblock's MBSTART to the last one's. At eight lanes the drain takes 48 cycles a macroblock, which
-sets the pace of P_L0_16x16 with one reference.
+second macroblock's header record to the last one's. At eight lanes the drain takes 48 cycles a macroblock,
+which sets the pace of P_L0_16x16 with one reference.
 
 .. list-table:: Cycles a macroblock without residual (bench)
    :header-rows: 1
@@ -280,9 +280,12 @@ sets the pace of P_L0_16x16 with one reference.
      - 434.58, 453
      -
 
-A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes about 305 cycles,
-against the 256 that two macroblocks get at 8K60. The derivative's throughput goal covers the all-intra peak
-workload only, and P streams of small partitions decode below 8K60.
+A P_8x8 macroblock of sixteen 4x4 sub-partitions beside an Intra 4x4 macroblock takes 294 cycles without
+residual and 334.9 with the peak workload's intra residual, against the 256 that two macroblocks get at
+8K60. The worst pair that we found within level 6.2's limits takes 540 cycles, 2.1 times the 256 (see
+"Worst pair at level 6.2" below). The derivative's throughput goal covers the all-intra peak workload only, and P
+streams of small partitions decode below 8K60. This release changes no RTL or firmware for them, and the
+figures below decide the next job.
 
 The motion-vector unit loads the next macroblock's context while MBEND still sends its vector records. This
 matters when the receiver takes the records slowly, so that a macroblock's sixteen vector records outlast the
@@ -305,10 +308,204 @@ bench checks:
      - 185.5 (185.42)
 
 The figures in parentheses are those measured. A context load that waits until the records are sent takes
-the alternating slice to 191.61 cycles with the slow receiver, above its bound.
+the alternating slice to 191.61 cycles with the slow receiver, above its bound. Each pair of that slice has 17
+vectors, one more than level 6.2 allows, so it times the records only.
 
 A 1,024-word firmware load takes at least 8 ``axil_clk`` cycles a word (3 for ``UC_DATA_LO``, 5 for the commit
 of ``UC_DATA_HI``), 8,195 cycles or 16.4 us at 500 MHz with the ``UC_ADDR`` write, against 8.2 us for ``vld``.
+
+Where the cycles go
+~~~~~~~~~~~~~~~~~~~
+
+We counted the cycles of a P_8x8 macroblock of sixteen 4x4 sub-partitions on the RTL with a probe in a copy of
+the bench: ``python3 scripts/wide_cycles.py --out DIR`` on the working tree of commit 3a9b987 (with
+``WIDE_UNCOMMITTED=1``, as the script and its case were not yet committed). The script lays out the
+derivative's tree in ``DIR``, adds the probe and a run ``prate`` to the bench's copy there, leaves the bench's
+own runs as they are, and runs ``h264_p`` and ``prate``. The probe counts each cycle once, by what the
+sequencer's issue stage does in it: the instruction that it issues, or else the first of these that holds it.
+
+- a unit boundary
+- a branch or dispatch waiting for its result
+- a redirect, after a jump, call, return or loop
+- a unit command not yet taken, split by the unit and the cause (prediction, records, drain, context load)
+- no instruction fetched yet
+- an operand not yet written, by a field or by the ALU
+- a unit command waiting for results in flight
+- a field command waiting for the front end
+
+Work beside issue (the front end's decoding, the prediction pipeline, records leaving) counts only where it
+holds issue. The window is the one of ``h264_p`` for the slice ``4x4_ref1`` of ``fw_timing``, and its classes
+add up to 219.00 cycles a macroblock, the same run's ``FIGURE mb_cycles_4x4_ref1 219.00``. The
+instruction-set simulator gives 218 for this slice (``python3 -m fw.iss --run tests/cases/fw_timing --units
+--lanes 8`` in the same tree) and does not model the waits on the motion-vector unit, so we did not use it.
+
+.. list-table:: P_8x8 of sixteen 4x4 sub-partitions, one reference, no residual (bench with probe)
+   :header-rows: 1
+
+   * - category
+     - cycles
+     - share
+     - made of
+   * - field decode
+     - 89
+     - 40.6%
+     - 40 field commands issued (``mb_skip_run``, ``mb_type``, four ``sub_mb_type``, 32 ``mvd_l0``,
+       ``coded_block_pattern``, the ``more_rbsp_data`` test) and 49 cycles in which an MVD waits for its two
+       differences to be written
+   * - sequencer dispatch
+     - 102
+     - 46.6%
+     - 26 ALU, branch and jump instructions issued, 28 cycles of fetch after taken branches, jumps and
+       dispatches, 5 of redirect, 33 in which a branch or dispatch waits for its result (20 from the ALU, 13
+       from the front end), 6 of operand waits on the ALU, and 4 to issue MBSTART and MBEND and have them taken
+   * - prediction in the motion-vector unit
+     - 28
+     - 12.8%
+     - 16 MVD commands issued and 12 cycles in which the unit takes them
+   * - record issue
+     - 0
+     - 0%
+     - the 17 records leave while the next macroblock's fields are decoded
+   * - waits (unit busy, drain, context load)
+     - 0
+     - 0%
+     - none
+   * - total
+     - 219
+     - 100%
+     -
+
+Beside issue, the front end is busy for 41 cycles a macroblock, the prediction pipeline for 64 (four for each
+vector), the record port for 17 and the context loader for 4.1. The pace is set by the sequencer's own
+instructions and by the wait from a field command to its result, not by the units behind it.
+
+Worst pair at level 6.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes High-profile streams (the peak workload's sequence parameter set carries ``profile_idc`` 100
+and ``level_idc`` 62), so we use the High profile's limits. For level 6.2, ITU-T H.264 (Annex A, Table A-1)
+gives MaxMvsPer2Mb 16, MaxBR 800,000 and MaxCPB 800,000. In the High profile the last two count units of
+1,250 bits (``cpbBrVclFactor``), which makes 1,000 Mbit/s and a buffer of 1,000 Mbit. At 8K60 (480 x 270
+macroblocks, 7,776,000 a second) a macroblock gets 128.6 cycles at 1.0 GHz, which the throughput goal rounds
+to 128, so two get 256, and the bit rate gives 128.6 bits a macroblock on average, 257.2 bits a pair. The Main
+profile's factor of 1,000 gives 800 Mbit/s, 102.9 bits a macroblock, a smaller budget, so the High profile is
+the worse case. We read the two limits as follows.
+
+- MaxMvsPer2Mb holds for every two consecutive macroblocks, so a stream may repeat a pair that keeps it for a
+  whole picture. A P_Skip has one vector, so sixteen 4x4 sub-partitions beside a P_Skip (17 vectors) are
+  outside the limit, and a macroblock of sixteen vectors can stand only between intra macroblocks.
+- The bit rate bounds the mean over the buffer's span. The buffer holds one second at MaxBR, so one pair, or
+  one picture, may carry far more than 257 bits as a burst that the pictures around it pay for. A sustained
+  pair therefore gets 257 bits on average, and one bit a cycle keeps up with it. A burst is bounded only by
+  the vector limit and the syntax.
+
+The bench run ``prate`` (same command and tree) decodes the case ``pairs`` of ``tests/cases/wide/prate``,
+written by ``generate.py`` beside it, which runs in the derivative's tree as ``python3
+tests/cases/prate/generate.py``. Each slice holds 33 macroblocks of one pattern on a picture of 11 x 3
+macroblocks, with records taken at once and the stream never starved, and is timed over 15 pairs, from the
+second macroblock's header record to the thirty-first's. Every output is checked against the model, and the
+run passes. Bits are those of the same 30 macroblocks. A vector equals its prediction unless the row says
+otherwise, and "P_8x8 of 8x4" is a P_8x8 macroblock of four 8x4 sub-macroblocks.
+
+.. list-table:: Pairs of macroblocks at one reference unless given (bench run ``prate``)
+   :header-rows: 1
+
+   * - pair
+     - vectors
+     - bits
+     - cycles
+   * - P_8x8 of 4x4 beside Intra 4x4, no residual
+     - 16
+     - 105
+     - 294
+   * - P_8x8 of 4x4 beside Intra 4x4 with the peak workload's residual
+     - 16
+     - 199
+     - 334.9
+   * - P_8x8 of 4x4 beside Intra 16x16, an empty DC block only
+     - 16
+     - 72
+     - 307
+   * - P_8x8 of 4x4 beside I_PCM
+     - 16
+     - 3,144
+     - 672
+   * - P_8x8 of 4x4 beside Intra 4x4, 16 references
+     - 16
+     - 119
+     - 329
+   * - P_8x8 of 8x4, twice (4x8 the same)
+     - 16
+     - 70
+     - 358
+   * - P_8x8 of 4x4, 4x4, 8x4, 8x4 beside P_8x8 of four 8x8
+     - 16
+     - 66
+     - 350
+   * - P_8x8 of 8x4, twice, 16 references
+     - 16
+     - 97
+     - 428
+   * - P_8x8 of 8x4, twice, every block coded and empty
+     - 16
+     - 140
+     - 434
+   * - P_8x8 of 8x4, twice, 2 references, every block coded and empty
+     - 16
+     - 148
+     - 504
+   * - P_8x8 of 8x4, twice, 16 references, every block coded and empty
+     - 16
+     - 167
+     - 504
+   * - the same with four 11-bit differences a macroblock
+     - 16
+     - 249
+     - 512
+   * - P_8x8 of 8x4, twice, 2 references, every block coded, one +-1 in each luma and chroma DC block
+     - 16
+     - 248
+     - 540
+   * - P_8x8 of 8x4, twice, with the peak workload's residual
+     - 16
+     - 290
+     - 437.9
+   * - P_8x8 of 8x4, twice, 16 references, every coefficient nonzero
+     - 16
+     - 3,207
+     - 1,938.8
+   * - P_8x8 of 4x4 beside P_Skip (beyond the limit)
+     - 17
+     - 63
+     - 266
+   * - P_8x8 of 4x4, twice (beyond the limit)
+     - 32
+     - 118
+     - 438
+
+The worst pair that we found within both limits is two P_8x8 macroblocks of four 8x4 sub-macroblocks (four 4x8
+took the same cycles without residual), eight vectors each, with more than one reference and every block coded,
+each luma and chroma DC block holding a single coefficient of +-1 and each chroma AC block none. Sixteen vectors
+split eight and eight cost more than sixteen and none or twelve and four, because a sub-macroblock costs more
+than the vectors added to it (P_8x8 takes 151 cycles with four vectors, 179 with eight and 219 with sixteen). A
+single +-1 adds one symbol, and one cycle, for three bits, more than an 11-bit vector difference adds for ten.
+The pair takes 540 cycles, 284 more than the 256 that two macroblocks get at 8K60 (2.1 times), and carries 248
+bits, inside the 257 of the average rate. A whole picture of such pairs keeps both limits, and the block decodes
+it at 28.6 frames a second at 8K. Two and sixteen references take the same cycles, because each ``ref_idx_l0``
+code of up to 9 bits takes one cycle, so the five frames that level 6.2's decoded picture buffer holds at 8K do
+not lower the figure. The Main profile's 800 Mbit/s (206 bits a pair) admits the 504-cycle pairs.
+
+Of the worst pair's 540 cycles, field decode takes 236 (43.7%, of which 96 wait for RESID), sequencer
+dispatch 280 (51.9%), prediction 24 (4.4%), and record issue and waits none. Without residual and with one
+reference the same pair takes 358 cycles, of which dispatch is 236 (65.9%), with 72 cycles of fetch after
+taken branches, jumps and dispatches and 66 in which a branch or dispatch waits for its result.
+
+The bit rate does not keep these pairs within 8K60. The worst pair spends 2.18 cycles a bit, while the peak
+workload spends 0.67 (``FIGURE mb_cycles 85.95`` from ``tb/run.sh workload`` in the same tree, for the 128.7
+bits a macroblock of its case), and without residual two P_8x8 of 8x4 need only 70 bits for 358 cycles.
+Bursts take longer a pair but not a bit. The pair with every coefficient nonzero takes 0.60 cycles a bit, and
+sixteen 4x4 beside I_PCM 0.21. So the average rate bounds the cycles of residual and I_PCM, while the vector
+limit alone leaves P_8x8 macroblocks of small partitions at 270 cycles each in the worst pair found.
 
 Floorplan and frozen outline
 ----------------------------
