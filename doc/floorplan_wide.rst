@@ -223,3 +223,287 @@ against 420 ps.
    Placement of the RTL freeze's layout, registers coloured by unit, macros outlined (``make wide-picture``).
    West to east along the south edge: the two context banks, then the always-on fence with the four
    microcode macros. North: the FIFO pair on the west edge, the table pair and the store pairs.
+
+Context channels
+----------------
+
+Each context bank's 16 um channel holds the motion-vector unit's access to that bank, and the odd bank's
+channel also holds the CAVLC neighbour counts. In the placement above they are the orange column in the
+even channel (x = 17.8 to 33.8 um) and the blue and orange cells at the south end of the odd channel
+(x = 67.4 to 83.4 um). We sorted the registers of both channels by group and followed each group through
+the netlist to the context macro pins that it takes or drives and to the registers that it reaches through
+logic, with their places. Everything in this section comes from the flow of commit 3a9b987, run stage by
+stage in a copy of the derivative's run folder as ``make wide-place`` and ``make wide-route`` run them
+(the place stage is that of f08aabf and wrote the same DEF as the build of that commit).
+
+Pins along the macro edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every context macro has its pins on its channel side, from the south end up: read data (``rd_out[0]`` to
+``[127]``, y = 1.2 to 37.7 um at a 0.288 um pitch), write data (``wd_in``, y = 40.3 to 76.9 um), the
+address (79.5 to 81.5 um), then write enable, enable and clock (84.1 to 84.7 um). The low macro of a bank
+holds bits 0 to 127 of the 256-bit context word and the high macro bits 128 to 255.
+
+.. list-table:: Context word on the macro pins
+   :header-rows: 1
+
+   * - word bits
+     - field
+     - macro pins
+     - read pins, y (um)
+     - write pins, y (um)
+   * - 0-31
+     - CAVLC total-coefficient counts of the bottom blocks (8 x 4 bits)
+     - low 0-31
+     - 1.2-10.1
+     - 40.3-49.2
+   * - 32-49
+     - macroblock kind and bottom intra modes
+     - low 32-49
+     - 10.4-15.3
+     - 49.5-54.4
+   * - 64-127
+     - vectors 12 and 13 (the bottom row is 12 to 15)
+     - low 64-127
+     - 19.6-37.7
+     - 58.8-76.9
+   * - 128-191
+     - vectors 14 and 15
+     - high 0-63
+     - 1.2-19.3
+     - 40.3-58.5
+   * - 192-199
+     - reference indices of the bottom row
+     - high 64-71
+     - 19.6-21.6
+     - 58.8-60.8
+
+Bits 50 to 63 and 200 to 255 are written as zero and never read. Entries x and x + 1 are read in the same
+cycle, one from each bank, and a capture register takes bit n of the even or of the odd bank by the
+column's lowest bit. Every capture register therefore has one pin in each channel, about 50 um apart over
+two macros. The write data word goes to both banks, so each of its drivers also reaches a pin in each
+channel. Both addresses come from the load column (``load_x``) and the write column (``ctx_write_x``).
+
+What stands there
+~~~~~~~~~~~~~~~~~
+
+The even channel holds 527 registers and about 1,200 other cells, the odd channel 413 registers and about
+1,400 other cells (placement DEF of the place stage, registers whose origin lies in the channel).
+
+.. list-table:: Even channel (``u_even_low`` pins on the west side, ``u_even_high`` on the east)
+   :header-rows: 1
+
+   * - registers (in the channel)
+     - macro pins
+     - other connections
+     - reason
+   * - ``load_b_vectors`` (112 of 128), ``load_c_vector`` (27 of 32), ``load_b_counts[31:16]`` (16)
+     - take the read pins of word bits 64-191 and 16-31 in both banks
+     - the next stage beside them
+     - they take the pins, y = 0 to 60 um
+   * - ``above_vectors`` (112), ``right_vector`` (27), ``above_counts[31:16]`` (16)
+     - none
+     - one to one from the capture registers, on to the neighbour selection of ``u_h264`` at about
+       (38, 102) um and to the CAVLC table choice
+     - a pipeline stage on the way north, where every place along the way costs the same wire
+   * - ``u_h264.vectors`` (152 of 512), ``left_vectors`` (37), ``corner_vector`` (14), neighbour
+       selection (14)
+     - 44 of the vectors (the bottom row) drive the write pins of word bits 64-191
+     - the body of ``u_h264`` just north of the channel's mouth, the record queue
+     - none for about 170 of them, which are the body of ``u_h264`` spreading into the channel's top
+       (y = 60 to 85 um)
+
+.. list-table:: Odd channel (``u_odd_low`` pins on the west side, ``u_odd_high`` on the east)
+   :header-rows: 1
+
+   * - registers (in the channel)
+     - macro pins
+     - other connections
+     - reason
+   * - ``load_b_counts[15:0]``, ``load_b_modes``, ``load_b_references``, kinds, ``load_c_reference``, a few
+       vector captures (65)
+     - take the read pins of word bits 0-49, 192-199 and a few vector bits in both banks
+     - the next stage beside them
+     - they take the pins, y = 0 to 35 um
+   * - ``above_counts[15:0]``, ``above_modes``, ``above_references``, right neighbour, a few
+       ``above_vectors`` (61)
+     - none
+     - the CAVLC table choice beside them, the intra modes at (75, 120) and ``u_h264`` at (61, 101) um
+     - a pipeline stage, as in the even channel
+   * - ``ctx_counts`` (32)
+     - drive the write pins of word bits 0-31 in both banks
+     - one to one from the CAVLC bottom counts
+     - they drive the pins
+   * - ``load_x``, ``ctx_write_x`` (18), ``position_q`` and load control (32)
+     - drive the address, enable and write enable of all four macros
+     - sequencer commands
+     - they drive the pins, at the channel's mouth (y = 70 to 85 um)
+   * - CAVLC ``luma_count``, ``chroma_count``, ``luma_left``, ``chroma_left`` (128) and their control
+       (``index``, ``kind``, ``component``, two of three ``token_table``, 16)
+     - none
+     - 32 bottom counts to ``ctx_counts``, and with the 32 ``above_counts`` into the table choice, whose
+       3 bits go to ``token_table``. Only the 5-bit total comes in, from the token tables at about
+       (155, 75) um
+     - 64 bit lanes of the context word's count field against 8 of their own token loop
+   * - ``header_q`` (22 of 96), availability and ``taken`` (4), sequencer commands (15), others (4)
+     - none
+     - the motion-vector unit's control and the record queue
+     - they stand at the channel's mouth with the address logic
+   * - ``mb_count``, ``unit_count`` (8 of 16 each)
+     - none
+     - the register file's read data, across the always-on fence
+     - none, 16 registers at the south end
+
+So both channels are filled by the context access itself, apart from three groups. The CAVLC counts are
+front-end registers, but they hold the count field of the context word. The above counts come from read
+pins 0 to 31 and the bottom counts go to write pins 0 to 31, which makes 64 bit lanes, while their own
+token loop is 3 bits out and 5 bits in. They stand where the count field enters and leaves, and the stream
+pins do not concern them. The ``u_h264`` registers in the even channel's top have no pin there, apart from
+the 44 bottom-row vector bits. The two statistics counters stand at the odd channel's south end only
+because the register file reads them across the always-on fence, and 16 registers do not matter there.
+
+Timing and routing do not ask for a move. At placement the worst setup slack is 30.3 ps, TNS 0, on the
+window's bit pointer in the middle of the die (x = 90 to 157 um). The worst slack at a register in the
+odd channel is 52.9 ps (``token_table``), 80 ps at the counts, and in the even channel 130 ps. The global
+route ends without overflow, and its tightest spot (119% of what detailed routing fills) is at
+(104, 90) um, north of the odd bank and outside both channels. The wire demand estimated from the
+placement (half-perimeter of each net spread over its box) is 13.9 um/um2 in the even channel (22.7 in its
+top 25 um), 12.1 in the odd one and 10.1 over the die.
+
+Trials
+~~~~~~
+
+We tried the two moves that the connectivity suggests, each on its own:
+
+- T1: a soft placement blockage over the even channel's top (x = 17.808 to 33.816 um, y = 60 to
+  85.104 um, ``create_blockage -soft`` before global placement), to keep the ``u_h264`` body out of it.
+  The read-side registers stay below y = 60 um. A hard blockage fails the placement check, since the row
+  ends and taps stand under it.
+- T2: the 128 CAVLC count registers in a region of the odd channel's middle (x = 67.392 to 83.4 um,
+  y = 38 to 62 um), next to write pins 0 to 31 and the two ``token_table`` registers there, to clear the
+  channel's south end for the read side and to shorten the counts' token loop. The placer keeps other
+  cells out of a region (the box held the 128 registers and nothing else), so it acts as a fence.
+
+Global placement moves a lot from one seed to the next in this design, so we ran the flow and each trial
+with the placer's seeds 1 (the flow's), 2 and 3. Each run is the place stage, the clock tree stage and the
+route stage up to the repaired global route. Runs whose repaired global route had no overflow were also
+routed in full.
+
+.. list-table:: Trials against the current flow (setup at the slow corner in ps, wire in um)
+   :header-rows: 1
+
+   * - run
+     - seed
+     - WNS at placement
+     - HPWL at placement
+     - global route wire
+     - share over fill
+     - WNS on global routes, before and after repair
+     - overflow after repair
+     - routed WNS
+     - routed wire
+   * - flow
+     - 1
+     - 30.3
+     - 379,611
+     - 526,194
+     - 1.6%
+     - 7.7, 16.3
+     - none
+     - 39.0
+     - 432,288
+   * - flow
+     - 2
+     - 15.8
+     - 385,223
+     - 538,108
+     - 2.9%
+     - -14.1, 4.7
+     - 1 edge
+     - not routed
+     - not routed
+   * - flow
+     - 3
+     - 45.1
+     - 379,702
+     - 527,070
+     - 1.2%
+     - -8.8, 23.3
+     - none
+     - 33.1
+     - 435,386
+   * - T1
+     - 1
+     - 31.3
+     - 390,676
+     - 537,659
+     - 1.8%
+     - 0.9, 8.2
+     - none
+     - 22.9
+     - 445,236
+   * - T1
+     - 2
+     - 10.3
+     - 390,654
+     - 540,635
+     - 0.8%
+     - -10.7, 8.2
+     - none
+     - 25.3
+     - 446,572
+   * - T1
+     - 3
+     - 13.0
+     - 387,958
+     - 535,217
+     - 0.6%
+     - -6.5, 4.0
+     - none
+     - 16.4
+     - 439,340
+   * - T2
+     - 1
+     - 1.5
+     - 388,290
+     - 535,841
+     - 2.0%
+     - -25.8, 24.2
+     - none
+     - 40.1
+     - 444,238
+   * - T2
+     - 2
+     - 36.3
+     - 380,301
+     - 528,821
+     - 2.0%
+     - 0.1, 8.7
+     - none
+     - 24.8
+     - 432,319
+   * - T2
+     - 3
+     - 38.9
+     - 374,564
+     - 518,661
+     - 0.9%
+     - 18.1, 18.1
+     - none
+     - 28.8
+     - 424,702
+
+"Share over fill" is the share of the die whose first global route asks for more than detailed routing
+fills. TNS was 0 at placement, after repair and when routed in every run, and no routed run had a
+marker.
+
+T1 clears the even channel's top (its wire demand there falls from 22.7 to 9.9 um/um2) and lowers the
+share over fill (1.1% against 1.9% on average), but the ``u_h264`` body then packs north of the channel.
+Its wire grows in every seed, by 2.2% at placement (390 against 381 thousand um on average), 1.4% on the
+global routes and 2.3% when routed, and its routed slack is 16 to 25 ps against the flow's 33 and 39 ps.
+The flow's own layout already routes without a marker, so the lower demand buys nothing. T2 stays within
+the spread of the flow's seeds on wire, but in its first seed the fenced counts pull the window's bit
+pointer into the odd channel, and the slack at placement falls to 1.5 ps, with -25.8 ps (TNS -442 ps) on
+the first global routes. Neither trial gains anything that the flow needs, so the placement stays as it
+is. The channels keep the context access and the CAVLC counts, and the ``u_h264`` registers in the even
+channel's top stay where the placer puts them.
