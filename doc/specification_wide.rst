@@ -318,8 +318,8 @@ Where the cycles go
 ~~~~~~~~~~~~~~~~~~~
 
 We counted the cycles of a P_8x8 macroblock of sixteen 4x4 sub-partitions on the RTL with a probe in a copy of
-the bench: ``python3 scripts/wide_cycles.py --out DIR`` on the working tree of commit 3a9b987 (with
-``WIDE_UNCOMMITTED=1``, as the script and its case were not yet committed). The script lays out the
+the bench: ``python3 scripts/wide_cycles.py --out DIR`` on commit 2509ec2 (the same figures as a first run
+on the working tree before the script and its case were committed). The script lays out the
 derivative's tree in ``DIR``, adds the probe and a run ``prate`` to the bench's copy there, leaves the bench's
 own runs as they are, and runs ``h264_p`` and ``prate``. The probe counts each cycle once, by what the
 sequencer's issue stage does in it: the instruction that it issues, or else the first of these that holds it.
