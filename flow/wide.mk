@@ -202,3 +202,26 @@ wide-ci: wide-design
 
 wide-clean:
 	rm -rf $(WIDE)
+
+# DRC DRAWS
+# The drc check judges a draw of 74 of the die's 368 windows in a run, weighted toward the windows that hold
+# the most, and --seed draws others. With the draw of a run without a seed, these seeds together judged every
+# window of the release 2.0 layout (runs/release_2.0.rst, DRC windows). Each draw runs with its own output
+# folder, WIDE_DRC_LANES side by side at two cores each (about 16 minutes a draw); the target fails if a draw
+# fails, or if scripts/drc_windows.py finds a window that no draw judged.
+WIDE_DRC_SEEDS := 4 17 26 32 34 38 55 58 60 68 96 106 109 140 142 150 151 155 159 163 173 175 183 193 203 207 215 \
+    235 236 237 251 269 273 295 296 306 308 310 311 315 318 327
+WIDE_DRC_LANES ?= 4
+WIDE_DRC_DRAWS := $(WIDE)/build/signoff/drc_draws
+
+.PHONY: wide-drc-draws
+wide-drc-draws: wide-design wide-finish
+	@mkdir -p $(WIDE_DRC_DRAWS) $(WIDE_LOGS); status=0; \
+	printf '%s\n' default $(WIDE_DRC_SEEDS) | xargs -P $(WIDE_DRC_LANES) -I{} sh -c \
+	    'if [ {} = default ]; then seed=; else seed="--seed {}"; fi; \
+	     signoff run signoff/$(WIDE_TOP).toml --only drc $$seed --out $(WIDE_DRC_DRAWS)/{} -j 2 > $(WIDE_LOGS)/drc_draw_{}.log 2>&1; \
+	     code=$$?; echo "draw {}: $$(grep -E "^ *(PASS|FAIL) +drc" $(WIDE_LOGS)/drc_draw_{}.log)"; exit $$code' || status=1; \
+	python3 scripts/drc_windows.py --gds $(WIDE_FLOW)/vld.gds --def $(WIDE_FLOW)/final.def --lef $(DRC_MACRO_LEFS) \
+	    --require-all -- $(addprefix $(WIDE_DRC_DRAWS)/,default $(WIDE_DRC_SEEDS)) > $(WIDE_LOGS)/drc_windows.log 2>&1 || status=1; \
+	grep -v ' 74 windows: ' $(WIDE_LOGS)/drc_windows.log; \
+	exit $$status
