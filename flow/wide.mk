@@ -213,11 +213,13 @@ WIDE_DRC_SEEDS := 4 17 26 32 34 38 55 58 60 68 96 106 109 140 142 150 151 155 15
     235 236 237 251 269 273 295 296 306 308 310 311 315 318 327
 WIDE_DRC_LANES ?= 4
 WIDE_DRC_DRAWS := $(WIDE)/build/signoff/drc_draws
+# The draws to run; the window tally always reads all of them. A part may be run apart from the rest.
+WIDE_DRC_RUN ?= default $(WIDE_DRC_SEEDS)
 
 .PHONY: wide-drc-draws
 wide-drc-draws: wide-design wide-finish
 	@mkdir -p $(WIDE_DRC_DRAWS) $(WIDE_LOGS); status=0; \
-	printf '%s\n' default $(WIDE_DRC_SEEDS) | xargs -P $(WIDE_DRC_LANES) -I{} sh -c \
+	printf '%s\n' $(WIDE_DRC_RUN) | xargs -P $(WIDE_DRC_LANES) -I{} sh -c \
 	    'if [ {} = default ]; then seed=; else seed="--seed {}"; fi; \
 	     signoff run signoff/$(WIDE_TOP).toml --only drc $$seed --out $(WIDE_DRC_DRAWS)/{} -j 2 > $(WIDE_LOGS)/drc_draw_{}.log 2>&1; \
 	     code=$$?; echo "draw {}: $$(grep -E "^ *(PASS|FAIL) +drc" $(WIDE_LOGS)/drc_draw_{}.log)"; exit $$code' || status=1; \
