@@ -7,8 +7,10 @@ outline, the places of the pins, the bumps, the clock insertion, the scan chain 
 hand-off files, which this note gives. Every view is named after the top module ``vld_wide``, and so is the
 cell that the timing models and the GDS hold, so the chip can carry both blocks without a name clash.
 
-The figures come from the views that ``make wide-handoff`` built from the derivative's final layout (final DEF
-with a sha256 beginning 38566aaf12933ccd) and from its own checks on that layout (``make wide-checks``).
+The figures are those of release 2.0: the views that the closing run (``make signoff``) built from the
+derivative's final layout (final DEF with a sha256 beginning 88a1212403f0774f) and its own checks on that
+layout (``make wide-checks``). The first full pass's layout, which earlier versions of this note described,
+clocked ``axil_clk`` about 150 ps before ``clk``; release 2.0 delays it to ``clk``'s mean (section Clocks).
 
 What changes for the top level
 ------------------------------
@@ -36,16 +38,20 @@ What changes for the top level
      - 20 / 4 / 24
    * - cells of the final DEF, taps, fill and decaps included
      - 101,269
-     - 127,391
+     - 127,209
    * - port registers' mean insertion at SS from the views, ``clk`` / ``axil_clk``
      - 244.2 / 111.0 ps
-     - 217.6 / 69.6 ps
+     - 215.7 / 228.5 ps
    * - ``ID`` reads
      - 0x564C4402
      - 0x564C5702
 
-The derivative's clock tree is SLVT, so its insertion is shorter than ``vld``'s although the die is wider.
-A top level that balances its neighbours against ``vld`` must balance them again for ``vld_wide``.
+The derivative's clock tree is SLVT, so its insertion on ``clk`` is shorter than ``vld``'s although the die
+is wider. Its ``axil_clk`` passes a chain of seven buffers beside its port before its own tree, so that its
+registers are clocked at ``clk``'s mean rather than about 130 ps before it as in ``vld``: the block's paths
+between the two clocks, the firmware load among them, then need no hold delay for the difference. The two
+clock ports must still reach the block within 50 ps of each other, as for ``vld``. A top level that balances
+its neighbours against ``vld`` must balance them again for ``vld_wide``, on ``axil_clk`` by about 117 ps.
 
 Pins
 ----
@@ -136,32 +142,34 @@ or give it to an output, scan and clock ports aside: 798 on ``clk`` and all 127 
      - port registers
    * - ``clk``
      - SS
-     - 174.2 / 214.9 / 268.9
-     - 193.4 / 217.6 / 268.8
+     - 190.9 / 213.4 / 236.2
+     - 191.6 / 215.7 / 233.0
    * - ``clk``
      - TT
-     - 136.3 / 166.2 / 202.6
-     - 150.2 / 168.8 / 202.6
+     - 148.1 / 165.0 / 183.2
+     - 148.9 / 167.1 / 178.9
    * - ``clk``
      - FF
-     - 114.2 / 140.8 / 165.7
-     - 127.6 / 143.4 / 165.7
+     - 125.5 / 139.6 / 155.6
+     - 126.3 / 141.9 / 153.5
    * - ``axil_clk``
      - SS
-     - 65.2 / 69.6 / 73.9
-     - 65.2 / 69.6 / 73.9
+     - 222.8 / 228.5 / 233.7
+     - 222.8 / 228.5 / 233.7
    * - ``axil_clk``
      - TT
-     - 52.3 / 55.6 / 59.4
-     - 52.3 / 55.6 / 59.4
+     - 172.4 / 176.4 / 180.7
+     - 172.4 / 176.4 / 180.7
    * - ``axil_clk``
      - FF
-     - 44.2 / 48.6 / 52.5
-     - 44.2 / 48.6 / 52.5
+     - 143.7 / 148.1 / 152.4
+     - 143.7 / 148.1 / 152.4
 
 The block's own clock check, which counts the constraints' driving cell and 5% derates at SS, gives ``clk``
-208.1 to 298.9 ps against the cap of 350 ps, with its port registers within 44.7 ps of their mean (the limit
-is 50 ps), and ``axil_clk`` 114.3 to 116.6 ps against 420 ps.
+231.7 to 267.3 ps against the cap of 350 ps, with its port registers within 21.2 ps of their mean (the limit
+is 50 ps), and ``axil_clk`` 251.9 to 254.2 ps against 420 ps. The timing models agree with the block's own
+timing within 9.4 ps on every port figure (``s_axis_tkeep[9]`` setup at SS; the limit is 20 ps on ``clk`` and
+40 ps on ``axil_clk``), and their clock latencies equal the block's.
 
 Scan
 ----

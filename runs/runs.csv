@@ -61,3 +61,8 @@ clean make signoff vld_wide,f27d702,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6
 new machine make signoff vld,de64ea9,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,wide_first_pass.rst
 new machine make signoff vld_eco,de64ea9,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,wide_first_pass.rst
 new machine make signoff vld_wide,de64ea9,sign-off,func and sleep,SS,25.4,0,46.0,0,0,6732,44877,wide_first_pass.rst
+clock tree by read arrivals vld_wide,3a9b987,route,func,SS,39.0,0,15.2,0,0,,,release_2.0.rst
+clock tree by read arrivals vld_wide,3a9b987,sign-off slack and clocks,func and sleep,SS,39.3,0,42.6,0,,,,release_2.0.rst
+closing make signoff vld,a0842ec,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,release_2.0.rst
+closing make signoff vld_eco,a0842ec,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,release_2.0.rst
+closing make signoff vld_wide,a0842ec,sign-off,func and sleep,SS,39.3,0,42.6,0,0,6657,44143,release_2.0.rst

@@ -74,16 +74,16 @@ vld_wide,bench_workload_coef_per_100_cycles,446.75
 vld_wide,bench_workload_nonzero_coef_per_100_cycles,12.29
 vld_wide,bench_workload_window_end_ns,40906
 vld_wide,bench_workload_window_start_ns,28013
-vld_wide,cell_area_um2,6731.83
+vld_wide,cell_area_um2,6656.99
 vld_wide,coef_per_lane_pct,97.9587
 vld_wide,core_area_um2,34369.8
 vld_wide,die_area_um2,35191.7
 vld_wide,excepted_endpoints,0
 vld_wide,exceptions,3
-vld_wide,hold_slack_ns,0.015087
+vld_wide,hold_slack_ns,0.015102
 vld_wide,period_ns,1
-vld_wide,power_mw,101.538
-vld_wide,setup_slack_ns,0.025399
+vld_wide,power_mw,101.541
+vld_wide,setup_slack_ns,0.039287
 vld_wide,synth_cells,33093
 vld_wide,timed_endpoints,66047
-vld_wide,wire_length_um,434140
+vld_wide,wire_length_um,433834

@@ -43,7 +43,7 @@ its closing run. `signoff run signoff/vld.toml --release` on that commit gave **
 passed, with the record, the goals and all four faults of this design). Its run record is
 runs/release_1.0.rst.
 
-## Derivative vld_wide
+## Release 2.0: the derivative vld_wide
 
 `vld_wide` is the block's first derivative, for the next SoC: twice the microcode (1,024 x 64 in four
 fakeram_256x64) and a 256-bit above-row context (512 x 256 in four fakeram_256x128), sixteen macros in all,
@@ -52,60 +52,60 @@ on an outline of its own (229.068 x 153.630 um). With them it decodes every H.26
 active references, I_PCM in I and P slices, and checks MPEG-2 header units for stray start codes. Still
 unsupported, with status 1: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, H.264 chroma
 formats other than 4:2:0, weighted prediction, reference list modification, adaptive reference marking and
-scaling matrices. Its ports,
-clocks, modes, budgets and peak workload are `vld`'s; `UC_ADDR` is [9:0] and `ID` reads 0x564C5702. The
-released levels are untouched: the derivative's own files stand whole under wide/ and tests/cases/wide/, and
-make lays them over release 1.1's patched copy in build/wide/src, so the derivative carries release 1.1's
-level fix. Its specification is doc/specification_wide.rst.
+scaling matrices. Its ports, modes, budgets and peak workload are `vld`'s; `UC_ADDR` is [9:0] and `ID` reads
+0x564C5702. The released levels are untouched: the derivative's own files stand whole under wide/ and
+tests/cases/wide/, and make lays them over release 1.1's patched copy in build/wide/src, so the derivative
+carries release 1.1's level fix. Its documents are the derivative's specification (doc/specification_wide.rst),
+floorplan note (doc/floorplan_wide.rst) and integration notes (doc/integration_wide.rst).
 
-State: **RTL frozen** at commit 9891e41 (wide/rtl as of that commit; later RTL changes need a reason from a
-report, a review or a failing test), with its outline frozen in the flow settings (commit 1c07708). The first
-full pass, `make wide-signoff THREADS=8` on the frozen RTL and outline (commit 1c07708, run record
-runs/wide_first_pass.rst), passed 29 of 30 sign-off checks, all but `record`, since runs/signoff.csv had no row
-for the derivative. Its figures were then recorded from the same layout (commit 4e201cb), its hand-off views
-were built and checked (`make wide-handoff`, doc/integration_wide.rst), and `make wide-signoff THREADS=8` on
-commit c4b7dea gave **SIGNOFF PASS** at `vld_wide` (30 checks, record 44 of 44) on the first full pass's
-final DEF, with every own check passing, the view check among them. This is a signed-off build of the
-derivative, not a release: its closing run and release follow once its outline is in the locked limits.
-`make signoff THREADS=8 ROUTE_THREADS=8` on a clean checkout of commit f27d702 (63 minutes) then rebuilt all
-three levels and gave SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29, the lock not
-compared in a checkout without the locked files) with every own check, both hand-off view checks among them,
-on netlists and layouts bit-identical to those of the builds before (runs/wide_first_pass.rst). On a replaced build
-machine (Debian 13), `make signoff THREADS=8 ROUTE_THREADS=8` on commit de64ea9 with the locked limits present
-(65 minutes) gave SIGNOFF PASS at `vld` (30 checks), `vld_eco` (32) and `vld_wide` (30), the lock passing at
-each, with every own check and the same hashes, and `.ci/run` on a clean clone of that commit passed 19 of 19.
+Release 2.0 is the commit that first brings this section: the design, flow and checks of commit a0842ec with
+the documents and records of its closing run, and the make target that runs the DRC draws in parts. The RTL froze at commit 9891e41 and the outline at 1c07708, and the outline is a goal of
+the locked limits (die area at most 35,200 um2). Since the first full pass the clock tree changed
+(commit 3a9b987): the always-on registers of `clk` and the macro clock buffers hang where their read arrivals
+come nearest the switched registers' mean, and `axil_clk` passes a chain of seven buffers at its port, so that
+both clocks reach their registers at about 253 ps at SS. The port registers' spread fell from 49.0 to 17.0 ps
+at sign-off, the tree's skew from 65.5 to 32.2 ps, and the firmware load into the microcode, whose hold
+buffers had made it the worst register path, gained 79 ps of setup slack. The record of that work is
+runs/release_2.0.rst.
 
-![Placement of the derivative's first full pass](doc/placement_wide.png)
+The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit a0842ec: SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29), the lock passing at
+each and the record check not applicable to a run that writes it, with every own check on the ECO's and the
+derivative's layouts and the released levels' netlists, DEFs and GDS bit-identical to release 1.1's. The release
+run, `signoff run signoff/vld_wide.toml --release` on the release commit after that build, follows.
+
+![Placement of the derivative](doc/placement_wide.png)
 
 The derivative's placement by unit, coloured as above (`make wide-picture`). The context banks stand on the
 south edge west of the always-on area, and the four microcode macros in one row of the always-on area as two
-facing pairs, each across its own fetch channel.
+facing pairs, each across its own fetch channel. What stands in each context channel, and why, is in the
+floorplan note.
 
-| target | limit | vld_wide, first full pass |
-|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +25.4 / +116.0 / +161.3 ps, TNS 0 |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,595.9 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +46.0 / +26.9 / +15.1 ps |
-| clock latency (sign-off, mean at registers, SS) | | `clk` 230 ps, `axil_clk` 106 ps, skew 65.5 ps, port skew 49.0 ps (limit 50 ps) |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 298.9 ps (macro pins 267.9), `axil_clk` 116.6 ps; port registers within 44.7 ps and 1.2 ps of their means |
-| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.55% |
-| power of the workload's steady state (TT) | | 101.54 mW, of which macros 93.30 mW |
-| DRC, LVS, routing | as `vld` | 0 violations (74 of the die's 368 windows drawn), LVS as `vld`, 0 router violations |
-| cells | at most 80,000 (estimate 40,000) | 33,093 synthesized, 44,877 placed and routed |
-| outline | 3:2 at 52%, frozen at RTL freeze | die 229.068 x 153.630 um = 35,192 um2; 51.9% at the floorplan, 57.4% final |
-| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 |
-| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 |
-| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 |
-| coverage of lines and branches | at least 90% | 99.4%, 98.4% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw); draws 1 to 5 in runs/mutant_draws_wide.rst |
-| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 |
-| scan shift, sleep simulation, clock insertion (own) | as `vld` | 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 0 unknown samples over 145 cycles asleep and the slice after wake as expected; both clocks within their caps |
-| hand-off views (own check) | as `vld` | PASS at SS, TT and FF; worst port figure 9.1 ps from the block's own timing (limit 20 ps) |
+| target | limit | vld_wide, release 2.0 (closing run) | first full pass |
+|---|---|---|---|
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +39.3 / +146.2 / +196.7 ps, TNS 0 | +25.4 / +116.0 / +161.3 ps |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,588.4 ps | +3,595.9 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +42.6 / +26.5 / +15.1 ps | +46.0 / +26.9 / +15.1 ps |
+| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 230 ps, `axil_clk` 237 ps, skew 32.2 ps, port skew 17.0 ps | `clk` 230 ps, `axil_clk` 106 ps, skew 65.5 ps, port skew 49.0 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 231.7 to 267.3 ps, `axil_clk` 251.9 to 254.2 ps; port registers within 21.2 and 1.2 ps of their means | `clk` 208.1 to 298.9 ps, `axil_clk` 114.3 to 116.6 ps; 44.7 and 1.2 ps |
+| hold buffers in the final layout | | 5,685 (458.5 um2) | 6,129 (506.2 um2) |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.52% | 2.06%, 1.79%, 1.55% |
+| power of the workload's steady state (TT) | | 101.54 mW, of which macros 93.30 mW | 101.54 mW |
+| DRC, LVS, routing | no class beyond a stock block's | 0 in the run's draw; LVS as `vld`; 0 router violations | 0 (74 of 368 windows) |
+| cells | at most 80,000 | 33,093 synthesized, 44,143 placed (sign-off's count) | 33,093 / 44,877 |
+| outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.2% final | the same |
+| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
+| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
+| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
+| coverage of lines and branches | at least 90% | 99.44%, 98.48% | 99.44%, 98.40% |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw); draws 1 to 5 in runs/mutant_draws_wide.rst | 29 of 30, 19 of 20 |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 | the same |
+| own checks: reset, scan shift, sleep simulation, isolation, SLVT share | as `vld` | PASS; 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 292 clamps; SLVT 16.9% | PASS; SLVT 15.7% |
+| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF; worst port figure 9.4 ps | PASS; 9.1 ps |
 
-The figures come from the sign-off and own checks of the first full pass, which the sign-off of commit c4b7dea
-repeated on the same final DEF; the coverage and mutant figures and the hand-off views from that sign-off. The
-SRAM macros have typical views only, so timing, power and drop are estimates. The new macroblock types'
-cycles, measured by the bench, are in the derivative's specification (section Cycles).
+Every release figure comes from the closing run on commit a0842ec; the first full pass's are those of its
+sign-off on commit c4b7dea. The SRAM macros have typical views only, so timing, power and drop are estimates.
+The DRC draws that judged every window of the layout are in runs/release_2.0.rst, DRC windows.
 
 ## Targets and results
 
@@ -219,7 +219,7 @@ Open:
   stock markers (88,500 to 99,900 a draw, in 14 or 15 rules) are not judged by the sign-off, and LVS traces
   metal to the cells' pins with the macros as black boxes, since ASAP7 has no LVS deck.
 
-Derivative vld_wide, closed:
+Release 2.0 (vld_wide), closed:
 
 - The locked limits' copy, signoff/vld_wide.limits.toml, and the derivative's sign-off configuration
   signoff/vld_wide.toml with its bumps, modes and faults (the microcode bank select inverted, a clamp missing
@@ -261,20 +261,50 @@ Derivative vld_wide, closed:
 - Review of release 1.1: the three timers' figures on the ECO's worst path side by side, with the cause of
   each difference (runs/eco_1.1.rst, Timers on the worst path). The derivative's flow extracts its routed
   layouts as sign-off does and reads within 0.4 ps of it.
+- Release 2.0's limits copy with the outline as a goal of the locked limits (die area at most 35,200 um2,
+  35,192 um2 built); the lock passes at every level.
+- The clock tree's structure (commit 3a9b987): the always-on registers of `clk` were late behind the tree
+  builder's balancing chain, the macro taps missed by up to 73 ps, and `axil_clk` reached its registers about
+  150 ps before `clk`. Port skew 49.0 to 17.0 ps, tree skew 65.5 to 32.2 ps at sign-off, both insertion caps
+  met; the new report `make wide-check-clock-groups` gives the arrivals by group (runs/release_2.0.rst, Clock
+  tree).
+- Hold buffers at their cause: with both clocks at one mean, the firmware load into the microcode went from
+  the worst register path (+25.0 ps, 624 of 957 ps in hold buffers) to +104.0 ps, the branch loop's fetch
+  path from 8 hold buffers to 4, and the layout from 6,129 hold buffers (506.2 um2) to 5,685 (458.5 um2),
+  with setup at SS from +25.4 to +39.3 ps; no RTL changed (runs/release_2.0.rst).
+- The context channels: what stands in each and why, in the floorplan note (section Context channels); two
+  moves were placed and routed at three seeds and not taken, since both lost setup slack or wire.
+- The P-stream rate in the derivative's specification (section Cycles): where a P_8x8 macroblock's 219 cycles
+  go, and 21 pairs timed under level 6.2's limits with a cycle probe in a copy of the bench.
+- The mutant survivors studied for inputs within the contract that show them (none found), and the context
+  check made to hold whatever the sequencer's timing (runs/mutant_draws_wide.rst).
+- The closing run on a clean checkout of commit a0842ec: SIGNOFF PASS at `vld`, `vld_eco` and `vld_wide` with
+  every own check and the lock, the released levels bit-identical to release 1.1, and the hand-off views from
+  the release database with their check passing; the integration notes at the release's figures.
 
-Derivative vld_wide, open:
+Release 2.0 (vld_wide), open:
 
-- Not released. The closing run and the release wait for the derivative's outline in the locked limits.
-- The port registers on `clk` spread 49.0 ps about their mean at sign-off, against 50 ps: the thinnest margin.
-- One DRC draw judged 74 of the die's 368 windows; no other draws were run.
-- P streams of small partitions decode below 8K60: a P_8x8 macroblock of sixteen 4x4 sub-partitions takes 219
-  cycles without residual, so with an Intra 4x4 neighbour about 305 against 256 for the pair. The goals cover
-  the all-intra workload only.
-- Mutants that survive: eleven over the six draws, each with the reason that no input at the ports shows it
-  (runs/mutant_draws_wide.rst). The default draw's two are a second FIFO read enable stuck at 1 (the window
-  takes FIFO data only in the cycle after a read, so no output changes) and a sequencer tag entry beyond the
-  second (at most two fields are in flight, so six of the eight entries never fill). One added check depends
-  on the sequencer's present timing (an MBSTART in the first cycle its context is loaded).
+- P streams of small partitions decode below 8K60. A P_8x8 macroblock of sixteen 4x4 sub-partitions takes
+  219 cycles without residual (field decode 89, sequencer dispatch 102, prediction 28); beside an Intra 4x4
+  macroblock the pair takes 294 cycles, and the worst pair found within level 6.2's limits (two P_8x8 of four
+  8x4, two references, every block coded) 540, against the 256 that two macroblocks get at 8K60. The goals
+  cover the all-intra workload only; no RTL or firmware changes for it in this release. The level limits were
+  taken from the H.264 standard as the project knows them, with no copy of it to check against, and 540 is
+  the worst of the 21 pairs measured, not a proven maximum.
+- DRC over every window: the closing run's draw judged 74 of the die's 368 windows, PASS. The draw without a
+  seed and 42 seeds (`make wide-drc-draws`) together cut every window of this layout; they run on the
+  identical working build, and runs/release_2.0.rst, DRC windows, records them as they end.
+- Hold buffers left: 2,730 on the scan chains' SI pins (chains are stitched by place before the tree, so
+  links between leaves of different depth see their skew, and the flow repairs hold to 15 ps at FF), three to
+  five a bit on the firmware load (the 58 ps window between the clocks and the macros' 50 ps of hold), and 74
+  into the register file from `rst_n` and the core's status.
+- The switched registers spread 18.6 ps at SS, the latest behind unit clock gates, whose branches the tree
+  builder balances coarsely; it is inside the skew and port figures above.
+- About 170 registers of the motion-vector unit's body stand in the even context channel's top without a pin
+  there; the blockage that moved them lost 16 to 17 ps of routed setup slack, so they stay.
+- Mutants that survive: eleven over the six draws, each with the reason that no input within the contract
+  shows it at a port (runs/mutant_draws_wide.rst). The context check still rests on the record queue's depth
+  of four and on the MBSTART issuing within 200 cycles of the refused record.
 - The hand-off views were checked against the block's own timing and layout only; no top-level flow has read
   them or the UPF.
 - The released levels' open items on MPEG-2 B.14 codes, the OVERRUN event, typical-only SRAM views and LVS
@@ -298,6 +328,9 @@ Derivative vld_wide, open:
                      # own checks
     make wide-handoff # the derivative's hand-off views under build/wide/build/handoff/ and their check
     make wide-test-check-views # the view check on the derivative's bad views (tests/cases/wide/bad_views.txt)
+    make wide-drc-draws # the 43 DRC draws on the derivative's layout, WIDE_DRC_LANES=4 side by side, and the windows they judged
+    make wide-check-clock-groups # clock arrivals by group of sinks on the derivative's layout (a report)
+    python3 scripts/wide_cycles.py --out DIR # the cycle probe of P macroblocks and pairs (doc/specification_wide.rst, Cycles)
     make wide-source # the derivative's tree in build/wide/src, whose tb/run.sh runs vld_wide_tb
     make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
     make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
@@ -327,5 +360,5 @@ names them. `build/` may be a link to a cache folder, and every result is rebuil
 | VLD derivative vld_wide: integration notes | doc/integration_wide.rst |
 | Firmware of vld_wide | doc/firmware_wide.rst |
 | Reference model of vld_wide | doc/model_wide.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, runs.csv) |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, release_2.0.rst, runs.csv) |
 | Tools | tools/README.rst |
