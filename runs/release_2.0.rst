@@ -1,5 +1,5 @@
 Release 2.0: the derivative vld_wide closed with margin
-======================================================
+=======================================================
 
 This record covers the work that took the derivative ``vld_wide`` from its first full pass (runs/wide_first_pass.rst)
 to its first release: the clock tree's structure, the hold buffers at the crossing from ``axil_clk``, the DRC
@@ -212,6 +212,192 @@ A set cover of those draws, solved to optimality, gave 43 draws, the closing run
 seeds, which together cut every window. ``make wide-drc-draws`` (flow/wide.mk) then ran each of them whole on
 the same layout, each with its own output folder.
 
+The draws ran from 14:31 to 17:33, in parts (``WIDE_DRC_RUN``) beside the closing and release runs, on the
+working build whose final DEF and GDS equal the closing run's by hash. Each passed, with no marker beyond the
+stock classes, and the tally (``scripts/drc_windows.py --require-all``) read 368 of 368 windows judged by 43
+draws, 0 left.
+
+.. list-table:: DRC draws on the release layout (make wide-drc-draws)
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - stock markers (rules)
+     - windows new to the draws above
+   * - no seed (the closing run's draw)
+     - PASS
+     - 140,461 (15)
+     - 74
+   * - ``--seed 4``
+     - PASS
+     - 139,433 (15)
+     - 43
+   * - ``--seed 17``
+     - PASS
+     - 143,202 (15)
+     - 29
+   * - ``--seed 26``
+     - PASS
+     - 136,649 (15)
+     - 22
+   * - ``--seed 32``
+     - PASS
+     - 141,248 (15)
+     - 12
+   * - ``--seed 34``
+     - PASS
+     - 143,163 (15)
+     - 12
+   * - ``--seed 38``
+     - PASS
+     - 137,901 (14)
+     - 16
+   * - ``--seed 55``
+     - PASS
+     - 144,856 (14)
+     - 5
+   * - ``--seed 58``
+     - PASS
+     - 136,362 (15)
+     - 7
+   * - ``--seed 60``
+     - PASS
+     - 146,465 (15)
+     - 11
+   * - ``--seed 68``
+     - PASS
+     - 140,061 (15)
+     - 5
+   * - ``--seed 96``
+     - PASS
+     - 141,021 (15)
+     - 6
+   * - ``--seed 106``
+     - PASS
+     - 143,153 (14)
+     - 6
+   * - ``--seed 109``
+     - PASS
+     - 140,236 (15)
+     - 7
+   * - ``--seed 140``
+     - PASS
+     - 142,040 (14)
+     - 3
+   * - ``--seed 142``
+     - PASS
+     - 138,429 (15)
+     - 7
+   * - ``--seed 150``
+     - PASS
+     - 144,777 (14)
+     - 6
+   * - ``--seed 151``
+     - PASS
+     - 142,335 (14)
+     - 5
+   * - ``--seed 155``
+     - PASS
+     - 144,026 (15)
+     - 5
+   * - ``--seed 159``
+     - PASS
+     - 143,209 (15)
+     - 5
+   * - ``--seed 163``
+     - PASS
+     - 141,114 (15)
+     - 6
+   * - ``--seed 173``
+     - PASS
+     - 139,526 (14)
+     - 3
+   * - ``--seed 175``
+     - PASS
+     - 140,391 (15)
+     - 6
+   * - ``--seed 183``
+     - PASS
+     - 142,108 (15)
+     - 7
+   * - ``--seed 193``
+     - PASS
+     - 140,893 (15)
+     - 3
+   * - ``--seed 203``
+     - PASS
+     - 142,217 (15)
+     - 2
+   * - ``--seed 207``
+     - PASS
+     - 137,743 (15)
+     - 7
+   * - ``--seed 215``
+     - PASS
+     - 142,539 (15)
+     - 3
+   * - ``--seed 235``
+     - PASS
+     - 146,076 (14)
+     - 6
+   * - ``--seed 236``
+     - PASS
+     - 145,576 (15)
+     - 5
+   * - ``--seed 237``
+     - PASS
+     - 143,398 (15)
+     - 2
+   * - ``--seed 251``
+     - PASS
+     - 146,274 (15)
+     - 3
+   * - ``--seed 269``
+     - PASS
+     - 138,245 (15)
+     - 4
+   * - ``--seed 273``
+     - PASS
+     - 147,015 (14)
+     - 3
+   * - ``--seed 295``
+     - PASS
+     - 143,112 (15)
+     - 3
+   * - ``--seed 296``
+     - PASS
+     - 141,107 (15)
+     - 3
+   * - ``--seed 306``
+     - PASS
+     - 143,726 (14)
+     - 2
+   * - ``--seed 308``
+     - PASS
+     - 143,536 (15)
+     - 3
+   * - ``--seed 310``
+     - PASS
+     - 141,436 (15)
+     - 3
+   * - ``--seed 311``
+     - PASS
+     - 139,828 (14)
+     - 2
+   * - ``--seed 315``
+     - PASS
+     - 140,268 (15)
+     - 2
+   * - ``--seed 318``
+     - PASS
+     - 139,686 (15)
+     - 2
+   * - ``--seed 327``
+     - PASS
+     - 138,410 (15)
+     - 2
+
+
 Context channels
 ----------------
 
@@ -337,3 +523,38 @@ vld_wide.v, vld_wide_pg.v, vld_wide_SS.spef, vld_wide_TT.spef, vld_wide_FF.spef,
 vld_wide_sleep.sdc, vld_wide_shift.sdc, vld_wide.upf and the drop maps ir/ir_VDD_AON.png, ir/ir_VDD_SW.png and
 ir/ir_VSS.png of its own sign-off run, and the view check passed on them. "VLD derivative vld_wide: integration
 notes" carries the release's figures. No top-level flow has read the views.
+
+Release run
+-----------
+
+``signoff run signoff/vld_wide.toml --release`` on commit 9614722 (the closing run's checkout brought to that
+commit, whose changes since a0842ec are documents, run records and a make target), after the closing run's
+build, from 15:59 to 17:09:
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 189 s
+    PASS  record       44 of 44 items passed, 0 s
+    SIGNOFF PASS vld_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The five faults are the clamp missing from the UPF, the broken scan chain, the front end's ready before the
+run permit, the clamp enable's reset value and the microcode bank select inverted. Release 2.0 is commit
+9614722.
+
+Failed or unchecked
+-------------------
+
+- Seeds were chosen by reading which windows a draw cuts in the first minute of a run that was then stopped;
+  those stopped runs gave no verdict and none is counted. Every counted draw ran whole.
+- The level limits behind the worst pair (MaxMvsPer2Mb, MaxBR, the High profile's factor) were not checked
+  against a copy of the H.264 standard, and 540 cycles is the worst of 21 pairs measured, not a proven
+  maximum.
+- The placement trials in the context channels ran at three seeds each; the per-channel demand figures of the
+  floorplan note are estimates from the placement.
+- Draw 5's control survivor 99 (the reset's priority over MBEND's release) was reasoned about, not simulated
+  with a reset meeting MBEND.
+- The scan chains' SI hold buffers (2,730), the switched registers' 18.6 ps spread behind unit clock gates and
+  the motion-vector unit's registers in the even channel's top were seen and left, with the reasons above.
+- No top-level flow has read the hand-off views; the SRAM macros have typical views only, so timing, power
+  and drop are estimates.

@@ -58,8 +58,9 @@ tests/cases/wide/, and make lays them over release 1.1's patched copy in build/w
 carries release 1.1's level fix. Its documents are the derivative's specification (doc/specification_wide.rst),
 floorplan note (doc/floorplan_wide.rst) and integration notes (doc/integration_wide.rst).
 
-Release 2.0 is the commit that first brings this section: the design, flow and checks of commit a0842ec with
-the documents and records of its closing run, and the make target that runs the DRC draws in parts. The RTL froze at commit 9891e41 and the outline at 1c07708, and the outline is a goal of
+Release 2.0 is commit 9614722: the design, flow and checks of commit a0842ec with the documents and records
+of its closing run, and the make target that runs the DRC draws in parts. Later commits change only documents
+and run records. The RTL froze at commit 9891e41 and the outline at 1c07708, and the outline is a goal of
 the locked limits (die area at most 35,200 um2). Since the first full pass the clock tree changed
 (commit 3a9b987): the always-on registers of `clk` and the macro clock buffers hang where their read arrivals
 come nearest the switched registers' mean, and `axil_clk` passes a chain of seven buffers at its port, so that
@@ -71,8 +72,10 @@ runs/release_2.0.rst.
 The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
 commit a0842ec: SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29), the lock passing at
 each and the record check not applicable to a run that writes it, with every own check on the ECO's and the
-derivative's layouts and the released levels' netlists, DEFs and GDS bit-identical to release 1.1's. The release
-run, `signoff run signoff/vld_wide.toml --release` on the release commit after that build, follows.
+derivative's layouts and the released levels' netlists, DEFs and GDS bit-identical to release 1.1's. `signoff run
+signoff/vld_wide.toml --release` on commit 9614722, after that build, gave **SIGNOFF PASS** at the release bars
+(30 checks passed, with the lock, the record check against runs/signoff.csv, 44 of 44, the goals and all five
+faults of the derivative; frozen, antenna, rebuilt and levels not applicable).
 
 ![Placement of the derivative](doc/placement_wide.png)
 
@@ -91,7 +94,7 @@ floorplan note.
 | hold buffers in the final layout | | 5,685 (458.5 um2) | 6,129 (506.2 um2) |
 | static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.52% | 2.06%, 1.79%, 1.55% |
 | power of the workload's steady state (TT) | | 101.54 mW, of which macros 93.30 mW | 101.54 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 in the run's draw; LVS as `vld`; 0 router violations | 0 (74 of 368 windows) |
+| DRC, LVS, routing | no class beyond a stock block's | 0 in each of 43 draws, which together judged all 368 windows; LVS as `vld`; 0 router violations | 0 (74 of 368 windows) |
 | cells | at most 80,000 | 33,093 synthesized, 44,143 placed (sign-off's count) | 33,093 / 44,877 |
 | outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.2% final | the same |
 | `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
@@ -105,7 +108,7 @@ floorplan note.
 
 Every release figure comes from the closing run on commit a0842ec; the first full pass's are those of its
 sign-off on commit c4b7dea. The SRAM macros have typical views only, so timing, power and drop are estimates.
-The DRC draws that judged every window of the layout are in runs/release_2.0.rst, DRC windows.
+The 43 DRC draws ran on a working build equal to the closing run's by hash (runs/release_2.0.rst, DRC windows).
 
 ## Targets and results
 
@@ -278,6 +281,9 @@ Release 2.0 (vld_wide), closed:
   go, and 21 pairs timed under level 6.2's limits with a cycle probe in a copy of the bench.
 - The mutant survivors studied for inputs within the contract that show them (none found), and the context
   check made to hold whatever the sequencer's timing (runs/mutant_draws_wide.rst).
+- DRC over every window of the release layout: the closing run's draw and 42 seeds (`make wide-drc-draws`),
+  each PASS with no marker beyond the stock classes, together judged all 368 windows (runs/release_2.0.rst,
+  DRC windows).
 - The closing run on a clean checkout of commit a0842ec: SIGNOFF PASS at `vld`, `vld_eco` and `vld_wide` with
   every own check and the lock, the released levels bit-identical to release 1.1, and the hand-off views from
   the release database with their check passing; the integration notes at the release's figures.
@@ -291,9 +297,6 @@ Release 2.0 (vld_wide), open:
   cover the all-intra workload only; no RTL or firmware changes for it in this release. The level limits were
   taken from the H.264 standard as the project knows them, with no copy of it to check against, and 540 is
   the worst of the 21 pairs measured, not a proven maximum.
-- DRC over every window: the closing run's draw judged 74 of the die's 368 windows, PASS. The draw without a
-  seed and 42 seeds (`make wide-drc-draws`) together cut every window of this layout; they run on the
-  identical working build, and runs/release_2.0.rst, DRC windows, records them as they end.
 - Hold buffers left: 2,730 on the scan chains' SI pins (chains are stitched by place before the tree, so
   links between leaves of different depth see their skew, and the flow repairs hold to 15 ps at FF), three to
   five a bit on the firmware load (the 58 ps window between the clocks and the macros' 50 ps of hold), and 74
