@@ -75,7 +75,8 @@ each and the record check not applicable to a run that writes it, with every own
 derivative's layouts and the released levels' netlists, DEFs and GDS bit-identical to release 1.1's. `signoff run
 signoff/vld_wide.toml --release` on commit 9614722, after that build, gave **SIGNOFF PASS** at the release bars
 (30 checks passed, with the lock, the record check against runs/signoff.csv, 44 of 44, the goals and all five
-faults of the derivative; frozen, antenna, rebuilt and levels not applicable).
+faults of the derivative; frozen, antenna, rebuilt and levels not applicable). `.ci/run` on a clean clone of
+commit b801a32, with an empty HOME, passed 19 of 19 steps in 10 minutes.
 
 ![Placement of the derivative](doc/placement_wide.png)
 
