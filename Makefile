@@ -125,7 +125,7 @@ picture: finish
 HANDOFF ?= $(BUILD)/handoff
 VIEWS_WORK ?= $(HANDOFF)_work
 VIEW_CORNERS := SS TT FF
-# VIEWS_DB and VIEWS_GDS name the layout, release 1.0's unless the ECO's checks set them.
+# VIEWS_DB and VIEWS_GDS name the layout, the level's final one unless the derivative's run sets them.
 VIEWS_DB ?= $(BUILD)/flow/final.odb
 VIEWS_DEF ?= $(BUILD)/flow/final.def
 VIEWS_GDS ?= $(BUILD)/flow/vld.gds
@@ -157,8 +157,8 @@ views-only:
 	@cp $(VIEWS_IR)/ir_VDD_AON.png $(VIEWS_IR)/ir_VDD_SW.png $(VIEWS_IR)/ir_VSS.png $(HANDOFF)/ir/
 	@ls $(HANDOFF) $(HANDOFF)/ir
 
-# The hand-off is that of the current release, 1.1: the views of the ECO's layout (flow/eco.mk).
-handoff: eco-handoff
+handoff: views
+	@$(MAKE) --no-print-directory check-views
 
 # Each corner's timing model against the block's own timing at that corner; the abstract, the GDS and the
 # supply netlist against the final DEF.
@@ -201,27 +201,22 @@ test-check-views:
 	exit $$status
 
 # SIGN-OFF
-# Release 1.0 from synthesis to GDS, then the ECO of release 1.1 on its routed database, the whole sign-off
-# of both levels side by side, and the project's own checks and the hand-off views on the ECO's layout.
-# The derivative vld_wide follows, from its tree to GDS, with its sign-off and own checks, after the
-# released levels so that no two whole sign-offs share the machine's memory with it. Every part runs, and
-# any failing fails the target.
+# The block from synthesis to GDS, its hand-off views, the whole sign-off in every mode and the project's own
+# checks. The derivative vld_wide follows, from its tree to GDS, with its sign-off and own checks, after the
+# block so that no two whole sign-offs share the machine's memory. Every part runs, and any failing fails the
+# target. The hand-off's IR maps are then replaced by those of this run's drop data.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, for a run whose figures are to be committed.
 SIGNOFF_OUT := $(BUILD)/signoff/vld
 SIGNOFF_FLAGS ?=
 
-# The hand-off's IR maps are then replaced by those of the ECO's run.
-signoff: finish picture eco-layout eco-picture eco-design eco-views
+signoff: finish picture views
 	@status=0; mkdir -p $(LOGS); \
-	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld.log 2>&1 & \
-	release=$$!; \
-	signoff run signoff/vld_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld_eco.log 2>&1 & \
-	change=$$!; \
-	wait $$release || status=1; wait $$change || status=1; \
-	cat $(LOGS)/signoff_vld.log $(LOGS)/signoff_vld_eco.log; \
-	$(MAKE) eco-checks || status=1; \
-	cp $(ECO)/checks/ir_maps/ir_VDD_AON.png $(ECO)/checks/ir_maps/ir_VDD_SW.png $(ECO)/checks/ir_maps/ir_VSS.png \
-	    $(ECO)/handoff/ir/ || status=1; \
+	signoff run signoff/vld.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_vld.log 2>&1 \
+	    || status=1; \
+	cat $(LOGS)/signoff_vld.log; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	cp $(CHECKS)/ir_maps/ir_VDD_AON.png $(CHECKS)/ir_maps/ir_VDD_SW.png $(CHECKS)/ir_maps/ir_VSS.png \
+	    $(HANDOFF)/ir/ || status=1; \
 	$(MAKE) --no-print-directory wide-signoff WIDE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
@@ -237,13 +232,13 @@ DRC_DRAWS := $(BUILD)/signoff/drc_draws
 DRC_MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
 
 .PHONY: drc-draws
-drc-draws: eco-layout eco-design
+drc-draws: finish
 	@mkdir -p $(DRC_DRAWS) $(LOGS); status=0; \
 	printf '%s\n' default $(DRC_SEEDS) | xargs -P $(DRC_LANES) -I{} sh -c \
 	    'if [ {} = default ]; then seed=; else seed="--seed {}"; fi; \
-	     signoff run signoff/vld_eco.toml --only drc $$seed --out $(DRC_DRAWS)/{} -j 2 > $(LOGS)/drc_draw_{}.log 2>&1; \
+	     signoff run signoff/vld.toml --only drc $$seed --out $(DRC_DRAWS)/{} -j 2 > $(LOGS)/drc_draw_{}.log 2>&1; \
 	     code=$$?; echo "draw {}: $$(grep -E "^ *(PASS|FAIL) +drc" $(LOGS)/drc_draw_{}.log)"; exit $$code' || status=1; \
-	python3 scripts/drc_windows.py --gds $(ECO_FLOW)/vld.gds --def $(ECO_FLOW)/final.def --lef $(DRC_MACRO_LEFS) \
+	python3 scripts/drc_windows.py --gds $(BUILD)/flow/vld.gds --def $(BUILD)/flow/final.def --lef $(DRC_MACRO_LEFS) \
 	    --require-all -- $(addprefix $(DRC_DRAWS)/,default $(DRC_SEEDS)) > $(LOGS)/drc_windows.log 2>&1 || status=1; \
 	grep -v ' 50 windows: ' $(LOGS)/drc_windows.log; \
 	exit $$status
@@ -310,7 +305,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS) $(LOGS)
 
 include scripts/checks.mk
-include flow/eco.mk
 include flow/wide.mk
 
 # CONTINUOUS INTEGRATION
@@ -347,13 +341,11 @@ bench-random-start:
 
 .PHONY: model-test fw-check generated signoff-ci
 
-# The ECO level's lock, design and bench, and the derivative's function and flow checks, run beside the
-# other steps, and count as three more.
+# The derivative's function and flow checks run beside the other steps, and count as two more.
 # The derivative's tree is written once before its two steps start, since both read it.
 ci:
 	@mkdir -p $(LOGS); \
 	$(MAKE) --no-print-directory wide-design > $(LOGS)/wide_design.log 2>&1 || cat $(LOGS)/wide_design.log; \
-	( $(MAKE) --no-print-directory eco-ci > $(LOGS)/eco_ci.log 2>&1; echo $$? > $(LOGS)/eco_ci.status ) & \
 	( $(MAKE) --no-print-directory wide-function-ci > $(LOGS)/wide_function_ci.log 2>&1; \
 	  echo $$? > $(LOGS)/wide_function_ci.status ) & \
 	( $(MAKE) --no-print-directory wide-flow-ci > $(LOGS)/wide_flow_ci.log 2>&1; echo $$? > $(LOGS)/wide_flow_ci.status ) & \
@@ -368,7 +360,7 @@ ci:
 	    fi; \
 	done; \
 	wait; \
-	for step in eco-ci wide-function-ci wide-flow-ci; do \
+	for step in wide-function-ci wide-flow-ci; do \
 	    name=$$(echo $$step | tr - _); \
 	    echo "== $$step"; cat $(LOGS)/$$name.log; \
 	    if [ "$$(cat $(LOGS)/$$name.status 2>/dev/null)" = 0 ]; then \
@@ -398,11 +390,6 @@ generated:
 
 signoff-ci:
 	signoff run signoff/vld.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
-
-# The patched copy of release 1.1: lock, design and bench of its sign-off.
-.PHONY: eco-ci
-eco-ci: eco-design
-	signoff run signoff/vld_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci -j $(THREADS)
 
 # DERIVATIVE vld_wide
 # The lock, design, bench, coverage and mutants of its sign-off; in its tree, the model's self-test (which

@@ -11,7 +11,7 @@ WIDE_DESIGN := $(WIDE)/design.json
 WIDE_STAMPS := $(WIDE)/stamps
 WIDE_LOGS := $(WIDE)/logs
 WIDE_TOP := vld_wide
-WIDE_SOURCES := rtl tb model tests fw design.json tools/bench_sim.sh wide tests/cases/wide eco
+WIDE_SOURCES := rtl tb model tests fw design.json tools/bench_sim.sh wide tests/cases/wide
 WIDE_LINKS := rtl tb model tests fw design.json
 WIDE_FOLDERS := flow constraints tools scripts
 
@@ -50,7 +50,7 @@ define wide_stage
 endef
 
 # TREE AND DESIGN FILE
-# Release 1.1's patched copy with the derivative's committed files laid over it. The derivative's flow
+# The block's sources with the derivative's committed files laid over them. The derivative's flow
 # files reach the run folder, not the tree, so they do not count here.
 WIDE_SOURCE_FILES = $(shell git ls-files $(WIDE_SOURCES) | grep -Ev '^wide/(flow|constraints)/')
 

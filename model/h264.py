@@ -719,8 +719,8 @@ class SliceDecoder:
             prefix = 0
             while reader.u(1) == 0:
                 prefix += 1
-                if prefix > 17 or reader.overrun:
-                    raise SyntaxFault("level_prefix beyond the block's window")
+                if prefix > 19 or reader.overrun:
+                    raise SyntaxFault("level_prefix above 19")
             code = min(15, prefix) << suffix_length
             if suffix_length > 0 or prefix >= 14:
                 if prefix == 14 and suffix_length == 0:

@@ -68,6 +68,8 @@ def level_fields(code, suffix_length, allow_long):
     prefix = 16
     while rest >= (1 << (prefix - 2)) - 4096:
         prefix += 1
+    if prefix > 19:
+        return None
     return prefix, rest - ((1 << (prefix - 3)) - 4096), prefix - 3
 
 
@@ -77,6 +79,8 @@ def level_fits(values, ones, allow_long):
     for index, value in enumerate(values):
         if index < ones:
             continue
+        if not -0x8000 <= value <= 0x7FFF:
+            return False
         code = 2 * value - 2 if value > 0 else -2 * value - 1
         if index == ones and ones < 3:
             code -= 2
@@ -115,8 +119,8 @@ def write_block(writer, levels, count_context, allow_long):
         if index == ones and ones < 3:
             code -= 2
         fields = level_fields(code, suffix_length, allow_long)
-        if fields is None:
-            raise ValueError("level %d has no code in this profile" % value)
+        if fields is None or not -0x8000 <= value <= 0x7FFF:
+            raise ValueError("level %d has no code" % value)
         prefix, suffix, size = fields
         writer.u(prefix, 0)
         writer.u(1, 1)

@@ -1,13 +1,15 @@
 import argparse
+import copy
 import os
 import random
 import sys
 
 from . import damage
 from . import h264_plans as plans
+from . import h264_tables as tables
 from .bitstream import BitWriter, CodeTable
 from .decode import decode_units
-from .h264_encoder import H264Encoder, SLICE_I, SLICE_P
+from .h264_encoder import H264Encoder, SLICE_I, SLICE_P, level_fields
 from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock
 from .h264_tables import CBP_INTRA
 from .outputs import Output, header_record, stream_beats, stream_lines, coef_lines, record_lines
@@ -498,8 +500,8 @@ def h264_residual(rng):
         plain + "11" + "001" + "00" + "00010" + "00000000000" + "1111",
         # run_before 8 with 7 zeros left (TotalCoeff 2, total_zeros 7)
         plain + "11" + "001" + "00" + "0011" + "00001" + "1111",
-        # level_prefix of 18 zeros (TotalCoeff 1, no trailing ones)
-        plain + "11" + "000101" + "0" * 18 + "1" + "0" * 15 + "1111",
+        # level_prefix of 20 zeros (TotalCoeff 1, no trailing ones)
+        plain + "11" + "000101" + "0" * 20 + "1" + "0" * 17 + "1111",
     ]
     fault_units = []
     for fault in faults:
@@ -534,6 +536,279 @@ def check_truncated(expect, units, cut_units, header_units, name="h264_truncated
     for index in header_units:
         if len(groups[index]) != 1 or (groups[index][0] >> 46) & 3 != 2:
             raise SystemExit("%s: header unit %d does not end with status 2 alone" % (name, index))
+
+
+# LONG LEVELS
+
+def level_of_code(code):
+    return (code + 2) >> 1 if code % 2 == 0 else -((code + 1) >> 1)
+
+
+def long_code_range(prefix, suffix_length, adjust):
+    """First and last levelCode of a level_prefix from 15 to 19. Prefix 19 stops at 65,535, the last code
+    whose level fits 16 bits."""
+    size = prefix - 3
+    first = (15 << suffix_length) + (15 if suffix_length == 0 else 0) + (2 if adjust else 0)
+    if prefix >= 16:
+        first += (1 << size) - 4096
+    last = first + (1 << size) - 1
+    if prefix == 19:
+        last = 0xFFFF
+    return first, last
+
+
+def edge_levels(prefix, suffix_length, adjust):
+    """The lowest and highest level of each sign that the prefix codes."""
+    first, last = long_code_range(prefix, suffix_length, adjust)
+    return [level_of_code(code) for code in (first, first + 1, last - 1 if prefix < 19 else 0xFFFC, last)]
+
+
+def long_level(rng, suffix_length, adjust, prefix=None, highest=19):
+    first, last = long_code_range(prefix or rng.randint(15, highest), suffix_length, adjust)
+    code = 0xFFFE
+    while code == 0xFFFE:
+        code = rng.randint(first, last)
+    return level_of_code(code)
+
+
+def level_bits(value, suffix_length, adjust, prefix=None):
+    """The code of a level, checked against the prefix that it is meant to have."""
+    code = 2 * value - 2 if value > 0 else -2 * value - 1
+    if adjust:
+        code -= 2
+    found, suffix, size = level_fields(code, suffix_length, True)
+    if prefix is not None and found != prefix:
+        raise SystemExit("h264_long_levels: level %d takes prefix %d, not %d" % (value, found, prefix))
+    return "0" * found + "1" + (format(suffix, "0%db" % size) if size else "")
+
+
+def prefix19_bits(code, suffix_length, adjust):
+    """A prefix-19 code for any levelCode of its range, also one beyond 16 bits."""
+    first = long_code_range(19, suffix_length, adjust)[0]
+    return "0" * 19 + "1" + format(code - first, "016b")
+
+
+def ones_block(rng, size, value, ones):
+    """A block whose first coded level follows the given number of trailing ones."""
+    positions = sorted(rng.sample(range(size), ones + 1))
+    block = [0] * size
+    block[positions[0]] = value
+    for position in positions[1:]:
+        block[position] = rng.choice((-1, 1))
+    return block
+
+
+def ramp_block(rng, size, first=None, later=(), highest=19):
+    """A full block of long levels. Its five first coded levels raise suffixLength from 1 to 6, so the
+    levels in later come at suffixLength 6, and random long ones fill the rest."""
+    coded = [first or long_level(rng, 1, True, highest=highest)]
+    coded += [long_level(rng, length, False, highest=highest) for length in range(2, 6)]
+    coded += list(later)
+    while len(coded) < size:
+        coded.append(long_level(rng, 6, False, highest=highest))
+    return list(reversed(coded))
+
+
+def mixed_block(rng, size, count, share):
+    """count levels, each long with the given chance, at the suffixLength that the levels before give."""
+    suffix_length = 1 if count > 10 else 0
+    coded = []
+    for index in range(count):
+        if rng.random() < share:
+            value = long_level(rng, suffix_length, index == 0)
+        else:
+            value = rng.choice((-1, 1)) * rng.randint(2 if index == 0 else 1, 20)
+        coded.append(value)
+        if suffix_length == 0:
+            suffix_length = 1
+        if abs(value) > (3 << (suffix_length - 1)) and suffix_length < 6:
+            suffix_length += 1
+    block = [0] * size
+    for position, value in zip(sorted(rng.sample(range(size), count), reverse=True), coded):
+        block[position] = value
+    return block
+
+
+def mixed_chroma(rng):
+    dc = [mixed_block(rng, 4, rng.randint(1, 4), 0.5) for _ in range(2)]
+    ac = [[mixed_block(rng, 15, rng.randint(1, 15), 0.4) if rng.random() < 0.5 else [0] * 15
+           for _ in range(4)] for _ in range(2)]
+    return dc, ac
+
+
+def long_intra4x4(rng, luma):
+    dc, ac = mixed_chroma(rng)
+    return plans.MacroblockPlan("I4x4", luma=luma, chroma_dc=dc, chroma_ac=ac, cbp=47, qp_delta=0, keep=0.5)
+
+
+def long_intra16x16(rng):
+    luma = [[0] * 16 for _ in range(16)]
+    dc = ramp_block(rng, 16) if rng.random() < 0.5 else mixed_block(rng, 16, rng.randint(1, 16), 0.5)
+    for block in range(16):
+        luma[block][0] = dc[block]
+        if rng.random() < 0.5:
+            luma[block][1:] = mixed_block(rng, 15, rng.randint(1, 15), 0.3)
+    dc, ac = mixed_chroma(rng)
+    return plans.MacroblockPlan("I16x16", luma=luma, chroma_dc=dc, chroma_ac=ac, chroma_pattern=2, qp_delta=0)
+
+
+@case("h264_long_levels", 1013)
+def h264_long_levels(rng):
+    """Levels of level_prefix 15 to 19 at the edges of each prefix's range, codes at the end of a unit and
+    cut by it, and codes out of range, each fault in a slice of its own."""
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    width, height = 4, 2
+    encoder.sequence_parameter_set(profile=100, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+
+    def intra_slice(macroblocks):
+        encoder.new_picture()
+        header_bits, _ = encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
+        return header_bits
+
+    def luma_macroblocks(blocks):
+        while len(blocks) % 16:
+            ones = rng.randint(0, 3)
+            blocks.append(ones_block(rng, 16, long_level(rng, 0, ones < 3), ones))
+        return [long_intra4x4(rng, blocks[start:start + 16]) for start in range(0, len(blocks), 16)]
+
+    # edges of every prefix at suffixLength 0, after three trailing ones and after fewer (levelCode + 2)
+    edges = [value for prefix in range(15, 20) for value in edge_levels(prefix, 0, False)]
+    intra_slice(luma_macroblocks([ones_block(rng, 16, value, 3) for value in edges]))
+    blocks = []
+    for prefix in range(15, 20):
+        for index, value in enumerate(edge_levels(prefix, 0, True)):
+            blocks.append(ones_block(rng, 16, value, (prefix + index) % 3))
+    intra_slice(luma_macroblocks(blocks))
+
+    # edges at suffixLength 6, and at suffixLength 1 with the +2 for blocks of more than ten levels
+    edges = [value for prefix in range(15, 20) for value in edge_levels(prefix, 6, False)]
+    blocks = [ramp_block(rng, 16, later=edges[:11]), ramp_block(rng, 16, later=edges[11:])]
+    for prefix in range(15, 20):
+        for value in edge_levels(prefix, 1, True):
+            blocks.append(mixed_block(rng, 16, 11, 0.0))
+            coded = [position for position in range(16) if blocks[-1][position]]
+            blocks[-1][coded[-1]] = value
+    intra_slice(luma_macroblocks(blocks))
+
+    # long levels of every kind of block, mixed with short ones
+    intra_slice([long_intra16x16(rng), long_intra16x16(rng), long_intra4x4(rng, [mixed_block(
+        rng, 16, rng.randint(1, 16), 0.4) for _ in range(16)])])
+
+    # A slice whose last code is a long level at suffixLength 6, the last level of a full block. The
+    # single level of the first block (1 to 8 bits) puts the end of that code at the given bit of a byte.
+    def ending_slice(value, prefix, end_bit, first=None, highest=19):
+        level_bits(value, 6, False, prefix)
+        luma = [None] + [mixed_block(rng, 16, rng.randint(1, 4), 0.0) for _ in range(14)]
+        later = [long_level(rng, 6, False, highest=highest) for _ in range(10)] + [value]
+        luma.append(ramp_block(rng, 16, later=later, highest=highest))
+
+        def macroblocks(align):
+            blocks = [[align] + [0] * 15] + luma[1:]
+            plan = plans.MacroblockPlan("I4x4", luma=blocks, chroma_dc=[[0] * 4] * 2,
+                                        chroma_ac=[[[0] * 15] * 4] * 2, cbp=15, qp_delta=0, keep=0.5)
+            return ([first] if first else []) + [plan]
+
+        aligners = (2, -2, 3, -3, 4, -4, 5, -5)
+        trial = copy.deepcopy(encoder)
+        trial.new_picture()
+        before = len(trial.mb_bits)
+        header_bits, _ = trial.slice(macroblocks(aligners[0]), 0, SLICE_I, idr=True, nal_ref_idc=3)
+        end = header_bits + sum(trial.mb_bits[before:])
+        before = len(encoder.mb_bits)
+        header_bits = intra_slice(macroblocks(aligners[(end_bit - end) % 8]))
+        end = header_bits + sum(encoder.mb_bits[before:])
+        if end % 8 != end_bit % 8:
+            raise SystemExit("h264_long_levels: code ends at bit %d" % end)
+        return end
+
+    # codes that end the slice data, so that the stop bit ends the unit or starts its last byte
+    ending_slice(-0x8000, 19, 7)
+    ending_slice(level_of_code(62399), 18, 0)
+    ending_slice(0x7FFF, 19, 0)
+
+    # Units that end on the last bit of a long code, with no stop bit, decode as release 1.0 decodes a
+    # prefix-17 code there. The last one has no code longer than that.
+    for value, prefix, highest in ((-0x8000, 19, 19), (14817, 18, 19), (-14816, 17, 17)):
+        ending_slice(value, prefix, 0, highest=highest)
+        encoder.units[-1] = encoder.units[-1][:-1]
+    valid_records = len(expect.records)
+    valid_beats = len(expect.beats)
+
+    # codes cut by the end of the unit: level, prefix, and bits of the code kept
+    cut_units = []
+    for value, prefix, kept in ((-0x8000, 19, 8), (-0x8000, 19, 18), (0x7FFF, 19, 20), (-0x8000, 19, 28),
+                                (0x7FFF, 19, 35), (level_of_code(62399), 18, 19), (14817, 18, 33)):
+        length = 2 * prefix - 2
+        end = ending_slice(value, prefix, length - kept, first=long_intra16x16(rng))
+        cut = end - length + kept
+        if cut % 8:
+            raise SystemExit("h264_long_levels: cut at bit %d" % cut)
+        encoder.units[-1] = encoder.units[-1][:1 + cut // 8]
+        cut_units.append(len(encoder.units) - 1)
+
+    # codes out of range, and prefixes of 20 or more, each between two macroblocks that decode
+    token = tables.coeff_token_table(0).encode
+    plain = "00100"                             # I_16x16_2_0_0
+    empty = plain + "1" + "1" + "1"             # intra_chroma_pred_mode, mb_qp_delta, no DC coefficient
+    three_ones = plain + "11" + token[(4, 3)] + "010"
+    one_one = plain + "11" + token[(2, 1)] + "1"
+    zeros_after = {4: tables.TOTAL_ZEROS[3].encode[0], 2: tables.TOTAL_ZEROS[1].encode[0]}
+    ramp = [long_level(rng, 1, True)] + [long_level(rng, length, False) for length in range(2, 6)]
+    ramp += [long_level(rng, 6, False) for _ in range(10)]
+    full = plain + "11" + token[(16, 0)] + level_bits(ramp[0], 1, True) + "".join(
+        level_bits(value, min(6, index + 2), False) for index, value in enumerate(ramp[1:]))
+    # The largest codes of prefix 19 (levelCode 127,005 and 127,935) are in range in their low 16 bits.
+    largest = [long_code_range(19, length, False)[0] + 0xFFFF for length in (0, 6)]
+    faults = [
+        three_ones + prefix19_bits(0xFFFE, 0, False) + zeros_after[4],      # 32,768
+        one_one + prefix19_bits(0x10001, 0, True) + zeros_after[2],         # -32,769
+        one_one + prefix19_bits(0x10000, 0, True) + zeros_after[2],         # 32,769
+        full + prefix19_bits(0xFFFE, 6, False),                             # 32,768
+        full + prefix19_bits(0x10001, 6, False),                            # -32,769
+        three_ones + prefix19_bits(largest[0], 0, False) + zeros_after[4],
+        full + prefix19_bits(largest[1], 6, False),
+        one_one + "0" * 20 + "1" + "0" * 17 + zeros_after[2],
+        three_ones + "0" * 20 + "1" + "1" * 17 + zeros_after[4],
+        full + "0" * 25 + "1" + "1" * 16,
+    ]
+    fault_units = []
+    for fault in faults:
+        h264_raw_slice(encoder, empty + fault + empty)
+        fault_units.append(len(encoder.units) - 1)
+
+    # Profiles 66, 77 and 88 allow no prefix above 15, which the block does not check.
+    encoder.sequence_parameter_set(profile=77, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    base_unit = len(encoder.units)
+    h264_raw_slice(encoder, empty + plain + "11" + token[(1, 0)] + "0" * 18 + "1" + "0" * 15 + "1" +
+                   one_one + prefix19_bits(0xFFFF, 0, True) + zeros_after[2] + empty)
+
+    # a last group that decodes as the encoder wrote it
+    records = len(expect.records)
+    beats = len(expect.beats)
+    encoder.sequence_parameter_set(profile=100, level=62, width=width, height=height, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28, deblocking=0)
+    intra_slice([long_intra16x16(rng), long_intra4x4(rng, [mixed_block(rng, 16, rng.randint(1, 16), 0.4)
+                                                            for _ in range(16)])])
+
+    decoded = decode_units(encoder.units, "h264")
+    tail_records = len(expect.records) - records
+    tail_beats = len(expect.beats) - beats
+    if (decoded.records[:valid_records] != expect.records[:valid_records] or
+            decoded.beats[:valid_beats] != expect.beats[:valid_beats] or
+            decoded.records[-tail_records:] != expect.records[-tail_records:] or
+            decoded.beats[-tail_beats:] != expect.beats[-tail_beats:]):
+        raise SystemExit("h264_long_levels: decoder disagrees with encoder")
+    check_truncated(decoded, encoder.units, cut_units + fault_units, [], "h264_long_levels", 2)
+    words = [word for _, word in decoded.records]
+    ends = [index for index, word in enumerate(words) if word >> 92 == 15]
+    if (words[ends[base_unit]] >> 46) & 3 != 0:
+        raise SystemExit("h264_long_levels: prefixes 18 and 19 do not decode in profile 77")
+    return CaseResult("h264", encoder.units, decoded, [("cut_units", " ".join(map(str, cut_units))),
+                                                       ("fault_units", " ".join(map(str, fault_units))),
+                                                       ("base_profile_unit", base_unit)])
 
 
 @case("filler", 1008)

@@ -14,6 +14,8 @@ module vld_cavlc (
   input  logic         ready,
   output logic         advance,
   output logic [5:0]   advance_length,
+  output logic         long_step,       // a step of a long level code, which the window takes in place of the length
+  output logic [4:0]   long_length,
 
   // MACROBLOCK CONTEXT
   input  logic         mb_start,
@@ -37,7 +39,8 @@ module vld_cavlc (
     TOKEN,
     LEVEL,
     ZEROS,
-    RUN
+    RUN,
+    LEVEL_LONG
   } state_t;
 
   typedef enum logic [2:0] {
@@ -108,6 +111,13 @@ module vld_cavlc (
   logic [2:0]   suffix_effective;
   logic [15:0]  threshold;            // levelCode that raises suffixLength
   logic [2:0]   suffix_next;
+
+  logic         long_start;           // 18 zeros: a prefix of 18 or 19, read in two steps
+  logic         long_19;
+  logic [15:0]  long_suffix;
+  logic [16:0]  long_code;
+  logic         long_fault;
+  logic [2:0]   long_suffix_next;
 
   logic [4:0]   max_coefficients;
   logic         ac_block;
@@ -337,6 +347,7 @@ module vld_cavlc (
 
   // LEVEL DECODE
   // level_prefix up to 17 fits the 32-bit window (codes of 32 bits and levels up to 14,816).
+  // Longer codes take a second step, below.
   always_comb begin
     prefix = 5'd18;
     for (int i = 0; i <= 17; i++) begin
@@ -377,11 +388,43 @@ module vld_cavlc (
     end
   end
 
+  // LONG LEVEL DECODE
+  // The first step drops the 18 leading zeros. In the second the window starts with 1 for prefix 18 (15-bit
+  // suffix) or 01 for prefix 19 (16-bit suffix). A prefix of 20 or more is decoded on as 19 and flagged.
+  // Only a prefix of 19 can leave the 16-bit range: levelCode 65,534 and above 65,535 give levels beyond
+  // -32,768 to 32,767.
+  assign long_start = (bits[31:14] == 18'd0);
+  assign long_19    = !bits[31];
+
+  always_comb begin
+    long_suffix = long_19 ? bits[29:14] : {1'b0, bits[30:16]};
+    long_code   = ({13'd0, 4'd15} << suffix_length) + {1'b0, long_suffix};
+    long_code   = long_code + (long_19 ? 17'd61440 : 17'd28672);
+    if (suffix_length == 3'd0) begin
+      long_code = long_code + 17'd15;
+    end
+    if (level_index == {3'd0, ones} && ones != 2'd3) begin
+      long_code = long_code + 17'd2;
+    end
+    long_fault = (long_19 && !bits[30]) || long_code[16] || (long_code[15:0] == 16'hFFFE);
+    if (suffix_effective < 3'd6) begin
+      long_suffix_next = suffix_effective + 3'd1;
+    end else begin
+      long_suffix_next = suffix_effective;
+    end
+  end
+
   // LEVEL VALUE
   // Levels are held as levelCode and turned into values when they are sent, which keeps the
   // adders out of the decode cycle. The magnitude is levelCode / 2 + 1, negative for an odd code.
   assign emit_magnitude = (emit_code >> 1) + 16'd1;
   assign emit_value     = emit_code[0] ? -emit_magnitude : emit_magnitude;
+
+  // LONG STEPS
+  // The window takes a long code's steps from their own length, which keeps them out of the adder of the
+  // other lengths. The first step moves 18 bits, the second 16 for prefix 18 and 18 for prefix 19.
+  assign long_step   = ready && ((state == LEVEL && long_start) || state == LEVEL_LONG);
+  assign long_length = (state == LEVEL_LONG && !long_19) ? 5'd16 : 5'd18;
 
   // CONTROL
   assign after_token    = bits << token_length;
@@ -467,8 +510,15 @@ module vld_cavlc (
             end
           end
           LEVEL: begin
-            if (ready && level_index + 5'd1 == total) begin
+            if (ready && long_start) begin
+              state <= LEVEL_LONG;
+            end else if (ready && level_index + 5'd1 == total) begin
               state <= ZEROS;
+            end
+          end
+          LEVEL_LONG: begin
+            if (ready) begin
+              state <= (level_index + 5'd1 == total) ? ZEROS : LEVEL;
             end
           end
           ZEROS: begin
@@ -507,10 +557,17 @@ module vld_cavlc (
         end
       end
       LEVEL: begin
-        if (ready) begin
+        if (ready && !long_start) begin
           levels[level_index[3:0]] <= level_code;
           level_index              <= level_index + 5'd1;
           suffix_length            <= suffix_next;
+        end
+      end
+      LEVEL_LONG: begin
+        if (ready) begin
+          levels[level_index[3:0]] <= long_code[15:0];
+          level_index              <= level_index + 5'd1;
+          suffix_length            <= long_suffix_next;
         end
       end
       ZEROS: begin
@@ -534,16 +591,15 @@ module vld_cavlc (
 
   // SYNTAX ERRORS
   // The block decodes on after a fault as it would otherwise, and the unit's error flag stops the rest.
-  // A level_prefix of 18 or more is beyond the 32-bit window. TotalCoeff and total_zeros beyond the block
-  // are possible only in blocks of 15 coefficients.
+  // TotalCoeff and total_zeros beyond the block are possible only in blocks of 15 coefficients.
   always_comb begin
     fault = 1'b0;
     case (state)
       TOKEN: begin
         fault = ready && token_invalid;
       end
-      LEVEL: begin
-        fault = ready && (bits[31:14] == 18'd0);
+      LEVEL_LONG: begin
+        fault = ready && long_fault;
       end
       ZEROS: begin
         fault = (total > max_coefficients)
@@ -629,5 +685,20 @@ module vld_cavlc (
 
   assign bottom_counts = {chroma_count[7], chroma_count[6], chroma_count[3], chroma_count[2],
                           luma_count[15], luma_count[14], luma_count[11], luma_count[10]};
+
+  // CHECKS
+  // The window adds the length in every cycle, so a step that waits for the window must give 0.
+  // Judged only once a reset has been seen, because the state before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (advance || advance_length == 6'd0);
+    end
+  end
+`endif
 
 endmodule

@@ -135,6 +135,8 @@ module vld_frontend
   logic         resid_start;
   logic         resid_done;
   logic         resid_advance;
+  logic         long_step;
+  logic [4:0]   long_length;
   logic [5:0]   resid_length;
   logic         resid_coef_valid;
   logic [9:0]   resid_coef_index;
@@ -189,6 +191,8 @@ module vld_frontend
     .advance        (advance),
     .advance_length (advance_length),
     .advance_extra  (advance_extra),
+    .long_step      (long_step),
+    .long_length    (long_length),
     .discard        (discard),
     .bits           (bits),
     .ready          (ready),
@@ -450,6 +454,8 @@ module vld_frontend
     .ready          (ready),
     .advance        (resid_advance),
     .advance_length (resid_length),
+    .long_step      (long_step),
+    .long_length    (long_length),
     .mb_start       (mb_start),
     .mb_end         (mb_end),
     .above_counts   (above_counts),

@@ -57,7 +57,7 @@ module vld_regfile #(
   localparam logic [9:0] ADDR_UNIT_COUNT = 10'h008;
   localparam logic [9:0] ADDR_CONFIG     = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = 32'h564C4401;
+  localparam logic [31:0] ID_VALUE = 32'h564C4402;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 

@@ -15,6 +15,8 @@ module vld_window (
   input  logic         advance,
   input  logic [5:0]   advance_length,  // 0 to 32 bits
   input  logic         advance_extra,   // one more bit
+  input  logic         long_step,       // a long level code's step: long_length replaces the sum
+  input  logic [4:0]   long_length,
   input  logic         discard,         // drop word 0 at a unit change
   output logic [31:0]  bits,            // next 32 bits, first in bit 31
   output logic         ready,           // bits hold data or lie past the end of the unit
@@ -45,6 +47,8 @@ module vld_window (
   logic         shift;
   logic         pop;
   logic [7:0]   pointer_next;
+  logic [7:0]   sum_long;
+  logic [7:0]   step;
 
   logic [255:0] span;
   logic [255:0] span_shifted;
@@ -100,9 +104,13 @@ module vld_window (
   assign shift    = pop || consumed;
   assign sum      = pointer + {2'd0, advance_length} + {7'd0, advance_extra};
 
-  // The decoders give a length of 0 when they do not advance, so the sum needs no select.
+  // The decoders give a length of 0 when they do not advance, so the sum needs no select. A long level
+  // code's step has a sum of its own, selected after the adder, since it is decided as late as the lengths.
+  assign sum_long = pointer + {3'd0, long_length};
+  assign step     = long_step ? sum_long : sum;
+
   always_comb begin
-    pointer_next = (last[0] && sum[7]) ? 8'd128 : sum;
+    pointer_next = (last[0] && step[7]) ? 8'd128 : step;
     if (consumed) begin
       pointer_next[7] = 1'b0;
     end
@@ -206,7 +214,11 @@ module vld_window (
     if (rst) begin
       overrun <= 1'b0;
     end else begin
-      overrun <= advance && ready && ({1'b0, sum} > end_position);
+      if (long_step) begin
+        overrun <= ({1'b0, sum_long} > end_position);
+      end else begin
+        overrun <= advance && ready && ({1'b0, sum} > end_position);
+      end
     end
   end
 

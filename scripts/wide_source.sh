@@ -1,13 +1,13 @@
 #!/bin/bash
 # Usage: scripts/wide_source.sh FOLDER
-# The derivative's tree: release 1.1's patched copy, then the whole files of wide/ and the cases of
-# tests/cases/wide/ laid over it. Only committed files are copied, unless WIDE_UNCOMMITTED=1 takes the
+# The derivative's tree: the block's committed sources, then the whole files of wide/ and the cases of
+# tests/cases/wide/ laid over them. Only committed files are copied, unless WIDE_UNCOMMITTED=1 takes the
 # working tree's files under wide/ and tests/cases/wide/ as well.
 set -euo pipefail
 folder=$1
 sources="rtl tb model tests fw design.json tools/bench_sim.sh"
 
-scripts/eco_source.sh "$folder" "$sources" $(ls eco/*.patch | sort)
+scripts/eco_source.sh "$folder" "$sources"
 rm -rf "$folder/tests/cases/wide"
 
 if [ "${WIDE_UNCOMMITTED:-0}" = 1 ]; then
@@ -27,4 +27,4 @@ while IFS= read -r path; do
     cp "$path" "$folder/$target"
     count=$((count + 1))
 done < <(list wide tests/cases/wide)
-echo "wide_source: $count files of wide/ and tests/cases/wide/ laid over the patched copy in $folder"
+echo "wide_source: $count files of wide/ and tests/cases/wide/ laid over the sources in $folder"

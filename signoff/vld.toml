@@ -131,7 +131,17 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # FAULTS
 # Hazards of this design, each planted in a copy: every one must turn a passing check or own test into a
-# failure.
+# failure. The first two undo the long level codes or their range check.
+[[fault]]
+name = "level_codes_undone"
+patch = "tests/faults/level_codes_undone.patch"
+fails = "bench"
+
+[[fault]]
+name = "level_codes_range_edge"
+patch = "tests/faults/level_codes_range_edge.patch"
+fails = "bench"
+
 [[fault]]
 name = "upf_missing_clamp"
 patch = "tests/faults/upf_missing_clamp.patch"

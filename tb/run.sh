@@ -22,11 +22,14 @@ build=${BENCH_BUILD:-build/tb}/$mode
 mkdir -p "$build"
 
 # FILE LIST
+# BENCH_CASES names another cases folder, which the bench then reads unless +cases= is given.
 python3 - "$build/files.f" <<'EOF' || exit 1
-import json, sys
+import json, os, sys
 design = json.load(open("design.json"))
 bench = design["bench"]
 lines = [f"-I{path}" for path in design.get("inc") or []] + [f"-I{path}" for path in bench.get("inc") or []]
+if os.environ.get("BENCH_CASES"):
+    lines.append('+define+VLD_CASES=\\"%s/\\"' % os.environ["BENCH_CASES"].rstrip("/"))
 lines += design["files"] + [path for path in bench["files"] if path not in design["files"]]
 open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 EOF

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef VLD_CASES
+`define VLD_CASES "tests/cases/"
+`endif
+
 module vld_tb;
 
   // SIZES AND ADDRESSES
@@ -20,7 +24,7 @@ module vld_tb;
   localparam logic [11:0] ADDR_UNIT_COUNT = 12'h020;
   localparam logic [11:0] ADDR_CONFIG = 12'h024;
 
-  localparam logic [31:0] ID_VALUE = 32'h564C4401;
+  localparam logic [31:0] ID_VALUE = 32'h564C4402;
   localparam logic [31:0] CTRL_FW_VALID = 32'h1;
   localparam logic [31:0] CTRL_IRQ_ENABLE = 32'h2;
   localparam logic [31:0] STATUS_RUNNING = 32'h01;
@@ -1128,6 +1132,20 @@ module vld_tb;
     wait_outputs(4 * decode_timeout(), "h264_residual");
     check_counts(mbs + expect_mbs, units + expect_units, "h264_residual");
     axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_UNSUPPORTED | EVENT_SYNTAX_ERROR, "h264_residual: EVENTS");
+
+    // level_prefix 15 to 19 at the edges of their ranges, codes at and cut by the end of a unit, and codes
+    // out of range, with the stream starved so that a long code waits for its second part
+    mbs = mbs + expect_mbs;
+    units = units + expect_units;
+    axil_write(ADDR_EVENTS, 32'h7);
+    load_case("h264_long_levels");
+    check_restart();
+    coef_ready_pct = 30;
+    rec_ready_pct = 30;
+    source_restart(90);
+    wait_outputs(4 * decode_timeout(), "h264_long_levels");
+    check_counts(mbs + expect_mbs, units + expect_units, "h264_long_levels");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR | EVENT_OVERRUN, 32'hF, "h264_long_levels: EVENTS");
   endtask
 
   // RESETS
@@ -2133,7 +2151,7 @@ module vld_tb;
     s_axil_arvalid = 0;
     s_axil_bready = 1;
     s_axil_rready = 1;
-    cases_dir = "tests/cases/";
+    cases_dir = `VLD_CASES;
     void'($value$plusargs("cases=%s", cases_dir));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));

@@ -9,9 +9,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import h264_tables, mpeg2_tables, streamgen                   # noqa: E402
-from model.bitstream import BitReader, BitWriter                         # noqa: E402
+from model.bitstream import BitReader, BitWriter, SyntaxFault            # noqa: E402
 from model.decode import decode_units                                    # noqa: E402
-from model.h264_encoder import write_block                               # noqa: E402
+from model.h264 import SliceDecoder                                      # noqa: E402
+from model.h264_encoder import level_fields, write_block                 # noqa: E402
 from model.outputs import read_stream_hex, read_words                    # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -90,6 +91,101 @@ class KnownAnswerTest(unittest.TestCase):
         self.assertEqual(mpeg2_tables.FIRST_NON_INTRA.encode[(0, 1)], "1")
         self.assertEqual(mpeg2_tables.TABLE_ONE.encode[mpeg2_tables.END_OF_BLOCK], "0110")
         self.assertEqual(mpeg2_tables.ADDRESS_INCREMENT.encode[mpeg2_tables.ESCAPE], "00000001000")
+
+
+# LONG LEVELS
+# A block of nC 0 around one level code: after three trailing ones (suffixLength 0), alone (suffixLength 0
+# and levelCode + 2), or after five levels 4, 7, 13, 25 and 49 that raise suffixLength to 6.
+
+def token(total, ones):
+    return h264_tables.coeff_token_table(0).encode[(total, ones)]
+
+
+RAMP = "00001" + "0001" + "00" + "0001" + "000" + "0001" + "0000" + "0001" + "00000"
+CONTEXTS = {
+    "ones": (lambda code: token(4, 3) + "000" + code + h264_tables.TOTAL_ZEROS[3].encode[0], [1, 1, 1]),
+    "alone": (lambda code: token(1, 0) + code + "1", []),
+    "ramp": (lambda code: token(6, 0) + RAMP + code + h264_tables.TOTAL_ZEROS[5].encode[0], [49, 25, 13, 7, 4]),
+}
+
+
+def long_code(prefix, suffix):
+    return "0" * prefix + "1" + format(suffix, "0%db" % (prefix - 3))
+
+
+def decode_level(context, prefix, suffix):
+    build, rest = CONTEXTS[context]
+    decoder = SliceDecoder(None, reader_of(build(long_code(prefix, suffix))), {"width": 1, "qp": 26})
+    levels, total = decoder.residual_block(0, 0, 15, 16)
+    if levels[1:1 + len(rest)] != rest or total != 1 + len(rest) or decoder.reader.overrun:
+        raise AssertionError("block around the level decoded as %s" % levels)
+    return levels[0]
+
+
+class LongLevelTest(unittest.TestCase):
+    def test_prefix_edges(self):
+        # (context, level_prefix, level_suffix, level) at the first and last codes of each prefix
+        edges = [
+            ("ones", 15, 0, 16), ("ones", 15, 1, -16), ("ones", 15, 4094, 2063), ("ones", 15, 4095, -2063),
+            ("ones", 16, 0, 2064), ("ones", 16, 8190, 6159), ("ones", 16, 8191, -6159),
+            ("ones", 17, 0, 6160), ("ones", 17, 16382, 14351), ("ones", 17, 16383, -14351),
+            ("ones", 18, 0, 14352), ("ones", 18, 1, -14352), ("ones", 18, 32766, 30735), ("ones", 18, 32767, -30735),
+            ("ones", 19, 0, 30736), ("ones", 19, 1, -30736), ("ones", 19, 4062, 32767), ("ones", 19, 4065, -32768),
+            ("alone", 15, 0, 17), ("alone", 17, 16383, -14352), ("alone", 18, 0, 14353), ("alone", 18, 1, -14353),
+            ("alone", 19, 0, 30737), ("alone", 19, 4060, 32767), ("alone", 19, 4063, -32768),
+            ("ramp", 15, 0, 481), ("ramp", 15, 4095, -2528), ("ramp", 16, 0, 2529), ("ramp", 16, 8191, -6624),
+            ("ramp", 17, 0, 6625), ("ramp", 17, 16383, -14816), ("ramp", 18, 0, 14817), ("ramp", 18, 1, -14817),
+            ("ramp", 18, 32766, 31200), ("ramp", 18, 32767, -31200), ("ramp", 19, 0, 31201),
+            ("ramp", 19, 1, -31201), ("ramp", 19, 3132, 32767), ("ramp", 19, 3135, -32768),
+        ]
+        for context, prefix, suffix, level in edges:
+            with self.subTest(context=context, prefix=prefix, suffix=suffix):
+                self.assertEqual(decode_level(context, prefix, suffix), level)
+
+    def test_beyond_range(self):
+        # levels 32,768 and beyond, -32,769 and beyond, and codes whose low 16 bits would be in range
+        for context, prefix, suffix in (("ones", 19, 4064), ("ones", 19, 4066), ("ones", 19, 4067),
+                                        ("ones", 19, 65535), ("alone", 19, 4062), ("alone", 19, 4064),
+                                        ("ramp", 19, 3134), ("ramp", 19, 3137), ("ramp", 19, 65535)):
+            with self.subTest(context=context, suffix=suffix):
+                with self.assertRaises(SyntaxFault):
+                    decode_level(context, prefix, suffix)
+
+    def test_prefix_above_19(self):
+        for zeros in (20, 21, 32):
+            bits = token(1, 0) + "0" * zeros + "1" + "1" * 20
+            decoder = SliceDecoder(None, reader_of(bits), {"width": 1, "qp": 26})
+            with self.assertRaises(SyntaxFault):
+                decoder.residual_block(0, 0, 15, 16)
+            self.assertEqual(decoder.reader.pos, len(token(1, 0)) + 20)
+
+    def test_end_of_unit(self):
+        # a prefix that runs past the end is a fault; a suffix that does reads past the end
+        decoder = SliceDecoder(None, reader_of(token(1, 0) + "0" * 10), {"width": 1, "qp": 26})
+        with self.assertRaises(SyntaxFault):
+            decoder.residual_block(0, 0, 15, 16)
+        bits = token(1, 0) + long_code(19, 0xFFFF)[:-4]
+        decoder = SliceDecoder(None, reader_of(bits[:len(bits) - len(bits) % 8]), {"width": 1, "qp": 26})
+        try:
+            decoder.residual_block(0, 0, 15, 16)
+        except SyntaxFault:
+            pass
+        self.assertTrue(decoder.reader.overrun)
+
+    def test_encoder(self):
+        self.assertEqual(level_fields(0xFFFF, 0, True), (19, 4065, 16))
+        self.assertIsNone(level_fields(0x20000, 0, True))
+        self.assertIsNone(level_fields(28702 - 30, 0, False))
+        blocks = [[-0x8000, 1, -1, 1] + [0] * 12, [0x7FFF] + [0] * 15, [14353, 0, 3] + [0] * 13,
+                  [-0x8000, 0x7FFF, -31200, 31201, 14817, -14816, 30000, -30000, 1, 2, 3, 4, 5, 6, 7, 8]]
+        for levels in blocks:
+            writer = BitWriter()
+            write_block(writer, levels, 0, True)
+            decoder = SliceDecoder(None, reader_of(bits_of(writer)), {"width": 1, "qp": 26})
+            self.assertEqual(decoder.residual_block(0, 0, 15, 16)[0], levels)
+        for value in (0x8000, -0x8001):
+            with self.assertRaises(ValueError):
+                write_block(BitWriter(), [value] + [0] * 15, 0, True)
 
 
 def assemble(*fields):

@@ -17,7 +17,7 @@ module sleep_tb;
   localparam logic [11:0] ADDR_UC_DATA_LO = 12'h014;
   localparam logic [11:0] ADDR_UC_DATA_HI = 12'h018;
   localparam logic [11:0] ADDR_MB_COUNT = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h564C4401;
+  localparam logic [31:0] ID_VALUE = 32'h564C4402;
   localparam logic [31:0] CTRL_FW_VALID = 32'h1;
   localparam logic [31:0] STATUS_STOPPED = 32'h02;
 
