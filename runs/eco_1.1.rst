@@ -287,9 +287,13 @@ Against release 1.0's routed database (sign-off's ``frozen`` check, 7 of 7 items
 order, outline and clock tree unchanged; no release cell moved; 292 release cells removed, each listed in
 signoff/vld_eco_removed.toml, which the ECO writes and the ``rebuilt`` check compares. Cells added 1,458 (722
 of the patch, the rest repair and hold buffers and the gates of one split), resized 229 (release cells and
-registers at their own corner), moved 0, nets routed again 3,222 (sign-off's count; the flow counts 2,777),
-each within the ECO's goals (2,000, 400, 400, 0 and 4,186). The picture doc/placement_eco.png shows the added
-cells red and the resized ones blue.
+registers at their own corner), moved 0, nets routed again 3,222 (sign-off's count; the flow counts 2,777).
+The ECO's goals are 400 cells added, 400 removed, 100 resized, 0 moved and 1,200 nets routed again. Cells
+added, cells resized and nets routed again miss them, and each miss stands in signoff/pending with its figure
+and cause. These goals were raised to 2,000, 400, 400, 0 and 4,186 after layouts 1 to 8 had added 501 to
+1,407 cells, and the release run passed against the raised goals; the goals are now those set before the
+layouts, and the raised ones are kept by no configuration. Layout 13, which kept the hold margin of 15 ps,
+added 2,540 cells. The picture doc/placement_eco.png shows the added cells red and the resized ones blue.
 
 Before and after
 ----------------

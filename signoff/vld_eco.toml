@@ -27,16 +27,17 @@ committed = "signoff/vld_eco_removed.toml"
 built = "build/eco/flow/vld_eco_removed.toml"
 
 # ECO TARGETS
-# The change is confined to the CAVLC decoder and the window. Budgets against release 1.0's 40,590 placed
-# cells and 41,864 nets: no release cell moves, at most 5% of the cell count is added (the patch and its repair
-# buffers), at most 1% is removed or changes its cell, and at most 10% of the nets are routed again.
+# The change is confined to the CAVLC decoder and the window. Against release 1.0's 40,590 placed cells and
+# 41,864 nets: no release cell moves, at most 400 cells are added or removed, at most 100 change their cell,
+# and at most 1,200 nets are routed again. The released ECO misses three of these; signoff/pending lists
+# each with its figure and cause.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 400
 
 [[goal]]
 figure = "cells_removed"
@@ -44,11 +45,11 @@ max = 400
 
 [[goal]]
 figure = "cells_resized"
-max = 400
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4186
+max = 1200
 
 # POWER
 # Bumps of 16 um stand on a 40 um grid, columns at x = 16, 56, 96, 136 and 176 um and rows at y = 20, 60
