@@ -7,7 +7,7 @@ module vld_seq_fetch (
   input  logic        enable,          // fetch runs
   input  logic        redirect,        // flush and fetch from redirect_addr
   input  logic [8:0]  redirect_addr,
-  input  logic [69:0] loop_state_in,   // loop stack after the redirecting instruction
+  input  logic [101:0] loop_state_in,   // loop stack after the redirecting instruction
 
   // MICROCODE
   output logic [8:0]  uc_addr,
@@ -36,8 +36,8 @@ module vld_seq_fetch (
   logic        loop_jump;
   logic [8:0]  loop_addr;
   logic [8:0]  next_addr;
-  logic [69:0] loop_state;
-  logic [69:0] loop_next;
+  logic [101:0] loop_state;
+  logic [101:0] loop_next;
 
   // FETCH STAGE
   // The address is a register that drives the clamp and the macro directly.
@@ -57,7 +57,7 @@ module vld_seq_fetch (
     .push_valid (1'b0),
     .push_start (9'd0),
     .push_end   (9'd0),
-    .push_count (16'd0),
+    .push_count (32'd0),
     .load_valid (redirect),
     .load_state (loop_state_in),
     .state      (loop_state),

@@ -1,49 +1,49 @@
 // Two-deep loop stack of the sequencer, stepped by instruction address.
 module vld_seq_loops (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic          clk,
+  input  logic          rst,
 
   // ADDRESS STEP
-  input  logic        step_valid,
-  input  logic [8:0]  step_addr,
-  output logic        step_jump,      // step_addr ends an iteration that repeats
-  output logic [8:0]  jump_addr,
+  input  logic          step_valid,
+  input  logic [8:0]    step_addr,
+  output logic          step_jump,      // step_addr ends an iteration that repeats
+  output logic [8:0]    jump_addr,
 
   // NEW LOOP
-  input  logic        push_valid,
-  input  logic [8:0]  push_start,
-  input  logic [8:0]  push_end,
-  input  logic [15:0] push_count,     // not 0
+  input  logic          push_valid,
+  input  logic [8:0]    push_start,
+  input  logic [8:0]    push_end,
+  input  logic [31:0]   push_count,     // not 0
 
   // STATE COPY
-  input  logic        load_valid,
-  input  logic [69:0] load_state,
-  output logic [69:0] state,
-  output logic [69:0] next_state
+  input  logic          load_valid,
+  input  logic [101:0]  load_state,
+  output logic [101:0]  state,
+  output logic [101:0]  next_state
 );
 
   // LEVEL LAYOUT
-  // Each level is {active, start, end, count}, level 0 in bits 34:0 is the inner loop.
+  // Each level is {active, start, end, count}, level 0 in bits 50:0 is the inner loop.
   logic        active  [2];
   logic [8:0]  start   [2];
   logic [8:0]  finish  [2];
-  logic [15:0] count   [2];
+  logic [31:0] count   [2];
   logic        hit     [2];
   logic        last    [2];
-  logic [34:0] level   [2];
-  logic [34:0] stepped [2];
-  logic [34:0] pushed  [2];
-  logic [34:0] empty;
+  logic [50:0] level   [2];
+  logic [50:0] stepped [2];
+  logic [50:0] pushed  [2];
+  logic [50:0] empty;
 
   assign empty = '0;
 
   for (genvar i = 0; i < 2; i++) begin : g_level
-    assign active[i] = level[i][34];
-    assign start[i]  = level[i][33:25];
-    assign finish[i] = level[i][24:16];
-    assign count[i]  = level[i][15:0];
+    assign active[i] = level[i][50];
+    assign start[i]  = level[i][49:41];
+    assign finish[i] = level[i][40:32];
+    assign count[i]  = level[i][31:0];
     assign hit[i]    = active[i] & (finish[i] == step_addr);
-    assign last[i]   = (count[i] == 16'd1);
+    assign last[i]   = (count[i] == 32'd1);
   end
 
   assign state = {level[1], level[0]};
@@ -59,12 +59,12 @@ module vld_seq_loops (
     if (step_valid && hit[0]) begin
       if (!last[0]) begin
         step_jump          = 1'b1;
-        stepped[0][15:0]   = count[0] - 16'd1;
+        stepped[0][31:0]   = count[0] - 32'd1;
       end else if (hit[1] && !last[1]) begin
         step_jump          = 1'b1;
         jump_addr          = start[1];
         stepped[0]         = level[1];
-        stepped[0][15:0]   = count[1] - 16'd1;
+        stepped[0][31:0]   = count[1] - 32'd1;
         stepped[1]         = empty;
       end else if (hit[1]) begin
         stepped[0]         = empty;
@@ -94,8 +94,8 @@ module vld_seq_loops (
       level[0] <= '0;
       level[1] <= '0;
     end else if (load_valid) begin
-      level[0] <= load_state[34:0];
-      level[1] <= load_state[69:35];
+      level[0] <= load_state[50:0];
+      level[1] <= load_state[101:51];
     end else begin
       level[0] <= pushed[0];
       level[1] <= pushed[1];

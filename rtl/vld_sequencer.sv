@@ -111,7 +111,7 @@ module vld_sequencer
   logic [31:0]      rb_stored;
   logic [31:0]      rd_data;
   logic [31:0]      operand_b;
-  logic [15:0]      loop_count;
+  logic [31:0]      loop_count;
   logic             loop_skip;
   logic             issue_redirect;
   logic [8:0]       issue_addr;
@@ -170,9 +170,9 @@ module vld_sequencer
   logic             fetch_enable;
   logic             redirect;
   logic [8:0]       redirect_addr;
-  logic [69:0]      loop_state;
-  logic [69:0]      loop_next;
-  logic [69:0]      fetch_loops;
+  logic [101:0]     loop_state;
+  logic [101:0]     loop_next;
+  logic [101:0]     fetch_loops;
   logic             loop_jump;
   logic [8:0]       loop_addr;
 
@@ -281,8 +281,8 @@ module vld_sequencer
   assign rb_data = (write_valid && write_rd == rb) ? write_data : rb_stored;
 
   assign operand_b  = operand[20] ? {{16{operand[15]}}, operand[15:0]} : rb_data;
-  assign loop_count = (ra != 5'd0) ? ra_data[15:0] : operand[15:0];
-  assign loop_skip  = (loop_count == 16'd0);
+  assign loop_count = (ra != 5'd0) ? ra_data : {16'd0, operand[15:0]};
+  assign loop_skip  = (loop_count == 32'd0);
 
   // ISSUE FLOW
   always_comb begin
@@ -329,7 +329,7 @@ module vld_sequencer
     .push_end   (target),
     .push_count (loop_count),
     .load_valid (start),
-    .load_state (70'd0),
+    .load_state (102'd0),
     .state      (loop_state),
     .next_state (loop_next)
   );

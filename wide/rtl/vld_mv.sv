@@ -88,6 +88,7 @@ module vld_mv
   logic [1:0]   end_status;
   logic [1:0]   unit_code;
   logic [1:0]   unit_code_merged;
+  logic [1:0]   unit_sent_status;     // the unit-end record's status field
 
   // POSITION AND AVAILABILITY
   logic [46:0]  position;
@@ -248,7 +249,7 @@ module vld_mv
   // fires, so their enables leave out the slower ready terms.
   assign start_capture  = ucmd_valid & ~taken & (ucmd_op == OP_MBSTART) & settled;
   assign end_capture    = ucmd_valid & ~taken & (ucmd_op == OP_MBEND) & (main_state != MAIN_RECORD);
-  assign unit_capture   = ucmd_valid & ~taken & (ucmd_op == OP_UNITEND);
+  assign unit_capture   = ucmd_valid & ~taken & (ucmd_op == OP_UNITEND) & main_idle;
   assign record_capture = ucmd_valid & ~taken & (ucmd_op == OP_RECORD) & main_idle;
   assign end_fire       = fire & (ucmd_op == OP_MBEND);
   assign unit_fire      = fire & (ucmd_op == OP_UNITEND);
@@ -264,6 +265,7 @@ module vld_mv
   assign end_decoded      = (end_status == 2'd0);
   assign unit_code        = ucmd_arg[1] ? 2'd2 : ucmd_arg[1:0];
   assign unit_code_merged = unit_error ? 2'd2 : unit_code;
+  assign unit_sent_status = (unit_code_merged > unit_status) ? unit_code_merged : unit_status;
 
   // POSITION
   assign position = {sr_mode[0], sr_pic_w[9:0], sr_slice_xy[24:16], sr_slice_xy[8:0], sr_mb_y[8:0],
@@ -726,7 +728,7 @@ module vld_mv
       unit_record          <= '0;
       unit_record[95:92]   <= REC_UNIT;
       unit_record[79:48]   <= unit_head;
-      unit_record[47:46]   <= (unit_code_merged > unit_status) ? unit_code_merged : unit_status;
+      unit_record[47:46]   <= unit_sent_status;
       unit_record[15:0]    <= unit_macroblocks;
     end
   end
@@ -793,8 +795,8 @@ module vld_mv
       ev_unsupported  <= 1'b0;
       ev_syntax_error <= 1'b0;
     end else begin
-      ev_unsupported  <= (end_fire & (end_status == 2'd1)) | (unit_fire & (unit_code_merged == 2'd1));
-      ev_syntax_error <= (end_fire & (end_status == 2'd2)) | (unit_fire & (unit_code_merged == 2'd2));
+      ev_unsupported  <= (end_fire & (end_status == 2'd1)) | (unit_fire & (unit_sent_status == 2'd1));
+      ev_syntax_error <= (end_fire & (end_status == 2'd2)) | (unit_fire & (unit_sent_status == 2'd2));
     end
   end
 

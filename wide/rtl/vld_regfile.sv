@@ -83,6 +83,7 @@ module vld_regfile #(
   logic [3:0]  events;
   logic [3:0]  events_clear;
   logic        refused_set;
+  logic        commit_refused;       // the refusal as the acknowledge was seen
   logic [31:0] uc_data_lo;
   logic [31:0] uc_data_hi;
   logic [31:0] read_value;
@@ -109,16 +110,17 @@ module vld_regfile #(
   // no time for logic. They rise one cycle after the request is seen, while the valids stay high.
   always_ff @(posedge axil_clk) begin
     if (rst) begin
-      state        <= IDLE;
-      awready_q    <= 1'b0;
-      wready_q     <= 1'b0;
-      arready_q    <= 1'b0;
-      bvalid_q     <= 1'b0;
-      s_axil_bresp <= OKAY;
-      rvalid_q     <= 1'b0;
-      s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
-      load_req     <= 1'b0;
+      state          <= IDLE;
+      awready_q      <= 1'b0;
+      wready_q       <= 1'b0;
+      arready_q      <= 1'b0;
+      bvalid_q       <= 1'b0;
+      s_axil_bresp   <= OKAY;
+      rvalid_q       <= 1'b0;
+      s_axil_rresp   <= OKAY;
+      s_axil_rdata   <= '0;
+      load_req       <= 1'b0;
+      commit_refused <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -145,15 +147,16 @@ module vld_regfile #(
         end
         WRITE_COMMIT: begin
           if (load_ack) begin
-            state    <= WRITE_RELEASE;
-            load_req <= 1'b0;
+            state          <= WRITE_RELEASE;
+            load_req       <= 1'b0;
+            commit_refused <= load_refused;
           end
         end
         WRITE_RELEASE: begin
           if (!load_ack) begin
             state        <= WRITE_RESPONSE;
             bvalid_q     <= 1'b1;
-            s_axil_bresp <= load_refused ? SLVERR : OKAY;
+            s_axil_bresp <= commit_refused ? SLVERR : OKAY;
           end
         end
         WRITE_RESPONSE: begin
@@ -211,7 +214,7 @@ module vld_regfile #(
         default: begin
         end
       endcase
-    end else if (state == WRITE_RELEASE && !load_ack && !load_refused) begin
+    end else if (state == WRITE_RELEASE && !load_ack && !commit_refused) begin
       load_addr <= load_addr + 10'd1;
     end
   end
@@ -219,7 +222,7 @@ module vld_regfile #(
   assign load_data = {uc_data_hi, uc_data_lo};
 
   // EVENTS
-  assign refused_set  = (state == WRITE_RELEASE) && !load_ack && load_refused;
+  assign refused_set  = (state == WRITE_RELEASE) && !load_ack && commit_refused;
   assign events_clear = (write_now && s_axil_awaddr[11:2] == ADDR_EVENTS) ? s_axil_wdata[3:0] : 4'd0;
 
   always_ff @(posedge axil_clk) begin

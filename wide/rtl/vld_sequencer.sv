@@ -111,7 +111,7 @@ module vld_sequencer
   logic [31:0]      rb_stored;
   logic [31:0]      rd_data;
   logic [31:0]      operand_b;
-  logic [15:0]      loop_count;
+  logic [31:0]      loop_count;
   logic             loop_skip;
   logic             issue_redirect;
   logic [9:0]       issue_addr;
@@ -170,9 +170,9 @@ module vld_sequencer
   logic             fetch_enable;
   logic             redirect;
   logic [9:0]       redirect_addr;
-  logic [73:0]      loop_state;
-  logic [73:0]      loop_next;
-  logic [73:0]      fetch_loops;
+  logic [105:0]     loop_state;
+  logic [105:0]     loop_next;
+  logic [105:0]     fetch_loops;
   logic             loop_jump;
   logic [9:0]       loop_addr;
 
@@ -282,8 +282,8 @@ module vld_sequencer
   assign rb_data = (write_valid && write_rd == rb) ? write_data : rb_stored;
 
   assign operand_b  = operand[20] ? {{16{operand[15]}}, operand[15:0]} : rb_data;
-  assign loop_count = (ra != 5'd0) ? ra_data[15:0] : operand[15:0];
-  assign loop_skip  = (loop_count == 16'd0);
+  assign loop_count = (ra != 5'd0) ? ra_data : {16'd0, operand[15:0]};
+  assign loop_skip  = (loop_count == 32'd0);
 
   // ISSUE FLOW
   always_comb begin
@@ -330,7 +330,7 @@ module vld_sequencer
     .push_end   (target),
     .push_count (loop_count),
     .load_valid (start),
-    .load_state (74'd0),
+    .load_state (106'd0),
     .state      (loop_state),
     .next_state (loop_next)
   );
