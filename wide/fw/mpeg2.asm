@@ -538,7 +538,7 @@ scan_end:
 # luma matrix also replaces its chroma matrix.
 matrices:
     mov MASK, 0x50
-    loop T4, matrices_next
+    loop T4, matrices_mask
     getu r0, 1 ; bz matrices_next
     mov PART, MASK
     loop 8, matrices_part
@@ -549,6 +549,7 @@ matrices_part:
     add PART, PART, 1
 matrices_next:
     shl MASK, MASK, 1
+matrices_mask:
     and MASK, MASK, 0xF0
     nop ; ret
 
