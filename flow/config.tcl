@@ -110,7 +110,10 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DF
 # PLACEMENT
 # One free site right of every cell at placement. Without it the netlist grown by the RECORD operation left
 # one to six gcell edges over capacity after repair, with 4.8% of the die above what detailed routing fills.
-set place_density 0.60
+# At a density of 0.60, the sequencer's 32-bit loop counts left one M3 edge of its register file's read
+# multiplexers one track over after repair (x = 49.6 um, beside an M5 strap's via stacks), whatever the
+# iterations; padding those cells alone did not clear it, and 0.59 did.
+set place_density 0.59
 set place_padding 1
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7

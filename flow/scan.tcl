@@ -80,7 +80,8 @@ proc connect_gate_test_enables {scan_enable} {
 
 # SCAN STITCH
 # Chains by clock and supply: chain 0 axil_clk always-on, chain 1 clk always-on, chains 2 to 15 clk
-# switched. Switched flops are cut into strips by x, each strip ordered along y in alternate directions.
+# switched. Switched flops are cut into strips by x, whose lengths differ by at most one flop, each strip
+# ordered along y in alternate directions.
 proc flop_clock {inst} {
     set clocks [sta::pin_property [sta::find_pin "[$inst getName]/CLK"] clocks]
     set names [lsort -unique [lmap clock $clocks { get_name $clock }]]
@@ -98,10 +99,12 @@ proc flop_center {inst} {
 proc snake_order {insts strips} {
     set items [lmap inst $insts { concat [list $inst] [flop_center $inst] }]
     set items [lsort -integer -index 1 $items]
-    set size [expr {int(ceil(double([llength $items]) / $strips))}]
+    set count [llength $items]
     set chains {}
     for {set k 0} {$k < $strips} {incr k} {
-        set strip [lrange $items [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+        set first [expr {$count * $k / $strips}]
+        set last [expr {$count * ($k + 1) / $strips - 1}]
+        set strip [lrange $items $first $last]
         set strip [lsort -integer -index 2 $strip]
         if {$k % 2} {
             set strip [lreverse $strip]
