@@ -153,12 +153,13 @@ views-only:
 	done; \
 	echo "views: done in $$(( $$(date +%s) - start )) s"
 	@cp $(VIEWS_GDS) $(HANDOFF)/$(TOP).gds
-	@cp $(UPF) $(HANDOFF)/$(TOP).upf
+	@$(MAKE) --no-print-directory handoff-upf
 	@cp $(VIEWS_IR)/ir_VDD_AON.png $(VIEWS_IR)/ir_VDD_SW.png $(VIEWS_IR)/ir_VSS.png $(HANDOFF)/ir/
 	@ls $(HANDOFF) $(HANDOFF)/ir
 
 handoff: views
 	@$(MAKE) --no-print-directory check-views
+	@$(MAKE) --no-print-directory upf-check
 
 # Each corner's timing model against the block's own timing at that corner; the abstract, the GDS and the
 # supply netlist against the final DEF.
@@ -255,7 +256,8 @@ equiv-place: netlist
 	$(EQUIVALENCE_RUN) $(BUILD)/flow/place_without_scan_outputs.v $(BUILD)/equiv/place scan
 
 # UPF
-# Names every clamp of the synthesized netlist.
+# The RTL's power intent, from the synthesized netlist: it names every clamp by its RTL path. The hand-off's
+# UPF is written from the final layout (scripts/upf.mk).
 upf: synth
 	python3 flow/write_upf.py $(SYNTH_NETLIST) constraints/vld.upf
 
@@ -305,6 +307,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(STAMPS) $(LOGS)
 
 include scripts/checks.mk
+include scripts/upf.mk
 include flow/wide.mk
 
 # CONTINUOUS INTEGRATION

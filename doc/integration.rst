@@ -310,12 +310,24 @@ SPS and PPS. The firmware is not reloaded.
 In that simulation no output or always-on flop was unknown over 145 cycles asleep, and a short slice after the
 wake gave its 192 coefficient beats and 11 records, as it did before the sleep.
 
-The UPF (vld.upf) describes both domains, their supply sets and every clamp instance, with every name relative
-to the block, which is its design top. The top level loads it once for each instance into that instance's
-scope (``load_upf vld.upf -scope u_vld0``) and connects its own nets to the block's supply ports
-(``connect_supply_net VDD_SW_0 -ports u_vld0/VDD_SW``, and likewise VDD_AON and VSS). The isolation signal is
-the block's own clamp enable, so the top level adds no isolation strategy for the block's outputs. No
-top-level tool has read the UPF in this project.
+The delivered UPF (vld.upf) is written by ``make handoff`` from the final netlist and DEF, so it names the
+instances of the flat netlists vld.v and vld_pg.v as they spell them, with every name relative to the block,
+which is its design top. The top, and with it every port, is in PD_AON on ``aon_set``. PD_SW, on ``sw_set``,
+lists by name every instance that the layout puts on VDD_SW, the switched clock tree, the repair and hold
+buffers and the taps, fill and decaps of the switched rows included, which only vld_pg.v holds. Two isolation strategies of PD_SW name the clamp
+cells with ``-elements`` (the AND cells clamp to 0, the OR cell to 1), with ``aon_set`` as isolation supply.
+Their isolation signal is the netlist's net of the clamp enable, whose name and sense depend on the layout and
+are given in the file. The strategies describe clamps that are already in the netlist, so the top level adds
+none for the block's outputs.
+
+The top level loads the UPF once for each instance into that instance's scope (``load_upf vld.upf -scope
+u_vld0``) and connects its own nets to the block's supply ports (``connect_supply_net VDD_SW_0 -ports
+u_vld0/VDD_SW``, and likewise VDD_AON and VSS). ``make upf-check`` loads vld.upf against vld_pg.v in the
+router and fails unless every instance's supply pins are on its domain's primary supply, every element, clamp
+and isolation signal that the UPF names is in the netlist, every clamp is on VDD_AON and every output of PD_SW
+that reaches another domain passes a clamp. ``make test-upf-check`` shows it failing on bad inputs. No
+top-level simulator has read the UPF in this project. The committed constraints/vld.upf is the RTL's power
+intent, with its hierarchical names (``u_core``), and is not delivered.
 
 Bumps and drop
 --------------
@@ -453,8 +465,8 @@ on the bad views of tests/cases/bad_views.txt.
      - the block's constraints for each mode, with the insertion delay above
      - ``make handoff`` (flow/views_sdc.tcl)
    * - vld.upf
-     - power intent
-     - ``make upf`` (flow/write_upf.py), copied by ``make handoff``
+     - power intent of vld.v and vld_pg.v, with their flat names
+     - ``make handoff`` (flow/write_upf.py --layout, from the final netlist and DEF)
    * - ir/ir_VDD_AON.png, ir/ir_VDD_SW.png, ir/ir_VSS.png
      - drop maps of the sign-off run
      - ``make ir_maps`` on the sign-off's drop data. ``make handoff`` copies the committed doc/ir/, and

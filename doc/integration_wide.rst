@@ -227,6 +227,8 @@ notes", section Hand-off files, under the derivative's names:
    * - vld_wide_func.sdc, vld_wide_sleep.sdc, vld_wide_shift.sdc
      - the block's constraints for each mode, with the insertion delay above
    * - vld_wide.upf
-     - power intent; the top level loads it with ``load_upf vld_wide.upf -scope u_vld0``
+     - power intent of vld_wide.v and vld_wide_pg.v, with their flat names, written from the derivative's final
+       netlist and DEF; the top level loads it with ``load_upf vld_wide.upf -scope u_vld0``, and
+       ``make wide-check-upf-check`` loads it against vld_wide_pg.v
    * - ir/ir_VDD_AON.png, ir/ir_VDD_SW.png, ir/ir_VSS.png
      - drop maps of the derivative's own sign-off run, which ``make wide-signoff`` draws before the views

@@ -36,7 +36,8 @@ IR_SUPPLY := 0.7
 .PHONY: test-reset4 test-scan_shift test-sleep_sim test-isolation test-slvt_share test-clock_insertion test-timing_record
 .PHONY: test-ir_maps test-checks
 
-CHECK_NAMES := reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views
+CHECK_NAMES := reset4 scan_shift sleep_sim isolation slvt_share clock_insertion timing_record ir_maps check-views \
+    upf-check
 
 # Every check runs, and the failed ones are named at the end.
 # run_all: targets, summary name
