@@ -10,6 +10,7 @@ images holds for the derivative's unless this note says otherwise.
 
 The images are ``h264.hex``, ``mpeg2.hex``, ``fl_rate.hex``, ``eg_rate.hex``, ``vlc_rate.hex`` and ``isa.hex``,
 each 1,024 lines of 16 hex digits with unused words 0. They are generated and committed with their sources.
+The decoding images of release 2.0.1 are ``wide/fw/h264.hex`` and ``wide/fw/mpeg2.hex``.
 
 Assembler setting
 -----------------
@@ -183,8 +184,8 @@ picture ends with status 2 and marks the sequence as missing, the order of "VLD 
 specification". Matrices read before the stray start code have been sent, and the unit-end record with
 status 2 keeps them from taking effect. The peeks read zeros past the end of the unit, so a prefix in
 the unit's last three bytes reads as start code 0 and ends the unit the same way, as the model does. The
-check costs 5 words, and the ``mpeg2`` case takes 34,292 cycles against 34,265. The rest of the program is
-that of release 1.1.
+check costs 5 words, and the ``mpeg2`` case takes 34,294 cycles against the 34,267 of ``vld``. The rest of the
+program, the matrix routine included, is that of ``vld``'s image of release 1.2.
 
 Image sizes
 -----------

@@ -114,6 +114,9 @@ quantiser matrix records. Each unit ends with a unit-end record, also with ``tla
    * - 42:0
      - zero
 
+A skipped MPEG-2 macroblock has ``dct_type`` and the flags 0, the current ``quantiser_scale_code`` and block
+mask 0.
+
 .. list-table:: Intra mode record (kind 2, H.264 Intra 4x4 only)
    :header-rows: 1
 
@@ -150,7 +153,8 @@ vector, or zero when ``motion_forward`` is clear or the macroblock is skipped.
    * - 47:46
      - status of the unit: 0 decoded, 1 unsupported syntax met, 2 syntax error met
    * - 15:0
-     - number of macroblocks decoded in the unit, skipped ones included
+     - number of macroblocks decoded in the unit, skipped ones included, modulo 65,536 (a legal 8K slice
+       holds up to 129,600 macroblocks)
 
 Parameter record (kind 4)
 -------------------------
@@ -378,9 +382,9 @@ H.264 syntax errors
 -------------------
 
 These H.264 faults end their unit with status 2. A fault in a header unit or a slice header sends only the
-unit-end record. A fault inside a macroblock sends that macroblock's header record with status 2, the intra
-flag and ``mb_type`` as decoded, ``QP_Y`` before ``mb_qp_delta`` and the other fields zero, and no further
-macroblock of the unit.
+unit-end record. A fault inside a macroblock sends that macroblock's header record with status 2, ``mb_type``
+as decoded (63 for a value above 63), ``QP_Y`` before ``mb_qp_delta``, the intra flag and the other fields
+zero, and no further macroblock of the unit.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +419,9 @@ level of an 8-bit stream, -32,768 to 32,767, with a ``level_prefix`` of up to 19
 costs the block one more cycle. Release 1.0 decodes a ``level_prefix`` of up to 17 (levels up to 14,816 in
 magnitude) and takes one of 18 or more as a fault.
 
-A macroblock address beyond the picture (after ``mb_skip_run`` or at the next coded macroblock) sends no
-record for that address or any later one, and the unit-end record follows with status 2. An ``mb_skip_run``
+An ``mb_skip_run`` that passes the end of the picture sends no skipped macroblock, since the whole run is
+tested against the macroblocks left before the first of them starts, and a coded macroblock beyond the end
+of the picture sends no record. In both cases the unit-end record follows with status 2. An ``mb_skip_run``
 that reads past the end of the unit sends no skipped macroblock either.
 
 Some codes are taken as the block decodes them, with no fault. An Exp-Golomb prefix of 31 zeros or more is
@@ -468,10 +473,14 @@ A slice stays in one macroblock row, as the standard requires. These faults end 
 A header or slice header fault sends only the unit-end record. A macroblock fault sends one header record with
 status 2 and ends the slice. Its fields are the decoded ``macroblock_type`` flags and the last
 ``quantiser_scale_code`` (0 after a ``quantiser_scale_code`` of 0), with the intra flag and the coded block
-pattern 0. A block fault instead sends the macroblock's header as a read past the end does, with the
-decoded fields and status 2. An address beyond the row is reported at the first place after the row,
-``mb_x`` 0 and ``mb_y`` one more than the slice's row (modulo 512), after the skipped macroblocks that are
-still in the row. A slice whose header is followed only by stuffing has no macroblock and ends with status 0.
+pattern 0. ``dct_type`` is as read when the fault comes after it (a ``quantiser_scale_code`` or
+``coded_block_pattern`` of 0), and 0 otherwise. A fault found before ``macroblock_type`` (an increment that
+B.1 lacks, the MPEG-1 stuffing code among them, or a skipped macroblock in an I picture) sends flags 0. It is
+reported at the place after the slice's last macroblock, or at ``mb_x`` 0 of the slice's row when none was
+sent. A block fault instead sends the macroblock's header as a read past the end does, with the decoded
+fields and status 2. An address beyond the row is reported at the first place after the row, ``mb_x`` 0 and
+``mb_y`` one more than the slice's row (modulo 512), after the skipped macroblocks that are still in the row. A
+slice whose header is followed only by stuffing has no macroblock and ends with status 0.
 
 Some syntax is passed over or taken as the block decodes it, with no fault and status 0:
 

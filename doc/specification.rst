@@ -115,8 +115,12 @@ writes ``R`` to register ``rd`` when ``rd`` is not 0, and then chooses the next 
      - RET
      - the address on top of the stack
 
-Straight-line code issues one instruction a cycle. The target of a taken branch or dispatch reaches issue at
-most 5 cycles after the result that decides it. A LOOP instruction runs its body with no bubbles.
+Straight-line code issues one instruction a cycle. The instruction that follows a JUMP, CALL, RET or LOOP
+issues 4 cycles after it. A conditional flow holds issue until its result. With the front end free and the
+window ready, the next instruction issues 3 cycles after an ALU instruction and 4 cycles after a field that
+completes in one cycle, and the target of a taken branch or dispatch 5 and 6 cycles after them. A LOOP
+instruction runs its body with no bubbles. A CALL beyond four deep and a RET with an empty stack are not
+allowed.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -129,7 +133,9 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
      - 0
    * - 1
      - GETU
-     - ``u(n)``, the next ``n`` bits, ``n = operand[4:0] + 1``, and 0 while the unit's error flag is set
+     - ``u(n)``, the next ``n`` bits, ``n = operand[4:0] + 1``, and 0 while the unit's error flag is set. A
+       field whose own read crosses the end of the unit returns the bits before the end with zeros after
+       them, and sets the flag, so only later fields return 0
    * - 2
      - PEEK
      - the next ``n`` bits without advancing, and 0 while the unit's error flag is set
@@ -164,9 +170,12 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
        end), so ``R`` is 3 after a read past the end
    * - 12
      - NEXTUNIT
-     - 0. With ``operand[0]`` set, discards the rest of the current unit. Then, if the run permit is low, the
-       sequencer stops here (see Run permit). Otherwise it waits until the next unit's first beat is in the
-       window. This is the unit boundary.
+     - 0. Discards the rest of the current unit when ``operand[0]`` is set or when any field, block or
+       end-of-data instruction has run on the unit. Then, if the run permit is low, the sequencer stops here
+       (see Run permit). Otherwise it waits until the next unit's first beat is in the window. This is the
+       unit boundary. After a reset the first unit of the stream is the current unit, so a NEXTUNIT that
+       finds a unit on which nothing has run, with ``operand[0]`` clear, keeps that unit and only waits for
+       its first beat.
    * - 13
      - ALU
      - ``reg[ra] op B``, where ``B`` is ``operand[15:0]`` sign-extended when ``operand[20]`` is 1, else
@@ -176,8 +185,15 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
    * - 14
      - LOOP
      - 0. Runs the body from the next address to ``target`` inclusive ``count`` times, where ``count`` is
-       ``reg[ra]`` when ``ra`` is not 0, else ``operand[15:0]``. A count of 0 skips the body. Loops nest two
-       deep. The flow field of a LOOP must be NEXT
+       all 32 bits of ``reg[ra]``, unsigned, when ``ra`` is not 0, else ``operand[15:0]``. A count of 0 skips
+       the body. The flow field of a LOOP must be NEXT. The loop stack holds two loops, and only the inner
+       one steps, when an instruction at its last address issues, whatever that instruction's flow. It then
+       repeats, or after its last pass it ends and the outer loop becomes the inner one, which steps as well
+       when its last address is the same. A third LOOP pushes the outer loop out. When the last word of the
+       body branches, jumps, calls or returns, the loop steps as that word issues, and a taken flow then goes
+       to its own target. A loop left by a branch stays on the stack and steps again whenever an instruction
+       at its last address issues while it is the inner loop, until it ends or is pushed out. While it is
+       there, the loop below it does not step at its own last address
    * - 15
      - MBSTART
      - 0. Starts the macroblock at (``MB_X``, ``MB_Y``): takes a free store half, loads the neighbours'
@@ -231,7 +247,8 @@ most 5 cycles after the result that decides it. A LOOP instruction runs its body
    * - 24
      - M2RESET
      - 0. MPEG-2: ``operand[0]`` resets the vector predictors to 0, ``operand[1]`` resets the DC predictors to
-       ``1 << (intra_dc_precision + 7)``
+       ``1 << (intra_dc_precision + 7)``. A reset of the switched domain also sets both vector predictors to 0,
+       so an MBEND with the vectors flag before the first M2MV after it sends vector 0
    * - 25
      - TSTAGE
      - 0. Copies ``instruction[47:0]`` into slot ``instruction[50:48]`` (0, 1 or 2) of the 128-bit table
@@ -392,7 +409,8 @@ End of data. ``MORE`` looks at the unit's last kept byte and returns 0 when only
 trailing zeros remain. ``EOU`` sets bit 0 when the pointer has reached the end of the last kept byte. Both
 wait until the unit's ``tlast`` beat is in the window when the answer depends on it. The last 1 of the last
 kept byte is taken as the stop bit, also in a unit whose data ends on its last bit with no stop bit, and
-``MORE`` returns 0 from that bit on. A code that ends exactly at the end of the unit is no read past the end.
+``MORE`` returns 0 from that bit on. A last kept byte of 0 is taken as holding its stop bit in its first bit.
+A code that ends exactly at the end of the unit is no read past the end.
 
 A field or block decoder that advances the pointer past the end of the last kept byte reads zeros there,
 raises the ``OVERRUN`` event and sets the unit's error flag. A ``PEEK`` past the end sets nothing. The block
@@ -524,7 +542,9 @@ current row overwrites it, for the above-left neighbour.
 
 Record assembly is in this unit. MBEND sends the header record from the syntax registers, then the intra
 mode record or the vector records. RECORD loads its record into the header register once the earlier records
-have left, and a following MBEND waits until it has been sent.
+have left, and a following MBEND waits until it has been sent. UNITEND also waits until the earlier records
+have left. Only then does it take the unit's first 32 bits, its status and its macroblock count into the
+unit-end record, which is held until it has been sent.
 
 Run permit, reset entry and firmware reload
 -------------------------------------------
@@ -539,7 +559,9 @@ its domain is in reset or isolated. When the permit rises again the sequencer re
 image always runs its table build first.
 
 The front end holds its own ``tready`` low until the run permit has arrived, so the two sides of the
-``tready`` clamp never disagree about a transfer.
+``tready`` clamp never disagree about a transfer. From then until the next reset of the switched domain it
+takes beats while its FIFO has room, whatever the permit. The sequencer tests the permit only while it waits
+at a NEXTUNIT, so a permit that falls and rises again between two NEXTUNITs has no effect.
 
 Firmware image
 --------------
@@ -719,8 +741,9 @@ y = 20, 60 and 100 um, so that the east column stands over the coefficient store
 VDD_SW six and VDD_AON two, both in the always-on row, which carry its load without straps over the switched
 area. Each bump feeds every M9 strap of its net with at least half its width under the pad, at points 2 um
 apart along it, which is how sign-off is given the sources. The limit is 2.4% of the supply at the typical
-corner on each net. The drop is taken at the power of the peak workload, the bench run ``workload`` (a
-high-rate all-intra H.264 CAVLC stream of small blocks), with its activity counted over the middle half of
+corner on each net. The drop is taken at the power of the peak workload, the bench run ``workload``. Its
+stream is H.264 CAVLC of level 6.2, with I slices of I_NxN (92%) and I_16x16 macroblocks at QP 26 to 30 and
+about 128 bits a macroblock, level 6.2's rate at 8K60. Its activity is counted over the middle half of
 its macroblocks, where the bench measures the steady state, so that the reset, the firmware load and the idle
 tail are left out.
 

@@ -123,8 +123,10 @@ macroblock to the right of the current row, or beyond the picture or before the 
 not available. C is replaced by D when C is not available. The directional rules of 16x8 and 8x16 and the
 median rule (one matching reference index takes its vector; B and C both unavailable with A available takes
 A) follow the standard. An MVD or MVSKIP takes the unit for 5 cycles, and MBSTART and MBEND wait one cycle
-more for the last sum. An MVD beyond the sixteenth of a macroblock sends no record. Inside an 8x8 quadrant the prediction width is the sub-partition's width, for
-P_8x8ref0 as for P_8x8. P_Skip is predicted as in ``vld``.
+more for the last sum. An MVD beyond the sixteenth of a macroblock sends no record, but it still writes its
+vector into the blocks that it covers, so the record of a listed partition whose first block it covers shows
+that vector. Inside an 8x8 quadrant the prediction width is the sub-partition's width, for P_8x8ref0 as for
+P_8x8. P_Skip is predicted as in ``vld``.
 
 Instruction set
 ---------------
@@ -239,9 +241,6 @@ start code.
 The search only peeks at the bits past the end of the unit and reads none of them, as ``PEEK`` does in
 ``vld``. A stray start code therefore raises ``SYNTAX_ERROR`` but not ``OVERRUN``, also a prefix in the unit's
 last three bytes. A header unit that is cut short still raises ``OVERRUN`` when a field is read past its end.
-
-A reset of the switched domain sets both MPEG-2 vector predictors to 0, as M2RESET with ``operand[0]`` does,
-so an MBEND with the vectors flag before the first M2MV after the reset sends vector 0 in both.
 
 Cycles
 ------
@@ -546,10 +545,9 @@ The power controller may release ``pwr_iso_en`` after step 2 of "VLD interface",
 without driving ``pwr_sw_rst_n`` low or removing VDD_SW, when it abandons a power-down. The switched clock is
 stopped while the clamps are closed, so no beat is accepted while isolated and the switched state is kept.
 After the release the block waits for the stream as after a wake, and the stream restarts at an MPEG-2
-sequence header or at an H.264 access unit preceded by its SPS and PPS. While the switched domain is isolated,
-``MB_COUNT``, ``UNIT_COUNT``, ``STATUS.RUNNING`` and ``STATUS.STOPPED`` read 0, since they are read through the
-clamps. "VLD interface" does not state these rules, and the derivative's bench checks both in its ``sleep``
-run.
+sequence header or at an H.264 access unit preceded by its SPS and PPS. "VLD interface" does not state this
+rule. The derivative's bench checks it in its ``sleep`` run, with the reads of 0 through the clamps that "VLD
+interface", section Register map, gives for an isolated domain.
 
 The hand-off views are those of "Integration notes", section Hand-off files, named after the top ``vld_wide``:
 the GDS with top cell ``vld_wide``, the abstract, the timing models (libraries ``vld_wide_SS``, ``vld_wide_TT``
