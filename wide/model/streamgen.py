@@ -1955,6 +1955,128 @@ def microcode(rng):
                       extra_files={"image.hex": image})
 
 
+# UNIT-END RECORDS UNDER LONG HOLDS
+
+def mpeg2_start_unit(encoder, code, status, payload):
+    """A unit of a start code and its payload bytes, which the block does not parse past its first fields."""
+    writer = BitWriter()
+    writer.align_zero()
+    writer.u(24, 1)
+    writer.u(8, code)
+    for value in payload:
+        writer.u(8, value)
+    encoder.unit(writer, code, status=status)
+
+
+@case("held_unit_end", 9101)
+def held_unit_end(rng):
+    # IDR slices of a picture two macroblocks wide, each followed by a NAL unit of type 20 (status 1) that
+    # ends while the slice's unit-end record may still wait for the receiver.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=77, level=62, width=2, height=1, poc_type=2)
+    encoder.picture_parameter_set(init_qp=26)
+    density = plans.Density(block=0.3, qp_delta=0.3)
+    for _ in range(24):
+        encoder.new_picture()
+        encoder.slice([plans.intra4x4(rng, density) for _ in range(2)], 0, SLICE_I, idr=True, nal_ref_idc=3)
+        unit = bytes([rng.randrange(4) << 5 | 20]) + bytes(rng.randrange(256) for _ in range(rng.randint(0, 19)))
+        encoder.units.append(unit)
+        expect.unit_end(1, unit, 0)
+    return CaseResult("h264", encoder.units, expect)
+
+
+@case("held_unit_end_mpeg2", 9102)
+def held_unit_end_mpeg2(rng):
+    # Groups of an I picture with one slice and a B picture (status 1) with one slice, after one sequence
+    # header.
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    encoder.sequence_header(64, 16)
+    for index in range(12):
+        mpeg2_start_unit(encoder, 0xB8, 0, [index << 3, 0x08, 0x00, 0x40])
+        encoder.picture_header(1)
+        encoder.slice(0, rng.randint(1, 31), 0, mpeg2_slice_plans(rng, 1, 6, 0, 4))
+        encoder.picture_header(3, status=1)
+        mpeg2_start_unit(encoder, 0x01, 1, [0x40, rng.randrange(256), rng.randrange(256)])
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+# CHROMA MATRICES OF A QUANT MATRIX EXTENSION
+
+@case("mpeg2_chroma_matrices", 9103)
+def mpeg2_chroma_matrices(rng):
+    # 4:2:2, so the chroma matrices are used, loaded by I pictures with and without the luma matrices, and
+    # a P picture whose extension loads the chroma non-intra matrix alone.
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    encoder.sequence_header(64, 32, chroma_format=2)
+    for flags in ((0, 0, 1, 1), (1, 1, 1, 1), (1, 0, 1, 0)):
+        mpeg2_start_unit(encoder, 0xB8, 0, [0x00, 0x08, 0x00, 0x40])
+        encoder.picture_header(1, quant_matrices=flags)
+        encoder.slice(0, 6, 0, mpeg2_slice_plans(rng, 1, 8, 0, 4))
+        encoder.slice(1, 11, 0, mpeg2_slice_plans(rng, 1, 8, 0, 4))
+    encoder.picture_header(2, f_code=(3, 3), quant_matrices=(0, 0, 0, 1))
+    encoder.slice(0, 9, 0, mpeg2_slice_plans(rng, 2, 8, 0, 4, skip=0.3))
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+# SKIP RUN ABOVE 16 BITS
+# An 8K-class P slice whose data is one mb_skip_run of 69,632 sends 139,264 records, more than a committed
+# file should hold. From record RULE_FIRST on they follow a rule: each header record is the first one with
+# its position counted along the rows of RULE_WIDTH macroblocks, and each vector record repeats the first
+# one. sample.hex holds the records before and after the run and some inside it, each with its index.
+RULE_CASES = ("skip_run_8k",)
+SKIP_RUN = 69632
+RULE_FIRST = 3
+RULE_WIDTH = 512
+
+
+@case("skip_run_8k", 9104)
+def skip_run_8k(rng):
+    # High profile, level 6.2, 512 x 136 macroblocks (139,264, the level's largest frame)
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=100, level=62, width=RULE_WIDTH, height=136, poc_type=2)
+    encoder.picture_parameter_set(init_qp=26)
+    encoder.new_picture()
+    encoder.slice([plans.skip() for _ in range(SKIP_RUN)], 0, SLICE_P, frame_num=1)
+    info = [("rule_first", RULE_FIRST), ("rule_width", RULE_WIDTH), ("rule_pairs", SKIP_RUN)]
+    return CaseResult("h264", encoder.units, expect, info=info)
+
+
+def rule_record(records, index):
+    """The record at index of a rule case, from its first pair of skipped macroblock records."""
+    pair, offset = divmod(index - RULE_FIRST, 2)
+    if offset:
+        return records[RULE_FIRST + 1]
+    last, word = records[RULE_FIRST]
+    word &= ~(((1 << 18) - 1) << 74)
+    return last, word | (pair % RULE_WIDTH) << 83 | (pair // RULE_WIDTH) << 74
+
+
+def rule_sample(records):
+    """Indices of the sample: every record outside the run, and the pairs around each 4,096 and 65,536
+    macroblocks and at the run's end."""
+    pairs = []
+    for centre in (0, 4096, 65536, SKIP_RUN):
+        pairs += range(max(centre - 2, 0), min(centre + 2, SKIP_RUN))
+    indices = set(range(RULE_FIRST)) | set(range(RULE_FIRST + 2 * SKIP_RUN, len(records)))
+    for pair in pairs:
+        indices |= {RULE_FIRST + 2 * pair, RULE_FIRST + 2 * pair + 1}
+    return sorted(indices)
+
+
+def check_rule(name, records):
+    for index in range(RULE_FIRST, RULE_FIRST + 2 * SKIP_RUN):
+        if records[index] != rule_record(records, index):
+            raise SystemExit("%s: record %d does not follow the rule of the skip run" % (name, index))
+
+
+def sample_lines(records):
+    return ["%08x %x%024x" % (index, records[index][0], records[index][1]) for index in rule_sample(records)]
+
+
 # OUTPUT
 
 def write_lines(path, lines):
@@ -1998,7 +2120,10 @@ def write_case(name, root):
     beats = stream_beats(result.units)
     write_lines(os.path.join(directory, "stream.hex"), stream_lines(beats))
     expect = result.expect
-    if result.outputs:
+    if name in RULE_CASES:
+        check_rule(name, expect.records)
+        write_lines(os.path.join(directory, "sample.hex"), sample_lines(expect.records))
+    elif result.outputs:
         write_lines(os.path.join(directory, "coef.hex"), coef_lines(expect.beats))
         write_lines(os.path.join(directory, "rec.hex"), record_lines(expect.records))
     else:

@@ -447,13 +447,33 @@ class CaseTest(unittest.TestCase):
     def test_committed_outputs(self):
         for name in streamgen.CASES:
             path = os.path.join(CASES, name)
-            if name in streamgen.PROGRAM_CASES:
+            if name in streamgen.PROGRAM_CASES or name in streamgen.RULE_CASES:
                 continue
             with self.subTest(case=name):
                 units = read_stream_hex(os.path.join(path, "stream.hex"))
                 output = decode_units(units)
                 self.assertEqual(output.records, read_words(os.path.join(path, "rec.hex"), 25))
                 self.assertEqual(output.beats, read_words(os.path.join(path, "coef.hex"), 33))
+
+    def test_rule_cases(self):
+        """A case too long to commit whole: the model's records follow the rule and match the sample."""
+        for name in streamgen.RULE_CASES:
+            path = os.path.join(CASES, name)
+            with self.subTest(case=name):
+                records = decode_units(read_stream_hex(os.path.join(path, "stream.hex"))).records
+                streamgen.check_rule(name, records)
+                with open(os.path.join(path, "sample.hex")) as handle:
+                    self.assertEqual(handle.read().split("\n")[:-1], streamgen.sample_lines(records))
+                self.assertEqual(len(records), 3 + 2 * streamgen.SKIP_RUN + 1)
+
+    def test_rule_catches_a_cut_run(self):
+        """The rule check must fail on the records of a run cut after 4,096 macroblocks."""
+        path = os.path.join(CASES, "skip_run_8k")
+        records = decode_units(read_stream_hex(os.path.join(path, "stream.hex"))).records
+        cut = records[:streamgen.RULE_FIRST + 2 * 4096] + records[-1:]
+        cut += records[streamgen.RULE_FIRST + 2 * 4096:-1]
+        with self.assertRaises(SystemExit):
+            streamgen.check_rule(name="skip_run_8k", records=cut)
 
     def test_rate_streams(self):
         for name, reader_field in (("eg_rate", lambda reader, table: reader.ue()),
