@@ -133,6 +133,7 @@ set clock_root_rise 0.54
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_sink_cluster 24
+set clock_cluster_diameter 40
 set clock_max_skew 30
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
 set clock_macro_buffer_delay 50.0

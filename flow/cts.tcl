@@ -109,7 +109,11 @@ set gate_net [driven_net $root_gate]
 set_dont_touch [list $trunk_buffer [get_cells [$root_gate getName]]]
 
 # TREE
-set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_sink_cluster
+# Clusters span at most 40 um. Filled by count alone, one cluster took the 16 flops of a register file
+# register placed 45 um apart in two groups, and its buffer at their centroid reached the far group at 63 ps
+# of slew at TT, over the 60 ps limit.
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_sink_cluster \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
     -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 report_cts
