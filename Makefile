@@ -314,7 +314,7 @@ include flow/wide.mk
 # Every step runs, and the summary counts them. Generated files must equal what their generators write.
 CI_STEPS := tools-present model-test fw-check generated signoff-ci place timing check-floorplan test-check-floorplan \
     test-timing-check test-timing-unmatched test-supply-check equiv-place signoff-early unit-benches \
-    bench-random-start
+    bench-random-start bench-long
 
 # UNIT BENCHES AND A RANDOM START
 # The unit benches of the front end, the coefficient unit and the motion-vector unit, each in its own
@@ -325,6 +325,12 @@ unit-benches:
 	UNIT_BUILD=$(BUILD)/unit tb/unit/run_frontend.sh || status=1; \
 	UNIT_BUILD=$(BUILD)/unit tb/unit/run_coef_mv.sh || status=1; \
 	exit $$status
+
+# The bench's thirteenth run, outside the sign-off's twelve for its length: an 8K P slice of one skip run
+# of 69,632 macroblocks and LOOP counts above 65,535 (about two million cycles).
+.PHONY: bench-long
+bench-long:
+	BENCH_BUILD=$(BUILD)/bench_long tb/run.sh long_counts
 
 # Every flop and memory of the bench starts at a random value, and the checks must stay quiet until the
 # first reset. The seeds are fixed, so that a failure can be repeated. With the checks of

@@ -10,13 +10,13 @@ from . import h264_tables as tables
 from .bitstream import BitWriter, CodeTable
 from .decode import decode_units
 from .h264_encoder import H264Encoder, SLICE_I, SLICE_P, level_fields
-from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock
+from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock, start_code
 from .h264_tables import CBP_INTRA
 from .outputs import Output, header_record, stream_beats, stream_lines, coef_lines, record_lines
 
 CASES = {}
 # Cases with no video syntax for the model to decode: the field-rate streams and the microcode case.
-PROGRAM_CASES = ("fl_rate", "eg_rate", "vlc_rate", "microcode")
+PROGRAM_CASES = ("fl_rate", "eg_rate", "vlc_rate", "microcode", "loop_counts", "commit_word")
 GENERATOR = "python3 -m model.streamgen --all"
 
 
@@ -28,8 +28,10 @@ def case(name, seed):
 
 
 class CaseResult:
-    def __init__(self, stream_format, units, expect, info=None, extra_files=None, outputs=True, values=None):
+    def __init__(self, stream_format, units, expect, info=None, extra_files=None, outputs=True, values=None,
+                 rule=None):
         self.values = values
+        self.rule = rule
         self.stream_format = stream_format
         self.units = units
         self.expect = expect
@@ -374,6 +376,46 @@ def short(rng):
                    plans.intra4x4(rng, density)]
     encoder.slice(macroblocks, 0, SLICE_I, idr=True, nal_ref_idc=3)
     return CaseResult("h264", encoder.units, expect)
+
+
+@case("held_unit_ends", 1012)
+def held_unit_ends(rng):
+    # Slices of a picture two macroblocks wide, each followed by a NAL unit of type 20, which ends at once
+    # with status 1. The backpressure run holds the records back for long runs, so that a slice's unit-end
+    # record waits while the next unit ends.
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=77, level=62, width=2, height=1, poc_type=2)
+    encoder.picture_parameter_set(init_qp=28)
+    density = plans.Density(block=0.2, qp_delta=0.0)
+    for _ in range(24):
+        encoder.new_picture()
+        encoder.slice([plans.intra4x4(rng, density) for _ in range(2)], 0, SLICE_I, idr=True, nal_ref_idc=3)
+        writer = BitWriter()
+        for _ in range(rng.randint(0, 19)):
+            writer.u(8, rng.randrange(256))
+        expect.unit_end(1, encoder.nal(writer, rng.randint(0, 3), 20), 0)
+    statuses = [(word >> 46) & 3 for _, word in expect.records if word >> 92 == 15]
+    if statuses[2:] != [0, 1] * 24:
+        raise SystemExit("held_unit_ends: unit statuses %s" % statuses)
+    return CaseResult("h264", encoder.units, expect)
+
+
+# One P slice of an 8K-class picture whose data is a single skip run longer than 16 bits can count.
+SKIP_WIDTH, SKIP_HEIGHT, SKIP_RUN = 512, 136, 69632
+
+
+@case("long_skip_run", 1013)
+def long_skip_run(rng):
+    expect = Output()
+    encoder = H264Encoder(rng, expect)
+    encoder.sequence_parameter_set(profile=100, level=62, width=SKIP_WIDTH, height=SKIP_HEIGHT, poc_type=2)
+    encoder.picture_parameter_set(init_qp=30)
+    encoder.new_picture()
+    encoder.slice([plans.skip()] * SKIP_RUN, 0, SLICE_P, frame_num=1)
+    first = next(index for index, (_, word) in enumerate(expect.records) if word >> 92 == 1)
+    rule = dict(at=first, first_mb=0, macroblocks=SKIP_RUN, width=SKIP_WIDTH)
+    return CaseResult("h264", encoder.units, expect, rule=rule)
 
 
 @case("h264_truncated", 1011)
@@ -991,6 +1033,52 @@ def mpeg2_chroma(rng):
     return CaseResult("mpeg2", encoder.units, expect)
 
 
+def mpeg2_group(encoder):
+    writer = BitWriter()
+    start_code(writer, 0xB8)
+    writer.u(25, encoder.rng.randrange(1 << 25) | 1 << 12)
+    writer.u(1, 1)
+    writer.u(1, 0)
+    encoder.unit(writer, 0xB8)
+
+
+@case("held_unit_ends_mpeg2", 2005)
+def held_unit_ends_mpeg2(rng):
+    # Twelve groups of an I picture and a B picture with one slice each. The B picture and its slice end
+    # with status 1, right after the I slice, whose unit-end record the backpressure run holds back.
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    encoder.sequence_header(352, 32)
+    for _ in range(12):
+        mpeg2_group(encoder)
+        encoder.picture_header(1, intra_dc_precision=1)
+        encoder.slice(0, rng.randint(2, 20), 0, mpeg2_slice_plans(rng, 1, 6, 1, 3))
+        encoder.picture_header(3, status=1)
+        mpeg2_raw_slice(encoder, 1, 9, "1")
+        expect.unit_end(1, encoder.units[-1], 0)
+    statuses = [(word >> 46) & 3 for _, word in expect.records if word >> 92 == 15]
+    if statuses[1:] != [0, 0, 0, 1, 1] * 12:
+        raise SystemExit("held_unit_ends_mpeg2: unit statuses %s" % statuses)
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
+@case("mpeg2_chroma_matrices", 2006)
+def mpeg2_chroma_matrices(rng):
+    # A 4:2:2 sequence whose I pictures load the chroma matrices in a quant matrix extension, with the luma
+    # matrices loaded in the first and left as they are in the second.
+    expect = Output()
+    encoder = Mpeg2Encoder(rng, expect)
+    encoder.sequence_header(128, 32, chroma_format=2)
+    mpeg2_group(encoder)
+    for flags in ((1, 1, 1, 1), (0, 0, 1, 1)):
+        encoder.picture_header(1, intra_dc_precision=2, quant_matrices=flags)
+        encoder.slice(0, 8, 0, mpeg2_slice_plans(rng, 1, 8, 2, 3))
+    kinds = [(word >> 68) & 15 for _, word in expect.records if word >> 92 == 5]
+    if kinds != [5] * 8 + [10] * 8 + [4] * 8 + [8] * 8 + [4] * 8 + [8] * 8:
+        raise SystemExit("mpeg2_chroma_matrices: matrix records %s" % kinds)
+    return CaseResult("mpeg2", encoder.units, expect)
+
+
 def mpeg2_raw_slice(encoder, row, quant, bits):
     writer = BitWriter()
     writer.align_zero()
@@ -1594,6 +1682,92 @@ def microcode(rng):
                       extra_files={"image.hex": image})
 
 
+# Register counts beyond 16 bits; the low halves stay below 0x8000, as the immediate is sign-extended.
+LOOP_COUNTS = (65536, 65537, 70000, 131075)
+
+
+@case("loop_counts", 5002)
+def loop_counts(rng):
+    """A macroblock with status 2 in a unit that ends with UNITEND 1, which must set SYNTAX_ERROR alone. Then
+    LOOP with its count in a register and a body of one ADD, and one RECORD a count with the index, the
+    passes and the count."""
+    program = Program()
+    expect = Output()
+    units = [bytes(rng.randrange(256) for _ in range(4)) for _ in range(2)]
+    program.alu(MODE, 0, "mov", immediate=3)
+    program.alu(PIC_W, 0, "mov", immediate=16)
+    program.alu(SLICE_XY, 0, "mov", immediate=0)
+
+    # STATUS 2 UNDER UNITEND 1
+    program.emit("getu", rd=8, operand=7)
+    program.alu(MB_X, 0, "mov", immediate=5)
+    program.alu(MB_Y, 0, "mov", immediate=2)
+    for register in (MB_TYPE, QP, CBP):
+        program.alu(register, 0, "mov", immediate=0)
+    program.emit("mbstart")
+    program.emit("mbend", operand=1 << 5)
+    program.emit("unitend", operand=1)
+    program.emit("nextunit", operand=1)
+    expect.macroblock(header_record(5, 2, 1, status=2))
+    expect.unit_end(2, units[0], 0)
+
+    # COUNTS
+    program.emit("getu", rd=8, operand=7)
+    for index, count in enumerate(LOOP_COUNTS):
+        program.alu(6, 0, "mov", immediate=count >> 16)
+        program.alu(6, 6, "shl", immediate=16)
+        program.alu(6, 6, "or", immediate=count & 0xFFFF)
+        program.alu(1, 0, "mov", immediate=0)
+        program.alu(7, 0, "mov", immediate=index)
+        program.emit("loop", ra=6, target="count_%d" % index)
+        program.label("count_%d" % index)
+        program.alu(1, 1, "add", immediate=1)
+        program.emit("record", rd=7, ra=1, rb=6, operand=4 | 1 << 4)
+        expect.records.append((1, 4 << 92 | index << 64 | count << 32 | count))
+    program.emit("unitend", operand=0)
+    program.label("idle")
+    program.emit("nextunit", flow="jump", target="idle", operand=1)
+    expect.unit_end(0, units[1], 0)
+    image = "".join(line + "\n" for line in program.image())
+    return CaseResult("program", units, expect, [("program_words", len(program.words)),
+                                                 ("loop_counts", " ".join(map(str, LOOP_COUNTS)))],
+                      extra_files={"image.hex": image})
+
+
+# The word that the axil run offers while the sequencer runs, changed in bit 0, which is bit 0 of its
+# immediate.
+COMMIT_WORD = 300
+COMMIT_VALUE = 0x2C5A
+
+
+@case("commit_word", 5003)
+def commit_word(rng):
+    """One unit after every reset runs word COMMIT_WORD, a MOV of a constant, and sends the constant in a
+    RECORD. Until the unit arrives the sequencer waits at NEXTUNIT with the run permit high."""
+    program = Program()
+    expect = Output()
+    unit = bytes(rng.randrange(256) for _ in range(8))
+    program.emit("nextunit")
+    program.emit("nop", flow="jump", target="commit")
+    while len(program.words) < COMMIT_WORD:
+        program.emit("nop", flow="jump", target="idle")
+    program.label("commit")
+    program.alu(5, 0, "mov", immediate=COMMIT_VALUE)
+    program.emit("record", ra=5, operand=4 | 1 << 4)
+    program.emit("unitend")
+    program.label("idle")
+    program.emit("nextunit", flow="jump", target="idle", operand=1)
+    expect.records.append((1, 4 << 92 | COMMIT_VALUE << 32))
+    expect.unit_end(0, unit, 0)
+    image = program.image()
+    if int(image[COMMIT_WORD], 16) & 0xFFFF != COMMIT_VALUE:
+        raise SystemExit("commit_word: word %d is not the MOV of the constant" % COMMIT_WORD)
+    changed = record_lines([(1, 4 << 92 | (COMMIT_VALUE ^ 1) << 32)])[0]
+    return CaseResult("program", [unit], expect, [("program_words", len(program.words)),
+                                                  ("commit_word", COMMIT_WORD), ("changed_record", changed)],
+                      extra_files={"image.hex": "".join(line + "\n" for line in image)})
+
+
 # OUTPUT
 
 def write_lines(path, lines):
@@ -1630,6 +1804,36 @@ def first_difference(expect, decoded):
     return None
 
 
+def rule_records(rule, header, vector):
+    """The header and vector records of a run of skipped macroblocks, from their position alone."""
+    records = []
+    for address in range(rule["first_mb"], rule["first_mb"] + rule["macroblocks"]):
+        x, y = address % rule["width"], address // rule["width"]
+        records.append((header[0], header[1] | x << 83 | y << 74))
+        records.append(vector)
+    return records
+
+
+def expand_rule(records, info):
+    """rec.hex of a case with a rule, with the run put back."""
+    rule = dict(at=int(info["rule_at"]), first_mb=int(info["rule_first_mb"]),
+                macroblocks=int(info["rule_macroblocks"]), width=int(info["rule_width"]))
+    header, vector = [(int(info[key][:1], 16), int(info[key][1:], 16)) for key in ("rule_header", "rule_vector")]
+    return records[:rule["at"]] + rule_records(rule, header, vector) + records[rule["at"]:]
+
+
+def cut_rule(records, rule):
+    """Records without the run, and the run's templates: its first header with no position, and its vector
+    record. Every record of the run must follow from them."""
+    at, count = rule["at"], 2 * rule["macroblocks"]
+    last, word = records[at]
+    header = (last, word & ~(0x3FFFF << 74))
+    vector = records[at + 1]
+    if records[at:at + count] != rule_records(rule, header, vector):
+        raise SystemExit("records of the run do not follow its rule")
+    return records[:at] + records[at + count:], header, vector
+
+
 def write_case(name, root):
     result, seed = build(name)
     directory = os.path.join(root, name)
@@ -1637,7 +1841,17 @@ def write_case(name, root):
     beats = stream_beats(result.units)
     write_lines(os.path.join(directory, "stream.hex"), stream_lines(beats))
     expect = result.expect
-    if result.outputs:
+    if result.rule:
+        # The run is left out of rec.hex and the bench sends it by rule. With no coef.hex, the firmware
+        # check passes over the case.
+        if expect.beats:
+            raise SystemExit("%s: a case with records by rule has coefficient beats" % name)
+        records, header, vector = cut_rule(expect.records, result.rule)
+        write_lines(os.path.join(directory, "rec.hex"), record_lines(records))
+        result.info += [("rule_at", result.rule["at"]), ("rule_first_mb", result.rule["first_mb"]),
+                        ("rule_macroblocks", result.rule["macroblocks"]), ("rule_width", result.rule["width"]),
+                        ("rule_header", record_lines([header])[0]), ("rule_vector", record_lines([vector])[0])]
+    elif result.outputs:
         write_lines(os.path.join(directory, "coef.hex"), coef_lines(expect.beats))
         write_lines(os.path.join(directory, "rec.hex"), record_lines(expect.records))
     else:

@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests_default="workload rates coef_rate mpeg2 h264_p resets sleep backpressure fw_reload axil isa damaged"
+# long_counts is not among the sign-off's runs, which must end within design.json's seconds
+tests_default="workload rates coef_rate mpeg2 h264_p resets sleep backpressure fw_reload axil isa damaged long_counts"
 mode=verilator
 faults=0
 rebuild=1

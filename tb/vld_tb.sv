@@ -191,6 +191,35 @@ module vld_tb;
   bit expect_unsupported;
   bit expect_syntax_error;
 
+  // RECORDS BY RULE
+  // A case may leave a run of skipped macroblocks out of rec.hex. Its records belong after record rule_at,
+  // a header record and a vector record a macroblock, from the templates of its info.txt with each header
+  // placed at its own address.
+  bit rule_on;
+  int rule_at;
+  int rule_first_mb;
+  int rule_mbs;
+  int rule_width;
+  logic [96:0] rule_header;
+  logic [96:0] rule_vector;
+
+  function automatic int records_due();
+    return rec_count + (rule_on ? 2 * rule_mbs : 0);
+  endfunction
+
+  function automatic logic [96:0] expected_record(input int index);
+    logic [96:0] word;
+    int address;
+    if (!rule_on || index < rule_at) return rec_mem[index][96:0];
+    if (index >= rule_at + 2 * rule_mbs) return rec_mem[index - 2 * rule_mbs][96:0];
+    if ((index - rule_at) % 2 == 1) return rule_vector;
+    address = rule_first_mb + (index - rule_at) / 2;
+    word = rule_header;
+    word[91:83] = 9'(address % rule_width);
+    word[82:74] = 9'(address / rule_width);
+    return word;
+  endfunction
+
   // info.txt text of key, or "" when absent
   function automatic string info_text(input string name, input string key);
     int handle;
@@ -269,7 +298,20 @@ module vld_tb;
     $readmemh({directory, "stream.hex"}, stream_mem);
     // the rate cases carry no expected outputs: each unit ends with its unit-end record alone
     raw_case = info_text(name, "format") == "raw";
-    if (!raw_case || file_exists({directory, "coef.hex"})) begin
+    rule_on = info_value(name, "rule_macroblocks") > 0;
+    if (rule_on) begin
+      rule_at = info_value(name, "rule_at");
+      rule_first_mb = info_value(name, "rule_first_mb");
+      rule_mbs = info_value(name, "rule_macroblocks");
+      rule_width = info_value(name, "rule_width");
+      if (rule_at < 0 || rule_first_mb < 0 || rule_width <= 0 ||
+          $sscanf(info_text(name, "rule_header"), "%h", rule_header) != 1 ||
+          $sscanf(info_text(name, "rule_vector"), "%h", rule_vector) != 1) begin
+        fail({directory, "info.txt: incomplete rule"});
+      end
+    end
+    // a case with records by rule has no coefficient beats and may leave out coef.hex
+    if (!(raw_case || rule_on) || file_exists({directory, "coef.hex"})) begin
       if (!file_exists({directory, "coef.hex"})) fail({"missing ", directory, "coef.hex"});
       $readmemh({directory, "coef.hex"}, coef_mem);
     end
@@ -461,10 +503,32 @@ module vld_tb;
   int coef_beat_in_macroblock;
   int coef_checked;
   int rec_checked;
+  logic [96:0] rec_want;
+
+  // With rec_hold_max above 0, m_axis_rec_tready is held low for rec_hold_min to rec_hold_max cycles at a time,
+  // with one to eight cycles high in between.
+  int rec_hold_min;
+  int rec_hold_max;
+  int rec_hold_left;
+  int rec_open_left;
 
   always @(posedge clk) begin
     m_axis_coef_tready <= !sink_stall && (coef_ready_pct >= 100 || int'($urandom_range(99)) < coef_ready_pct);
-    m_axis_rec_tready <= !sink_stall && (rec_ready_pct >= 100 || int'($urandom_range(99)) < rec_ready_pct);
+    if (rec_hold_max > 0) begin
+      if (rec_hold_left == 0 && rec_open_left == 0) begin
+        rec_hold_left = int'($urandom_range(rec_hold_max, rec_hold_min));
+        rec_open_left = int'($urandom_range(8, 1));
+      end
+      if (rec_hold_left > 0) begin
+        rec_hold_left--;
+        m_axis_rec_tready <= 0;
+      end else begin
+        rec_open_left--;
+        m_axis_rec_tready <= !sink_stall;
+      end
+    end else begin
+      m_axis_rec_tready <= !sink_stall && (rec_ready_pct >= 100 || int'($urandom_range(99)) < rec_ready_pct);
+    end
   end
 
   function automatic string coef_difference(input logic [127:0] expected, input logic [127:0] got);
@@ -519,15 +583,18 @@ module vld_tb;
     if (reset_acted && m_axis_rec_tvalid && m_axis_rec_tready) begin
       if (!check_on) begin
         fail("record while the bench expects none");
-      end else if (rec_got >= rec_count) begin
-        fail($sformatf("extra record %0d (case %s has %0d): kind %0d tdata %h", rec_got, case_name, rec_count,
+      end else if (rec_got >= records_due()) begin
+        fail($sformatf("extra record %0d (case %s has %0d): kind %0d tdata %h", rec_got, case_name, records_due(),
                        m_axis_rec_tdata[95:92], m_axis_rec_tdata));
-      end else if ({m_axis_rec_tlast, m_axis_rec_tdata} != rec_mem[rec_got][96:0]) begin
-        fail($sformatf("record %0d of case %s: expected tlast %0d kind %0d tdata %h, got tlast %0d kind %0d tdata %h",
-                       rec_got, case_name, rec_mem[rec_got][96], rec_mem[rec_got][95:92], rec_mem[rec_got][95:0],
-                       m_axis_rec_tlast, m_axis_rec_tdata[95:92], m_axis_rec_tdata));
+      end else begin
+        rec_want = expected_record(rec_got);
+        if ({m_axis_rec_tlast, m_axis_rec_tdata} != rec_want) begin
+          fail($sformatf("record %0d of case %s: expected tlast %0d kind %0d tdata %h, got tlast %0d kind %0d tdata %h",
+                         rec_got, case_name, rec_want[96], rec_want[95:92], rec_want[95:0], m_axis_rec_tlast,
+                         m_axis_rec_tdata[95:92], m_axis_rec_tdata));
+        end
       end
-      rec_cycle[rec_got] = cycle;
+      if (rec_got < REC_MAX) rec_cycle[rec_got] = cycle;
       rec_checked++;
       rec_got++;
     end
@@ -546,6 +613,7 @@ module vld_tb;
   // Resets are registered once at their ports, so a port may still take a transfer at the first edge that sees
   // its reset low, and is checked from the next edge on.
   bit rst_n_q;
+  bit rst_n_axil_q;         // rst_n as the last axil_clk edge saw it
   bit pwr_sw_rst_n_q;
   bit s_axil_aresetn_q;
   int core_reset_tail;
@@ -577,7 +645,7 @@ module vld_tb;
         end
       end
       if (axil_clk) begin
-        if (!rst_n_q && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        if (!rst_n_axil_q && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
           fail("AXI4-Lite ready high while rst_n is low");
         end
         if (!s_axil_aresetn_q && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
@@ -612,6 +680,7 @@ module vld_tb;
     pwr_sw_rst_n_q = pwr_sw_rst_n;
     sleep_req_q = pwr_sleep_req;
     if (axil_clk) s_axil_aresetn_q = s_axil_aresetn;
+    if (axil_clk) rst_n_axil_q = rst_n;
   end
 
   // AXI4-LITE MASTER
@@ -838,11 +907,11 @@ module vld_tb;
   task automatic wait_outputs(input int timeout, input string what);
     int start;
     start = cycle;
-    while (coef_got < coef_count || rec_got < rec_count) begin
+    while (coef_got < coef_count || rec_got < records_due()) begin
       @(negedge clk);
       if (cycle - start > timeout) begin
         fail($sformatf("%s: case %s gave %0d of %0d coefficient beats and %0d of %0d records in %0d cycles (%0d of %0d stream beats accepted)",
-                       what, case_name, coef_got, coef_count, rec_got, rec_count, timeout, source_accepted,
+                       what, case_name, coef_got, coef_count, rec_got, records_due(), timeout, source_accepted,
                        stream_count));
       end
     end
@@ -880,7 +949,8 @@ module vld_tb;
     load_firmware(image_of_case());
     if (source_accepted != 0) fail({name, ": stream beat accepted before FW_VALID was set"});
     write_ctrl(CTRL_FW_VALID);
-    wait_outputs(decode_timeout() * (gap_pct + ready_pct < 200 ? 4 : 1), name);
+    wait_outputs(decode_timeout() * (gap_pct + ready_pct < 200 ? 4 : 1) + (rec_hold_max > 0 ? rec_count * rec_hold_max : 0),
+                 name);
     check_counts(expect_mbs, expect_units, name);
     check_events(name);
   endtask
@@ -1049,6 +1119,17 @@ module vld_tb;
     wait_outputs(4 * decode_timeout(), "mpeg2_residual");
     check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_residual");
     axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_UNSUPPORTED | EVENT_SYNTAX_ERROR, "mpeg2_residual: EVENTS");
+
+    // a 4:2:2 sequence whose quant matrix extensions load the chroma matrices, from its sequence header on
+    mbs += expect_mbs;
+    units += expect_units;
+    axil_write(ADDR_EVENTS, 32'h7);
+    load_case("mpeg2_chroma_matrices");
+    check_restart();
+    source_restart(0);
+    wait_outputs(4 * decode_timeout(), "mpeg2_chroma_matrices");
+    check_counts(mbs + expect_mbs, units + expect_units, "mpeg2_chroma_matrices");
+    check_events("mpeg2_chroma_matrices");
   endtask
 
   task automatic run_h264_p();
@@ -1531,6 +1612,18 @@ module vld_tb;
     check_counts(mbs + expect_mbs, units + expect_units, "after the filler unit");
   endtask
 
+  // BACK-PRESSURE
+  // Then records held back for 100 to 1,500 cycles at a time, so that a unit-end record waits while the
+  // units after it end.
+  task automatic run_backpressure();
+    decode_case("dc_after_dense", 30, 50);
+    rec_hold_min = 100;
+    rec_hold_max = 1500;
+    decode_case("held_unit_ends", 0, 100);
+    decode_case("held_unit_ends_mpeg2", 0, 100);
+    rec_hold_max = 0;
+  endtask
+
   // FIRMWARE RELOAD
   task automatic run_fw_reload();
     logic [1:0] response;
@@ -1612,6 +1705,66 @@ module vld_tb;
     if (!expect_syntax_error) fail("case microcode has no unit with status 2");
     axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, EVENT_SYNTAX_ERROR, "microcode: EVENTS.SYNTAX_ERROR");
     axil_expect(ADDR_EVENTS, EVENT_OVERRUN, EVENT_OVERRUN, "microcode: EVENTS.OVERRUN after a field past the end");
+
+    // UNITEND 1 AFTER A MACROBLOCK WITH STATUS 2
+    // The first unit of the loop count case alone; the long_counts run takes the rest.
+    write_ctrl(0);
+    wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "stop before the loop count case");
+    status_two_unit();
+  endtask
+
+  // The first unit of case loop_counts sends a header with status 2 and ends with UNITEND 1, which must set
+  // SYNTAX_ERROR alone. EVENTS is read before the second unit is offered.
+  task automatic status_two_unit();
+    int start;
+    load_case("loop_counts");
+    load_firmware({cases_dir, "loop_counts/image.hex"});
+    axil_write(ADDR_EVENTS, 32'hF);
+    pwr_sw_rst_n <= 0;
+    cycles(10);
+    pwr_sw_rst_n <= 1;
+    check_restart();
+    source_restart(0);
+    source_limit = 1;
+    write_ctrl(CTRL_FW_VALID);
+    start = cycle;
+    while (rec_got < rec_prefix(1)) begin
+      @(negedge clk);
+      if (cycle - start > decode_timeout()) fail("loop_counts: no unit-end record for the unit with status 2");
+    end
+    cycles(100);
+    if (rec_got != rec_prefix(1)) fail("loop_counts: records beyond the first unit before the second was offered");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, 32'hF, "loop_counts: EVENTS after UNITEND 1 of a unit with status 2");
+  endtask
+
+  // LONG COUNTS
+  // Runs of more than 65,535: an 8K-class P slice whose data is one skip run, with its records by rule, then
+  // LOOP counts from a register. Too long for the sign-off's runs, so tb/run.sh runs it on its own.
+  task automatic run_long_counts();
+    int start;
+    reset_all();
+    load_case("long_skip_run");
+    if (!rule_on || rule_mbs < 65536) fail("case long_skip_run has no skip run beyond 16 bits");
+    check_restart();
+    source_restart(0);
+    load_firmware(image_of_case());
+    write_ctrl(CTRL_FW_VALID);
+    start = cycle;
+    watchdog_cycles = cycle + 1000000 + 40 * rule_mbs;
+    wait_outputs(40 * rule_mbs, "long_skip_run");
+    check_counts(expect_mbs, expect_units, "long_skip_run");
+    check_events("long_skip_run");
+    $display("long_skip_run: %0d records, %0d of them by rule, in %0d cycles", rec_got, 2 * rule_mbs, cycle - start);
+
+    reset_all();
+    status_two_unit();
+    start = cycle;
+    watchdog_cycles = cycle + 2000000;
+    source_limit = stream_count;
+    wait_outputs(1500000, "loop_counts");
+    check_counts(expect_mbs, expect_units, "loop_counts");
+    axil_expect(ADDR_EVENTS, EVENT_SYNTAX_ERROR, 32'hF, "loop_counts: EVENTS after the loop counts");
+    $display("loop_counts: %0d records in %0d cycles", rec_got, cycle - start);
   endtask
 
   // DAMAGED STREAMS
@@ -2022,6 +2175,113 @@ module vld_tb;
     check_restart();
     source_restart(0);
     wait_outputs(decode_timeout(), "short case after register tests");
+
+    // RST_N IN THE COMMIT HANDSHAKE
+    // last, as it loads an image of its own
+    commit_across_reset();
+  endtask
+
+  // The case's own image waits at NEXTUNIT while word 300 is offered with bit 0 changed, and rst_n falls a
+  // number of clk cycles after the UC_DATA_HI write is offered, for 10 cycles. The commit must be refused
+  // with nothing written or accepted with the word written. A unit after the reset runs word 300, whose
+  // record tells which word is in the microcode. A word written is put back while the sequencer is stopped.
+  localparam int COMMIT_WORD = 300;
+
+  task automatic commit_across_reset();
+    logic [1:0] response;
+    logic [31:0] address;
+    logic [31:0] events;
+    logic [63:0] original;
+    logic [63:0] changed;
+    logic [96:0] kept_record;
+    logic [96:0] changed_record;
+    int refused;
+    int written;
+    load_case("commit_word");
+    if (info_value("commit_word", "commit_word") != COMMIT_WORD ||
+        $sscanf(info_text("commit_word", "changed_record"), "%h", changed_record) != 1) begin
+      fail({cases_dir, "commit_word/info.txt: no record for a changed word 300"});
+    end
+    kept_record = rec_mem[0][96:0];
+    if (kept_record == changed_record) fail("case commit_word: word 300 changed gives the same record");
+    load_firmware({cases_dir, "commit_word/image.hex"});
+    original = fw_mem[COMMIT_WORD][63:0];
+    changed = original ^ 64'h1;
+    write_ctrl(ctrl_value | CTRL_FW_VALID);
+    refused = 0;
+    written = 0;
+    for (int spacing = 1; spacing <= 16; spacing++) begin
+      wait_status(STATUS_RUNNING, STATUS_RUNNING, 20000, "running before a commit across rst_n");
+      axil_write(ADDR_UC_ADDR, COMMIT_WORD);
+      axil_write(ADDR_UC_DATA_LO, changed[31:0]);
+      fork
+        axil_write_response(ADDR_UC_DATA_HI, changed[63:32], response);
+        begin
+          // seen one clk cycle after the drive point that offers it
+          do @(negedge clk); while (!(s_axil_wvalid && s_axil_awaddr == ADDR_UC_DATA_HI));
+          cycles(spacing - 1);
+          rst_n <= 0;
+          cycles(10);
+          rst_n <= 1;
+        end
+      join
+      axil_read(ADDR_UC_ADDR, address);
+      axil_read(ADDR_EVENTS, events);
+      if (response == RESP_SLVERR) begin
+        if (address[8:0] != COMMIT_WORD || !events[3]) begin
+          fail($sformatf("commit with rst_n %0d cycles after the offer: SLVERR, but UC_ADDR %0d, EVENTS %h",
+                         spacing, address[8:0], events));
+        end
+        rec_mem[0][96:0] = kept_record;
+      end else if (response == RESP_OKAY) begin
+        if (address[8:0] != COMMIT_WORD + 1 || events[3]) begin
+          fail($sformatf("commit with rst_n %0d cycles after the offer: OKAY, but UC_ADDR %0d, EVENTS %h",
+                         spacing, address[8:0], events));
+        end
+        rec_mem[0][96:0] = changed_record;
+      end else begin
+        fail($sformatf("commit with rst_n %0d cycles after the offer gave response %0d", spacing, response));
+      end
+
+      // the unit after the reset runs word 300
+      if (response == RESP_OKAY) begin
+        case_name = $sformatf("commit_word, OKAY with rst_n %0d cycles after the offer, so word %0d changed",
+                              spacing, COMMIT_WORD);
+      end else begin
+        case_name = $sformatf("commit_word, SLVERR with rst_n %0d cycles after the offer, so word %0d kept",
+                              spacing, COMMIT_WORD);
+      end
+      check_restart();
+      source_restart(0);
+      wait_outputs(decode_timeout(), "commit across rst_n");
+      check_counts(expect_mbs, expect_units, "commit across rst_n");
+
+      if (response == RESP_SLVERR) begin
+        refused++;
+        axil_write(ADDR_EVENTS, EVENT_UCODE_REFUSED);
+      end else begin
+        written++;
+        write_ctrl(ctrl_value & ~CTRL_FW_VALID);
+        wait_status(STATUS_STOPPED, STATUS_STOPPED, 20000, "stop to put word 300 back");
+        axil_write(ADDR_UC_ADDR, COMMIT_WORD);
+        axil_write(ADDR_UC_DATA_LO, original[31:0]);
+        axil_write(ADDR_UC_DATA_HI, original[63:32]);
+        write_ctrl(ctrl_value | CTRL_FW_VALID);
+      end
+    end
+
+    // word 300 put back
+    rec_mem[0][96:0] = kept_record;
+    case_name = "commit_word after the sweep, so word 300 put back";
+    pwr_sw_rst_n <= 0;
+    cycles(10);
+    pwr_sw_rst_n <= 1;
+    check_restart();
+    source_restart(0);
+    wait_outputs(decode_timeout(), "after the commits across rst_n");
+    axil_expect(ADDR_EVENTS, 0, 32'hF, "EVENTS after the commits across rst_n");
+    $display("axil: rst_n 1 to 16 cycles after a commit offered while running: %0d refused, %0d written", refused,
+             written);
   endtask
 
   // a write of UC_DATA_LO and its read, each response held low-ready for four axil_clk cycles
@@ -2125,6 +2385,11 @@ module vld_tb;
     sink_stall = 0;
     coef_ready_pct = 100;
     rec_ready_pct = 100;
+    rec_hold_min = 0;
+    rec_hold_max = 0;
+    rec_hold_left = 0;
+    rec_open_left = 0;
+    rule_on = 0;
     rate_on = 0;
     sleep_watch = 0;
     fill_watch = 0;
@@ -2132,6 +2397,7 @@ module vld_tb;
     background_idle = 1;
     axil_busy = 0;
     rst_n_q = 0;
+    rst_n_axil_q = 0;
     pwr_sw_rst_n_q = 0;
     s_axil_aresetn_q = 0;
     core_reset_tail = 0;
@@ -2177,10 +2443,11 @@ module vld_tb;
       "h264_p": run_h264_p();
       "resets": run_resets();
       "sleep": run_sleep();
-      "backpressure": decode_case("dc_after_dense", 30, 50);
+      "backpressure": run_backpressure();
       "fw_reload": run_fw_reload();
       "axil": run_axil();
       "damaged": run_damaged();
+      "long_counts": run_long_counts();
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin

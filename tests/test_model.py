@@ -18,6 +18,11 @@ from model.outputs import read_stream_hex, read_words                    # noqa:
 CASES = os.path.join(ROOT, "tests", "cases")
 
 
+def case_info(path):
+    with open(os.path.join(path, "info.txt")) as handle:
+        return dict(line.rstrip("\n").split(" ", 1) for line in handle if " " in line)
+
+
 def bits_of(writer):
     return "".join(str(bit) for bit in writer.bits)
 
@@ -323,8 +328,45 @@ class CaseTest(unittest.TestCase):
             with self.subTest(case=name):
                 units = read_stream_hex(os.path.join(path, "stream.hex"))
                 output = decode_units(units)
-                self.assertEqual(output.records, read_words(os.path.join(path, "rec.hex"), 25))
-                self.assertEqual(output.beats, read_words(os.path.join(path, "coef.hex"), 33))
+                records = read_words(os.path.join(path, "rec.hex"), 25)
+                info = case_info(path)
+                if "rule_macroblocks" in info:
+                    records = streamgen.expand_rule(records, info)
+                    self.assertFalse(os.path.exists(os.path.join(path, "coef.hex")))
+                    self.assertEqual(output.beats, [])
+                else:
+                    self.assertEqual(output.beats, read_words(os.path.join(path, "coef.hex"), 33))
+                self.assertEqual(output.records, records)
+
+    def test_rule_is_checked(self):
+        """A record of the run that breaks its rule must stop the generator."""
+        result, _ = streamgen.build("long_skip_run")
+        records = list(result.expect.records)
+        at = result.rule["at"] + 2 * 4096
+        records[at] = (records[at][0], records[at][1] ^ 1 << 59)
+        with self.assertRaises(SystemExit):
+            streamgen.cut_rule(records, result.rule)
+        kept, header, vector = streamgen.cut_rule(result.expect.records, result.rule)
+        self.assertEqual(len(kept) + 2 * result.rule["macroblocks"], len(result.expect.records))
+
+    def test_commit_word(self):
+        """The commit case's image sends its own records, and the changed record once word 300 has bit 0
+        changed, on the instruction-set simulator."""
+        from fw import iss
+        path = os.path.join(CASES, "commit_word")
+        info = case_info(path)
+        word = int(info["commit_word"])
+        image = iss.read_image(os.path.join(path, "image.hex"))
+        units = read_stream_hex(os.path.join(path, "stream.hex"))
+        records = read_words(os.path.join(path, "rec.hex"), 25)
+        changed = int(info["changed_record"], 16)
+        changed = (changed >> 96, changed & ((1 << 96) - 1))
+        self.assertNotEqual(records[0], changed)
+        for flip, first in ((0, records[0]), (1, changed)):
+            with self.subTest(flip=flip):
+                machine = iss.Machine(image[:word] + [image[word] ^ flip] + image[word + 1:], units)
+                machine.run()
+                self.assertEqual(machine.records, [first] + records[1:])
 
     def test_rate_streams(self):
         for name, reader_field in (("eg_rate", lambda reader, table: reader.ue()),
