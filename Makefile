@@ -223,8 +223,8 @@ signoff: finish picture views
 
 # DRC DRAWS
 # The drc check judges a draw of 50 of the die's 247 windows in a run, and --seed draws others. With the draw
-# of a run without a seed, these seeds together judged every window of release 1.1's layout as built at eight
-# threads (runs/eco_1.1.rst, DRC windows). Each draw runs with its own output folder, DRC_LANES side by side
+# of a run without a seed, these seeds together judged every window of release 1.1's layout, on the die that
+# the block keeps (runs/eco_1.1.rst, DRC windows). Each draw runs with its own output folder, DRC_LANES side by side
 # at two cores each (about 16 minutes a draw); the target fails if a draw fails, or if scripts/drc_windows.py
 # finds a window that no draw judged.
 DRC_SEEDS := 16 18 106 108 114 117 120 121 123 124 128 129 131 132 134 136 139 143 145 148 149 150 155 156 174 186 187 188 190 191 203 216 219 228 239 245 283 291 327 353 365 410
@@ -402,14 +402,14 @@ signoff-ci:
 
 # DERIVATIVE vld_wide
 # The lock, design, bench, coverage and mutants of its sign-off; in its tree, the model's self-test (which
-# writes every case again and compares it with the tree's), the firmware check with its failing-input test
-# and the motion-vector unit's bench. Every part runs, and any failing fails the step.
+# writes every case again and compares it with the tree's), the firmware check with its failing-input test,
+# the motion-vector unit's bench and the extra bench. Every part runs, and any failing fails the step.
 .PHONY: wide-function-ci wide-flow-ci wide-model-test wide-fw-check wide-unit-bench
 wide-function-ci: wide-design
 	@status=0; \
 	signoff run signoff/vld_wide.toml --only lock,design,bench,coverage,mutants --out $(WIDE)/signoff/ci -j $(THREADS) \
 	    || status=1; \
-	for target in wide-model-test wide-fw-check wide-unit-bench; do \
+	for target in wide-model-test wide-fw-check wide-unit-bench wide-extra-bench; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
 	done; \
 	exit $$status
@@ -422,6 +422,11 @@ wide-fw-check: wide-source
 
 wide-unit-bench: wide-source
 	cd $(WIDE_SRC) && UNIT_BUILD=$(CURDIR)/$(WIDE)/unit tb/unit/run_mv.sh 2
+
+# The extra bench: the locked bench's runs with the cases of the mends of release 2.0.1 added to six of them.
+.PHONY: wide-extra-bench
+wide-extra-bench: wide-source
+	cd $(WIDE_SRC) && BENCH_BUILD=$(CURDIR)/$(WIDE)/extra_bench tb/run.sh --extra
 
 # Its flow through placement with the checks of the placed design and their failing inputs, the proof of
 # the placed netlist against its RTL, and the early sign-off of the placed DEF.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/run.sh [--simulator] [--faults] [--no-build] [TEST ...]
+# usage: tb/run.sh [--simulator] [--faults] [--no-build] [--extra] [TEST ...]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,11 +7,14 @@ tests_default="workload rates coef_rate mpeg2 h264_p resets sleep backpressure f
 mode=verilator
 faults=0
 rebuild=1
+top=vld_wide_tb
 while [ $# -gt 0 ]; do
   case $1 in
     --simulator) mode=simulator ;;  # four-state simulator of tools/
     --faults) faults=1 ;;           # each run on a case with one bit changed must fail
     --no-build) rebuild=0 ;;        # the bench built last time
+    --extra) top=vld_wide_extra_tb  # the extra bench, which adds the cases of the mends to six runs
+             tests_default="mpeg2 h264_p backpressure fw_reload axil isa" ;;
     *) break ;;
   esac
   shift
@@ -19,18 +22,22 @@ done
 tests="${*:-$tests_default}"
 # BENCH_BUILD puts the build elsewhere, so that several benches can be built side by side.
 build=${BENCH_BUILD:-build/tb}/$mode
+[ $top = vld_wide_tb ] || build=$build/$top
 mkdir -p "$build"
 
 # FILE LIST
 # BENCH_CASES names another cases folder, which the bench then reads unless +cases= is given.
-python3 - "$build/files.f" <<'EOF' || exit 1
+python3 - "$build/files.f" "$top" <<'EOF' || exit 1
 import json, os, sys
 design = json.load(open("design.json"))
 bench = design["bench"]
 lines = [f"-I{path}" for path in design.get("inc") or []] + [f"-I{path}" for path in bench.get("inc") or []]
 if os.environ.get("BENCH_CASES"):
     lines.append('+define+VLD_CASES=\\"%s/\\"' % os.environ["BENCH_CASES"].rstrip("/"))
-lines += design["files"] + [path for path in bench["files"] if path not in design["files"]]
+files = [path for path in bench["files"] if path not in design["files"]]
+if sys.argv[2] != bench["top"]:
+    files = [f"tb/{sys.argv[2]}.sv" if path == f"tb/{bench['top']}.sv" else path for path in files]
+lines += design["files"] + files
 open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 EOF
 
@@ -39,7 +46,7 @@ start=$(date +%s.%N)
 if [ $mode = verilator ] && [ $rebuild = 1 ]; then
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-      --top-module vld_wide_tb --Mdir "$build/obj" -o bench -f "$build/files.f" > "$build/build.log" 2>&1; then
+      --top-module $top --Mdir "$build/obj" -o bench -f "$build/files.f" > "$build/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/build.log"
     echo "BUILD FAIL (see $build/build.log)"
     exit 1
@@ -53,7 +60,7 @@ run_one() {
   if [ $mode = verilator ]; then
     "$build/obj/bench" +verilator+seed+${BENCH_SEED:-1} ${BENCH_PLUSARGS:-} "$@" +period_ns=1
   else
-    tools/bench_sim.sh "$build/files.f" vld_wide_tb "$@" +period_ns=1
+    tools/bench_sim.sh "$build/files.f" $top "$@" +period_ns=1
   fi
 }
 
