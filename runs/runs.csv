@@ -66,3 +66,15 @@ clock tree by read arrivals vld_wide,3a9b987,sign-off slack and clocks,func and 
 closing make signoff vld,a0842ec,sign-off,func and sleep,SS,18.7,0,45.3,0,0,6066,40590,release_2.0.rst
 closing make signoff vld_eco,a0842ec,sign-off,func and sleep,SS,0.5,0,14.9,0,0,6182,41756,release_2.0.rst
 closing make signoff vld_wide,a0842ec,sign-off,func and sleep,SS,39.3,0,42.6,0,0,6657,44143,release_2.0.rst
+block density 0.60,0ff8fab,global route after repair,func,SS,4.3,0,15.0,1,,,38897,release_1.2.rst
+block M3 adjustment 0.10,0ff8fab,global route after repair,func,SS,3.3,0,14.9,1,,,,release_1.2.rst
+block padding 2 every cell,0ff8fab,global route after repair,func,SS,7.9,0,15.0,1,,,39201,release_1.2.rst
+block padding 2 register file,0ff8fab,global route after repair,func,SS,14.2,0,15.0,1,,,39558,release_1.2.rst
+block density 0.58,0ff8fab,eco,func,SS,7.3,0,14.7,0,0,,38840,release_1.2.rst
+block density 0.59,ed2fb77,eco,func,SS,15.4,0,16.8,0,0,,39016,release_1.2.rst
+block first sign-off,ed2fb77,sign-off slack and clocks,func and sleep,SS,22.6,0,15.3,0,0,6102,,release_1.2.rst
+block clusters 40 um,dccab59,eco,func,SS,17.8,0,17.5,0,0,,,release_1.2.rst
+closing make signoff vld,4bafca3,sign-off,func and sleep,SS,25.4,0,41.8,0,0,6240,42542,release_1.2.rst
+closing make signoff vld,4bafca3,sign-off,func and sleep,FF,169.5,0,16.7,0,0,6240,42542,release_1.2.rst
+closing make signoff vld_wide,4bafca3,sign-off,func and sleep,SS,31.8,0,37.2,0,0,6846,46021,release_1.2.rst
+closing make signoff vld_wide,4bafca3,sign-off,func and sleep,FF,191.6,0,16.2,0,0,6846,46021,release_1.2.rst

@@ -15,35 +15,67 @@ Registers by unit: front end blue, sequencer red, table engine purple, coefficie
 unit orange, always-on part magenta, other switched cells and added buffers grey; macros outlined. The die is
 185.166 x 123.930 um, with the always-on area along the south edge east of the table macros.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit f50cc54: the design, flow and checks of commit 13b1be1 with the documents and records
-of its closing run. It decodes every H.264 level of an 8-bit stream, -32,768 to 32,767, with a
-`level_prefix` of up to 19 (release 1.0 took 18 or more as a fault), and `ID` reads 0x564C4402. The change is
-a functional ECO on release 1.0's routed database: release 1.0's RTL and flow are unchanged, so `make` still
-rebuilds its layout, and the RTL, model and test changes are the patches in eco/, which `make` applies to a
-copy and places and routes on that database. Its sign-off configuration is signoff/vld_eco.toml, with the same
-locked limits, a frozen table against release 1.0's layout and the ECO's own goals. `signoff run
-signoff/vld_eco.toml --release` on that commit, after its closing run's build, gave **SIGNOFF PASS** (32 checks
-passed, with the record check against runs/signoff.csv, 25 of 25, the goals and all six faults; antenna and
-levels not applicable). Later commits change only documents, run records and the make target that repeats
-the DRC draws (`make drc-draws`). The run record is
-runs/eco_1.1.rst: the cause, the change, the failing cases before and after, the layouts tried, the frozen
-figures, a before-and-after table and the DRC draws.
+Release 1.2 is the commit that first brings this section: the design, flow and checks of commit 4bafca3 with
+the documents and records of its closing run. It mends five defects of release 1.1, each with a test that
+fails on the sources before the mend and passes after it:
 
-![Placement of the ECO against release 1.0](doc/placement_eco.png)
+- a unit-end record that waited for the record receiver was rewritten by the next unit's UNITEND, so it left
+  with the later unit's first 32 bits and status;
+- LOOP took 16 bits of a register count, so an H.264 skip run of 65,536 or more in an 8K P slice was cut;
+- a commit refused while the sequencer ran was answered OKAY, with UC_ADDR moved and no UCODE_REFUSED, when
+  `rst_n` fell within its handshake;
+- a unit-end record sent with status 2 also set UNSUPPORTED;
+- the MPEG-2 image's matrix routine masked once, after its loop, so the chroma matrices of a quant matrix
+  extension left with stray bits in their records (the image keeps 512 of 512 words).
 
-The ECO's placement (`make signoff` draws it): cells that it added red, release cells that it resized blue,
-release cells grey; no release cell moved. Most added cells lie in one cluster near the middle of the die.
+The hand-off's UPF is now written from the final netlist and DEF, with the flat netlist's names and every
+VDD_SW instance in PD_SW, and the new own check `make upf-check` loads it against vld_pg.v. The interface,
+the encoding and `ID` (0x564C4402) are release 1.1's. The run record is runs/release_1.2.rst: causes, tests
+before and after, the layouts tried and the closing run.
 
-## Release 1.0
+Release 1.1's change, an ECO on release 1.0's routed layout, now stands in the sources, and the block is
+synthesized, placed and routed whole from them at the frozen outline, so release 1.2 is a new layout of the
+level `vld`. Three flow settings changed for it: the switched scan chains are balanced within one flop (527
+and 528 flops, where the specification asks for 1%), the placement density is 0.59 (at 0.60 one M3 edge
+beside the sequencer's register file stayed over capacity), and the clock tree's sink clusters span at most
+40 um (a cluster of 48 um gave 63 ps of clock slew at TT, over the limit of 60). The ECO's scripts and patches
+(flow/eco.mk, flow/eco*.tcl, eco/, signoff/vld_eco.toml) stay in the tree, outside the build and CI. They run
+at commit 5b79f1f, whose `make signoff` rebuilds releases 1.0, 1.1 and 2.0.
 
-Release 1.0 is commit a22f540: the design, flow and checks of commit 581e188 with the documents and records of
-its closing run. `signoff run signoff/vld.toml --release` on that commit gave **SIGNOFF PASS** (30 checks
-passed, with the record, the goals and all four faults of this design). Its run record is
-runs/release_1.0.rst.
+The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 4bafca3: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
+record check not applicable to a run that writes it, with every own check of both layouts passing, `upf-check`
+among them. The release runs, `signoff run signoff/vld.toml --release` and `signoff run signoff/vld_wide.toml
+--release` on the release commit after that build, follow.
 
-## Release 2.0: the derivative vld_wide
+| target | limit | release 1.2 (closing run of 4bafca3) | release 1.1 (closing run of 13b1be1) |
+|---|---|---|---|
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +25.4 / +120.1 / +169.5 ps, TNS 0 | +0.5 / +114.3 / +167.8 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,261.2 ps | +3,616.1 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +41.8 / +25.4 / +16.7 ps | +14.9 / +7.5 / +2.4 ps |
+| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 267 ps, `axil_clk` 148 ps, skew 56.3 ps, port skew 26.9 ps in `func` (34.7 ps in `shift`) | `clk` 269 ps, `axil_clk` 143 ps, skew 35.3 ps, port skew 21.3 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 330.1 ps (macro pins 285.3), `axil_clk` 160.4 ps; port registers spread 34.4 ps and 1.7 ps about their means | `clk` 314.0 ps, `axil_clk` 157.0 ps |
+| clock slew at the registers, TT | at most 60 ps | 34.7 ps | not recorded |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.35% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
+| power of the workload's steady state (TT) | | 81.82 mW, of which macros 74.02 mW | 82.14 mW, of which macros 74.03 mW |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 247 windows); LVS as release 1.1; 0 router violations, 0 overflow | 0 in each of 43 draws, which together judged all 247 windows; 0 router violations |
+| cells | at most 100,000 (estimate 50,000) | 30,578 synthesized (sign-off's count), 42,542 placed and routed | 30,419 synthesized, 41,756 placed and routed |
+| outline (locked goal) | die at most 22,950 um2 | 185.166 x 123.930 um = 22,948 um2 (frozen); 61.0% final | the same; 60.7% final |
+| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
+| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
+| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
+| coverage of lines and branches | at least 90% | 99.42%, 98.43% | 99.4%, 98.2% |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw) | 27 of 30, 18 of 20 |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 4 of 4 in the closing run (two more only at release) | 24 of 24; 4 of 4 |
+| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | | PASS; 16 chains (127, 16, 527, 13 x 528 flops), 0 wrong bits; 291 clamps; UPF: 101,312 instances on their domains' supplies; SLVT 14.7% | PASS but UPF (no check); 16 chains (126, 16, 13 x 524, 515 flops); 291 clamps; SLVT 15.1% |
+| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 3.5 ps | PASS at SS, TT and FF |
+
+Every release 1.2 figure comes from the closing run. The SRAM macros have typical views only, so timing, power
+and drop are estimates.
+
+## Release 2.0.1: the derivative vld_wide
 
 `vld_wide` is the block's first derivative, for the next SoC: twice the microcode (1,024 x 64 in four
 fakeram_256x64) and a 256-bit above-row context (512 x 256 in four fakeram_256x128), sixteen macros in all,
@@ -53,30 +85,41 @@ active references, I_PCM in I and P slices, and checks MPEG-2 header units for s
 unsupported, with status 1: B, SP and SI slices, CABAC, the 8x8 transform, field and MBAFF coding, H.264 chroma
 formats other than 4:2:0, weighted prediction, reference list modification, adaptive reference marking and
 scaling matrices. Its ports, modes, budgets and peak workload are `vld`'s; `UC_ADDR` is [9:0] and `ID` reads
-0x564C5702. The released levels are untouched: the derivative's own files stand whole under wide/ and
-tests/cases/wide/, and make lays them over release 1.1's patched copy in build/wide/src, so the derivative
-carries release 1.1's level fix. Its documents are the derivative's specification (doc/specification_wide.rst),
-floorplan note (doc/floorplan_wide.rst) and integration notes (doc/integration_wide.rst).
+0x564C5702. The derivative's own files stand whole under wide/ and tests/cases/wide/, and make lays them over
+the block's sources in build/wide/src. Its documents are the derivative's specification
+(doc/specification_wide.rst), floorplan note (doc/floorplan_wide.rst) and integration notes
+(doc/integration_wide.rst).
 
-Release 2.0 is commit 9614722: the design, flow and checks of commit a0842ec with the documents and records
-of its closing run, and the make target that runs the DRC draws in parts. Later commits change only documents
-and run records. The RTL froze at commit 9891e41 and the outline at 1c07708, and the outline is a goal of
-the locked limits (die area at most 35,200 um2). Since the first full pass the clock tree changed
-(commit 3a9b987): the always-on registers of `clk` and the macro clock buffers hang where their read arrivals
-come nearest the switched registers' mean, and `axil_clk` passes a chain of seven buffers at its port, so that
-both clocks reach their registers at about 253 ps at SS. The port registers' spread fell from 49.0 to 17.0 ps
-at sign-off, the tree's skew from 65.5 to 32.2 ps, and the firmware load into the microcode, whose hold
-buffers had made it the worst register path, gained 79 ps of setup slack. The record of that work is
-runs/release_2.0.rst.
+Release 2.0.1 is the same commit as release 1.2. It carries the five mends into the derivative
+(wide/rtl/, wide/fw/mpeg2.asm, whose image keeps 517 of 1,024 words, and its hand-off UPF) and is placed and
+routed again from its tree with release 2.0's floorplan, flow and clock tree; only the balance of its scan
+chains (595 and 596 flops) is new. Its bench, wide/tb/vld_wide_tb.sv, is locked, so the tests of the mends
+stand in an extra bench, wide/tb/vld_wide_extra_tb.sv, which `tb/run.sh --extra` in the derivative's tree and
+CI run. The closing run of commit 4bafca3 gave SIGNOFF PASS at `vld_wide` (29 checks) with every own check.
 
-The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit a0842ec: SIGNOFF PASS at `vld` (29 checks), `vld_eco` (31) and `vld_wide` (29), the lock passing at
-each and the record check not applicable to a run that writes it, with every own check on the ECO's and the
-derivative's layouts and the released levels' netlists, DEFs and GDS bit-identical to release 1.1's. `signoff run
-signoff/vld_wide.toml --release` on commit 9614722, after that build, gave **SIGNOFF PASS** at the release bars
-(30 checks passed, with the lock, the record check against runs/signoff.csv, 44 of 44, the goals and all five
-faults of the derivative; frozen, antenna, rebuilt and levels not applicable). `.ci/run` on a clean clone of
-commit b801a32, with an empty HOME, passed 19 of 19 steps in 10 minutes.
+| target | limit | release 2.0.1 (closing run of 4bafca3) | release 2.0 (closing run of a0842ec) |
+|---|---|---|---|
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +31.8 / +135.5 / +191.6 ps, TNS 0 | +39.3 / +146.2 / +196.7 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,615.5 ps | +3,588.4 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +37.2 / +25.2 / +16.2 ps | +42.6 / +26.5 / +15.1 ps |
+| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 231 ps, `axil_clk` 238 ps, skew 28.2 ps, port skew 13.9 ps in `func` (15.7 ps in `shift`) | `clk` 230 ps, `axil_clk` 237 ps, skew 32.2 ps, port skew 17.0 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 236.0 to 267.6 ps, `axil_clk` 252.1 to 255.3 ps; port registers spread 12.6 ps and 1.9 ps about their means | `clk` 231.7 to 267.3 ps, `axil_clk` 251.9 to 254.2 ps |
+| hold buffers in the final layout | | 5,894 (474.9 um2) | 5,685 (458.5 um2) |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.13% | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.52% |
+| power of the workload's steady state (TT) | | 101.63 mW, of which macros 93.30 mW | 101.54 mW, of which macros 93.30 mW |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 368 windows); LVS as release 2.0; 0 router violations | 0 in each of 43 draws, which together judged all 368 windows; 0 router violations |
+| cells | at most 80,000 | 33,259 synthesized, 46,021 placed (sign-off's count) | 33,093 synthesized, 44,143 placed |
+| outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.7% final | the same; 57.2% final |
+| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
+| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
+| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
+| coverage of lines and branches | at least 90% | 99.44%, 98.48% | 99.44%, 98.48% |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw) | 29 of 30, 19 of 20 |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 in the closing run (two more only at release) | 24 of 24; 3 of 3 |
+| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | as `vld` | PASS; 16 chains (128, 18, 595 and 596 flops), 0 wrong bits; 292 clamps; UPF: 129,417 instances on their domains' supplies; SLVT 16.5% | PASS but UPF (no check); 16 chains (127, 18, 13 x 591, 587 flops); 292 clamps; SLVT 16.9% |
+| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 6.2 ps | PASS at SS, TT and FF; worst port figure 9.4 ps |
+
+Every release 2.0.1 figure comes from the closing run of commit 4bafca3.
 
 ![Placement of the derivative](doc/placement_wide.png)
 
@@ -85,76 +128,81 @@ south edge west of the always-on area, and the four microcode macros in one row 
 facing pairs, each across its own fetch channel. What stands in each context channel, and why, is in the
 floorplan note.
 
-| target | limit | vld_wide, release 2.0 (closing run) | first full pass |
-|---|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +39.3 / +146.2 / +196.7 ps, TNS 0 | +25.4 / +116.0 / +161.3 ps |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,588.4 ps | +3,595.9 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +42.6 / +26.5 / +15.1 ps | +46.0 / +26.9 / +15.1 ps |
-| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 230 ps, `axil_clk` 237 ps, skew 32.2 ps, port skew 17.0 ps | `clk` 230 ps, `axil_clk` 106 ps, skew 65.5 ps, port skew 49.0 ps |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 231.7 to 267.3 ps, `axil_clk` 251.9 to 254.2 ps; port registers within 21.2 and 1.2 ps of their means | `clk` 208.1 to 298.9 ps, `axil_clk` 114.3 to 116.6 ps; 44.7 and 1.2 ps |
-| hold buffers in the final layout | | 5,685 (458.5 um2) | 6,129 (506.2 um2) |
-| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.52% | 2.06%, 1.79%, 1.55% |
-| power of the workload's steady state (TT) | | 101.54 mW, of which macros 93.30 mW | 101.54 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 in each of 43 draws, which together judged all 368 windows; LVS as `vld`; 0 router violations | 0 (74 of 368 windows) |
-| cells | at most 80,000 | 33,093 synthesized, 44,143 placed (sign-off's count) | 33,093 / 44,877 |
-| outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.2% final | the same |
-| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
-| fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
-| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
-| coverage of lines and branches | at least 90% | 99.44%, 98.48% | 99.44%, 98.40% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw); draws 1 to 5 in runs/mutant_draws_wide.rst | 29 of 30, 19 of 20 |
-| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 | the same |
-| own checks: reset, scan shift, sleep simulation, isolation, SLVT share | as `vld` | PASS; 16 chains (127, 18, 13 x 591, 587 flops), 0 wrong bits; 292 clamps; SLVT 16.9% | PASS; SLVT 15.7% |
-| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF; worst port figure 9.4 ps | PASS; 9.1 ps |
+## Earlier releases
 
-Every release figure comes from the closing run on commit a0842ec; the first full pass's are those of its
-sign-off on commit c4b7dea. The SRAM macros have typical views only, so timing, power and drop are estimates.
-The 43 DRC draws ran on a working build equal to the closing run's by hash (runs/release_2.0.rst, DRC windows).
+Release 2.0 (`vld_wide`) is commit 9614722, the design, flow and checks of commit a0842ec. `signoff run
+signoff/vld_wide.toml --release` on that commit gave SIGNOFF PASS (30 checks, the record 44 of 44 and all five
+faults). Since its first full pass the clock tree had changed (commit 3a9b987): the always-on registers of
+`clk` and the macro clock buffers hang where their read arrivals come nearest the switched registers' mean,
+and `axil_clk` passes a chain of seven buffers at its port. Its record is runs/release_2.0.rst, with the 43 DRC
+draws over all 368 windows of its layout.
 
-## Targets and results
+Release 1.1 (`vld_eco`) is commit f50cc54: a functional ECO on release 1.0's routed database that decodes
+every H.264 `level_prefix` up to 19, with `ID` 0x564C4402. Its sign-off configuration signoff/vld_eco.toml
+has a frozen table against release 1.0's layout and the ECO's own goals: at most 400 cells added, 400
+removed, 100 resized, none moved and 1,200 nets routed again. The ECO added 1,458 cells, resized 229 and
+routed 3,222 nets again, so it misses three of these goals, and each miss stands in signoff/pending with its
+figure and cause. Release 1.1 is therefore not signed off against its goals. Its release run gave SIGNOFF
+PASS against goals that had been raised after its layouts (2,000, 400, 400, 0 and 4,186), and no run has
+judged it against the restored ones, since its ECO runs only at commit 5b79f1f. Its record is
+runs/eco_1.1.rst, with the 43 DRC draws over all 247 windows of its layout.
 
-Release 1.0's figures come from its closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 581e188 (SIGNOFF PASS, 29 checks passed; the release run of commit a22f540 gave the same figures).
-Release 1.1's come from the closing run of commit 13b1be1, `make signoff THREADS=8 ROUTE_THREADS=8
-SIGNOFF_FLAGS=--record` on a clean build (release 1.0 rebuilt with the same figures and SIGNOFF PASS, 29
-checks; the ECO; SIGNOFF PASS at `vld_eco`, 31 checks passed, antenna, levels and record not applicable; every
-own check on the ECO's layout passed; runs/eco_1.1.rst). Timing is at the slow (SS), typical and fast (FF) corners with extracted parasitics and 5%
-OCV; the SRAM macros have a typical view only, with a 10% derate, so their timing, power and drop are
-estimates.
+![Placement of the ECO against release 1.0](doc/placement_eco.png)
 
-| target | limit | release 1.0 | release 1.1 (ECO) |
-|---|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +18.7 / +114.2 / +168.7 ps, TNS 0 | +0.5 / +114.3 / +167.8 ps, TNS 0 |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,607.5 ps | +3,616.1 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +45.3 / +26.3 / +15.3 ps | +14.9 / +7.5 / +2.4 ps |
-| clock latency (sign-off, mean at registers, SS) | | `clk` 268 ps, `axil_clk` 142 ps, skew 35.3 ps, port skew 21.3 ps (limit 50 ps) | `clk` 269 ps, `axil_clk` 143 ps, skew 35.3 ps, port skew 21.3 ps |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 313.5 ps (macro pins 282.7), `axil_clk` 156.7 ps; port registers within 21.5 ps and 1.5 ps of their means (2.2% and 0.1% of the period) | `clk` 314.0 ps (macro pins 283.2), `axil_clk` 157.0 ps; port registers within 21.8 ps and 1.6 ps of their means |
-| static IR drop at 1.0 times the workload's steady-state power | 2.4% each (3% at 1.25 times) | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
-| power of the workload's steady state (TT) | | 81.88 mW, of which macros 74.03 mW (2 mW each added) | 82.14 mW, of which macros 74.03 mW |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS connections traced, macros as black boxes | 0 violations in each of 43 draws, which together judged all 247 windows (runs/eco_1.1.rst); LVS as release 1.0 |
-| routing | M1 to M7 signal | 0 router violations, 0 overflow | 0 router violations, 0 overflow |
-| SLVT share (own check) | at most 32% of cells | 12.9% of 40,590 cells | 15.1% of 41,756 cells |
-| cells | at most 100,000 (estimate 50,000) | 30,136 synthesized, 40,590 placed and routed | 30,419 synthesized, 41,756 placed and routed (1,458 added, 292 removed, 229 resized, 0 moved) |
-| outline (locked goal) | die at most 22,950 um2, 3:2 at 52% | die 185.166 x 123.930 um = 22,948 um2 (frozen); 52.5% at the floorplan, 60.2% final | unchanged (frozen); 60.7% final |
-| `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
-| fixed-length fields per 100 cycles | at least 99 | 100.00 | 100.00 |
-| Exp-Golomb fields per 100 cycles | at least 49 | 100.00 | 100.00 |
-| table-coded fields per 100 cycles | at least 49 | 50.00 | 50.00 |
-| coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | 783.67 / 8 = 97.96 |
-| coverage of lines and branches | at least 90% | 99.4%, 98.3% | 99.4%, 98.2% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw); draws 1 to 5 in runs/mutant_draws.rst | 27 of 30, 18 of 20 (default draw) |
-| gate-level runs, synthesized and final netlist | all pass from four starts | 24 of 24 | 24 of 24 |
-| faults of this design | each fails a check | 2 of 2 in the closing run, 4 of 4 in the release run | 4 of 4 in the closing run (two of `vld`, the ECO's two) |
-| four-state reset check (own) | no control output unknown | 3,744 control-output samples known, synthesized and final netlists | 3,744 control-output samples known, synthesized and final netlists |
-| scan shift through every chain (own) | every bit back | 16 chains (126, 16, 13 x 524, 515 flops), 0 wrong bits | 16 chains, the same lengths, 0 wrong bits |
-| sleep simulation of the final netlist (own) | outputs and always-on flops known, a slice after wake matches | 0 unknown output or always-on flop samples over 145 cycles asleep; the short slice after wake gave its 192 beats and 11 records with no firmware reload | 0 unknown samples over 145 cycles asleep; 192 beats and 11 records after wake |
-| isolation (own) | every switched output through a clamp that the UPF names | 291 crossings of the final netlist, each through one of the 291 clamps of the UPF | 291 crossings of the final netlist, each through one of the 291 clamps |
-| hand-off views (own) | timing models within 2% of the period of the block's timing; abstract as the DEF | SS, TT and FF models within the limit (1,032 port and clock figures each); abstract, GDS merge and supply netlist as the DEF | SS, TT and FF models within the limit (1,032 figures each); abstract, GDS merge and supply netlist as the DEF |
-| IR maps of VDD_AON, VDD_SW, VSS (own) | maps from the sign-off drop data | doc/ir/ | made from the ECO's sign-off drop data into the hand-off (build/eco/handoff/ir) |
+The ECO's placement: cells that it added red, release cells that it resized blue, release cells grey; no
+release cell moved.
+
+Release 1.0 (`vld`) is commit a22f540, the design, flow and checks of commit 581e188. `signoff run
+signoff/vld.toml --release` on that commit gave SIGNOFF PASS (30 checks, the record, the goals and all four
+faults). Its record is runs/release_1.0.rst, with its figures.
 
 ## Status
 
-Closed:
+Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`), closed:
+
+- The four RTL mends in rtl/ and wide/rtl/ (commit 0ff8fab): the unit-end record's capture waits for the
+  record path, LOOP counts are 32 bits in both copies of the loop stack, the register file keeps a commit's
+  refusal as seen with the acknowledge, and the unit-end events follow the record's sent status.
+- The MPEG-2 matrix routine of both images (commit caa1852), within their word counts; the images are named
+  in the firmware notes.
+- A test for each mend in the block's bench (cases in tests/cases/, the long counts in the run `long_counts`)
+  and in the derivative's extra bench (cases in tests/cases/wide/), each seen to fail on the sources before
+  the mends (commit d14b440) and to pass after them (runs/release_1.2.rst, Tests).
+- The hand-off UPF written from the final netlist and DEF, and the own check `make upf-check` that loads it
+  against vld_pg.v, seen to fail on the UPF as delivered before and on tests/cases/bad_upf.sed
+  (`make test-upf-check`).
+- Release 1.1's change folded into the sources and the block laid out whole from them; the scan chains
+  balanced within one flop at both levels; the placement density and the clock tree's cluster span set from
+  the global route and clock slew found on the first layout (runs/release_1.2.rst, Layout of the block).
+- The ECO's goals of signoff/vld_eco.toml restored to those set before its layouts, and its three misses
+  listed in signoff/pending with their figures and causes.
+- The documents: two false sentences corrected and the rules that a reader of the interface had to guess
+  stated ("VLD specification", "VLD interface", "Stream and result formats" and the derivative's
+  specification), and the mends described as they now stand.
+- The closing run on a clean checkout of commit 4bafca3 with every own check, and the hand-off views with
+  their check at both levels; the integration notes at the releases' figures.
+
+Release 1.2 and release 2.0.1, open:
+
+- DRC: each level's layout was judged on the closing run's draw only (50 of 247 windows for `vld`, 50 of 368
+  for `vld_wide`), with no marker beyond the stock classes. `make drc-draws` and `make wide-drc-draws`, whose
+  43 draws each judged every window of releases 1.1 and 2.0, were not run on these layouts.
+- `ID` reads as in releases 1.1 and 2.0, so software cannot tell releases 1.2 and 2.0.1 from them by a
+  register.
+- The unit-end record's macroblock count and MB_COUNT are 16 bits by format, so a slice of more than 65,535
+  macroblocks reports its count modulo 65,536, and only the number of records shows a cut run.
+- The block's clock skew at sign-off is 56.3 ps (release 1.0's layout: 35.3 ps) and the unit clock gates'
+  clock pins read up to 72 ps of slew at TT by the flow's extraction; no limit judges either, and the port
+  skew is 26.9 ps against 50.
+- The AXI4-Lite monitors of both benches were narrowed so that a ready raised before `rst_n` fell may take its
+  transfer, as the interface allows; neither narrowed monitor has been seen to fail on a bad input.
+- The block's long cases run in `long_counts`, outside the sign-off's twelve runs, so the sign-off's mutants
+  and gate-level runs do not see them; the derivative's run in its extra bench, likewise outside its
+  sign-off.
+- Release 1.1 (`vld_eco`) misses three of its restored ECO goals (signoff/pending) and is not built at this
+  commit.
+
+Release 1.0, closed:
 
 - Specification, interface, formats, firmware, model and design review documents; the reference model, the
   assembler, the instruction-set simulator, both firmware images, the instruction-set image and the stream
@@ -165,9 +213,9 @@ Closed:
   records (kind 5), reviewed from the statement of work and the specification before they were built.
 - Truncated units, invalid residual codes and out-of-range fields end with status 2 in both formats, with the
   block and the model agreeing on three damaged-stream cases (723 units) and the directed cases.
-- The bench `vld_tb` with twelve runs, including `damaged` and `isa`; all throughput goals; coverage; every
-  mutant draw (seeds 1 to 5 and the default) over both bars (runs/mutant_draws.rst); unit benches and a
-  random-start run in CI.
+- The bench `vld_tb` with twelve sign-off runs, including `damaged` and `isa`; all throughput goals; coverage;
+  every mutant draw (seeds 1 to 5 and the default) over both bars on release 1.0 (runs/mutant_draws.rst); unit
+  benches and a random-start run in CI.
 - The frozen outline in the flow settings and the limits; the whole sign-off in every mode; the project's own
   checks, each seen to fail on a bad input (`make test-checks`); the hand-off views with their own check;
   the timing record (runs/closure.rst).
@@ -184,26 +232,25 @@ Release 1.1, closed:
   runs pass.
 - The ECO as scripted stages on release 1.0's routed database (flow/eco.mk), proved equal to the
   resynthesised patched copy; the sign-off configuration signoff/vld_eco.toml with its frozen table, goals and
-  faults; SIGNOFF PASS at both levels in the closing run, with every own check and the hand-off views' check on
-  the ECO's layout; CI runs the ECO level's lock, design and bench. Setup closed at +0.5 ps and hold at +2.4
-  ps, after fourteen layouts (runs/eco_1.1.rst).
+  faults; SIGNOFF PASS at both levels in its closing run, with every own check and the hand-off views' check
+  on the ECO's layout. Setup closed at +0.5 ps and hold at +2.4 ps, after fourteen layouts (runs/eco_1.1.rst).
+  Its goals are now those set before its layouts, which it misses in three figures (signoff/pending).
 - The timing record names the path that the hold buffers on the branch loop's fetch path serve. The releases
   are named by their commits.
-- The integration notes say what release 1.1 changed for the top level and what it did not
-  (doc/integration.rst, Release 1.1).
-- The release run of release 1.1, commit f50cc54: SIGNOFF PASS at the release bars.
+- The release run of release 1.1, commit f50cc54: SIGNOFF PASS at the release bars, against the goals as
+  they then stood.
 - The DRC deck judged every one of the release 1.1 layout's 247 windows, in 43 draws (the closing run's and
-  seeds 16 to 410 in `make drc-draws`), each PASS with no marker beyond the stock classes; the draws and the
-  windows each added are in runs/eco_1.1.rst, DRC windows.
+  seeds 16 to 410), each PASS with no marker beyond the stock classes; the draws and the windows each added
+  are in runs/eco_1.1.rst, DRC windows.
 
-Open:
+Releases 1.0 to 1.2, open:
 
-- Releases 1.0 and 1.1: stray start codes inside MPEG-2 header units are passed over, not checked: the check
+- Releases 1.0 to 1.2: stray start codes inside MPEG-2 header units are passed over, not checked: the check
   needs 4 words and the MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at
   the ports. The derivative `vld_wide` checks them.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
   bound by the block decoder; no goal covers MPEG-2, whose levels need far less than 8K60.
-- Releases 1.0 and 1.1: H.264 P macroblocks are limited to those whose bottom row carries one vector
+- Releases 1.0 to 1.2: H.264 P macroblocks are limited to those whose bottom row carries one vector
   (P_L0_16x16, P_L0_L0_16x8, P_Skip), four reference pictures and 4:2:0, because a 64-bit above-row context
   entry holds one bottom-row vector; other types end with the unsupported status. The derivative `vld_wide`
   lifts the limit of types and references; 4:2:0 stays.
@@ -289,7 +336,8 @@ Release 2.0 (vld_wide), closed:
   every own check and the lock, the released levels bit-identical to release 1.1, and the hand-off views from
   the release database with their check passing; the integration notes at the release's figures.
 
-Release 2.0 (vld_wide), open:
+Release 2.0 (vld_wide), open; each item holds for release 2.0.1 too, and the figures are those of release
+2.0's layout:
 
 - P streams of small partitions decode below 8K60. A P_8x8 macroblock of sixteen 4x4 sub-partitions takes
   219 cycles without residual (field decode 89, sequencer dispatch 102, prediction 28); beside an Intra 4x4
@@ -319,15 +367,19 @@ Release 2.0 (vld_wide), open:
     .ci/run          # what CI runs on a clean checkout: make ci
     make ci          # model and firmware checks, generated files, sign-off of the design, bench, coverage
                      # and mutants, the flow through placement with its failing-input checks, equivalence
-                     # of the placed netlist, the early sign-off, the unit benches, a random-start run, and
-                     # the lock, design and bench of vld_eco on the patched copy; for vld_wide its lock,
-                     # design, bench, coverage and mutants, model self-test, firmware check, motion-vector
-                     # unit bench, flow through placement with its failing-input checks, proof of the
-                     # placed netlist and early sign-off (about 20 minutes)
-    tb/run.sh        # the twelve bench runs in Verilator
-    make signoff     # release 1.0 from synthesis to GDS, then the release 1.1 ECO on its database; the
-                     # hand-off views, the sign-off of both levels (vld, vld_eco) in every mode and the
-                     # project's own checks on the ECO's layout; then the derivative (make wide-signoff)
+                     # of the placed netlist, the early sign-off, the unit benches, a random-start run and
+                     # the bench's long run; for vld_wide its lock, design, bench, coverage and mutants,
+                     # model self-test, firmware check, motion-vector unit bench, flow through placement with
+                     # its failing-input checks, proof of the placed netlist and early sign-off (about 20
+                     # minutes)
+    tb/run.sh        # the thirteen bench runs in Verilator: the sign-off's twelve and long_counts
+    make signoff     # the block from synthesis to GDS, its hand-off views, its sign-off in every mode and
+                     # the project's own checks; then the derivative (make wide-signoff)
+    make handoff     # the block's hand-off views under build/handoff/, their check and the UPF check
+    make upf-check   # the hand-off UPF loaded against the supply netlist (test-upf-check: its bad inputs)
+    make test-checks # each own check on its bad input
+    make drc-draws   # the 43 DRC draws on the block's layout, DRC_LANES=4 side by side, and the windows they judged
+    make lanes       # synthesis at four and at eight coefficient lanes
     make wide-signoff # vld_wide from its tree to GDS, its sign-off in every mode, its hand-off views and its
                      # own checks
     make wide-handoff # the derivative's hand-off views under build/wide/build/handoff/ and their check
@@ -336,17 +388,13 @@ Release 2.0 (vld_wide), open:
     make wide-check-clock-groups # clock arrivals by group of sinks on the derivative's layout (a report)
     python3 scripts/wide_cycles.py --out DIR # the cycle probe of P macroblocks and pairs (doc/specification_wide.rst, Cycles)
     make wide-source # the derivative's tree in build/wide/src, whose tb/run.sh runs vld_wide_tb
-    make eco-layout  # the ECO alone, on release 1.0's layout (runs/eco_1.1.rst)
-    make handoff     # release 1.1's hand-off views under build/eco/handoff/ and their check (doc/integration.rst)
-    make drc-draws   # the 43 DRC draws on release 1.1's layout, DRC_LANES=4 side by side, and the windows they judged
-    make test-checks # each own check on its bad input
-    make lanes       # synthesis at four and at eight coefficient lanes
 
 The sign-off is the installed `signoff` command, which the project needs and does not contain; only its
 verdict SIGNOFF PASS means signed off. The project also needs Verilator, Yosys, OpenROAD, KLayout and Python 3,
 and the synthesis, layout, simulation and equivalence tools listed in tools/README.rst, the only place that
 names them. `build/` may be a link to a cache folder, and every result is rebuilt from committed files by
-`make signoff`.
+`make signoff`. The ECO of release 1.1 (`make eco-layout`, flow/eco.mk) is not included by the Makefile; it
+runs at commit 5b79f1f.
 
 ## Documents
 
@@ -364,5 +412,5 @@ names them. `build/` may be a link to a cache folder, and every result is rebuil
 | VLD derivative vld_wide: integration notes | doc/integration_wide.rst |
 | Firmware of vld_wide | doc/firmware_wide.rst |
 | Reference model of vld_wide | doc/model_wide.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, release_2.0.rst, runs.csv) |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, release_2.0.rst, release_1.2.rst, runs.csv) |
 | Tools | tools/README.rst |
