@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and
-again later from the plan and the requirements alone. Each row is a case that failed on the plan as written,
+The plan was reviewed before design work from the statement of work and the plan alone, and again later
+from the plan and the requirements alone. Each row is a case that failed on the plan as written,
 what we changed, and the test or run that covers it. Rows 18 to 22 come from the second review. Rows 23 to 50
 come from reading the first full pass and from the damaged-stream and instruction-set runs; the result-record
 change of rows 24 to 36 was reviewed from the statement of work and the specification alone before it was
@@ -10,7 +10,8 @@ built. Rows 51 to 58 come from the review of the release 1.1 change (long level 
 statement of work, the specification and the change plan before its RTL was written, and from writing its
 tests. Rows 59 to 62 restate the review of the derivative ``vld_wide``'s plan, and rows 63 to 72 come from
 the review of the derivative's specification, made from the statement of work, the specification and the
-change plan alone before its RTL was frozen, and from writing its model.
+change plan alone before its RTL was frozen, and from writing its model. Rows 73 to 79 are defects found on
+releases 1.1 and 2.0 after their release, mended in releases 1.2 and 2.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +531,47 @@ change plan alone before its RTL was frozen, and from writing its model.
      - minor
      - The counts stay in the front end; an MVD beyond the sixteenth sends no record.
      - unit bench of the motion-vector unit
+   * - 73
+     - A unit-end record held by record back-pressure was rewritten by the next unit's UNITEND, whose capture
+       repeated while it waited, so the record left with the later unit's first 32 bits and status.
+     - major
+     - The capture waits for the record path to be idle, as the RECORD capture does.
+     - cases ``held_unit_ends`` and ``held_unit_ends_mpeg2`` (run ``backpressure``); the derivative's
+       ``held_unit_end`` and ``held_unit_end_mpeg2`` in its extra bench
+   * - 74
+     - LOOP took 16 bits of a register count, so an H.264 skip run of 65,536 or more was cut with no fault.
+     - major
+     - Counts are 32 bits in the sequencer and in both copies of the loop stack.
+     - run ``long_counts`` (cases ``long_skip_run``, ``loop_counts``); the derivative's ``skip_run_8k`` and
+       LOOP counts in its extra bench
+   * - 75
+     - A commit refused while the sequencer ran was answered OKAY, with UC_ADDR moved and no UCODE_REFUSED,
+       when ``rst_n`` cleared the refusal within the handshake.
+     - major
+     - The register file keeps the refusal as seen with the acknowledge.
+     - case ``commit_word`` (run ``axil``); the derivative's commit sweep in its extra bench
+   * - 76
+     - A unit-end record sent with status 2 set UNSUPPORTED when its UNITEND operand was 1.
+     - minor
+     - The unit-end events follow the status that the record is sent with.
+     - first unit of ``loop_counts`` (run ``fw_reload``); the derivative's status program in its extra bench
+   * - 77
+     - The MPEG-2 images masked once after the matrix loop, so chroma matrices of a quant matrix extension left
+       with bits 72 and 73 set.
+     - major
+     - The AND is the loop's last word; the images keep their word counts.
+     - case ``mpeg2_chroma_matrices`` (run ``mpeg2``) at both levels
+   * - 78
+     - The hand-off UPF named RTL paths that the flat netlists lack and took the switched clock tree and the
+       repair buffers as always on.
+     - major
+     - The hand-off UPF is written from the final netlist and DEF, and the own check ``upf-check`` loads it
+       against the supply netlist.
+     - ``make upf-check``, ``make test-upf-check``
+   * - 79
+     - The formats promised records for the skipped macroblocks of a run that passes the picture's end, and the
+       interface held the AXI4-Lite readies at 0 for the whole of a reset.
+     - minor
+     - Both sentences say what the block does; the gaps that a reader of the interface had to guess are closed
+       in the sentences where they arise.
+     - read against fw/h264.asm (``p_skip``) and rtl/vld_regfile.sv; the reset sweep of case ``commit_word``
