@@ -5,55 +5,54 @@ The VLD is one stream's bitstream parser and VLC decoder, a hard block of 185.16
 and the decoder carries two instances. These notes give what the top level must do for each instance and
 what it may rely on. The ports, registers and sequences themselves are specified in "VLD interface".
 
-The figures below come from the closing run of commit 581e188. Pins and insertion delay are read from the
-views that ``make handoff`` builds from its layout, the clock, power and drop figures from the sign-off of
-that layout, the chain lengths from the flow's scan report, and the sleep counts from the sleep simulation
-of its final netlist.
+The figures below are those of release 1.2, from the closing run of commit 4bafca3 (``make signoff
+THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, SIGNOFF PASS). Pins and insertion
+delay are read from the views that the run built from its final layout, as ``make handoff`` does, the clock,
+power and drop figures from the sign-off of that layout, the chain lengths from the flow's scan report, and
+the sleep counts from the sleep simulation of its final netlist.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes the block's function in one place: the CAVLC decoder reads a ``level_prefix`` of 18 and
-19, and ``ID`` reads 0x564C4402. It was made as an ECO on release 1.0's routed layout, and its hand-off comes
-from that layout (``make handoff``). For the top level:
+Release 1.2 is a new layout of the whole block, synthesized, placed and routed from its sources. These carry
+release 1.1's long level codes and four mends of the function, which "VLD specification" (sections
+Instruction set and Motion-vector unit) and "VLD interface" (sections Register map and Firmware load)
+describe as they now stand. One word of the MPEG-2 firmware image has also changed ("Firmware", section
+MPEG-2 program), so software takes that image from release 1.2 as well. For the top level:
 
-- Unchanged: the ports, the pin shapes, edges and order, the outline, the bumps and supply pins, the power
-  domains and the UPF, the clock tree but for its sinks' loads, the scan chains (no flop was added or
-  removed), the resets and sequences, and every constraint.
-- Changed: the netlists, the parasitics, the timing models and the GDS, which must all be taken from release
-  1.1 together. The sections below give release 1.0's figures; release 1.1's differ as the table below
-  gives. Its clock insertion and arrival figures moved by under 1 ps (the ECO added no clock-tree cell; 229
-  resized cells, registers among them, changed only the loads of the tree's leaves). The timing models are
-  made from the ECO's layout; their port figures were not compared with release 1.0's.
+- Unchanged: the ports, the registers and their encoding, ``ID`` (0x564C4402), the outline, the bumps and
+  supply pins, the power domains and the always-on area, the fixed pins (``s_axis_tready``, ``clk`` and
+  ``axil_clk``), the edge and layer of every pin, the resets and sequences, and every constraint.
+- Changed: the netlists, the parasitics, the timing models, the GDS, the abstract, the UPF and the scan
+  chains, which all come from the new layout and must be taken from release 1.2 together. The router placed
+  the other signal pins again within their edges (section Pins). The UPF is written from the final netlist
+  and DEF with its flat names (section Power), where release 1.1 delivered the RTL's power intent, and the
+  chains have new lengths (section Scan).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0
      - release 1.1
+     - release 1.2
    * - cells placed and routed
-     - 40,590
      - 41,756
+     - 42,542
    * - setup at SS, ``func``
-     - +18.7 ps
      - +0.5 ps
+     - +25.4 ps
    * - hold at FF
-     - +15.3 ps
      - +2.4 ps
+     - +16.7 ps
    * - power of the workload's steady state, TT
-     - 81.88 mW
      - 82.14 mW
+     - 81.82 mW
    * - drop VDD_SW / VSS / VDD_AON
-     - 2.07% / 1.86% / 1.37%
      - 2.07% / 1.86% / 1.38%
-   * - insertion delay ``clk`` / ``axil_clk`` (own check)
-     - 313.5 / 156.7 ps
+     - 2.07% / 1.86% / 1.35%
+   * - latest insertion delay ``clk`` / ``axil_clk`` (own check, SS)
      - 314.0 / 157.0 ps
-
-Release 1.1's setup and hold margins are thinner than release 1.0's, on paths between the block's own
-registers in the CAVLC decoder and the window; no port budget moved, and the release 1.1 timing models give
-the port timing that the top level must use.
+     - 330.1 / 160.4 ps
 
 Pins
 ----
@@ -71,7 +70,7 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
      - west
      - M4
-     - y = 47.1 to 91.5
+     - y = 47.1 to 86.9
    * - ``s_axis_tready``
      - west
      - M4
@@ -79,15 +78,15 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``m_axis_rec_`` (99 pins)
      - east
      - M4
-     - y = 23.0 to 32.5
+     - y = 23.0 to 32.4
    * - ``m_axis_coef_`` (131 pins)
      - east
      - M4
-     - y = 32.6 to 44.9, above the records, and ``m_axis_coef_tvalid`` at y = 29.6 among them
+     - y = 32.5 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest
    * - ``s_axil_``, ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_out``
      - south
      - M5
-     - x = 75.0 to 136.5
+     - x = 75.0 to 121.7
    * - ``s_axil_wstrb[3:1]`` (unread) and ``scan_in``
      - south
      - M5
@@ -126,34 +125,34 @@ plus the mean of the port registers, and the spread below is what stays unbalanc
      - port registers
    * - ``clk``
      - SS
-     - 204.5 / 249.7 / 278.7
-     - 226.9 / 244.0 / 273.6
+     - 207.7 / 250.3 / 294.7
+     - 228.5 / 244.4 / 286.1
    * - ``clk``
      - TT
-     - 153.0 / 188.1 / 209.9
-     - 170.7 / 183.9 / 207.0
+     - 156.7 / 188.8 / 227.8
+     - 171.7 / 183.9 / 219.2
    * - ``clk``
      - FF
-     - 124.6 / 153.7 / 171.3
-     - 139.5 / 150.4 / 169.2
+     - 128.6 / 154.3 / 190.4
+     - 138.8 / 150.0 / 181.6
    * - ``axil_clk``
      - SS
-     - 105.0 / 110.7 / 116.4
-     - 105.0 / 110.7 / 116.4
+     - 103.3 / 109.1 / 114.9
+     - 103.3 / 109.1 / 114.9
    * - ``axil_clk``
      - TT
-     - 81.1 / 85.7 / 90.1
-     - 81.1 / 85.7 / 90.1
+     - 80.0 / 84.3 / 88.9
+     - 80.0 / 84.3 / 88.9
    * - ``axil_clk``
      - FF
-     - 68.0 / 71.9 / 75.8
-     - 68.0 / 71.9 / 75.8
+     - 67.0 / 70.7 / 74.8
+     - 67.0 / 70.7 / 74.8
 
 Port registers take data from an input or give it to an output, scan and clock ports aside (798 on ``clk``,
-all 126 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at its port
-registers (823 on ``clk`` and 126 on ``axil_clk`` in ``func``), with the SDC's driving cell (BUFx2) on the
-clock ports and 5% derates. It gives the means below, and the furthest port register from the mean, against
-limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
+126 of the 127 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at its
+port registers (825 on ``clk`` and 126 on ``axil_clk`` in ``func``), with the SDC's driving cell (BUFx2) on
+the clock ports and 5% derates. It gives the means below, and the furthest port register from the mean,
+against limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
 
 .. list-table:: Sign-off clock arrival at the port registers in ``func``, in ps
    :header-rows: 1
@@ -164,20 +163,20 @@ limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
      - ``axil_clk`` mean
      - ``axil_clk`` furthest from mean
    * - SS
-     - 268.2
-     - 16.3
-     - 142.4
-     - 1.5
+     - 267.0
+     - 26.9
+     - 148.4
+     - 1.3
    * - TT
-     - 200.1
-     - 13.3
-     - 105.1
-     - 1.5
+     - 199.8
+     - 23.8
+     - 108.7
+     - 1.1
    * - FF
-     - 162.2
-     - 11.2
-     - 84.9
-     - 1.4
+     - 162.0
+     - 22.1
+     - 86.8
+     - 1.2
 
 The block's constraints give each port a budget, counted from the mean clock arrival at the block's
 registers:
@@ -349,8 +348,8 @@ the abstract has one supply pin shape for each strap under a bump (16 um long, t
 
 The specification's limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the
 chip's supply to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its
-bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.88 mW,
-of which the twelve macros take 74.03 mW, their views' figures plus 2 mW each). Static drop is linear in the
+bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.82 mW,
+of which the twelve macros take 74.02 mW, their views' figures plus 2 mW each). Static drop is linear in the
 current, so at 1.25 times the power it is 1.25 times these figures, and the rest of 21 mV (3% of 0.7 V) is what
 the chip's grid may drop up to the bumps. The sign-off holds the block's own drop on each net to 2.4% at 1.0
 times, which is 3% at 1.25 times.
@@ -363,21 +362,21 @@ times, which is 3% at 1.25 times.
      - at 1.25 times
      - left for the chip at 1.25 times
    * - VDD_SW
-     - 14.51 mV (2.07%)
+     - 14.50 mV (2.07%)
      - 18.1 mV
      - 2.9 mV
    * - VSS
-     - 13.03 mV (1.86%)
+     - 13.04 mV (1.86%)
      - 16.3 mV
      - 4.7 mV
    * - VDD_AON
-     - 9.62 mV (1.37%)
-     - 12.0 mV
-     - 9.0 mV
+     - 9.42 mV (1.35%)
+     - 11.8 mV
+     - 9.2 mV
 
-The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a leaf
-buffer of the clock tree in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV at
-1.25 times.
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at the clock
+buffer of a microcode macro in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV
+at 1.25 times.
 
 Scan
 ----
@@ -397,19 +396,19 @@ at every flop.
    * - 0
      - ``axil_clk``
      - VDD_AON
-     - 126
+     - 127
    * - 1
      - ``clk``
      - VDD_AON
      - 16
-   * - 2 to 14
+   * - 2
      - ``clk``
      - VDD_SW
-     - 524 each
-   * - 15
+     - 527
+   * - 3 to 15
      - ``clk``
      - VDD_SW
-     - 515
+     - 528 each
 
 The chains of the switched domain read 0 at ``scan_out`` while it is isolated.
 
@@ -429,12 +428,14 @@ The macros' cells in the GDS are empty, so the chip's merge must not expect a la
 Hand-off files
 --------------
 
-``make handoff`` builds every view of release 1.1 into build/eco/handoff/ from the ECO's layout, and then runs
-``make check-views`` on them (``make views check-views`` gives release 1.0's, in build/handoff/). It compares each corner's timing model with the block's own timing at that corner
-(setup, hold and clock-to-output of every port within 2% of the period, and the clock pins' latency), and the
-abstract (pins, edges, layers, supply pins and obstructions), the GDS (every cell's layout merged) and the
-supply netlist (each cell on its area's supply) with the final DEF. ``make test-check-views`` shows it failing
-on the bad views of tests/cases/bad_views.txt.
+``make handoff`` builds every view into build/handoff/ from the final layout, and then runs
+``make check-views`` and ``make upf-check`` on them. The view check compares each corner's timing model with
+the block's own timing at that corner (setup, hold and clock-to-output of every port within 2% of the period,
+and the clock pins' latency), and the abstract (pins, edges, layers, supply pins and obstructions), the GDS
+(every cell's layout merged) and the supply netlist (each cell on its area's supply) with the final DEF. On
+release 1.2's views it compared 1,032 figures of the 1,048 port and clock pairs at each corner. The largest
+difference was 3.5 ps (``s_axis_tkeep[4]`` setup at SS), and the clock pins' latency agreed within 0.1 ps.
+``make test-check-views`` shows it failing on the bad views of tests/cases/bad_views.txt.
 
 .. list-table::
    :header-rows: 1

@@ -3,14 +3,17 @@ VLD derivative vld_wide: integration notes
 
 The derivative ``vld_wide`` is a hard block of 229.068 x 153.630 um in ASAP7 with the ports, clocks, resets,
 power sequence, scan modes and port budgets of the VLD. "Integration notes" holds for it, except for the
-outline, the places of the pins, the bumps, the clock insertion, the scan chain lengths and the names of the
-hand-off files, which this note gives. Every view is named after the top module ``vld_wide``, and so is the
-cell that the timing models and the GDS hold, so the chip can carry both blocks without a name clash.
+outline, the places of the pins, the bumps and drop, the clock insertion, the scan chain lengths and the
+names of the hand-off files, which this note gives. Every view is named after the top module ``vld_wide``,
+and so is the cell that the timing models and the GDS hold, so the chip can carry both blocks without a name
+clash.
 
-The figures are those of release 2.0: the views that the closing run (``make signoff``) built from the
-derivative's final layout (final DEF with a sha256 beginning 88a1212403f0774f) and its own checks on that
-layout (``make wide-checks``). The first full pass's layout, which earlier versions of this note described,
-clocked ``axil_clk`` about 150 ps before ``clk``; release 2.0 delays it to ``clk``'s mean (section Clocks).
+The figures are those of release 2.0.1, from the closing run of commit 4bafca3 (``make signoff THREADS=8
+ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, SIGNOFF PASS at ``vld`` and ``vld_wide``): the
+views that it built from the derivative's final layout (final DEF with a sha256 beginning 21527768b115f864),
+the derivative's sign-off of that layout and its own checks on it (``make wide-checks``). Release 2.0.1 is a
+new layout of the derivative from its sources, which carry the mends of release 1.2 ("Integration notes",
+section Release 1.2), on release 2.0's floorplan, so every view must be taken from it.
 
 What changes for the top level
 ------------------------------
@@ -19,7 +22,7 @@ What changes for the top level
    :header-rows: 1
 
    * - item
-     - ``vld``, release 1.1
+     - ``vld``, release 1.2
      - ``vld_wide``
    * - outline
      - 185.166 x 123.930 um
@@ -37,21 +40,22 @@ What changes for the top level
      - 12 / 2 / 13
      - 20 / 4 / 24
    * - cells of the final DEF, taps, fill and decaps included
-     - 101,269
-     - 127,209
+     - 101,312
+     - 129,417
    * - port registers' mean insertion at SS from the views, ``clk`` / ``axil_clk``
-     - 244.2 / 111.0 ps
-     - 215.7 / 228.5 ps
+     - 244.4 / 109.1 ps
+     - 213.9 / 231.7 ps
    * - ``ID`` reads
      - 0x564C4402
      - 0x564C5702
 
 The derivative's clock tree is SLVT, so its insertion on ``clk`` is shorter than ``vld``'s although the die
 is wider. Its ``axil_clk`` passes a chain of seven buffers beside its port before its own tree, so that its
-registers are clocked at ``clk``'s mean rather than about 130 ps before it as in ``vld``: the block's paths
-between the two clocks, the firmware load among them, then need no hold delay for the difference. The two
-clock ports must still reach the block within 50 ps of each other, as for ``vld``. A top level that balances
-its neighbours against ``vld`` must balance them again for ``vld_wide``, on ``axil_clk`` by about 117 ps.
+registers are clocked within about 20 ps of ``clk``'s mean rather than about 135 ps before it as in ``vld``:
+the block's paths between the two clocks, the firmware load among them, then need no hold delay for the
+difference. The two clock ports must still reach the block within 50 ps of each other, as for ``vld``. A top
+level that balances its neighbours against ``vld`` must balance them again for ``vld_wide``, about 123 ps
+later on ``axil_clk`` and about 30 ps earlier on ``clk``.
 
 Pins
 ----
@@ -68,7 +72,7 @@ Pins are 0.024 um wide and reach 0.084 um into the block, on the edges and layer
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
      - west
      - M4
-     - y = 99.1 to 122.3
+     - y = 99.1 to 122.6
    * - ``s_axis_tready``
      - west
      - M4
@@ -76,20 +80,21 @@ Pins are 0.024 um wide and reach 0.084 um into the block, on the edges and layer
    * - ``m_axis_rec_`` (99 pins)
      - east
      - M4
-     - y = 23.0 to 32.4
+     - y = 23.0 to 32.6
    * - ``m_axis_coef_`` (131 pins)
      - east
      - M4
-     - y = 32.5 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest
+     - y = 32.7 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest, and ``m_axis_coef_tdata[100]``
+       and ``[29]`` at y = 31.0 and 31.3 among them
    * - ``s_axil_`` (``wstrb[3:1]`` unread), ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_in[15:10]``, ``scan_out[15:2]``
      - south
      - M5
-     - x = 102.2 to 134.6
+     - x = 102.2 to 134.3
    * - ``scan_out[0]``, ``scan_out[1]``
      - south
      - M5
-     - x = 175.9 and 176.6
+     - x = 173.0 and 174.4
    * - ``scan_in[9:6]``
      - south
      - M5
@@ -105,9 +110,9 @@ and lists the M8 and M9 mesh outside the supply pins as obstructions.
 Bumps
 -----
 
-Bumps of 16 um stand on the 40 um grid of "VLD derivative vld_wide: floorplan", section Power grid and bumps,
-which also gives the drop on each net. Each bump covers two M9 straps of its net, and the abstract has one
-supply pin shape for each of them (16 um long, 1.8 um wide).
+Bumps of 16 um stand on the 40 um grid of "VLD derivative vld_wide: floorplan", section Power grid and bumps.
+Each bump covers two M9 straps of its net, and the abstract has one supply pin shape for each of them (16 um
+long, 1.8 um wide).
 
 .. list-table:: Bump centres in um (x, y)
    :header-rows: 1
@@ -126,12 +131,40 @@ supply pin shape for each of them (16 um long, 1.8 um wide).
 VDD_AON feeds the four microcode macros, the register file, the handshake, the clamps and the root clock
 gates. VDD_SW feeds every other unit and twelve macros (FIFO, tables, store and context).
 
+The block's own drop, from its bumps to its cells, is below, from the derivative's sign-off at TT (0.7 V)
+with the workload's steady-state power (101.63 mW, of which the sixteen macros take 93.30 mW). The limit and
+the share left for the chip's grid are counted as in "Integration notes", section Bumps and drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - block's drop at 1.0 times
+     - at 1.25 times
+     - left for the chip at 1.25 times
+   * - VDD_SW
+     - 12.53 mV (1.79%)
+     - 15.7 mV
+     - 5.3 mV
+   * - VSS
+     - 14.42 mV (2.06%)
+     - 18.0 mV
+     - 3.0 mV
+   * - VDD_AON
+     - 7.89 mV (1.13%)
+     - 9.9 mV
+     - 11.1 mV
+
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at the root
+buffer of ``axil_clk`` in the always-on area for VDD_AON. VSS leaves the chip's grid the least, 3.0 mV at 1.25
+times.
+
 Clocks
 ------
 
 The insertion delay below runs from an ideal edge at the clock port to the clock pins of the registers and
 macros, without derates, as the timing models give it. Port registers are those that take data from an input
-or give it to an output, scan and clock ports aside: 798 on ``clk`` and all 127 on ``axil_clk``.
+or give it to an output, scan and clock ports aside: 798 on ``clk`` and 127 of the 128 on ``axil_clk``.
 
 .. list-table:: Insertion delay in ps, earliest / mean / latest
    :header-rows: 1
@@ -142,34 +175,67 @@ or give it to an output, scan and clock ports aside: 798 on ``clk`` and all 127 
      - port registers
    * - ``clk``
      - SS
-     - 190.9 / 213.4 / 236.2
-     - 191.6 / 215.7 / 233.0
+     - 196.4 / 213.5 / 234.9
+     - 196.9 / 213.9 / 233.5
    * - ``clk``
      - TT
-     - 148.1 / 165.0 / 183.2
-     - 148.9 / 167.1 / 178.9
+     - 152.2 / 165.7 / 184.5
+     - 152.4 / 165.7 / 180.9
    * - ``clk``
      - FF
-     - 125.5 / 139.6 / 155.6
-     - 126.3 / 141.9 / 153.5
+     - 127.6 / 140.9 / 158.7
+     - 129.1 / 140.6 / 153.7
    * - ``axil_clk``
      - SS
-     - 222.8 / 228.5 / 233.7
-     - 222.8 / 228.5 / 233.7
+     - 225.6 / 231.7 / 237.1
+     - 225.6 / 231.7 / 237.1
    * - ``axil_clk``
      - TT
-     - 172.4 / 176.4 / 180.7
-     - 172.4 / 176.4 / 180.7
+     - 174.0 / 178.8 / 183.7
+     - 174.0 / 178.8 / 183.7
    * - ``axil_clk``
      - FF
-     - 143.7 / 148.1 / 152.4
-     - 143.7 / 148.1 / 152.4
+     - 146.0 / 150.2 / 155.2
+     - 146.0 / 150.2 / 155.2
 
 The block's own clock check, which counts the constraints' driving cell and 5% derates at SS, gives ``clk``
-231.7 to 267.3 ps against the cap of 350 ps, with its port registers within 21.2 ps of their mean (the limit
-is 50 ps), and ``axil_clk`` 251.9 to 254.2 ps against 420 ps. The timing models agree with the block's own
-timing within 9.4 ps on every port figure (``s_axis_tkeep[9]`` setup at SS; the limit is 20 ps on ``clk`` and
-40 ps on ``axil_clk``), and their clock latencies equal the block's.
+236.0 to 267.6 ps against the cap of 350 ps, with its port registers within 12.6 ps of their mean (the limit
+is 50 ps), and ``axil_clk`` 252.1 to 255.3 ps against 420 ps. The timing models agree with the block's own
+timing within 6.2 ps on every port figure (``s_axis_tkeep[12]`` setup at SS; the limit is 20 ps on ``clk`` and
+40 ps on ``axil_clk``), and their clock latencies with the block's within 0.1 ps.
+
+Note that the hand-off parasitics are extracted in the views' own session, whereas the own clock check reads
+the derivative's flow extraction (build/flow/final.spef), and the two differ. On the same clock pins with the
+same derates, the own check's late arrivals at SS lie from 0.8 ps earlier to 2.7 ps later than those of the
+hand-off parasitics on ``clk``, and 1.2 to 1.9 ps earlier on ``axil_clk``.
+
+The derivative's sign-off counts its port budgets from the mean arrival at its port registers (825 on ``clk``
+and 127 on ``axil_clk`` in ``func``), with the driving cell and derates, as "Integration notes", section
+Clocks, gives for ``vld``:
+
+.. list-table:: Sign-off clock arrival at the port registers in ``func``, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` furthest from mean
+     - ``axil_clk`` mean
+     - ``axil_clk`` furthest from mean
+   * - SS
+     - 231.2
+     - 13.9
+     - 237.5
+     - 1.9
+   * - TT
+     - 178.0
+     - 12.7
+     - 182.7
+     - 1.8
+   * - FF
+     - 150.0
+     - 12.4
+     - 153.1
+     - 1.9
 
 Scan
 ----
@@ -187,19 +253,15 @@ chains 2 to 15 on ``clk`` in the switched area.
    * - 0
      - ``axil_clk``
      - VDD_AON
-     - 127
+     - 128
    * - 1
      - ``clk``
      - VDD_AON
      - 18
-   * - 2 to 14
+   * - 2 to 15
      - ``clk``
      - VDD_SW
-     - 591 each
-   * - 15
-     - ``clk``
-     - VDD_SW
-     - 587
+     - 595 each, 596 in chains 5, 8, 12 and 15
 
 Hand-off files
 --------------
