@@ -357,6 +357,24 @@ moving a cell; its tree is less even than release 1.0's (skew 56.3 against 35.3 
 within their limits. The derivative lost 7.5 ps of setup at SS and has 1,878 more placed cells, of which 209
 are hold buffers; the rest were not broken down.
 
+Release runs
+------------
+
+On commit afb5117, which adds the closing run's records to 4bafca3, after that build (the same checkout,
+brought to afb5117 by a fast-forward; no built file changed):
+
+::
+
+    signoff run signoff/vld.toml --release
+    PASS  faults       6 of 6 items passed
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS vld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/vld_wide.toml --release
+    PASS  faults       5 of 5 items passed
+    PASS  record       44 of 44 items passed
+    SIGNOFF PASS vld_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not run or not judged
 ---------------------
 

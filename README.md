@@ -17,8 +17,8 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.2
 
-Release 1.2 is the commit that first brings this section: the design, flow and checks of commit 4bafca3 with
-the documents and records of its closing run. It mends five defects of release 1.1, each with a test that
+Release 1.2 is commit afb5117: the design, flow and checks of commit 4bafca3 with the documents and records
+of its closing run. Later commits change only documents and run records. It mends five defects of release 1.1, each with a test that
 fails on the sources before the mend and passes after it:
 
 - a unit-end record that waited for the record receiver was rewritten by the next unit's UNITEND, so it left
@@ -47,8 +47,9 @@ at commit 5b79f1f, whose `make signoff` rebuilds releases 1.0, 1.1 and 2.0.
 The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
 commit 4bafca3: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
 record check not applicable to a run that writes it, with every own check of both layouts passing, `upf-check`
-among them. The release runs, `signoff run signoff/vld.toml --release` and `signoff run signoff/vld_wide.toml
---release` on the release commit after that build, follow.
+among them. `signoff run signoff/vld.toml --release` on commit afb5117, after that build, gave **SIGNOFF
+PASS** at the release bars (30 checks passed, with the lock, the record check against runs/signoff.csv, 25 of
+25, the goals and all six faults; frozen, antenna, rebuilt and levels not applicable).
 
 | target | limit | release 1.2 (closing run of 4bafca3) | release 1.1 (closing run of 13b1be1) |
 |---|---|---|---|
@@ -90,12 +91,14 @@ the block's sources in build/wide/src. Its documents are the derivative's specif
 (doc/specification_wide.rst), floorplan note (doc/floorplan_wide.rst) and integration notes
 (doc/integration_wide.rst).
 
-Release 2.0.1 is the same commit as release 1.2. It carries the five mends into the derivative
+Release 2.0.1 is the same commit as release 1.2, afb5117. It carries the five mends into the derivative
 (wide/rtl/, wide/fw/mpeg2.asm, whose image keeps 517 of 1,024 words, and its hand-off UPF) and is placed and
 routed again from its tree with release 2.0's floorplan, flow and clock tree; only the balance of its scan
 chains (595 and 596 flops) is new. Its bench, wide/tb/vld_wide_tb.sv, is locked, so the tests of the mends
 stand in an extra bench, wide/tb/vld_wide_extra_tb.sv, which `tb/run.sh --extra` in the derivative's tree and
-CI run. The closing run of commit 4bafca3 gave SIGNOFF PASS at `vld_wide` (29 checks) with every own check.
+CI run. The closing run of commit 4bafca3 gave SIGNOFF PASS at `vld_wide` (29 checks) with every own check, and
+`signoff run signoff/vld_wide.toml --release` on commit afb5117, after that build, gave **SIGNOFF PASS** at the
+release bars (30 checks passed, with the lock, the record check, 44 of 44, the goals and all five faults).
 
 | target | limit | release 2.0.1 (closing run of 4bafca3) | release 2.0 (closing run of a0842ec) |
 |---|---|---|---|
