@@ -378,8 +378,15 @@ brought to afb5117 by a fast-forward; no built file changed):
 Not run or not judged
 ---------------------
 
-- The DRC draws over every window (``make drc-draws``, ``make wide-drc-draws``) were not run on these
-  layouts; the closing run's draw judged 50 windows of each.
+- DRC of the block: the 43 draws of ``make drc-draws`` (no seed and the 42 seeds of the Makefile, each with
+  its own output folder, three to seven side by side at two cores) ran on the working build of commit
+  dccab59, whose final DEF (36145d7499a429e0) and dated-zeroed GDS (16ccb93a8673bd56) equal the closing
+  run's. Each gave PASS, with 87,141 to 102,038 stock markers in 15 rules, but scripts/drc_windows.py counts
+  231 of the 247 windows judged and fails with 16 left (9 of them 40 to 100% under macros, 7 free of macros,
+  among them 17,3 at x = 165.7 um, y = 28.6 um). The seeds had been chosen on release 1.1's layout, and the
+  windows that a seed draws follow the layout. No further seeds were run.
+- DRC of the derivative: the closing run's draw only (50 of 368 windows, PASS); ``make wide-drc-draws`` was
+  not run on this layout.
 - The loop counts of ``loop_counts`` were not seen to fail in ``long_counts`` as committed on the sources
   before the mend, since ``long_skip_run`` fails first there; they were seen to fail in a copy of the case.
 - The narrowed AXI4-Lite monitors have not been seen to fail on a bad input.

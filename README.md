@@ -61,7 +61,7 @@ PASS** at the release bars (30 checks passed, with the lock, the record check ag
 | clock slew at the registers, TT | at most 60 ps | 34.7 ps | not recorded |
 | static IR drop at 1.0 times the workload's power | 2.4% each | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.35% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
 | power of the workload's steady state (TT) | | 81.82 mW, of which macros 74.02 mW | 82.14 mW, of which macros 74.03 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 247 windows); LVS as release 1.1; 0 router violations, 0 overflow | 0 in each of 43 draws, which together judged all 247 windows; 0 router violations |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in each of 43 draws, which together judged 231 of 247 windows (16 left); LVS as release 1.1; 0 router violations, 0 overflow | 0 in each of 43 draws, which together judged all 247 windows; 0 router violations |
 | cells | at most 100,000 (estimate 50,000) | 30,578 synthesized (sign-off's count), 42,542 placed and routed | 30,419 synthesized, 41,756 placed and routed |
 | outline (locked goal) | die at most 22,950 um2 | 185.166 x 123.930 um = 22,948 um2 (frozen); 61.0% final | the same; 60.7% final |
 | `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
@@ -187,9 +187,12 @@ Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`), closed:
 
 Release 1.2 and release 2.0.1, open:
 
-- DRC: each level's layout was judged on the closing run's draw only (50 of 247 windows for `vld`, 50 of 368
-  for `vld_wide`), with no marker beyond the stock classes. `make drc-draws` and `make wide-drc-draws`, whose
-  43 draws each judged every window of releases 1.1 and 2.0, were not run on these layouts.
+- DRC of `vld`: the 43 draws of `make drc-draws` (the closing run's seeds, run on a working build equal to the
+  closing run's by DEF and GDS hash) each gave PASS with no marker beyond the stock classes, but together
+  judged 231 of the 247 windows; the window tally fails with 16 windows left (9 of them 40 to 100% under
+  macros, 7 free of macros). The seeds were chosen on release 1.1's layout, and the windows a seed draws
+  follow the layout; no seeds were chosen for this one. DRC of `vld_wide`: the closing run's draw only (50 of
+  368 windows, PASS); `make wide-drc-draws` was not run on this layout.
 - `ID` reads as in releases 1.1 and 2.0, so software cannot tell releases 1.2 and 2.0.1 from them by a
   register.
 - The unit-end record's macroblock count and MB_COUNT are 16 bits by format, so a slice of more than 65,535
