@@ -11,7 +11,8 @@ statement of work, the specification and the change plan before its RTL was writ
 tests. Rows 59 to 62 restate the review of the derivative ``vld_wide``'s plan, and rows 63 to 72 come from
 the review of the derivative's specification, made from the statement of work, the specification and the
 change plan alone before its RTL was frozen, and from writing its model. Rows 73 to 79 are defects found on
-releases 1.1 and 2.0 after their release, mended in releases 1.2 and 2.0.1.
+releases 1.1 and 2.0 after their release, mended in releases 1.2 and 2.0.1, and row 80 one found on releases
+1.2 and 2.0.1, mended in releases 1.3 and 2.0.2.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +576,10 @@ releases 1.1 and 2.0 after their release, mended in releases 1.2 and 2.0.1.
      - Both sentences say what the block does; the gaps that a reader of the interface had to guess are closed
        in the sentences where they arise.
      - read against fw/h264.asm (``p_skip``) and rtl/vld_regfile.sv; the reset sweep of case ``commit_word``
+   * - 80
+     - A header record held by record back-pressure was rewritten by a following MBEND with no MBSTART before
+       it, whose capture repeated while it waited, so one header was lost and the next sent twice.
+     - major
+     - Every capture of the record path waits for the record path to be idle.
+     - cases ``held_headers`` and ``held_headers_mpeg2`` (run ``backpressure``) at both levels, the
+       derivative's in its extra bench

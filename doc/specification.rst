@@ -540,11 +540,12 @@ column, 32 columns a row in rows 496 to 510, which the unit reads and writes bac
 register as the macroblock column moves on. The entry of column ``x - 1`` is held in a register before the
 current row overwrites it, for the above-left neighbour.
 
-Record assembly is in this unit. MBEND sends the header record from the syntax registers, then the intra
-mode record or the vector records. RECORD loads its record into the header register once the earlier records
-have left, and a following MBEND waits until it has been sent. UNITEND also waits until the earlier records
-have left. Only then does it take the unit's first 32 bits, its status and its macroblock count into the
-unit-end record, which is held until it has been sent.
+Record assembly is in this unit. MBEND sends the header record from the syntax registers, then the intra mode
+record or the vector records. A following MBEND waits until these records have left before it takes its own
+header. RECORD loads its record into the header register once the earlier records have left, and a following
+MBEND waits until it has been sent. UNITEND also waits until the earlier records have left. Only then does it
+take the unit's first 32 bits, its status and its macroblock count into the unit-end record, which is held
+until it has been sent.
 
 Run permit, reset entry and firmware reload
 -------------------------------------------

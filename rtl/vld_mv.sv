@@ -244,9 +244,10 @@ module vld_mv
   assign start_fire    = fire & (ucmd_op == OP_MBSTART);
 
   // Wide captures repeat every cycle that their command waits and keep the values of the cycle it
-  // fires, so their enables leave out the slower ready terms.
+  // fires, so their enables leave out the slower ready terms. Each captures only in MAIN_IDLE, so a
+  // waiting command rewrites no register that earlier records are still being sent from.
   assign start_capture  = ucmd_valid & ~taken & (ucmd_op == OP_MBSTART) & main_idle;
-  assign end_capture    = ucmd_valid & ~taken & (ucmd_op == OP_MBEND) & (main_state != MAIN_RECORD);
+  assign end_capture    = ucmd_valid & ~taken & (ucmd_op == OP_MBEND) & main_idle;
   assign unit_capture   = ucmd_valid & ~taken & (ucmd_op == OP_UNITEND) & main_idle;
   assign record_capture = ucmd_valid & ~taken & (ucmd_op == OP_RECORD) & main_idle;
   assign end_fire       = fire & (ucmd_op == OP_MBEND);
@@ -761,7 +762,7 @@ module vld_mv
   // status other than 0 sends its header alone.
   assign vector_records = !ucmd_arg[2] ? 2'd0 : ((h264 && two_partitions) ? 2'd2 : 2'd1);
 
-  // RECORD shares the header register, so a waiting MBEND does not capture while it is sent.
+  // RECORD shares the header register with MBEND.
   assign record = {ucmd_arg[3:0], ucmd_d[27:0], ucmd_a, ucmd_b};
 
   always_ff @(posedge clk) begin
