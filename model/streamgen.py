@@ -12,11 +12,12 @@ from .decode import decode_units
 from .h264_encoder import H264Encoder, SLICE_I, SLICE_P, level_fields
 from .mpeg2_encoder import Mpeg2Encoder, Mpeg2Macroblock, start_code
 from .h264_tables import CBP_INTRA
-from .outputs import Output, header_record, stream_beats, stream_lines, coef_lines, record_lines
+from .outputs import Output, header_record, vector_record, stream_beats, stream_lines, coef_lines, record_lines
 
 CASES = {}
 # Cases with no video syntax for the model to decode: the field-rate streams and the microcode case.
-PROGRAM_CASES = ("fl_rate", "eg_rate", "vlc_rate", "microcode", "loop_counts", "commit_word")
+PROGRAM_CASES = ("fl_rate", "eg_rate", "vlc_rate", "microcode", "loop_counts", "commit_word", "held_headers",
+                 "held_headers_mpeg2")
 GENERATOR = "python3 -m model.streamgen --all"
 
 
@@ -1264,11 +1265,11 @@ def damaged_h264_extra(rng):
 
 OPS = {"nop": 0, "getu": 1, "peek": 2, "skip": 3, "ue": 4, "se": 5, "te": 6, "me": 7, "vlc": 8, "align": 9,
        "more": 10, "eou": 11, "nextunit": 12, "alu": 13, "loop": 14, "mbstart": 15, "mbend": 16, "unitend": 17,
-       "tstage": 25, "twrite": 26, "record": 27}
+       "m2mv": 23, "tstage": 25, "twrite": 26, "record": 27}
 FLOWS = {"next": 0, "jump": 1, "bz": 2, "bnz": 3, "bneg": 4, "disp": 5, "call": 6, "ret": 7}
 ALU = {"add": 0, "sub": 1, "and": 2, "or": 3, "xor": 4, "shl": 5, "shr": 6, "sar": 7, "mov": 8, "slt": 9,
        "seq": 10, "min": 11, "max": 12, "sltu": 13}
-MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE = 16, 17, 18, 19, 20, 21, 22, 23
+MB_X, MB_Y, PIC_W, MB_TYPE, CBP, QP, SLICE_XY, MODE, F_CODE = 16, 17, 18, 19, 20, 21, 22, 23, 24
 RESULTS = (MB_Y, MB_TYPE, QP, CBP)
 IMAGE_WORDS = 512
 
@@ -1766,6 +1767,80 @@ def commit_word(rng):
     return CaseResult("program", [unit], expect, [("program_words", len(program.words)),
                                                   ("commit_word", COMMIT_WORD), ("changed_record", changed)],
                       extra_files={"image.hex": "".join(line + "\n" for line in image)})
+
+
+# HEADER RECORDS UNDER LONG HOLDS
+# Each unit of two bytes {8 * i, 0x80} sends the headers of macroblocks 8 * i, 8 * i + 1 (skipped) and
+# 8 * i + 2 in row 3 from three MBENDs with no MBSTART between them. The backpressure run holds the records
+# back, so that an MBEND waits while the header of the one before it is still at the port.
+HELD_UNITS = 30
+HELD_ROW = 3
+HELD_MOTION_CODE = 3
+
+
+def held_headers_program(mpeg2):
+    """The MPEG-2 program also moves the horizontal predictor by a motion code of 3 in each unit, and its
+    first MBEND sends the vector record."""
+    program = Program()
+    program.alu(MODE, 0, "mov", immediate=2 if mpeg2 else 3)
+    program.alu(PIC_W, 0, "mov", immediate=240)
+    program.alu(SLICE_XY, 0, "mov", immediate=0)
+    for register in (MB_TYPE, QP, CBP):
+        program.alu(register, 0, "mov", immediate=0)
+    if mpeg2:
+        program.alu(F_CODE, 0, "mov", immediate=0x11)
+        program.alu(2, 0, "mov", immediate=HELD_MOTION_CODE)
+    program.emit("nextunit")
+    program.label("unit")
+    program.emit("getu", rd=1, operand=7)
+    program.alu(MB_X, 0, "mov", rb=1)
+    program.alu(MB_Y, 0, "mov", immediate=HELD_ROW)
+    program.emit("mbstart")
+    if mpeg2:
+        program.emit("m2mv", ra=2)
+    program.emit("mbend", operand=4 if mpeg2 else 0)
+    program.alu(MB_X, MB_X, "add", immediate=1)
+    program.emit("mbend", operand=1)
+    program.alu(MB_X, MB_X, "add", immediate=1)
+    program.emit("mbend")
+    program.emit("unitend")
+    program.label("idle")
+    program.emit("nextunit", flow="jump", target="unit", operand=1)
+    return program
+
+
+def held_headers_result(mpeg2):
+    program = held_headers_program(mpeg2)
+    expect = Output()
+    units = [bytes([8 * index, 0x80]) for index in range(HELD_UNITS)]
+    h264 = 0 if mpeg2 else 1
+    vector = 0
+    for unit in units:
+        first = unit[0]
+        if mpeg2:
+            # f_code 1: the predictor stays within -16 to 15
+            vector += HELD_MOTION_CODE
+            if vector > 15:
+                vector -= 32
+            expect.macroblock(header_record(first, HELD_ROW, h264), [vector_record(0, 0, vector, 0)])
+        else:
+            expect.macroblock(header_record(first, HELD_ROW, h264))
+        expect.macroblock(header_record(first + 1, HELD_ROW, h264, skipped=1))
+        expect.macroblock(header_record(first + 2, HELD_ROW, h264))
+        expect.unit_end(0, unit, 3)
+    image = "".join(line + "\n" for line in program.image())
+    return CaseResult("program", units, expect, [("program_words", len(program.words))],
+                      extra_files={"image.hex": image})
+
+
+@case("held_headers", 5004)
+def held_headers(rng):
+    return held_headers_result(mpeg2=False)
+
+
+@case("held_headers_mpeg2", 5005)
+def held_headers_mpeg2(rng):
+    return held_headers_result(mpeg2=True)
 
 
 # OUTPUT

@@ -506,10 +506,12 @@ module vld_tb;
   logic [96:0] rec_want;
 
   // With rec_hold_max above 0, m_axis_rec_tready is held low for rec_hold_min to rec_hold_max cycles at a time,
-  // with one to eight cycles high in between.
+  // with rec_open_min to rec_open_max cycles high in between (one to eight unless a run sets them).
   int rec_hold_min;
   int rec_hold_max;
   int rec_hold_left;
+  int rec_open_min;
+  int rec_open_max;
   int rec_open_left;
 
   always @(posedge clk) begin
@@ -517,7 +519,7 @@ module vld_tb;
     if (rec_hold_max > 0) begin
       if (rec_hold_left == 0 && rec_open_left == 0) begin
         rec_hold_left = int'($urandom_range(rec_hold_max, rec_hold_min));
-        rec_open_left = int'($urandom_range(8, 1));
+        rec_open_left = int'($urandom_range(rec_open_max, rec_open_min));
       end
       if (rec_hold_left > 0) begin
         rec_hold_left--;
@@ -597,6 +599,26 @@ module vld_tb;
       if (rec_got < REC_MAX) rec_cycle[rec_got] = cycle;
       rec_checked++;
       rec_got++;
+    end
+  end
+
+  // Holds of the receiver that find a header record at the port with more records of its unit behind it, so
+  // that the unit's next MBEND waits while the header is held.
+  int header_holds;
+  bit header_hold_counted;
+  logic [96:0] hold_head;
+  logic [96:0] hold_next;
+
+  always @(posedge clk) begin
+    if (m_axis_rec_tready) begin
+      header_hold_counted = 0;
+    end else if (check_on && m_axis_rec_tvalid && !header_hold_counted && rec_got + 1 < records_due()) begin
+      hold_head = expected_record(rec_got);
+      hold_next = expected_record(rec_got + 1);
+      if (hold_head[95:92] == 4'h1 && hold_next[95:92] != 4'hF) begin
+        header_holds++;
+        header_hold_counted = 1;
+      end
     end
   end
 
@@ -899,7 +921,9 @@ module vld_tb;
     axil_expect(ADDR_UC_ADDR, 0, 32'h1FF, "UC_ADDR after 512 commits");
   endtask
 
+  // a program case brings its own image
   function automatic string image_of_case();
+    if (file_exists({cases_dir, case_name, "/image.hex"})) return {cases_dir, case_name, "/image.hex"};
     return case_mpeg2 ? "fw/mpeg2.hex" : "fw/h264.hex";
   endfunction
 
@@ -937,7 +961,7 @@ module vld_tb;
     axil_expect(ADDR_EVENTS, expected, 32'hF, {what, ": EVENTS"});
   endtask
 
-  // one case from a fresh reset with its format's image
+  // one case from a fresh reset with its own image or its format's
   // the stream is offered from the reset on and must wait for FW_VALID
   task automatic decode_case(input string name, input int gap_pct, input int ready_pct);
     reset_all();
@@ -1614,14 +1638,34 @@ module vld_tb;
 
   // BACK-PRESSURE
   // Then records held back for 100 to 1,500 cycles at a time, so that a unit-end record waits while the
-  // units after it end.
+  // units after it end. Last, holds of 200 to 2,000 cycles with 1 to 30 cycles of ready between, under
+  // programs whose MBENDs follow each other with no MBSTART between them, so that an MBEND waits while the
+  // header record of the one before it is held.
+  localparam int HELD_HEADERS_MIN = 6;
+
   task automatic run_backpressure();
+    string programs [2] = '{"held_headers", "held_headers_mpeg2"};
     decode_case("dc_after_dense", 30, 50);
     rec_hold_min = 100;
     rec_hold_max = 1500;
     decode_case("held_unit_ends", 0, 100);
     decode_case("held_unit_ends_mpeg2", 0, 100);
+
+    rec_hold_min = 200;
+    rec_hold_max = 2000;
+    rec_open_max = 30;
+    foreach (programs[i]) begin
+      header_holds = 0;
+      decode_case(programs[i], 0, 100);
+      $display("%s: %0d records, %0d holds with a header record waiting ahead of its unit's next records",
+               programs[i], rec_got, header_holds);
+      if (header_holds < HELD_HEADERS_MIN) begin
+        fail($sformatf("case %s: %0d holds with a header waiting, fewer than %0d", programs[i], header_holds,
+                       HELD_HEADERS_MIN));
+      end
+    end
     rec_hold_max = 0;
+    rec_open_max = 8;
   endtask
 
   // FIRMWARE RELOAD
@@ -2388,6 +2432,8 @@ module vld_tb;
     rec_hold_min = 0;
     rec_hold_max = 0;
     rec_hold_left = 0;
+    rec_open_min = 1;
+    rec_open_max = 8;
     rec_open_left = 0;
     rule_on = 0;
     rate_on = 0;

@@ -536,10 +536,13 @@ module vld_wide_extra_tb;
   logic rec_refused;
 
   // With rec_hold_max above 0 the record receiver holds m_axis_rec_tready low for rec_hold_min to
-  // rec_hold_max cycles at a time, and takes records for 1 to 32 cycles in between.
+  // rec_hold_max cycles at a time, and takes records for rec_open_min to rec_open_max cycles in between (1 to
+  // 32 unless a run sets them).
   int rec_hold_min;
   int rec_hold_max;
   int rec_hold_left;
+  int rec_open_min;
+  int rec_open_max;
   bit rec_hold_low;
 
   always @(posedge clk) begin
@@ -547,7 +550,8 @@ module vld_wide_extra_tb;
     if (rec_hold_max > 0) begin
       if (rec_hold_left <= 0) begin
         rec_hold_low = !rec_hold_low;
-        rec_hold_left = rec_hold_low ? int'($urandom_range(rec_hold_max, rec_hold_min)) : int'($urandom_range(32, 1));
+        rec_hold_left = rec_hold_low ? int'($urandom_range(rec_hold_max, rec_hold_min))
+                                     : int'($urandom_range(rec_open_max, rec_open_min));
       end
       rec_hold_left--;
     end else begin
@@ -656,6 +660,26 @@ module vld_wide_extra_tb;
       rec_cycle[rec_got] = cycle;
       rec_checked++;
       rec_got++;
+    end
+  end
+
+  // Holds of the receiver that find a header record at the port with more records of its unit behind it, so
+  // that the unit's next MBEND waits while the header is held.
+  int header_holds;
+  bit header_hold_counted;
+  logic [96:0] hold_head;
+  logic [96:0] hold_next;
+
+  always @(posedge clk) begin
+    if (m_axis_rec_tready) begin
+      header_hold_counted = 0;
+    end else if (check_on && m_axis_rec_tvalid && !header_hold_counted && rec_got + 1 < rec_count) begin
+      hold_head = expected_record(rec_got);
+      hold_next = expected_record(rec_got + 1);
+      if (hold_head[95:92] == 4'h1 && hold_next[95:92] != 4'hF) begin
+        header_holds++;
+        header_hold_counted = 1;
+      end
     end
   end
 
@@ -1002,7 +1026,9 @@ module vld_wide_extra_tb;
     fw_mem[0] = {1'b0, jump_to(top)};
   endtask
 
+  // a program case brings its own image
   function automatic string image_of_case();
+    if (file_exists({cases_dir, case_name, "/image.hex"})) return {cases_dir, case_name, "/image.hex"};
     return image_path(case_mpeg2 ? "mpeg2" : "h264");
   endfunction
 
@@ -1052,7 +1078,8 @@ module vld_wide_extra_tb;
     load_firmware(image_of_case());
     if (source_accepted != 0) fail({name, ": stream beat accepted before FW_VALID was set"});
     write_ctrl(CTRL_FW_VALID);
-    wait_outputs(decode_timeout() * (gap_pct + ready_pct < 200 ? 4 : 1), name);
+    wait_outputs(decode_timeout() * (gap_pct + ready_pct < 200 ? 4 : 1) + (rec_hold_max > 0 ? rec_count * rec_hold_max : 0),
+                 name);
     check_counts(expect_mbs, expect_units, name);
     check_events(name);
   endtask
@@ -1245,14 +1272,34 @@ module vld_wide_extra_tb;
 
   // Records held for 100 to 1,500 cycles at a time, so that a unit's end waits for the receiver while the
   // next unit is parsed and ends: slices each followed by a NAL unit of type 20, and MPEG-2 groups of an I
-  // picture and a B picture.
+  // picture and a B picture. Last, holds of 200 to 2,000 cycles with 1 to 30 cycles of ready between, under
+  // programs whose MBENDs follow each other with no MBSTART between them, so that an MBEND waits while the
+  // header record of the one before it is held.
+  localparam int HELD_HEADERS_MIN = 6;
+
   task automatic run_backpressure();
+    string programs [2] = '{"held_headers", "held_headers_mpeg2"};
     decode_case("dc_after_dense", 30, 50);
     rec_hold_min = 100;
     rec_hold_max = 1500;
     decode_case("held_unit_end", 0, 100);
     decode_case("held_unit_end_mpeg2", 0, 100);
+
+    rec_hold_min = 200;
+    rec_hold_max = 2000;
+    rec_open_max = 30;
+    foreach (programs[i]) begin
+      header_holds = 0;
+      decode_case(programs[i], 0, 100);
+      $display("%s: %0d records, %0d holds with a header record waiting ahead of its unit's next records",
+               programs[i], rec_got, header_holds);
+      if (header_holds < HELD_HEADERS_MIN) begin
+        fail($sformatf("case %s: %0d holds with a header waiting, fewer than %0d", programs[i], header_holds,
+                       HELD_HEADERS_MIN));
+      end
+    end
     rec_hold_max = 0;
+    rec_open_max = 32;
   endtask
 
   // the next case of a run, from its first parameter set on, with the image and counters of the cases before
@@ -2951,6 +2998,8 @@ module vld_wide_extra_tb;
     rec_hold_max = 0;
     rec_hold_low = 0;
     rec_hold_left = 0;
+    rec_open_min = 1;
+    rec_open_max = 32;
     rule_on = 0;
     coef_ready_pct = 100;
     rec_ready_pct = 100;
