@@ -115,6 +115,13 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DF
 # iterations; padding those cells alone did not clear it, and 0.59 did.
 set place_density 0.59
 set place_padding 1
+
+# The FIFO macros' pin columns face a channel that also holds the stream's input buffers, and after repair
+# its gcell edges beside the upper macro's write data pins ran one to six tracks over. A strip along the
+# upper macro's column, clear of the row-end taps, is held to 45% cell density.
+set fifo_channel_width 5.5
+set fifo_channel_density 45
+
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -147,6 +154,11 @@ set clock_macro_lead 15.0
 # timing repair after the tree, in ps
 set setup_margin 5
 set hold_margin 15
+
+# At the repair's default price of area the tree's and the global routes' setup repairs took back every
+# buffering step and left 20 to 28 ps of setup. The core has 40% of its sites free, so a percent of the
+# period is priced at ten percent of area.
+set repair_area_per_period 10
 
 # ROUTING
 set route_adjustment 0.15

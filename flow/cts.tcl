@@ -228,6 +228,7 @@ report_worst_slack -min
 
 # REPAIR
 repair_design
+set_opt_config -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize

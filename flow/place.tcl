@@ -17,6 +17,20 @@ source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $synth_dont_use
 
+# FIFO CHANNEL
+# The derivative's configuration sets no channel.
+if {[info exists fifo_channel_width]} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set upper_fifo [[$block findInst u_core.u_fe.u_fifo.u_mem0.u_macro] getBBox]
+    set lower_fifo [[$block findInst u_core.u_fe.u_fifo.u_mem1.u_macro] getBBox]
+    set channel_x [expr {[$upper_fifo xMax] / $dbu + $macro_halo + 0.5}]
+    set channel [list $channel_x [expr {[$lower_fifo yMax] / $dbu}] [expr {$channel_x + $fifo_channel_width}] \
+                     [expr {[$upper_fifo yMax] / $dbu}]]
+    create_blockage -region $channel -max_density $fifo_channel_density
+    puts "place: FIFO channel $channel at $fifo_channel_density%"
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -global -right $place_padding
 global_placement -density $place_density

@@ -57,6 +57,7 @@ report_stage global
 # Repairs move cells, so domains and supplies are settled again before the routes are updated.
 global_route -start_incremental
 repair_design
+set_opt_config -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "route: always-on cells added [assign_domains]"
