@@ -222,12 +222,12 @@ signoff: finish picture views
 	exit $$status
 
 # DRC DRAWS
-# The drc check judges a draw of 50 of the die's 247 windows in a run, and --seed draws others. With the draw
-# of a run without a seed, these seeds together judged every window of release 1.1's layout, on the die that
-# the block keeps (runs/eco_1.1.rst, DRC windows). Each draw runs with its own output folder, DRC_LANES side by side
-# at two cores each (about 16 minutes a draw); the target fails if a draw fails, or if scripts/drc_windows.py
-# finds a window that no draw judged.
-DRC_SEEDS := 16 18 106 108 114 117 120 121 123 124 128 129 131 132 134 136 139 143 145 148 149 150 155 156 174 186 187 188 190 191 203 216 219 228 239 245 283 291 327 353 365 410
+# The drc check judges a draw of 50 of the die's 247 windows in a run, and --seed draws others. The seeds were
+# chosen on release 1.3's layout, from the windows that 139 seeds draw there, to judge as many windows as
+# they can with the draw of a run without a seed (runs/release_1.3.rst, DRC windows). Each draw runs with its
+# own output folder, DRC_LANES side by side at two cores each (about 16 minutes a draw); the target fails if a
+# draw fails, or if scripts/drc_windows.py finds a window that no draw judged.
+DRC_SEEDS := 1 2 4 6 10 13 16 18 35 36 50 69 70 72 76 91 117 121 123 128 129 131 132 134 145 148 149 150 156 186 187 188 190 216 219 228 245 291 327 353
 DRC_LANES ?= 4
 DRC_DRAWS := $(BUILD)/signoff/drc_draws
 DRC_MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)

@@ -78,3 +78,12 @@ closing make signoff vld,4bafca3,sign-off,func and sleep,SS,25.4,0,41.8,0,0,6240
 closing make signoff vld,4bafca3,sign-off,func and sleep,FF,169.5,0,16.7,0,0,6240,42542,release_1.2.rst
 closing make signoff vld_wide,4bafca3,sign-off,func and sleep,SS,31.8,0,37.2,0,0,6846,46021,release_1.2.rst
 closing make signoff vld_wide,4bafca3,sign-off,func and sleep,FF,191.6,0,16.2,0,0,6846,46021,release_1.2.rst
+block flow of release 1.2,ad4d6b4,global route after repair,func,SS,-21.6,-1638.1,15.0,2,,,39289,release_1.3.rst
+block area per period 10 at route,ad4d6b4,global route after repair,func,SS,-21.5,-1667.5,15.0,1,,,39289,release_1.3.rst
+block area per period 10 at tree and route,ad4d6b4,global route after repair,func,SS,13.1,0,15.0,6,,,39289,release_1.3.rst
+block FIFO channel 45% one macro,c061f1c,eco,func,SS,14.5,0,16.0,0,0,,38669,release_1.3.rst
+block FIFO channel 50% both macros,ad4d6b4,global route after repair,func,SS,-3.1,-6.2,15.0,5,,,38914,release_1.3.rst
+closing make signoff vld,c061f1c,sign-off,func and sleep,SS,21.7,0,35.0,0,0,6108,41322,release_1.3.rst
+closing make signoff vld,c061f1c,sign-off,func and sleep,FF,175.3,0,9.2,0,0,6108,41322,release_1.3.rst
+closing make signoff vld_wide,c061f1c,sign-off,func and sleep,SS,26.2,0,45.3,0,0,6779,45376,release_1.3.rst
+closing make signoff vld_wide,c061f1c,sign-off,func and sleep,FF,199.1,0,15.2,0,0,6779,45376,release_1.3.rst

@@ -9,19 +9,19 @@ vld,bench_workload_coef_per_100_cycles,446.75
 vld,bench_workload_nonzero_coef_per_100_cycles,12.29
 vld,bench_workload_window_end_ns,30666
 vld,bench_workload_window_start_ns,17773
-vld,cell_area_um2,6239.76
+vld,cell_area_um2,6107.78
 vld,coef_per_lane_pct,97.9587
 vld,core_area_um2,22284.6
 vld,die_area_um2,22947.6
 vld,excepted_endpoints,0
 vld,exceptions,3
-vld,hold_slack_ns,0.016662
+vld,hold_slack_ns,0.009229
 vld,period_ns,1
-vld,power_mw,81.8198
-vld,setup_slack_ns,0.025399
-vld,synth_cells,30578
+vld,power_mw,81.7452
+vld,setup_slack_ns,0.021707
+vld,synth_cells,30623
 vld,timed_endpoints,58551
-vld,wire_length_um,387086
+vld,wire_length_um,370753
 vld_eco,bench_coef_lanes,8
 vld_eco,bench_coef_per_100_cycles,783.67
 vld_eco,bench_eg_fields_per_100_cycles,100
@@ -74,16 +74,16 @@ vld_wide,bench_workload_coef_per_100_cycles,446.75
 vld_wide,bench_workload_nonzero_coef_per_100_cycles,12.29
 vld_wide,bench_workload_window_end_ns,40906
 vld_wide,bench_workload_window_start_ns,28013
-vld_wide,cell_area_um2,6845.66
+vld_wide,cell_area_um2,6778.93
 vld_wide,coef_per_lane_pct,97.9587
 vld_wide,core_area_um2,34369.8
 vld_wide,die_area_um2,35191.7
 vld_wide,excepted_endpoints,0
 vld_wide,exceptions,3
-vld_wide,hold_slack_ns,0.016179
+vld_wide,hold_slack_ns,0.015163
 vld_wide,period_ns,1
-vld_wide,power_mw,101.632
-vld_wide,setup_slack_ns,0.031846
-vld_wide,synth_cells,33259
+vld_wide,power_mw,101.404
+vld_wide,setup_slack_ns,0.026166
+vld_wide,synth_cells,33810
 vld_wide,timed_endpoints,66518
-vld_wide,wire_length_um,446081
+vld_wide,wire_length_um,438246

@@ -15,68 +15,53 @@ Registers by unit: front end blue, sequencer red, table engine purple, coefficie
 unit orange, always-on part magenta, other switched cells and added buffers grey; macros outlined. The die is
 185.166 x 123.930 um, with the always-on area along the south edge east of the table macros.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit afb5117: the design, flow and checks of commit 4bafca3 with the documents and records
-of its closing run. Later commits change only documents and run records. It mends five defects of release 1.1, each with a test that
-fails on the sources before the mend and passes after it:
+Release 1.3 is the design, flow and checks of commit c061f1c with the documents and records of its closing
+run. It mends one defect of release 1.2, with a test that fails on the sources before the mend and passes
+after it: a header record that waited for the record receiver was rewritten by a following MBEND with no
+MBSTART before it, so one macroblock's header was lost and the next one's sent twice. Every capture of the
+motion-vector unit's record path now waits for the record path to be idle. The released images issue MBSTART
+before every MBEND, so only other firmware met the defect. The interface, the encoding, the firmware images
+and `ID` (0x564C4402) are release 1.1's. The run record is runs/release_1.3.rst: cause, tests before and
+after, the layouts tried and the closing run.
 
-- a unit-end record that waited for the record receiver was rewritten by the next unit's UNITEND, so it left
-  with the later unit's first 32 bits and status;
-- LOOP took 16 bits of a register count, so an H.264 skip run of 65,536 or more in an 8K P slice was cut;
-- a commit refused while the sequencer ran was answered OKAY, with UC_ADDR moved and no UCODE_REFUSED, when
-  `rst_n` fell within its handshake;
-- a unit-end record sent with status 2 also set UNSUPPORTED;
-- the MPEG-2 image's matrix routine masked once, after its loop, so the chroma matrices of a quant matrix
-  extension left with stray bits in their records (the image keeps 512 of 512 words).
-
-The hand-off's UPF is now written from the final netlist and DEF, with the flat netlist's names and every
-VDD_SW instance in PD_SW, and the new own check `make upf-check` loads it against vld_pg.v. The interface,
-the encoding and `ID` (0x564C4402) are release 1.1's. The run record is runs/release_1.2.rst: causes, tests
-before and after, the layouts tried and the closing run.
-
-Release 1.1's change, an ECO on release 1.0's routed layout, now stands in the sources, and the block is
-synthesized, placed and routed whole from them at the frozen outline, so release 1.2 is a new layout of the
-level `vld`. Three flow settings changed for it: the switched scan chains are balanced within one flop (527
-and 528 flops, where the specification asks for 1%), the placement density is 0.59 (at 0.60 one M3 edge
-beside the sequencer's register file stayed over capacity), and the clock tree's sink clusters span at most
-40 um (a cluster of 48 um gave 63 ps of clock slew at TT, over the limit of 60). The ECO's scripts and patches
-(flow/eco.mk, flow/eco*.tcl, eco/, signoff/vld_eco.toml) stay in the tree, outside the build and CI. They run
-at commit 5b79f1f, whose `make signoff` rebuilds releases 1.0, 1.1 and 2.0.
+The block was placed and routed again from its sources at the frozen outline. Two flow settings changed for
+it, each found on the first layout: a strip of 5.5 um east of the upper FIFO macro is held to 45% cell
+density at placement (its pin column's gcell edges stayed over capacity after repair), and the repairs at the
+clock tree and on global routes price a percent of the period at ten percent of area (at the default they
+took back every buffering step and left 21.6 ps of setup).
 
 The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 4bafca3: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
-record check not applicable to a run that writes it, with every own check of both layouts passing, `upf-check`
-among them. `signoff run signoff/vld.toml --release` on commit afb5117, after that build, gave **SIGNOFF
-PASS** at the release bars (30 checks passed, with the lock, the record check against runs/signoff.csv, 25 of
-25, the goals and all six faults; frozen, antenna, rebuilt and levels not applicable).
+commit c061f1c: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
+record check not applicable to a run that writes it, with every own check of both layouts passing.
 
-| target | limit | release 1.2 (closing run of 4bafca3) | release 1.1 (closing run of 13b1be1) |
+| target | limit | release 1.3 (closing run of c061f1c) | release 1.2 (closing run of 4bafca3) |
 |---|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +25.4 / +120.1 / +169.5 ps, TNS 0 | +0.5 / +114.3 / +167.8 ps, TNS 0 |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,261.2 ps | +3,616.1 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +41.8 / +25.4 / +16.7 ps | +14.9 / +7.5 / +2.4 ps |
-| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 267 ps, `axil_clk` 148 ps, skew 56.3 ps, port skew 26.9 ps in `func` (34.7 ps in `shift`) | `clk` 269 ps, `axil_clk` 143 ps, skew 35.3 ps, port skew 21.3 ps |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 330.1 ps (macro pins 285.3), `axil_clk` 160.4 ps; port registers spread 34.4 ps and 1.7 ps about their means | `clk` 314.0 ps, `axil_clk` 157.0 ps |
-| clock slew at the registers, TT | at most 60 ps | 34.7 ps | not recorded |
-| static IR drop at 1.0 times the workload's power | 2.4% each | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.35% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.38% |
-| power of the workload's steady state (TT) | | 81.82 mW, of which macros 74.02 mW | 82.14 mW, of which macros 74.03 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 violations in each of 43 draws, which together judged 231 of 247 windows (16 left); LVS as release 1.1; 0 router violations, 0 overflow | 0 in each of 43 draws, which together judged all 247 windows; 0 router violations |
-| cells | at most 100,000 (estimate 50,000) | 30,578 synthesized (sign-off's count), 42,542 placed and routed | 30,419 synthesized, 41,756 placed and routed |
-| outline (locked goal) | die at most 22,950 um2 | 185.166 x 123.930 um = 22,948 um2 (frozen); 61.0% final | the same; 60.7% final |
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +21.7 / +125.7 / +175.3 ps, TNS 0 | +25.4 / +120.1 / +169.5 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,277.2 ps | +3,261.2 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +35.0 / +17.6 / +9.2 ps | +41.8 / +25.4 / +16.7 ps |
+| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 260 ps, `axil_clk` 136 ps, skew 47.7 ps, port skew 15.1 ps in `func` (29.8 ps in `shift`) | `clk` 267 ps, `axil_clk` 148 ps, skew 56.3 ps, port skew 26.9 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 313.7 ps (macro pins 305.4), `axil_clk` 151.2 ps; port registers spread 18.4 ps and 2.8 ps about their means | `clk` 330.1 ps, `axil_clk` 160.4 ps |
+| clock slew at the registers, TT | at most 60 ps | 29.4 ps | 34.7 ps |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.35% |
+| power of the workload's steady state (TT) | | 81.75 mW, of which macros 74.02 mW | 81.82 mW |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 247 windows); LVS 0 shorts, 0 opens; 0 router violations, 0 overflow | 0 in each of 43 draws (231 of 247 windows) |
+| cells | at most 100,000 (estimate 50,000) | 30,623 synthesized (sign-off's count), 41,322 placed and routed | 30,578, 42,542 |
+| outline (locked goal) | die at most 22,950 um2 | 185.166 x 123.930 um = 22,948 um2 (frozen); 60.4% final | the same; 61.0% final |
 | `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
 | fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
 | coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
-| coverage of lines and branches | at least 90% | 99.42%, 98.43% | 99.4%, 98.2% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (default draw) | 27 of 30, 18 of 20 |
-| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 4 of 4 in the closing run (two more only at release) | 24 of 24; 4 of 4 |
-| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | | PASS; 16 chains (127, 16, 527, 13 x 528 flops), 0 wrong bits; 291 clamps; UPF: 101,312 instances on their domains' supplies; SLVT 14.7% | PASS but UPF (no check); 16 chains (126, 16, 13 x 524, 515 flops); 291 clamps; SLVT 15.1% |
-| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 3.5 ps | PASS at SS, TT and FF |
+| coverage of lines and branches | at least 90% | 99.42%, 98.43% | the same |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (default draw) | 27 of 30, 18 of 20 |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 4 of 4 in the closing run (two more only at release) | the same |
+| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | | PASS; 16 chains (127, 16, 527, 13 x 528 flops), 0 wrong bits; 291 clamps; UPF: 102,557 instances on their domains' supplies; SLVT 14.2% | PASS; the same chains; 101,312 instances; SLVT 14.7% |
+| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 12.3 ps | PASS; 3.5 ps |
 
-Every release 1.2 figure comes from the closing run. The SRAM macros have typical views only, so timing, power
+Every release 1.3 figure comes from the closing run. The SRAM macros have typical views only, so timing, power
 and drop are estimates.
 
-## Release 2.0.1: the derivative vld_wide
+## Release 2.0.2: the derivative vld_wide
 
 `vld_wide` is the block's first derivative, for the next SoC: twice the microcode (1,024 x 64 in four
 fakeram_256x64) and a 256-bit above-row context (512 x 256 in four fakeram_256x128), sixteen macros in all,
@@ -91,38 +76,37 @@ the block's sources in build/wide/src. Its documents are the derivative's specif
 (doc/specification_wide.rst), floorplan note (doc/floorplan_wide.rst) and integration notes
 (doc/integration_wide.rst).
 
-Release 2.0.1 is the same commit as release 1.2, afb5117. It carries the five mends into the derivative
-(wide/rtl/, wide/fw/mpeg2.asm, whose image keeps 517 of 1,024 words, and its hand-off UPF) and is placed and
-routed again from its tree with release 2.0's floorplan, flow and clock tree; only the balance of its scan
-chains (595 and 596 flops) is new. Its bench, wide/tb/vld_wide_tb.sv, is locked, so the tests of the mends
-stand in an extra bench, wide/tb/vld_wide_extra_tb.sv, which `tb/run.sh --extra` in the derivative's tree and
-CI run. The closing run of commit 4bafca3 gave SIGNOFF PASS at `vld_wide` (29 checks) with every own check, and
-`signoff run signoff/vld_wide.toml --release` on commit afb5117, after that build, gave **SIGNOFF PASS** at the
-release bars (30 checks passed, with the lock, the record check, 44 of 44, the goals and all five faults).
+Release 2.0.2 comes from the same commit and run as release 1.3. It carries the mend of the held header
+records into the derivative (wide/rtl/vld_mv.sv) and is placed and routed again from its tree with release
+2.0.1's floorplan, flow and clock tree, which needed no change. Its bench, wide/tb/vld_wide_tb.sv, is locked,
+so its tests of the mends stand in the extra bench wide/tb/vld_wide_extra_tb.sv, which `tb/run.sh --extra` in
+the derivative's tree and CI run. The closing run of commit c061f1c gave SIGNOFF PASS at `vld_wide` (29
+checks) with every own check.
 
-| target | limit | release 2.0.1 (closing run of 4bafca3) | release 2.0 (closing run of a0842ec) |
+| target | limit | release 2.0.2 (closing run of c061f1c) | release 2.0.1 (closing run of 4bafca3) |
 |---|---|---|---|
-| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +31.8 / +135.5 / +191.6 ps, TNS 0 | +39.3 / +146.2 / +196.7 ps, TNS 0 |
-| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,615.5 ps | +3,588.4 ps |
-| hold, every mode, SS / TT / FF | at least 0 | +37.2 / +25.2 / +16.2 ps | +42.6 / +26.5 / +15.1 ps |
-| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 231 ps, `axil_clk` 238 ps, skew 28.2 ps, port skew 13.9 ps in `func` (15.7 ps in `shift`) | `clk` 230 ps, `axil_clk` 237 ps, skew 32.2 ps, port skew 17.0 ps |
-| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 236.0 to 267.6 ps, `axil_clk` 252.1 to 255.3 ps; port registers spread 12.6 ps and 1.9 ps about their means | `clk` 231.7 to 267.3 ps, `axil_clk` 251.9 to 254.2 ps |
-| hold buffers in the final layout | | 5,894 (474.9 um2) | 5,685 (458.5 um2) |
-| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.13% | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.52% |
-| power of the workload's steady state (TT) | | 101.63 mW, of which macros 93.30 mW | 101.54 mW, of which macros 93.30 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 368 windows); LVS as release 2.0; 0 router violations | 0 in each of 43 draws, which together judged all 368 windows; 0 router violations |
-| cells | at most 80,000 | 33,259 synthesized, 46,021 placed (sign-off's count) | 33,093 synthesized, 44,143 placed |
-| outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.7% final | the same; 57.2% final |
+| setup, `func` and `sleep`, SS / TT / FF | WNS at least 0 | +26.2 / +145.6 / +199.1 ps, TNS 0 | +31.8 / +135.5 / +191.6 ps, TNS 0 |
+| setup, `shift` (100 MHz), SS | WNS at least 0 | +3,412.0 ps | +3,615.5 ps |
+| hold, every mode, SS / TT / FF | at least 0 | +45.3 / +28.4 / +15.2 ps | +37.2 / +25.2 / +16.2 ps |
+| clock latency (sign-off, mean at registers, SS) | port skew 50 ps | `clk` 238 ps, `axil_clk` 239 ps, skew 26.5 ps, port skew 10.4 ps in `func` (15.1 ps in `shift`) | `clk` 231 ps, `axil_clk` 238 ps, skew 28.2 ps, port skew 13.9 ps |
+| insertion delay, macro pins included (own check, SS) | `clk` 350 ps, `axil_clk` 420 ps | `clk` 229.8 to 273.8 ps, `axil_clk` 254.7 to 257.7 ps; port registers spread 7.4 ps and 1.7 ps about their means | `clk` 236.0 to 267.6 ps, `axil_clk` 252.1 to 255.3 ps |
+| clock slew at the registers, TT | at most 60 ps | 31.4 ps | not recorded |
+| hold buffers in the final layout | | 5,962 (483.4 um2) | 5,894 (474.9 um2) |
+| static IR drop at 1.0 times the workload's power | 2.4% each | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.27% | VSS 2.06%, VDD_SW 1.79%, VDD_AON 1.13% |
+| power of the workload's steady state (TT) | | 101.40 mW, of which macros 93.31 mW | 101.63 mW |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 368 windows); LVS 0 shorts, 0 opens; 0 router violations | the same, on release 2.0.1's layout |
+| cells | at most 80,000 | 33,810 synthesized, 45,376 placed (sign-off's count) | 33,259, 46,021 |
+| outline (locked goal) | die at most 35,200 um2 | 229.068 x 153.630 um = 35,192 um2 (frozen); 57.5% final | the same; 57.7% final |
 | `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
 | fixed-length, Exp-Golomb, table-coded fields per 100 cycles | 99, 49, 49 | 100.00, 100.00, 50.00 | the same |
 | coefficients per 100 cycles per lane | at least 95 | 783.67 / 8 = 97.96 | the same |
-| coverage of lines and branches | at least 90% | 99.44%, 98.48% | 99.44%, 98.48% |
-| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw) | 29 of 30, 19 of 20 |
-| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 in the closing run (two more only at release) | 24 of 24; 3 of 3 |
-| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | as `vld` | PASS; 16 chains (128, 18, 595 and 596 flops), 0 wrong bits; 292 clamps; UPF: 129,417 instances on their domains' supplies; SLVT 16.5% | PASS but UPF (no check); 16 chains (127, 18, 13 x 591, 587 flops); 292 clamps; SLVT 16.9% |
-| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 6.2 ps | PASS at SS, TT and FF; worst port figure 9.4 ps |
+| coverage of lines and branches | at least 90% | 99.44%, 98.48% | the same |
+| mutants caught, all / control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (default draw) | the same |
+| gate-level runs, faults of this design | all pass; each fails a check | 24 of 24; 3 of 3 in the closing run (two more only at release) | the same |
+| own checks: reset, scan shift, sleep simulation, isolation, UPF, SLVT share | as `vld` | PASS; 16 chains (128, 18, 595 and 596 flops), 0 wrong bits; 292 clamps; UPF: 131,452 instances on their domains' supplies; SLVT 16.1% | PASS; the same chains; 129,417 instances; SLVT 16.5% |
+| hand-off views (own check) | models within 20 ps (`clk`), 40 ps (`axil_clk`) | PASS at SS, TT and FF (1,032 figures each); worst port figure 10.9 ps | PASS; 6.2 ps |
 
-Every release 2.0.1 figure comes from the closing run of commit 4bafca3.
+Every release 2.0.2 figure comes from the closing run of commit c061f1c.
 
 ![Placement of the derivative](doc/placement_wide.png)
 
@@ -132,6 +116,14 @@ facing pairs, each across its own fetch channel. What stands in each context cha
 floorplan note.
 
 ## Earlier releases
+
+Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`) are commit afb5117, the design, flow and checks of commit
+4bafca3. They mend five defects of releases 1.1 and 2.0 (a unit-end record rewritten under back-pressure,
+LOOP counts cut to 16 bits, a refused commit answered OKAY across `rst_n`, an extra UNSUPPORTED event, and
+the MPEG-2 chroma matrices), deliver a UPF written from the final netlist, and lay both levels out again.
+`signoff run signoff/vld.toml --release` and `signoff run signoff/vld_wide.toml --release` on that commit gave
+SIGNOFF PASS (30 checks each, the records 25 of 25 and 44 of 44, all six and five faults). Its record is
+runs/release_1.2.rst.
 
 Release 2.0 (`vld_wide`) is commit 9614722, the design, flow and checks of commit a0842ec. `signoff run
 signoff/vld_wide.toml --release` on that commit gave SIGNOFF PASS (30 checks, the record 44 of 44 and all five
@@ -161,6 +153,21 @@ faults). Its record is runs/release_1.0.rst, with its figures.
 
 ## Status
 
+Release 1.3 (`vld`) and release 2.0.2 (`vld_wide`), closed:
+
+- The MBEND capture of the motion-vector unit waits for the record path to be idle, in rtl/ and wide/rtl/
+  (commit ad4d6b4), so a held header record is no longer rewritten by a following MBEND; the specification
+  (section Motion-vector unit) says that a following MBEND waits for the earlier records, and design review
+  row 80 gives the case.
+- Cases `held_headers` and `held_headers_mpeg2` at both levels (commit 6355a9c), run by `backpressure` in the
+  block's bench and in the derivative's extra bench under holds of 200 to 2,000 cycles; each fails on the
+  sources before the mend (record 4 of `held_headers`, macroblock 8's header sent as macroblock 9's) and
+  passes after it (runs/release_1.3.rst, Tests).
+- The block laid out again with a FIFO channel at 45% density and the repairs' price of area set from the
+  first layout's overflow and setup (commit c061f1c); the derivative laid out again with its flow unchanged.
+- The closing run on a clean checkout of commit c061f1c: SIGNOFF PASS at both levels in every mode, with
+  every own check and the hand-off views with their check.
+
 Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`), closed:
 
 - The four RTL mends in rtl/ and wide/rtl/ (commit 0ff8fab): the unit-end record's capture waits for the
@@ -185,28 +192,30 @@ Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`), closed:
 - The closing run on a clean checkout of commit 4bafca3 with every own check, and the hand-off views with
   their check at both levels; the integration notes at the releases' figures.
 
-Release 1.2 and release 2.0.1, open:
+Releases 1.3 and 2.0.2, open:
 
-- DRC of `vld`: the 43 draws of `make drc-draws` (the closing run's seeds, run on a working build equal to the
-  closing run's by DEF and GDS hash) each gave PASS with no marker beyond the stock classes, but together
-  judged 231 of the 247 windows; the window tally fails with 16 windows left (9 of them 40 to 100% under
-  macros, 7 free of macros). The seeds were chosen on release 1.1's layout, and the windows a seed draws
-  follow the layout; no seeds were chosen for this one. DRC of `vld_wide`: the closing run's draw only (50 of
-  368 windows, PASS); `make wide-drc-draws` was not run on this layout.
-- `ID` reads as in releases 1.1 and 2.0, so software cannot tell releases 1.2 and 2.0.1 from them by a
-  register.
+- DRC of `vld`: the closing run's draw judged 50 of the 247 windows (PASS). The seeds of `make drc-draws` were
+  chosen again on this layout (runs/release_1.3.rst, DRC windows). DRC of `vld_wide`: the closing run's draw
+  only (50 of 368 windows, PASS); `make wide-drc-draws`, whose seeds were chosen on release 2.0's layout, was
+  not run on this layout.
+- The hand-off views agree with the block's own timing within 12.3 ps (`vld`) and 10.9 ps (`vld_wide`) on
+  the stream's `tkeep` setup, within the check's 20 ps but looser than release 1.2's 3.5 ps; the cause was not
+  looked into.
+- The tests do not exercise a rewrite of `send_modes`, since no case sends the intra mode record after a
+  held header, and the count of holds with a header waiting is inferred at the ports.
+- `ID` reads as in releases 1.1 and 2.0, so software cannot tell releases 1.2, 1.3, 2.0.1 and 2.0.2 from them
+  by a register.
 - The unit-end record's macroblock count and MB_COUNT are 16 bits by format, so a slice of more than 65,535
   macroblocks reports its count modulo 65,536, and only the number of records shows a cut run.
-- The block's clock skew at sign-off is 56.3 ps (release 1.0's layout: 35.3 ps) and the unit clock gates'
-  clock pins read up to 72 ps of slew at TT by the flow's extraction; no limit judges either, and the port
-  skew is 26.9 ps against 50.
+- The block's tree skew at sign-off is 47.7 ps (release 1.0's layout: 35.3 ps), which no limit judges; its
+  port skew is 15.1 ps against 50. The unit clock gates' own clock pins were not measured on this layout.
 - The AXI4-Lite monitors of both benches were narrowed so that a ready raised before `rst_n` fell may take its
   transfer, as the interface allows; neither narrowed monitor has been seen to fail on a bad input.
 - The block's long cases run in `long_counts`, outside the sign-off's twelve runs, so the sign-off's mutants
   and gate-level runs do not see them; the derivative's run in its extra bench, likewise outside its
   sign-off.
 - Release 1.1 (`vld_eco`) misses three of its restored ECO goals (signoff/pending) and is not built at this
-  commit.
+  commit; its ECO runs at commit 5b79f1f.
 
 Release 1.0, closed:
 
@@ -249,14 +258,14 @@ Release 1.1, closed:
   seeds 16 to 410), each PASS with no marker beyond the stock classes; the draws and the windows each added
   are in runs/eco_1.1.rst, DRC windows.
 
-Releases 1.0 to 1.2, open:
+Releases 1.0 to 1.3, open:
 
-- Releases 1.0 to 1.2: stray start codes inside MPEG-2 header units are passed over, not checked: the check
+- Releases 1.0 to 1.3: stray start codes inside MPEG-2 header units are passed over, not checked: the check
   needs 4 words and the MPEG-2 image uses 512 of 512 (the H.264 image 492). The formats give the outcome at
   the ports. The derivative `vld_wide` checks them.
 - MPEG-2 decodes at about 160 cycles a macroblock on the mpeg2 case (143 before the new checks and records),
   bound by the block decoder; no goal covers MPEG-2, whose levels need far less than 8K60.
-- Releases 1.0 to 1.2: H.264 P macroblocks are limited to those whose bottom row carries one vector
+- Releases 1.0 to 1.3: H.264 P macroblocks are limited to those whose bottom row carries one vector
   (P_L0_16x16, P_L0_L0_16x8, P_Skip), four reference pictures and 4:2:0, because a 64-bit above-row context
   entry holds one bottom-row vector; other types end with the unsupported status. The derivative `vld_wide`
   lifts the limit of types and references; 4:2:0 stays.
@@ -342,7 +351,7 @@ Release 2.0 (vld_wide), closed:
   every own check and the lock, the released levels bit-identical to release 1.1, and the hand-off views from
   the release database with their check passing; the integration notes at the release's figures.
 
-Release 2.0 (vld_wide), open; each item holds for release 2.0.1 too, and the figures are those of release
+Release 2.0 (vld_wide), open; each item holds for releases 2.0.1 and 2.0.2 too, and the figures are those of release
 2.0's layout:
 
 - P streams of small partitions decode below 8K60. A P_8x8 macroblock of sixteen 4x4 sub-partitions takes
@@ -384,7 +393,7 @@ Release 2.0 (vld_wide), open; each item holds for release 2.0.1 too, and the fig
     make handoff     # the block's hand-off views under build/handoff/, their check and the UPF check
     make upf-check   # the hand-off UPF loaded against the supply netlist (test-upf-check: its bad inputs)
     make test-checks # each own check on its bad input
-    make drc-draws   # the 43 DRC draws on the block's layout, DRC_LANES=4 side by side, and the windows they judged
+    make drc-draws   # the 41 DRC draws on the block's layout, DRC_LANES=4 side by side, and the windows they judged
     make lanes       # synthesis at four and at eight coefficient lanes
     make wide-signoff # vld_wide from its tree to GDS, its sign-off in every mode, its hand-off views and its
                      # own checks
@@ -418,5 +427,5 @@ runs at commit 5b79f1f.
 | VLD derivative vld_wide: integration notes | doc/integration_wide.rst |
 | Firmware of vld_wide | doc/firmware_wide.rst |
 | Reference model of vld_wide | doc/model_wide.rst |
-| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, release_2.0.rst, release_1.2.rst, runs.csv) |
+| Runs | runs/ (closure.rst, release_1.0.rst, eco_1.1.rst, mutant_draws.rst, wide_first_pass.rst, mutant_draws_wide.rst, release_2.0.rst, release_1.2.rst, release_1.3.rst, runs.csv) |
 | Tools | tools/README.rst |
