@@ -5,54 +5,54 @@ The VLD is one stream's bitstream parser and VLC decoder, a hard block of 185.16
 and the decoder carries two instances. These notes give what the top level must do for each instance and
 what it may rely on. The ports, registers and sequences themselves are specified in "VLD interface".
 
-The figures below are those of release 1.2, from the closing run of commit 4bafca3 (``make signoff
+The figures below are those of release 1.3, from the closing run of commit c061f1c (``make signoff
 THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, SIGNOFF PASS). Pins and insertion
 delay are read from the views that the run built from its final layout, as ``make handoff`` does, the clock,
 power and drop figures from the sign-off of that layout, the chain lengths from the flow's scan report, and
 the sleep counts from the sleep simulation of its final netlist.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is a new layout of the whole block, synthesized, placed and routed from its sources. These carry
-release 1.1's long level codes and four mends of the function, which "VLD specification" (sections
-Instruction set and Motion-vector unit) and "VLD interface" (sections Register map and Firmware load)
-describe as they now stand. One word of the MPEG-2 firmware image has also changed ("Firmware", section
-MPEG-2 program), so software takes that image from release 1.2 as well. For the top level:
+Release 1.3 is a new layout of the whole block, synthesized, placed and routed from its sources. These carry
+one mend of the function: an MBEND that follows another without an MBSTART between them now waits until the
+earlier records have left before it takes its header, so a header record held by back-pressure on the record
+output is no longer overwritten. "VLD specification", section Motion-vector unit, describes it as it now
+stands. The firmware images are those of release 1.2. For the top level:
 
 - Unchanged: the ports, the registers and their encoding, ``ID`` (0x564C4402), the outline, the bumps and
   supply pins, the power domains and the always-on area, the fixed pins (``s_axis_tready``, ``clk`` and
   ``axil_clk``), the edge and layer of every pin, the resets and sequences, and every constraint.
 - Changed: the netlists, the parasitics, the timing models, the GDS, the abstract, the UPF and the scan
-  chains, which all come from the new layout and must be taken from release 1.2 together. The router placed
-  the other signal pins again within their edges (section Pins). The UPF is written from the final netlist
-  and DEF with its flat names (section Power), where release 1.1 delivered the RTL's power intent, and the
-  chains have new lengths (section Scan).
+  chains, which all come from the new layout and must be taken from release 1.3 together. The router placed
+  the other signal pins again within their edges, and the stream inputs now reach higher up the west edge
+  (section Pins). The UPF names the instances of the new netlists (section Power). The chains are stitched
+  again on the new placement and keep release 1.2's lengths (section Scan).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1
      - release 1.2
+     - release 1.3
    * - cells placed and routed
-     - 41,756
      - 42,542
+     - 41,322
    * - setup at SS, ``func``
-     - +0.5 ps
      - +25.4 ps
+     - +21.7 ps
    * - hold at FF
-     - +2.4 ps
      - +16.7 ps
+     - +9.2 ps
    * - power of the workload's steady state, TT
-     - 82.14 mW
      - 81.82 mW
+     - 81.75 mW
    * - drop VDD_SW / VSS / VDD_AON
-     - 2.07% / 1.86% / 1.38%
      - 2.07% / 1.86% / 1.35%
+     - 2.07% / 1.86% / 1.37%
    * - latest insertion delay ``clk`` / ``axil_clk`` (own check, SS)
-     - 314.0 / 157.0 ps
      - 330.1 / 160.4 ps
+     - 313.7 / 151.2 ps
 
 Pins
 ----
@@ -70,7 +70,7 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
      - west
      - M4
-     - y = 47.1 to 86.9
+     - y = 47.1 to 102.2
    * - ``s_axis_tready``
      - west
      - M4
@@ -86,7 +86,7 @@ M4 and south pins on M5. The abstract gives each position.
    * - ``s_axil_``, ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_out``
      - south
      - M5
-     - x = 75.0 to 121.7
+     - x = 75.0 to 116.1
    * - ``s_axil_wstrb[3:1]`` (unread) and ``scan_in``
      - south
      - M5
@@ -125,32 +125,32 @@ plus the mean of the port registers, and the spread below is what stays unbalanc
      - port registers
    * - ``clk``
      - SS
-     - 207.7 / 250.3 / 294.7
-     - 228.5 / 244.4 / 286.1
+     - 211.4 / 243.0 / 279.1
+     - 222.2 / 237.2 / 263.6
    * - ``clk``
      - TT
-     - 156.7 / 188.8 / 227.8
-     - 171.7 / 183.9 / 219.2
+     - 157.2 / 183.4 / 209.7
+     - 166.9 / 178.8 / 197.4
    * - ``clk``
      - FF
-     - 128.6 / 154.3 / 190.4
-     - 138.8 / 150.0 / 181.6
+     - 125.8 / 150.2 / 170.2
+     - 135.9 / 146.3 / 161.2
    * - ``axil_clk``
      - SS
-     - 103.3 / 109.1 / 114.9
-     - 103.3 / 109.1 / 114.9
+     - 105.9 / 111.0 / 116.9
+     - 105.9 / 111.0 / 116.9
    * - ``axil_clk``
      - TT
-     - 80.0 / 84.3 / 88.9
-     - 80.0 / 84.3 / 88.9
+     - 81.8 / 85.5 / 90.0
+     - 81.8 / 85.5 / 90.0
    * - ``axil_clk``
      - FF
-     - 67.0 / 70.7 / 74.8
-     - 67.0 / 70.7 / 74.8
+     - 68.1 / 71.3 / 75.4
+     - 68.1 / 71.3 / 75.4
 
 Port registers take data from an input or give it to an output, scan and clock ports aside (798 on ``clk``,
 126 of the 127 on ``axil_clk``). The block's own sign-off counts its port budgets from the mean arrival at its
-port registers (825 on ``clk`` and 126 on ``axil_clk`` in ``func``), with the SDC's driving cell (BUFx2) on
+port registers (824 on ``clk`` and 126 on ``axil_clk`` in ``func``), with the SDC's driving cell (BUFx2) on
 the clock ports and 5% derates. It gives the means below, and the furthest port register from the mean,
 against limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
 
@@ -163,20 +163,20 @@ against limits of 50 ps on ``clk`` and 100 ps on ``axil_clk``.
      - ``axil_clk`` mean
      - ``axil_clk`` furthest from mean
    * - SS
-     - 267.0
-     - 26.9
-     - 148.4
+     - 260.1
+     - 15.1
+     - 136.2
      - 1.3
    * - TT
-     - 199.8
-     - 23.8
-     - 108.7
-     - 1.1
+     - 194.6
+     - 10.9
+     - 101.1
+     - 1.3
    * - FF
-     - 162.0
-     - 22.1
-     - 86.8
-     - 1.2
+     - 158.1
+     - 9.7
+     - 82.2
+     - 1.4
 
 The block's constraints give each port a budget, counted from the mean clock arrival at the block's
 registers:
@@ -348,7 +348,7 @@ the abstract has one supply pin shape for each strap under a bump (16 um long, t
 
 The specification's limit is 3% of the supply at 1.25 times the power of the peak workload, counted from the
 chip's supply to the cells, so the drops in the chip's grid and in the block add. The block's own drop, from its
-bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.82 mW,
+bumps to its cells, is below, from the sign-off at TT (0.7 V) with the workload's steady-state power (81.75 mW,
 of which the twelve macros take 74.02 mW, their views' figures plus 2 mW each). Static drop is linear in the
 current, so at 1.25 times the power it is 1.25 times these figures, and the rest of 21 mV (3% of 0.7 V) is what
 the chip's grid may drop up to the bumps. The sign-off holds the block's own drop on each net to 2.4% at 1.0
@@ -362,20 +362,20 @@ times, which is 3% at 1.25 times.
      - at 1.25 times
      - left for the chip at 1.25 times
    * - VDD_SW
-     - 14.50 mV (2.07%)
-     - 18.1 mV
-     - 2.9 mV
+     - 14.52 mV (2.07%)
+     - 18.2 mV
+     - 2.8 mV
    * - VSS
      - 13.04 mV (1.86%)
      - 16.3 mV
      - 4.7 mV
    * - VDD_AON
-     - 9.42 mV (1.35%)
-     - 11.8 mV
-     - 9.2 mV
+     - 9.58 mV (1.37%)
+     - 12.0 mV
+     - 9.0 mV
 
-The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at the clock
-buffer of a microcode macro in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.9 mV
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a leaf
+buffer of the clock tree in the always-on area for VDD_AON. VDD_SW leaves the chip's grid the least, 2.8 mV
 at 1.25 times.
 
 Scan
@@ -433,8 +433,8 @@ Hand-off files
 the block's own timing at that corner (setup, hold and clock-to-output of every port within 2% of the period,
 and the clock pins' latency), and the abstract (pins, edges, layers, supply pins and obstructions), the GDS
 (every cell's layout merged) and the supply netlist (each cell on its area's supply) with the final DEF. On
-release 1.2's views it compared 1,032 figures of the 1,048 port and clock pairs at each corner. The largest
-difference was 3.5 ps (``s_axis_tkeep[4]`` setup at SS), and the clock pins' latency agreed within 0.1 ps.
+release 1.3's views it compared 1,032 figures of the 1,048 port and clock pairs at each corner. The largest
+difference was 12.3 ps (``s_axis_tkeep[8]`` setup at SS), and the clock pins' latency agreed within 0.1 ps.
 ``make test-check-views`` shows it failing on the bad views of tests/cases/bad_views.txt.
 
 .. list-table::

@@ -8,12 +8,13 @@ names of the hand-off files, which this note gives. Every view is named after th
 and so is the cell that the timing models and the GDS hold, so the chip can carry both blocks without a name
 clash.
 
-The figures are those of release 2.0.1, from the closing run of commit 4bafca3 (``make signoff THREADS=8
+The figures are those of release 2.0.2, from the closing run of commit c061f1c (``make signoff THREADS=8
 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, SIGNOFF PASS at ``vld`` and ``vld_wide``): the
-views that it built from the derivative's final layout (final DEF with a sha256 beginning 21527768b115f864),
-the derivative's sign-off of that layout and its own checks on it (``make wide-checks``). Release 2.0.1 is a
-new layout of the derivative from its sources, which carry the mends of release 1.2 ("Integration notes",
-section Release 1.2), on release 2.0's floorplan, so every view must be taken from it.
+views that it built from the derivative's final layout (final DEF with a sha256 beginning 3c57a3717951b0ba),
+the derivative's sign-off of that layout and its own checks on it (``make wide-checks``). Release 2.0.2 is a
+new layout of the derivative from its sources, which carry the mend of release 1.3 ("Integration notes",
+section Release 1.3), on release 2.0's floorplan and with release 2.0.1's flow, so every view must be taken
+from it.
 
 What changes for the top level
 ------------------------------
@@ -22,7 +23,7 @@ What changes for the top level
    :header-rows: 1
 
    * - item
-     - ``vld``, release 1.2
+     - ``vld``, release 1.3
      - ``vld_wide``
    * - outline
      - 185.166 x 123.930 um
@@ -40,22 +41,22 @@ What changes for the top level
      - 12 / 2 / 13
      - 20 / 4 / 24
    * - cells of the final DEF, taps, fill and decaps included
-     - 101,312
-     - 129,417
+     - 102,557
+     - 131,452
    * - port registers' mean insertion at SS from the views, ``clk`` / ``axil_clk``
-     - 244.4 / 109.1 ps
-     - 213.9 / 231.7 ps
+     - 237.2 / 111.0 ps
+     - 220.7 / 232.7 ps
    * - ``ID`` reads
      - 0x564C4402
      - 0x564C5702
 
 The derivative's clock tree is SLVT, so its insertion on ``clk`` is shorter than ``vld``'s although the die
 is wider. Its ``axil_clk`` passes a chain of seven buffers beside its port before its own tree, so that its
-registers are clocked within about 20 ps of ``clk``'s mean rather than about 135 ps before it as in ``vld``:
+registers are clocked within about 12 ps of ``clk``'s mean rather than about 126 ps before it as in ``vld``:
 the block's paths between the two clocks, the firmware load among them, then need no hold delay for the
 difference. The two clock ports must still reach the block within 50 ps of each other, as for ``vld``. A top
-level that balances its neighbours against ``vld`` must balance them again for ``vld_wide``, about 123 ps
-later on ``axil_clk`` and about 30 ps earlier on ``clk``.
+level that balances its neighbours against ``vld`` must balance them again for ``vld_wide``, about 122 ps
+later on ``axil_clk`` and about 17 ps earlier on ``clk``.
 
 Pins
 ----
@@ -72,7 +73,7 @@ Pins are 0.024 um wide and reach 0.084 um into the block, on the edges and layer
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (146 pins)
      - west
      - M4
-     - y = 99.1 to 122.6
+     - y = 99.1 to 122.7
    * - ``s_axis_tready``
      - west
      - M4
@@ -80,21 +81,20 @@ Pins are 0.024 um wide and reach 0.084 um into the block, on the edges and layer
    * - ``m_axis_rec_`` (99 pins)
      - east
      - M4
-     - y = 23.0 to 32.6
+     - y = 23.0 to 32.4
    * - ``m_axis_coef_`` (131 pins)
      - east
      - M4
-     - y = 32.7 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest, and ``m_axis_coef_tdata[100]``
-       and ``[29]`` at y = 31.0 and 31.3 among them
+     - y = 32.5 to 44.9, above the records, with ``m_axis_coef_tvalid`` lowest
    * - ``s_axil_`` (``wstrb[3:1]`` unread), ``irq``, ``pwr_``, ``rst_n``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_in[15:10]``, ``scan_out[15:2]``
      - south
      - M5
-     - x = 102.2 to 134.3
+     - x = 102.2 to 134.7
    * - ``scan_out[0]``, ``scan_out[1]``
      - south
      - M5
-     - x = 173.0 and 174.4
+     - x = 173.7 and 176.2
    * - ``scan_in[9:6]``
      - south
      - M5
@@ -132,7 +132,7 @@ VDD_AON feeds the four microcode macros, the register file, the handshake, the c
 gates. VDD_SW feeds every other unit and twelve macros (FIFO, tables, store and context).
 
 The block's own drop, from its bumps to its cells, is below, from the derivative's sign-off at TT (0.7 V)
-with the workload's steady-state power (101.63 mW, of which the sixteen macros take 93.30 mW). The limit and
+with the workload's steady-state power (101.40 mW, of which the sixteen macros take 93.31 mW). The limit and
 the share left for the chip's grid are counted as in "Integration notes", section Bumps and drop.
 
 .. list-table::
@@ -143,20 +143,20 @@ the share left for the chip's grid are counted as in "Integration notes", sectio
      - at 1.25 times
      - left for the chip at 1.25 times
    * - VDD_SW
-     - 12.53 mV (1.79%)
+     - 12.52 mV (1.79%)
      - 15.7 mV
      - 5.3 mV
    * - VSS
-     - 14.42 mV (2.06%)
+     - 14.43 mV (2.06%)
      - 18.0 mV
      - 3.0 mV
    * - VDD_AON
-     - 7.89 mV (1.13%)
-     - 9.9 mV
+     - 8.89 mV (1.27%)
      - 11.1 mV
+     - 9.9 mV
 
-The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at the root
-buffer of ``axil_clk`` in the always-on area for VDD_AON. VSS leaves the chip's grid the least, 3.0 mV at 1.25
+The worst points are at the coefficient store's macros on the east edge for VDD_SW and VSS, and at a buffer
+of the ``clk`` tree in the always-on area for VDD_AON. VSS leaves the chip's grid the least, 3.0 mV at 1.25
 times.
 
 Clocks
@@ -175,39 +175,39 @@ or give it to an output, scan and clock ports aside: 798 on ``clk`` and 127 of t
      - port registers
    * - ``clk``
      - SS
-     - 196.4 / 213.5 / 234.9
-     - 196.9 / 213.9 / 233.5
+     - 194.5 / 220.7 / 241.9
+     - 206.1 / 220.7 / 235.5
    * - ``clk``
      - TT
-     - 152.2 / 165.7 / 184.5
-     - 152.4 / 165.7 / 180.9
+     - 150.5 / 171.4 / 189.9
+     - 157.2 / 170.8 / 184.0
    * - ``clk``
      - FF
-     - 127.6 / 140.9 / 158.7
-     - 129.1 / 140.6 / 153.7
+     - 126.2 / 145.5 / 164.1
+     - 131.0 / 144.7 / 158.0
    * - ``axil_clk``
      - SS
-     - 225.6 / 231.7 / 237.1
-     - 225.6 / 231.7 / 237.1
+     - 226.8 / 232.8 / 238.8
+     - 226.8 / 232.7 / 238.8
    * - ``axil_clk``
      - TT
-     - 174.0 / 178.8 / 183.7
-     - 174.0 / 178.8 / 183.7
+     - 174.6 / 179.2 / 183.6
+     - 174.6 / 179.2 / 183.6
    * - ``axil_clk``
      - FF
-     - 146.0 / 150.2 / 155.2
-     - 146.0 / 150.2 / 155.2
+     - 146.2 / 150.3 / 154.0
+     - 146.2 / 150.3 / 154.0
 
 The block's own clock check, which counts the constraints' driving cell and 5% derates at SS, gives ``clk``
-236.0 to 267.6 ps against the cap of 350 ps, with its port registers within 12.6 ps of their mean (the limit
-is 50 ps), and ``axil_clk`` 252.1 to 255.3 ps against 420 ps. The timing models agree with the block's own
-timing within 6.2 ps on every port figure (``s_axis_tkeep[12]`` setup at SS; the limit is 20 ps on ``clk`` and
+229.8 to 273.8 ps against the cap of 350 ps, with its port registers within 7.4 ps of their mean (the limit
+is 50 ps), and ``axil_clk`` 254.7 to 257.7 ps against 420 ps. The timing models agree with the block's own
+timing within 10.9 ps on every port figure (``s_axis_tkeep[11]`` setup at SS; the limit is 20 ps on ``clk`` and
 40 ps on ``axil_clk``), and their clock latencies with the block's within 0.1 ps.
 
 Note that the hand-off parasitics are extracted in the views' own session, whereas the own clock check reads
 the derivative's flow extraction (build/flow/final.spef), and the two differ. On the same clock pins with the
-same derates, the own check's late arrivals at SS lie from 0.8 ps earlier to 2.7 ps later than those of the
-hand-off parasitics on ``clk``, and 1.2 to 1.9 ps earlier on ``axil_clk``.
+same derates, the own check's late arrivals at SS lie from 1.1 ps earlier to 3.7 ps later than those of the
+hand-off parasitics on ``clk``, and 1.7 to 1.9 ps earlier on ``axil_clk``.
 
 The derivative's sign-off counts its port budgets from the mean arrival at its port registers (825 on ``clk``
 and 127 on ``axil_clk`` in ``func``), with the driving cell and derates, as "Integration notes", section
@@ -222,20 +222,20 @@ Clocks, gives for ``vld``:
      - ``axil_clk`` mean
      - ``axil_clk`` furthest from mean
    * - SS
-     - 231.2
-     - 13.9
-     - 237.5
-     - 1.9
+     - 238.3
+     - 10.4
+     - 239.2
+     - 1.4
    * - TT
-     - 178.0
-     - 12.7
-     - 182.7
-     - 1.8
+     - 183.1
+     - 10.6
+     - 183.6
+     - 1.3
    * - FF
-     - 150.0
-     - 12.4
-     - 153.1
-     - 1.9
+     - 154.0
+     - 11.5
+     - 153.3
+     - 1.2
 
 Scan
 ----
