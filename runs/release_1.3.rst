@@ -231,6 +231,27 @@ looked into. A sign-off of the mended RTL with the bench as it was before the ne
 mutant 22 of the default draw alive (a constant in the MPEG-2 vector unit's ``stage2_valid``); with them it
 is caught, which accounts for 28 of 30.
 
+Release runs
+------------
+
+On commit 29a1447, which adds the closing run's records to c061f1c, after that build (the same checkout,
+brought to 29a1447 by a fast-forward; no built file changed), the two runs side by side at four threads each:
+
+::
+
+    signoff run signoff/vld.toml --release
+    PASS  faults       6 of 6 items passed
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS vld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/vld_wide.toml --release
+    PASS  faults       5 of 5 items passed
+    PASS  record       44 of 44 items passed
+    SIGNOFF PASS vld_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+CI (``.ci/run`` with an empty HOME and only PATH set) on a clean clone of commit b7cd6e5 passed 19 of 19
+steps.
+
 Not run or not judged
 ---------------------
 

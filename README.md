@@ -17,8 +17,8 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.3
 
-Release 1.3 is the design, flow and checks of commit c061f1c with the documents and records of its closing
-run. It mends one defect of release 1.2, with a test that fails on the sources before the mend and passes
+Release 1.3 is commit 29a1447: the design, flow and checks of commit c061f1c with the documents and records
+of its closing run. Later commits change only documents and run records. It mends one defect of release 1.2, with a test that fails on the sources before the mend and passes
 after it: a header record that waited for the record receiver was rewritten by a following MBEND with no
 MBSTART before it, so one macroblock's header was lost and the next one's sent twice. Every capture of the
 motion-vector unit's record path now waits for the record path to be idle. The released images issue MBSTART
@@ -35,6 +35,9 @@ took back every buffering step and left 21.6 ps of setup).
 The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
 commit c061f1c: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
 record check not applicable to a run that writes it, with every own check of both layouts passing.
+`signoff run signoff/vld.toml --release` on commit 29a1447, after that build, gave **SIGNOFF PASS** at the
+release bars (30 checks passed, with the lock, the record check against runs/signoff.csv, 25 of 25, the goals
+and all six faults; frozen, antenna, rebuilt and levels not applicable).
 
 | target | limit | release 1.3 (closing run of c061f1c) | release 1.2 (closing run of 4bafca3) |
 |---|---|---|---|
@@ -76,12 +79,14 @@ the block's sources in build/wide/src. Its documents are the derivative's specif
 (doc/specification_wide.rst), floorplan note (doc/floorplan_wide.rst) and integration notes
 (doc/integration_wide.rst).
 
-Release 2.0.2 comes from the same commit and run as release 1.3. It carries the mend of the held header
+Release 2.0.2 is the same commit as release 1.3, 29a1447. It carries the mend of the held header
 records into the derivative (wide/rtl/vld_mv.sv) and is placed and routed again from its tree with release
 2.0.1's floorplan, flow and clock tree, which needed no change. Its bench, wide/tb/vld_wide_tb.sv, is locked,
 so its tests of the mends stand in the extra bench wide/tb/vld_wide_extra_tb.sv, which `tb/run.sh --extra` in
 the derivative's tree and CI run. The closing run of commit c061f1c gave SIGNOFF PASS at `vld_wide` (29
-checks) with every own check.
+checks) with every own check, and `signoff run signoff/vld_wide.toml --release` on commit 29a1447, after that
+build, gave **SIGNOFF PASS** at the release bars (30 checks passed, with the lock, the record check, 44 of 44,
+the goals and all five faults).
 
 | target | limit | release 2.0.2 (closing run of c061f1c) | release 2.0.1 (closing run of 4bafca3) |
 |---|---|---|---|
