@@ -252,12 +252,33 @@ brought to 29a1447 by a fast-forward; no built file changed), the two runs side 
 CI (``.ci/run`` with an empty HOME and only PATH set) on a clean clone of commit b7cd6e5 passed 19 of 19
 steps.
 
+DRC windows
+-----------
+
+The drc check judges 50 of the die's 247 windows in a run, and the windows that a seed draws follow the
+layout, so the seeds of release 1.2 no longer served. A draw writes its window files in its first minute: 139
+seeds were started on this layout and stopped once their windows were written, and the seeds of ``make
+drc-draws`` are the 40 of them that together judge the most windows (239). The 41 draws (no seed and the 40
+seeds, each with its own output folder, three to six side by side at two cores) then ran in full on the
+working build of commit 29a1447, whose final DEF (37b217e7f9ebd2fb) and dated-zeroed GDS (6f3a9e8a30884c6c)
+equal the closing run's. Each gave PASS, with 88,259 to 97,777 stock markers and no marker beyond the stock
+classes. scripts/drc_windows.py counts 239 of the 247 windows judged and fails with 8 left:
+
+::
+
+    drc_windows: 239 of 247 windows judged by 41 draws, 8 left
+    drc_windows: left 18,0 at (175.420421053,0;185.166,9.53307692308), 0% under macros
+    drc_windows: left 13,1 at (126.692526316,9.53307692308;136.438105263,19.0661538462), 100% under macros
+    drc_windows: left 17,1 at (165.674842105,9.53307692308;175.420421053,19.0661538462), 0% under macros
+    drc_windows: left 3,6 ... 100% under macros; 0,9 ... 86%; 6,9 ... 100%; 13,9 ... 99%; 9,10 ... 98%
+
+None of the 139 seeds drew these eight. Six lie under macros; 18,0 and 17,1 are free of macros, in the
+always-on area's east end.
+
 Not run or not judged
 ---------------------
 
-- DRC of the block beyond the closing run's draw: the seeds of ``make drc-draws`` were chosen again on this
-  layout, from the windows that 139 seeds draw on it (a draw's windows are cut in its first minute), and the
-  draws are recorded below once run. Eight windows were drawn by none of the 139 seeds.
+- DRC of the block: 8 of the 247 windows judged by no draw (see DRC windows), two of them free of macros.
 - DRC of the derivative: the closing run's draw only (50 of 368 windows, PASS); ``make wide-drc-draws`` was
   not run on this layout.
 - The four-state simulator, gate-level runs outside the sign-off and the unmended RTL at four lanes were not

@@ -49,7 +49,7 @@ and all six faults; frozen, antenna, rebuilt and levels not applicable).
 | clock slew at the registers, TT | at most 60 ps | 29.4 ps | 34.7 ps |
 | static IR drop at 1.0 times the workload's power | 2.4% each | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.37% | VDD_SW 2.07%, VSS 1.86%, VDD_AON 1.35% |
 | power of the workload's steady state (TT) | | 81.75 mW, of which macros 74.02 mW | 81.82 mW |
-| DRC, LVS, routing | no class beyond a stock block's | 0 violations in the closing run's draw (50 of 247 windows); LVS 0 shorts, 0 opens; 0 router violations, 0 overflow | 0 in each of 43 draws (231 of 247 windows) |
+| DRC, LVS, routing | no class beyond a stock block's | 0 violations in each of 41 draws, which together judged 239 of 247 windows (8 left); LVS 0 shorts, 0 opens; 0 router violations, 0 overflow | 0 in each of 43 draws (231 of 247 windows) |
 | cells | at most 100,000 (estimate 50,000) | 30,623 synthesized (sign-off's count), 41,322 placed and routed | 30,578, 42,542 |
 | outline (locked goal) | die at most 22,950 um2 | 185.166 x 123.930 um = 22,948 um2 (frozen); 60.4% final | the same; 61.0% final |
 | `FIGURE mb_cycles` (workload) | at most 128 | 85.95 | 85.95 |
@@ -199,10 +199,12 @@ Release 1.2 (`vld`) and release 2.0.1 (`vld_wide`), closed:
 
 Releases 1.3 and 2.0.2, open:
 
-- DRC of `vld`: the closing run's draw judged 50 of the 247 windows (PASS). The seeds of `make drc-draws` were
-  chosen again on this layout (runs/release_1.3.rst, DRC windows). DRC of `vld_wide`: the closing run's draw
-  only (50 of 368 windows, PASS); `make wide-drc-draws`, whose seeds were chosen on release 2.0's layout, was
-  not run on this layout.
+- DRC of `vld`: the 41 draws of `make drc-draws` (seeds chosen on this layout, run on a working build equal to
+  the closing run's by DEF and GDS hash) each gave PASS with no marker beyond the stock classes, and together
+  judged 239 of the 247 windows; the window tally fails with 8 left, six of them 86 to 100% under macros and
+  two free of macros (windows 18,0 and 17,1), which none of 139 seeds drew (runs/release_1.3.rst, DRC
+  windows). DRC of `vld_wide`: the closing run's draw only (50 of 368 windows, PASS); `make wide-drc-draws`,
+  whose seeds were chosen on release 2.0's layout, was not run on this layout.
 - The hand-off views agree with the block's own timing within 12.3 ps (`vld`) and 10.9 ps (`vld_wide`) on
   the stream's `tkeep` setup, within the check's 20 ps but looser than release 1.2's 3.5 ps; the cause was not
   looked into.
