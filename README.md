@@ -17,20 +17,21 @@ unit orange, always-on part magenta, other switched cells and added buffers grey
 
 ## Release 1.3
 
-Release 1.3 is commit 29a1447: the design, flow and checks of commit c061f1c with the documents and records
-of its closing run. Later commits change only documents and run records. It mends one defect of release 1.2, with a test that fails on the sources before the mend and passes
-after it: a header record that waited for the record receiver was rewritten by a following MBEND with no
-MBSTART before it, so one macroblock's header was lost and the next one's sent twice. Every capture of the
-motion-vector unit's record path now waits for the record path to be idle. The released images issue MBSTART
-before every MBEND, so only other firmware met the defect. The interface, the encoding, the firmware images
-and `ID` (0x564C4402) are release 1.1's. The run record is runs/release_1.3.rst: cause, tests before and
-after, the layouts tried and the closing run.
+Release 1.3 is commit 29a1447: the design, flow and checks of commit c061f1c with the documents and records of
+its closing run. Later commits change only documents and run records. It mends one defect of release 1.2, with
+a test that fails on the sources before the mend and passes after it: a header record that waited for the
+record receiver was rewritten by a following MBEND with no MBSTART before it, so one macroblock's header was
+lost and the next one's sent twice. Every capture of the motion-vector unit's record path now waits for the
+record path to be idle. The released images issue MBSTART before every MBEND, so only other firmware met the
+defect. The interface, the encoding and `ID` (0x564C4402) are release 1.1's, and the firmware images release
+1.2's. The run record is runs/release_1.3.rst: cause, tests before and after, the layouts tried and the
+closing run.
 
 The block was placed and routed again from its sources at the frozen outline. Two flow settings changed for
 it, each found on the first layout: a strip of 5.5 um east of the upper FIFO macro is held to 45% cell
 density at placement (its pin column's gcell edges stayed over capacity after repair), and the repairs at the
 clock tree and on global routes price a percent of the period at ten percent of area (at the default they
-took back every buffering step and left 21.6 ps of setup).
+took back every buffering step and missed setup by 21.6 ps).
 
 The closing run was `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
 commit c061f1c: SIGNOFF PASS at `vld` (29 checks) and at `vld_wide` (29), the lock passing at each and the
